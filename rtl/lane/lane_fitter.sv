@@ -1,0 +1,847 @@
+// Template fitter: correlation sweeps, two-pulse refit, fine time and pulse records.
+module lane_fitter #(
+  parameter int N_MAC = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // WINDOW
+  input  logic        win_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        win_buf,       // the window selects the owned buffer itself
+  input  logic [7:0]  win_base,      // the window adds the ring base itself
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0] win_start,
+  input  logic [7:0]  win_pre,
+  input  logic [39:0] win_energy,
+  input  logic [7:0]  win_q1,
+  input  logic [7:0]  win_q2,
+  input  logic        win_has2,
+  output logic        fit_take,
+  output logic        fit_done,
+  output logic        fit_rd_en,
+  output logic [7:0]  fit_rd_addr,
+  input  logic [15:0] fit_rd_data,
+
+  // EVENT QUEUE
+  output logic        res_valid,
+  output logic [63:0] res_data,
+  input  logic        res_ready,
+
+  // REGISTERS AND TEMPLATE
+  input  logic [4:0]  tshift,
+  input  logic [31:0] resid_thr,
+  input  logic        tmpl_we,
+  input  logic [7:0]  tmpl_addr,
+  input  logic [31:0] tmpl_wdata,
+  output logic        fit_idle,
+  output logic [9:0]  fit_max_cycles
+);
+
+  localparam int CPP        = (N_MAC >= 4) ? 1 : 2;  // cycles per sweep position
+  localparam int PAIRS      = N_MAC / 2;             // multiplier pairs in the solve
+  localparam int JAC_SLOTS  = 4 / PAIRS;
+  localparam int JAC_PERIOD = (PAIRS == 2) ? 5 : 6;
+
+  typedef enum logic [1:0] {
+    SEQ_IDLE,
+    SEQ_PASS1,
+    SEQ_PASS2
+  } seq_state_t;
+
+  typedef enum logic [1:0] {
+    OUT_WAIT,
+    OUT_FIRST,
+    OUT_LAST
+  } out_state_t;
+
+  // WINDOW CONTEXT
+  logic        busy_q;
+  logic [4:0]  tshift_q;
+  logic        has2_q;
+  logic [7:0]  sep_q;           // s, the second peak's distance
+  logic [31:0] base1_q;         // S + P
+  logic [31:0] base2_q;         // S + P + s
+  logic [30:0] round1_q;        // rounding half of rs(C, T)
+  logic [15:0] round2_q;        // rounding half of rs(O, T - 15)
+  logic [41:0] limit_q;         // E - RESID_THR - 1, then shifted right by T
+  logic [4:0]  limit_count_q;
+
+  // SEQUENCER
+  seq_state_t  seq_q;
+  logic [7:0]  pos_q;
+  logic        phase_q;
+  logic        first_q;
+  logic [2:0]  pass2_count_q;
+  logic        bubble_done_q;
+
+  logic        kill;
+  logic        stall;
+  logic        issue;
+  logic        phase_end;
+  logic        last_issue;
+  logic [8:0]  b_index;
+
+  // READ PORTS
+  logic        tmpl_a_en_q;
+  logic [7:0]  tmpl_a_addr_q;
+  logic        tmpl_b_en_q;
+  logic [7:0]  tmpl_b_addr_q;
+  logic        tmpl_write_q;
+  logic [31:0] tmpl_wdata_q;
+  logic [31:0] tmpl_a_rdata;
+  logic [31:0] tmpl_b_rdata;
+
+  logic [15:0] raw_w_q;
+  logic [31:0] raw_a_q;
+  logic [31:0] raw_b_q;
+
+  // SWEEP TAGS BY STAGE
+  logic        tag_i_valid_q;
+  logic        tag_i_pass2_q;
+  logic        tag_i_phase_q;
+  logic        tag_i_bvalid_q;
+  logic        tag_i_first_q;
+  logic        tag_i_last_q;
+  logic        tag_d_valid_q;
+  logic        tag_d_pass2_q;
+  logic        tag_d_phase_q;
+  logic        tag_d_bvalid_q;
+  logic        tag_d_first_q;
+  logic        tag_d_last_q;
+  logic        tag_r_valid_q;
+  logic        tag_r_pass2_q;
+  logic        tag_r_phase_q;
+  logic        tag_r_bvalid_q;
+  logic        tag_r_first_q;
+  logic        tag_r_last_q;
+  logic        tag_o_valid_q;
+  logic        tag_o_pass2_q;
+  logic        tag_o_phase_q;
+  logic        tag_o_first_q;
+  logic        tag_o_last_q;
+  logic        tag_m1_valid_q;
+  logic        tag_m1_pass2_q;
+  logic        tag_m1_phase_q;
+  logic        tag_m1_first_q;
+  logic        tag_m1_last_q;
+  logic        tag_m2_valid_q;
+  logic        tag_m2_pass2_q;
+  logic        tag_m2_phase_q;
+  logic        tag_m2_first_q;
+  logic        tag_m2_last_q;
+
+  // SQUARE AND SOLVE TAGS BY STAGE
+  logic                  sq_q;
+  logic                  sq_o_q;
+  logic                  sq_m1_q;
+  logic                  sq_m2_q;
+  logic                  jac_issue;
+  logic                  jac_final_issue;
+  logic [PAIRS-1:0][1:0] jac_index;
+  logic                  jac_o_q;
+  logic                  jac_o_final_q;
+  logic [PAIRS-1:0][1:0] jac_o_index_q;
+  logic                  jac_m1_q;
+  logic                  jac_m1_final_q;
+  logic [PAIRS-1:0][1:0] jac_m1_index_q;
+  logic                  jac_m2_q;
+  logic                  jac_m2_final_q;
+  logic [PAIRS-1:0][1:0] jac_m2_index_q;
+
+  // MULTIPLIERS AND ACCUMULATORS
+  logic [N_MAC-1:0][15:0] op_x_q;
+  logic [N_MAC-1:0][15:0] op_y_q;
+  logic [N_MAC-1:0][15:0] op_x;
+  logic [N_MAC-1:0][15:0] op_y;
+  logic [N_MAC-1:0][31:0] product;
+  logic [3:0][39:0]       acc_q;
+  logic [39:0]            acc_init;
+
+  // SCALED SUMS AND SOLVE STATE
+  logic                   cap_q;
+  logic                   cap_pass2_q;
+  logic [3:0][15:0]       scaled;
+  logic [3:0][15:0]       c_q;        // c1 .. c4, a = c1 and b = c2
+  logic [3:0][15:0]       r_q;        // r1 .. r4
+  logic [3:0][15:0]       jac_q;      // a1, b1, a2, b2
+  logic                   r_ready_q;
+
+  logic [31:0]            square_sum_q;
+  logic                   square_valid_q;
+  logic                   refit_next;
+  logic                   decided_q;
+  logic                   refit_q;
+
+  logic                   jac_run_q;
+  logic                   jac_started_q;
+  logic [1:0]             jac_step_q;
+  logic [2:0]             jac_cycle_q;
+  logic [PAIRS-1:0][17:0] jac_sum_q;
+  logic [PAIRS-1:0][15:0] jac_c_q;
+  logic [PAIRS-1:0][1:0]  jac_sum_index_q;
+  logic                   jac_sum_valid_q;
+  logic                   jac_sum_final_q;
+  logic                   jac_final_q;
+  logic                   jac_done_q;
+
+  // DIVIDERS AND OUTPUT
+  logic                   div_first_start;
+  logic                   div_started_q;
+  logic                   div_first_valid;
+  logic [8:0]             div_first_fine;
+  logic                   div_first_clamp;
+  logic                   div_second_valid;
+  logic [8:0]             div_second_fine;
+  logic                   div_second_clamp;
+  logic [63:0]            record_first;
+  logic [63:0]            record_second;
+  out_state_t             out_q;
+  logic                   single_ready;
+  logic                   refit_ready;
+  logic                   handshake;
+  logic                   finish;
+  logic [9:0]             cycle_q;
+  logic                   idle_q;
+
+  function automatic logic [15:0] saturate19(input logic [18:0] value);
+    if ((value[18:15] == 4'b0000) || (value[18:15] == 4'b1111)) begin
+      return value[15:0];
+    end
+    return value[18] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  // Sums enter with their rounding half already added, so rs() here is a plain shift.
+  function automatic logic [15:0] scale(input logic [39:0] sum, input logic overlap, input logic [4:0] shift);
+    logic [54:0] wide;
+    logic [54:0] shifted;
+    wide = overlap ? {sum, 15'd0} : {{15{sum[39]}}, sum};
+    shifted = 55'(signed'(wide) >>> shift);
+    if ((shifted[54:15] == '0) || (shifted[54:15] == '1)) begin
+      return shifted[15:0];
+    end
+    return shifted[54] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  function automatic logic [63:0] pulse_record(input logic pair, input logic second, input logic [15:0] amplitude,
+                                               input logic [8:0] fine, input logic clamp, input logic [31:0] base);
+    logic saturated;
+    saturated = (amplitude == 16'h8000) || (amplitude == 16'h7FFF);
+    return {2'b00, 2'b00, clamp, saturated, second, pair, amplitude, base + {32{fine[8]}}, fine[7:0]};
+  endfunction
+
+  // HAND-OVER
+  assign fit_take = win_valid && !busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tshift_q <= '0;
+      has2_q   <= 1'b0;
+      sep_q    <= '0;
+      base1_q  <= '0;
+      round1_q <= '0;
+      round2_q <= '0;
+    end else if (fit_take) begin
+      tshift_q <= tshift;
+      has2_q   <= win_has2;
+      sep_q    <= win_has2 ? (win_q2 - win_q1) : 8'd0;
+      base1_q  <= win_start + {24'd0, win_pre};
+      round1_q <= (tshift == 5'd0) ? 31'd0 : (31'd1 << (tshift - 5'd1));
+      round2_q <= (tshift >= 5'd16) ? (16'd1 << (tshift - 5'd16)) : 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base2_q <= '0;
+    end else begin
+      base2_q <= base1_q + {24'd0, sep_q};
+    end
+  end
+
+  // Q > RESID_THR is tested as (E - RESID_THR - 1) >> T >= a*a + b*b, which is exact because
+  // (a*a + b*b) * 2^T is a multiple of 2^T, and needs no 64-bit datapath.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_q       <= '0;
+      limit_count_q <= '0;
+    end else if (fit_take) begin
+      limit_q       <= {2'b00, win_energy} + {10'h3FF, ~resid_thr};
+      limit_count_q <= tshift;
+    end else if (limit_count_q != 5'd0) begin
+      limit_q       <= {limit_q[41], limit_q[41:1]};
+      limit_count_q <= limit_count_q - 5'd1;
+    end
+  end
+
+  // SWEEP SEQUENCER
+  // Pass 2 skips one issue slot after its fourth cycle. The squares a*a and b*b use that
+  // slot in the operand stage, right after pass 1's sums are scaled.
+  always_comb begin
+    stall      = (seq_q == SEQ_PASS2) && (pass2_count_q == 3'd4) && !bubble_done_q;
+    issue      = (seq_q != SEQ_IDLE) && !stall && !kill;
+    phase_end  = (CPP == 1) || phase_q;
+    last_issue = (pos_q == 8'hFF) && phase_end;
+    b_index    = {1'b0, pos_q} - {1'b0, sep_q};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_q         <= SEQ_IDLE;
+      pos_q         <= '0;
+      phase_q       <= 1'b0;
+      first_q       <= 1'b0;
+      pass2_count_q <= '0;
+      bubble_done_q <= 1'b0;
+    end else if (fit_take) begin
+      seq_q         <= SEQ_PASS1;
+      pos_q         <= '0;
+      phase_q       <= 1'b0;
+      first_q       <= 1'b1;
+      pass2_count_q <= '0;
+      bubble_done_q <= 1'b0;
+    end else if (kill) begin
+      seq_q <= SEQ_IDLE;
+    end else if (stall) begin
+      bubble_done_q <= 1'b1;
+    end else if (seq_q != SEQ_IDLE) begin
+      if ((seq_q == SEQ_PASS2) && (pass2_count_q != 3'd4)) begin
+        pass2_count_q <= pass2_count_q + 3'd1;
+      end
+
+      if (phase_end) begin
+        phase_q <= 1'b0;
+        first_q <= 1'b0;
+        pos_q   <= pos_q + 8'd1;
+        if (pos_q == 8'hFF) begin
+          if ((seq_q == SEQ_PASS1) && has2_q) begin
+            seq_q   <= SEQ_PASS2;
+            pos_q   <= sep_q;
+            first_q <= 1'b1;
+          end else begin
+            seq_q <= SEQ_IDLE;
+          end
+        end
+      end else begin
+        phase_q <= 1'b1;
+      end
+    end
+  end
+
+  // READ PORTS
+  // Template writes only come while the fitter is idle, so they share the address flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_rd_en     <= 1'b0;
+      fit_rd_addr   <= '0;
+      tmpl_a_en_q   <= 1'b0;
+      tmpl_a_addr_q <= '0;
+      tmpl_b_en_q   <= 1'b0;
+      tmpl_b_addr_q <= '0;
+      tmpl_write_q  <= 1'b0;
+      tmpl_wdata_q  <= '0;
+    end else begin
+      fit_rd_en     <= issue && (seq_q == SEQ_PASS1);
+      fit_rd_addr   <= pos_q;
+      tmpl_a_en_q   <= tmpl_we || issue;
+      tmpl_a_addr_q <= tmpl_we ? tmpl_addr : pos_q;
+      tmpl_b_en_q   <= tmpl_we || (issue && !b_index[8]);
+      tmpl_b_addr_q <= tmpl_we ? tmpl_addr : b_index[7:0];
+      tmpl_write_q  <= tmpl_we;
+      tmpl_wdata_q  <= tmpl_wdata;
+    end
+  end
+
+  sram_sp_256x32 u_tmpl_a (
+    .clk    (clk),
+    .enable (tmpl_a_en_q),
+    .write  (tmpl_write_q),
+    .addr   (tmpl_a_addr_q),
+    .wdata  (tmpl_wdata_q),
+    .rdata  (tmpl_a_rdata)
+  );
+
+  sram_sp_256x32 u_tmpl_b (
+    .clk    (clk),
+    .enable (tmpl_b_en_q),
+    .write  (tmpl_write_q),
+    .addr   (tmpl_b_addr_q),
+    .wdata  (tmpl_wdata_q),
+    .rdata  (tmpl_b_rdata)
+  );
+
+  // SRAM outputs are registered with no logic in front, for the macro's late clock-to-output.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_w_q <= '0;
+      raw_a_q <= '0;
+      raw_b_q <= '0;
+    end else begin
+      raw_w_q <= fit_rd_data;
+      raw_a_q <= tmpl_a_rdata;
+      raw_b_q <= tmpl_b_rdata;
+    end
+  end
+
+  // SWEEP TAG PIPELINE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_i_valid_q  <= 1'b0;
+      tag_i_pass2_q  <= 1'b0;
+      tag_i_phase_q  <= 1'b0;
+      tag_i_bvalid_q <= 1'b0;
+      tag_i_first_q  <= 1'b0;
+      tag_i_last_q   <= 1'b0;
+      tag_d_valid_q  <= 1'b0;
+      tag_d_pass2_q  <= 1'b0;
+      tag_d_phase_q  <= 1'b0;
+      tag_d_bvalid_q <= 1'b0;
+      tag_d_first_q  <= 1'b0;
+      tag_d_last_q   <= 1'b0;
+      tag_r_valid_q  <= 1'b0;
+      tag_r_pass2_q  <= 1'b0;
+      tag_r_phase_q  <= 1'b0;
+      tag_r_bvalid_q <= 1'b0;
+      tag_r_first_q  <= 1'b0;
+      tag_r_last_q   <= 1'b0;
+      tag_o_valid_q  <= 1'b0;
+      tag_o_pass2_q  <= 1'b0;
+      tag_o_phase_q  <= 1'b0;
+      tag_o_first_q  <= 1'b0;
+      tag_o_last_q   <= 1'b0;
+      tag_m1_valid_q <= 1'b0;
+      tag_m1_pass2_q <= 1'b0;
+      tag_m1_phase_q <= 1'b0;
+      tag_m1_first_q <= 1'b0;
+      tag_m1_last_q  <= 1'b0;
+      tag_m2_valid_q <= 1'b0;
+      tag_m2_pass2_q <= 1'b0;
+      tag_m2_phase_q <= 1'b0;
+      tag_m2_first_q <= 1'b0;
+      tag_m2_last_q  <= 1'b0;
+    end else begin
+      tag_i_valid_q  <= issue;
+      tag_i_pass2_q  <= seq_q == SEQ_PASS2;
+      tag_i_phase_q  <= phase_q;
+      tag_i_bvalid_q <= !b_index[8];
+      tag_i_first_q  <= first_q;
+      tag_i_last_q   <= last_issue;
+
+      tag_d_valid_q  <= tag_i_valid_q && !kill;
+      tag_d_pass2_q  <= tag_i_pass2_q;
+      tag_d_phase_q  <= tag_i_phase_q;
+      tag_d_bvalid_q <= tag_i_bvalid_q;
+      tag_d_first_q  <= tag_i_first_q;
+      tag_d_last_q   <= tag_i_last_q;
+
+      tag_r_valid_q  <= tag_d_valid_q && !kill;
+      tag_r_pass2_q  <= tag_d_pass2_q;
+      tag_r_phase_q  <= tag_d_phase_q;
+      tag_r_bvalid_q <= tag_d_bvalid_q;
+      tag_r_first_q  <= tag_d_first_q;
+      tag_r_last_q   <= tag_d_last_q;
+
+      tag_o_valid_q  <= tag_r_valid_q && !kill;
+      tag_o_pass2_q  <= tag_r_pass2_q;
+      tag_o_phase_q  <= tag_r_phase_q;
+      tag_o_first_q  <= tag_r_first_q;
+      tag_o_last_q   <= tag_r_last_q;
+
+      tag_m1_valid_q <= tag_o_valid_q && !kill;
+      tag_m1_pass2_q <= tag_o_pass2_q;
+      tag_m1_phase_q <= tag_o_phase_q;
+      tag_m1_first_q <= tag_o_first_q;
+      tag_m1_last_q  <= tag_o_last_q;
+
+      tag_m2_valid_q <= tag_m1_valid_q && !kill;
+      tag_m2_pass2_q <= tag_m1_pass2_q;
+      tag_m2_phase_q <= tag_m1_phase_q;
+      tag_m2_first_q <= tag_m1_first_q;
+      tag_m2_last_q  <= tag_m1_last_q;
+    end
+  end
+
+  // The window buffer is free once the last window word sits in raw_w_q.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_done <= 1'b0;
+    end else begin
+      fit_done <= tag_d_valid_q && !tag_d_pass2_q && tag_d_last_q;
+    end
+  end
+
+  // SOLVE ISSUE
+  always_comb begin
+    jac_issue       = jac_run_q && (jac_cycle_q < 3'(JAC_SLOTS));
+    jac_final_issue = jac_issue && (jac_step_q == 2'd2) && (jac_cycle_q == 3'(JAC_SLOTS - 1));
+    for (int u = 0; u < PAIRS; u++) begin
+      jac_index[u] = 2'(jac_cycle_q * PAIRS + u) ^ ((jac_step_q == 2'd1) ? 2'd2 : 2'd0);
+    end
+  end
+
+  // OPERAND SELECT
+  // Sweep product p of a position goes to multiplier p mod N_MAC in phase p / N_MAC.
+  always_comb begin
+    logic [15:0] t_a;
+    logic [15:0] d_a;
+    logic [15:0] t_b;
+    logic [15:0] d_b;
+    int          p;
+    int          u;
+    t_a = raw_a_q[31:16];
+    d_a = raw_a_q[15:0];
+    t_b = tag_r_bvalid_q ? raw_b_q[31:16] : 16'd0;
+    d_b = tag_r_bvalid_q ? raw_b_q[15:0] : 16'd0;
+    for (int k = 0; k < N_MAC; k++) begin
+      p = tag_r_phase_q ? (N_MAC + k) : k;
+      u = k / 2;
+      op_x[k] = '0;
+      op_y[k] = '0;
+      if (sq_q) begin
+        if (k < 2) begin
+          op_x[k] = c_q[k];
+          op_y[k] = c_q[k];
+        end
+      end else if (jac_issue) begin
+        if (u < PAIRS) begin
+          if (k % 2 == 0) begin
+            op_x[k] = jac_index[u][1] ? jac_q[0] : jac_q[2];
+            case (jac_index[u])
+              2'd0:    op_y[k] = r_q[0];
+              2'd1:    op_y[k] = r_q[2];
+              2'd2:    op_y[k] = r_q[0];
+              default: op_y[k] = r_q[1];
+            endcase
+          end else begin
+            op_x[k] = jac_index[u][1] ? jac_q[1] : jac_q[3];
+            case (jac_index[u])
+              2'd0:    op_y[k] = r_q[1];
+              2'd1:    op_y[k] = r_q[3];
+              2'd2:    op_y[k] = r_q[2];
+              default: op_y[k] = r_q[3];
+            endcase
+          end
+        end
+      end else if (p < 4) begin
+        if (tag_r_pass2_q) begin
+          op_x[k] = (p < 2) ? t_a : d_a;
+          op_y[k] = (p % 2 == 1) ? d_b : t_b;
+        end else begin
+          op_x[k] = raw_w_q;
+          case (p)
+            0:       op_y[k] = t_a;
+            1:       op_y[k] = d_a;
+            2:       op_y[k] = t_b;
+            default: op_y[k] = d_b;
+          endcase
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_x_q         <= '0;
+      op_y_q         <= '0;
+      sq_o_q         <= 1'b0;
+      sq_m1_q        <= 1'b0;
+      sq_m2_q        <= 1'b0;
+      jac_o_q        <= 1'b0;
+      jac_o_final_q  <= 1'b0;
+      jac_o_index_q  <= '0;
+      jac_m1_q       <= 1'b0;
+      jac_m1_final_q <= 1'b0;
+      jac_m1_index_q <= '0;
+      jac_m2_q       <= 1'b0;
+      jac_m2_final_q <= 1'b0;
+      jac_m2_index_q <= '0;
+    end else begin
+      op_x_q         <= op_x;
+      op_y_q         <= op_y;
+      sq_o_q         <= sq_q;
+      sq_m1_q        <= sq_o_q;
+      sq_m2_q        <= sq_m1_q;
+      jac_o_q        <= jac_issue;
+      jac_o_final_q  <= jac_final_issue;
+      jac_o_index_q  <= jac_index;
+      jac_m1_q       <= jac_o_q;
+      jac_m1_final_q <= jac_o_final_q;
+      jac_m1_index_q <= jac_o_index_q;
+      jac_m2_q       <= jac_m1_q;
+      jac_m2_final_q <= jac_m1_final_q;
+      jac_m2_index_q <= jac_m1_index_q;
+    end
+  end
+
+  // MULTIPLIERS
+  for (genvar k = 0; k < N_MAC; k++) begin : g_mac
+    lane_multiplier u_mult (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .x       (op_x_q[k]),
+      .y       (op_y_q[k]),
+      .product (product[k])
+    );
+  end
+
+  // ACCUMULATORS
+  assign acc_init = tag_m2_pass2_q ? {24'd0, round2_q} : {9'd0, round1_q};
+
+  for (genvar p = 0; p < 4; p++) begin : g_acc
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_q[p] <= '0;
+      end else if (tag_m2_valid_q && (tag_m2_phase_q == ((p / N_MAC) == 1))) begin
+        acc_q[p] <= (tag_m2_first_q ? acc_init : acc_q[p]) + {{8{product[p % N_MAC][31]}}, product[p % N_MAC]};
+      end
+    end
+  end
+
+  // SCALING
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_q       <= 1'b0;
+      cap_pass2_q <= 1'b0;
+      sq_q        <= 1'b0;
+    end else begin
+      cap_q       <= tag_m2_valid_q && tag_m2_last_q && !kill;
+      cap_pass2_q <= tag_m2_pass2_q;
+      sq_q        <= cap_q && !cap_pass2_q;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      scaled[p] = scale(acc_q[p], cap_pass2_q, tshift_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_q       <= '0;
+      r_q       <= '0;
+      r_ready_q <= 1'b0;
+    end else begin
+      if (cap_q && !cap_pass2_q) begin
+        c_q <= scaled;
+      end
+      if (cap_q && cap_pass2_q) begin
+        r_q <= scaled;
+      end
+
+      if (fit_take) begin
+        r_ready_q <= 1'b0;
+      end else if (cap_q && cap_pass2_q) begin
+        r_ready_q <= 1'b1;
+      end
+    end
+  end
+
+  // REFIT DECISION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_sum_q   <= '0;
+      square_valid_q <= 1'b0;
+    end else begin
+      square_sum_q   <= product[0] + product[1];
+      square_valid_q <= sq_m2_q;
+    end
+  end
+
+  always_comb begin
+    refit_next = !limit_q[41] && ((limit_q[40:32] != 9'd0) || (limit_q[31:0] >= square_sum_q));
+    kill       = square_valid_q && has2_q && !refit_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided_q <= 1'b0;
+      refit_q   <= 1'b0;
+    end else if (fit_take) begin
+      decided_q <= !win_has2;
+      refit_q   <= 1'b0;
+    end else if (square_valid_q && has2_q) begin
+      decided_q <= 1'b1;
+      refit_q   <= refit_next;
+    end
+  end
+
+  // JACOBI STEPS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jac_run_q     <= 1'b0;
+      jac_started_q <= 1'b0;
+      jac_step_q    <= '0;
+      jac_cycle_q   <= '0;
+    end else if (fit_take) begin
+      jac_run_q     <= 1'b0;
+      jac_started_q <= 1'b0;
+      jac_step_q    <= '0;
+      jac_cycle_q   <= '0;
+    end else if (!jac_started_q) begin
+      if (decided_q && refit_q && r_ready_q) begin
+        jac_run_q     <= 1'b1;
+        jac_started_q <= 1'b1;
+      end
+    end else if (jac_run_q) begin
+      if (jac_final_issue) begin
+        jac_run_q <= 1'b0;
+      end
+      if (jac_cycle_q == 3'(JAC_PERIOD - 1)) begin
+        jac_cycle_q <= '0;
+        jac_step_q  <= jac_step_q + 2'd1;
+      end else begin
+        jac_cycle_q <= jac_cycle_q + 3'd1;
+      end
+    end
+  end
+
+  // Pair sum with rs(x, 15), then the subtraction from c and saturation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jac_sum_q       <= '0;
+      jac_c_q         <= '0;
+      jac_sum_index_q <= '0;
+      jac_sum_valid_q <= 1'b0;
+      jac_sum_final_q <= 1'b0;
+    end else begin
+      for (int u = 0; u < PAIRS; u++) begin
+        jac_sum_q[u]       <= 18'(({product[2 * u][31], product[2 * u]} + {product[2 * u + 1][31], product[2 * u + 1]}
+                                   + 33'd16384) >> 15);
+        jac_c_q[u]         <= c_q[jac_m2_index_q[u]];
+        jac_sum_index_q[u] <= jac_m2_index_q[u];
+      end
+      jac_sum_valid_q <= jac_m2_q;
+      jac_sum_final_q <= jac_m2_final_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jac_q <= '0;
+    end else if (cap_q && !cap_pass2_q) begin
+      jac_q <= scaled;
+    end else if (jac_sum_valid_q) begin
+      for (int u = 0; u < PAIRS; u++) begin
+        jac_q[jac_sum_index_q[u]] <= saturate19({{3{jac_c_q[u][15]}}, jac_c_q[u]} - {jac_sum_q[u][17], jac_sum_q[u]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jac_final_q <= 1'b0;
+      jac_done_q  <= 1'b0;
+    end else begin
+      jac_final_q <= jac_sum_valid_q && jac_sum_final_q;
+      if (fit_take) begin
+        jac_done_q <= 1'b0;
+      end else if (jac_final_q) begin
+        jac_done_q <= 1'b1;
+      end
+    end
+  end
+
+  // FINE TIME
+  assign div_first_start = sq_q || jac_final_q;
+
+  lane_divider u_div_first (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (div_first_start),
+    .amplitude (jac_q[0]),
+    .slope     (jac_q[1]),
+    .valid     (div_first_valid),
+    .fine      (div_first_fine),
+    .clamp     (div_first_clamp)
+  );
+
+  lane_divider u_div_second (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (jac_final_q),
+    .amplitude (jac_q[2]),
+    .slope     (jac_q[3]),
+    .valid     (div_second_valid),
+    .fine      (div_second_fine),
+    .clamp     (div_second_clamp)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_started_q <= 1'b0;
+    end else if (fit_take) begin
+      div_started_q <= 1'b0;
+    end else if (sq_q) begin
+      div_started_q <= 1'b1;
+    end
+  end
+
+  // RECORDS
+  always_comb begin
+    record_first  = pulse_record(refit_q, 1'b0, jac_q[0], div_first_fine, div_first_clamp, base1_q);
+    record_second = pulse_record(1'b1, 1'b1, jac_q[2], div_second_fine, div_second_clamp, base2_q);
+    single_ready  = div_started_q && div_first_valid && decided_q && !refit_q;
+    refit_ready   = jac_done_q && div_first_valid && div_second_valid;
+    handshake     = res_valid && res_ready;
+    finish        = handshake && (out_q == OUT_LAST);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_q     <= OUT_WAIT;
+      res_valid <= 1'b0;
+      res_data  <= '0;
+    end else begin
+      case (out_q)
+        OUT_WAIT: begin
+          if (busy_q && (single_ready || refit_ready)) begin
+            res_valid <= 1'b1;
+            res_data  <= record_first;
+            out_q     <= single_ready ? OUT_LAST : OUT_FIRST;
+          end
+        end
+        OUT_FIRST: begin
+          if (handshake) begin
+            res_data <= record_second;
+            out_q    <= OUT_LAST;
+          end
+        end
+        default: begin
+          if (handshake) begin
+            res_valid <= 1'b0;
+            out_q     <= OUT_WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
+  // OWNERSHIP AND FIT TIME
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q         <= 1'b0;
+      idle_q         <= 1'b1;
+      cycle_q        <= '0;
+      fit_max_cycles <= '0;
+    end else begin
+      if (fit_take) begin
+        busy_q  <= 1'b1;
+        idle_q  <= 1'b0;
+        cycle_q <= 10'd1;
+      end else if (finish) begin
+        busy_q <= 1'b0;
+        idle_q <= 1'b1;
+      end else if (busy_q && (cycle_q != 10'h3FF)) begin
+        cycle_q <= cycle_q + 10'd1;
+      end
+
+      if (finish && (cycle_q > fit_max_cycles)) begin
+        fit_max_cycles <= cycle_q;
+      end
+    end
+  end
+
+  assign fit_idle = idle_q;
+
+endmodule
