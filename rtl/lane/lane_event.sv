@@ -1,0 +1,80 @@
+// Four-record event queue in front of the registered evt_valid and evt_ready loop.
+module lane_event (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        res_valid,
+  input  logic [63:0] res_data,
+  output logic        res_ready,
+  input  logic        status_request,
+  input  logic [63:0] status_record,
+  output logic        evt_valid,
+  output logic [63:0] evt_data,
+  input  logic        evt_ready
+);
+
+  logic [63:0] queue [4];
+  logic [1:0]  wr_ptr;
+  logic [1:0]  rd_ptr;
+  logic [2:0]  count;
+  logic        ready_q;
+  logic        status_pending;
+
+  logic        push_result;
+  logic        push_status;
+  logic        push;
+  logic        send;
+
+  // QUEUE
+  // A fitter result has priority, and a pending status record takes the next cycle with room.
+  assign res_ready   = (count != 3'd4);
+  assign push_result = res_valid && res_ready;
+  assign push_status = status_pending && !res_valid && res_ready;
+  assign push        = push_result || push_status;
+  assign send        = ready_q && (count != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        queue[i] <= 64'd0;
+      end
+      wr_ptr <= 2'd0;
+      rd_ptr <= 2'd0;
+      count  <= 3'd0;
+    end else begin
+      if (push) begin
+        queue[wr_ptr] <= push_result ? res_data : status_record;
+        wr_ptr        <= wr_ptr + 2'd1;
+      end
+      if (send) begin
+        rd_ptr <= rd_ptr + 2'd1;
+      end
+      count <= count + {2'd0, push} - {2'd0, send};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_pending <= 1'b0;
+    end else if (status_request) begin
+      status_pending <= 1'b1;
+    end else if (push_status) begin
+      status_pending <= 1'b0;
+    end
+  end
+
+  // PORT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q   <= 1'b0;
+      evt_valid <= 1'b0;
+      evt_data  <= 64'd0;
+    end else begin
+      ready_q   <= evt_ready;
+      evt_valid <= send;
+      if (send) begin
+        evt_data <= queue[rd_ptr];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,388 @@
+// Window capture into the two ring buffers, energy and peak search, and hand-over to the fitter.
+module lane_window (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // SAMPLE STREAM
+  input  logic        pop,
+  input  logic [12:0] y,
+  input  logic        resync,
+  input  logic        tag_member,
+  input  logic        tag_first,
+  input  logic        tag_last,
+  input  logic [7:0]  tag_pos,
+  input  logic [7:0]  open_pre,
+  input  logic [12:0] open_thr,
+  input  logic [8:0]  open_split,
+  input  logic [31:0] open_start,
+  output logic        buffer_ready,
+  output logic [8:0]  fresh_count,
+  output logic        window_busy,    // a window is being written or waits for the fitter
+  output logic        fitter_busy,    // the fitter owns a buffer
+
+  // FITTER
+  output logic        win_valid,
+  output logic        win_buf,
+  output logic [7:0]  win_base,
+  output logic [31:0] win_start,
+  output logic [7:0]  win_pre,
+  output logic [39:0] win_energy,
+  output logic [7:0]  win_q1,
+  output logic [7:0]  win_q2,
+  output logic        win_has2,
+  input  logic        fit_take,
+  input  logic        fit_done,
+  input  logic        fit_rd_en,
+  input  logic [7:0]  fit_rd_addr,
+  output logic [15:0] fit_rd_data
+);
+
+  typedef enum logic [1:0] {
+    FREE,
+    ACTIVE,
+    WAIT,
+    FIT
+  } buffer_state_t;
+
+  buffer_state_t state [2];
+  buffer_state_t state_next [2];
+  logic [1:0]    fit_own;
+  logic          fit_buf;
+  logic [7:0]    fit_base;
+  logic          active_buf;
+  logic          activate;
+
+  logic [7:0]    wr_addr;
+  logic          write_decision;
+  logic          wrapped;             // the entry overwritten next is fresh
+
+  // capture side of the SRAM ports, one cycle ahead
+  logic [1:0]    cap_en;
+  logic          cap_we;
+  logic [7:0]    cap_addr;
+  logic [15:0]   cap_wdata;
+  logic          cap_buf;
+
+  logic [1:0]    sram_en;
+  logic [1:0]    sram_we;
+  logic [7:0]    sram_addr [2];
+  logic [15:0]   sram_rdata [2];
+  logic [7:0]    fit_addr;
+
+  logic [12:0]   raw [2];
+  logic          readback_d1;
+  logic          readback_d2;
+  logic          readback_buf_d1;
+  logic          readback_buf_d2;
+
+  logic [23:0]   new_square;
+  logic          new_wrapped;
+  logic [23:0]   old_square [2];
+  logic [1:0]    old_count;
+  logic [31:0]   energy;
+  logic [31:0]   energy_next;
+
+  logic signed [12:0] y_signed;
+  logic signed [25:0] y_product;
+  logic signed [12:0] old_signed;
+  logic signed [25:0] old_product;
+  logic               old_arrive;
+  logic               consume;
+
+  logic signed [12:0] sample;
+  logic signed [12:0] thr_signed;
+  logic signed [12:0] peak1;
+  logic signed [12:0] peak2;
+  logic [7:0]         pos1;
+  logic [7:0]         pos2;
+  logic               has_peak2;
+  logic signed [12:0] peak1_next;
+  logic signed [12:0] peak2_next;
+  logic [7:0]         pos1_next;
+  logic [7:0]         pos2_next;
+  logic               has_peak2_next;
+  logic               window_end;
+
+  // BUFFER STATES
+  assign buffer_ready = (state[0] == ACTIVE) || (state[1] == ACTIVE);
+  assign active_buf   = (state[1] == ACTIVE);
+  assign window_end   = cap_we && tag_last;
+  assign window_busy  = tag_member || win_valid;
+  assign fitter_busy  = fit_own[0] || fit_own[1];
+
+  always_comb begin
+    state_next = state;
+
+    if (fit_done) begin
+      for (int b = 0; b < 2; b++) begin
+        if (state[b] == FIT) begin
+          state_next[b] = FREE;
+        end
+      end
+    end
+
+    if (fit_take && win_valid) begin
+      state_next[win_buf] = FIT;
+    end
+
+    if (window_end) begin
+      state_next[cap_buf] = WAIT;
+    end
+
+    // a resync aborts a waiting window and counts nothing
+    if (resync) begin
+      for (int b = 0; b < 2; b++) begin
+        if (state_next[b] == WAIT) begin
+          state_next[b] = FREE;
+        end
+      end
+    end
+
+    activate = 1'b0;
+    if ((state_next[0] != ACTIVE) && (state_next[1] != ACTIVE)) begin
+      if (state_next[0] == FREE) begin
+        activate      = 1'b1;
+        state_next[0] = ACTIVE;
+      end else if (state_next[1] == FREE) begin
+        activate      = 1'b1;
+        state_next[1] = ACTIVE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state[0]  <= ACTIVE;
+      state[1]  <= FREE;
+      fit_own   <= 2'b00;
+      win_valid <= 1'b0;
+      fit_buf   <= 1'b0;
+      fit_base  <= 8'd0;
+    end else begin
+      state     <= state_next;
+      fit_own   <= {state_next[1] == FIT, state_next[0] == FIT};
+      win_valid <= (state_next[0] == WAIT) || (state_next[1] == WAIT);
+      if (fit_take && win_valid) begin
+        fit_buf  <= win_buf;
+        fit_base <= win_base;
+      end
+    end
+  end
+
+  // RING WRITE POINTER AND FRESH COUNT
+  assign write_decision = pop && buffer_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr     <= 8'd0;
+      fresh_count <= 9'd0;
+    end else begin
+      if (write_decision) begin
+        wr_addr <= wr_addr + 8'd1;
+      end
+      if (activate || resync) begin
+        fresh_count <= 9'd0;
+      end else if (write_decision && !fresh_count[8]) begin
+        fresh_count <= fresh_count + 9'd1;
+      end
+    end
+  end
+
+  assign wrapped = fresh_count[8];
+
+  // CAPTURE PORT
+  // Every write is followed by a read of the entry two places ahead, in the free cycle that the
+  // release spacing guarantees, to feed the sliding energy sum.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_en      <= 2'b00;
+      cap_we      <= 1'b0;
+      cap_addr    <= 8'd0;
+      cap_wdata   <= 16'd0;
+      cap_buf     <= 1'b0;
+      new_wrapped <= 1'b0;
+    end else if (write_decision) begin
+      cap_en      <= active_buf ? 2'b10 : 2'b01;
+      cap_we      <= 1'b1;
+      cap_addr    <= wr_addr;
+      cap_wdata   <= {{3{y[12]}}, y};
+      cap_buf     <= active_buf;
+      new_wrapped <= wrapped;
+    end else if (cap_we) begin
+      cap_we   <= 1'b0;
+      cap_addr <= cap_addr + 8'd2;
+    end else begin
+      cap_en <= 2'b00;
+    end
+  end
+
+  // SRAM PORTS
+  assign fit_addr = fit_rd_addr + fit_base;
+
+  for (genvar b = 0; b < 2; b++) begin : g_port
+    assign sram_en[b]   = fit_own[b] ? fit_rd_en : cap_en[b];
+    assign sram_we[b]   = cap_we && !fit_own[b];
+    assign sram_addr[b] = fit_own[b] ? fit_addr : cap_addr;
+  end
+
+  sram_sp_256x16 u_buf0 (
+    .clk    (clk),
+    .enable (sram_en[0]),
+    .write  (sram_we[0]),
+    .addr   (sram_addr[0]),
+    .wdata  (cap_wdata),
+    .rdata  (sram_rdata[0])
+  );
+
+  sram_sp_256x16 u_buf1 (
+    .clk    (clk),
+    .enable (sram_en[1]),
+    .write  (sram_we[1]),
+    .addr   (sram_addr[1]),
+    .wdata  (cap_wdata),
+    .rdata  (sram_rdata[1])
+  );
+
+  assign fit_rd_data = fit_buf ? sram_rdata[1] : sram_rdata[0];
+
+  // READ-BACK PIPELINE
+  // Read data goes straight into flops for both buffers; the select follows one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw[0]          <= 13'd0;
+      raw[1]          <= 13'd0;
+      readback_d1     <= 1'b0;
+      readback_d2     <= 1'b0;
+      readback_buf_d1 <= 1'b0;
+      readback_buf_d2 <= 1'b0;
+    end else begin
+      raw[0]          <= sram_rdata[0][12:0];
+      raw[1]          <= sram_rdata[1][12:0];
+      readback_d1     <= (cap_en != 2'b00) && !cap_we;
+      readback_d2     <= readback_d1;
+      readback_buf_d1 <= cap_buf;
+      readback_buf_d2 <= readback_buf_d1;
+    end
+  end
+
+  // SQUARES
+  assign y_signed    = y;
+  assign y_product   = y_signed * y_signed;
+  assign old_signed  = readback_buf_d2 ? raw[1] : raw[0];
+  assign old_product = old_signed * old_signed;
+  assign old_arrive  = readback_d2;
+  assign consume     = cap_we;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_square <= 24'd0;
+    end else begin
+      new_square <= y_product[23:0];
+    end
+  end
+
+  // Squares of overwritten entries queue up in write order. The queue starts with two
+  // placeholder entries because the first writes of a ring never overwrite fresh data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_square[0] <= 24'd0;
+      old_square[1] <= 24'd0;
+      old_count     <= 2'd2;
+    end else begin
+      if (consume) begin
+        old_square[0] <= old_square[1];
+      end
+      if (old_arrive) begin
+        if ((old_count - {1'b0, consume}) == 2'd0) begin
+          old_square[0] <= old_product[23:0];
+        end else begin
+          old_square[1] <= old_product[23:0];
+        end
+      end
+      old_count <= old_count + {1'b0, old_arrive} - {1'b0, consume};
+    end
+  end
+
+  // ENERGY
+  assign energy_next = energy + {8'd0, new_square} - (new_wrapped ? {8'd0, old_square[0]} : 32'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= 32'd0;
+    end else if (activate || resync) begin
+      energy <= 32'd0;
+    end else if (cap_we) begin
+      energy <= energy_next;
+    end
+  end
+
+  // PEAK SEARCH
+  assign sample     = cap_wdata[12:0];
+  assign thr_signed = open_thr;
+
+  always_comb begin
+    peak1_next     = peak1;
+    peak2_next     = peak2;
+    pos1_next      = pos1;
+    pos2_next      = pos2;
+    has_peak2_next = has_peak2;
+    if (tag_first) begin
+      peak1_next     = sample;
+      pos1_next      = tag_pos;
+      peak2_next     = 13'd0;
+      pos2_next      = 8'd0;
+      has_peak2_next = 1'b0;
+    end else if (tag_member) begin
+      if ({1'b0, tag_pos} < open_split) begin
+        if (sample > peak1) begin
+          peak1_next = sample;
+          pos1_next  = tag_pos;
+        end
+      end else if (!has_peak2 || (sample > peak2)) begin
+        peak2_next     = sample;
+        pos2_next      = tag_pos;
+        has_peak2_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak1     <= 13'd0;
+      peak2     <= 13'd0;
+      pos1      <= 8'd0;
+      pos2      <= 8'd0;
+      has_peak2 <= 1'b0;
+    end else begin
+      peak1     <= peak1_next;
+      peak2     <= peak2_next;
+      pos1      <= pos1_next;
+      pos2      <= pos2_next;
+      has_peak2 <= has_peak2_next;
+    end
+  end
+
+  // WINDOW RESULT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_buf    <= 1'b0;
+      win_base   <= 8'd0;
+      win_start  <= 32'd0;
+      win_pre    <= 8'd0;
+      win_energy <= 40'd0;
+      win_q1     <= 8'd0;
+      win_q2     <= 8'd0;
+      win_has2   <= 1'b0;
+    end else if (window_end) begin
+      win_buf    <= cap_buf;
+      win_base   <= cap_addr + 8'd1;
+      win_start  <= open_start;
+      win_pre    <= open_pre;
+      win_energy <= {8'd0, energy_next};
+      win_q1     <= pos1_next;
+      win_q2     <= pos2_next;
+      win_has2   <= has_peak2_next && (peak2_next > thr_signed);
+    end
+  end
+
+endmodule
