@@ -1,0 +1,250 @@
+// Event merger: lane skid buffers, round-robin pick, time of flight and histogram bin.
+module evt_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // LANE PORTS
+  input  logic [3:0]       lane_evt_valid,
+  input  logic [3:0][63:0] lane_evt_data,
+  output logic [3:0]       lane_evt_ready,
+
+  // SETTINGS
+  input  logic [1:0]       evt_ctrl,
+  input  logic [4:0]       hist_shift,
+
+  // T0
+  input  logic             t0_valid,
+  input  logic [31:0]      t0_index,
+  input  logic [3:0]       t0_seq,
+  input  logic             t0_prev_valid,
+  input  logic [31:0]      t0_prev_index,
+  input  logic [3:0]       t0_prev_seq,
+
+  // HISTOGRAM
+  input  logic             hist_ready,
+  output logic [3:0]       hist_inc,         // one bank, by bin[1:0]
+  output logic [7:0]       hist_addr,        // bin[9:2]
+  output logic [15:0]      range_misses,
+
+  // RECORDS TO THE READOUT
+  output logic             rec_valid,
+  output logic             rec_status,
+  output logic [1:0]       rec_lane,
+  output logic [61:0]      rec_data,         // status: lane fields; event: {flags, t0_seq, amplitude, ToF}
+  input  logic             rec_take
+);
+
+  logic [3:0]        in_valid;
+  logic [3:0][63:0]  in_data;
+  logic [3:0]        skid_empty;
+  logic [3:0][63:0]  skid_head;
+  logic [3:0]        skid_pop;
+
+  logic [1:0]        last_lane;
+  logic              pick_found;
+  logic [1:0]        pick_lane;
+
+  logic              s1_valid;
+  logic [1:0]        s1_lane;
+  logic [63:0]       s1_data;
+  logic              s1_status;
+  logic              s1_older;
+  logic [6:0]        unused_since_t0;
+  logic [31:0]       s1_tof_latest;
+  logic [31:0]       s1_tof_prev;
+
+  logic              s2_valid;
+  logic [1:0]        s2_lane;
+  logic [61:0]       s2_data;
+  logic              s2_status;
+  logic              s2_older;
+  logic [31:0]       s2_tof_latest;
+  logic [31:0]       s2_tof_prev;
+  logic              s2_t0_valid;
+  logic              s2_prev_valid;
+  logic [3:0]        s2_t0_seq;
+  logic [3:0]        s2_prev_seq;
+
+  logic [31:0]       tof;
+  logic [5:0]        flags;
+  logic [3:0]        seq;
+  logic              filed_valid;
+  logic [23:0]       bin_full;
+  logic              in_range;
+  logic              to_histogram;
+  logic              to_readout;
+
+  logic              advance3;
+  logic              advance2;
+  logic              advance1;
+
+  // LANE INPUT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 4'd0;
+      in_data  <= '0;
+    end else begin
+      in_valid <= lane_evt_valid;
+      for (int k = 0; k < 4; k++) begin
+        if (lane_evt_valid[k]) begin
+          in_data[k] <= lane_evt_data[k];
+        end
+      end
+    end
+  end
+
+  // SKID BUFFERS
+  for (genvar k = 0; k < 4; k++) begin : g_skid
+    evt_skid u_skid (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (in_valid[k]),
+      .push_data (in_data[k]),
+      .pop       (skid_pop[k]),
+      .head      (skid_head[k]),
+      .empty     (skid_empty[k])
+    );
+  end
+
+  // READY LOOP
+  // Ready is raised only while the buffer and the input register are empty. The loop through the
+  // lane is three registers deep, so at most four records follow, and the buffer holds four.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_evt_ready <= 4'd0;
+    end else begin
+      lane_evt_ready <= skid_empty & ~in_valid;
+    end
+  end
+
+  // ROUND ROBIN
+  always_comb begin
+    pick_found = 1'b0;
+    pick_lane  = last_lane;
+    for (int step = 1; step <= 4; step++) begin
+      if (!pick_found && !skid_empty[2'(last_lane + 2'(step))]) begin
+        pick_found = 1'b1;
+        pick_lane  = 2'(last_lane + 2'(step));
+      end
+    end
+  end
+
+  // PIPELINE ADVANCE
+  assign advance3 = !rec_valid || rec_take;
+  assign advance2 = !s2_valid || advance3;
+  assign advance1 = !s1_valid || advance2;
+
+  always_comb begin
+    skid_pop = 4'd0;
+    if (advance1 && pick_found && hist_ready) begin
+      skid_pop[pick_lane] = 1'b1;
+    end
+  end
+
+  // STAGE 1: PICK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid  <= 1'b0;
+      s1_lane   <= 2'd0;
+      s1_data   <= 64'd0;
+      last_lane <= 2'd3;
+    end else if (advance1) begin
+      s1_valid <= skid_pop != 4'd0;
+      if (skid_pop != 4'd0) begin
+        s1_lane   <= pick_lane;
+        s1_data   <= skid_head[pick_lane];
+        last_lane <= pick_lane;
+      end
+    end
+  end
+
+  assign s1_status     = s1_data[63:62] == 2'b01;
+  assign {s1_older, unused_since_t0, s1_tof_latest} = s1_data[39:0] - {t0_index, 8'd0};
+  assign s1_tof_prev = s1_data[31:0] - 32'({t0_prev_index, 8'd0});
+
+  // STAGE 2: DISTANCE TO BOTH T0
+  // The T0 state is taken here with the distances, so a T0 that lands later cannot split a record.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid      <= 1'b0;
+      s2_lane       <= 2'd0;
+      s2_data       <= 62'd0;
+      s2_status     <= 1'b0;
+      s2_older      <= 1'b0;
+      s2_tof_latest <= 32'd0;
+      s2_tof_prev   <= 32'd0;
+      s2_t0_valid   <= 1'b0;
+      s2_prev_valid <= 1'b0;
+      s2_t0_seq     <= 4'd0;
+      s2_prev_seq   <= 4'd0;
+    end else if (advance2) begin
+      s2_valid      <= s1_valid;
+      s2_lane       <= s1_lane;
+      s2_data       <= s1_data[61:0];
+      s2_status     <= s1_status;
+      s2_older      <= s1_older;
+      s2_tof_latest <= s1_tof_latest;
+      s2_tof_prev   <= s1_tof_prev;
+      s2_t0_valid   <= t0_valid;
+      s2_prev_valid <= t0_prev_valid;
+      s2_t0_seq     <= t0_seq;
+      s2_prev_seq   <= t0_prev_seq;
+    end
+  end
+
+  // T0 CHOICE AND BIN
+  always_comb begin
+    flags = {2'b00, s2_data[59:56]};
+    if (s2_t0_valid && s2_older) begin
+      tof         = s2_tof_prev;
+      seq         = s2_prev_seq;
+      filed_valid = s2_prev_valid;
+      flags[5]    = 1'b1;
+    end else begin
+      tof         = s2_tof_latest;
+      seq         = s2_t0_seq;
+      filed_valid = s2_t0_valid;
+    end
+    flags[4] = !filed_valid;
+  end
+
+  assign bin_full     = tof[31:8] >> hist_shift;
+  assign in_range     = bin_full[23:10] == 14'd0;
+  assign to_histogram = s2_valid && !s2_status && evt_ctrl[1] && filed_valid;
+  assign to_readout   = s2_valid && (s2_status || evt_ctrl[0]);
+
+  // STAGE 3: ROUTING
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_inc   <= 4'd0;
+      hist_addr  <= 8'd0;
+      rec_valid  <= 1'b0;
+      rec_status <= 1'b0;
+      rec_lane   <= 2'd0;
+      rec_data   <= 62'd0;
+    end else begin
+      hist_inc <= 4'd0;
+      if (advance3) begin
+        rec_valid <= to_readout;
+        if (to_histogram && in_range) begin
+          hist_inc[bin_full[1:0]] <= 1'b1;
+          hist_addr               <= bin_full[9:2];
+        end
+        if (to_readout) begin
+          rec_status <= s2_status;
+          rec_lane   <= s2_lane;
+          rec_data   <= s2_status ? s2_data : {4'd0, flags, seq, s2_data[55:40], tof};
+        end
+      end
+    end
+  end
+
+  // RANGE MISSES
+  saturating_counter u_range_misses (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .count (advance3 && to_histogram && !in_range),
+    .value (range_misses)
+  );
+
+endmodule

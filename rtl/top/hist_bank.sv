@@ -1,0 +1,166 @@
+// One histogram bank: 256 bins in a two-port SRAM, one increment or dump read per cycle.
+module hist_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        ready,           // the bins have been cleared since reset
+
+  // INCREMENT
+  input  logic        inc_valid,
+  input  logic [7:0]  inc_addr,
+
+  // DUMP READ AND CLEAR
+  input  logic        dump_valid,
+  input  logic [7:0]  dump_addr,
+  output logic        dump_accept,
+  output logic        dump_rvalid,
+  output logic [7:0]  dump_raddr,
+  output logic [31:0] dump_rdata
+);
+
+  logic        clearing;
+  logic [7:0]  clear_addr;
+
+  logic        read;
+  logic [7:0]  read_addr;
+
+  logic        s1_valid;
+  logic        s1_inc;
+  logic        s1_dump;
+  logic [7:0]  s1_addr;
+
+  logic        s2_valid;
+  logic        s2_inc;
+  logic        s2_dump;
+  logic [7:0]  s2_addr;
+  logic [31:0] s2_rdata;        // SRAM read data, no logic in front
+  logic        s2_hit_last;
+  logic        s2_hit_older;
+
+  logic        last_valid;      // written at the end of the previous cycle
+  logic [7:0]  last_addr;
+  logic [31:0] last_data;
+  logic [31:0] older_data;      // written two cycles ago
+
+  logic [31:0] sram_rdata;
+  logic [31:0] count;
+  logic [31:0] count_next;
+  logic        write;
+  logic [7:0]  write_addr;
+  logic [31:0] write_data;
+
+  // CLEAR AFTER RESET
+  // The SRAM powers up with random contents, so every bin is written to zero before the bank takes work.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing   <= 1'b1;
+      clear_addr <= 8'd0;
+    end else if (clearing) begin
+      clear_addr <= clear_addr + 8'd1;
+      if (clear_addr == 8'hFF) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  assign ready = !clearing;
+
+  // STAGE 0: READ ON PORT B
+  // A dump read waits for a cycle without an increment, or joins an increment of the same bin.
+  assign dump_accept = dump_valid && !clearing && (!inc_valid || inc_addr == dump_addr);
+  assign read        = inc_valid || dump_accept;
+  assign read_addr   = inc_valid ? inc_addr : dump_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_inc   <= 1'b0;
+      s1_dump  <= 1'b0;
+      s1_addr  <= 8'd0;
+    end else begin
+      s1_valid <= read;
+      s1_inc   <= inc_valid;
+      s1_dump  <= dump_accept;
+      s1_addr  <= read_addr;
+    end
+  end
+
+  // STAGE 1: READ DATA INTO A FLOP
+  // The forward selects are decided here from addresses, so stage 2 has only a mux and the add.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid     <= 1'b0;
+      s2_inc       <= 1'b0;
+      s2_dump      <= 1'b0;
+      s2_addr      <= 8'd0;
+      s2_rdata     <= 32'd0;
+      s2_hit_last  <= 1'b0;
+      s2_hit_older <= 1'b0;
+    end else begin
+      s2_valid     <= s1_valid;
+      s2_inc       <= s1_inc;
+      s2_dump      <= s1_dump;
+      s2_addr      <= s1_addr;
+      s2_rdata     <= sram_rdata;
+      s2_hit_last  <= s2_valid && s2_addr == s1_addr;
+      s2_hit_older <= last_valid && last_addr == s1_addr;
+    end
+  end
+
+  // STAGE 2: FORWARD, ADD ONE, WRITE ON PORT A
+  // Both older operations on the bin are still in flight when this one read the SRAM: the last one
+  // wrote after the read, the one before wrote on the read's own edge.
+  always_comb begin
+    if (s2_hit_last) begin
+      count = last_data;
+    end else if (s2_hit_older) begin
+      count = older_data;
+    end else begin
+      count = s2_rdata;
+    end
+  end
+
+  assign count_next = count + {31'd0, s2_inc && count != 32'hFFFF_FFFF};
+
+  assign write      = clearing || s2_valid;
+  assign write_addr = clearing ? clear_addr : s2_addr;
+  assign write_data = (clearing || s2_dump) ? 32'd0 : count_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid  <= 1'b0;
+      last_addr   <= 8'd0;
+      last_data   <= 32'd0;
+      older_data  <= 32'd0;
+    end else begin
+      last_valid  <= s2_valid;
+      last_addr   <= s2_addr;
+      last_data   <= write_data;
+      older_data  <= last_data;
+    end
+  end
+
+  // DUMP DATA
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_rvalid <= 1'b0;
+      dump_raddr  <= 8'd0;
+      dump_rdata  <= 32'd0;
+    end else begin
+      dump_rvalid <= s2_valid && s2_dump;
+      dump_raddr  <= s2_addr;
+      dump_rdata  <= count_next;
+    end
+  end
+
+  // SRAM
+  sram_dp_256x32 u_sram (
+    .clk        (clk),
+    .write      (write),
+    .write_addr (write_addr),
+    .wdata      (write_data),
+    .read       (read),
+    .read_addr  (read_addr),
+    .rdata      (sram_rdata)
+  );
+
+endmodule

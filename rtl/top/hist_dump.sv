@@ -1,0 +1,109 @@
+// Histogram dump sequencer: reads and clears one chunk of 16 bins at a time into a chunk buffer.
+module hist_dump (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             dump_request,
+
+  // BANKS
+  output logic [3:0]       read_valid,
+  output logic [3:0][7:0]  read_addr,
+  input  logic [3:0]       read_accept,
+  input  logic [3:0]       return_valid,
+  input  logic [3:0][7:0]  return_addr,
+  input  logic [3:0][31:0] return_data,
+
+  // CHUNK TO THE FORMATTER
+  output logic             chunk_ready,
+  output logic [5:0]       chunk_index,
+  input  logic [4:0]       word_select,    // count[31:16] of bin n is word 2n, count[15:0] word 2n+1
+  output logic [15:0]      word,
+  input  logic             chunk_sent
+);
+
+  logic              active;
+  logic              filling;
+  logic [3:0][2:0]   issued;     // reads issued to each bank for this chunk, 0 to 4
+  logic [4:0]        received;
+  logic [2:0]        returns;
+  logic [15:0][31:0] chunk;
+  logic [31:0]       bin_count;
+
+  // READ REQUESTS
+  // Bank k holds bins 4a+k, so chunk c needs addresses 4c to 4c+3 from every bank.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      read_valid[k] = filling && !issued[k][2];
+      read_addr[k]  = {chunk_index, issued[k][1:0]};
+    end
+  end
+
+  always_comb begin
+    returns = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      returns = returns + {2'd0, return_valid[k]};
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      filling     <= 1'b0;
+      chunk_index <= 6'd0;
+      issued      <= '0;
+      received    <= 5'd0;
+      chunk_ready <= 1'b0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (read_valid[k] && read_accept[k]) begin
+          issued[k] <= issued[k] + 3'd1;
+        end
+      end
+
+      if (filling) begin
+        received <= received + {2'd0, returns};
+        if (received + {2'd0, returns} == 5'd16) begin
+          filling     <= 1'b0;
+          chunk_ready <= 1'b1;
+        end
+      end
+
+      if (dump_request && !active) begin
+        active      <= 1'b1;
+        filling     <= 1'b1;
+        chunk_index <= 6'd0;
+        issued      <= '0;
+        received    <= 5'd0;
+      end
+
+      if (chunk_sent) begin
+        chunk_ready <= 1'b0;
+        if (chunk_index == 6'd63) begin
+          active <= 1'b0;
+        end else begin
+          chunk_index <= chunk_index + 6'd1;
+          filling     <= 1'b1;
+          issued      <= '0;
+          received    <= 5'd0;
+        end
+      end
+    end
+  end
+
+  // CHUNK BUFFER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (return_valid[k]) begin
+          chunk[{return_addr[k][1:0], 2'(k)}] <= return_data[k];
+        end
+      end
+    end
+  end
+
+  assign bin_count = chunk[word_select[4:1]];
+  assign word      = word_select[0] ? bin_count[15:0] : bin_count[31:16];
+
+endmodule
