@@ -390,9 +390,6 @@ class Top:
         self.latest, self.latest_valid = index & MASK32, True
         self.t0_count += 1
 
-    def t0_packet(self, release_count, wait):
-        self.t0(t0_index(release_count, wait))
-
     def resync(self):
         self.latest_valid = False
         self.previous_valid = False

@@ -33,9 +33,9 @@ def slope(x):
     return (math.exp(-x / RISE) / RISE - (1 - math.exp(-x / RISE)) / DECAY) * math.exp(-x / DECAY)
 
 
-def make_template(tshift=TSHIFT):
-    raw_t = [shape(j - ONSET) for j in range(dpp.WINDOW)]
-    raw_d = [-slope(j - ONSET) for j in range(dpp.WINDOW)]
+def make_template(tshift=TSHIFT, onset=ONSET):
+    raw_t = [shape(j - onset) for j in range(dpp.WINDOW)]
+    raw_d = [-slope(j - onset) for j in range(dpp.WINDOW)]
     scale_t = math.sqrt(2 ** tshift / sum(v * v for v in raw_t))
     scale_d = math.sqrt(2 ** tshift / sum(v * v for v in raw_d))
     return [(round(t * scale_t), round(d * scale_d)) for t, d in zip(raw_t, raw_d)]
@@ -47,9 +47,9 @@ def peak_to_scale(peak):
 
 # ADC STREAMS
 
-def adc_stream(length, pulses, rng, baseline=BASELINE, gain=1.0, spikes=()):
+def adc_stream(length, pulses, rng, baseline=BASELINE, gain=1.0, spikes=(), wander=0.0):
     """12-bit samples with a frame flag on every 64th, as (frame, value) pairs."""
-    analog = [baseline + rng.gauss(0, NOISE) for _ in range(length)]
+    analog = [baseline + wander * math.sin(n / 700) + rng.gauss(0, NOISE) for n in range(length)]
     for onset, peak in pulses:
         scale = peak_to_scale(peak) * gain
         first = max(0, int(math.floor(onset)))
@@ -233,6 +233,40 @@ def lane_clamp(template):
     summary("lane_clamp", windows)
 
 
+def lane_registers():
+    rng = random.Random(6)
+    pulses = [(100.3, 800.0)]
+    for k in range(20):
+        onset = 400 + 420 * k + 127.5 + rng.uniform(-0.5, 0.2)
+        pulses.append((onset, rng.uniform(400, 1600)))
+        if k % 2:
+            pulses.append((onset + rng.randint(3, 20) + rng.random(), rng.uniform(700, 1500)))
+    stream = adc_stream(9216, pulses, rng)
+    writes = [reg(0, 0x1, 60), reg(0, 0x2, 200), reg(0, 0x5, 0), reg(0, 0x3, 2000000), reg(0, 0x0, 0xF1)]
+
+    # PRETRIG 200 acts as 128, so the template is aligned for 128
+    windows = write_lane_case("lane_registers", stream, writes, make_template(16, 127.5))
+    assert windows[0].lost and all(w.position == 128 and not w.lost for w in windows[1:])
+    assert any(w.refit for w in windows) and any(not w.refit for w in windows[1:])
+    summary("lane_registers", windows)
+
+
+def lane_baseline():
+    rng = random.Random(7)
+    pulses = []
+    position = 200
+    while position < 8000:
+        pulses.append((position - 0.5 + rng.uniform(0, 0.7), rng.uniform(300, 1500)))
+        position += rng.randint(260, 600)
+    stream = adc_stream(8192, pulses, rng, BASELINE + 300, wander=40.0)
+    writes = [reg(0, 0x1, 50), reg(0, 0x2, 0), reg(0, 0x0, 0x01)]
+
+    # PRETRIG 0 and bl_shift 0, which acts as 2, under a wandering baseline
+    windows = write_lane_case("lane_baseline", stream, writes, make_template(16, -0.5))
+    assert all(not w.lost for w in windows) and len(windows) == len(pulses)
+    summary("lane_baseline", windows)
+
+
 def chip_four(template):
     rng = random.Random(5)
     length = 16384
@@ -246,9 +280,9 @@ def chip_four(template):
         onset = trigger - 0.5 + rng.random()
         arrivals.append((onset, rng.uniform(700, 1600)))
         if trigger in doubles:
-            arrivals.append((onset + rng.randint(18, 30) + rng.random(), rng.uniform(600, 1400)))
+            arrivals.append((onset + rng.randint(18, 30) + rng.random(), rng.uniform(1000, 1600)))
 
-    writes = [reg(0xE, 0x3, 4000000), reg(0xE, 0x0, CTRL_RUN), reg(0xF, 0x0, 2)]
+    writes = [reg(0xE, 0x3, 2500000), reg(0xE, 0x0, CTRL_RUN), reg(0xF, 0x0, 2)]
     regs = apply_regs(writes)
     folder = case_folder("chip_four")
     write_file(folder, "template.hex", [dpp.template_word(t, d) for t, d in template], 8, counted=False)
@@ -265,6 +299,7 @@ def chip_four(template):
         write_file(folder, "adc%d.hex" % lane, [(f << 12) | v for f, v in stream], 4)
         write_lane_results(folder, str(lane), windows)
         assert [w.start for w in windows] == [w.start for w in results[0]]
+        assert [w.refit for w in windows] == [min(abs(w.trigger - d) for d in doubles) <= 1 for w in windows]
 
     # events in order of the end of their window, T0 latched when its check nibble reaches the core
     top = dpp.Top()
@@ -289,6 +324,7 @@ def chip_four(template):
 
     write_file(folder, "events.hex", events, 16)
     write_file(folder, "hist.hex", top.bins, 8, counted=False)
+    write_file(folder, "dump.hex", top.dump(), 4, counted=False)
     write_params(folder, range_misses=top.range_misses)
 
     flags = 0
@@ -340,6 +376,8 @@ def main():
     lane_refit_loop()
     lane_saturation(template)
     lane_clamp(template)
+    lane_registers()
+    lane_baseline()
     chip_four(template)
     packets(template)
 

@@ -98,6 +98,21 @@ class Records(unittest.TestCase):
                          (1 << 62) | (1 << 46) | (2 << 30) | (65535 << 14) | (1023 << 4) | 0b101)
 
 
+    def test_status_words(self):
+        self.assertEqual(dpp.lane_status_words(3, 7, 0, 70000, 555, False, True, True),
+                         [0x3300, 7, 0, 65535, 555, 0b011])
+        self.assertEqual(dpp.top_status_words(8, 1, 2, 16), [0x4000, 8, 1, 2, 16])
+
+    def test_dump(self):
+        top = dpp.Top()
+        top.bins[17] = 0x12345678
+        words = top.dump()
+        self.assertEqual(len(words), 64 * 33)
+        self.assertEqual(words[33:36], [0x2010, 0, 0])
+        self.assertEqual(words[36:38], [0x1234, 0x5678])
+        self.assertEqual(top.bins[17], 0)
+
+
 class Lane(unittest.TestCase):
     def test_single_window(self):
         template = [(0, 0)] * 256
@@ -113,6 +128,23 @@ class Lane(unittest.TestCase):
         self.assertEqual([(w.start, w.lost) for w in windows], [(989, True), (1284, False)])
         self.assertEqual(windows[1].residual, 0)
         self.assertEqual(windows[1].pulses, [dpp.Pulse(252, 1300 * 256, 0)])
+
+    def test_baseline_freeze(self):
+        template = [(0, 0)] * 256
+        template[2] = (1, 0)
+        regs = dpp.LaneRegs()
+        regs.write(0x2, 2)
+        regs.write(0x4, 0)
+        regs.write(0x0, 0x41)
+        samples = [2048] + [2050] * 300
+        samples[7] = 2300
+
+        # y is 2 up to index 5, 1 at index 6, and B stays at 8391236 from index 7 on
+        window = dpp.run_lane(samples, regs, template)[0]
+        self.assertEqual((window.start, window.lost), (5, False))
+        self.assertEqual((window.energy, window.residual), (63259, 258))
+        self.assertEqual((window.q1, window.q2, window.m2, window.separation), (2, 18, 1, 16))
+        self.assertEqual(window.pulses, [dpp.Pulse(251, 7 * 256, 0)])
 
 
 if __name__ == "__main__":
