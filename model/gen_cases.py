@@ -201,15 +201,15 @@ def lane_saturation(template):
 
 def lane_clamp(template):
     rng = random.Random(4)
-    stream = adc_stream(6656, [], rng)
+    stream = adc_stream(8192, [], rng)
     analog = [list(s) for s in stream]
 
     def add(n, counts):
         analog[n][1] = max(0, min(4095, analog[n][1] + round(counts)))
 
-    # spike on a negative lobe, small spike, large spike, small second peak
+    # spike on a negative lobe, small spike, large spike, small second peak, ringing
     for k in range(5):
-        trigger = 300 + 1250 * k + 16
+        trigger = 300 + 1500 * k + 16
         add(trigger, 150 + 20 * k)
         for n in range(1, 60):
             add(trigger + n, -(300 + 40 * k) * shape(n - 0.2))
@@ -222,13 +222,20 @@ def lane_clamp(template):
         for n in range(0, 80):
             add(pair + n, 1200 * shape(n + 0.5) / 0.64)
         add(pair + 44 + k, 110)
+
+        ringing = trigger + 1200
+        add(ringing, 150)
+        add(ringing + 1, -2000 - 50 * k)
+        for n in range(3, 25):
+            add(ringing + n, 300)
     stream = [tuple(s) for s in analog]
     writes = [reg(0, 0x5, 40), reg(0, 0x3, 0), reg(0, 0x0, CTRL_RUN)]
 
     windows = write_lane_case("lane_clamp", stream, writes, template)
     pulses = dpp.lane_pulses(windows)
-    assert len(windows) == 20 and any(p.amplitude < 0 for p in pulses) and any(p.amplitude == 0 for p in pulses)
-    assert any(p.amplitude > 0 and p.flags & dpp.FLAG_CLAMPED for p in pulses)
+    assert len(windows) == 25 and any(p.amplitude < 0 for p in pulses) and any(p.amplitude == 0 for p in pulses)
+    assert any(p.amplitude > 0 and p.flags & dpp.FLAG_CLAMPED and p.time & 0xFF == 0x01 for p in pulses)
+    assert any(p.amplitude > 0 and p.flags & dpp.FLAG_CLAMPED and p.time & 0xFF == 0xFF for p in pulses)
     assert any(p.flags & dpp.FLAG_SECOND and p.flags & dpp.FLAG_CLAMPED for p in pulses)
     summary("lane_clamp", windows)
 
