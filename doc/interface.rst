@@ -243,6 +243,11 @@ Registers are written by register-write packets and cannot be read back. Their v
      - [7:0]
      - 16
      - distance from the trigger sample to the start of the second-peak search, at least 1; 0 acts as 1
+   * - 0x6
+     - ``DT_SCALE``
+     - [15:0]
+     - 256
+     - fine-time scale, 256 times the ratio of the template's norm to its derivative term's norm, so that the fine time comes out in 1/256 sample
    * - 0xF
      - ``STATUS``
      - none
@@ -281,7 +286,7 @@ Registers are written by register-write packets and cannot be read back. Their v
 Template words
 ~~~~~~~~~~~~~~
 
-A template word holds the template ``t`` in bits [31:16] and the derivative term ``d`` in bits [15:0], both signed. Word ``j`` is the template value at window position ``j``, aligned so that a pulse whose first sample above threshold is at position ``PRETRIG`` matches it. ``d`` is the negative time derivative of ``t`` in the same units per sample, so that a pulse that arrives later than the template gives a positive fine time. A template-write packet writes the same word into both template SRAMs of each selected lane.
+A template word holds the template ``t`` in bits [31:16] and the derivative term ``d`` in bits [15:0], both signed. Word ``j`` is the template value at window position ``j``, aligned so that a pulse whose first sample above threshold is at position ``PRETRIG`` matches it. ``d`` is the negative time derivative of ``t``, scaled like ``t`` to a sum of squares of ``2^TSHIFT``, so that a pulse that arrives later than the template gives a positive fine time. ``DT_SCALE`` carries the ratio of the two scalings. A template-write packet writes the same word into both template SRAMs of each selected lane.
 
 A template load is the words 0 to 255 written in order. A write of word 0 starts a load and marks the template invalid. The template becomes valid when word 255 is written as the next word of an unbroken sequence. A write whose index is not the next one expected breaks the load, and the template stays invalid until a complete load. While the template is invalid the trigger does not fire.
 
@@ -387,7 +392,7 @@ Outcomes where requests meet
    * - Template write while the lane is not idle
      - The write is dropped and counted. The lane is idle when ``trig_en`` is 0, no window is open or waiting for the fitter, and the fitter has no window.
    * - Register write during a fit
-     - ``TSHIFT`` and ``RESID_THR`` are taken by the fitter at the hand-over of each window, so a window uses one value of each. ``TRIG_THR``, ``PRETRIG`` and ``SEP_MIN`` are taken when a window opens.
+     - ``TSHIFT``, ``RESID_THR`` and ``DT_SCALE`` are taken by the fitter at the hand-over of each window, so a window uses one value of each. ``TRIG_THR``, ``PRETRIG`` and ``SEP_MIN`` are taken when a window opens.
    * - T0 packet and an event in flight
      - An event is filed against the T0 whose sample index is not later than the event's time; older events go to the previous T0 with flag 5.
    * - T0 behind another packet

@@ -81,7 +81,7 @@ The two-pulse solve starts from ``c1 = sat16(rs(C1, T))``, ``c2 = sat16(rs(C2, T
 
 The first pulse has amplitude ``a1`` and time ``(S + P) * 256 + f(a1, b1)`` and is written first. The second has amplitude ``a2`` and time ``(S + P + s) * 256 + f(a2, b2)``.
 
-The fine time ``f(a, b)`` is 0 with the clamp flag when ``a <= 0``. Otherwise it is ``trunc(256 * b / a)`` (rounded toward zero), limited to -255 .. 255, with the clamp flag when it was limited. The saturation flag of a pulse is set when its final amplitude is -32,768 or 32,767. Times are taken modulo 2^40.
+The fine time ``f(a, b)`` is 0 with the clamp flag when ``a <= 0``. Otherwise it is ``trunc(b * DT_SCALE / a)`` (rounded toward zero), limited to -255 .. 255, with the clamp flag when it was limited. ``DT_SCALE`` is the register taken at the hand-over, and the product ``b * DT_SCALE`` is exact (32 bits signed). The saturation flag of a pulse is set when its final amplitude is -32,768 or 32,767. Times are taken modulo 2^40.
 
 ``N_MAC`` multiply-accumulate units (16x16 signed multipliers in two pipeline stages, 40-bit accumulators) share the four products of each sweep position. A sweep takes ``ceil(4 / N_MAC)`` cycles per position. The solves and divisions reuse the same multipliers or small dedicated units, as the RTL chooses, within the cycle budget below.
 
