@@ -13,38 +13,40 @@ module lane_divider (
   logic        active_q;
   logic [2:0]  step_q;
   logic [14:0] divisor_q;
-  logic [15:0] remainder_q;
+  logic [16:0] triple_q;     // three times the divisor
+  logic [14:0] remainder_q;
   logic [7:0]  quotient_q;
   logic        negative_q;
-  logic        zero_q;      // amplitude not positive
-  logic        over_q;      // |slope| >= amplitude, the quotient exceeds 255
+  logic        zero_q;       // amplitude not positive
+  logic        over_q;       // |slope| >= amplitude, the quotient exceeds 255
 
   logic        positive;
-  logic [16:0] magnitude;
+  logic [14:0] magnitude;
+  logic [16:0] sum;
   logic        over;
-  logic [16:0] shifted_first;
-  logic        take_first;
-  logic [15:0] remainder_first;
-  logic [16:0] shifted_second;
-  logic        take_second;
-  logic [15:0] remainder_second;
+  logic [16:0] shifted;
+  // Only the sign and the low 15 bits of each trial difference are used.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [17:0] minus_one;
+  logic [17:0] minus_two;
+  logic [17:0] minus_three;
+  // verilator lint_on UNUSEDSIGNAL
 
   // START CHECKS
+  // |b| >= a is taken from b + a or b - a so that it does not wait for the negation.
   always_comb begin
-    positive = !amplitude[15] && (amplitude != 16'd0);
-    magnitude = slope[15] ? (17'd0 - {slope[15], slope}) : {1'b0, slope};
-    over = magnitude >= {1'b0, amplitude};
+    positive  = !amplitude[15] && (amplitude != 16'd0);
+    magnitude = slope[15] ? 15'(16'd0 - slope) : slope[14:0];
+    sum       = {slope[15], slope} + {1'b0, amplitude};
+    over      = slope[15] ? (sum[16] || (sum == 17'd0)) : (slope >= amplitude);
   end
 
-  // TWO RESTORING STEPS
+  // RADIX-4 STEP
   always_comb begin
-    shifted_first = {remainder_q, 1'b0};
-    take_first = shifted_first >= {2'b00, divisor_q};
-    remainder_first = take_first ? 16'(shifted_first - {2'b00, divisor_q}) : shifted_first[15:0];
-
-    shifted_second = {remainder_first, 1'b0};
-    take_second = shifted_second >= {2'b00, divisor_q};
-    remainder_second = take_second ? 16'(shifted_second - {2'b00, divisor_q}) : shifted_second[15:0];
+    shifted     = {remainder_q, 2'b00};
+    minus_one   = {1'b0, shifted} - {3'b000, divisor_q};
+    minus_two   = {1'b0, shifted} - {2'b00, divisor_q, 1'b0};
+    minus_three = {1'b0, shifted} - {1'b0, triple_q};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,6 +54,7 @@ module lane_divider (
       active_q    <= 1'b0;
       step_q      <= '0;
       divisor_q   <= '0;
+      triple_q    <= '0;
       remainder_q <= '0;
       quotient_q  <= '0;
       negative_q  <= 1'b0;
@@ -64,7 +67,8 @@ module lane_divider (
       active_q    <= 1'b1;
       step_q      <= 3'd4;
       divisor_q   <= amplitude[14:0];
-      remainder_q <= (positive && !over) ? magnitude[15:0] : 16'd0;
+      triple_q    <= {2'b00, amplitude[14:0]} + {1'b0, amplitude[14:0], 1'b0};
+      remainder_q <= (positive && !over) ? magnitude : 15'd0;
       quotient_q  <= '0;
       negative_q  <= slope[15];
       zero_q      <= !positive;
@@ -72,9 +76,20 @@ module lane_divider (
       valid       <= 1'b0;
     end else if (active_q) begin
       if (step_q != 3'd0) begin
-        remainder_q <= remainder_second;
-        quotient_q  <= {quotient_q[5:0], take_first, take_second};
-        step_q      <= step_q - 3'd1;
+        step_q <= step_q - 3'd1;
+        if (!minus_three[17]) begin
+          remainder_q <= minus_three[14:0];
+          quotient_q  <= {quotient_q[5:0], 2'd3};
+        end else if (!minus_two[17]) begin
+          remainder_q <= minus_two[14:0];
+          quotient_q  <= {quotient_q[5:0], 2'd2};
+        end else if (!minus_one[17]) begin
+          remainder_q <= minus_one[14:0];
+          quotient_q  <= {quotient_q[5:0], 2'd1};
+        end else begin
+          remainder_q <= shifted[14:0];
+          quotient_q  <= {quotient_q[5:0], 2'd0};
+        end
       end else begin
         active_q <= 1'b0;
         valid    <= 1'b1;
@@ -82,7 +97,7 @@ module lane_divider (
         if (zero_q) begin
           fine <= 9'd0;
         end else if (over_q) begin
-          fine <= negative_q ? -9'sd255 : 9'sd255;
+          fine <= negative_q ? 9'h101 : 9'h0FF;
         end else begin
           fine <= negative_q ? (9'd0 - {1'b0, quotient_q}) : {1'b0, quotient_q};
         end

@@ -60,11 +60,16 @@ module lane_fitter #(
   logic [4:0]  tshift_q;
   logic        has2_q;
   logic [7:0]  sep_q;           // s, the second peak's distance
+  logic [31:0] start_q;
+  logic [7:0]  pre_q;
   logic [31:0] base1_q;         // S + P
   logic [31:0] base2_q;         // S + P + s
   logic [30:0] round1_q;        // rounding half of rs(C, T)
   logic [15:0] round2_q;        // rounding half of rs(O, T - 15)
   logic [41:0] limit_q;         // E - RESID_THR - 1, then shifted right by T
+  logic [31:0] limit_thr_q;     // RESID_THR inverted
+  logic        limit_carry_q;
+  logic [1:0]  limit_add_q;     // halves of the subtraction still to do
   logic [4:0]  limit_count_q;
 
   // SEQUENCER
@@ -73,7 +78,6 @@ module lane_fitter #(
   logic        phase_q;
   logic        first_q;
   logic [2:0]  pass2_count_q;
-  logic        bubble_done_q;
 
   logic        kill;
   logic        stall;
@@ -155,13 +159,23 @@ module lane_fitter #(
   logic [N_MAC-1:0][15:0] op_x;
   logic [N_MAC-1:0][15:0] op_y;
   logic [N_MAC-1:0][31:0] product;
-  logic [3:0][39:0]       acc_q;
-  logic [39:0]            acc_init;
+  logic        tag_a_valid_q;
+  logic        tag_a_pass2_q;
+  logic        tag_a_phase_q;
+  logic        tag_a_first_q;
+  logic        tag_a_last_q;
+  logic [3:0][19:0]       acc_low_q;
+  logic [3:0]             acc_carry_q;
+  logic [3:0][19:0]       acc_part_q;   // upper product bits waiting for the high half
+  logic [3:0][19:0]       acc_high_q;
+  logic [19:0]            acc_init;
+  logic [19:0]            acc_init_high;
 
   // SCALED SUMS AND SOLVE STATE
   logic                   cap_q;
+  logic                   cap_second_q;
   logic                   cap_pass2_q;
-  logic [3:0][15:0]       scaled;
+  logic [1:0][15:0]       scaled;
   logic [3:0][15:0]       c_q;        // c1 .. c4, a = c1 and b = c2
   logic [3:0][15:0]       r_q;        // r1 .. r4
   logic [3:0][15:0]       jac_q;      // a1, b1, a2, b2
@@ -238,14 +252,16 @@ module lane_fitter #(
       tshift_q <= '0;
       has2_q   <= 1'b0;
       sep_q    <= '0;
-      base1_q  <= '0;
+      start_q  <= '0;
+      pre_q    <= '0;
       round1_q <= '0;
       round2_q <= '0;
     end else if (fit_take) begin
       tshift_q <= tshift;
       has2_q   <= win_has2;
       sep_q    <= win_has2 ? (win_q2 - win_q1) : 8'd0;
-      base1_q  <= win_start + {24'd0, win_pre};
+      start_q  <= win_start;
+      pre_q    <= win_pre;
       round1_q <= (tshift == 5'd0) ? 31'd0 : (31'd1 << (tshift - 5'd1));
       round2_q <= (tshift >= 5'd16) ? (16'd1 << (tshift - 5'd16)) : 16'd0;
     end
@@ -253,21 +269,35 @@ module lane_fitter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      base1_q <= '0;
       base2_q <= '0;
     end else begin
+      base1_q <= start_q + {24'd0, pre_q};
       base2_q <= base1_q + {24'd0, sep_q};
     end
   end
 
   // Q > RESID_THR is tested as (E - RESID_THR - 1) >> T >= a*a + b*b, which is exact because
-  // (a*a + b*b) * 2^T is a multiple of 2^T, and needs no 64-bit datapath.
+  // (a*a + b*b) * 2^T is a multiple of 2^T, and needs no 64-bit datapath. The subtraction
+  // is done in two halves and the shift one bit per cycle, long before pass 1 ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_q       <= '0;
+      limit_thr_q   <= '0;
+      limit_carry_q <= 1'b0;
+      limit_add_q   <= '0;
       limit_count_q <= '0;
     end else if (fit_take) begin
-      limit_q       <= {2'b00, win_energy} + {10'h3FF, ~resid_thr};
+      limit_q       <= {2'b00, win_energy};
+      limit_thr_q   <= ~resid_thr;
+      limit_add_q   <= 2'd2;
       limit_count_q <= tshift;
+    end else if (limit_add_q == 2'd2) begin
+      {limit_carry_q, limit_q[20:0]} <= {1'b0, limit_q[20:0]} + {1'b0, limit_thr_q[20:0]};
+      limit_add_q                    <= 2'd1;
+    end else if (limit_add_q == 2'd1) begin
+      limit_q[41:21] <= limit_q[41:21] + {10'h3FF, limit_thr_q[31:21]} + {20'd0, limit_carry_q};
+      limit_add_q    <= 2'd0;
     end else if (limit_count_q != 5'd0) begin
       limit_q       <= {limit_q[41], limit_q[41:1]};
       limit_count_q <= limit_count_q - 5'd1;
@@ -275,10 +305,11 @@ module lane_fitter #(
   end
 
   // SWEEP SEQUENCER
-  // Pass 2 skips one issue slot after its fourth cycle. The squares a*a and b*b use that
-  // slot in the operand stage, right after pass 1's sums are scaled.
+  // Pass 2 waits two cycles so that its first sums do not overwrite pass 1's before they
+  // are scaled, and skips the issue slot of its sixth cycle, which the squares a*a and
+  // b*b take in the operand stage.
   always_comb begin
-    stall      = (seq_q == SEQ_PASS2) && (pass2_count_q == 3'd4) && !bubble_done_q;
+    stall      = (seq_q == SEQ_PASS2) && ((pass2_count_q < 3'd2) || (pass2_count_q == 3'd5));
     issue      = (seq_q != SEQ_IDLE) && !stall && !kill;
     phase_end  = (CPP == 1) || phase_q;
     last_issue = (pos_q == 8'hFF) && phase_end;
@@ -292,24 +323,20 @@ module lane_fitter #(
       phase_q       <= 1'b0;
       first_q       <= 1'b0;
       pass2_count_q <= '0;
-      bubble_done_q <= 1'b0;
     end else if (fit_take) begin
       seq_q         <= SEQ_PASS1;
       pos_q         <= '0;
       phase_q       <= 1'b0;
       first_q       <= 1'b1;
       pass2_count_q <= '0;
-      bubble_done_q <= 1'b0;
     end else if (kill) begin
       seq_q <= SEQ_IDLE;
-    end else if (stall) begin
-      bubble_done_q <= 1'b1;
     end else if (seq_q != SEQ_IDLE) begin
-      if ((seq_q == SEQ_PASS2) && (pass2_count_q != 3'd4)) begin
+      if ((seq_q == SEQ_PASS2) && (pass2_count_q != 3'd7)) begin
         pass2_count_q <= pass2_count_q + 3'd1;
       end
 
-      if (phase_end) begin
+      if (issue && phase_end) begin
         phase_q <= 1'b0;
         first_q <= 1'b0;
         pos_q   <= pos_q + 8'd1;
@@ -322,7 +349,7 @@ module lane_fitter #(
             seq_q <= SEQ_IDLE;
           end
         end
-      end else begin
+      end else if (issue) begin
         phase_q <= 1'b1;
       end
     end
@@ -585,34 +612,72 @@ module lane_fitter #(
   end
 
   // ACCUMULATORS
-  assign acc_init = tag_m2_pass2_q ? {24'd0, round2_q} : {9'd0, round1_q};
+  // The 40-bit sums are split into two 20-bit loops. The high half takes the low half's
+  // carry one cycle later, so a sum is complete two cycles after its last product.
+  assign acc_init      = tag_m2_pass2_q ? {4'd0, round2_q} : round1_q[19:0];
+  assign acc_init_high = tag_a_pass2_q ? 20'd0 : {9'd0, round1_q[30:20]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_a_valid_q <= 1'b0;
+      tag_a_pass2_q <= 1'b0;
+      tag_a_phase_q <= 1'b0;
+      tag_a_first_q <= 1'b0;
+      tag_a_last_q  <= 1'b0;
+    end else begin
+      tag_a_valid_q <= tag_m2_valid_q && !kill;
+      tag_a_pass2_q <= tag_m2_pass2_q;
+      tag_a_phase_q <= tag_m2_phase_q;
+      tag_a_first_q <= tag_m2_first_q;
+      tag_a_last_q  <= tag_m2_last_q;
+    end
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_acc
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        acc_q[p] <= '0;
+        acc_low_q[p]   <= '0;
+        acc_carry_q[p] <= 1'b0;
+        acc_part_q[p]  <= '0;
       end else if (tag_m2_valid_q && (tag_m2_phase_q == ((p / N_MAC) == 1))) begin
-        acc_q[p] <= (tag_m2_first_q ? acc_init : acc_q[p]) + {{8{product[p % N_MAC][31]}}, product[p % N_MAC]};
+        {acc_carry_q[p], acc_low_q[p]} <= {1'b0, tag_m2_first_q ? acc_init : acc_low_q[p]}
+                                          + {1'b0, product[p % N_MAC][19:0]};
+        acc_part_q[p]                  <= {{8{product[p % N_MAC][31]}}, product[p % N_MAC][31:20]};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_high_q[p] <= '0;
+      end else if (tag_a_valid_q && (tag_a_phase_q == ((p / N_MAC) == 1))) begin
+        acc_high_q[p] <= (tag_a_first_q ? acc_init_high : acc_high_q[p]) + acc_part_q[p]
+                         + {19'd0, acc_carry_q[p]};
       end
     end
   end
 
   // SCALING
+  // Two scalers serve sums 1 and 2 in the first cycle and sums 3 and 4 in the second.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_q       <= 1'b0;
-      cap_pass2_q <= 1'b0;
-      sq_q        <= 1'b0;
+      cap_q        <= 1'b0;
+      cap_second_q <= 1'b0;
+      cap_pass2_q  <= 1'b0;
+      sq_q         <= 1'b0;
     end else begin
-      cap_q       <= tag_m2_valid_q && tag_m2_last_q && !kill;
-      cap_pass2_q <= tag_m2_pass2_q;
-      sq_q        <= cap_q && !cap_pass2_q;
+      cap_q        <= tag_a_valid_q && tag_a_last_q && !kill;
+      cap_second_q <= cap_q;
+      if (tag_a_valid_q && tag_a_last_q) begin
+        cap_pass2_q <= tag_a_pass2_q;
+      end
+      sq_q         <= cap_q && !cap_pass2_q;
     end
   end
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      scaled[p] = scale(acc_q[p], cap_pass2_q, tshift_q);
+    for (int u = 0; u < 2; u++) begin
+      scaled[u] = cap_second_q ? scale({acc_high_q[u + 2], acc_low_q[u + 2]}, cap_pass2_q, tshift_q)
+                               : scale({acc_high_q[u], acc_low_q[u]}, cap_pass2_q, tshift_q);
     end
   end
 
@@ -623,15 +688,21 @@ module lane_fitter #(
       r_ready_q <= 1'b0;
     end else begin
       if (cap_q && !cap_pass2_q) begin
-        c_q <= scaled;
+        c_q[1:0] <= scaled;
+      end
+      if (cap_second_q && !cap_pass2_q) begin
+        c_q[3:2] <= scaled;
       end
       if (cap_q && cap_pass2_q) begin
-        r_q <= scaled;
+        r_q[1:0] <= scaled;
+      end
+      if (cap_second_q && cap_pass2_q) begin
+        r_q[3:2] <= scaled;
       end
 
       if (fit_take) begin
         r_ready_q <= 1'b0;
-      end else if (cap_q && cap_pass2_q) begin
+      end else if (cap_second_q && cap_pass2_q) begin
         r_ready_q <= 1'b1;
       end
     end
@@ -720,7 +791,9 @@ module lane_fitter #(
     if (!rst_n) begin
       jac_q <= '0;
     end else if (cap_q && !cap_pass2_q) begin
-      jac_q <= scaled;
+      jac_q[1:0] <= scaled;
+    end else if (cap_second_q && !cap_pass2_q) begin
+      jac_q[3:2] <= scaled;
     end else if (jac_sum_valid_q) begin
       for (int u = 0; u < PAIRS; u++) begin
         jac_q[jac_sum_index_q[u]] <= saturate19({{3{jac_c_q[u][15]}}, jac_c_q[u]} - {jac_sum_q[u][17], jac_sum_q[u]});
