@@ -49,6 +49,7 @@ module dsk_control (
   logic             slot;
 
   logic             release_now;
+  logic             release_go;
   logic             slot_missed;
   logic             watchdog;
   logic             pop_mismatch;
@@ -113,6 +114,9 @@ module dsk_control (
   assign deskew_error = lane_error || pop_mismatch || slot_missed || watchdog;
   assign resync_now   = deskew_error || resync_request;
 
+  // a slot that meets a resync releases nothing, so the lanes never see both in one cycle
+  assign release_go = release_now && !resync_now;
+
   // CREDITS, ORIGIN AND SLOT PATTERN
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,9 +137,9 @@ module dsk_control (
       end
 
       for (int k = 0; k < 4; k++) begin
-        if (stb_seen[k] && !release_now && credit[k] != 4'hF) begin
+        if (stb_seen[k] && !release_go && credit[k] != 4'hF) begin
           credit[k] <= credit[k] + 4'd1;
-        end else if (!stb_seen[k] && release_now && credit[k] != 4'd0) begin
+        end else if (!stb_seen[k] && release_go && credit[k] != 4'd0) begin
           credit[k] <= credit[k] - 4'd1;
         end
       end
@@ -162,7 +166,7 @@ module dsk_control (
       lane_resync       <= 4'd0;
       resync            <= 1'b0;
     end else begin
-      mid_height_rel    <= release_now;
+      mid_height_rel    <= release_go;
       mid_height_resync <= resync_now;
       lane_rel          <= {4{mid_height_rel}};
       lane_resync       <= {4{mid_height_resync}};
