@@ -64,7 +64,7 @@ module dpp_lane #(
   logic [7:0]  open_pre;
   logic [12:0] open_thr;
   logic [8:0]  open_split;
-  logic [31:0] open_start;
+  logic [31:0] open_index;
   logic        buffer_ready;
   logic [8:0]  fresh_count;
   logic        window_busy;
@@ -205,7 +205,7 @@ module dpp_lane #(
     .open_pre     (open_pre),
     .open_thr     (open_thr),
     .open_split   (open_split),
-    .open_start   (open_start)
+    .open_index   (open_index)
   );
 
   lane_window u_window (
@@ -221,7 +221,7 @@ module dpp_lane #(
     .open_pre     (open_pre),
     .open_thr     (open_thr),
     .open_split   (open_split),
-    .open_start   (open_start),
+    .open_index   (open_index),
     .buffer_ready (buffer_ready),
     .fresh_count  (fresh_count),
     .window_busy  (window_busy),

@@ -16,6 +16,7 @@ module lane_event (
   logic [1:0]  wr_ptr;
   logic [1:0]  rd_ptr;
   logic [2:0]  count;
+  logic [2:0]  count_next;
   logic        ready_q;
   logic        status_pending;
 
@@ -26,20 +27,21 @@ module lane_event (
 
   // QUEUE
   // A fitter result has priority, and a pending status record takes the next cycle with room.
-  assign res_ready   = (count != 3'd4);
   assign push_result = res_valid && res_ready;
   assign push_status = status_pending && !res_valid && res_ready;
   assign push        = push_result || push_status;
   assign send        = ready_q && (count != 3'd0);
+  assign count_next  = count + {2'd0, push} - {2'd0, send};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         queue[i] <= 64'd0;
       end
-      wr_ptr <= 2'd0;
-      rd_ptr <= 2'd0;
-      count  <= 3'd0;
+      wr_ptr    <= 2'd0;
+      rd_ptr    <= 2'd0;
+      count     <= 3'd0;
+      res_ready <= 1'b1;
     end else begin
       if (push) begin
         queue[wr_ptr] <= push_result ? res_data : status_record;
@@ -48,7 +50,8 @@ module lane_event (
       if (send) begin
         rd_ptr <= rd_ptr + 2'd1;
       end
-      count <= count + {2'd0, push} - {2'd0, send};
+      count     <= count_next;
+      res_ready <= (count_next != 3'd4);
     end
   end
 

@@ -23,7 +23,7 @@ module lane_trigger (
   output logic [7:0]  open_pre,       // window parameters taken at the trigger
   output logic [12:0] open_thr,
   output logic [8:0]  open_split,     // first position of the second-peak range
-  output logic [31:0] open_start
+  output logic [31:0] open_index     // index of the trigger sample
 );
 
   logic       running;                // a window, opened or lost, is in progress
@@ -87,12 +87,12 @@ module lane_trigger (
       open_pre   <= 8'd0;
       open_thr   <= 13'd0;
       open_split <= 9'd0;
-      open_start <= 32'd0;
+      open_index <= 32'd0;
     end else if (open) begin
       open_pre   <= pre;
       open_thr   <= trig_thr;
       open_split <= {1'b0, pre} + {1'b0, separation};
-      open_start <= sample_index - {24'd0, pre};
+      open_index <= sample_index;
     end
   end
 

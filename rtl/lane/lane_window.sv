@@ -14,7 +14,7 @@ module lane_window (
   input  logic [7:0]  open_pre,
   input  logic [12:0] open_thr,
   input  logic [8:0]  open_split,
-  input  logic [31:0] open_start,
+  input  logic [31:0] open_index,
   output logic        buffer_ready,
   output logic [8:0]  fresh_count,
   output logic        window_busy,    // a window is being written or waits for the fitter
@@ -72,19 +72,21 @@ module lane_window (
   logic [12:0]   raw [2];
   logic          readback_d1;
   logic          readback_d2;
+  logic          readback_d3;
   logic          readback_buf_d1;
   logic          readback_buf_d2;
 
   logic [23:0]   new_square;
-  logic          new_wrapped;
-  logic [23:0]   old_square [2];
+  logic [23:0]   old_square [3];
   logic [1:0]    old_count;
+  logic [1:0]    old_slot;
   logic [31:0]   energy;
+  logic [31:0]   energy_base;         // energy less the square that the next write overwrites
   logic [31:0]   energy_next;
 
   logic signed [12:0] y_signed;
   logic signed [25:0] y_product;
-  logic signed [12:0] old_signed;
+  logic signed [12:0] old_value;
   logic signed [25:0] old_product;
   logic               old_arrive;
   logic               consume;
@@ -191,26 +193,24 @@ module lane_window (
   assign wrapped = fresh_count[8];
 
   // CAPTURE PORT
-  // Every write is followed by a read of the entry two places ahead, in the free cycle that the
+  // Every write is followed by a read of the entry three places ahead, in the free cycle that the
   // release spacing guarantees, to feed the sliding energy sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_en      <= 2'b00;
-      cap_we      <= 1'b0;
-      cap_addr    <= 8'd0;
-      cap_wdata   <= 16'd0;
-      cap_buf     <= 1'b0;
-      new_wrapped <= 1'b0;
+      cap_en    <= 2'b00;
+      cap_we    <= 1'b0;
+      cap_addr  <= 8'd0;
+      cap_wdata <= 16'd0;
+      cap_buf   <= 1'b0;
     end else if (write_decision) begin
-      cap_en      <= active_buf ? 2'b10 : 2'b01;
-      cap_we      <= 1'b1;
-      cap_addr    <= wr_addr;
-      cap_wdata   <= {{3{y[12]}}, y};
-      cap_buf     <= active_buf;
-      new_wrapped <= wrapped;
+      cap_en    <= active_buf ? 2'b10 : 2'b01;
+      cap_we    <= 1'b1;
+      cap_addr  <= wr_addr;
+      cap_wdata <= {{3{y[12]}}, y};
+      cap_buf   <= active_buf;
     end else if (cap_we) begin
       cap_we   <= 1'b0;
-      cap_addr <= cap_addr + 8'd2;
+      cap_addr <= cap_addr + 8'd3;
     end else begin
       cap_en <= 2'b00;
     end
@@ -253,25 +253,29 @@ module lane_window (
       raw[1]          <= 13'd0;
       readback_d1     <= 1'b0;
       readback_d2     <= 1'b0;
+      readback_d3     <= 1'b0;
       readback_buf_d1 <= 1'b0;
       readback_buf_d2 <= 1'b0;
+      old_value       <= 13'd0;
     end else begin
       raw[0]          <= sram_rdata[0][12:0];
       raw[1]          <= sram_rdata[1][12:0];
       readback_d1     <= (cap_en != 2'b00) && !cap_we;
       readback_d2     <= readback_d1;
+      readback_d3     <= readback_d2;
       readback_buf_d1 <= cap_buf;
       readback_buf_d2 <= readback_buf_d1;
+      old_value       <= readback_buf_d2 ? raw[1] : raw[0];
     end
   end
 
   // SQUARES
   assign y_signed    = y;
   assign y_product   = y_signed * y_signed;
-  assign old_signed  = readback_buf_d2 ? raw[1] : raw[0];
-  assign old_product = old_signed * old_signed;
-  assign old_arrive  = readback_d2;
+  assign old_product = old_value * old_value;
+  assign old_arrive  = readback_d3;
   assign consume     = cap_we;
+  assign old_slot    = old_count - {1'b0, consume};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,30 +285,37 @@ module lane_window (
     end
   end
 
-  // Squares of overwritten entries queue up in write order. The queue starts with two
+  // Squares of overwritten entries queue up in write order. The queue starts with three
   // placeholder entries because the first writes of a ring never overwrite fresh data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       old_square[0] <= 24'd0;
       old_square[1] <= 24'd0;
-      old_count     <= 2'd2;
+      old_square[2] <= 24'd0;
+      old_count     <= 2'd3;
     end else begin
       if (consume) begin
         old_square[0] <= old_square[1];
+        old_square[1] <= old_square[2];
       end
       if (old_arrive) begin
-        if ((old_count - {1'b0, consume}) == 2'd0) begin
-          old_square[0] <= old_product[23:0];
-        end else begin
-          old_square[1] <= old_product[23:0];
-        end
+        old_square[old_slot] <= old_product[23:0];
       end
       old_count <= old_count + {1'b0, old_arrive} - {1'b0, consume};
     end
   end
 
   // ENERGY
-  assign energy_next = energy + {8'd0, new_square} - (new_wrapped ? {8'd0, old_square[0]} : 32'd0);
+  // The overwritten square is taken off in the cycle before the write, when the queue head is final.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_base <= 32'd0;
+    end else begin
+      energy_base <= energy - (wrapped ? {8'd0, old_square[0]} : 32'd0);
+    end
+  end
+
+  assign energy_next = energy_base + {8'd0, new_square};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,7 +387,7 @@ module lane_window (
     end else if (window_end) begin
       win_buf    <= cap_buf;
       win_base   <= cap_addr + 8'd1;
-      win_start  <= open_start;
+      win_start  <= open_index - {24'd0, open_pre};
       win_pre    <= open_pre;
       win_energy <= {8'd0, energy_next};
       win_q1     <= pos1_next;
