@@ -1,0 +1,69 @@
+CHIP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CHIP_BUILD := $(CHIP_ROOT)/build/chip
+CHIP_FLOW := $(CHIP_ROOT)/flow/chip
+CHIP_RESULTS := $(CHIP_BUILD)/orfs/results/ihp-sg13g2/chip/base
+
+# INPUTS
+# LANE_VIEWS points at the lane flow's abstract once it exists. Until then
+# the stand-in below is made from the lane's port list.
+LANE_VIEWS ?= $(CHIP_BUILD)/lane_stub
+CHIP_TOP_RTL ?= $(wildcard $(CHIP_ROOT)/rtl/top/*.sv)
+CHIP_RTL := $(wildcard $(CHIP_ROOT)/rtl/common/*.sv) $(CHIP_ROOT)/rtl/mem/sram_dp_256x32.sv $(CHIP_TOP_RTL)
+CHIP_LANE_VIEWS := $(addprefix $(LANE_VIEWS)/,dpp_lane.lef dpp_lane_slow.lib dpp_lane_typ.lib dpp_lane_fast.lib)
+CHIP_SDC := $(CHIP_ROOT)/constraints/chip_func.sdc $(CHIP_ROOT)/constraints/chip_shift.sdc
+
+CHIP_STUB_INPUTS := $(CHIP_ROOT)/rtl/lane/dpp_lane.sv $(CHIP_FLOW)/lane_stub.tcl
+CHIP_SYNTH_INPUTS := $(CHIP_RTL) $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_LANE_VIEWS)
+CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LANE_VIEWS) \
+  $(addprefix $(CHIP_FLOW)/,pad.tcl floorplan.tcl macro_place.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl)
+CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk
+
+CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CHIP_FLOW)/config.mk WORK_HOME=$(CHIP_BUILD)/orfs \
+  LANE_VIEWS=$(LANE_VIEWS) CHIP_TOP_RTL="$(CHIP_TOP_RTL)"
+
+.PHONY: chip-stub chip-synth chip-floorplan chip-place chip-clean FORCE
+
+chip-synth: $(CHIP_BUILD)/synth.v
+chip-floorplan: $(CHIP_BUILD)/floorplan.odb
+chip-place: $(CHIP_BUILD)/place.odb
+
+# CONTENT STAMPS
+# Each stage depends on a stamp that holds the hash of its inputs. The stamp
+# is rewritten only when that hash changes, so a touched but unchanged input
+# redoes nothing.
+$(CHIP_BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@cat $(CHIP_$(shell echo $* | tr a-z A-Z)_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHIP_BUILD)/synth.hash: $(CHIP_LANE_VIEWS)
+$(CHIP_BUILD)/floorplan.hash: $(CHIP_BUILD)/synth.v
+$(CHIP_BUILD)/place.hash: $(CHIP_BUILD)/floorplan.odb
+
+# LANE STAND-IN
+$(CHIP_BUILD)/lane_stub/dpp_lane.lef: $(CHIP_BUILD)/stub.hash
+	tclsh $(CHIP_FLOW)/lane_stub.tcl $(CHIP_ROOT)/rtl/lane/dpp_lane.sv $(CHIP_BUILD)/lane_stub
+
+$(addprefix $(CHIP_BUILD)/lane_stub/,dpp_lane_slow.lib dpp_lane_typ.lib dpp_lane_fast.lib): $(CHIP_BUILD)/lane_stub/dpp_lane.lef ;
+
+chip-stub: $(CHIP_BUILD)/lane_stub/dpp_lane.lef
+
+# SYNTHESIS
+$(CHIP_BUILD)/synth.v: $(CHIP_BUILD)/synth.hash
+	$(CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(CHIP_RESULTS)/1_2_yosys.v $@
+
+# FLOORPLAN
+# Pad ring, lanes and SRAMs, rows and power grid
+$(CHIP_BUILD)/floorplan.odb: $(CHIP_BUILD)/floorplan.hash
+	$(CHIP_ORFS) do-floorplan
+	cp $(CHIP_RESULTS)/2_floorplan.odb $@
+
+# PLACEMENT
+$(CHIP_BUILD)/place.odb: $(CHIP_BUILD)/place.hash
+	$(CHIP_ORFS) do-place
+	cp $(CHIP_RESULTS)/3_place.odb $@
+
+chip-clean:
+	rm -rf $(CHIP_BUILD)/orfs $(CHIP_BUILD)/*.hash $(CHIP_BUILD)/*.odb $(CHIP_BUILD)/synth.v

@@ -1,0 +1,68 @@
+CHIP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CHIP_FLOW := $(CHIP_ROOT)/flow/chip
+
+export DESIGN_NAME = dpp_chip
+export DESIGN_NICKNAME = chip
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+# VIEWS
+# The lane is a hardened macro. LANE_VIEWS holds dpp_lane.lef and
+# dpp_lane_{slow,typ,fast}.lib, from the lane flow or from lane_stub.tcl.
+LANE_VIEWS ?= $(CHIP_ROOT)/build/chip/lane_stub
+SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+HIST_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(SRAM_REF)/lef/$(HIST_SRAM).lef \
+                         $(LANE_VIEWS)/dpp_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_REF)/lib/$(HIST_SRAM)_slow_1p08V_125C.lib \
+                              $(LANE_VIEWS)/dpp_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_REF)/lib/$(HIST_SRAM)_fast_1p32V_m55C.lib \
+                              $(LANE_VIEWS)/dpp_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_REF)/lib/$(HIST_SRAM)_typ_1p20V_25C.lib \
+                             $(LANE_VIEWS)/dpp_lane_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(SRAM_REF)/gds/$(HIST_SRAM).gds
+
+# The stock flow repairs one corner: give it both ends
+export CORNERS = slow fast
+
+# SYNTHESIS
+CHIP_TOP_RTL ?= $(wildcard $(CHIP_ROOT)/rtl/top/*.sv)
+export VERILOG_FILES = $(wildcard $(CHIP_ROOT)/rtl/common/*.sv) \
+                       $(CHIP_ROOT)/rtl/mem/sram_dp_256x32.sv \
+                       $(CHIP_TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIER_SEPARATOR = /
+export SDC_FILE = $(CHIP_ROOT)/constraints/chip_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export ABC_AREA = 1
+
+# Input pads would otherwise serve ABC as buffers
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# FLOORPLAN
+# Die from the west pad column (44 pads at 80 um and their fillers), core
+# width from the lanes plus a 300 um top column at 52% utilization.
+export DIE_AREA = 0 0 2180 4200
+export CORE_AREA = 370 370 1810 3830
+export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
+export MAKE_TRACKS = $(CHIP_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(CHIP_FLOW)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(CHIP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(CHIP_FLOW)/tapcell.tcl
+export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
+export DONT_BUFFER_PORTS = 1
+export SKIP_REPORT_METRICS = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
