@@ -31,6 +31,7 @@ module lane_fitter #(
   // REGISTERS AND TEMPLATE
   input  logic [4:0]  tshift,
   input  logic [31:0] resid_thr,
+  input  logic [15:0] dt_scale,
   input  logic        tmpl_we,
   input  logic [7:0]  tmpl_addr,
   input  logic [31:0] tmpl_wdata,
@@ -42,6 +43,7 @@ module lane_fitter #(
   localparam int PAIRS      = N_MAC / 2;             // multiplier pairs in the solve
   localparam int JAC_SLOTS  = 4 / PAIRS;
   localparam int JAC_PERIOD = (PAIRS == 2) ? 5 : 6;
+  localparam int DT_LANE    = (N_MAC >= 3) ? 2 : 0;  // multiplier for b * DT_SCALE of a single pulse
 
   typedef enum logic [1:0] {
     SEQ_IDLE,
@@ -66,6 +68,7 @@ module lane_fitter #(
   logic [31:0] base2_q;         // S + P + s
   logic [30:0] round1_q;        // rounding half of rs(C, T)
   logic [15:0] round2_q;        // rounding half of rs(O, T - 15)
+  logic [15:0] dt_scale_q;
   logic [41:0] limit_q;         // E - RESID_THR - 1, then shifted right by T
   logic [31:0] limit_thr_q;     // RESID_THR inverted
   logic        limit_carry_q;
@@ -140,6 +143,14 @@ module lane_fitter #(
   logic                  sq_o_q;
   logic                  sq_m1_q;
   logic                  sq_m2_q;
+  logic                  sq_extra_q;     // second square slot, for b * DT_SCALE with two multipliers
+  logic                  dt_single_issue;
+  logic                  dt_single_o_q;
+  logic                  dt_single_m1_q;
+  logic                  dt_single_m2_q;
+  logic                  dt_pair_o_q;
+  logic                  dt_pair_m1_q;
+  logic                  dt_pair_m2_q;
   logic                  jac_issue;
   logic                  jac_final_issue;
   logic [PAIRS-1:0][1:0] jac_index;
@@ -201,6 +212,7 @@ module lane_fitter #(
 
   // DIVIDERS AND OUTPUT
   logic                   div_first_start;
+  logic [31:0]            div_first_product;
   logic                   div_started_q;
   logic                   div_first_valid;
   logic [8:0]             div_first_fine;
@@ -256,6 +268,7 @@ module lane_fitter #(
       pre_q    <= '0;
       round1_q <= '0;
       round2_q <= '0;
+      dt_scale_q <= '0;
     end else if (fit_take) begin
       tshift_q <= tshift;
       has2_q   <= win_has2;
@@ -264,6 +277,7 @@ module lane_fitter #(
       pre_q    <= win_pre;
       round1_q <= (tshift == 5'd0) ? 31'd0 : (31'd1 << (tshift - 5'd1));
       round2_q <= (tshift >= 5'd16) ? (16'd1 << (tshift - 5'd16)) : 16'd0;
+      dt_scale_q <= dt_scale;
     end
   end
 
@@ -306,10 +320,11 @@ module lane_fitter #(
 
   // SWEEP SEQUENCER
   // Pass 2 waits two cycles so that its first sums do not overwrite pass 1's before they
-  // are scaled, and skips the issue slot of its sixth cycle, which the squares a*a and
-  // b*b take in the operand stage.
+  // are scaled, and skips the issue slot of its sixth cycle, which a*a, b*b and b * DT_SCALE
+  // take in the operand stage. With two multipliers b * DT_SCALE needs the seventh as well.
   always_comb begin
-    stall      = (seq_q == SEQ_PASS2) && ((pass2_count_q < 3'd2) || (pass2_count_q == 3'd5));
+    stall      = (seq_q == SEQ_PASS2) && ((pass2_count_q < 3'd2) || (pass2_count_q == 3'd5)
+                                          || ((N_MAC == 2) && (pass2_count_q == 3'd6)));
     issue      = (seq_q != SEQ_IDLE) && !stall && !kill;
     phase_end  = (CPP == 1) || phase_q;
     last_issue = (pos_q == 8'hFF) && phase_end;
@@ -506,6 +521,8 @@ module lane_fitter #(
     end
   end
 
+  assign dt_single_issue = (N_MAC >= 3) ? sq_q : sq_extra_q;
+
   // OPERAND SELECT
   // Sweep product p of a position goes to multiplier p mod N_MAC in phase p / N_MAC.
   always_comb begin
@@ -528,6 +545,20 @@ module lane_fitter #(
         if (k < 2) begin
           op_x[k] = c_q[k];
           op_y[k] = c_q[k];
+        end
+        if ((N_MAC >= 3) && (k == DT_LANE)) begin
+          op_x[k] = c_q[1];
+          op_y[k] = dt_scale_q;
+        end
+      end else if (sq_extra_q) begin
+        if (k == DT_LANE) begin
+          op_x[k] = c_q[1];
+          op_y[k] = dt_scale_q;
+        end
+      end else if (jac_final_q) begin
+        if (k < 2) begin
+          op_x[k] = jac_q[2 * k + 1];
+          op_y[k] = dt_scale_q;
         end
       end else if (jac_issue) begin
         if (u < PAIRS) begin
@@ -573,6 +604,12 @@ module lane_fitter #(
       sq_o_q         <= 1'b0;
       sq_m1_q        <= 1'b0;
       sq_m2_q        <= 1'b0;
+      dt_single_o_q  <= 1'b0;
+      dt_single_m1_q <= 1'b0;
+      dt_single_m2_q <= 1'b0;
+      dt_pair_o_q    <= 1'b0;
+      dt_pair_m1_q   <= 1'b0;
+      dt_pair_m2_q   <= 1'b0;
       jac_o_q        <= 1'b0;
       jac_o_final_q  <= 1'b0;
       jac_o_index_q  <= '0;
@@ -588,6 +625,12 @@ module lane_fitter #(
       sq_o_q         <= sq_q;
       sq_m1_q        <= sq_o_q;
       sq_m2_q        <= sq_m1_q;
+      dt_single_o_q  <= dt_single_issue;
+      dt_single_m1_q <= dt_single_o_q;
+      dt_single_m2_q <= dt_single_m1_q;
+      dt_pair_o_q    <= jac_final_q;
+      dt_pair_m1_q   <= dt_pair_o_q;
+      dt_pair_m2_q   <= dt_pair_m1_q;
       jac_o_q        <= jac_issue;
       jac_o_final_q  <= jac_final_issue;
       jac_o_index_q  <= jac_index;
@@ -664,6 +707,7 @@ module lane_fitter #(
       cap_second_q <= 1'b0;
       cap_pass2_q  <= 1'b0;
       sq_q         <= 1'b0;
+      sq_extra_q   <= 1'b0;
     end else begin
       cap_q        <= tag_a_valid_q && tag_a_last_q && !kill;
       cap_second_q <= cap_q;
@@ -671,6 +715,7 @@ module lane_fitter #(
         cap_pass2_q <= tag_a_pass2_q;
       end
       sq_q         <= cap_q && !cap_pass2_q;
+      sq_extra_q   <= sq_q && (N_MAC == 2);
     end
   end
 
@@ -809,43 +854,49 @@ module lane_fitter #(
       jac_final_q <= jac_sum_valid_q && jac_sum_final_q;
       if (fit_take) begin
         jac_done_q <= 1'b0;
-      end else if (jac_final_q) begin
+      end else if (dt_pair_m2_q) begin
         jac_done_q <= 1'b1;
       end
     end
   end
 
   // FINE TIME
-  assign div_first_start = sq_q || jac_final_q;
+  assign div_first_start   = dt_single_m2_q || dt_pair_m2_q;
+  assign div_first_product = dt_pair_m2_q ? product[0] : product[DT_LANE];
 
   lane_divider u_div_first (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (div_first_start),
-    .amplitude (jac_q[0]),
-    .slope     (jac_q[1]),
-    .valid     (div_first_valid),
-    .fine      (div_first_fine),
-    .clamp     (div_first_clamp)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (div_first_start),
+    .amplitude     (jac_q[0]),
+    .slope         (jac_q[1]),
+    .slope_product (div_first_product),
+    .scale_high    (dt_scale_q[15]),
+    .valid         (div_first_valid),
+    .fine          (div_first_fine),
+    .clamp         (div_first_clamp)
   );
 
   lane_divider u_div_second (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (jac_final_q),
-    .amplitude (jac_q[2]),
-    .slope     (jac_q[3]),
-    .valid     (div_second_valid),
-    .fine      (div_second_fine),
-    .clamp     (div_second_clamp)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (dt_pair_m2_q),
+    .amplitude     (jac_q[2]),
+    .slope         (jac_q[3]),
+    .slope_product (product[1]),
+    .scale_high    (dt_scale_q[15]),
+    .valid         (div_second_valid),
+    .fine          (div_second_fine),
+    .clamp         (div_second_clamp)
   );
 
+  // A divider's valid stays up from the previous window until it starts again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       div_started_q <= 1'b0;
     end else if (fit_take) begin
       div_started_q <= 1'b0;
-    end else if (sq_q) begin
+    end else if (dt_single_m2_q) begin
       div_started_q <= 1'b1;
     end
   end
