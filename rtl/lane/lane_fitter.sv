@@ -41,8 +41,8 @@ module lane_fitter #(
 
   localparam int CPP        = (N_MAC >= 4) ? 1 : 2;  // cycles per sweep position
   localparam int PAIRS      = N_MAC / 2;             // multiplier pairs in the solve
-  localparam int JAC_SLOTS  = 4 / PAIRS;
-  localparam int JAC_PERIOD = (PAIRS == 2) ? 5 : 6;
+  localparam int JACOBI_SLOTS  = 4 / PAIRS;
+  localparam int JACOBI_PERIOD = (PAIRS == 2) ? 5 : 6;
   localparam int DT_LANE    = (N_MAC >= 3) ? 2 : 0;  // multiplier for b * DT_SCALE of a single pulse
 
   typedef enum logic [1:0] {
@@ -61,7 +61,7 @@ module lane_fitter #(
   logic        busy_q;
   logic [4:0]  tshift_q;
   logic        has2_q;
-  logic [7:0]  sep_q;           // s, the second peak's distance
+  logic [7:0]  separation_q;           // s, the second peak's distance
   logic [31:0] start_q;
   logic [7:0]  pre_q;
   logic [31:0] base1_q;         // S + P
@@ -77,7 +77,7 @@ module lane_fitter #(
 
   // SEQUENCER
   seq_state_t  seq_q;
-  logic [7:0]  pos_q;
+  logic [7:0]  position_q;
   logic        phase_q;
   logic        first_q;
   logic [2:0]  pass2_count_q;
@@ -139,11 +139,11 @@ module lane_fitter #(
   logic        tag_m2_last_q;
 
   // SQUARE AND SOLVE TAGS BY STAGE
-  logic                  sq_q;
-  logic                  sq_o_q;
-  logic                  sq_m1_q;
-  logic                  sq_m2_q;
-  logic                  sq_extra_q;     // second square slot, for b * DT_SCALE with two multipliers
+  logic                  square_q;
+  logic                  square_o_q;
+  logic                  square_m1_q;
+  logic                  square_m2_q;
+  logic                  square_extra_q;     // second square slot, for b * DT_SCALE with two multipliers
   logic                  dt_single_issue;
   logic                  dt_single_o_q;
   logic                  dt_single_m1_q;
@@ -151,24 +151,24 @@ module lane_fitter #(
   logic                  dt_pair_o_q;
   logic                  dt_pair_m1_q;
   logic                  dt_pair_m2_q;
-  logic                  jac_issue;
-  logic                  jac_final_issue;
-  logic [PAIRS-1:0][1:0] jac_index;
-  logic                  jac_o_q;
-  logic                  jac_o_final_q;
-  logic [PAIRS-1:0][1:0] jac_o_index_q;
-  logic                  jac_m1_q;
-  logic                  jac_m1_final_q;
-  logic [PAIRS-1:0][1:0] jac_m1_index_q;
-  logic                  jac_m2_q;
-  logic                  jac_m2_final_q;
-  logic [PAIRS-1:0][1:0] jac_m2_index_q;
+  logic                  jacobi_issue;
+  logic                  jacobi_final_issue;
+  logic [PAIRS-1:0][1:0] jacobi_index;
+  logic                  jacobi_o_q;
+  logic                  jacobi_o_final_q;
+  logic [PAIRS-1:0][1:0] jacobi_o_index_q;
+  logic                  jacobi_m1_q;
+  logic                  jacobi_m1_final_q;
+  logic [PAIRS-1:0][1:0] jacobi_m1_index_q;
+  logic                  jacobi_m2_q;
+  logic                  jacobi_m2_final_q;
+  logic [PAIRS-1:0][1:0] jacobi_m2_index_q;
 
   // MULTIPLIERS AND ACCUMULATORS
-  logic [N_MAC-1:0][15:0] op_x_q;
-  logic [N_MAC-1:0][15:0] op_y_q;
-  logic [N_MAC-1:0][15:0] op_x;
-  logic [N_MAC-1:0][15:0] op_y;
+  logic [N_MAC-1:0][15:0] operand_x_q;
+  logic [N_MAC-1:0][15:0] operand_y_q;
+  logic [N_MAC-1:0][15:0] operand_x;
+  logic [N_MAC-1:0][15:0] operand_y;
   logic [N_MAC-1:0][31:0] product;
   logic        tag_a_valid_q;
   logic        tag_a_pass2_q;
@@ -183,13 +183,13 @@ module lane_fitter #(
   logic [19:0]            acc_init_high;
 
   // SCALED SUMS AND SOLVE STATE
-  logic                   cap_q;
-  logic                   cap_second_q;
-  logic                   cap_pass2_q;
+  logic                   capture_q;
+  logic                   capture_second_q;
+  logic                   capture_pass2_q;
   logic [1:0][15:0]       scaled;
   logic [3:0][15:0]       c_q;        // c1 .. c4, a = c1 and b = c2
   logic [3:0][15:0]       r_q;        // r1 .. r4
-  logic [3:0][15:0]       jac_q;      // a1, b1, a2, b2
+  logic [3:0][15:0]       jacobi_q;      // a1, b1, a2, b2
   logic                   r_ready_q;
 
   logic [31:0]            square_sum_q;
@@ -198,17 +198,17 @@ module lane_fitter #(
   logic                   decided_q;
   logic                   refit_q;
 
-  logic                   jac_run_q;
-  logic                   jac_started_q;
-  logic [1:0]             jac_step_q;
-  logic [2:0]             jac_cycle_q;
-  logic [PAIRS-1:0][17:0] jac_sum_q;
-  logic [PAIRS-1:0][15:0] jac_c_q;
-  logic [PAIRS-1:0][1:0]  jac_sum_index_q;
-  logic                   jac_sum_valid_q;
-  logic                   jac_sum_final_q;
-  logic                   jac_final_q;
-  logic                   jac_done_q;
+  logic                   jacobi_run_q;
+  logic                   jacobi_started_q;
+  logic [1:0]             jacobi_step_q;
+  logic [2:0]             jacobi_cycle_q;
+  logic [PAIRS-1:0][17:0] jacobi_sum_q;
+  logic [PAIRS-1:0][15:0] jacobi_c_q;
+  logic [PAIRS-1:0][1:0]  jacobi_sum_index_q;
+  logic                   jacobi_sum_valid_q;
+  logic                   jacobi_sum_final_q;
+  logic                   jacobi_final_q;
+  logic                   jacobi_done_q;
 
   // DIVIDERS AND OUTPUT
   logic                   div_first_start;
@@ -263,7 +263,7 @@ module lane_fitter #(
     if (!rst_n) begin
       tshift_q <= '0;
       has2_q   <= 1'b0;
-      sep_q    <= '0;
+      separation_q    <= '0;
       start_q  <= '0;
       pre_q    <= '0;
       round1_q <= '0;
@@ -272,7 +272,7 @@ module lane_fitter #(
     end else if (fit_take) begin
       tshift_q <= tshift;
       has2_q   <= win_has2;
-      sep_q    <= win_has2 ? (win_q2 - win_q1) : 8'd0;
+      separation_q    <= win_has2 ? (win_q2 - win_q1) : 8'd0;
       start_q  <= win_start;
       pre_q    <= win_pre;
       round1_q <= (tshift == 5'd0) ? 31'd0 : (31'd1 << (tshift - 5'd1));
@@ -287,7 +287,7 @@ module lane_fitter #(
       base2_q <= '0;
     end else begin
       base1_q <= start_q + {24'd0, pre_q};
-      base2_q <= base1_q + {24'd0, sep_q};
+      base2_q <= base1_q + {24'd0, separation_q};
     end
   end
 
@@ -327,20 +327,20 @@ module lane_fitter #(
                                           || ((N_MAC == 2) && (pass2_count_q == 3'd6)));
     issue      = (seq_q != SEQ_IDLE) && !stall && !kill;
     phase_end  = (CPP == 1) || phase_q;
-    last_issue = (pos_q == 8'hFF) && phase_end;
-    b_index    = {1'b0, pos_q} - {1'b0, sep_q};
+    last_issue = (position_q == 8'hFF) && phase_end;
+    b_index    = {1'b0, position_q} - {1'b0, separation_q};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_q         <= SEQ_IDLE;
-      pos_q         <= '0;
+      position_q         <= '0;
       phase_q       <= 1'b0;
       first_q       <= 1'b0;
       pass2_count_q <= '0;
     end else if (fit_take) begin
       seq_q         <= SEQ_PASS1;
-      pos_q         <= '0;
+      position_q         <= '0;
       phase_q       <= 1'b0;
       first_q       <= 1'b1;
       pass2_count_q <= '0;
@@ -354,11 +354,11 @@ module lane_fitter #(
       if (issue && phase_end) begin
         phase_q <= 1'b0;
         first_q <= 1'b0;
-        pos_q   <= pos_q + 8'd1;
-        if (pos_q == 8'hFF) begin
+        position_q   <= position_q + 8'd1;
+        if (position_q == 8'hFF) begin
           if ((seq_q == SEQ_PASS1) && has2_q) begin
             seq_q   <= SEQ_PASS2;
-            pos_q   <= sep_q;
+            position_q   <= separation_q;
             first_q <= 1'b1;
           end else begin
             seq_q <= SEQ_IDLE;
@@ -384,9 +384,9 @@ module lane_fitter #(
       tmpl_wdata_q  <= '0;
     end else begin
       fit_rd_en     <= issue && (seq_q == SEQ_PASS1);
-      fit_rd_addr   <= pos_q;
+      fit_rd_addr   <= position_q;
       tmpl_a_en_q   <= tmpl_we || issue;
-      tmpl_a_addr_q <= tmpl_we ? tmpl_addr : pos_q;
+      tmpl_a_addr_q <= tmpl_we ? tmpl_addr : position_q;
       tmpl_b_en_q   <= tmpl_we || (issue && !b_index[8]);
       tmpl_b_addr_q <= tmpl_we ? tmpl_addr : b_index[7:0];
       tmpl_write_q  <= tmpl_we;
@@ -514,14 +514,14 @@ module lane_fitter #(
 
   // SOLVE ISSUE
   always_comb begin
-    jac_issue       = jac_run_q && (jac_cycle_q < 3'(JAC_SLOTS));
-    jac_final_issue = jac_issue && (jac_step_q == 2'd2) && (jac_cycle_q == 3'(JAC_SLOTS - 1));
+    jacobi_issue       = jacobi_run_q && (jacobi_cycle_q < 3'(JACOBI_SLOTS));
+    jacobi_final_issue = jacobi_issue && (jacobi_step_q == 2'd2) && (jacobi_cycle_q == 3'(JACOBI_SLOTS - 1));
     for (int u = 0; u < PAIRS; u++) begin
-      jac_index[u] = 2'(jac_cycle_q * PAIRS + u) ^ ((jac_step_q == 2'd1) ? 2'd2 : 2'd0);
+      jacobi_index[u] = 2'(jacobi_cycle_q * PAIRS + u) ^ ((jacobi_step_q == 2'd1) ? 2'd2 : 2'd0);
     end
   end
 
-  assign dt_single_issue = (N_MAC >= 3) ? sq_q : sq_extra_q;
+  assign dt_single_issue = (N_MAC >= 3) ? square_q : square_extra_q;
 
   // OPERAND SELECT
   // Sweep product p of a position goes to multiplier p mod N_MAC in phase p / N_MAC.
@@ -539,58 +539,58 @@ module lane_fitter #(
     for (int k = 0; k < N_MAC; k++) begin
       p = tag_r_phase_q ? (N_MAC + k) : k;
       u = k / 2;
-      op_x[k] = '0;
-      op_y[k] = '0;
-      if (sq_q) begin
+      operand_x[k] = '0;
+      operand_y[k] = '0;
+      if (square_q) begin
         if (k < 2) begin
-          op_x[k] = c_q[k];
-          op_y[k] = c_q[k];
+          operand_x[k] = c_q[k];
+          operand_y[k] = c_q[k];
         end
         if ((N_MAC >= 3) && (k == DT_LANE)) begin
-          op_x[k] = c_q[1];
-          op_y[k] = dt_scale_q;
+          operand_x[k] = c_q[1];
+          operand_y[k] = dt_scale_q;
         end
-      end else if (sq_extra_q) begin
+      end else if (square_extra_q) begin
         if (k == DT_LANE) begin
-          op_x[k] = c_q[1];
-          op_y[k] = dt_scale_q;
+          operand_x[k] = c_q[1];
+          operand_y[k] = dt_scale_q;
         end
-      end else if (jac_final_q) begin
+      end else if (jacobi_final_q) begin
         if (k < 2) begin
-          op_x[k] = jac_q[2 * k + 1];
-          op_y[k] = dt_scale_q;
+          operand_x[k] = jacobi_q[2 * k + 1];
+          operand_y[k] = dt_scale_q;
         end
-      end else if (jac_issue) begin
+      end else if (jacobi_issue) begin
         if (u < PAIRS) begin
           if (k % 2 == 0) begin
-            op_x[k] = jac_index[u][1] ? jac_q[0] : jac_q[2];
-            case (jac_index[u])
-              2'd0:    op_y[k] = r_q[0];
-              2'd1:    op_y[k] = r_q[2];
-              2'd2:    op_y[k] = r_q[0];
-              default: op_y[k] = r_q[1];
+            operand_x[k] = jacobi_index[u][1] ? jacobi_q[0] : jacobi_q[2];
+            case (jacobi_index[u])
+              2'd0:    operand_y[k] = r_q[0];
+              2'd1:    operand_y[k] = r_q[2];
+              2'd2:    operand_y[k] = r_q[0];
+              default: operand_y[k] = r_q[1];
             endcase
           end else begin
-            op_x[k] = jac_index[u][1] ? jac_q[1] : jac_q[3];
-            case (jac_index[u])
-              2'd0:    op_y[k] = r_q[1];
-              2'd1:    op_y[k] = r_q[3];
-              2'd2:    op_y[k] = r_q[2];
-              default: op_y[k] = r_q[3];
+            operand_x[k] = jacobi_index[u][1] ? jacobi_q[1] : jacobi_q[3];
+            case (jacobi_index[u])
+              2'd0:    operand_y[k] = r_q[1];
+              2'd1:    operand_y[k] = r_q[3];
+              2'd2:    operand_y[k] = r_q[2];
+              default: operand_y[k] = r_q[3];
             endcase
           end
         end
       end else if (p < 4) begin
         if (tag_r_pass2_q) begin
-          op_x[k] = (p < 2) ? t_a : d_a;
-          op_y[k] = (p % 2 == 1) ? d_b : t_b;
+          operand_x[k] = (p < 2) ? t_a : d_a;
+          operand_y[k] = (p % 2 == 1) ? d_b : t_b;
         end else begin
-          op_x[k] = raw_w_q;
+          operand_x[k] = raw_w_q;
           case (p)
-            0:       op_y[k] = t_a;
-            1:       op_y[k] = d_a;
-            2:       op_y[k] = t_b;
-            default: op_y[k] = d_b;
+            0:       operand_y[k] = t_a;
+            1:       operand_y[k] = d_a;
+            2:       operand_y[k] = t_b;
+            default: operand_y[k] = d_b;
           endcase
         end
       end
@@ -599,47 +599,47 @@ module lane_fitter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_x_q         <= '0;
-      op_y_q         <= '0;
-      sq_o_q         <= 1'b0;
-      sq_m1_q        <= 1'b0;
-      sq_m2_q        <= 1'b0;
+      operand_x_q         <= '0;
+      operand_y_q         <= '0;
+      square_o_q         <= 1'b0;
+      square_m1_q        <= 1'b0;
+      square_m2_q        <= 1'b0;
       dt_single_o_q  <= 1'b0;
       dt_single_m1_q <= 1'b0;
       dt_single_m2_q <= 1'b0;
       dt_pair_o_q    <= 1'b0;
       dt_pair_m1_q   <= 1'b0;
       dt_pair_m2_q   <= 1'b0;
-      jac_o_q        <= 1'b0;
-      jac_o_final_q  <= 1'b0;
-      jac_o_index_q  <= '0;
-      jac_m1_q       <= 1'b0;
-      jac_m1_final_q <= 1'b0;
-      jac_m1_index_q <= '0;
-      jac_m2_q       <= 1'b0;
-      jac_m2_final_q <= 1'b0;
-      jac_m2_index_q <= '0;
+      jacobi_o_q        <= 1'b0;
+      jacobi_o_final_q  <= 1'b0;
+      jacobi_o_index_q  <= '0;
+      jacobi_m1_q       <= 1'b0;
+      jacobi_m1_final_q <= 1'b0;
+      jacobi_m1_index_q <= '0;
+      jacobi_m2_q       <= 1'b0;
+      jacobi_m2_final_q <= 1'b0;
+      jacobi_m2_index_q <= '0;
     end else begin
-      op_x_q         <= op_x;
-      op_y_q         <= op_y;
-      sq_o_q         <= sq_q;
-      sq_m1_q        <= sq_o_q;
-      sq_m2_q        <= sq_m1_q;
+      operand_x_q         <= operand_x;
+      operand_y_q         <= operand_y;
+      square_o_q         <= square_q;
+      square_m1_q        <= square_o_q;
+      square_m2_q        <= square_m1_q;
       dt_single_o_q  <= dt_single_issue;
       dt_single_m1_q <= dt_single_o_q;
       dt_single_m2_q <= dt_single_m1_q;
-      dt_pair_o_q    <= jac_final_q;
+      dt_pair_o_q    <= jacobi_final_q;
       dt_pair_m1_q   <= dt_pair_o_q;
       dt_pair_m2_q   <= dt_pair_m1_q;
-      jac_o_q        <= jac_issue;
-      jac_o_final_q  <= jac_final_issue;
-      jac_o_index_q  <= jac_index;
-      jac_m1_q       <= jac_o_q;
-      jac_m1_final_q <= jac_o_final_q;
-      jac_m1_index_q <= jac_o_index_q;
-      jac_m2_q       <= jac_m1_q;
-      jac_m2_final_q <= jac_m1_final_q;
-      jac_m2_index_q <= jac_m1_index_q;
+      jacobi_o_q        <= jacobi_issue;
+      jacobi_o_final_q  <= jacobi_final_issue;
+      jacobi_o_index_q  <= jacobi_index;
+      jacobi_m1_q       <= jacobi_o_q;
+      jacobi_m1_final_q <= jacobi_o_final_q;
+      jacobi_m1_index_q <= jacobi_o_index_q;
+      jacobi_m2_q       <= jacobi_m1_q;
+      jacobi_m2_final_q <= jacobi_m1_final_q;
+      jacobi_m2_index_q <= jacobi_m1_index_q;
     end
   end
 
@@ -648,8 +648,8 @@ module lane_fitter #(
     lane_multiplier u_mult (
       .clk     (clk),
       .rst_n   (rst_n),
-      .x       (op_x_q[k]),
-      .y       (op_y_q[k]),
+      .x       (operand_x_q[k]),
+      .y       (operand_y_q[k]),
       .product (product[k])
     );
   end
@@ -703,26 +703,26 @@ module lane_fitter #(
   // Two scalers serve sums 1 and 2 in the first cycle and sums 3 and 4 in the second.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_q        <= 1'b0;
-      cap_second_q <= 1'b0;
-      cap_pass2_q  <= 1'b0;
-      sq_q         <= 1'b0;
-      sq_extra_q   <= 1'b0;
+      capture_q        <= 1'b0;
+      capture_second_q <= 1'b0;
+      capture_pass2_q  <= 1'b0;
+      square_q         <= 1'b0;
+      square_extra_q   <= 1'b0;
     end else begin
-      cap_q        <= tag_a_valid_q && tag_a_last_q && !kill;
-      cap_second_q <= cap_q;
+      capture_q        <= tag_a_valid_q && tag_a_last_q && !kill;
+      capture_second_q <= capture_q;
       if (tag_a_valid_q && tag_a_last_q) begin
-        cap_pass2_q <= tag_a_pass2_q;
+        capture_pass2_q <= tag_a_pass2_q;
       end
-      sq_q         <= cap_q && !cap_pass2_q;
-      sq_extra_q   <= sq_q && (N_MAC == 2);
+      square_q         <= capture_q && !capture_pass2_q;
+      square_extra_q   <= square_q && (N_MAC == 2);
     end
   end
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      scaled[u] = cap_second_q ? scale({acc_high_q[u + 2], acc_low_q[u + 2]}, cap_pass2_q, tshift_q)
-                               : scale({acc_high_q[u], acc_low_q[u]}, cap_pass2_q, tshift_q);
+      scaled[u] = capture_second_q ? scale({acc_high_q[u + 2], acc_low_q[u + 2]}, capture_pass2_q, tshift_q)
+                               : scale({acc_high_q[u], acc_low_q[u]}, capture_pass2_q, tshift_q);
     end
   end
 
@@ -732,22 +732,22 @@ module lane_fitter #(
       r_q       <= '0;
       r_ready_q <= 1'b0;
     end else begin
-      if (cap_q && !cap_pass2_q) begin
+      if (capture_q && !capture_pass2_q) begin
         c_q[1:0] <= scaled;
       end
-      if (cap_second_q && !cap_pass2_q) begin
+      if (capture_second_q && !capture_pass2_q) begin
         c_q[3:2] <= scaled;
       end
-      if (cap_q && cap_pass2_q) begin
+      if (capture_q && capture_pass2_q) begin
         r_q[1:0] <= scaled;
       end
-      if (cap_second_q && cap_pass2_q) begin
+      if (capture_second_q && capture_pass2_q) begin
         r_q[3:2] <= scaled;
       end
 
       if (fit_take) begin
         r_ready_q <= 1'b0;
-      end else if (cap_second_q && cap_pass2_q) begin
+      end else if (capture_second_q && capture_pass2_q) begin
         r_ready_q <= 1'b1;
       end
     end
@@ -760,7 +760,7 @@ module lane_fitter #(
       square_valid_q <= 1'b0;
     end else begin
       square_sum_q   <= product[0] + product[1];
-      square_valid_q <= sq_m2_q;
+      square_valid_q <= square_m2_q;
     end
   end
 
@@ -785,77 +785,77 @@ module lane_fitter #(
   // JACOBI STEPS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      jac_run_q     <= 1'b0;
-      jac_started_q <= 1'b0;
-      jac_step_q    <= '0;
-      jac_cycle_q   <= '0;
+      jacobi_run_q     <= 1'b0;
+      jacobi_started_q <= 1'b0;
+      jacobi_step_q    <= '0;
+      jacobi_cycle_q   <= '0;
     end else if (fit_take) begin
-      jac_run_q     <= 1'b0;
-      jac_started_q <= 1'b0;
-      jac_step_q    <= '0;
-      jac_cycle_q   <= '0;
-    end else if (!jac_started_q) begin
+      jacobi_run_q     <= 1'b0;
+      jacobi_started_q <= 1'b0;
+      jacobi_step_q    <= '0;
+      jacobi_cycle_q   <= '0;
+    end else if (!jacobi_started_q) begin
       if (decided_q && refit_q && r_ready_q) begin
-        jac_run_q     <= 1'b1;
-        jac_started_q <= 1'b1;
+        jacobi_run_q     <= 1'b1;
+        jacobi_started_q <= 1'b1;
       end
-    end else if (jac_run_q) begin
-      if (jac_final_issue) begin
-        jac_run_q <= 1'b0;
+    end else if (jacobi_run_q) begin
+      if (jacobi_final_issue) begin
+        jacobi_run_q <= 1'b0;
       end
-      if (jac_cycle_q == 3'(JAC_PERIOD - 1)) begin
-        jac_cycle_q <= '0;
-        jac_step_q  <= jac_step_q + 2'd1;
+      if (jacobi_cycle_q == 3'(JACOBI_PERIOD - 1)) begin
+        jacobi_cycle_q <= '0;
+        jacobi_step_q  <= jacobi_step_q + 2'd1;
       end else begin
-        jac_cycle_q <= jac_cycle_q + 3'd1;
+        jacobi_cycle_q <= jacobi_cycle_q + 3'd1;
       end
     end
   end
 
-  // Pair sum with rs(x, 15), then the subtraction from c and saturation.
+  // PAIR SUM AND UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      jac_sum_q       <= '0;
-      jac_c_q         <= '0;
-      jac_sum_index_q <= '0;
-      jac_sum_valid_q <= 1'b0;
-      jac_sum_final_q <= 1'b0;
+      jacobi_sum_q       <= '0;
+      jacobi_c_q         <= '0;
+      jacobi_sum_index_q <= '0;
+      jacobi_sum_valid_q <= 1'b0;
+      jacobi_sum_final_q <= 1'b0;
     end else begin
       for (int u = 0; u < PAIRS; u++) begin
-        jac_sum_q[u]       <= 18'(({product[2 * u][31], product[2 * u]} + {product[2 * u + 1][31], product[2 * u + 1]}
+        jacobi_sum_q[u]       <= 18'(({product[2 * u][31], product[2 * u]} + {product[2 * u + 1][31], product[2 * u + 1]}
                                    + 33'd16384) >> 15);
-        jac_c_q[u]         <= c_q[jac_m2_index_q[u]];
-        jac_sum_index_q[u] <= jac_m2_index_q[u];
+        jacobi_c_q[u]         <= c_q[jacobi_m2_index_q[u]];
+        jacobi_sum_index_q[u] <= jacobi_m2_index_q[u];
       end
-      jac_sum_valid_q <= jac_m2_q;
-      jac_sum_final_q <= jac_m2_final_q;
+      jacobi_sum_valid_q <= jacobi_m2_q;
+      jacobi_sum_final_q <= jacobi_m2_final_q;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      jac_q <= '0;
-    end else if (cap_q && !cap_pass2_q) begin
-      jac_q[1:0] <= scaled;
-    end else if (cap_second_q && !cap_pass2_q) begin
-      jac_q[3:2] <= scaled;
-    end else if (jac_sum_valid_q) begin
+      jacobi_q <= '0;
+    end else if (capture_q && !capture_pass2_q) begin
+      jacobi_q[1:0] <= scaled;
+    end else if (capture_second_q && !capture_pass2_q) begin
+      jacobi_q[3:2] <= scaled;
+    end else if (jacobi_sum_valid_q) begin
       for (int u = 0; u < PAIRS; u++) begin
-        jac_q[jac_sum_index_q[u]] <= saturate19({{3{jac_c_q[u][15]}}, jac_c_q[u]} - {jac_sum_q[u][17], jac_sum_q[u]});
+        jacobi_q[jacobi_sum_index_q[u]] <= saturate19({{3{jacobi_c_q[u][15]}}, jacobi_c_q[u]} - {jacobi_sum_q[u][17], jacobi_sum_q[u]});
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      jac_final_q <= 1'b0;
-      jac_done_q  <= 1'b0;
+      jacobi_final_q <= 1'b0;
+      jacobi_done_q  <= 1'b0;
     end else begin
-      jac_final_q <= jac_sum_valid_q && jac_sum_final_q;
+      jacobi_final_q <= jacobi_sum_valid_q && jacobi_sum_final_q;
       if (fit_take) begin
-        jac_done_q <= 1'b0;
+        jacobi_done_q <= 1'b0;
       end else if (dt_pair_m2_q) begin
-        jac_done_q <= 1'b1;
+        jacobi_done_q <= 1'b1;
       end
     end
   end
@@ -868,8 +868,8 @@ module lane_fitter #(
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (div_first_start),
-    .amplitude     (jac_q[0]),
-    .slope         (jac_q[1]),
+    .amplitude     (jacobi_q[0]),
+    .slope         (jacobi_q[1]),
     .slope_product (div_first_product),
     .scale_high    (dt_scale_q[15]),
     .valid         (div_first_valid),
@@ -881,8 +881,8 @@ module lane_fitter #(
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (dt_pair_m2_q),
-    .amplitude     (jac_q[2]),
-    .slope         (jac_q[3]),
+    .amplitude     (jacobi_q[2]),
+    .slope         (jacobi_q[3]),
     .slope_product (product[1]),
     .scale_high    (dt_scale_q[15]),
     .valid         (div_second_valid),
@@ -903,10 +903,10 @@ module lane_fitter #(
 
   // RECORDS
   always_comb begin
-    record_first  = pulse_record(refit_q, 1'b0, jac_q[0], div_first_fine, div_first_clamp, base1_q);
-    record_second = pulse_record(1'b1, 1'b1, jac_q[2], div_second_fine, div_second_clamp, base2_q);
+    record_first  = pulse_record(refit_q, 1'b0, jacobi_q[0], div_first_fine, div_first_clamp, base1_q);
+    record_second = pulse_record(1'b1, 1'b1, jacobi_q[2], div_second_fine, div_second_clamp, base2_q);
     single_ready  = div_started_q && div_first_valid && decided_q && !refit_q;
-    refit_ready   = jac_done_q && div_first_valid && div_second_valid;
+    refit_ready   = jacobi_done_q && div_first_valid && div_second_valid;
     handshake     = res_valid && res_ready;
     finish        = handshake && (out_q == OUT_LAST);
   end
