@@ -42,7 +42,9 @@ module hist_bank (
   logic [31:0] older_data;      // written two cycles ago
 
   logic [31:0] sram_rdata;
-  logic [31:0] count;
+  logic [31:0] rdata_next;
+  logic [31:0] last_next;
+  logic [31:0] older_next;
   logic [31:0] count_next;
   logic        write;
   logic [7:0]  write_addr;
@@ -106,20 +108,30 @@ module hist_bank (
     end
   end
 
-  // STAGE 2: FORWARD, ADD ONE, WRITE ON PORT A
+  // STAGE 2: ADD ONE, FORWARD, WRITE ON PORT A
   // Both older operations on the bin are still in flight when this one read the SRAM: the last one
-  // wrote after the read, the one before wrote on the read's own edge.
+  // wrote after the read, the one before wrote on the read's own edge. Every candidate is incremented
+  // straight from its flop and the forward select comes last, which keeps the carry chain off the select.
+  function automatic logic [31:0] add_one(input logic [31:0] value, input logic enable);
+    if (enable && value != 32'hFFFF_FFFF) begin
+      return value + 32'd1;
+    end
+    return value;
+  endfunction
+
+  assign rdata_next = add_one(s2_rdata, s2_inc);
+  assign last_next  = add_one(last_data, s2_inc);
+  assign older_next = add_one(older_data, s2_inc);
+
   always_comb begin
     if (s2_hit_last) begin
-      count = last_data;
+      count_next = last_next;
     end else if (s2_hit_older) begin
-      count = older_data;
+      count_next = older_next;
     end else begin
-      count = s2_rdata;
+      count_next = rdata_next;
     end
   end
-
-  assign count_next = count + {31'd0, s2_inc && count != 32'hFFFF_FFFF};
 
   assign write      = clearing || s2_valid;
   assign write_addr = clearing ? clear_addr : s2_addr;
