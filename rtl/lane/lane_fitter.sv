@@ -61,7 +61,7 @@ module lane_fitter #(
   logic        busy_q;
   logic [4:0]  tshift_q;
   logic        has2_q;
-  logic [7:0]  separation_q;           // s, the second peak's distance
+  logic [7:0]  separation_q;    // s, the second peak's distance
   logic [31:0] start_q;
   logic [7:0]  pre_q;
   logic [31:0] base1_q;         // S + P
@@ -143,7 +143,7 @@ module lane_fitter #(
   logic                  square_o_q;
   logic                  square_m1_q;
   logic                  square_m2_q;
-  logic                  square_extra_q;     // second square slot, for b * DT_SCALE with two multipliers
+  logic                  square_extra_q;  // second square slot, for b * DT_SCALE with two multipliers
   logic                  dt_single_issue;
   logic                  dt_single_o_q;
   logic                  dt_single_m1_q;
@@ -189,7 +189,7 @@ module lane_fitter #(
   logic [1:0][15:0]       scaled;
   logic [3:0][15:0]       c_q;        // c1 .. c4, a = c1 and b = c2
   logic [3:0][15:0]       r_q;        // r1 .. r4
-  logic [3:0][15:0]       jacobi_q;      // a1, b1, a2, b2
+  logic [3:0][15:0]       jacobi_q;   // a1, b1, a2, b2
   logic                   r_ready_q;
 
   logic [31:0]            square_sum_q;
