@@ -53,6 +53,8 @@ module dpp_lane #(
   logic [11:0] head;
   logic [31:0] sample_index;
   logic [12:0] y;
+  logic [12:0] corrected;
+  logic        loading;
   logic        freeze;
 
   logic        lost;
@@ -98,6 +100,7 @@ module dpp_lane #(
   logic [31:0] resid_thr;
   logic [4:0]  tshift;
   logic [7:0]  sep_min;
+  logic [15:0] dt_scale;
   logic        tmpl_valid;
   logic        tmpl_we;
   logic [7:0]  tmpl_addr;
@@ -171,14 +174,16 @@ module dpp_lane #(
   );
 
   lane_baseline u_baseline (
-    .clk      (clk_core),
-    .rst_n    (rst_core_n),
-    .head     (head),
-    .pop      (pop),
-    .resync   (resync),
-    .freeze   (freeze),
-    .bl_shift (bl_shift),
-    .y        (y)
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .head      (head),
+    .pop       (pop),
+    .resync    (resync),
+    .freeze    (freeze),
+    .bl_shift  (bl_shift),
+    .y         (y),
+    .corrected (corrected),
+    .loading   (loading)
   );
 
   lane_trigger u_trigger (
@@ -213,6 +218,8 @@ module dpp_lane #(
     .rst_n        (rst_core_n),
     .pop          (pop),
     .y            (y),
+    .corrected    (corrected),
+    .loading      (loading),
     .resync       (resync),
     .tag_member   (tag_member),
     .tag_first    (tag_first),
@@ -267,6 +274,7 @@ module dpp_lane #(
     .res_ready      (res_ready),
     .tshift         (tshift),
     .resid_thr      (resid_thr),
+    .dt_scale       (dt_scale),
     .tmpl_we        (tmpl_we),
     .tmpl_addr      (tmpl_addr),
     .tmpl_wdata     (tmpl_wdata),
@@ -297,6 +305,7 @@ module dpp_lane #(
     .resid_thr      (resid_thr),
     .tshift         (tshift),
     .sep_min        (sep_min),
+    .dt_scale       (dt_scale),
     .tmpl_valid     (tmpl_valid),
     .tmpl_we        (tmpl_we),
     .tmpl_addr      (tmpl_addr),

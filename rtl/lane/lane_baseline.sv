@@ -7,7 +7,9 @@ module lane_baseline (
   input  logic        resync,
   input  logic        freeze,
   input  logic [3:0]  bl_shift,
-  output logic [12:0] y
+  output logic [12:0] y,
+  output logic [12:0] corrected,      // y before the load of the first sample forces it to 0
+  output logic        loading
 );
 
   logic [23:0] average;               // B, 12 fractional bits
@@ -51,7 +53,9 @@ module lane_baseline (
     end
   end
 
-  assign y = first ? 13'd0 : corrected_q;
+  assign y         = first ? 13'd0 : corrected_q;
+  assign corrected = corrected_q;
+  assign loading   = first;
 
   // AVERAGE UPDATE
   assign average_next = 24'(current + step_q);

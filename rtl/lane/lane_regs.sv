@@ -25,6 +25,7 @@ module lane_regs (
   output logic [31:0] resid_thr,
   output logic [4:0]  tshift,
   output logic [7:0]  sep_min,
+  output logic [15:0] dt_scale,
 
   // TEMPLATE
   output logic        tmpl_valid,
@@ -43,6 +44,7 @@ module lane_regs (
   localparam logic [3:0] ADDR_RESID_THR = 4'h3;
   localparam logic [3:0] ADDR_TSHIFT    = 4'h4;
   localparam logic [3:0] ADDR_SEP_MIN   = 4'h5;
+  localparam logic [3:0] ADDR_DT_SCALE  = 4'h6;
   localparam logic [3:0] ADDR_STATUS    = 4'hF;
 
   logic        cfg_valid_q;
@@ -89,6 +91,7 @@ module lane_regs (
       resid_thr      <= 32'hFFFF_FFFF;
       tshift         <= 5'd16;
       sep_min        <= 8'd16;
+      dt_scale       <= 16'd256;
       status_request <= 1'b0;
     end else begin
       status_request <= reg_write && (cfg_addr_q[3:0] == ADDR_STATUS);
@@ -104,6 +107,7 @@ module lane_regs (
           ADDR_RESID_THR: resid_thr <= cfg_data_q;
           ADDR_TSHIFT:    tshift    <= cfg_data_q[4:0];
           ADDR_SEP_MIN:   sep_min   <= cfg_data_q[7:0];
+          ADDR_DT_SCALE:  dt_scale  <= cfg_data_q[15:0];
           default: ;
         endcase
       end

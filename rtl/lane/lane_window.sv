@@ -6,6 +6,8 @@ module lane_window (
   // SAMPLE STREAM
   input  logic        pop,
   input  logic [12:0] y,
+  input  logic [12:0] corrected,
+  input  logic        loading,
   input  logic        resync,
   input  logic        tag_member,
   input  logic        tag_first,
@@ -270,7 +272,7 @@ module lane_window (
   end
 
   // SQUARES
-  assign y_signed    = y;
+  assign y_signed    = corrected;
   assign y_product   = y_signed * y_signed;
   assign old_product = old_value * old_value;
   assign old_arrive  = readback_d3;
@@ -281,7 +283,7 @@ module lane_window (
     if (!rst_n) begin
       new_square <= 24'd0;
     end else begin
-      new_square <= y_product[23:0];
+      new_square <= loading ? 24'd0 : y_product[23:0];
     end
   end
 
