@@ -38,11 +38,11 @@ def trunc_div(numerator, denominator):
     return quotient if (numerator < 0) == (denominator < 0) else -quotient
 
 
-def fine_time(a, b):
-    """Return (f, clamped) for amplitude a and derivative term b."""
+def fine_time(a, b, scale=256):
+    """Return (f, clamped) for amplitude a, derivative term b and the DT_SCALE register."""
     if a <= 0:
         return 0, True
-    f = trunc_div(256 * b, a)
+    f = trunc_div(b * scale, a)
     if f > 255:
         return 255, True
     if f < -255:
@@ -88,6 +88,7 @@ class LaneRegs:
     resid_thr: int = 0xFFFFFFFF
     tshift: int = 16
     sep_min: int = 16
+    dt_scale: int = 256
 
     def write(self, address, data):
         if address == 0x0:
@@ -102,6 +103,8 @@ class LaneRegs:
             self.tshift = data & 0x1F
         elif address == 0x5:
             self.sep_min = data & 0xFF
+        elif address == 0x6:
+            self.dt_scale = data & 0xFFFF
 
     @property
     def trig_en(self):
@@ -190,8 +193,8 @@ def capture(window, record, sep_min):
 
 # FITTER
 
-def make_pulse(amplitude, b, base_time, flags):
-    f, clamped = fine_time(amplitude, b)
+def make_pulse(amplitude, b, base_time, flags, scale):
+    f, clamped = fine_time(amplitude, b, scale)
     if clamped:
         flags |= FLAG_CLAMPED
     if amplitude in (-32768, 32767):
@@ -227,7 +230,7 @@ def fit(window, record, template, regs, threshold):
     base_time = (record.start + record.position) * 256
     record.refit = record.q2 >= 0 and record.m2 > threshold and record.residual > regs.resid_thr
     if not record.refit:
-        record.pulses = [make_pulse(a, b, base_time, 0)]
+        record.pulses = [make_pulse(a, b, base_time, 0, regs.dt_scale)]
         return
 
     # pass 2
@@ -249,8 +252,8 @@ def fit(window, record, template, regs, threshold):
     a1, b1, a2, b2 = state
 
     record.pulses = [
-        make_pulse(a1, b1, base_time, FLAG_PAIR),
-        make_pulse(a2, b2, base_time + s * 256, FLAG_PAIR | FLAG_SECOND),
+        make_pulse(a1, b1, base_time, FLAG_PAIR, regs.dt_scale),
+        make_pulse(a2, b2, base_time + s * 256, FLAG_PAIR | FLAG_SECOND, regs.dt_scale),
     ]
 
 

@@ -249,7 +249,7 @@ def lane_registers():
         if k % 2:
             pulses.append((onset + rng.randint(3, 20) + rng.random(), rng.uniform(700, 1500)))
     stream = adc_stream(9216, pulses, rng)
-    writes = [reg(0, 0x1, 60), reg(0, 0x2, 200), reg(0, 0x5, 0), reg(0, 0x3, 2000000), reg(0, 0x0, 0xF1)]
+    writes = [reg(0, 0x1, 60), reg(0, 0x2, 200), reg(0, 0x5, 0), reg(0, 0x3, 2000000), reg(0, 0x6, 980), reg(0, 0x0, 0xF1)]
 
     # PRETRIG 200 acts as 128, so the template is aligned for 128
     windows = write_lane_case("lane_registers", stream, writes, make_template(16, 127.5))

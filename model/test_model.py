@@ -31,6 +31,8 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(dpp.fine_time(256, 255), (255, False))
         self.assertEqual(dpp.fine_time(1, 2), (255, True))
         self.assertEqual(dpp.fine_time(1, -1), (-255, True))
+        self.assertEqual(dpp.fine_time(1000, 100, 980), (98, False))
+        self.assertEqual(dpp.fine_time(1000, -100, 980), (-98, False))
 
     def test_q15(self):
         self.assertEqual(dpp.q15(3, 17), 1)
