@@ -11,7 +11,7 @@ module cmd_decode (
   // DESKEW
   input  logic [31:0] release_count,
   input  logic        resync,
-  output logic        resync_request,
+  output logic        resync_request,  // RESYNC register write
 
   // LANE CONFIGURATION
   output logic [3:0]  cfg_valid,
@@ -78,8 +78,6 @@ module cmd_decode (
   logic [3:0]  reg_addr;
   logic [31:0] reg_data;
   logic [3:0]  target_lanes;
-  logic [3:0]  adc_reset_shadow; // CTRL[1] of each lane
-  logic [3:0]  adc_reset_next;
 
   logic        status_active;
   logic        status_wait;
@@ -245,15 +243,6 @@ module cmd_decode (
   end
 
   // TOP REGISTERS
-  always_comb begin
-    adc_reset_next = adc_reset_shadow;
-    for (int k = 0; k < 4; k++) begin
-      if (target_lanes[k]) begin
-        adc_reset_next[k] = reg_data[1];
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_shift       <= 5'd0;
@@ -261,7 +250,6 @@ module cmd_decode (
       evt_ctrl         <= 2'b11;
       resync_request   <= 1'b0;
       dump_request     <= 1'b0;
-      adc_reset_shadow <= 4'd0;
     end else begin
       resync_request <= 1'b0;
       dump_request   <= 1'b0;
@@ -274,14 +262,6 @@ module cmd_decode (
           4'h3:    evt_ctrl       <= reg_data[1:0];
           default: ;
         endcase
-      end
-
-      // the end of a lane's ADC-domain reset resyncs all lanes
-      if (commit && packet_type == TYPE_REG && reg_addr == 4'h0 && target_lanes != 4'd0) begin
-        adc_reset_shadow <= adc_reset_next;
-        if ((adc_reset_shadow & ~adc_reset_next) != 4'd0) begin
-          resync_request <= 1'b1;
-        end
       end
 
       if (commit && packet_type == TYPE_DUMP) begin
