@@ -116,3 +116,505 @@ The cycle numbers below are fixed by this specification, and the benches rely on
 The fit takes ``F - 3`` cycles. With ``N_MAC = 4`` the longest fit is at most 560 cycles.
 
 On the ADC side, the sample completed at a falling edge of ``adc_clk`` is written into the elastic buffer at the next rising edge. The write pointer's first synchronizer stage takes it at the next core edge (e1), the second at e1 + 1, and the sample is written into the deskew buffer with ``dsk_stb`` at e1 + 2.
+
+Top function
+------------
+
+Command capture and decode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cmd_rx`` takes ``cmd_d`` and ``cmd_stb`` into registers beside the east pads on every rising edge of ``clk_ro``. Because ``clk_ro`` is ``clk_core`` divided by four, the nibble is passed to the core domain as a timed synchronous path. A core register takes it one core period after the ``clk_ro`` edge that captured it, and the decoder sees one nibble in that core cycle and none in the other three.
+
+``cmd_decode`` frames packets on ``cmd_stb``, checks the type, length and check nibble, and executes a packet once its check nibble has been checked. Register writes and template words go to the lanes on the ``cfg_`` port. A lane takes a template word only while it is idle and counts it as dropped otherwise, so the fitter never reads a template SRAM while it is written. The decoder keeps a copy of each lane's ``adc_reset`` bit from the writes it forwards, and a write that clears a set bit starts a resync.
+
+Release and resync
+~~~~~~~~~~~~~~~~~~
+
+Both the ADC clocks (50 MHz) and ``clk_core`` (140 MHz) are derived from the facility reference, so five lane periods last exactly as long as fourteen core periods (100 ns). The k-th sample of a group of five reaches the core domain 2.8k core cycles after the first, and the release slots are the nearest whole cycles, round(2.8k) = 0, 3, 6, 8 and 11. The pattern repeats every 14 cycles.
+
+``dsk_control`` registers each lane's ``dsk_stb`` at its input. A strobe is said to arrive in the cycle in which it leaves that input register, and a strobe that arrives in a slot's own cycle counts as a credit for that slot. After a resync the slot origin is the cycle after the arrival of the last unmasked lane's ``dsk_stb_fr``. The release is registered once at the die's mid-height and once more beside each lane, so all four lanes receive ``dsk_rel`` in the same cycle.
+
+The later samples of a group do not arrive on the rounded pattern. The table gives the arrival offsets of the latest lane for the five ranges of its wait ``w`` (the time from the frame sample's pointer reaching the first synchronizer stage to the core edge that takes it, as a fraction of a core period), and the margin of each slot over the arrival.
+
+.. list-table:: Slot margin of the latest lane (cycles)
+   :header-rows: 1
+
+   * - Wait w
+     - Arrival offsets, k = 0 to 4
+     - Margin, k = 0 to 4
+   * - 0.8 to 1.0
+     - 0, 2, 5, 8, 11
+     - 1, 2, 2, 1, 1
+   * - 0.6 to 0.8
+     - 0, 3, 5, 8, 11
+     - 1, 1, 2, 1, 1
+   * - 0.4 to 0.6
+     - 0, 3, 6, 8, 11
+     - 1, 1, 1, 1, 1
+   * - 0.2 to 0.4
+     - 0, 3, 6, 9, 11
+     - 1, 1, 1, 0, 1
+   * - 0 to 0.2
+     - 0, 3, 6, 9, 12
+     - 1, 1, 1, 0, 0
+
+A pointer that lands within the setup and hold window of a core edge can be taken one cycle early or late. We enumerated the lane phase in steps of 1/20,000 of a core period and allowed either outcome for every pointer that lands within 50 ps of an edge. The margin of every sample then stays between 0 and 2 cycles. The one cycle of margin therefore absorbs the synchronizer spread, a credit is never missing at its slot in normal operation, and the latest lane holds at most one sample beyond the one being released.
+
+At a resync the top sends ``dsk_resync`` to all lanes from the same mid-height register, clears every credit and ignores ``dsk_stb`` for 8 cycles. The lanes drop samples for the same 8 cycles, so strobes that were already in flight never become credits. The release count R stops while a resync runs, so sample indices after it do not count the dropped samples. For that reason the resync aborts open windows in the lanes and clears both T0 valid states in the top.
+
+Event merge and time of flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``evt_merge`` takes records from the four lanes' skid buffers in round-robin order. For a pulse record it forms the distance from the latest T0, ``time - 256 * T0`` in 40 bits. A negative distance means the event is older than the latest T0, and it is then filed against the previous T0 with flag 5. ToF is the distance from the chosen T0, modulo 2^32. If the chosen T0 is not valid the event carries flag 4 and is not histogrammed. The T0 state is sampled once per record, so a T0 that lands while a record is in the merger never splits it.
+
+The histogram bin is ``(ToF >> 8) >> HIST_SHIFT``. A bin of 1,024 or more is counted as a histogram range miss. An event older than both T0 markers gets a negative ToF, which wraps to a large value, so it ends as a range miss too.
+
+When the readout cannot take more records the merger lowers ``evt_ready``. The lanes then hold their records, the fitters wait on full queues and new windows are lost and counted in the lanes, so no event is dropped without a count.
+
+Histogram banks
+~~~~~~~~~~~~~~~
+
+Bin b lives in bank ``b mod 4`` at address ``b / 4``. Each ``hist_bank`` accepts one increment per cycle in a three-stage pipeline:
+
+- stage 1 registers the address and reads port B;
+- stage 2 registers the read data straight from the SRAM pins;
+- stage 3 selects the count from the read data or from one of the two increments still in flight to the same address, adds one (a bin at 0xFFFFFFFF stays there) and writes port A.
+
+The add and the forward select close in one core cycle. A dump enters the same pipeline as a read that writes 0, so every increment is counted in exactly one dump. ``hist_dump`` walks the bins in order and hands each group of 16 to the readout as one chunk.
+
+Readout formatting
+~~~~~~~~~~~~~~~~~~
+
+``ro_format`` sends whole records, one 16-bit word per ``clk_ro`` period, alternating between event records and dump chunks when both wait. Status records are sent between records of the other kinds. The output registers run on ``clk_core`` beside the east pads and load only in the core cycle after ``clk_ro`` rises. ``ro_valid`` and ``ro_d`` are 0 between records.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Defined on
+     - Period (ns)
+     - Notes
+   * - ``clk_core``
+     - port ``clk_core``
+     - 7.143, 40.0 in ``shift``
+     - every core register, SRAM and the readout output registers
+   * - ``clk_adc0`` .. ``clk_adc3`` (``clk_adc`` in the lane)
+     - port ``adcN_clk``
+     - 20.0
+     - both edges, asynchronous to ``clk_core`` and to each other
+   * - ``clk_ro``
+     - ``u_clk_rst/u_ro_buf/u_buf/X``
+     - 28.571
+     - ``clk_core`` divided by 4 in ``ro_div``, clocks ``cmd_rx`` only
+   * - ``clk_ro_fwd``
+     - port ``ro_clk``
+     - 28.571
+     - copy of ``clk_ro`` at the pin, reference of the ``ro_*`` and ``cmd_*`` ports
+
+The setup uncertainty is 3% of each period and the hold uncertainty 50 ps. ``clk_ro`` is defined on the buffer after the divider, not on the ``ro_div`` register, so that the clock tree is built from a cell output. Paths between ``clk_core`` and ``clk_ro`` are timed in both directions and carry no synchronizer. The readout outputs carry a multicycle exception from ``clk_core`` to ``clk_ro_fwd`` because they launch only on the edge after ``clk_ro`` rises. The chip bench asserts that ``ro_d`` and ``ro_valid`` change only in that cycle.
+
+The ADC domains meet the core only in the elastic buffers. Their Gray pointers and the overflow flag cross through two-flop synchronizers and carry a maximum delay of 5.0 ns to the first stage with no hold check. The FIFO words carry the same bound, so a word has settled before its pointer can be seen.
+
+The ``func`` mode holds ``scan_mode`` and ``scan_en`` at 0. In ``shift`` both are 1 and the chip runs from ``clk_core`` at 25 MHz:
+
+- every clock multiplexer (``u_capture/u_adc_clk_mux`` in each lane and ``u_clk_rst/u_ro_clk_mux``) selects ``clk_core``;
+- every clock gate is an integrated gating cell with ``scan_en`` on its test enable, so gated registers shift;
+- the reset synchronizers hold their outputs inactive;
+- every flop is a scan flop, chains 0 to 3 run through lanes 0 to 3 and chain 4 through the top, and no chain ends on a synchronizer's first stage.
+
+Resets
+------
+
+``rst_n`` asserts every domain at once and each domain leaves reset through its own synchronizer. No port accepts a transfer while the logic behind it is in reset, and every port accepts one in the first cycle after its logic leaves reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it clears
+     - Ports meanwhile
+     - After it ends
+   * - Core domain (``rst_n``, released by ``u_rst_core`` in the top and in each lane)
+     - every core register, counter, credit, T0 state and the release count, ``ro_div``
+     - lane outputs and ``evt_ready`` held at 0, ``cfg_`` writes and strobes ignored, ``ro_clk``, ``ro_valid`` and ``ro_d`` held at 0
+     - the lanes search for the frame and the top learns a slot origin as after a resync, without the 8-cycle quiet time, and ``clk_ro`` starts within three core cycles
+   * - A lane's ADC domain (``CTRL.adc_reset``, released by ``u_rst_adc``)
+     - capture registers, both sides of the elastic buffer and its overflow flag
+     - the lane sends no ``dsk_stb`` and reports ``dsk_ready`` 0
+     - the top starts a resync of all four lanes and the lane finds the frame again
+   * - Readout-clock domain (``rst_n``, released by ``u_rst_ro`` two ``clk_ro`` edges after ``clk_ro`` starts)
+     - the ``cmd_rx`` pin registers
+     - ``cmd_d`` and ``cmd_stb`` are ignored
+     - a packet already under way is ignored until ``cmd_stb`` has been low for one period, and is not counted
+
+The ADC-domain reset is asserted asynchronously through ``u_rst_adc``, so it acts even while the lane clock is stopped, and it needs two lane clock edges to end. The read side of the elastic buffer and the write-pointer synchronizers are held by the same register bit in the core domain, so both pointers restart at 0 together and the core side never sees stale entries. While an unmasked lane is held in reset the release stops, and the watchdog resyncs the chip until the lane returns. A lane that stays in reset for long should be masked first.
+
+Timing budgets
+--------------
+
+The figures in this section are a hand calculation from the kit's Liberty tables (``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_2``, ``sg13g2_buf_4``, ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA``) at input slews of 0.1 to 0.3 ns and loads of 5 to 20 fF, with the 10 pF board load on the output pads. Route delays are estimates until placement. The fast corner lane clock insertion is not bounded by the targets, and we take it as 0.45 to 0.55 times the slow figure, the kit's fast-to-slow ratio for these cells.
+
+.. list-table:: Cell figures (ns)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Fast
+   * - Flop clock to output
+     - 0.34 to 0.50
+     - 0.16 to 0.23
+   * - Flop setup
+     - 0.27 to 0.41
+     - 0.10 to 0.18
+   * - Flop hold
+     - -0.32 to -0.18
+     - -0.15 to -0.06
+   * - Input pad, rising and falling
+     - 0.13 to 0.86
+     - 0.05 to 0.51
+   * - 16 mA output pad into 10 pF
+     - 4.05 to 4.35
+     - 1.50 to 1.92
+
+Frame-to-window latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference instant is the falling edge of the latest lane's ``adcN_clk`` at the pin that completes its frame-flagged sample. The latency ends at the core edge on which the window SRAM takes that sample. The ADC clock is taken with a 50% duty cycle.
+
+.. list-table:: Frame-to-window latency (ns)
+   :header-rows: 1
+
+   * - Step
+     - Slow min
+     - Slow max
+     - Fast min
+     - Fast max
+   * - Falling edge to the next rising edge at the pins
+     - 10.00
+     - 10.00
+     - 10.00
+     - 10.00
+   * - Lane clock insertion to the FIFO write
+     - 2.50
+     - 4.00
+     - 1.10
+     - 2.20
+   * - ``wr_gray`` clock to output
+     - 0.34
+     - 0.50
+     - 0.16
+     - 0.23
+   * - Gray bus to the first synchronizer stage
+     - 0.10
+     - 5.00
+     - 0.05
+     - 5.00
+   * - First-stage setup
+     - 0.27
+     - 0.41
+     - 0.10
+     - 0.18
+   * - Wait for the core edge e1 that takes the pointer
+     - 0.00
+     - 7.14
+     - 0.00
+     - 7.14
+   * - e1 to the window SRAM write, 9 core cycles
+     - 64.29
+     - 64.29
+     - 64.29
+     - 64.29
+   * - Core clock skew, synchronizer to window SRAM
+     - -0.70
+     - 0.70
+     - -0.70
+     - 0.70
+   * - Total for the frame sample that sets the slot
+     - 76.80
+     - 92.04
+     - 75.00
+     - 89.74
+   * - Later samples, position in the slot pattern
+     - -2.86
+     - 2.86
+     - -2.86
+     - 2.86
+   * - Total for any sample
+     - 73.94
+     - 94.90
+     - 72.14
+     - 92.60
+
+The nine cycles from e1 are the second synchronizer stage, the deskew write with ``dsk_stb``, the top's input register, the slot cycle with its one cycle of margin, the mid-height and lane-side release registers, the lane's release register and the baseline register, and the SRAM write edge. Every sample is released on its fixed slot, so the count from e1 is 9 for the frame sample that set the slot, in every lane phase, and the synchronizer spread of later samples is absorbed by the slot margin. The latency in nanoseconds moves with lane phase only by the wait for the core edge and the pattern position, and it stays below 100 ns (14 core cycles) by 5.1 ns at the slow corner and 7.4 ns at the fast corner.
+
+The latency bench checks exactly this. For each lane phase and frame offset it asserts that the latest lane's frame-flagged sample is written 9 core cycles after e1 (e1 being the first core edge after the write pointer changes), that every sample is written on its slot in all four lanes in the same cycle, and that no latency exceeds 14 core cycles from the reference instant.
+
+ADC capture window
+~~~~~~~~~~~~~~~~~~
+
+Data and frame are valid from 4.5 ns before to 2.5 ns after each edge at the pins. With x the data path delay minus the clock path delay from the pins to a capture flop, a bit is captured correctly when ``t_hold + 0.05 - 2.5 <= x <= 4.5 - t_setup - 0.6``. The capture paths carry matched delay cells so that x sits near the middle of that range.
+
+.. list-table:: Capture window (ns)
+   :header-rows: 1
+
+   * - Item
+     - Slow
+     - Fast
+   * - Allowed x
+     - -2.63 to 3.49
+     - -2.51 to 3.72
+   * - Nominal x of the matched paths
+     - 0.4
+     - 0.2
+   * - Pad rise and fall difference
+     - ±0.73
+     - ±0.45
+   * - Lane clock skew
+     - ±0.25
+     - ±0.15
+   * - Routing between bits (estimate)
+     - ±0.20
+     - ±0.10
+   * - On-chip variation of 5% on both paths
+     - ±0.40
+     - ±0.20
+   * - Planned x
+     - -1.2 to 2.0
+     - -0.7 to 1.1
+   * - Setup margin
+     - 1.5
+     - 2.6
+   * - Hold margin
+     - 1.4
+     - 1.8
+
+The rising and falling edges of the lane clock pass the input pad with different delays, so the falling-edge insertion is about 0.6 ns longer at the slow corner. Both edges must meet the insertion target.
+
+Readout and command ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forwarded clock leaves the core edge that loads ``ro_div`` = 2 and passes the divider flop, the scan multiplexer, the source buffer and the output pad. The data leave the next core edge and pass an output register and the same kind of pad. The FPGA needs the data stable from 11 ns before to 3 ns after its capture edge, so a change must fall between 3.05 ns and 16.71 ns after the forwarded edge, counting the uncertainties of ``clk_ro_fwd``.
+
+.. list-table:: Readout timing at the FPGA pins (ns)
+   :header-rows: 1
+
+   * - Item
+     - Slow
+     - Fast
+   * - Core edge to ``ro_clk`` at the pin
+     - 4.8 to 5.8
+     - 1.9 to 2.7
+   * - Load edge to ``ro_d`` at the pin
+     - 4.5 to 5.2
+     - 1.7 to 2.3
+   * - Core clock skew between the divider and the output registers
+     - ±0.7
+     - ±0.7
+   * - On-chip variation of 5% on both paths
+     - ±0.55
+     - ±0.25
+   * - Data change after the forwarded edge, nominal
+     - 6.6
+     - 6.9
+   * - Data change after the forwarded edge, range
+     - 4.6 to 8.7
+     - 5.3 to 8.5
+   * - Setup margin at the FPGA
+     - 8.0
+     - 8.2
+   * - Hold margin at the FPGA
+     - 1.5
+     - 2.2
+
+The 10 pF board load lies above the output pads' Liberty capacitance limit (2.1 pF slow, 6.5 pF fast) but inside their delay tables, which reach 15 pF. Command nibbles are launched by the FPGA 2 to 14 ns after its ``ro_clk`` edge and taken by ``cmd_rx`` on the next ``clk_ro`` edge, which reaches the ``cmd_rx`` registers 3.7 to 4.5 ns (slow) or 1.3 to 2.0 ns (fast) before the forwarded edge reaches the pin. This leaves 7.4 ns of setup and 6.0 ns of hold at the slow corner, and 10.8 ns and 3.4 ns at the fast corner.
+
+T0 offset constant
+~~~~~~~~~~~~~~~~~~
+
+The interface note latches ``T0 = R - floor(10*W/7) - 4``. We take the beam pulse at a rising edge B of ``ro_clk`` at the pins, and the pulse as the sample completed at the ADC pins at ``t_s``, up to one sample after B.
+
+- The T0 packet has five nibbles, so its check nibble is launched at B + W + 4 and captured by ``clk_ro`` at the edge the pins see as B + W + 5. That edge is ``D_ro`` earlier inside the chip, and the core takes the nibble one core period later. The decoder uses R in the cycle that follows.
+- R moves past the pulse's sample one cycle before the window SRAM takes it, 8 core cycles after its e1, so at ``L_R = (e1 - t_s) + 57.14`` ns after ``t_s``.
+- In samples of 20 ns, the packet path from B to the latch exceeds the sample path by ``10*W/7 + Z`` with ``Z = (150.0 - D_ro - L_R + (B - t_s)) / 20``.
+- R counts one past the last released sample, so ``R = n + 1 + floor(10*W/7 + Z)`` for the pulse's sample index n, and its ToF in samples is ``C - 1 - (floor(10*W/7 + Z) - floor(10*W/7))``.
+
+.. list-table:: T0 path difference
+   :header-rows: 1
+
+   * - Item
+     - Slow
+     - Fast
+   * - ``D_ro`` (ns)
+     - 4.8 to 5.8
+     - 1.9 to 2.7
+   * - ``e1 - t_s`` (ns)
+     - 13.2 to 27.1
+     - 11.4 to 24.8
+   * - ``L_R``, with ±2.86 ns of pattern position (ns)
+     - 67.5 to 87.1
+     - 65.7 to 84.8
+   * - Z (samples)
+     - 1.86 to 3.89, centre 2.87
+     - 2.13 to 4.12, centre 3.12
+
+The centre of Z is 3 samples at both corners, so C = 1 + 3 = 4 centres the ToF of such a pulse on zero. Sampling 40,000 cases per corner at random W, lane phase, delays within the table and pattern position gives a ToF of -1, 0 or +1 sample, 0 in 74% of the cases at the slow corner and 68% at the fast corner. The spread comes from the choice of the sample nearest the beam pulse, the rounding of W and the latency range. The constant depends on the pipeline depths above, so a change to the release path or to the command path must be followed by this calculation.
+
+Gray pointer buses
+~~~~~~~~~~~~~~~~~~
+
+Every write and read pointer bus of the eight elastic buffers must reach its first synchronizer stage within 5.0 ns, with at most 1.0 ns between its fastest and slowest bit, at both corners. A Gray bus is only safe while the synchronizer never sees bits of two pointer steps in flight together. The read pointer can step every core cycle, so a spread of 1.0 ns leaves more than 6 ns of that period clear. The 5.0 ns bound enters the latency table above. A report gives the delay and spread of all eight buses in each placement.
+
+Clock targets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Skew
+     - Insertion from the pad
+     - Where
+   * - ``clk_core``
+     - 0.7 ns
+     - 6.0 ns or less
+     - across the top and all four lanes
+   * - each ``adcN_clk``
+     - 0.5 ns
+     - 2.5 to 4.0 ns, both edges
+     - capture and FIFO write registers, in all four placements
+
+The ``clk_core`` trunk runs from the north pad to the top column's mid-height and splits north and south, with one tap per lane port. The SRAM clock pins may arrive up to 0.5 ns early to give the read-data flops room, inside the 0.7 ns skew. A lane's clock tree is fixed inside the partition, so the four placements differ only in the route from the pad to the ``adc_clk`` port. Each lane's pads face the lane, which keeps that route short and alike in all four.
+
+Fitter schedule
+---------------
+
+Every sweep position needs four products, so a sweep takes ``ceil(4 / N_MAC)`` cycles per position. Pass 1 covers 256 positions. When the window has a second peak above ``TRIG_THR``, pass 2 follows at once and covers ``256 - s`` positions, at most 255. It holds three issue slots, two while pass 1's sums are scaled and one for the squares of the residual, and the residual decision is made while it runs. A window without a refit abandons pass 2. The three Jacobi steps use the multipliers in pairs, so ``N_MAC`` = 3 solves like 2. Two dividers find the two fine times in parallel at two quotient bits per cycle.
+
+.. list-table:: Longest fit in core cycles (refit with s = 1)
+   :header-rows: 1
+
+   * - Term
+     - ``N_MAC`` = 4
+     - 3
+     - 2
+   * - Hand-over to the first read
+     - 1
+     - 1
+     - 1
+   * - Pass 1, 256 positions
+     - 256
+     - 512
+     - 512
+   * - Pass 2, 255 positions and 3 held slots
+     - 258
+     - 513
+     - 513
+   * - Fill (read, read register, two multiplier stages, two accumulator halves)
+     - 6
+     - 6
+     - 6
+   * - Scaling of the four overlaps
+     - 2
+     - 2
+     - 2
+   * - Three Jacobi steps
+     - 15
+     - 18
+     - 18
+   * - Two fine-time divisions in parallel
+     - 6
+     - 6
+     - 6
+   * - Two records into the queue
+     - 2
+     - 2
+     - 2
+   * - Total
+     - 546
+     - 1,060
+     - 1,060
+
+A single-pulse fit takes about 275 cycles at ``N_MAC`` = 4 and 531 at 2 or 3. Only ``N_MAC`` = 4 meets the 560-cycle target, with 14 cycles to spare. At 2 or 3 a refit window takes 1.48 window periods of 717 cycles. Under back-to-back refits the fitter then takes two windows in three and the third is lost, which is 67% of the window rate. A window-level calculation with the buffer rules of this specification (3,000 back-to-back windows, ``PRETRIG`` = 16) gives this figure. The first plan had about 630 cycles at 3 and 800 at 2, because its pass 1 formed only the two single-pulse correlations and fitted one position per cycle even at ``N_MAC`` = 2. Pass 1 now takes all four window correlations, which doubles it below ``N_MAC`` = 4. The measured figure is ``FIGURE fit_cycles`` from the workload run.
+
+Physical plan
+-------------
+
+All sizes here rest on the planned cell counts and an assumed average cell area, and they are estimates until trial synthesis. We take 20 um² per cell, which is one scan flop (63.5 um²) in every five cells and 9 um² for the others. Utilization is counted as sign-off counts it, cells and macros over the core.
+
+Die and core
+~~~~~~~~~~~~
+
+The west pad column sets the height. It holds 44 pads of 80 um: 32 ADC pads, one IOVDD/IOVSS pair per lane and two VDD/VSS pairs. The kit's supply pads need 1 um fillers where they abut another pad, which adds 22 um. The pads stand 140 um inside the die edge (bond pads and seal ring) and are 180 um deep, as are the corner cells, so each end of the column costs 320 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - um
+   * - Pad column
+     - 44 x 80 + 22
+     - 3,542
+   * - Die height
+     - 3,542 + 2 x 320, rounded up
+     - 4,200
+   * - Core height
+     - 4,200 - 2 x (320 + 50 um for the core ring)
+     - 3,460
+   * - Core width
+     - lane 1,110 + top column 330
+     - 1,440
+   * - Die width
+     - 1,440 + 2 x 370
+     - 2,180
+
+The north edge holds 9 signal pads, the south edge 5 and the east edge 23, each with its supply pairs. The north and south rows have 1,540 um each and the east column 3,560 um, so no other edge limits the die.
+
+Lane and top area
+~~~~~~~~~~~~~~~~~
+
+The SRAM sizes come from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane (each)
+     - Top
+   * - Macros
+     - 2 x 236.80 x 118.78 (256x16) and 2 x 416.64 x 118.78 (256x32), 155,230 um²
+     - 4 x 702.83 x 136.97 (two-port 256x32), 385,070 um²
+   * - Planned cells at 20 um²
+     - 16,000, 320,000 um²
+     - 11,000, 220,000 um²
+   * - Area at 52%
+     - 913,900 um²
+     - 1,163,600 um²
+   * - Shape
+     - 840 um tall, 220 rows of 3.78 um, core 1,099 um wide, about 1,110 um with its margins
+     - a column 3,460 um tall and 336 um wide
+
+Four lanes of 840 um and three channels of 30 um take 3,450 um of the 3,460 um core height. The top column gets 330 um, which puts the top at 53% instead of 52%. Counted over the whole core, with the lanes as macros, the chip comes to about 87%, so the 52% target applies to each lane's core and to the top column. The lane's width follows from its own synthesis at 52%, and the core width is fixed at RTL freeze.
+
+Floorplan
+~~~~~~~~~
+
+- The four lanes stand in a column on the west side of the core, lane 0 in the south, with plain channels of 30 um between them.
+- Inside a lane, capture and the elastic buffer sit at the west edge facing the lane's pads. The window SRAMs stand on the south edge with their pins facing north and the template SRAMs on the north edge with their pins facing south, and the fitter lies between them. Every other port is on the east edge.
+- The histogram SRAMs are turned so that they are 137 um wide, and stand on the core's east edge with their pins facing west, two at each end. The 629 um gap at mid-height carries the readout and command nets to the east pads, and ``dsk_control`` sits beside it.
+- The top logic fills the column between the lanes' east edges and the histogram SRAMs.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+The lanes route signals on Metal1 to Metal5 and carry their grid on TopMetal1, with their supply pins there. The top routes on every layer and joins the lanes' TopMetal1 pins from TopMetal2 straps, fed from the core ring and the supply pads.
+
+The static IR drop of 3% per rail is shared out because the drops of the two levels add. A lane may drop 1.5% from its supply pins to any of its cells, and the chip 1.5% from the pads to every cell and lane pin. At the typical corner (1.2 V) that is 18 mV for each level.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. The core width and the outline in the sign-off limits are fixed at that point.
