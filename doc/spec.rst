@@ -125,7 +125,7 @@ Command capture and decode
 
 ``cmd_rx`` takes ``cmd_d`` and ``cmd_stb`` into registers beside the east pads on every rising edge of ``clk_ro``. Because ``clk_ro`` is ``clk_core`` divided by four, the nibble is passed to the core domain as a timed synchronous path. A core register takes it one core period after the ``clk_ro`` edge that captured it, and the decoder sees one nibble in that core cycle and none in the other three.
 
-``cmd_decode`` frames packets on ``cmd_stb``, checks the type, length and check nibble, and executes a packet once its check nibble has been checked. Register writes and template words go to the lanes on the ``cfg_`` port. A lane takes a template word only while it is idle and counts it as dropped otherwise, so the fitter never reads a template SRAM while it is written. The decoder keeps a copy of each lane's ``adc_reset`` bit from the writes it forwards, and a write that clears a set bit starts a resync.
+``cmd_decode`` frames packets on ``cmd_stb``, checks the type, length and check nibble, and executes a packet once its check nibble has been checked. Register writes and template words go to the lanes on the ``cfg_`` port. A lane takes a template word only while it is idle and counts it as dropped otherwise, so the fitter never reads a template SRAM while it is written.
 
 Release and resync
 ~~~~~~~~~~~~~~~~~~
@@ -244,7 +244,7 @@ Resets
    * - A lane's ADC domain (``CTRL.adc_reset``, released by ``u_rst_adc``)
      - capture registers, both sides of the elastic buffer and its overflow flag
      - the lane sends no ``dsk_stb`` and reports ``dsk_ready`` 0
-     - the top starts a resync of all four lanes and the lane finds the frame again
+     - the lane gives one ``dsk_err`` pulse when the hold ends, the top answers with a resync of all four lanes, and the lane finds the frame again
    * - Readout-clock domain (``rst_n``, released by ``u_rst_ro`` two ``clk_ro`` edges after ``clk_ro`` starts)
      - the ``cmd_rx`` pin registers
      - ``cmd_d`` and ``cmd_stb`` are ignored
