@@ -1,0 +1,89 @@
+# LANE PARTITION FLOW
+# Each stage keeps its inputs' content hash in build/lane/stamps and runs again only when that hash changes.
+
+LANE_BUILD := $(abspath build/lane)
+LANE_STAMPS := $(LANE_BUILD)/stamps
+LANE_RTL ?= rtl/lane
+LANE_RESULTS := $(LANE_BUILD)/orfs/results/ihp-sg13g2/lane/base
+LANE_LOGS := $(LANE_BUILD)/orfs/logs/ihp-sg13g2/lane/base
+LANE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
+  WORK_HOME=$(LANE_BUILD)/orfs LANE_RTL=$(abspath $(LANE_RTL))
+LANE_OPENROAD := openroad -exit -no_init -threads 4
+
+LANE_HOOKS := flow/lane/config.mk $(wildcard flow/common/*.tcl) constraints/lane_func.sdc
+LANE_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) rtl/mem/sram_sp_256x16.sv rtl/mem/sram_sp_256x32.sv \
+  $(sort $(wildcard $(LANE_RTL)/*.sv)) flow/lane/synth.tcl $(LANE_HOOKS)
+LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_synth.odb flow/lane/floorplan.tcl flow/lane/pins.tcl flow/lane/macros.tcl \
+  flow/lane/tapcell.tcl flow/lane/pdn.tcl $(LANE_HOOKS)
+LANE_GLOBAL_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/lane/check_placed.tcl \
+  constraints/lane_shift.sdc $(LANE_HOOKS)
+LANE_PLACE_INPUTS := $(LANE_RESULTS)/3_3_place_gp.odb scripts/check_floorplan.tcl $(LANE_HOOKS)
+
+# Hash of the named files and the RTL folder, rewritten only when it differs from the last one.
+define lane_hash
+	@mkdir -p $(LANE_STAMPS)
+	@{ echo "$(abspath $(LANE_RTL))"; sha256sum $(1); } > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+endef
+
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-ci lane-check-floorplan lane-clean FORCE
+
+# SYNTHESIS
+$(LANE_STAMPS)/synth.hash: FORCE
+	$(call lane_hash,$(LANE_SYNTH_INPUTS))
+
+# scan_replace recreates every flop, so the SDC written beside the database has lost its exceptions and the
+# committed one takes its place.
+$(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.hash
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp constraints/lane_func.sdc $(LANE_RESULTS)/1_synth.sdc
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_BUILD)/synth.v
+	touch $@
+
+lane-synth: $(LANE_STAMPS)/synth.done
+
+# FLOORPLAN
+$(LANE_STAMPS)/floorplan.hash: $(LANE_STAMPS)/synth.done FORCE
+	$(call lane_hash,$(LANE_FLOORPLAN_INPUTS))
+
+$(LANE_STAMPS)/floorplan.done: $(LANE_STAMPS)/floorplan.hash
+	$(LANE_ORFS) do-floorplan
+	cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_BUILD)/floorplan.odb
+	touch $@
+
+lane-floorplan: $(LANE_STAMPS)/floorplan.done
+
+# GLOBAL PLACEMENT AND CI CHECK
+$(LANE_STAMPS)/global_place.hash: $(LANE_STAMPS)/floorplan.done FORCE
+	$(call lane_hash,$(LANE_GLOBAL_PLACE_INPUTS))
+
+$(LANE_STAMPS)/global_place.done: $(LANE_STAMPS)/global_place.hash
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	LANE_DB=$(LANE_RESULTS)/3_3_place_gp.odb LANE_MODE=func $(LANE_OPENROAD) -log $(LANE_BUILD)/check_placed_func.log \
+	  flow/lane/check_placed.tcl
+	LANE_DB=$(LANE_RESULTS)/3_3_place_gp.odb LANE_MODE=shift $(LANE_OPENROAD) -log $(LANE_BUILD)/check_placed_shift.log \
+	  flow/lane/check_placed.tcl
+	cp $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_BUILD)/global_place.odb
+	touch $@
+
+lane-global-place lane-ci: $(LANE_STAMPS)/global_place.done
+
+# PLACEMENT REPAIR
+$(LANE_STAMPS)/place.hash: $(LANE_STAMPS)/global_place.done FORCE
+	$(call lane_hash,$(LANE_PLACE_INPUTS))
+
+$(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.hash
+	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_BUILD)/placed.odb
+	cp $(LANE_RESULTS)/3_place.sdc $(LANE_BUILD)/placed.sdc
+	LANE_DB=$(LANE_BUILD)/placed.odb $(LANE_OPENROAD) -log $(LANE_BUILD)/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+	touch $@
+
+lane-place: $(LANE_STAMPS)/place.done
+
+lane-check-floorplan: $(LANE_STAMPS)/place.done
+	LANE_DB=$(LANE_BUILD)/placed.odb $(LANE_OPENROAD) scripts/check_floorplan.tcl
+
+lane-clean:
+	rm -rf $(LANE_BUILD)/orfs $(LANE_STAMPS) $(LANE_BUILD)/*.odb $(LANE_BUILD)/*.sdc $(LANE_BUILD)/synth.v
