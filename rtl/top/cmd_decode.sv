@@ -70,6 +70,7 @@ module cmd_decode (
   logic        commit;
 
   logic [11:0] ten_wait;
+  logic [11:0] ten_wait_q;
   logic [9:0]  wait_sevenths;
   logic [9:0]  wait_offset;      // floor(10*W/7) + 4
   logic [31:0] t0_candidate;
@@ -167,14 +168,17 @@ module cmd_decode (
   end
 
   // T0 WAIT CONVERSION
-  // floor(10*W/7) as (10*W * 9363) >> 16, exact for every 8-bit W
-  assign ten_wait    = {1'b0, payload[7:0], 3'b000} + {3'b000, payload[7:0], 1'b0};
-  assign wait_sevenths = 10'(({14'd0, ten_wait} * 26'd9363) >> 16);
+  // floor(10*W/7) as (10*W * 9363) >> 16, exact for every 8-bit W. W is complete one clk_ro period
+  // before the check nibble, so the conversion takes two stages.
+  assign ten_wait      = {1'b0, payload[7:0], 3'b000} + {3'b000, payload[7:0], 1'b0};
+  assign wait_sevenths = 10'(({14'd0, ten_wait_q} * 26'd9363) >> 16);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ten_wait_q  <= 12'd0;
       wait_offset <= 10'd0;
     end else begin
+      ten_wait_q  <= ten_wait;
       wait_offset <= wait_sevenths + 10'd4;
     end
   end
