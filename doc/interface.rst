@@ -130,7 +130,7 @@ Readout port
      - ``{4'h2, 2'b00, chunk[5:0], 4'h0}``
      - for bins ``16*chunk`` to ``16*chunk+15`` in order, count[31:16] then count[15:0]
    * - Lane status
-     - 5
+     - 6
      - ``{4'h3, 2'b00, lane[1:0], 8'h00}``
      - lost windows, dropped template writes, fitted windows, ``{6'd0, max_fit_cycles[9:0]}``, ``{13'd0, idle, dsk_ready, template_valid}``
    * - Top status
@@ -318,7 +318,7 @@ Every output of a lane is driven by a register, and every input is taken into a 
      - one cycle when a released sample carries the frame flag
    * - ``dsk_err``
      - out
-     - one cycle on an elastic-buffer overflow, a deskew-buffer overflow or a release into an empty deskew buffer
+     - one cycle on an elastic-buffer overflow, a deskew-buffer overflow, a release into an empty deskew buffer, or the end of the lane's ADC-domain reset
    * - ``dsk_ready``
      - out
      - the ADC domain is out of reset and a frame flag was found since the last resync
@@ -362,7 +362,7 @@ Every output of a lane is driven by a register, and every input is taken into a 
 Release and resync
 ------------------
 
-The top keeps one credit count per lane, raised by the lane's ``dsk_stb`` and lowered by each release. It sends ``dsk_rel`` to all lanes in the same cycle, only when every unmasked lane has a credit and only on a release slot. The slots are five fixed positions of the 14-cycle pattern in which five lane cycles repeat, at offsets 0, 3, 6, 8 and 11 from the learned slot origin. Every lane counts the releases, and the count R is the sample index of the next released sample. All lanes see the same releases, so their counts agree.
+The top keeps one credit count per lane, raised by the lane's ``dsk_stb`` and lowered by each release. It sends ``dsk_rel`` to all lanes in the same cycle, only when every unmasked lane has a credit and only on a release slot. A strobe that arrives in a slot's own cycle counts for that slot. Releases are therefore at least two cycles apart, which the lane relies on to prepare the baseline step of the next sample. The slots are five fixed positions of the 14-cycle pattern in which five lane cycles repeat, at offsets 0, 3, 6, 8 and 11 from the learned slot origin. Every lane counts the releases, and the count R is the sample index of the next released sample. All lanes see the same releases, so their counts agree.
 
 A resync is started by the ``RESYNC`` register, by a deskew error of any unmasked lane (``dsk_err``, or ``dsk_pop_fr`` from some unmasked lanes but not all), by the end of a lane's ADC-domain reset, and by the watchdog when one unmasked lane's credits reach 8 while another's are 0. At a resync:
 
