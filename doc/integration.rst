@@ -1,0 +1,169 @@
+Buckie-DPP integration notes
+============================
+
+Buckie-DPP is built in two levels. The lane partition ``dpp_lane`` is hardened once and placed four times as ``u_lane0`` to ``u_lane3``, and the chip ``dpp_chip`` holds the lanes, the top logic, the four histogram SRAMs and the pad ring. These notes list what the chip integration receives from each level and what it must respect when it uses them. Sizes, budgets and their derivations are in the specification, and the ports and records in the interface note.
+
+Hand-off views
+--------------
+
+Every view is built from a clean checkout by the flow. The lane views are written from the routed lane database, each Liberty view in a session with only its corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Lane
+     - Chip
+   * - GDS
+     - lane with its four SRAMs merged
+     - full chip with lanes, SRAMs, pads, seal and fill
+   * - LEF
+     - abstract, signal pins on Metal3 at the west and east edges, supply pins on TopMetal1, obstruction on Metal1 to Metal5
+     - none
+   * - Liberty
+     - one per corner: slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C
+     - none
+   * - Netlist
+     - Verilog with scan chain, SRAMs as kit macros
+     - Verilog with lanes as instances of ``dpp_lane``
+   * - SPEF
+     - one per corner
+     - one per corner, top level only
+   * - SDC
+     - ``constraints/lane_func.sdc``, ``constraints/lane_shift.sdc``
+     - ``constraints/chip_func.sdc``, ``constraints/chip_shift.sdc``
+
+The lane's Liberty view carries its clock pins, the boundary timing of every registered port and the timing of the ADC inputs to the capture registers. The chip uses the lane's LEF and Liberty views, never its netlist, for placement and timing. Flat timing across the hierarchy uses the lane netlist and SPEF.
+
+Lane ports
+----------
+
+All ports except the ADC and scan ports are in the ``clk_core`` domain. Each of them is driven by a register or taken into a register inside the lane, and the top does the same on its side, so no combinational path crosses the lane edge. The lane constraints give each side half the core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Inside the lane
+     - Budget at the lane pin
+   * - ``clk_core``
+     - in
+     - east
+     - core clock tree of the lane
+     - skew and insertion as in the specification
+   * - ``rst_n``
+     - in
+     - east
+     - ``u_rst_core`` and ``u_rst_adc``
+     - 5.0 ns to the synchronizers, no hold check
+   * - ``adc_clk``
+     - in
+     - west
+     - ``u_capture/u_adc_clk_mux``, then the capture and FIFO write registers
+     - insertion 2.5 to 4.0 ns from the chip pin
+   * - ``adc_d[5:0]``, ``adc_fr``
+     - in
+     - west
+     - capture registers on both edges, behind matched delay
+     - straight from the lane's own pads, no logic in the top
+   * - ``dsk_stb``, ``dsk_stb_fr``, ``dsk_pop_fr``, ``dsk_err``, ``dsk_ready``
+     - out
+     - east
+     - register
+     - valid 3.5 ns after ``clk_core``
+   * - ``dsk_rel``, ``dsk_resync``
+     - in
+     - east
+     - register
+     - needed 3.5 ns before ``clk_core``
+   * - ``evt_valid``, ``evt_data[63:0]``
+     - out
+     - east
+     - register
+     - valid 3.5 ns after ``clk_core``
+   * - ``evt_ready``
+     - in
+     - east
+     - register
+     - needed 3.5 ns before ``clk_core``
+   * - ``cfg_valid``, ``cfg_addr[8:0]``, ``cfg_data[31:0]``
+     - in
+     - east
+     - register
+     - needed 3.5 ns before ``clk_core``
+   * - ``scan_mode``
+     - in
+     - east
+     - clock multiplexer select and reset synchronizers
+     - static
+   * - ``scan_en``, ``scan_in``
+     - in
+     - east
+     - scan flops and clock-gate test enables
+     - needed 3.5 ns before ``clk_core``
+   * - ``scan_out``
+     - out
+     - east
+     - last flop of the lane's chain
+     - valid 3.5 ns after ``clk_core``
+
+For hold, the lane assumes that an input changes no earlier than 0.1 ns after ``clk_core`` and that an output may be taken at the edge itself. The release reaches all four lanes from one register at the die's mid-height through one more register beside each lane, and the top must keep that depth equal for all four.
+
+Pin order
+---------
+
+The lane's west pins stand at the pad pitch of 80 um around the lane's middle, from south to north ``adc_d[0]``, ``adc_d[1]``, ``adc_d[2]``, ``adc_fr``, ``adc_clk``, ``adc_d[3]``, ``adc_d[4]``, ``adc_d[5]``. The east pins run from south to north in the groups ``evt_data``, ``evt_valid``, ``evt_ready``, ``dsk_*``, ``clk_core``, ``rst_n``, ``scan_*``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``, at a pitch of 5.04 um around the middle.
+
+The chip pads are placed by ``flow/chip/pad.tcl`` in the order below, centred on their edge or, for the north and south edges, on the top column. The supply pairs are spread over the marked places of each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+   * - West, south to north
+     - lane 0, VDD/VSS pair 0, lane 1, lane 2, VDD/VSS pair 1, lane 3, where lane N is ``adcN_d[0]``, ``adcN_d[1]``, ``adcN_d[2]``, ``adcN_fr``, IOVDD, ``adcN_clk``, IOVSS, ``adcN_d[3]``, ``adcN_d[4]``, ``adcN_d[5]``
+   * - East, south to north
+     - ``cmd_d[3]`` to ``cmd_d[0]``, ``cmd_stb``, IOVDD/IOVSS, ``ro_d[0]`` to ``ro_d[3]``, IOVDD/IOVSS, ``ro_d[4]`` to ``ro_d[7]``, ``ro_clk``, ``ro_valid``, IOVDD/IOVSS, ``ro_d[8]`` to ``ro_d[11]``, VDD/VSS, ``ro_d[12]`` to ``ro_d[15]``, VDD/VSS
+   * - North, west to east
+     - ``scan_in[0]`` to ``scan_in[4]``, ``scan_en``, ``scan_mode``, ``rst_n``, IOVDD/IOVSS, ``clk_core``, VDD/VSS
+   * - South, west to east
+     - IOVDD/IOVSS, ``scan_out[0]`` to ``scan_out[4]``, VDD/VSS
+
+Inputs use ``sg13g2_IOPadIn``, the readout outputs ``sg13g2_IOPadOut16mA`` and ``scan_out`` ``sg13g2_IOPadOut4mA``.
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Clocks
+     - Exceptions
+   * - lane ``func``
+     - ``clk_core`` 7.143 ns, ``clk_adc`` 20 ns
+     - Gray pointers, overflow flag and FIFO words at 5.0 ns maximum delay with no hold check, ``rst_n`` at 5.0 ns to the synchronizers, test arc of the ADC clock multiplexer disabled
+   * - lane ``shift``
+     - ``clk_core`` 40 ns
+     - none
+   * - chip ``func``
+     - ``clk_core`` 7.143 ns, ``clk_adc0`` to ``clk_adc3`` 20 ns, ``clk_ro`` 28.571 ns on ``u_clk_rst/u_ro_buf/u_buf/X``, ``clk_ro_fwd`` on port ``ro_clk``
+     - multicycle from ``clk_core`` to ``ro_d`` and ``ro_valid``, test arc of ``u_clk_rst/u_ro_clk_mux`` disabled, ``rst_n`` and ``scan_in`` bounded at one core period with no hold check, setup to ``scan_out`` left to ``shift``
+   * - chip ``shift``
+     - ``clk_core`` 40 ns
+     - none
+
+Both modes set ``scan_mode`` and ``scan_en`` by case analysis, 0 in ``func`` and 1 in ``shift``. The setup uncertainty is 3% of each period, the hold uncertainty 50 ps, and every mode carries 5% on-chip variation on cells and nets. Each exception has its reason written beside it in the constraint file.
+
+The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the generated clock and must not be removed or resized. The lane clocks meet ``clk_core`` only inside the lanes, so the chip constraints relate no lane clock to any other clock.
+
+Not yet delivered
+-----------------
+
+- No level has been routed, so none of the views above exists yet. The chip flow places the lanes from stub LEF and Liberty views of the planned 1,100 x 840 um outline until the lane views are written.
+- The root Makefile that builds every view, and the lane's Liberty views per corner, are still to be written.
+- The Gray bus report for the eight buses in each placement, the clock skew and insertion reports and the flat timing across the hierarchy have not been run.
+- The pad order above follows the pad script as it stands and is final only at RTL freeze, together with the core width.
