@@ -1,0 +1,108 @@
+{
+  "top": "dpp_chip",
+  "files": [
+    "rtl/common/clk_buf.sv",
+    "rtl/common/clk_gate.sv",
+    "rtl/common/clk_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/mem/sram_dp_256x32.sv",
+    "rtl/mem/sram_sp_256x16.sv",
+    "rtl/mem/sram_sp_256x32.sv",
+    "rtl/lane/lane_baseline.sv",
+    "rtl/lane/lane_capture.sv",
+    "rtl/lane/lane_deskew.sv",
+    "rtl/lane/lane_divider.sv",
+    "rtl/lane/lane_efifo.sv",
+    "rtl/lane/lane_event.sv",
+    "rtl/lane/lane_fitter.sv",
+    "rtl/lane/lane_multiplier.sv",
+    "rtl/lane/lane_regs.sv",
+    "rtl/lane/lane_trigger.sv",
+    "rtl/lane/lane_window.sv",
+    "rtl/lane/dpp_lane.sv",
+    "rtl/top/clk_rst.sv",
+    "rtl/top/cmd_decode.sv",
+    "rtl/top/cmd_rx.sv",
+    "rtl/top/dsk_control.sv",
+    "rtl/top/evt_merge.sv",
+    "rtl/top/evt_skid.sv",
+    "rtl/top/hist_bank.sv",
+    "rtl/top/hist_dump.sv",
+    "rtl/top/ro_format.sv",
+    "rtl/top/saturating_counter.sv",
+    "rtl/top/dpp_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.142857,
+      "target_ns": 7.142857
+    },
+    {
+      "port": "adc0_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "adc1_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "adc2_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "adc3_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "chip_tb",
+    "files": [
+      "tb/chip_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dpp_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "dpp_lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/chip/config.mk",
+    "sdc": [
+      "constraints/chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
