@@ -158,7 +158,9 @@ The later samples of a group do not arrive on the rounded pattern. The table giv
      - 0, 3, 6, 9, 12
      - 1, 1, 1, 0, 0
 
-A pointer that lands within the setup and hold window of a core edge can be taken one cycle early or late. We enumerated the lane phase in steps of 1/20,000 of a core period and allowed either outcome for every pointer that lands within 50 ps of an edge. The margin of every sample then stays between 0 and 2 cycles. The one cycle of margin therefore absorbs the synchronizer spread, a credit is never missing at its slot in normal operation, and the latest lane holds at most one sample beyond the one being released.
+A pointer that lands within the setup and hold window of a core edge can be taken one cycle early or late. We enumerated the lane phase in steps of 1/20,000 of a core period and allowed either outcome for every pointer that lands within 50 ps of an edge. The margin of every sample then stays between 0 and 2 cycles. The one cycle of margin therefore absorbs the synchronizer spread, and a credit is never missing at its slot in normal operation.
+
+A sample stays in the latest lane's deskew buffer from its write to its pop for the margin plus 5 cycles, at most 7. The earliest lane, up to four lane cycles (11.2 core cycles) ahead, keeps a sample for at most 18.2 cycles, which is never more than 7 samples at one per 2.8 cycles. The depth of 8 covers that.
 
 At a resync the top sends ``dsk_resync`` to all lanes from the same mid-height register, clears every credit and ignores ``dsk_stb`` for 8 cycles. The lanes drop samples for the same 8 cycles, so strobes that were already in flight never become credits. The release count R stops while a resync runs, so sample indices after it do not count the dropped samples. For that reason the resync aborts open windows in the lanes and clears both T0 valid states in the top.
 
@@ -240,7 +242,7 @@ Resets
    * - Core domain (``rst_n``, released by ``u_rst_core`` in the top and in each lane)
      - every core register, counter, credit, T0 state and the release count, ``ro_div``
      - lane outputs and ``evt_ready`` held at 0, ``cfg_`` writes and strobes ignored, ``ro_clk``, ``ro_valid`` and ``ro_d`` held at 0
-     - the lanes search for the frame and the top learns a slot origin as after a resync, without the 8-cycle quiet time, and ``clk_ro`` starts within three core cycles
+     - the lanes search for the frame and the top learns a slot origin as after a resync, without the 8-cycle quiet time. ``clk_ro`` starts within three core cycles. The histogram banks write every bin to 0 in their first 256 cycles, because the SRAMs power up with random contents, and the merger takes no record until they are done
    * - A lane's ADC domain (``CTRL.adc_reset``, released by ``u_rst_adc``)
      - capture registers, both sides of the elastic buffer and its overflow flag
      - the lane sends no ``dsk_stb`` and reports ``dsk_ready`` 0
@@ -250,12 +252,12 @@ Resets
      - ``cmd_d`` and ``cmd_stb`` are ignored
      - a packet already under way is ignored until ``cmd_stb`` has been low for one period, and is not counted
 
-The ADC-domain reset is asserted asynchronously through ``u_rst_adc``, so it acts even while the lane clock is stopped, and it needs two lane clock edges to end. The read side of the elastic buffer and the write-pointer synchronizers are held by the same register bit in the core domain, so both pointers restart at 0 together and the core side never sees stale entries. While an unmasked lane is held in reset the release stops, and the watchdog resyncs the chip until the lane returns. A lane that stays in reset for long should be masked first.
+The ADC-domain reset is asserted asynchronously through ``u_rst_adc``, so it acts even while the lane clock is stopped, and it needs two lane clock edges to end. The read side of the elastic buffer is held by the same register bit in the core domain, so both pointers restart at 0 together and the core side never sees stale entries. While an unmasked lane is held in reset the release stops, and the watchdog resyncs the chip until the lane returns. A lane that stays in reset for long should be masked first.
 
 Timing budgets
 --------------
 
-The figures in this section are a hand calculation from the kit's Liberty tables (``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_2``, ``sg13g2_buf_4``, ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA``) at input slews of 0.1 to 0.3 ns and loads of 5 to 20 fF, with the 10 pF board load on the output pads. Route delays are estimates until placement. The fast corner lane clock insertion is not bounded by the targets, and we take it as 0.45 to 0.55 times the slow figure, the kit's fast-to-slow ratio for these cells.
+The figures in this section are a hand calculation from the kit's Liberty tables (``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_2``, ``sg13g2_buf_4``, ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA``) at input slews of 0.1 to 0.3 ns and loads of 5 to 20 fF, with the 10 pF board load on the output pads. Route delays are estimates until placement. The targets bound the lane clock insertion at the slow corner only, and we take the fast corner insertion as 0.45 to 0.55 times the slow figure, the kit's fast-to-slow ratio for these cells.
 
 .. list-table:: Cell figures (ns)
    :header-rows: 1
@@ -350,7 +352,7 @@ The reference instant is the falling edge of the latest lane's ``adcN_clk`` at t
 
 The nine cycles from e1 are the second synchronizer stage, the deskew write with ``dsk_stb``, the top's input register, the slot cycle with its one cycle of margin, the mid-height and lane-side release registers, the lane's release register and the baseline register, and the SRAM write edge. Every sample is released on its fixed slot, so the count from e1 is 9 for the frame sample that set the slot, in every lane phase, and the synchronizer spread of later samples is absorbed by the slot margin. The latency in nanoseconds moves with lane phase only by the wait for the core edge and the pattern position, and it stays below 100 ns (14 core cycles) by 5.1 ns at the slow corner and 7.4 ns at the fast corner.
 
-The latency bench checks exactly this. For each lane phase and frame offset it asserts that the latest lane's frame-flagged sample is written 9 core cycles after e1 (e1 being the first core edge after the write pointer changes), that every sample is written on its slot in all four lanes in the same cycle, and that no latency exceeds 14 core cycles from the reference instant.
+The latency bench asserts, for every lane phase and frame offset it runs, that the latest lane's frame-flagged sample is written 9 core cycles after e1 (e1 being the first core edge after the write pointer changes), that every sample is written on its slot in all four lanes in the same cycle, and that no latency exceeds 14 core cycles from the reference instant.
 
 ADC capture window
 ~~~~~~~~~~~~~~~~~~
