@@ -164,6 +164,6 @@ Not yet delivered
 -----------------
 
 - No level has been routed, so none of the views above exists yet. The chip flow places the lanes from stub LEF and Liberty views of the planned 1,100 x 840 um outline until the lane views are written.
-- The root Makefile that builds every view, and the lane's Liberty views per corner, are still to be written.
+- The top-level Makefile has no targets for the hand-off views yet, and the lane's Liberty views per corner are still to be written.
 - The Gray bus report for the eight buses in each placement, the clock skew and insertion reports and the flat timing across the hierarchy have not been run.
 - The pad order above follows the pad script as it stands and is final only at RTL freeze, together with the core width.
