@@ -284,7 +284,7 @@ The figures in this section are a hand calculation from the kit's Liberty tables
 Frame-to-window latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The reference instant is the falling edge of the latest lane's ``adcN_clk`` at the pin that completes its frame-flagged sample. The latency ends at the core edge on which the window SRAM takes that sample. The ADC clock is taken with a 50% duty cycle.
+The reference instant is the falling edge of the latest lane's ``adcN_clk`` at the pin that completes its frame-flagged sample. The latency ends at the core edge on which the window SRAM takes that sample. The ADC clock is taken with a 50% duty cycle. The lane clock insertion is counted from the pin, so it includes the input pad, 0.13 to 0.16 ns for a rising edge at the slow corner and 0.05 to 0.07 ns at the fast corner.
 
 .. list-table:: Frame-to-window latency (ns)
    :header-rows: 1
