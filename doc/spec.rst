@@ -6,7 +6,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 Lane function
 -------------
 
-Samples flow west to east through the lane. All arithmetic below is on two's complement integers. Two helper functions are used:
+Samples flow west to east through the lane. All arithmetic below is on two's complement integers. Two functions are used:
 
 - ``rs(x, k)`` is ``x`` for ``k = 0`` and ``floor((x + 2^(k-1)) / 2^k)`` for ``k >= 1`` (round half up, by an arithmetic shift).
 - ``sat16(x)`` limits ``x`` to -32,768 .. 32,767.
