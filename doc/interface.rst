@@ -191,14 +191,14 @@ A packet is a sequence of nibbles on ``cmd_d``, one per ``ro_clk`` period, with 
      - 0
      - none
 
-A packet is dropped and counted as a dropped packet when its type is unknown, its length does not match the type, its check nibble is wrong, ``cmd_stb`` falls before the check nibble, or ``cmd_stb`` stays high after the check nibble. In the last case the nibbles that follow are ignored until ``cmd_stb`` falls. The decoder is ready for a new packet in the first ``ro_clk`` period after ``cmd_stb`` has been low for one period.
+A packet is dropped and counted as a dropped packet when its type is unknown, its length does not match the type, its check nibble is wrong, ``cmd_stb`` falls before the check nibble, or ``cmd_stb`` stays high after the check nibble. In the last case the nibbles that follow are ignored until ``cmd_stb`` falls. The decoder is ready for a new packet in the first ``ro_clk`` period after ``cmd_stb`` has been low for one period. After a reset it ignores a packet already under way, without counting it, until ``cmd_stb`` has been low for one period.
 
 A packet takes effect in the core domain within 8 core cycles after its check nibble is captured. A status request makes each lane and the top send one status record, in the order lane 0, 1, 2, 3, then top, interleaved with other records. A histogram dump reads and clears all 1,024 bins and sends them as 64 chunks in order.
 
 T0 markers
 ~~~~~~~~~~
 
-A T0 marks the start of a beam pulse. The chip latches the sample index ``T0 = R - floor(10*W/7) - 4``, where R is the release count (see below) in the core cycle in which the check nibble is taken into the core domain. The term ``floor(10*W/7)`` converts the wait from readout periods (28.57 ns) to sample periods (20 ns). The constant 4 makes up for the difference between the T0 packet's path from the pins and a sample's path to its release, so that a pulse that reaches the pins with the beam pulse gets a ToF within one sample of zero. The specification derives it. The T0 before the latest one is kept as the previous T0. Every T0 sets the T0 valid state. A resync clears it, and events fitted after a resync and before the next T0 carry flag 4 and are not histogrammed, because the sample index does not count the samples that were dropped during the resync.
+A T0 marks the start of a beam pulse. The chip latches the sample index ``T0 = R - floor(10*W/7) - 4``, where R is the release count (see below) in the core cycle in which the check nibble is taken into the core domain. The term ``floor(10*W/7)`` converts the wait from readout periods (28.57 ns) to sample periods (20 ns). The constant 4 makes up for the difference between the T0 packet's path from the pins and a sample's path to its release, so that a pulse that reaches the pins with the beam pulse gets a ToF within one sample of zero. The specification derives it. The T0 before the latest one is kept as the previous T0. Every T0 sets the T0 valid state. A resync clears it, and events that reach the merger after a resync and before the next T0 carry flag 4 and are not histogrammed, because the sample index does not count the samples that were dropped during the resync.
 
 Registers
 ---------
@@ -367,7 +367,7 @@ The top keeps one credit count per lane, raised by the lane's ``dsk_stb`` and lo
 A resync is started by the ``RESYNC`` register, by a deskew error of any unmasked lane (``dsk_err``, or ``dsk_pop_fr`` from some unmasked lanes but not all), by the end of a lane's ADC-domain reset, and by the watchdog when one unmasked lane's credits reach 8 while another's are 0. At a resync:
 
 - The top sends ``dsk_resync`` to every lane, clears all credits and ignores ``dsk_stb`` for 8 cycles.
-- Each lane empties its deskew buffer, aborts an open or waiting window, counts no lost window for it, drops every sample for 8 cycles, then drops samples until one carries the frame flag. It writes that sample and all after it and raises ``dsk_ready``.
+- Each lane empties its deskew buffer, aborts a window that is still filling and counts no lost window for it (a full window that waits for the fitter is kept and fitted), drops every sample for 8 cycles, then drops samples until one carries the frame flag. It writes that sample and all after it and raises ``dsk_ready``.
 - When every unmasked lane has sent a ``dsk_stb_fr``, the top takes the cycle in which the last of them arrived, adds one cycle of margin, and uses the result as the slot origin. Releases then start.
 - A slot on which an unmasked lane has no credit while the others have is counted as a deskew error and starts a resync.
 
