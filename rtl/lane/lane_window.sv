@@ -133,15 +133,6 @@ module lane_window (
       state_next[cap_buf] = WAIT;
     end
 
-    // a resync aborts a waiting window and counts nothing
-    if (resync) begin
-      for (int b = 0; b < 2; b++) begin
-        if (state_next[b] == WAIT) begin
-          state_next[b] = FREE;
-        end
-      end
-    end
-
     activate = 1'b0;
     if ((state_next[0] != ACTIVE) && (state_next[1] != ACTIVE)) begin
       if (state_next[0] == FREE) begin

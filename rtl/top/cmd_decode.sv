@@ -101,7 +101,7 @@ module cmd_decode (
   // FRAMING
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
+      state         <= DRAIN;
       packet_type   <= 4'd0;
       packet_length <= 4'd0;
       position      <= 4'd0;
