@@ -1,0 +1,1068 @@
+`timescale 1ns/1ps
+
+module lane_tb;
+
+  `include "tb/dpp_ref.svh"
+
+  // DUT PORTS
+
+  logic        clk_core = 0;
+  logic        rst_n = 0;
+  logic        adc_clk = 0;
+  logic [5:0]  adc_d = 0;
+  logic        adc_fr = 0;
+  logic        dsk_stb;
+  logic        dsk_stb_fr;
+  logic        dsk_pop_fr;
+  logic        dsk_err;
+  logic        dsk_ready;
+  logic        dsk_rel = 0;
+  logic        dsk_resync = 0;
+  logic        evt_valid;
+  logic [63:0] evt_data;
+  logic        evt_ready = 1;
+  logic        cfg_valid = 0;
+  logic [8:0]  cfg_addr = 0;
+  logic [31:0] cfg_data = 0;
+  logic        scan_out;
+
+  dpp_lane dut (
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .adc_clk    (adc_clk),
+    .adc_d      (adc_d),
+    .adc_fr     (adc_fr),
+    .dsk_stb    (dsk_stb),
+    .dsk_stb_fr (dsk_stb_fr),
+    .dsk_pop_fr (dsk_pop_fr),
+    .dsk_err    (dsk_err),
+    .dsk_ready  (dsk_ready),
+    .dsk_rel    (dsk_rel),
+    .dsk_resync (dsk_resync),
+    .evt_valid  (evt_valid),
+    .evt_data   (evt_data),
+    .evt_ready  (evt_ready),
+    .cfg_valid  (cfg_valid),
+    .cfg_addr   (cfg_addr),
+    .cfg_data   (cfg_data),
+    .scan_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (1'b0),
+    .scan_out   (scan_out)
+  );
+
+  // RUN SETTINGS
+
+  string  test_name;
+  int     seed = 1;
+  bit     verbose = 0;
+  real    period = 7.142857;
+  longint cyc = 0;
+
+  // the rest of the time step still runs after $finish, so the failing process stops here
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s: %s (cycle %0d, %0.3f ns)", test_name, reason, now_cycle(), $realtime);
+    $finish;
+    wait (0);
+  endtask
+
+  function automatic longint now_cycle();
+    return longint'($floor($realtime / period + 0.5));
+  endfunction
+
+  task automatic wait_until(input real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  // CORE CLOCK
+
+  // Edges are placed at absolute multiples of the period, so 14 core cycles stay locked to 5 lane cycles.
+  initial begin
+    longint m;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("period_ns=%f", period));
+    m = 0;
+    forever begin
+      m++;
+      wait_until(m * period);
+      clk_core = 1;
+      wait_until(m * period + period / 2.0);
+      clk_core = 0;
+    end
+  end
+
+  // ADC LANE
+
+  adc_stream stream;
+  real       adc_edge = 0.0;                   // next rising edge
+  longint    adc_next = 0;                     // next sample to send
+  longint    written = 0;                      // samples written into the elastic buffer
+  real       next_write_edge = 0.0;            // rising edge that writes sample written
+  bit        adc_running = 0;
+  bit        adc_stop_request = 0;
+  real       adc_stop_ns = 0.0;
+  real       adc_restart_phase = 0.0;
+  bit        adc_fr_on_fall = 0;               // a frame bit at a falling edge must be ignored
+  real       sample_write [];
+
+  // a lane clock edge kept at least 0.2 ns away from every core edge
+  function automatic real safe_edge(real after, real fraction);
+    real step;
+    real base;
+    step = period / 5.0;
+    base = $floor(after / step) * step + step;
+    return base + 0.2 + fraction * (step - 0.4);
+  endfunction
+
+  initial begin
+    wait (adc_running);
+    forever begin
+      wait_until(adc_edge - 6.0);
+      adc_d = stream.value(adc_next)[11:6];
+      adc_fr = stream.is_frame(adc_next);
+      wait_until(adc_edge);
+      adc_clk = 1;
+      if (adc_next > 0)
+        sample_write[adc_next - 1] = $realtime;
+      written = adc_next;
+      next_write_edge = adc_edge + 20.0;
+      wait_until(adc_edge + 4.0);
+      adc_d = stream.value(adc_next)[5:0];
+      adc_fr = adc_fr_on_fall && (adc_next % 5 == 2);
+      wait_until(adc_edge + 10.0);
+      adc_clk = 0;
+      adc_next++;
+      adc_edge += 20.0;
+      if (adc_stop_request) begin
+        wait_until($realtime + adc_stop_ns);
+        adc_edge = safe_edge($realtime + 6.0, adc_restart_phase);
+        next_write_edge = adc_edge;
+        adc_stop_request = 0;
+      end
+    end
+  end
+
+  // TOP SIDE OF THE LANE
+
+  lane_model model;
+  int        credit = 0;
+  bit        slot_known = 0;
+  longint    slot_origin = 0;
+  bit        write_locked = 0;
+  longint    write_next = 0;
+  longint    locked_frame = -1;
+  longint    buffered [$];
+  longint    release_count = 0;
+  longint    release_cycle [];
+  bit        release_enable = 1;
+  bit        release_force = 0;
+  bit        resync_request = 0;
+  bit        release_next = 0;
+  bit        resync_next = 0;
+  longint    resync_cycle = -100;
+  int        err_count = 0;
+  longint    stb_count = 0;
+  longint    pop_fr_expect [$];
+  int        pop_fr_latency = -1;
+  bit        check_ready = 1;
+  bit        in_reset = 1;
+  longint    ready_due = -1;
+
+  function automatic bit is_slot(longint c);
+    int phase;
+    phase = int'((c - slot_origin) % 14);
+    return phase == 0 || phase == 3 || phase == 6 || phase == 8 || phase == 11;
+  endfunction
+
+  // cycle in which sample k reaches the deskew buffer, e1 + 2
+  function automatic longint write_cycle(longint k);
+    real write_time;
+    if (k < written)
+      write_time = sample_write[k];
+    else
+      write_time = next_write_edge + 20.0 * (k - written);
+    return longint'($floor(write_time / period)) + 1 + 2;
+  endfunction
+
+  // the frame sample that a frame strobe in cycle c carries
+  function automatic longint frame_for_cycle(longint c);
+    longint k;
+    k = written - 1;
+    while (k >= 0 && !(stream.is_frame(k) && write_cycle(k) <= c))
+      k--;
+    return k;
+  endfunction
+
+  // Tasks change the state that the per-cycle block reads only at the falling edge, so that
+  // the order of processes at a rising edge never matters.
+  task automatic top_resync();
+    @(negedge clk_core);
+    resync_request = 1;
+    @(negedge clk_core);
+  endtask
+
+  task automatic clear_top_state();
+    credit = 0;
+    slot_known = 0;
+    write_locked = 0;
+    ready_due = -1;
+    buffered.delete();
+    pop_fr_expect.delete();
+  endtask
+
+  // EVENTS
+
+  longint      records_seen = 0;
+  longint      lost_seen = 0;
+  longint      fitted_seen = 0;
+  int          match_head = 0;
+  fit_window   current_window;
+  longint      ready_low_last = -1;
+  longint      ready_fall_cycle = -1;
+  int          flight_count = 0;
+  longint      fit_max = 0;
+  longint      previous_last_record = -1;
+  bit          status_waiting = 0;
+  logic [63:0] status_record;
+  int          sat_seen = 0;
+  int          clamp_seen = 0;
+  int          negative_seen = 0;
+
+  function automatic bit window_pending(fit_window win);
+    return win.complete && !win.aborted && !win.fresh_short && win.seen_count == 0;
+  endfunction
+
+  function automatic bit lane_idle_expected();
+    fit_window win;
+    if (model.trig_en || model.open_window != null || current_window != null)
+      return 0;
+    for (int k = match_head; k < model.windows.size(); k++) begin
+      win = model.windows[k];
+      if (window_pending(win) && release_cycle[win.last_index] > now_cycle() - 1200)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic take_pulse(input longint c, input logic [63:0] data);
+    fit_window win;
+    int        found;
+
+    if (verbose)
+      $display("cycle %0d record %016h", c, data);
+    if (current_window != null) begin
+      win = current_window;
+      if (data !== win.records[win.seen_count])
+        fail($sformatf("window n=%0d record %0d: expected %016h, seen %016h", win.trigger_index, win.seen_count, win.records[win.seen_count], data));
+    end else begin
+      found = -1;
+      for (int k = match_head; k < model.windows.size(); k++) begin
+        win = model.windows[k];
+        if (win.aborted || win.fresh_short)
+          continue;
+        if (!win.complete)
+          break;
+        if (win.records[0] === data) begin
+          found = k;
+          break;
+        end
+      end
+      if (found < 0) begin
+        win = null;
+        for (int k = match_head; k < model.windows.size(); k++)
+          if (window_pending(model.windows[k])) begin
+            win = model.windows[k];
+            break;
+          end
+        if (win == null)
+          fail($sformatf("pulse record %016h with no complete window in the model", data));
+        fail($sformatf("pulse record %016h matches no window; window n=%0d expects %016h", data, win.trigger_index, win.records[0]));
+      end
+      for (int k = match_head; k < found; k++)
+        if (window_pending(model.windows[k]) && !model.windows[k].optional)
+          lost_seen++;
+      match_head = found + 1;
+      win = model.windows[found];
+      win.first_record_cycle = c;
+      current_window = win;
+    end
+
+    if (data[58])
+      sat_seen++;
+    if (data[59])
+      clamp_seen++;
+    if (data[55])
+      negative_seen++;
+
+    win.seen_count++;
+    if (win.seen_count == win.record_count) begin
+      win.last_record_cycle = c;
+      win.last_release_cycle = release_cycle[win.last_index];
+      fitted_seen++;
+      current_window = null;
+
+      // fit length from the ports, when the fitter was free and evt_ready high
+      if (ready_low_last < win.last_release_cycle && previous_last_record < win.last_release_cycle)
+        if (c - win.last_release_cycle - 5 > fit_max)
+          fit_max = c - win.last_release_cycle - 5;
+      previous_last_record = c;
+    end
+  endtask
+
+  // complete windows never seen within 1,200 cycles count as lost
+  function automatic void settle_lost();
+    fit_window win;
+    for (int k = match_head; k < model.windows.size(); k++) begin
+      win = model.windows[k];
+      if (!win.aborted && (!win.complete || release_cycle[win.last_index] > now_cycle() - 1200))
+        break;
+      if (window_pending(win) && !win.optional)
+        lost_seen++;
+      match_head = k + 1;
+    end
+  endfunction
+
+  function automatic longint expected_lost();
+    longint n;
+    n = lost_seen;
+    foreach (model.windows[k])
+      if (model.windows[k].fresh_short && !model.windows[k].aborted)
+        n++;
+    return n;
+  endfunction
+
+  // PER CYCLE: STROBES, RELEASES AND RECORDS
+
+  always @(posedge clk_core) begin
+    longint k;
+    longint c;
+    bit     release_now;
+
+    cyc = now_cycle();
+    c = cyc - 1;
+
+    if (in_reset) begin
+      if (dsk_stb || dsk_err || evt_valid || dsk_ready)
+        fail("an output is active while the lane is in reset");
+    end else begin
+
+      // samples written in cycle c
+      if (dsk_stb && c > resync_cycle + 2) begin
+        if (c <= resync_cycle + 8)
+          fail($sformatf("sample written %0d cycles after a resync", c - resync_cycle));
+        if (!write_locked) begin
+          if (!dsk_stb_fr)
+            fail("first sample after a resync carries no frame flag");
+          k = frame_for_cycle(c);
+          if (k < 0)
+            fail("frame strobe with no frame sample at the pins");
+          write_next = k;
+          locked_frame = k;
+          write_locked = 1;
+          ready_due = cyc + 2;
+        end
+        if (dsk_stb_fr !== stream.is_frame(write_next))
+          fail($sformatf("sample %0d: frame flag %0b, the stream has %0b", write_next, dsk_stb_fr, stream.is_frame(write_next)));
+        if (write_cycle(write_next) != c)
+          fail($sformatf("sample %0d written in cycle %0d, expected e1+2 = %0d", write_next, c, write_cycle(write_next)));
+        buffered.push_back(write_next);
+        write_next++;
+        credit++;
+        stb_count++;
+        if (dsk_stb_fr && !slot_known) begin
+          slot_known = 1;
+          slot_origin = cyc;
+        end
+      end
+
+      if (dsk_err)
+        err_count++;
+
+      if (dsk_pop_fr) begin
+        if (pop_fr_expect.size() == 0)
+          fail("dsk_pop_fr with no frame sample released");
+        if (pop_fr_latency < 0)
+          pop_fr_latency = int'(c - pop_fr_expect[0]);
+        else if (c - pop_fr_expect[0] != pop_fr_latency)
+          fail($sformatf("dsk_pop_fr %0d cycles after its release, earlier %0d", c - pop_fr_expect[0], pop_fr_latency));
+        void'(pop_fr_expect.pop_front());
+      end
+      if (pop_fr_expect.size() > 0 && c - pop_fr_expect[0] > 6)
+        fail("no dsk_pop_fr for a released frame sample");
+
+      if (check_ready && ready_due > 0 && cyc > ready_due && !dsk_ready)
+        fail("dsk_ready low after the frame was found");
+      if (check_ready && !write_locked && c > resync_cycle + 4 && dsk_ready)
+        fail("dsk_ready high before a frame was found");
+
+      // records of cycle c
+      if (!evt_ready) begin
+        ready_low_last = c;
+        if (ready_fall_cycle < 0) begin
+          ready_fall_cycle = c;
+          flight_count = 0;
+        end
+      end else
+        ready_fall_cycle = -1;
+      if (evt_valid) begin
+        records_seen++;
+        if (ready_fall_cycle >= 0) begin
+          flight_count++;
+          if (flight_count > 4)
+            fail($sformatf("%0d records sent after evt_ready fell", flight_count));
+        end
+        if (evt_data[63:62] == 2'b01) begin
+          if (!status_waiting)
+            fail($sformatf("status record %016h not requested", evt_data));
+          status_record = evt_data;
+          status_waiting = 0;
+        end else if (evt_data[63:62] == 2'b00)
+          take_pulse(c, evt_data);
+        else
+          fail($sformatf("record of unknown kind %016h", evt_data));
+      end
+
+      // resync in cycle cyc, with no release beside it
+      resync_next = resync_request;
+      if (resync_request) begin
+        resync_cycle = cyc;
+        clear_top_state();
+        model.resync(release_count);
+      end
+
+      // release in cycle cyc; R counts every release, also one into an empty buffer
+      release_now = !resync_request && (release_force || (release_enable && slot_known && is_slot(cyc) && credit > 0));
+      resync_request = 0;
+      release_next = release_now;
+      release_force = 0;
+      if (release_now) begin
+        if (credit > 0) begin
+          credit--;
+          k = buffered.pop_front();
+          model.push(release_count, stream.value(k));
+          if (stream.is_frame(k))
+            pop_fr_expect.push_back(cyc);
+        end
+        release_cycle[release_count] = cyc;
+        release_count++;
+      end
+    end
+  end
+
+  // A flop sees a value that a resumed task writes at the same rising edge in Verilator,
+  // so every input changes at the falling edge, half a cycle ahead of the edge that takes it.
+  always @(negedge clk_core) begin
+    dsk_rel = release_next && !in_reset;
+    dsk_resync = resync_next && !in_reset;
+  end
+
+  // CONFIGURATION WRITES
+
+  task automatic cfg_write(input logic [8:0] address, input logic [31:0] data);
+    @(negedge clk_core);
+    cfg_valid = 1;
+    cfg_addr = address;
+    cfg_data = data;
+    if (address[8])
+      model.write_template(address[7:0], data, lane_idle_expected());
+    else
+      model.write_register(address[3:0], data);
+    @(negedge clk_core);
+    cfg_valid = 0;
+  endtask
+
+  // back to back, one word a cycle
+  task automatic template_load(input logic [31:0] words [256], input int first, input int last);
+    bit idle;
+    idle = lane_idle_expected();
+    for (int j = first; j <= last; j++) begin
+      @(negedge clk_core);
+      cfg_valid = 1;
+      cfg_addr = {1'b1, 8'(j)};
+      cfg_data = words[j];
+      model.write_template(j, words[j], idle);
+    end
+    @(negedge clk_core);
+    cfg_valid = 0;
+  endtask
+
+  function automatic logic [31:0] ctrl_word(bit trig_en, bit adc_reset, int shift);
+    return {24'd0, 4'(shift), 2'b00, adc_reset, trig_en};
+  endfunction
+
+  // STATUS
+
+  task automatic check_status(input string where, input bit check_max, input bit want_idle, input bit want_ready);
+    longint lost;
+    longint dropped;
+    longint fitted;
+    longint max_fit;
+    int     waited;
+
+    settle_lost();
+    status_waiting = 1;
+    cfg_write(9'h00F, 32'd0);
+    waited = 0;
+    while (status_waiting) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 4000)
+        fail($sformatf("%s: no status record", where));
+    end
+    lost = status_record[61:46];
+    dropped = status_record[45:30];
+    fitted = status_record[29:14];
+    max_fit = status_record[13:4];
+    $display("%s: status lost %0d dropped %0d fitted %0d max_fit_cycles %0d idle %0b ready %0b template %0b",
+             where, lost, dropped, fitted, max_fit, status_record[2], status_record[1], status_record[0]);
+
+    if (lost != sat_count(expected_lost()))
+      fail($sformatf("%s: lost windows %0d, expected %0d", where, lost, expected_lost()));
+    if (dropped != sat_count(model.dropped_writes))
+      fail($sformatf("%s: dropped template writes %0d, expected %0d", where, dropped, model.dropped_writes));
+    if (fitted != sat_count(fitted_seen))
+      fail($sformatf("%s: fitted windows %0d, windows seen %0d", where, fitted, fitted_seen));
+    if (status_record[0] !== model.template_valid)
+      fail($sformatf("%s: template valid %0b, expected %0b", where, status_record[0], model.template_valid));
+    if (status_record[1] !== want_ready)
+      fail($sformatf("%s: dsk_ready %0b, expected %0b", where, status_record[1], want_ready));
+    if (status_record[2] !== want_idle)
+      fail($sformatf("%s: idle %0b, expected %0b", where, status_record[2], want_idle));
+    if (check_max && max_fit != ((fit_max > 1023) ? 1023 : fit_max))
+      fail($sformatf("%s: max_fit_cycles %0d, longest fit at the ports %0d", where, max_fit, fit_max));
+    if (max_fit < ((fit_max > 1023) ? 1023 : fit_max))
+      fail($sformatf("%s: max_fit_cycles %0d below a fit of %0d seen at the ports", where, max_fit, fit_max));
+  endtask
+
+  function automatic longint sat_count(longint n);
+    return (n > 65535) ? 65535 : n;
+  endfunction
+
+  // STIMULUS HELPERS
+
+  logic [31:0] template_normal [256];
+  logic [31:0] template_negative [256];
+  longint      stream_length;
+
+  task automatic wait_cycles(input longint n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_sample(input longint k);
+    while (adc_next < k)
+      @(posedge clk_core);
+  endtask
+
+  // bring up: reset, lane clock, resync, template and registers
+  task automatic bring_up(input int length, input int baseline, input int noise, input real phase);
+    stream_length = length;
+    stream = new(length, baseline, seed, noise, 5 + seed % 50);
+    sample_write = new[length];
+    release_cycle = new[length];
+    model = new;
+    make_template(16, 16, 1, template_normal);
+    make_template(16, 16, -1, template_negative);
+
+    rst_n = 0;
+    in_reset = 1;
+    wait_cycles(5);
+    adc_edge = safe_edge($realtime + 10.0, phase);
+    adc_running = 1;
+    wait_until($realtime + 3.3);
+    rst_n = 1;
+    wait_cycles(4);
+    @(negedge clk_core);
+    in_reset = 0;
+    top_resync();
+  endtask
+
+  task automatic load_and_enable(input logic [31:0] words [256], input int trig_thr, input longint resid_thr);
+    template_load(words, 0, 255);
+    cfg_write(9'h001, 32'(trig_thr));
+    cfg_write(9'h003, 32'(resid_thr));
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+  endtask
+
+  // a pulse whose first sample above threshold is index n
+  task automatic pulse_at(input longint n, input real amplitude);
+    stream.add_pulse(real'(n) - 0.45, amplitude);
+  endtask
+
+  task automatic double_at(input longint n, input real amplitude1, input int separation, input real amplitude2);
+    pulse_at(n, amplitude1);
+    stream.add_pulse(real'(n + separation) - 0.45, amplitude2);
+  endtask
+
+  task automatic drain(input int cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge clk_core);
+      quiet = evt_valid ? 0 : quiet + 1;
+    end
+  endtask
+
+  task automatic pass();
+    $display("records %0d, windows fitted %0d, lost %0d, releases %0d, dsk_err %0d", records_seen, fitted_seen, lost_seen, release_count, err_count);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // WATCHDOG
+
+  initial begin
+    #20ms;
+    fail("watchdog: the run did not finish");
+  end
+
+  // RUNS
+
+  initial begin
+    wait (test_name.len() > 0);
+    #1;
+    case (test_name)
+      "workload":     run_workload();
+      "evt_stall":    run_evt_stall();
+      "template":     run_template();
+      "adc_reset":    run_adc_reset();
+      "adc_clock":    run_adc_clock();
+      "core_reset":   run_core_reset();
+      "resync":       run_resync();
+      "flags":        run_flags();
+      "registers":    run_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  // back-to-back refit windows every 256 samples
+  task automatic schedule_refits(input longint first, input int count);
+    real a1;
+    real a2;
+    int  separation;
+    for (int w = 0; w < count; w++) begin
+      a1 = 500.0 + $urandom_range(0, 1000);
+      a2 = 300.0 + $urandom_range(0, 1200);
+      separation = 30 + $urandom_range(0, 110);
+      double_at(first + 256 * w, a1, separation, a2);
+    end
+  endtask
+
+  task automatic run_workload();
+    longint first;
+    int     count;
+    count = 1000;
+    void'($urandom(seed));
+    bring_up(count * 256 + 2000, 400, 3, 0.37);
+    first = 600;
+    schedule_refits(first, count);
+    load_and_enable(template_normal, 100, 1000);
+    wait_sample(first + 256 * count + 300);
+    drain(1500);
+    check_status("workload", 1, 0, 1);
+    if (fitted_seen != count)
+      fail($sformatf("%0d of %0d windows fitted", fitted_seen, count));
+    if (err_count != 0)
+      fail($sformatf("%0d deskew errors", err_count));
+    $display("FIGURE fit_cycles %0d", fit_max);
+    pass();
+  endtask
+
+  task automatic run_evt_stall();
+    longint first;
+    int     count;
+    longint stall_start;
+    longint lost_before;
+    count = 30;
+    void'($urandom(seed + 11));
+    bring_up(count * 256 + 2000, 700, 3, 0.81);
+    first = 500;
+    schedule_refits(first, count);
+    load_and_enable(template_normal, 100, 1000);
+
+    wait_sample(first + 256 * 8 + 40);
+    settle_lost();
+    lost_before = lost_seen;
+    if (lost_before != 0)
+      fail("windows lost before the stall");
+    @(negedge clk_core);
+    evt_ready = 0;
+    stall_start = now_cycle();
+    wait_cycles(3000);
+    @(negedge clk_core);
+    evt_ready = 1;
+    $display("evt_ready low from cycle %0d for 3000 cycles", stall_start);
+
+    wait_sample(first + 256 * count + 300);
+    drain(1500);
+    check_status("evt_stall", 0, 0, 1);
+    if (lost_seen < 1 || lost_seen > 7)
+      fail($sformatf("%0d windows lost during a 3,000-cycle stall", lost_seen));
+    foreach (model.windows[k])
+      if (model.windows[k].seen_count == 0 && (model.windows[k].trigger_index < first + 256 * 6 || model.windows[k].trigger_index > first + 256 * 17))
+        fail($sformatf("window n=%0d lost away from the stall", model.windows[k].trigger_index));
+    pass();
+  endtask
+
+  task automatic run_template();
+    longint first;
+    longint dropped_before;
+    void'($urandom(seed + 23));
+    bring_up(40000, 520, 2, 0.55);
+    first = 600;
+    for (int w = 0; w < 40; w++)
+      double_at(first + 700 * w, 600.0 + 20 * w, 60, 500.0);
+    load_and_enable(template_normal, 100, 1000);
+
+    // load while the trigger runs: every word dropped, the old template stays
+    wait_sample(first + 700 * 5 + 100);
+    template_load(template_negative, 0, 255);
+    if (model.dropped_writes != 256)
+      fail("bench: load during traffic was not expected to drop");
+    wait_sample(first + 700 * 10 + 100);
+    check_status("load during traffic", 0, 0, 1);
+
+    // load cut at 100 words: template invalid, no trigger
+    cfg_write(9'h000, ctrl_word(0, 0, 4));
+    wait_cycles(1500);
+    template_load(template_negative, 0, 99);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    wait_sample(first + 700 * 12 + 10);
+    check_status("load cut at 100 words", 0, 0, 1);
+    if (model.template_valid)
+      fail("bench: template should be invalid");
+    dropped_before = fitted_seen;
+    wait_sample(first + 700 * 18 + 100);
+    drain(1000);
+    if (fitted_seen != dropped_before)
+      fail("windows fitted while the template was invalid");
+
+    // a load with a word out of order stays invalid
+    cfg_write(9'h000, ctrl_word(0, 0, 4));
+    wait_cycles(50);
+    template_load(template_negative, 0, 49);
+    template_load(template_negative, 51, 255);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    wait_sample(first + 700 * 21 + 100);
+    check_status("load with a gap", 0, 0, 1);
+
+    // complete load: the trigger runs again with the new template
+    cfg_write(9'h000, ctrl_word(0, 0, 4));
+    wait_cycles(50);
+    template_load(template_negative, 0, 255);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    wait_sample(first + 700 * 40);
+    drain(1500);
+    check_status("complete load", 0, 0, 1);
+    if (negative_seen == 0)
+      fail("no window fitted with the reloaded template");
+    pass();
+  endtask
+
+  // the lane's ADC domain is reset at three points of the lane clock
+  task automatic run_adc_reset();
+    longint first;
+    longint frame;
+    real    clear_time;
+    void'($urandom(seed + 37));
+    bring_up(60000, 610, 3, 0.12);
+    first = 400;
+    for (int w = 0; w < 60; w++)
+      double_at(first + 900 * w, 700.0, 50, 400.0);
+    load_and_enable(template_normal, 100, 1000);
+
+    for (int round = 0; round < 3; round++) begin
+      // reset mid-window, clear it a little ahead of a frame sample
+      wait_sample(first + 900 * (4 + 8 * round) + 120);
+      wait_until(adc_edge + 2.0 + 6.5 * round);
+      cfg_write(9'h000, ctrl_word(1, 1, 4));
+      check_ready = 0;
+      wait_cycles(40 + 17 * round);
+      if (dsk_ready)
+        fail("dsk_ready high while the ADC domain is held in reset");
+
+      frame = adc_next + 64 - ((adc_next - stream.frame_phase) % 64 + 64) % 64;
+      while (frame - adc_next < 12)
+        frame += 64;
+      wait_sample(frame - 6);
+      clear_time = $realtime;
+      cfg_write(9'h000, ctrl_word(1, 0, 4));
+      top_resync();
+      check_ready = 1;
+      wait_cycles(60);
+      if (!write_locked)
+        fail($sformatf("no frame %0.1f ns after the ADC reset ended", $realtime - clear_time));
+      if (locked_frame != frame)
+        fail($sformatf("frame %0d taken after the ADC reset, the first frame after it is %0d", locked_frame, frame));
+      wait_cycles(500);
+      check_status($sformatf("ADC reset %0d", round), 0, 0, 1);
+    end
+    if (err_count != 0)
+      fail($sformatf("%0d deskew errors from an ADC-domain reset", err_count));
+    wait_sample(first + 900 * 40);
+    drain(1500);
+    check_status("after the ADC resets", 0, 0, 1);
+    pass();
+  endtask
+
+  task automatic run_adc_clock();
+    longint first;
+    longint stop_sample;
+    void'($urandom(seed + 41));
+    bring_up(40000, 480, 3, 0.66);
+    adc_fr_on_fall = 1;
+    first = 500;
+    for (int w = 0; w < 30; w++)
+      double_at(first + 800 * w, 650.0, 45, 700.0);
+    load_and_enable(template_normal, 100, 1000);
+
+    for (int round = 0; round < 2; round++) begin
+      // stop 60 samples into a window, restart at another phase
+      stop_sample = first + 800 * (5 + 10 * round) + 60;
+      wait_sample(stop_sample);
+      adc_stop_ns = 2000.0;
+      adc_restart_phase = 0.15 + 0.6 * round + 0.01 * (seed % 20);
+      adc_stop_request = 1;
+      wait (!adc_stop_request);
+      wait_cycles(140);
+      top_resync();
+      wait_cycles(400);
+      if (!write_locked)
+        fail("no frame found after the lane clock restarted");
+    end
+    wait_sample(first + 800 * 30);
+    drain(1500);
+    if (err_count != 0)
+      fail($sformatf("%0d deskew errors around a stopped lane clock", err_count));
+    check_status("lane clock stopped and restarted", 0, 0, 1);
+    pass();
+  endtask
+
+  task automatic run_core_reset();
+    longint first;
+    longint restart;
+    real    drop_time;
+    void'($urandom(seed + 53));
+    bring_up(40000, 530, 3, 0.28);
+    first = 400;
+    for (int w = 0; w < 10; w++)
+      double_at(first + 600 * w, 800.0, 40, 600.0);
+    load_and_enable(template_normal, 100, 1000);
+
+    // reset mid-fit, between core edges
+    wait_sample(first + 600 * 4 + 256 - 16 + 20);
+    drop_time = $realtime + 1.7;
+    wait_until(drop_time);
+    rst_n = 0;
+    in_reset = 1;
+    wait_cycles(2);
+    cfg_write(9'h002, 32'd40);
+    wait_cycles(10);
+    model.reset();
+    clear_top_state();
+    resync_cycle = -100;
+    release_count = 0;
+    match_head = 0;
+    current_window = null;
+    lost_seen = 0;
+    fitted_seen = 0;
+    fit_max = 0;
+    previous_last_record = -1;
+
+    // release between edges; the synchronizer lets go at the second edge
+    wait_until($realtime + period * 0.4);
+    rst_n = 1;
+    @(posedge clk_core);
+    @(posedge clk_core);
+
+    // first access: template word 0 in the first cycle out of reset
+    @(negedge clk_core);
+    in_reset = 0;
+    cfg_valid = 1;
+    cfg_addr = {1'b1, 8'd0};
+    cfg_data = template_normal[0];
+    model.write_template(0, template_normal[0], 1);
+    @(negedge clk_core);
+    cfg_valid = 0;
+    template_load(template_normal, 1, 255);
+    top_resync();
+
+    restart = adc_next + 300;
+    for (int w = 0; w < 12; w++)
+      double_at(restart + 650 * w, 750.0, 70, 500.0);
+    cfg_write(9'h001, 32'd100);
+    cfg_write(9'h003, 32'd1000);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    wait_sample(restart + 650 * 12 + 200);
+    drain(1500);
+    check_status("after the core reset", 0, 0, 1);
+    if (fitted_seen < 12 || lost_seen != 0)
+      fail($sformatf("%0d windows fitted and %0d lost after the core reset", fitted_seen, lost_seen));
+    pass();
+  endtask
+
+  // first frame sample that reaches the deskew buffer after cycle c
+  function automatic longint next_frame_after(longint c);
+    longint k;
+    k = written - ((written - stream.frame_phase) % 64 + 64) % 64;
+    while (write_cycle(k) <= c)
+      k += 64;
+    return k;
+  endfunction
+
+  task automatic wait_for_cycle(input longint c);
+    while (now_cycle() < c)
+      @(posedge clk_core);
+  endtask
+
+  task automatic run_resync();
+    longint frame;
+    longint arrival;
+    int     errors_before;
+    int     low;
+    int     high;
+    void'($urandom(seed + 67));
+    bring_up(30000, 450, 3, 0.91);
+    adc_fr_on_fall = 1;
+    for (int w = 0; w < 12; w++)
+      double_at(3000 + 1500 * w, 700.0, 35, 450.0);
+    load_and_enable(template_normal, 100, 1000);
+    wait_sample(1500);
+
+    // a frame inside the 8 dropped cycles is dropped, the next one taken
+    for (int round = 0; round < 2; round++) begin
+      frame = next_frame_after(now_cycle() + 40);
+      wait_for_cycle(write_cycle(frame) - (round == 0 ? 4 : 13) - 1);
+      top_resync();
+      wait_cycles(30);
+      if (round == 0 && write_locked)
+        fail($sformatf("frame sample %0d taken inside the drop time", frame));
+      while (!write_locked)
+        @(posedge clk_core);
+      if (locked_frame != frame + (round == 0 ? 64 : 0))
+        fail($sformatf("frame %0d taken after the resync, expected %0d", locked_frame, frame + (round == 0 ? 64 : 0)));
+      wait_cycles(800);
+    end
+
+    // release into an empty buffer, clear of any arriving sample
+    errors_before = err_count;
+    do
+      @(negedge clk_core);
+    while (!(credit == 0 && write_cycle(write_next) >= now_cycle() + 2));
+    release_force = 1;
+    wait_cycles(10);
+    if (err_count != errors_before + 1)
+      fail($sformatf("%0d dsk_err pulses for one release into an empty buffer", err_count - errors_before));
+    top_resync();
+    wait_cycles(500);
+
+    // overflow: hold the releases, five samples arrive at a full buffer
+    wait_sample(9000);
+    errors_before = err_count;
+    @(negedge clk_core);
+    release_enable = 0;
+    while (credit < 8)
+      @(negedge clk_core);
+    arrival = write_next;
+    while (now_cycle() <= write_cycle(arrival + 4))
+      @(negedge clk_core);
+    top_resync();
+    release_enable = 1;
+    wait_cycles(20);
+
+    // an arrival one or two cycles after the resync may still meet the full buffer
+    low = 0;
+    high = 0;
+    for (longint n = arrival; write_cycle(n) <= resync_cycle + 2; n++) begin
+      if (write_cycle(n) <= resync_cycle + 1)
+        low++;
+      high++;
+    end
+    if (err_count - errors_before < low || err_count - errors_before > high)
+      fail($sformatf("%0d dsk_err pulses for %0d to %0d writes into a full buffer", err_count - errors_before, low, high));
+    $display("overflow: %0d dsk_err pulses", err_count - errors_before);
+
+    wait_sample(3000 + 1500 * 12);
+    drain(1500);
+    check_status("resyncs", 0, 0, 1);
+    pass();
+  endtask
+
+  task automatic run_flags();
+    longint first;
+    void'($urandom(seed + 71));
+    bring_up(30000, 350, 2, 0.47);
+    first = 500;
+
+    // saturated amplitude with a small TSHIFT
+    for (int w = 0; w < 4; w++)
+      pulse_at(first + 700 * w, 2500.0 + 300 * w);
+    // main pulse 6 samples after a small precursor clamps the fine time
+    for (int w = 4; w < 8; w++) begin
+      stream.add_pulse(real'(first + 700 * w) - 0.3, 220.0);
+      stream.add_pulse(real'(first + 700 * w + 6) - 0.3, 1500.0);
+    end
+    // negative template gives a negative amplitude and a clamp
+    for (int w = 8; w < 12; w++)
+      double_at(first + 700 * w, 1800.0, 40, 1200.0);
+
+    load_and_enable(template_normal, 100, 32'hFFFFFFFF);
+    cfg_write(9'h004, 32'd6);
+    wait_sample(first + 700 * 4 - 100);
+    cfg_write(9'h004, 32'd16);
+    wait_sample(first + 700 * 8 - 200);
+    cfg_write(9'h000, ctrl_word(0, 0, 4));
+    wait_cycles(1200);
+    template_load(template_negative, 0, 255);
+    cfg_write(9'h004, 32'd4);
+    cfg_write(9'h003, 32'd0);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    wait_sample(first + 700 * 12 + 100);
+    drain(1500);
+    if (sat_seen == 0 || clamp_seen == 0 || negative_seen == 0)
+      fail($sformatf("flags not exercised: saturated %0d, clamped %0d, negative %0d", sat_seen, clamp_seen, negative_seen));
+    check_status("flags", 0, 0, 1);
+    pass();
+  endtask
+
+  // register limits: PRETRIG above 128, SEP_MIN 0, shifts at their ends
+  task automatic run_registers();
+    longint first;
+    void'($urandom(seed + 83));
+    bring_up(40000, 900, 3, 0.05);
+    first = 600;
+    for (int w = 0; w < 24; w++)
+      double_at(first + 800 * w, 400.0 + 40 * w, 20 + 7 * w, 350.0);
+    load_and_enable(template_normal, 100, 0);
+
+    cfg_write(9'h002, 32'd200);
+    cfg_write(9'h005, 32'd0);
+    cfg_write(9'h000, ctrl_word(1, 0, 0));
+    wait_sample(first + 800 * 6 - 300);
+    cfg_write(9'h002, 32'd0);
+    cfg_write(9'h005, 32'd255);
+    cfg_write(9'h000, ctrl_word(1, 0, 15));
+    cfg_write(9'h004, 32'd31);
+    cfg_write(9'h006, 32'd100);
+    wait_sample(first + 800 * 12 - 300);
+    cfg_write(9'h002, 32'd128);
+    cfg_write(9'h005, 32'd1);
+    cfg_write(9'h004, 32'd0);
+    cfg_write(9'h001, 32'h1F00);
+    wait_sample(first + 800 * 14 - 300);
+    cfg_write(9'h001, 32'd150);
+    cfg_write(9'h002, 32'd100);
+    cfg_write(9'h004, 32'd15);
+    cfg_write(9'h005, 32'd16);
+    cfg_write(9'h006, 32'hFFFF);
+    cfg_write(9'h000, ctrl_word(1, 0, 10));
+    wait_sample(first + 800 * 24);
+    drain(1500);
+    check_status("registers", 0, 0, 1);
+    pass();
+  endtask
+
+endmodule
