@@ -4,9 +4,9 @@ CHIP_FLOW := $(CHIP_ROOT)/flow/chip
 CHIP_RESULTS := $(CHIP_BUILD)/orfs/results/ihp-sg13g2/chip/base
 
 # INPUTS
-# LANE_VIEWS points at the lane flow's abstract once it exists. Until then
-# the stand-in below is made from the lane's port list.
-LANE_VIEWS ?= $(CHIP_BUILD)/lane_stub
+# The lane flow's abstract once it exists, until then the stand-in below
+# made from the lane's port list
+LANE_VIEWS ?= $(if $(wildcard $(CHIP_ROOT)/build/lane/views/dpp_lane.lef),$(CHIP_ROOT)/build/lane/views,$(CHIP_BUILD)/lane_stub)
 CHIP_TOP_RTL ?= $(wildcard $(CHIP_ROOT)/rtl/top/*.sv)
 CHIP_RTL := $(wildcard $(CHIP_ROOT)/rtl/common/*.sv) $(CHIP_ROOT)/rtl/mem/sram_dp_256x32.sv $(CHIP_TOP_RTL)
 CHIP_LANE_VIEWS := $(addprefix $(LANE_VIEWS)/,dpp_lane.lef dpp_lane_slow.lib dpp_lane_typ.lib dpp_lane_fast.lib)
@@ -16,7 +16,7 @@ CHIP_STUB_INPUTS := $(CHIP_ROOT)/rtl/lane/dpp_lane.sv $(CHIP_FLOW)/lane_stub.tcl
 CHIP_SYNTH_INPUTS := $(CHIP_RTL) $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_LANE_VIEWS)
 CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LANE_VIEWS) \
   $(addprefix $(CHIP_FLOW)/,pad.tcl floorplan.tcl macro_place.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl)
-CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk
+CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/place.tcl
 
 CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CHIP_FLOW)/config.mk WORK_HOME=$(CHIP_BUILD)/orfs \

@@ -9,7 +9,7 @@ export NUM_CORES = 4
 # VIEWS
 # The lane is a hardened macro. LANE_VIEWS holds dpp_lane.lef and
 # dpp_lane_{slow,typ,fast}.lib, from the lane flow or from lane_stub.tcl.
-LANE_VIEWS ?= $(CHIP_ROOT)/build/chip/lane_stub
+LANE_VIEWS ?= $(if $(wildcard $(CHIP_ROOT)/build/lane/views/dpp_lane.lef),$(CHIP_ROOT)/build/lane/views,$(CHIP_ROOT)/build/chip/lane_stub)
 SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HIST_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
@@ -59,7 +59,8 @@ export SKIP_REPORT_METRICS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 

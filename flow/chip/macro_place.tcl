@@ -45,7 +45,8 @@ set sram_rows [list \
   u_hist3 [expr {$core_top - $sram_height}]]
 foreach {bank y} $sram_rows {
   set inst [macro_inst $bank/u_sram/u_macro]
-  place_macro -macro_name [$inst getName] -location [list $sram_x $y] -orientation R270 -exact
+  $inst setOrient R270
+  $inst setLocation [expr {round($sram_x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 
   # the pins must face the logic

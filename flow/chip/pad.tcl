@@ -141,5 +141,5 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 
 # BOND PADS
-place_bondpad -bond bondpad_70x70 sg13g2_IOPad* -offset {5.0 -70.0}
+place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
 remove_io_rows

@@ -8,7 +8,21 @@ add_global_connection -net VDD -pin_pattern {^vdd$} -power
 add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+# global_connect skips cells marked do-not-touch (the clk_ro buffer and
+# multiplexer): release them for it
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -16,7 +30,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Ring on TopMetal1 and TopMetal2 in the margin inside the pads, fed by the
 # core supply pads. TopMetal2 straps cross the whole core, the lanes too.
 # TopMetal1 straps start east of the lane column, where the top's rows are.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lane_right 0
 foreach inst [$block getInsts] {
