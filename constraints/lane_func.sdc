@@ -19,11 +19,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The chain passes between the two clock domains through scan data pins, which only shift uses, and shift runs
-# every flop on clk_core. The timer ignores the scan enable at those pins, so the hops are cut here.
+# The chain passes between the two clock domains at scan data pins, which only shift uses, and shift runs every
+# flop on clk_core. The timer ignores the scan enable there, so these two hops get a bound instead of a clock
+# relation.
 set scan_data [get_pins */SCD]
-set_false_path -from [get_clocks clk_core] -through $scan_data -to [get_clocks clk_adc]
-set_false_path -from [get_clocks clk_adc] -through $scan_data -to [get_clocks clk_core]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk_core] -through $scan_data -to [get_clocks clk_adc]
+set_false_path -hold -from [get_clocks clk_core] -through $scan_data -to [get_clocks clk_adc]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk_adc] -through $scan_data -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_adc] -through $scan_data -to [get_clocks clk_core]
 
 # The timer does not stop clk_core at the capture clock mux from its select alone, so the test input is cut there.
 set_disable_timing -from A1 -to X [get_cells u_capture.u_adc_clk_mux.u_mux]

@@ -10,14 +10,14 @@ LANE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspat
   WORK_HOME=$(LANE_BUILD)/orfs LANE_RTL=$(abspath $(LANE_RTL))
 LANE_OPENROAD := openroad -exit -no_init -threads 4
 
-LANE_HOOKS := flow/lane/config.mk $(wildcard flow/common/*.tcl) constraints/lane_func.sdc
+LANE_HOOKS := flow/lane/config.mk $(wildcard flow/common/*.tcl)
 LANE_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) rtl/mem/sram_sp_256x16.sv rtl/mem/sram_sp_256x32.sv \
   $(sort $(wildcard $(LANE_RTL)/*.sv)) flow/lane/synth.tcl $(LANE_HOOKS)
-LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_synth.odb flow/lane/floorplan.tcl flow/lane/pins.tcl flow/lane/macros.tcl \
+LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_synth.odb constraints/lane_func.sdc flow/lane/floorplan.tcl flow/lane/pins.tcl flow/lane/macros.tcl \
   flow/lane/tapcell.tcl flow/lane/pdn.tcl $(LANE_HOOKS)
 LANE_GLOBAL_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/lane/check_placed.tcl \
-  constraints/lane_shift.sdc $(LANE_HOOKS)
-LANE_PLACE_INPUTS := $(LANE_RESULTS)/3_3_place_gp.odb scripts/check_floorplan.tcl $(LANE_HOOKS)
+  constraints/lane_func.sdc constraints/lane_shift.sdc $(LANE_HOOKS)
+LANE_PLACE_INPUTS := $(LANE_RESULTS)/3_3_place_gp.odb constraints/lane_func.sdc scripts/check_floorplan.tcl $(LANE_HOOKS)
 
 # Hash of the named files and the RTL folder, rewritten only when it differs from the last one.
 define lane_hash
@@ -32,11 +32,8 @@ endef
 $(LANE_STAMPS)/synth.hash: FORCE
 	$(call lane_hash,$(LANE_SYNTH_INPUTS))
 
-# scan_replace recreates every flop, so the SDC written beside the database has lost its exceptions and the
-# committed one takes its place.
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.hash
 	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	cp constraints/lane_func.sdc $(LANE_RESULTS)/1_synth.sdc
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_BUILD)/synth.v
 	touch $@
 
@@ -46,7 +43,10 @@ lane-synth: $(LANE_STAMPS)/synth.done
 $(LANE_STAMPS)/floorplan.hash: $(LANE_STAMPS)/synth.done FORCE
 	$(call lane_hash,$(LANE_FLOORPLAN_INPUTS))
 
+# scan_replace recreates every flop, so the SDC written beside the synthesized database has lost its exceptions
+# and the committed one takes its place.
 $(LANE_STAMPS)/floorplan.done: $(LANE_STAMPS)/floorplan.hash
+	cp constraints/lane_func.sdc $(LANE_RESULTS)/1_synth.sdc
 	$(LANE_ORFS) do-floorplan
 	cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_BUILD)/floorplan.odb
 	touch $@
