@@ -107,6 +107,23 @@ module lane_window (
   logic               has_peak2_next;
   logic               window_end;
 
+  logic [7:0]         end_base;
+  logic [31:0]        end_start;
+  logic               end_has2;
+  logic               present_end;
+  logic               queue_end;
+
+  // second waiting window
+  logic               queued_valid;
+  logic               queued_buf;
+  logic [7:0]         queued_base;
+  logic [31:0]        queued_start;
+  logic [7:0]         queued_pre;
+  logic [39:0]        queued_energy;
+  logic [7:0]         queued_q1;
+  logic [7:0]         queued_q2;
+  logic               queued_has2;
+
   // BUFFER STATES
   assign buffer_ready = (state[0] == ACTIVE) || (state[1] == ACTIVE);
   assign active_buf   = (state[1] == ACTIVE);
@@ -367,6 +384,14 @@ module lane_window (
   end
 
   // WINDOW RESULT
+  // A window can end while the other buffer still waits for the fitter. It is queued behind
+  // that buffer, so the hand-over registers always describe the older full buffer.
+  assign end_base    = cap_addr + 8'd1;
+  assign end_start   = open_index - {24'd0, open_pre};
+  assign end_has2    = has_peak2_next && (peak2_next > thr_signed);
+  assign present_end = window_end && (!win_valid || fit_take);
+  assign queue_end   = window_end && win_valid && !fit_take;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_buf    <= 1'b0;
@@ -377,15 +402,56 @@ module lane_window (
       win_q1     <= 8'd0;
       win_q2     <= 8'd0;
       win_has2   <= 1'b0;
-    end else if (window_end) begin
+    end else if (present_end) begin
       win_buf    <= cap_buf;
-      win_base   <= cap_addr + 8'd1;
-      win_start  <= open_index - {24'd0, open_pre};
+      win_base   <= end_base;
+      win_start  <= end_start;
       win_pre    <= open_pre;
       win_energy <= {8'd0, energy_next};
       win_q1     <= pos1_next;
       win_q2     <= pos2_next;
-      win_has2   <= has_peak2_next && (peak2_next > thr_signed);
+      win_has2   <= end_has2;
+    end else if (fit_take && queued_valid) begin
+      win_buf    <= queued_buf;
+      win_base   <= queued_base;
+      win_start  <= queued_start;
+      win_pre    <= queued_pre;
+      win_energy <= queued_energy;
+      win_q1     <= queued_q1;
+      win_q2     <= queued_q2;
+      win_has2   <= queued_has2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_valid <= 1'b0;
+    end else if (queue_end) begin
+      queued_valid <= 1'b1;
+    end else if (fit_take) begin
+      queued_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_buf    <= 1'b0;
+      queued_base   <= 8'd0;
+      queued_start  <= 32'd0;
+      queued_pre    <= 8'd0;
+      queued_energy <= 40'd0;
+      queued_q1     <= 8'd0;
+      queued_q2     <= 8'd0;
+      queued_has2   <= 1'b0;
+    end else if (queue_end) begin
+      queued_buf    <= cap_buf;
+      queued_base   <= end_base;
+      queued_start  <= end_start;
+      queued_pre    <= open_pre;
+      queued_energy <= {8'd0, energy_next};
+      queued_q1     <= pos1_next;
+      queued_q2     <= pos2_next;
+      queued_has2   <= end_has2;
     end
   end
 
