@@ -21,7 +21,7 @@ module lane_fitter #(
   output logic        fit_done,
   output logic        fit_rd_en,
   output logic [7:0]  fit_rd_addr,
-  input  logic [15:0] fit_rd_data,
+  input  logic [15:0] fit_rd_data,   // registered in the window, two cycles after fit_rd_en
 
   // EVENT QUEUE
   output logic        res_valid,
@@ -99,7 +99,6 @@ module lane_fitter #(
   logic [31:0] tmpl_a_rdata;
   logic [31:0] tmpl_b_rdata;
 
-  logic [15:0] raw_w_q;
   logic [31:0] raw_a_q;
   logic [31:0] raw_b_q;
 
@@ -412,14 +411,12 @@ module lane_fitter #(
     .rdata  (tmpl_b_rdata)
   );
 
-  // SRAM outputs are registered with no logic in front, for the macro's late clock-to-output.
+  // Template read data is registered with no logic in front, for the macro's late clock-to-output.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw_w_q <= '0;
       raw_a_q <= '0;
       raw_b_q <= '0;
     end else begin
-      raw_w_q <= fit_rd_data;
       raw_a_q <= tmpl_a_rdata;
       raw_b_q <= tmpl_b_rdata;
     end
@@ -503,7 +500,7 @@ module lane_fitter #(
     end
   end
 
-  // The window buffer is free once the last window word sits in raw_w_q.
+  // The window buffer is free once the last window word sits in the window's read flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_done <= 1'b0;
@@ -585,7 +582,7 @@ module lane_fitter #(
           operand_x[k] = (p < 2) ? t_a : d_a;
           operand_y[k] = (p % 2 == 1) ? d_b : t_b;
         end else begin
-          operand_x[k] = raw_w_q;
+          operand_x[k] = fit_rd_data;
           case (p)
             0:       operand_y[k] = t_a;
             1:       operand_y[k] = d_a;

@@ -253,10 +253,12 @@ module lane_window (
     .rdata  (sram_rdata[1])
   );
 
-  assign fit_rd_data = fit_buf ? sram_rdata[1] : sram_rdata[0];
+  // READ DATA
+  // Both SRAM outputs go straight into flops, and the fitter's select follows them, so
+  // fit_rd_data is valid two cycles after fit_rd_en.
+  assign fit_rd_data = fit_buf ? {{3{raw[1][12]}}, raw[1]} : {{3{raw[0][12]}}, raw[0]};
 
   // READ-BACK PIPELINE
-  // Read data goes straight into flops for both buffers; the select follows one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw[0]          <= 13'd0;
