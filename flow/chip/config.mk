@@ -37,6 +37,7 @@ export SYNTH_HIER_SEPARATOR = /
 export SDC_FILE = $(CHIP_ROOT)/constraints/chip_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export ABC_AREA = 1
+export SYNTH_CANONICALIZE_TCL = $(CHIP_FLOW)/synth.tcl
 
 # Input pads would otherwise serve ABC as buffers
 export DONT_USE_CELLS += sg13g2_IOPad*

@@ -6,8 +6,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 
 # repair_timing strings dozens of rebuffer cells along some side paths and
-# then fails on them: take out every one that a rebuffer drives, and repair
-# again by sizing alone.
+# then fails on them: take out every one that a rebuffer drives.
 set chained {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match rebuffer* [$inst getName]]} continue
@@ -19,14 +18,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-utl::info CHIP 6 "Removing [llength $chained] chained rebuffer cells."
+puts "Removing [llength $chained] chained rebuffer cells"
 if {[llength $chained] > 0} {
   remove_buffers {*}$chained
-  estimate_parasitics -placement
-  repair_timing -setup -skip_buffering -repair_tns $::env(TNS_END_PERCENT)
 }
+
+# A second round, after the slews that the first one left, closes the long
+# nets between the lanes' event buffers and the merger.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.1 -repair_tns $::env(TNS_END_PERCENT)
 
 detailed_placement
 optimize_mirroring
-utl::info CHIP 5 "Placement violations [check_placement -verbose]."
+check_placement -verbose
 estimate_parasitics -placement
