@@ -79,7 +79,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=deskew",
+      "+test=adc_stop",
+      "+test=adc_reset",
+      "+test=t0",
+      "+test=packets",
+      "+test=histogram",
+      "+test=reset"
     ]
   },
   "spec": "doc/spec.rst",

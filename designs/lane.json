@@ -52,7 +52,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=evt_stall",
+      "+test=template",
+      "+test=adc_reset",
+      "+test=adc_clock",
+      "+test=core_reset",
+      "+test=resync",
+      "+test=flags",
+      "+test=registers",
+      "+test=cases"
     ]
   },
   "spec": "doc/spec.rst",
