@@ -15,7 +15,8 @@ CHIP_SDC := $(CHIP_ROOT)/constraints/chip_func.sdc $(CHIP_ROOT)/constraints/chip
 CHIP_STUB_INPUTS := $(CHIP_ROOT)/rtl/lane/dpp_lane.sv $(CHIP_FLOW)/lane_stub.tcl
 CHIP_SYNTH_INPUTS := $(CHIP_RTL) $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/synth.tcl $(CHIP_LANE_VIEWS)
 CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LANE_VIEWS) \
-  $(addprefix $(CHIP_FLOW)/,pad.tcl floorplan.tcl macro_place.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl)
+  $(addprefix $(CHIP_FLOW)/,pad.tcl floorplan.tcl macro_place.tcl tapcell.tcl pdn.tcl) \
+  $(addprefix $(CHIP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/place.tcl
 
 CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
