@@ -109,7 +109,7 @@ class adc_stream;
   endfunction
 
   function bit is_frame(longint k);
-    return ((k - frame_phase) % 64) == 0;
+    return k >= frame_phase && ((k - frame_phase) % 64) == 0;
   endfunction
 
   // a pulse starting at fractional sample position start
@@ -131,9 +131,10 @@ class adc_stream;
         sample[k] = shortint'(level);
   endfunction
 
+  // past the end the last sample repeats
   function logic [11:0] value(longint k);
     int v;
-    v = sample[k];
+    v = sample[(k < sample.size()) ? k : sample.size() - 1];
     if (v < 0)
       v = 0;
     if (v > 4095)

@@ -119,8 +119,8 @@ module lane_tb;
   endfunction
 
   initial begin
-    wait (adc_running);
     forever begin
+      wait (adc_running);
       wait_until(adc_edge - 6.0);
       adc_d = stream.value(adc_next)[11:6];
       adc_fr = stream.is_frame(adc_next);
@@ -254,6 +254,7 @@ module lane_tb;
 
     if (verbose)
       $display("cycle %0d record %016h", c, data);
+    dut_records.push_back(data);
     if (current_window != null) begin
       win = current_window;
       if (data !== win.records[win.seen_count])
@@ -348,6 +349,8 @@ module lane_tb;
     if (in_reset) begin
       if (dsk_stb || dsk_err || evt_valid || dsk_ready)
         fail("an output is active while the lane is in reset");
+      release_next = 0;
+      resync_next = 0;
     end else begin
 
       // samples written in cycle c
@@ -561,8 +564,8 @@ module lane_tb;
   task automatic bring_up(input int length, input int baseline, input int noise, input real phase);
     stream_length = length;
     stream = new(length, baseline, seed, noise, 5 + seed % 50);
-    sample_write = new[length];
-    release_cycle = new[length];
+    sample_write = new[length + 4000];
+    release_cycle = new[length + 4000];
     model = new;
     make_template(16, 16, 1, template_normal);
     make_template(16, 16, -1, template_negative);
@@ -571,6 +574,8 @@ module lane_tb;
     in_reset = 1;
     wait_cycles(5);
     adc_edge = safe_edge($realtime + 10.0, phase);
+    adc_next = 0;
+    written = 0;
     adc_running = 1;
     wait_until($realtime + 3.3);
     rst_n = 1;
@@ -634,6 +639,7 @@ module lane_tb;
       "resync":       run_resync();
       "flags":        run_flags();
       "registers":    run_registers();
+      "cases":        run_cases();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1062,6 +1068,135 @@ module lane_tb;
     wait_sample(first + 800 * 24);
     drain(1500);
     check_status("registers", 0, 0, 1);
+    pass();
+  endtask
+
+  // MODEL CASES
+
+  // Every lane case of tests/cases is replayed from reset; the lane's records must equal the case's
+  // pulses in order, and the bench's own model must agree with the case as well.
+  logic [15:0] case_adc [0:9300];
+  logic [39:0] case_regs [0:64];
+  logic [31:0] case_template [0:255];
+  logic [47:0] case_windows [0:1100];
+  logic [63:0] case_pulses [0:2100];
+  logic [31:0] case_params [0:2];
+  logic [63:0] dut_records [$];
+
+  task automatic replay_case(input string name);
+    string  folder;
+    int     length;
+    int     repeats;
+    int     lead;
+    longint lost_expected;
+    longint fitted_expected;
+    fit_window win;
+    int     n;
+    int     extra;
+
+    folder = {"tests/cases/", name, "/"};
+    $readmemh({folder, "adc.hex"}, case_adc);
+    $readmemh({folder, "regs.hex"}, case_regs);
+    $readmemh({folder, "template.hex"}, case_template);
+    $readmemh({folder, "windows.hex"}, case_windows);
+    $readmemh({folder, "pulses.hex"}, case_pulses);
+    $readmemh({folder, "params.hex"}, case_params);
+    length = case_adc[0];
+    repeats = case_params[0];
+
+    // 200 samples of the first value ahead of item 0 leave time for the template and registers
+    lead = 200;
+    stream_length = lead + length * repeats + 600;
+    stream = new(int'(stream_length), 0, seed, 0, lead);
+    for (longint k = 0; k < stream_length; k++)
+      stream.sample[k] = shortint'((k < lead) ? case_adc[1][11:0] :
+                                   (k < lead + length * repeats) ? case_adc[1 + (k - lead) % length][11:0] : case_adc[length][11:0]);
+    model = new;
+    match_head = 0;
+    current_window = null;
+    lost_seen = 0;
+    fitted_seen = 0;
+    fit_max = 0;
+    previous_last_record = -1;
+    dut_records.delete();
+
+    rst_n = 0;
+    in_reset = 1;
+    adc_running = 0;
+    wait_cycles(5);
+    sample_write = new[stream_length + 4000];
+    release_cycle = new[stream_length + 4000];
+    adc_next = 0;
+    written = 0;
+    adc_edge = safe_edge($realtime + 10.0, 0.3);
+    adc_running = 1;
+    wait_until($realtime + 3.3);
+    rst_n = 1;
+    wait_cycles(4);
+    @(negedge clk_core);
+    clear_top_state();
+    resync_cycle = -100;
+    release_count = 0;
+    in_reset = 0;
+    top_resync();
+
+    template_load(case_template, 0, 255);
+    for (int k = 1; k <= case_regs[0]; k++)
+      cfg_write({5'd0, case_regs[k][35:32]}, case_regs[k][31:0]);
+    if (adc_next >= lead)
+      fail($sformatf("%s: registers written after item 0 was sent", name));
+
+    wait_sample(stream_length - 20);
+    drain(1500);
+    settle_lost();
+
+    // the case's own list
+    n = 0;
+    lost_expected = 0;
+    fitted_expected = 0;
+    for (int k = 1; k <= case_windows[0]; k++)
+      if (case_windows[k][3:0] == 2)
+        lost_expected++;
+      else
+        fitted_expected++;
+    // the case leaves out windows that end after its last sample
+    extra = 0;
+    foreach (dut_records[k])
+      if (k >= case_pulses[0]) begin
+        if (longint'(dut_records[k][39:8]) < longint'(length) * repeats - 256)
+          fail($sformatf("%s: record %016h beyond the case's %0d", name, dut_records[k], case_pulses[0]));
+        extra++;
+      end else if (dut_records[k] !== case_pulses[k + 1])
+        fail($sformatf("%s: record %0d is %016h, the case has %016h", name, k, dut_records[k], case_pulses[k + 1]));
+    if (dut_records.size() < case_pulses[0])
+      fail($sformatf("%s: %0d pulse records, the case has %0d", name, dut_records.size(), case_pulses[0]));
+    foreach (model.windows[k]) begin
+      win = model.windows[k];
+      if (win.complete && !win.fresh_short && n < case_pulses[0])
+        for (int r = 0; r < win.record_count; r++) begin
+          if (win.records[r] !== case_pulses[n + 1])
+            fail($sformatf("%s: bench model record %0d is %016h, the case has %016h", name, n, win.records[r], case_pulses[n + 1]));
+          n++;
+        end
+    end
+    check_status(name, 0, 0, 1);
+    if (expected_lost() != lost_expected || fitted_seen < fitted_expected || fitted_seen > fitted_expected + extra)
+      fail($sformatf("%s: %0d windows lost and %0d fitted, the case has %0d and %0d", name, expected_lost(), fitted_seen, lost_expected, fitted_expected));
+    $display("%s: %0d records as the case", name, dut_records.size());
+  endtask
+
+  task automatic run_cases();
+    string only;
+    if ($value$plusargs("case=%s", only)) begin
+      replay_case(only);
+      pass();
+    end
+    replay_case("lane_single");
+    replay_case("lane_saturation");
+    replay_case("lane_clamp");
+    replay_case("lane_registers");
+    replay_case("lane_baseline");
+    replay_case("lane_refit_loop");
     pass();
   endtask
 
