@@ -24,3 +24,7 @@ set_input_delay -clock clk_core -max 12.0 $shift_inputs
 set_input_delay -clock clk_core -min 0.0 $shift_inputs
 set_output_delay -clock clk_core -max 12.0 [all_outputs]
 set_output_delay -clock clk_core -min 0.0 [all_outputs]
+
+# In this mode ro_clk carries clk_core itself through the 16 mA pad, and the
+# tester does not sample it: setup is not checked there, hold stays.
+set_false_path -setup -to [get_ports ro_clk]
