@@ -7,6 +7,18 @@ synth = "build/chip/synth.v"
 odb = "build/chip/final.odb"
 gds = "build/chip/final.gds"
 
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chip_func.sdc"]
@@ -35,3 +47,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chain is stitched after global placement, so the synthesized netlist has no chain"
+
+[[timing.macro_pin]]
+name = ["u_pad_ro_clk/pad", "u_pad_ro_valid/pad", "u_pad_ro_d_*/pad", "u_pad_scan_out_*/pad"]
+reason = "the 10 pF board load lies above the output pads' Liberty capacitance limit (0.66 pF for the 4 mA pad, 2.1 pF for the 16 mA pad) and inside the range of their delay tables"

@@ -179,7 +179,7 @@ module dpp_chip (
   sg13g2_IOPadIn u_pad_scan_in_1 (.pad (scan_in_pad[1]), .p2c (scan_in_int[1]));
   sg13g2_IOPadIn u_pad_scan_in_2 (.pad (scan_in_pad[2]), .p2c (scan_in_int[2]));
   sg13g2_IOPadIn u_pad_scan_in_3 (.pad (scan_in_pad[3]), .p2c (scan_in_int[3]));
-  sg13g2_IOPadIn u_pad_scan_in_4 (.pad (scan_in_pad[4]), .p2c (scan_in_int[4]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_4 (.pad (scan_in_pad[4]), .p2c (scan_in_int[4]));
 
   (* keep *)
   sg13g2_IOPadVdd u_pad_vdd_n0 ();
