@@ -185,6 +185,7 @@ module lane_fitter #(
   logic                   capture_q;
   logic                   capture_second_q;
   logic                   capture_pass2_q;
+  logic [5:0]             scale_shift_q;  // T + 15 for pass 1 sums, T for overlaps
   logic [1:0][15:0]       scaled;
   logic [3:0][15:0]       c_q;        // c1 .. c4, a = c1 and b = c2
   logic [3:0][15:0]       r_q;        // r1 .. r4
@@ -236,16 +237,23 @@ module lane_fitter #(
     return value[18] ? 16'h8000 : 16'h7FFF;
   endfunction
 
-  // Sums enter with their rounding half already added, so rs() here is a plain shift.
-  function automatic logic [15:0] scale(input logic [39:0] sum, input logic overlap, input logic [4:0] shift);
-    logic [54:0] wide;
+  // Sums enter with their rounding half already added, so rs() here is a plain shift. Both
+  // passes shift the sum from {sum, 15'd0}, pass 1 by T + 15. The saturation test reads the
+  // sum's bits from the shift amount up, beside the shifter rather than after it.
+  function automatic logic [15:0] scale(input logic [39:0] sum, input logic [5:0] shift);
     logic [54:0] shifted;
-    wide = overlap ? {sum, 15'd0} : {{15{sum[39]}}, sum};
-    shifted = 55'(signed'(wide) >>> shift);
-    if ((shifted[54:15] == '0) || (shifted[54:15] == '1)) begin
+    logic        overflow;
+    shifted  = 55'(signed'({sum, 15'd0}) >>> shift);
+    overflow = 1'b0;
+    for (int j = 0; j < 39; j++) begin
+      if ((j >= int'(shift)) && (sum[j] != sum[39])) begin
+        overflow = 1'b1;
+      end
+    end
+    if (!overflow) begin
       return shifted[15:0];
     end
-    return shifted[54] ? 16'h8000 : 16'h7FFF;
+    return sum[39] ? 16'h8000 : 16'h7FFF;
   endfunction
 
   function automatic logic [63:0] pulse_record(input logic pair, input logic second, input logic [15:0] amplitude,
@@ -703,6 +711,7 @@ module lane_fitter #(
       capture_q        <= 1'b0;
       capture_second_q <= 1'b0;
       capture_pass2_q  <= 1'b0;
+      scale_shift_q    <= '0;
       square_q         <= 1'b0;
       square_extra_q   <= 1'b0;
     end else begin
@@ -710,6 +719,7 @@ module lane_fitter #(
       capture_second_q <= capture_q;
       if (tag_a_valid_q && tag_a_last_q) begin
         capture_pass2_q <= tag_a_pass2_q;
+        scale_shift_q   <= tag_a_pass2_q ? {1'b0, tshift_q} : ({1'b0, tshift_q} + 6'd15);
       end
       square_q         <= capture_q && !capture_pass2_q;
       square_extra_q   <= square_q && (N_MAC == 2);
@@ -718,8 +728,8 @@ module lane_fitter #(
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      scaled[u] = capture_second_q ? scale({acc_high_q[u + 2], acc_low_q[u + 2]}, capture_pass2_q, tshift_q)
-                               : scale({acc_high_q[u], acc_low_q[u]}, capture_pass2_q, tshift_q);
+      scaled[u] = capture_second_q ? scale({acc_high_q[u + 2], acc_low_q[u + 2]}, scale_shift_q)
+                                   : scale({acc_high_q[u], acc_low_q[u]}, scale_shift_q);
     end
   end
 
