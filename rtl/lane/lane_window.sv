@@ -78,7 +78,11 @@ module lane_window (
   logic          readback_buf_d1;
   logic          readback_buf_d2;
 
-  logic [23:0]   new_square;
+  logic signed [21:0] new_low;        // y times its unsigned low byte
+  logic signed [17:0] new_high;       // y times its signed top five bits, never negative
+  logic signed [21:0] old_low;
+  logic signed [17:0] old_high;
+  logic [23:0]        old_product;
   logic [23:0]   old_square [3];
   logic [1:0]    old_count;
   logic [1:0]    old_slot;
@@ -87,9 +91,7 @@ module lane_window (
   logic [31:0]   energy_next;
 
   logic signed [12:0] y_signed;
-  logic signed [25:0] y_product;
   logic signed [12:0] old_value;
-  logic signed [25:0] old_product;
   logic               old_arrive;
   logic               consume;
 
@@ -268,7 +270,6 @@ module lane_window (
       readback_d3     <= 1'b0;
       readback_buf_d1 <= 1'b0;
       readback_buf_d2 <= 1'b0;
-      old_value       <= 13'd0;
     end else begin
       raw[0]          <= sram_rdata[0][12:0];
       raw[1]          <= sram_rdata[1][12:0];
@@ -277,23 +278,30 @@ module lane_window (
       readback_d3     <= readback_d2;
       readback_buf_d1 <= cap_buf;
       readback_buf_d2 <= readback_buf_d1;
-      old_value       <= readback_buf_d2 ? raw[1] : raw[0];
     end
   end
 
   // SQUARES
+  // Both squares are registered as two partial products. The new one is summed in the energy
+  // adder and the overwritten one on its way into the queue.
   assign y_signed    = corrected;
-  assign y_product   = y_signed * y_signed;
-  assign old_product = old_value * old_value;
+  assign old_value   = readback_buf_d2 ? raw[1] : raw[0];
+  assign old_product = {old_high[15:0], 8'd0} + {{2{old_low[21]}}, old_low};
   assign old_arrive  = readback_d3;
   assign consume     = cap_we;
   assign old_slot    = old_count - {1'b0, consume};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      new_square <= 24'd0;
+      new_low  <= '0;
+      new_high <= '0;
+      old_low  <= '0;
+      old_high <= '0;
     end else begin
-      new_square <= loading ? 24'd0 : y_product[23:0];
+      new_low  <= loading ? 22'sd0 : (y_signed * signed'({1'b0, y_signed[7:0]}));
+      new_high <= loading ? 18'sd0 : (y_signed * signed'(y_signed[12:8]));
+      old_low  <= old_value * signed'({1'b0, old_value[7:0]});
+      old_high <= old_value * signed'(old_value[12:8]);
     end
   end
 
@@ -311,7 +319,7 @@ module lane_window (
         old_square[1] <= old_square[2];
       end
       if (old_arrive) begin
-        old_square[old_slot] <= old_product[23:0];
+        old_square[old_slot] <= old_product;
       end
       old_count <= old_count + {1'b0, old_arrive} - {1'b0, consume};
     end
@@ -327,7 +335,7 @@ module lane_window (
     end
   end
 
-  assign energy_next = energy_base + {8'd0, new_square};
+  assign energy_next = energy_base + {8'd0, new_high[15:0], 8'd0} + {{10{new_low[21]}}, new_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
