@@ -57,10 +57,15 @@ module chip_tb;
   int     seed = 1;
   bit     verbose = 0;
   real    period = 7.142857;
-  localparam real RO_PERIOD = 4 * 7.142857;
 
+  // lane clock locked to the core clock, 5 lane cycles in 14 core cycles
+  function automatic real lane_cycle();
+    return 2.8 * period;
+  endfunction
+
+  // the cycle in progress, read at either edge
   function automatic longint now_cycle();
-    return longint'($floor($realtime / period + 0.5));
+    return longint'($floor($realtime / period + 0.25));
   endfunction
 
   // the rest of the time step still runs after $finish, so the failing process stops here
@@ -120,7 +125,7 @@ module chip_tb;
   task automatic adc_driver(input int j);
     real rise;
     forever begin
-      rise = lane_start[j] + 20.0 * adc_next[j];
+      rise = lane_start[j] + lane_cycle() * adc_next[j];
       wait_until(rise - 6.0);
       adc_d[j] = stream[j].value(adc_next[j])[11:6];
       adc_fr[j] = stream[j].is_frame(adc_next[j]);
@@ -129,13 +134,13 @@ module chip_tb;
       wait_until(rise + 4.0);
       adc_d[j] = stream[j].value(adc_next[j])[5:0];
       adc_fr[j] = 0;
-      wait_until(rise + 10.0);
+      wait_until(rise + lane_cycle() / 2.0);
       adc_clk[j] = 0;
       adc_next[j]++;
       if (adc_stop_request[j]) begin
         wait_ns(adc_stop_ns[j]);
         lane_start[j] = lane_start[j] + (period / 5.0) * (1 + $floor(adc_restart_fraction[j] * 4.0));
-        adc_next[j] = longint'($floor(($realtime + 8.0 - lane_start[j]) / 20.0)) + 1;
+        adc_next[j] = longint'($floor(($realtime + 8.0 - lane_start[j]) / lane_cycle())) + 1;
         adc_stop_request[j] = 0;
       end
     end
@@ -511,12 +516,12 @@ module chip_tb;
   task automatic bring_up(input int length, input int max_offset);
     real fraction;
     make_template(16, 8, 1, template_words);
-    base_time = 60.0;
+    base_time = 3.0 * lane_cycle();
     for (int j = 0; j < 4; j++) begin
       stream[j] = new(length, 300 + 150 * j, seed, 0, 10);
       frame_offset[j] = $urandom_range(0, max_offset);
       fraction = $urandom_range(0, 999) / 1000.0;
-      lane_start[j] = base_time + 20.0 * frame_offset[j] + safe_phase(fraction) - 20.0 * 0;
+      lane_start[j] = base_time + lane_cycle() * frame_offset[j] + safe_phase(fraction);
       adc_next[j] = 0;
       adc_stop_request[j] = 0;
       model[j] = new;
@@ -669,7 +674,7 @@ module chip_tb;
     dump_and_compare();
     compare_histogram();
     $display("throughput: %0d windows on each lane in %0.1f us, one every %0.1f core cycles", count, ($realtime - start_ns) / 1000.0,
-             256.0 * 20.0 / period);
+             256.0 * lane_cycle() / period);
     $display("FIGURE fit_cycles %0d", max_fit);
     pass();
   endtask
@@ -848,9 +853,9 @@ module chip_tb;
     real    beam;
     longint at_pins;
     calibrated_base = t0_latest + (10 * wait_periods) / 7;
-    beam = ro_rise_time[target_edge - 4] - wait_periods * RO_PERIOD;
+    beam = ro_rise_time[target_edge - 4] - wait_periods * 4.0 * period;
     for (int j = 0; j < 4; j++) begin
-      at_pins = longint'($floor((beam - lane_start[j]) / 20.0));
+      at_pins = longint'($floor((beam - lane_start[j]) / lane_cycle()));
       $display("lane %0d: sample %0d at the pins with the beam, T0 %0d", j, at_pins, t0_latest);
       if (at_pins - t0_latest > 1 || at_pins - t0_latest < -1)
         fail($sformatf("lane %0d: a pulse with the beam gets ToF %0d samples, more than one from zero", j, at_pins - t0_latest));

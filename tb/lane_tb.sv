@@ -66,8 +66,14 @@ module lane_tb;
     wait (0);
   endtask
 
+  // lane clock locked to the core clock, 5 lane cycles in 14 core cycles
+  function automatic real lane_cycle();
+    return 2.8 * period;
+  endfunction
+
+  // the cycle in progress, read at either edge
   function automatic longint now_cycle();
-    return longint'($floor($realtime / period + 0.5));
+    return longint'($floor($realtime / period + 0.25));
   endfunction
 
   task automatic wait_until(input real t);
@@ -129,14 +135,14 @@ module lane_tb;
       if (adc_next > 0)
         sample_write[adc_next - 1] = $realtime;
       written = adc_next;
-      next_write_edge = adc_edge + 20.0;
+      next_write_edge = adc_edge + lane_cycle();
       wait_until(adc_edge + 4.0);
       adc_d = stream.value(adc_next)[5:0];
       adc_fr = adc_fr_on_fall && (adc_next % 5 == 2);
-      wait_until(adc_edge + 10.0);
+      wait_until(adc_edge + lane_cycle() / 2.0);
       adc_clk = 0;
       adc_next++;
-      adc_edge += 20.0;
+      adc_edge += lane_cycle();
       if (adc_stop_request) begin
         wait_until($realtime + adc_stop_ns);
         adc_edge = safe_edge($realtime + 6.0, adc_restart_phase);
@@ -184,7 +190,7 @@ module lane_tb;
     if (k < written)
       write_time = sample_write[k];
     else
-      write_time = next_write_edge + 20.0 * (k - written);
+      write_time = next_write_edge + lane_cycle() * (k - written);
     return longint'($floor(write_time / period)) + 1 + 2;
   endfunction
 
@@ -953,11 +959,15 @@ module lane_tb;
       wait_cycles(800);
     end
 
-    // release into an empty buffer, clear of any arriving sample
+    // release into an empty buffer: after a resync, while the lane waits for its frame
     errors_before = err_count;
-    do
+    while (write_cycle(next_frame_after(now_cycle() + 12)) < now_cycle() + 60)
       @(negedge clk_core);
-    while (!(credit == 0 && write_cycle(write_next) >= now_cycle() + 2));
+    top_resync();
+    wait_cycles(14);
+    @(negedge clk_core);
+    if (write_locked)
+      fail("bench: a frame was found before the release into an empty buffer");
     release_force = 1;
     wait_cycles(10);
     if (err_count != errors_before + 1)

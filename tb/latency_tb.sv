@@ -52,6 +52,11 @@ module latency_tb;
   real period = 7.142857;
   int  seed = 1;
 
+  // lane clock locked to the core clock, 5 lane cycles in 14 core cycles
+  function automatic real lane_cycle();
+    return 2.8 * period;
+  endfunction
+
   task automatic fail(input string reason);
     $display("LATENCY FAIL: %s (%0.3f ns)", reason, $realtime);
     $finish;
@@ -90,7 +95,7 @@ module latency_tb;
     real rise;
     forever begin
       wait (adc_running[j]);
-      rise = lane_start[j] + 20.0 * adc_next[j];
+      rise = lane_start[j] + lane_cycle() * adc_next[j];
       wait_until(rise - 6.0);
       adc_d[j] = stream[j].value(adc_next[j])[11:6];
       adc_fr[j] = stream[j].is_frame(adc_next[j]);
@@ -99,7 +104,7 @@ module latency_tb;
       wait_until(rise + 4.0);
       adc_d[j] = stream[j].value(adc_next[j])[5:0];
       adc_fr[j] = 0;
-      wait_until(rise + 10.0);
+      wait_until(rise + lane_cycle() / 2.0);
       adc_clk[j] = 0;
       adc_next[j]++;
     end
@@ -163,8 +168,8 @@ module latency_tb;
         k = frame_before(write_edge);
         pin_edge = -1.0;
         for (int j = 0; j < 4; j++)
-          if (lane_start[j] + 20.0 * k + 10.0 > pin_edge)
-            pin_edge = lane_start[j] + 20.0 * k + 10.0;
+          if (lane_start[j] + lane_cycle() * (k + 0.5) > pin_edge)
+            pin_edge = lane_start[j] + lane_cycle() * (k + 0.5);
         edges = int'($floor(write_edge / period + 0.5)) - int'($floor(pin_edge / period));
         if (origin_frame < 0)
           origin_frame = k;
@@ -195,8 +200,8 @@ module latency_tb;
     real edge_time;
     edge_time = -1.0;
     for (int j = 0; j < 4; j++)
-      if (lane_start[j] + 20.0 * k + 10.0 > edge_time)
-        edge_time = lane_start[j] + 20.0 * k + 10.0;
+      if (lane_start[j] + lane_cycle() * (k + 0.5) > edge_time)
+        edge_time = lane_start[j] + lane_cycle() * (k + 0.5);
     return edge_time;
   endfunction
 
@@ -231,7 +236,7 @@ module latency_tb;
       phase = 0.2 + (step - 0.4) * ((s * 7) % 25) / 25.0 + step * (s % 5);
       for (int j = 0; j < 4; j++) begin
         ahead = (j == latest) ? 0.0 : $urandom_range(0, 80000) / 1000.0;
-        lane_start[j] = $ceil(($realtime + 200.0) / period) * period + 100.0 + phase - ahead;
+        lane_start[j] = $ceil(($realtime + 200.0) / period) * period + 14.0 * period + phase - ahead;
       end
       for (int j = 0; j < 4; j++)
         adc_running[j] = 1;
@@ -243,7 +248,7 @@ module latency_tb;
       measuring = 1;
 
       // the first frame after reset sets the slot origin, then every fifth frame is compared
-      wait_until($realtime + 64.0 * 20.0 * 12.0);
+      wait_until($realtime + 64.0 * lane_cycle() * 12.0);
       measuring = 0;
       if (measured < 2)
         fail($sformatf("setup %0d: %0d frames reached the window", s, measured));
