@@ -1,4 +1,3 @@
-# Holds the placed lane and the flow settings to the floorplan and scan targets.
 source flow/common/scan.tcl
 
 set failures {}

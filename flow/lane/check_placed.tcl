@@ -1,11 +1,9 @@
-# Read after global placement: fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
-# macro or an unconnected supply.
+# DESIGN
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set failures {}
 
-# DESIGN
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -30,11 +28,11 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   }]
 }
 
+# One mode a session, since a mode's constraints can't be unset.
 set ::sdc_file constraints/lane_$::env(LANE_MODE).sdc
 read_sdc $::sdc_file
 
 # UNCONSTRAINED ENDPOINTS
-# One mode a session, since the modes' constraints can't be unset.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set report [string trim [sta::redirect_string_end]]

@@ -16,7 +16,6 @@ export VERILOG_FILES = $(sort $(wildcard $(LANE_REPO)/rtl/common/*.sv)) \
                        $(LANE_REPO)/rtl/mem/sram_sp_256x32.sv \
                        $(sort $(wildcard $(LANE_RTL)/*.sv))
 export SDC_FILE = $(LANE_REPO)/constraints/lane_func.sdc
-export LANE_SDC = $(SDC_FILE)
 
 # MACROS AND CORNERS
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -33,7 +32,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $(foreach m,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-# synthesis maps against the slow corner, where the lane is signed off
+# synthesis maps against the slow corner, which sets the clock
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
@@ -62,6 +61,3 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.03
-
-
-

@@ -15,7 +15,6 @@ set gap [expr { 2 * [lindex $::env(MACRO_PLACE_HALO) 0] }]
 set west [$block findInst u_window.u_buf0.u_macro]
 set east [$block findInst u_window.u_buf1.u_macro]
 set width [expr { [[$west getMaster] getWidth] / double($dbu) }]
-set height [expr { [[$west getMaster] getHeight] / double($dbu) }]
 place_macro -macro_name [$west getName] -location [list [expr { $core_middle - $gap / 2.0 - $width }] $core_bottom] -orientation MX
 place_macro -macro_name [$east getName] -location [list [expr { $core_middle + $gap / 2.0 }] $core_bottom] -orientation MX
 
