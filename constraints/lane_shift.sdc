@@ -29,8 +29,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # CORE INTERFACE
+# The shift budget is the chip's: 30% of the 40 ns period outside the lane on either side.
 set core_clock [at_mean_arrival clk_core]
-set_input_delay {*}$core_clock -max 3.5 $core_inputs
-set_input_delay {*}$core_clock -min 0.1 $core_inputs
-set_output_delay {*}$core_clock -max 3.5 $core_outputs
+set_input_delay {*}$core_clock -max 12.0 $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max 12.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
