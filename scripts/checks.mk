@@ -1,6 +1,6 @@
-# FOUR-STATE CHECK
 .PHONY: xcheck xcheck-lane xcheck-chip scan-flush scan-flush-lane scan-flush-chip
 
+# FOUR-STATE CHECK
 xcheck: xcheck-lane xcheck-chip
 
 xcheck-lane:
