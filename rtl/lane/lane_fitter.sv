@@ -568,7 +568,7 @@ module lane_fitter #(
       end else if (jacobi_issue) begin
         if (u < PAIRS) begin
           if (k % 2 == 0) begin
-            operand_x[k] = jacobi_index[u][1] ? jacobi_q[0] : jacobi_q[2];
+            operand_x[k] = (jacobi_index[u] >= 2'd2) ? jacobi_q[0] : jacobi_q[2];
             case (jacobi_index[u])
               2'd0:    operand_y[k] = r_q[0];
               2'd1:    operand_y[k] = r_q[2];
@@ -576,7 +576,7 @@ module lane_fitter #(
               default: operand_y[k] = r_q[1];
             endcase
           end else begin
-            operand_x[k] = jacobi_index[u][1] ? jacobi_q[1] : jacobi_q[3];
+            operand_x[k] = (jacobi_index[u] >= 2'd2) ? jacobi_q[1] : jacobi_q[3];
             case (jacobi_index[u])
               2'd0:    operand_y[k] = r_q[1];
               2'd1:    operand_y[k] = r_q[3];
@@ -829,7 +829,7 @@ module lane_fitter #(
       jacobi_sum_final_q <= 1'b0;
     end else begin
       for (int u = 0; u < PAIRS; u++) begin
-        jacobi_sum_q[u]       <= 18'(({product[2 * u][31], product[2 * u]} + {product[2 * u + 1][31], product[2 * u + 1]}
+        jacobi_sum_q[u]       <= 18'((33'($signed(product[2 * u])) + 33'($signed(product[2 * u + 1]))
                                    + 33'd16384) >> 15);
         jacobi_c_q[u]         <= c_q[jacobi_m2_index_q[u]];
         jacobi_sum_index_q[u] <= jacobi_m2_index_q[u];
@@ -848,7 +848,7 @@ module lane_fitter #(
       jacobi_q[3:2] <= scaled;
     end else if (jacobi_sum_valid_q) begin
       for (int u = 0; u < PAIRS; u++) begin
-        jacobi_q[jacobi_sum_index_q[u]] <= saturate19({{3{jacobi_c_q[u][15]}}, jacobi_c_q[u]} - {jacobi_sum_q[u][17], jacobi_sum_q[u]});
+        jacobi_q[jacobi_sum_index_q[u]] <= saturate19(19'($signed(jacobi_c_q[u])) - 19'($signed(jacobi_sum_q[u])));
       end
     end
   end
@@ -929,7 +929,7 @@ module lane_fitter #(
           if (busy_q && (single_ready || refit_ready)) begin
             res_valid <= 1'b1;
             res_data  <= record_first;
-            out_q     <= single_ready ? OUT_LAST : OUT_FIRST;
+            out_q     <= out_state_t'(single_ready ? OUT_LAST : OUT_FIRST);
           end
         end
         OUT_FIRST: begin

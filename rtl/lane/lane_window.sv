@@ -46,8 +46,8 @@ module lane_window (
     FIT
   } buffer_state_t;
 
-  buffer_state_t state [2];
-  buffer_state_t state_next [2];
+  buffer_state_t [1:0] state;
+  buffer_state_t [1:0] state_next;
   logic [1:0]    fit_own;
   logic          fit_buf;
   logic [7:0]    fit_base;

@@ -141,7 +141,7 @@ module cmd_decode (
         end
 
         CHECKED: begin
-          state <= nibble_stb ? DRAIN : IDLE;
+          state <= frame_state_t'(nibble_stb ? DRAIN : IDLE);
         end
 
         default: begin

@@ -30,11 +30,9 @@ module hist_dump (
 
   // READ REQUESTS
   // Bank k holds bins 4a+k, so chunk c needs addresses 4c to 4c+3 from every bank.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      read_valid[k] = filling && !issued[k][2];
-      read_addr[k]  = {chunk_index, issued[k][1:0]};
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_read
+    assign read_valid[k] = filling && !issued[k][2];
+    assign read_addr[k]  = {chunk_index, issued[k][1:0]};
   end
 
   always_comb begin
@@ -97,7 +95,7 @@ module hist_dump (
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (return_valid[k]) begin
-          chunk[{return_addr[k][1:0], 2'(k)}] <= return_data[k];
+          chunk[4'({return_addr[k], 2'(k)})] <= return_data[k];
         end
       end
     end
