@@ -779,6 +779,8 @@ module lane_tb;
     longint first;
     longint frame;
     real    clear_time;
+    int     errors_before;
+    int     waited;
     void'($urandom(seed + 37));
     bring_up(60000, 610, 3, 0.12);
     first = 400;
@@ -790,6 +792,7 @@ module lane_tb;
       // reset mid-window, clear it a little ahead of a frame sample
       wait_sample(first + 900 * (4 + 8 * round) + 120);
       wait_until(adc_edge + 2.0 + 6.5 * round);
+      errors_before = err_count;
       cfg_write(9'h000, ctrl_word(1, 1, 4));
       check_ready = 0;
       wait_cycles(40 + 17 * round);
@@ -797,11 +800,22 @@ module lane_tb;
         fail("dsk_ready high while the ADC domain is held in reset");
 
       frame = adc_next + 64 - ((adc_next - stream.frame_phase) % 64 + 64) % 64;
-      while (frame - adc_next < 12)
+      while (frame - adc_next < 14)
         frame += 64;
-      wait_sample(frame - 6);
+      wait_sample(frame - 9);
+      if (err_count != errors_before)
+        fail($sformatf("%0d dsk_err pulses while the ADC domain is held in reset", err_count - errors_before));
+
+      // one dsk_err at the end of the hold, answered by a resync as the top does
       clear_time = $realtime;
       cfg_write(9'h000, ctrl_word(1, 0, 4));
+      waited = 0;
+      while (err_count == errors_before) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 6)
+          fail("no dsk_err within 6 cycles of the end of the ADC-domain reset");
+      end
       top_resync();
       check_ready = 1;
       wait_cycles(60);
@@ -810,12 +824,14 @@ module lane_tb;
       if (locked_frame != frame)
         fail($sformatf("frame %0d taken after the ADC reset, the first frame after it is %0d", locked_frame, frame));
       wait_cycles(500);
+      if (err_count != errors_before + 1)
+        fail($sformatf("%0d dsk_err pulses for the end of one ADC-domain reset", err_count - errors_before));
       check_status($sformatf("ADC reset %0d", round), 0, 0, 1);
     end
-    if (err_count != 0)
-      fail($sformatf("%0d deskew errors from an ADC-domain reset", err_count));
     wait_sample(first + 900 * 40);
     drain(1500);
+    if (err_count != 3)
+      fail($sformatf("%0d dsk_err pulses for 3 ADC-domain resets", err_count));
     check_status("after the ADC resets", 0, 0, 1);
     pass();
   endtask
