@@ -42,7 +42,13 @@ set core_inputs [get_ports {dsk_rel dsk_resync evt_ready cfg_valid cfg_addr[*] c
 set core_outputs [get_ports {dsk_stb dsk_stb_fr dsk_pop_fr dsk_err dsk_ready evt_valid evt_data[*] scan_out}]
 set adc_inputs [get_ports {adc_d[*] adc_fr}]
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The lane's timing views leave the clock ports undriven, since the timing model would count the driver's delay
+# into every arc.
+if {[info exists ::lane_views] && $::lane_views} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # CORE INTERFACE

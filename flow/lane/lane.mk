@@ -18,6 +18,9 @@ LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_synth.odb constraints/lane_func.sdc f
 LANE_GLOBAL_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/lane/check_placed.tcl \
   constraints/lane_func.sdc constraints/lane_shift.sdc $(LANE_HOOKS)
 LANE_PLACE_INPUTS := $(LANE_RESULTS)/3_3_place_gp.odb constraints/lane_func.sdc scripts/check_floorplan.tcl $(LANE_HOOKS)
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_VIEW_SOURCE := $(LANE_BUILD)/placed.odb
+LANE_VIEWS_INPUTS := $(LANE_VIEW_SOURCE) constraints/lane_func.sdc flow/lane/views.tcl flow/lane/abstract.tcl
 
 # Hash of the named files and the RTL folder, rewritten only when it differs from the last one.
 define lane_hash
@@ -26,7 +29,7 @@ define lane_hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-ci lane-check-floorplan lane-clean FORCE
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views lane-ci lane-check-floorplan lane-clean FORCE
 
 # SYNTHESIS
 $(LANE_STAMPS)/synth.hash: FORCE
@@ -81,6 +84,24 @@ $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.hash
 	touch $@
 
 lane-place: $(LANE_STAMPS)/place.done
+
+# VIEWS
+# The chip flow takes the views as soon as the LEF exists, so the LEF is written last.
+$(LANE_STAMPS)/views.hash: $(LANE_STAMPS)/place.done FORCE
+	$(call lane_hash,$(LANE_VIEWS_INPUTS))
+
+$(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.hash
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow typ fast; do \
+	  LANE_DB=$(LANE_VIEW_SOURCE) LANE_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) \
+	    $(LANE_OPENROAD) -log $(LANE_VIEWS)/views_$$corner.log flow/lane/views.tcl || exit 1; \
+	done
+	LANE_DB=$(LANE_VIEW_SOURCE) LANE_LEF=$(LANE_VIEWS)/dpp_lane.lef.new $(LANE_OPENROAD) -log $(LANE_VIEWS)/abstract.log \
+	  flow/lane/abstract.tcl
+	mv -f $(LANE_VIEWS)/dpp_lane.lef.new $(LANE_VIEWS)/dpp_lane.lef
+	touch $@
+
+lane-views: $(LANE_STAMPS)/views.done
 
 lane-check-floorplan: $(LANE_STAMPS)/place.done
 	LANE_DB=$(LANE_BUILD)/placed.odb $(LANE_OPENROAD) scripts/check_floorplan.tcl
