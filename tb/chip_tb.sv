@@ -228,16 +228,22 @@ module chip_tb;
   longint t0_edge [$];
   int     t0_wait [$];
 
-  task automatic send_t0_at(input longint target, input int wait_periods);
+  task automatic send_t0_at(input longint target, input int wait_periods, input bit behind = 0);
     logic [3:0] p [$];
+    int         ahead;
     drain_commands();
-    if (ro_edges + 6 > target)
+    ahead = behind ? 14 : 0;
+    if (ro_edges + 6 + ahead > target)
       fail($sformatf("bench: T0 edge %0d already near at edge %0d", target, ro_edges));
     // just after edge E the next item popped is taken at E + 1, so the check nibble after P idles at E + P + 5
     @(posedge ro_clk);
     #0.1;
-    repeat (target - ro_edges - 5)
+    repeat (target - ro_edges - 5 - ahead)
       cmd_queue.push_back(5'd0);
+
+    // a register write of the value already set, so that the T0 waits behind it
+    if (behind)
+      send_register(4'hE, 4'h1, 32'd100);
     p = {4'h3, 4'd2, 4'(wait_periods >> 4), 4'(wait_periods)};
     p.push_back(check_of(p));
     push_packet(p);
@@ -336,6 +342,8 @@ module chip_tb;
   longint    equal_time [longint][4];
   int        equal_count [longint];
   int        flag5_seen = 0;
+  bit        expect_no_t0 = 0;
+  int        flag4_seen = 0;
 
   function automatic bit may_lose(longint index);
     foreach (lose_from[k])
@@ -423,6 +431,14 @@ module chip_tb;
     key = win.trigger_index * 2 + position;
     equal_time[key][lane] = tof;
     equal_count[key]++;
+
+    // no valid T0 between a resync and the next T0
+    if (expect_no_t0) begin
+      if (!flags[4])
+        fail($sformatf("lane %0d event at sample %0d without flag 4 after a resync, before the next T0", lane, time_stream >>> 8));
+      flag4_seen++;
+    end else if (check_filing && flags[4])
+      fail($sformatf("lane %0d event at sample %0d carries flag 4 with a valid T0", lane, time_stream >>> 8));
 
     // filing against the latest or the previous T0
     if (check_filing && !flags[4]) begin
@@ -747,7 +763,12 @@ module chip_tb;
   task automatic run_adc_reset();
     longint first;
     longint reset_at;
+    longint frame;
+    real    frame_time;
+    longint set_edge;
+    longint t0_edge_now;
     int     resyncs_before;
+    int     errors_before;
     first = 7000;
     bring_up(first + 700 * 16 + 1500, 4);
     for (int w = 0; w < 16; w++)
@@ -757,17 +778,20 @@ module chip_tb;
     lose_from.push_back(reset_at - 400);
     lose_to.push_back(reset_at + 700 * 3);
     run_models(1000, -1, -1);
+    send_register(4'hF, 4'h0, 32'd2);
+    hist_shift = 2;
     start_traffic(1000);
     request_status();
     resyncs_before = top_status[3];
 
+    // long hold, with the watchdog resyncing meanwhile; from here every event has flag 4
     wait_sample(reset_at);
     send_register(4'h1, 4'h0, 32'h43);
     drain_commands();
+    expect_no_t0 = 1;
     request_status();
     if (lane_status[1][5][1] !== 1'b0)
       fail("lane 1 reports dsk_ready while its ADC domain is held in reset");
-    check_filing = 0;
     send_register(4'h1, 4'h0, 32'h41);
     send_simple(4'h5);
     drain_commands();
@@ -778,10 +802,53 @@ module chip_tb;
     if (top_status[3] <= resyncs_before)
       fail("no resync after the ADC reset ended");
 
+    // Short hold between two frame groups: the first slot without a lane 1 credit and the end of
+    // the hold give one deskew error and one resync each, and lanes 0, 2 and 3 find no frame
+    // before the hold ends, so the watchdog stays quiet. Strobes of the running lanes are in
+    // flight at the second resync, and any stale credit would show as a further deskew error.
+    wait_quiet(50);
+    request_status();
+    errors_before = top_status[2];
+    resyncs_before = top_status[3];
+    frame = stream[0].frame_phase + 64 * ((adc_next[0] + 200 - stream[0].frame_phase) / 64);
+    frame_time = -1.0;
+    for (int j = 0; j < 4; j++)
+      if (lane_start[j] + lane_cycle() * (frame + 1) > frame_time)
+        frame_time = lane_start[j] + lane_cycle() * (frame + 1);
+    set_edge = ro_edges + longint'($floor((frame_time + 20.0 * period - ro_rise_time[ro_edges]) / (4.0 * period)));
+    @(posedge ro_clk);
+    #0.1;
+    repeat (set_edge - ro_edges - 13)
+      cmd_queue.push_back(5'd0);
+    send_register(4'h1, 4'h0, 32'h43);
+    send_register(4'h1, 4'h0, 32'h41);
+    drain_commands();
+    wait_ns(3000.0);
+
+    // pulses 9 and 10 are fitted with no valid T0, then a T0 restores the filing
+    wait_sample(first + 700 * 10 + 110 + 500);
+    if (flag4_seen == 0)
+      fail("no event between the resync and the next T0");
+    $display("%0d events with flag 4 before the T0 that follows the resyncs", flag4_seen);
+    expect_no_t0 = 0;
+    t0_known = 0;
+    previous_known = 0;
+    t0_edge_now = ro_edges + 20;
+    send_t0_at(t0_edge_now, 0);
+    wait_sample(first + 700 * 11 + 121 + 600);
+    if (!t0_known)
+      fail("no event filed against the T0 after the resyncs");
+    beam_check(t0_edge_now, 0);
+
     wait_sample(first + 700 * 16 + 400);
     wait_quiet(200);
     check_all_seen(first + 700 * 16);
     check_equal_times();
+    request_status();
+    if (top_status[2] != errors_before + 2 || top_status[3] != resyncs_before + 2)
+      fail($sformatf("%0d deskew errors and %0d resyncs for a short ADC reset, 2 and 2 due", top_status[2] - errors_before, top_status[3] - resyncs_before));
+    dump_and_compare();
+    compare_histogram();
     pass();
   endtask
 
@@ -817,7 +884,7 @@ module chip_tb;
     // the check nibble is taken up to 6 us before a pulse or 3 us after it, or after its event left
     for (int g = 2; g < 14; g++) begin
       pulse = first + 900 * g;
-      w = (g % 3 == 1) ? $urandom_range(0, 40) : $urandom_range(0, 255);
+      w = (g % 4 == 3) ? 14 + $urandom_range(0, 60) : (g % 3 == 1) ? $urandom_range(0, 40) : $urandom_range(0, 255);
       case (g % 3)
         0: taken = pulse - 300 + $urandom_range(0, 450);
         1: taken = pulse + 100 + $urandom_range(0, 50);
@@ -827,7 +894,7 @@ module chip_tb;
       while (cal_edge + 7 * m < ro_edges + 40)
         m++;
       wait_edge_before(cal_edge + 7 * m - 30);
-      send_t0_at(cal_edge + 7 * m, w);
+      send_t0_at(cal_edge + 7 * m, w, g % 4 == 3);
       t0_previous = t0_latest;
       previous_known = 1;
       t0_latest = calibrated_base + 10 * m - (10 * w) / 7;
@@ -849,12 +916,19 @@ module chip_tb;
   longint calibrated_base;
 
   // the first T0: its index plus the wait term is the sample released when the check nibble was taken
+  // the offset constant is derived for the latest lane, and earlier lanes hold their samples longer
   task automatic beam_check(input longint target_edge, input int wait_periods);
     real    beam;
     longint at_pins;
+    int     latest_offset;
     calibrated_base = t0_latest + (10 * wait_periods) / 7;
     beam = ro_rise_time[target_edge - 4] - wait_periods * 4.0 * period;
+    latest_offset = 0;
+    for (int j = 0; j < 4; j++)
+      latest_offset = (frame_offset[j] > latest_offset) ? frame_offset[j] : latest_offset;
     for (int j = 0; j < 4; j++) begin
+      if (frame_offset[j] != latest_offset)
+        continue;
       at_pins = longint'($floor((beam - lane_start[j]) / lane_cycle()));
       $display("lane %0d: sample %0d at the pins with the beam, T0 %0d", j, at_pins, t0_latest);
       if (at_pins - t0_latest > 1 || at_pins - t0_latest < -1)

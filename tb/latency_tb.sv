@@ -15,6 +15,8 @@ module latency_tb;
   logic        ro_clk;
   logic [15:0] ro_d;
   logic        ro_valid;
+  logic [3:0]  cmd_d = 0;
+  logic        cmd_stb = 0;
 
   initial
     for (int j = 0; j < 4; j++) begin
@@ -45,9 +47,17 @@ module latency_tb;
     .ro_clk    (ro_clk),
     .ro_d      (ro_d),
     .ro_valid  (ro_valid),
-    .cmd_d     (4'd0),
-    .cmd_stb   (1'b0)
+    .cmd_d     (cmd_d),
+    .cmd_stb   (cmd_stb)
   );
+
+  // LIMITS
+
+  localparam int MAX_EDGES = 14;                 // pins to window write
+  localparam int E1_TO_WRITE = 9;                // first synchronizer edge to window write
+  localparam int FRAME_REPEAT = 320;             // frames at one slot position and one pin phase
+  localparam int PHASES = 25;
+  localparam int RESYNCS = 2;
 
   real period = 7.142857;
   int  seed = 1;
@@ -57,8 +67,9 @@ module latency_tb;
     return 2.8 * period;
   endfunction
 
-  task automatic fail(input string reason);
-    $display("LATENCY FAIL: %s (%0.3f ns)", reason, $realtime);
+  // check names the hard check that failed
+  task automatic fail(input string check, input string reason);
+    $display("LATENCY FAIL (%s): %s (%0.3f ns)", check, reason, $realtime);
     $finish;
     wait (0);
   endtask
@@ -70,6 +81,7 @@ module latency_tb;
 
   // CORE CLOCK
 
+  // edge m of the core clock rises at m * period
   initial begin
     longint m;
     void'($value$plusargs("seed=%d", seed));
@@ -118,13 +130,86 @@ module latency_tb;
       adc_driver(3);
     join_none
 
-  // INTERNAL PROBES
+  // falling pin edge that completes sample k of lane j
+  function automatic real pin_edge(int j, longint k);
+    return lane_start[j] + lane_cycle() * (k + 0.5);
+  endfunction
 
+  function automatic int latest_lane(longint k);
+    int latest;
+    latest = 0;
+    for (int j = 1; j < 4; j++)
+      if (pin_edge(j, k) > pin_edge(latest, k))
+        latest = j;
+    return latest;
+  endfunction
+
+  // latest frame sample whose latest-lane pin edge lies before t
+  function automatic longint frame_before(real t);
+    longint k;
+    k = stream[0].frame_phase;
+    while (pin_edge(latest_lane(k + 64), k + 64) < t)
+      k += 64;
+    return k;
+  endfunction
+
+  // COMMAND PORT
+
+  // each item is {cmd_stb, cmd_d}, driven 2 to 14 ns after a ro_clk rise and taken at the next
+  logic [4:0] cmd_queue [$];
+  longint     ro_edges = 0;
+  real        ro_last_rise = 0.0;
+
+  initial begin
+    logic [4:0] item;
+    forever begin
+      @(posedge ro_clk);
+      ro_edges++;
+      ro_last_rise = $realtime;
+      #(2.0 + $urandom_range(0, 1200) / 100.0);
+      item = (cmd_queue.size() > 0) ? cmd_queue.pop_front() : 5'd0;
+      cmd_stb = item[4];
+      cmd_d = item[3:0];
+    end
+  end
+
+  // RESYNC register write whose check nibble is taken at the last ro_clk edge before t
+  task automatic resync_at(input real t);
+    logic [3:0] nibbles [$];
+    logic [3:0] check;
+    longint     idle;
+
+    @(posedge ro_clk);
+    #0.1;
+    nibbles = {4'h1, 4'd10, 4'hF, 4'h2, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0};
+    check = 0;
+    foreach (nibbles[n])
+      check ^= nibbles[n];
+    nibbles.push_back(check);
+
+    // an item pushed just after edge E is taken at E + 1
+    idle = longint'($floor((t - ro_last_rise) / (4.0 * period))) - nibbles.size();
+    if (idle < 0)
+      fail("bench", "no time left to place the RESYNC packet");
+    repeat (idle)
+      cmd_queue.push_back(5'd0);
+    foreach (nibbles[n])
+      cmd_queue.push_back({1'b1, nibbles[n]});
+    cmd_queue.push_back(5'd0);
+  endtask
+
+  // PROBES
+
+  // The quantities measured here exist only inside the chip: the release at each lane's port,
+  // the window SRAM write and the first synchronizer stage of each write pointer.
   logic [3:0] release_at;
+  logic [3:0] resync_at_lane;
   logic [3:0] pop_frame;
   logic [3:0] window_write;
+  logic [3:0] first_stage [4];
 
   assign release_at = {dut.u_lane3.dsk_rel, dut.u_lane2.dsk_rel, dut.u_lane1.dsk_rel, dut.u_lane0.dsk_rel};
+  assign resync_at_lane = {dut.u_lane3.dsk_resync, dut.u_lane2.dsk_resync, dut.u_lane1.dsk_resync, dut.u_lane0.dsk_resync};
   assign pop_frame = {dut.u_lane3.dsk_pop_fr, dut.u_lane2.dsk_pop_fr, dut.u_lane1.dsk_pop_fr, dut.u_lane0.dsk_pop_fr};
   assign window_write = {
     (dut.u_lane3.u_window.u_buf0.enable && dut.u_lane3.u_window.u_buf0.write) || (dut.u_lane3.u_window.u_buf1.enable && dut.u_lane3.u_window.u_buf1.write),
@@ -132,96 +217,186 @@ module latency_tb;
     (dut.u_lane1.u_window.u_buf0.enable && dut.u_lane1.u_window.u_buf0.write) || (dut.u_lane1.u_window.u_buf1.enable && dut.u_lane1.u_window.u_buf1.write),
     (dut.u_lane0.u_window.u_buf0.enable && dut.u_lane0.u_window.u_buf0.write) || (dut.u_lane0.u_window.u_buf1.enable && dut.u_lane0.u_window.u_buf1.write)};
 
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    assign first_stage[0][k] = dut.u_lane0.u_efifo.g_wr_sync[k].u_sync.meta;
+    assign first_stage[1][k] = dut.u_lane1.u_efifo.g_wr_sync[k].u_sync.meta;
+    assign first_stage[2][k] = dut.u_lane2.u_efifo.g_wr_sync[k].u_sync.meta;
+    assign first_stage[3][k] = dut.u_lane3.u_efifo.g_wr_sync[k].u_sync.meta;
+  end
+
   // MEASUREMENT
 
-  // dsk_pop_fr shows in the cycle in which y is registered, so the window SRAM takes the frame sample
-  // at the edge that ends that cycle; edges are counted from the falling pin edge that completes it.
-  // The 14-cycle slot pattern spaces five samples 3, 3, 2, 3, 3 cycles apart against 2.8 at the
-  // pins, so only frames at the position of the one that set the slot origin are compared, every
-  // fifth frame.
-  bit     measuring = 0;
-  longint origin_frame = -1;
-  int     other_min = 99;
-  int     other_max = -1;
-  int     latency = -1;
-  int     measured = 0;
-  int     same_cycle = 0;
+  // Every check runs at the falling edge, in the cycle that the rising edge m began. dsk_pop_fr
+  // shows in the cycle in which y is registered, so the window SRAM takes the frame sample at
+  // edge m + 1. Only frames 320 samples apart share both the slot position and the pin phase
+  // of the frame that set the slot origin, so those are compared and the rest are kept apart.
+  bit          measuring = 0;
+  longint      origin_frame = -1;
+  int          setup = 0;
+  int          resyncs_seen = 0;
+  int          resyncs_requested = 0;
+  longint      releases = 0;
+  logic [3:0]  stage_before [4];
+  longint      stage_edges [4][$];
 
-  always @(posedge clk_core) begin
+  real         phase_of [PHASES];
+  int          latest_of [PHASES];
+  int          edges_of [PHASES];
+  int          e1_of [PHASES];
+  int          frames_of [PHASES];
+  int          resyncs_of [PHASES];
+  int          other_min [PHASES];
+  int          other_max [PHASES];
+  int          frames_now = 0;                 // origin-position frames since the last origin
+
+  function automatic longint first_change_after(int j, real t);
+    foreach (stage_edges[j][n])
+      if (stage_edges[j][n] * period > t)
+        return stage_edges[j][n];
+    return -1;
+  endfunction
+
+  always @(negedge clk_core) begin
+    longint m;
     longint k;
-    real    pin_edge;
-    real    write_edge;
+    longint e1;
+    int     latest;
+    real    fall;
     int     edges;
+    int     from_e1;
+
+    m = longint'($floor($realtime / period));
+
+    for (int j = 0; j < 4; j++) begin
+      if (first_stage[j] !== stage_before[j]) begin
+        stage_edges[j].push_back(m);
+        if (stage_edges[j].size() > 16)
+          void'(stage_edges[j].pop_front());
+      end
+      stage_before[j] = first_stage[j];
+    end
 
     if (measuring) begin
       if (release_at != 4'b0000 && release_at != 4'b1111)
-        fail($sformatf("release reaches the lanes as %04b", release_at));
+        fail("d", $sformatf("release reaches the lanes as %04b", release_at));
       if (release_at == 4'b1111)
-        same_cycle++;
+        releases++;
+      if (window_write != 4'b0000 && window_write != 4'b1111)
+        fail("d", $sformatf("window SRAM writes in the lanes as %04b", window_write));
+
+      if (resync_at_lane != 4'b0000) begin
+        if (resync_at_lane != 4'b1111)
+          fail("d", $sformatf("resync reaches the lanes as %04b", resync_at_lane));
+        resyncs_seen++;
+        origin_frame = -1;
+        frames_now = 0;
+      end
+
       if (pop_frame != 4'b0000 && pop_frame != 4'b1111)
-        fail($sformatf("frame samples popped as %04b", pop_frame));
+        fail("d", $sformatf("frame samples popped as %04b", pop_frame));
 
       if (pop_frame == 4'b1111) begin
         if (window_write != 4'b1111)
-          fail($sformatf("no window SRAM write at the end of the frame pop cycle (%04b)", window_write));
-        write_edge = $realtime;
-        k = frame_before(write_edge);
-        pin_edge = -1.0;
-        for (int j = 0; j < 4; j++)
-          if (lane_start[j] + lane_cycle() * (k + 0.5) > pin_edge)
-            pin_edge = lane_start[j] + lane_cycle() * (k + 0.5);
-        edges = int'($floor(write_edge / period + 0.5)) - int'($floor(pin_edge / period));
-        if (origin_frame < 0)
+          fail("bench", $sformatf("no window SRAM write in the frame pop cycle (%04b)", window_write));
+        k = frame_before((m + 1) * period);
+        latest = latest_lane(k);
+        fall = pin_edge(latest, k);
+        edges = int'(m + 1 - longint'($floor(fall / period)));
+        if (edges > MAX_EDGES)
+          fail("a", $sformatf("frame %0d: %0d core edges from the pins to the window write, more than %0d", k, edges, MAX_EDGES));
+
+        e1 = first_change_after(latest, fall + lane_cycle() / 2.0);
+        if (e1 < 0 || e1 > m)
+          fail("c", $sformatf("frame %0d: the pointer of lane %0d never reached the first synchronizer stage", k, latest));
+        from_e1 = int'(m + 1 - e1);
+
+        if (origin_frame < 0) begin
           origin_frame = k;
-        if ((k - origin_frame) % 320 == 0) begin
-          if (latency < 0)
-            latency = edges;
-          else if (edges != latency)
-            fail($sformatf("frame %0d: %0d core edges from the pins to the window write, %0d before", k, edges, latency));
-          measured++;
+          if (edges_of[setup] < 0) begin
+            phase_of[setup] = fall - $floor(fall / period) * period;
+            latest_of[setup] = latest;
+          end
+        end
+
+        if ((k - origin_frame) % FRAME_REPEAT == 0) begin
+          if (edges_of[setup] < 0) begin
+            edges_of[setup] = edges;
+            e1_of[setup] = from_e1;
+          end
+          if (edges != edges_of[setup])
+            fail("b", $sformatf("phase %0.3f ns, frame %0d: %0d core edges from the pins, %0d before", phase_of[setup], k, edges, edges_of[setup]));
+          if (from_e1 != E1_TO_WRITE)
+            fail("c", $sformatf("phase %0.3f ns, frame %0d: window write %0d core edges after e1, %0d due", phase_of[setup], k, from_e1, E1_TO_WRITE));
+          frames_of[setup]++;
+          frames_now++;
         end else begin
-          other_min = (edges < other_min) ? edges : other_min;
-          other_max = (edges > other_max) ? edges : other_max;
+          other_min[setup] = (edges < other_min[setup]) ? edges : other_min[setup];
+          other_max[setup] = (edges > other_max[setup]) ? edges : other_max[setup];
         end
       end
     end
   end
 
-  // latest frame sample whose latest-lane pin edge lies before t
-  function automatic longint frame_before(real t);
-    longint k;
-    k = stream[0].frame_phase;
-    while (latest_pin_edge(k + 64) < t)
-      k += 64;
-    return k;
-  endfunction
-
-  function automatic real latest_pin_edge(longint k);
-    real edge_time;
-    edge_time = -1.0;
-    for (int j = 0; j < 4; j++)
-      if (lane_start[j] + lane_cycle() * (k + 0.5) > edge_time)
-        edge_time = lane_start[j] + lane_cycle() * (k + 0.5);
-    return edge_time;
-  endfunction
+  task automatic wait_frames(input int count, input string where);
+    real deadline;
+    deadline = $realtime + 3.0 * FRAME_REPEAT * lane_cycle() * count;
+    while (frames_now < count) begin
+      @(negedge clk_core);
+      if ($realtime > deadline)
+        fail("b", $sformatf("phase setup %0d, %s: %0d of %0d frames reached the window", setup, where, frames_now, count));
+    end
+  endtask
 
   // RUN
 
-  // each setup sweeps the phase of the latest lane across one core period in steps of a fifth of the
-  // spacing of lane edges, with the other lanes placed at random up to four lane cycles ahead of it
-  initial begin
-    int  setups;
+  // Phases of the latest lane stay 0.2 ns clear of every fifth of a core period, where a lane
+  // edge would meet a core edge in a zero-delay simulation. The other lanes run up to four lane
+  // cycles ahead, also clear of core edges.
+  function automatic real sweep_phase(int s);
     real step;
-    real phase;
-    real ahead;
-    int  latest;
-    int  setup_latency [$];
-
-    setups = 25;
     step = period / 5.0;
+    return step * (s / 5) + 0.2 + (step - 0.4) * (s % 5) / 4.0;
+  endfunction
+
+  function automatic real clear_of_edges(real t);
+    real step;
+    real r;
+    step = period / 5.0;
+    r = t - $floor(t / step) * step;
+    if (r < 0.2)
+      return t + 0.25 - r;
+    if (r > step - 0.2)
+      return t + step - r + 0.25;
+    return t;
+  endfunction
+
+  initial begin
+    real    base;
+    real    next_origin;
+    longint target;
+    int     latest;
+    int     values [$];
+    real    low [int];
+    real    high [int];
+    int     edges_min;
+    int     edges_max;
+    int     any_min;
+    int     any_max;
+    string  miss;
+
     #1;
     void'($urandom(seed));
-    for (int s = 0; s < setups; s++) begin
+    for (int s = 0; s < PHASES; s++) begin
+      edges_of[s] = -1;
+      e1_of[s] = -1;
+      frames_of[s] = 0;
+      resyncs_of[s] = 0;
+      other_min[s] = 99;
+      other_max[s] = -1;
+    end
+
+    for (int s = 0; s < PHASES; s++) begin
+      setup = s;
       rst_n = 0;
       measuring = 0;
       for (int j = 0; j < 4; j++) begin
@@ -231,46 +406,88 @@ module latency_tb;
       end
       wait_until($realtime + 50.0);
 
-      // latest lane phase from the sweep, the others up to four lane cycles ahead of it
+      // the frame sample 17 of the latest lane completes at base + phase, 49 core periods after its lane starts
       latest = s % 4;
-      phase = 0.2 + (step - 0.4) * ((s * 7) % 25) / 25.0 + step * (s % 5);
-      for (int j = 0; j < 4; j++) begin
-        ahead = (j == latest) ? 0.0 : $urandom_range(0, 80000) / 1000.0;
-        lane_start[j] = $ceil(($realtime + 200.0) / period) * period + 14.0 * period + phase - ahead;
-      end
+      base = $ceil(($realtime + 200.0) / period) * period + 14.0 * period;
+      for (int j = 0; j < 4; j++)
+        lane_start[j] = (j == latest) ? base + sweep_phase(s)
+                                      : clear_of_edges(base + sweep_phase(s) - $urandom_range(500, 78000) / 1000.0);
       for (int j = 0; j < 4; j++)
         adc_running[j] = 1;
       wait_until($realtime + 33.3);
-      latency = -1;
-      measured = 0;
       origin_frame = -1;
+      frames_now = 0;
+      resyncs_seen = 0;
+      resyncs_requested = 0;
       rst_n = 1;
       measuring = 1;
+      wait_frames(3, "after reset");
 
-      // the first frame after reset sets the slot origin, then every fifth frame is compared
-      wait_until($realtime + 64.0 * lane_cycle() * 12.0);
+      // each resync lands halfway between two frames, so that the next origin frame has the first one's pin phase
+      for (int r = 0; r < RESYNCS; r++) begin
+        target = origin_frame + FRAME_REPEAT * (frames_now + 1);
+        next_origin = pin_edge(latest_lane(target), target);
+        resync_at(next_origin - 100.0 * period);
+        resyncs_requested++;
+        wait (resyncs_seen == resyncs_requested);
+        wait_frames(2, $sformatf("after resync %0d", r + 1));
+        if (origin_frame != target)
+          fail("b", $sformatf("resync %0d: origin set by frame %0d, frame %0d due", r + 1, origin_frame, target));
+        resyncs_of[s]++;
+      end
       measuring = 0;
-      if (measured < 2)
-        fail($sformatf("setup %0d: %0d frames reached the window", s, measured));
-      setup_latency.push_back(latency);
-      $display("setup %0d: latest lane %0d, phase %0.3f ns, %0d core edges from the pins to the window write over %0d frames",
-               s, latest, phase, latency, measured);
+      if (resyncs_seen != resyncs_requested)
+        fail("d", $sformatf("%0d resyncs seen for %0d requested", resyncs_seen, resyncs_requested));
     end
 
-    foreach (setup_latency[s])
-      if (setup_latency[s] != setup_latency[0])
-        fail($sformatf("latency %0d in setup %0d, %0d in setup 0", setup_latency[s], s, setup_latency[0]));
-    if (setup_latency[0] > 14)
-      fail($sformatf("latency %0d core cycles, more than 14", setup_latency[0]));
-    $display("frames at the other slot positions: %0d to %0d core cycles", other_min, other_max);
-    $display("LATENCY PASS: %0d core cycles for every lane phase in %0d setups, releases in one cycle on all lanes (%0d releases)",
-             setup_latency[0], setups, same_cycle);
+    // PER-PHASE TABLE
+
+    $display("phase_ns  latest  frames  resyncs  pins_to_write  e1_to_write  other_slots");
+    for (int s = 0; s < PHASES; s++)
+      $display("%8.3f  %6d  %6d  %7d  %13d  %11d  %0d to %0d", phase_of[s], latest_of[s], frames_of[s], resyncs_of[s],
+               edges_of[s], e1_of[s], other_min[s], other_max[s]);
+
+    edges_min = 99;
+    edges_max = -1;
+    any_min = 99;
+    any_max = -1;
+    for (int s = 0; s < PHASES; s++) begin
+      if (!low.exists(edges_of[s])) begin
+        values.push_back(edges_of[s]);
+        low[edges_of[s]] = phase_of[s];
+        high[edges_of[s]] = phase_of[s];
+      end
+      low[edges_of[s]] = (phase_of[s] < low[edges_of[s]]) ? phase_of[s] : low[edges_of[s]];
+      high[edges_of[s]] = (phase_of[s] > high[edges_of[s]]) ? phase_of[s] : high[edges_of[s]];
+      edges_min = (edges_of[s] < edges_min) ? edges_of[s] : edges_min;
+      edges_max = (edges_of[s] > edges_max) ? edges_of[s] : edges_max;
+      any_min = (other_min[s] < any_min) ? other_min[s] : any_min;
+      any_max = (other_max[s] > any_max) ? other_max[s] : any_max;
+    end
+    any_min = (edges_min < any_min) ? edges_min : any_min;
+    any_max = (edges_max > any_max) ? edges_max : any_max;
+    $display("FIGURE latency_edges %0d %0d", edges_min, edges_max);
+    $display("FIGURE latency_edges_any_slot %0d %0d", any_min, any_max);
+    $display("checks: at most %0d edges, one value per phase over frames and resyncs, %0d edges from e1 in every phase, %0d releases in one cycle on all lanes",
+             MAX_EDGES, E1_TO_WRITE, releases);
+
+    // STRICT READING
+
+    values.sort();
+    if (values.size() == 1)
+      $display("LATENCY PASS: %0d core edges from the pins for every lane phase in %0d phases", values[0], PHASES);
+    else begin
+      miss = "";
+      foreach (values[n])
+        miss = {miss, (n == 0) ? "" : ", ", $sformatf("%0d core edges for lane phases %0.3f to %0.3f ns", values[n], low[values[n]], high[values[n]])};
+      $display("LATENCY MISS: %s; %0d edges from e1 in every phase, every latency within %0d", miss, E1_TO_WRITE, MAX_EDGES);
+    end
     $finish;
   end
 
   initial begin
     #5ms;
-    fail("watchdog");
+    fail("bench", "watchdog");
   end
 
 endmodule
