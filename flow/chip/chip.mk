@@ -6,22 +6,24 @@ CHIP_RESULTS := $(CHIP_BUILD)/orfs/results/ihp-sg13g2/chip/base
 # INPUTS
 # The lane flow's abstract once it exists, until then the stand-in below
 # made from the lane's port list
-LANE_VIEWS ?= $(if $(wildcard $(CHIP_ROOT)/build/lane/views/dpp_lane.lef),$(CHIP_ROOT)/build/lane/views,$(CHIP_BUILD)/lane_stub)
+CHIP_LANE_DIR := $(if $(wildcard $(CHIP_ROOT)/build/lane/views/dpp_lane.lef),$(CHIP_ROOT)/build/lane/views,$(CHIP_BUILD)/lane_stub)
 CHIP_TOP_RTL ?= $(wildcard $(CHIP_ROOT)/rtl/top/*.sv)
 CHIP_RTL := $(wildcard $(CHIP_ROOT)/rtl/common/*.sv) $(CHIP_ROOT)/rtl/mem/sram_dp_256x32.sv $(CHIP_TOP_RTL)
-CHIP_LANE_VIEWS := $(addprefix $(LANE_VIEWS)/,dpp_lane.lef dpp_lane_slow.lib dpp_lane_typ.lib dpp_lane_fast.lib)
+CHIP_LANE_VIEWS := $(addprefix $(CHIP_LANE_DIR)/,dpp_lane.lef dpp_lane_slow.lib dpp_lane_typ.lib dpp_lane_fast.lib)
 CHIP_SDC := $(CHIP_ROOT)/constraints/chip_func.sdc $(CHIP_ROOT)/constraints/chip_shift.sdc
 
 CHIP_STUB_INPUTS := $(CHIP_ROOT)/rtl/lane/dpp_lane.sv $(CHIP_FLOW)/lane_stub.tcl
-CHIP_SYNTH_INPUTS := $(CHIP_RTL) $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/synth.tcl $(CHIP_LANE_VIEWS)
+CHIP_SYNTH_INPUTS := $(CHIP_RTL) $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/synth.tcl $(CHIP_FLOW)/scan_insert.tcl \
+  $(CHIP_ROOT)/flow/common/scan.tcl $(CHIP_LANE_VIEWS)
 CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LANE_VIEWS) \
   $(addprefix $(CHIP_FLOW)/,pad.tcl floorplan.tcl macro_place.tcl tapcell.tcl pdn.tcl) \
   $(addprefix $(CHIP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
-CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/place.tcl
+CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk \
+  $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
 
 CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CHIP_FLOW)/config.mk WORK_HOME=$(CHIP_BUILD)/orfs \
-  LANE_VIEWS=$(LANE_VIEWS) CHIP_TOP_RTL="$(CHIP_TOP_RTL)"
+  LANE_VIEWS=$(CHIP_LANE_DIR) CHIP_TOP_RTL="$(CHIP_TOP_RTL)"
 
 .PHONY: chip-stub chip-synth chip-floorplan chip-place chip-clean FORCE
 
@@ -56,8 +58,10 @@ $(CHIP_BUILD)/synth.v: $(CHIP_BUILD)/synth.hash
 	cp $(CHIP_RESULTS)/1_2_yosys.v $@
 
 # FLOORPLAN
-# Pad ring, lanes and SRAMs, rows and power grid
+# Pad ring, lanes and SRAMs, rows and power grid. scan_replace recreates
+# every flop, so the committed SDC takes the place of the one written after it.
 $(CHIP_BUILD)/floorplan.odb: $(CHIP_BUILD)/floorplan.hash
+	cp $(CHIP_ROOT)/constraints/chip_func.sdc $(CHIP_RESULTS)/1_synth.sdc
 	$(CHIP_ORFS) do-floorplan
 	cp $(CHIP_RESULTS)/2_floorplan.odb $@
 

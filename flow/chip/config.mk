@@ -1,5 +1,6 @@
 CHIP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 CHIP_FLOW := $(CHIP_ROOT)/flow/chip
+export CHIP_COMMON = $(CHIP_ROOT)/flow/common
 
 export DESIGN_NAME = dpp_chip
 export DESIGN_NICKNAME = chip
@@ -38,15 +39,18 @@ export SDC_FILE = $(CHIP_ROOT)/constraints/chip_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export ABC_AREA = 1
 export SYNTH_CANONICALIZE_TCL = $(CHIP_FLOW)/synth.tcl
+export POST_SYNTH_TCL = $(CHIP_FLOW)/scan_insert.tcl
 
 # Input pads would otherwise serve ABC as buffers
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # FLOORPLAN
-# Die from the west pad column (44 pads at 80 um and their fillers), core
-# width from the lanes plus a 300 um top column at 52% utilization.
-export DIE_AREA = 0 0 2180 4200
-export CORE_AREA = 370 370 1810 3830
+# Height from the west pad column: each lane's ten pads face it, and the
+# core supply pairs stand at both ends.
+# Width from the lane, 1,377.6 um, and a top column of 378 um that holds
+# the top's cells and SRAMs at 52%.
+export DIE_AREA = 0 0 2496 4380
+export CORE_AREA = 370 370 2126 4010
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
 export MAKE_TRACKS = $(CHIP_ROOT)/flow/common/make_tracks.tcl
 export FASTROUTE_TCL = $(CHIP_ROOT)/flow/common/fastroute.tcl
@@ -61,6 +65,8 @@ export SKIP_REPORT_METRICS = 1
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

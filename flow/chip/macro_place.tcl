@@ -5,7 +5,6 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set row_height 3.78
 
 proc macro_inst {name} {
   set cell [get_cells -quiet $name]
@@ -16,16 +15,14 @@ proc macro_inst {name} {
 }
 
 # LANES
-# A column on the west edge of the core, lane 0 in the south, with 30 um
-# channels, centred on the core height and on the row grid.
-set channel 30.0
-set lane_master [[macro_inst u_lane0] getMaster]
-set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
-set stack [expr {4 * $lane_height + 3 * $channel}]
-set lane_bottom [expr {$core_bottom + floor(($core_top - $core_bottom - $stack) / 2.0 / $row_height) * $row_height}]
+# A column on the west edge of the core, lane 0 in the south. Each lane
+# stands where its adc_clk pin faces its clock pad, and pad.tcl placed the
+# pads for 30 um channels.
 foreach lane {0 1 2 3} {
-  set y [expr {$lane_bottom + $lane * ($lane_height + $channel)}]
   set inst [macro_inst u_lane$lane]
+  set pad [[macro_inst u_pad_adc${lane}_clk] getBBox]
+  set pin [[[$inst getMaster] findMTerm adc_clk] getBBox]
+  set y [expr {(([$pad yMin] + [$pad yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2) / double($dbu)}]
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }

@@ -85,33 +85,52 @@ proc place_edge {row names centre row_start row_end} {
 }
 
 # WEST
-# Each lane's ten pads face the lane, in the order of its ADC pins and with
-# the pad supplies beside the clock. The core supply pairs stand between
-# lanes 0 and 1 and between lanes 2 and 3.
-set west {}
+# Each lane's eight signal pads stand at the heights of the pins they feed,
+# with the lane's pad supply pair at the two ends of its group, so all four
+# lanes see the same pads. The lanes stand centred on the core with 30 um
+# channels, and macro_place.tcl puts them where their pins meet these pads.
+# The core supply pairs close the column at both ends.
+set core [$block getCoreArea]
+set lane_master [[ord::get_db] findMaster dpp_lane]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+set channel 30.0
+set stack [expr {4 * $lane_height + 3 * $channel}]
+set stack_bottom [expr {round(([$core yMin] + [$core yMax]) / 2.0 / $dbu - $stack / 2.0)}]
+
 foreach lane {0 1 2 3} {
-  set pins {}
+  set lane_bottom [expr {$stack_bottom + $lane * ($lane_height + $channel)}]
+  set lowest ""
+  set highest ""
   foreach inst [$block getInsts] {
     if {![regexp "^u_pad_adc${lane}_" [$inst getName]]} continue
-    set core_net [[$inst findITerm p2c] getNet]
-    foreach iterm [$core_net getITerms] {
-      if {[[$iterm getInst] getName] ne "u_lane$lane"} continue
-      set box [[$iterm getMTerm] getBBox]
-      lappend pins [list [$inst getName] [expr {[$box yMin] + [$box yMax]}]]
+    set pin ""
+    foreach iterm [[[$inst findITerm p2c] getNet] getITerms] {
+      if {[[$iterm getInst] getName] eq "u_lane$lane"} {
+        set pin [[$iterm getMTerm] getBBox]
+      }
     }
-  }
-  foreach entry [lsort -integer -index 1 $pins] {
-    set name [lindex $entry 0]
-    if {$name eq "u_pad_adc${lane}_clk"} {
-      lappend west u_pad_iovdd_w$lane $name u_pad_iovss_w$lane
-    } else {
-      lappend west $name
+    if {$pin eq ""} {
+      utl::error CHIP 6 "[$inst getName] does not reach u_lane$lane"
     }
+    set location [expr {int(round($lane_bottom + ([$pin yMin] + [$pin yMax]) / 2.0 / $dbu - 40.0))}]
+    place_pad -row IO_WEST -location $location [$inst getName]
+    if {$lowest eq "" || $location < $lowest} { set lowest $location }
+    if {$highest eq "" || $location > $highest} { set highest $location }
   }
-  if {$lane == 0} { lappend west u_pad_vdd_w0 u_pad_vss_w0 }
-  if {$lane == 2} { lappend west u_pad_vdd_w1 u_pad_vss_w1 }
+  place_pad -row IO_WEST -location [expr {$lowest - 81}] u_pad_iovdd_w$lane
+  place_pad -row IO_WEST -location [expr {$highest + 81}] u_pad_iovss_w$lane
+  if {$lane == 0} {
+    place_pad -row IO_WEST -location [expr {$lowest - 162}] u_pad_vss_w0
+    place_pad -row IO_WEST -location [expr {$lowest - 243}] u_pad_vdd_w0
+  }
+  if {$lane == 3} {
+    place_pad -row IO_WEST -location [expr {$highest + 162}] u_pad_vdd_w1
+    place_pad -row IO_WEST -location [expr {$highest + 243}] u_pad_vss_w1
+  }
+  if {$lowest - 243 < $row_start || $highest + 323 > $column_end} {
+    utl::error CHIP 7 "the west pad column does not fit between the corners"
+  }
 }
-place_edge IO_WEST $west [expr {[$die yMax] / 2.0 / $dbu}] $row_start $column_end
 
 # EAST
 # Readout and command pads centred on the gap between the histogram SRAMs,
