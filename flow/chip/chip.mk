@@ -25,7 +25,7 @@ CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CHIP_FLOW)/config.mk WORK_HOME=$(CHIP_BUILD)/orfs \
   LANE_VIEWS=$(CHIP_LANE_DIR) CHIP_TOP_RTL="$(CHIP_TOP_RTL)"
 
-.PHONY: chip-stub chip-synth chip-floorplan chip-place chip-clean FORCE
+.PHONY: chip-stub chip-synth chip-floorplan chip-place chip-place-report chip-early-place chip-picture chip-clean FORCE
 
 chip-synth: $(CHIP_BUILD)/synth.v
 chip-floorplan: $(CHIP_BUILD)/floorplan.odb
@@ -69,6 +69,20 @@ $(CHIP_BUILD)/floorplan.odb: $(CHIP_BUILD)/floorplan.hash
 $(CHIP_BUILD)/place.odb: $(CHIP_BUILD)/place.hash
 	$(CHIP_ORFS) do-place
 	cp $(CHIP_RESULTS)/3_place.odb $@
+
+# PLACED DESIGN
+chip-place-report: $(CHIP_BUILD)/place.odb
+	CHIP_DB=$(CHIP_BUILD)/place.odb CHIP_SDC=$(CHIP_ROOT)/constraints/chip_func.sdc LANE_VIEWS=$(CHIP_LANE_DIR) \
+	  openroad -exit -no_init -threads 4 -log $(CHIP_BUILD)/place_timing.rpt $(CHIP_FLOW)/report_place.tcl
+
+chip-early-place: $(CHIP_BUILD)/place.odb
+	cd $(CHIP_ROOT) && signoff run signoff/chip.toml -j 4 --early build/chip/place.odb --out build/chip/early_place
+
+chip-picture: $(CHIP_BUILD)/chip_placed.png
+
+$(CHIP_BUILD)/chip_placed.png: $(CHIP_BUILD)/place.odb $(CHIP_FLOW)/picture.tcl $(CHIP_FLOW)/picture.py
+	CHIP_DB=$< CHIP_BOXES=$(CHIP_BUILD)/chip_placed.boxes openroad -exit -no_init -threads 1 $(CHIP_FLOW)/picture.tcl
+	$(PYTHON_EXE) $(CHIP_FLOW)/picture.py $(CHIP_BUILD)/chip_placed.boxes $@
 
 chip-clean:
 	rm -rf $(CHIP_BUILD)/orfs $(CHIP_BUILD)/*.hash $(CHIP_BUILD)/*.odb $(CHIP_BUILD)/synth.v

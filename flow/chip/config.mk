@@ -47,10 +47,10 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # FLOORPLAN
 # Height from the west pad column: each lane's ten pads face it, and the
 # core supply pairs stand at both ends.
-# Width from the lane, 1,377.6 um, and a top column of 378 um that holds
+# Width from the lane, 1,377.6 um, and a top column of 382 um that holds
 # the top's cells and SRAMs at 52%.
-export DIE_AREA = 0 0 2496 4380
-export CORE_AREA = 370 370 2126 4010
+export DIE_AREA = 0 0 2500 4380
+export CORE_AREA = 370 370 2130 4010
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
 export MAKE_TRACKS = $(CHIP_ROOT)/flow/common/make_tracks.tcl
 export FASTROUTE_TCL = $(CHIP_ROOT)/flow/common/fastroute.tcl
