@@ -66,7 +66,10 @@ $(CHIP_BUILD)/floorplan.odb: $(CHIP_BUILD)/floorplan.hash
 	cp $(CHIP_RESULTS)/2_floorplan.odb $@
 
 # PLACEMENT
+# The committed SDC goes in again, so that a constraint change reaches the
+# placement without a new floorplan.
 $(CHIP_BUILD)/place.odb: $(CHIP_BUILD)/place.hash
+	cp $(CHIP_ROOT)/constraints/chip_func.sdc $(CHIP_RESULTS)/2_floorplan.sdc
 	$(CHIP_ORFS) do-place
 	cp $(CHIP_RESULTS)/3_place.odb $@
 
