@@ -13,8 +13,8 @@ proc fence {name box patterns} {
   $region setRegionType EXCLUSIVE
   # whole sites and rows, or a cell at the edge fails the region check
   set core [$block getCoreArea]
-  set site 480
-  set row 3780
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
   lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
   set x0 [expr {[$core xMin] + ($x0 - [$core xMin]) / $site * $site}]
   set x1 [expr {min([$core xMax], [$core xMin] + ($x1 - [$core xMin]) / $site * $site)}]
