@@ -19,7 +19,7 @@ CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LAN
   $(addprefix $(CHIP_FLOW)/,pad.tcl floorplan.tcl macro_place.tcl tapcell.tcl pdn.tcl) \
   $(addprefix $(CHIP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk \
-  $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
+  $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl check_place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
 
 CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CHIP_FLOW)/config.mk WORK_HOME=$(CHIP_BUILD)/orfs \
@@ -71,6 +71,8 @@ $(CHIP_BUILD)/floorplan.odb: $(CHIP_BUILD)/floorplan.hash
 $(CHIP_BUILD)/place.odb: $(CHIP_BUILD)/place.hash
 	cp $(CHIP_ROOT)/constraints/chip_func.sdc $(CHIP_RESULTS)/2_floorplan.sdc
 	$(CHIP_ORFS) do-place
+	CHIP_DB=$(CHIP_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 -log $(CHIP_BUILD)/check_place.log \
+	  $(CHIP_FLOW)/check_place.tcl
 	cp $(CHIP_RESULTS)/3_place.odb $@
 
 # PLACED DESIGN
