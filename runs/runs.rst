@@ -1,0 +1,74 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (1.08 V, 125 C) in ``func`` with 5% OCV derates and the locked uncertainty. Placement figures use placement wire estimates and ideal clocks. Hold was not repaired in any of these runs. Areas are standard cells without the SRAM macros, and utilization counts cells and macros over the core (for the chip, over the top column).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane size
+     - lane
+     - 7591660
+     - synthesis at ``N_MAC`` 2, 3, 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 350,000 to 455,000
+     - lane_size.rst
+   * - lane place 1
+     - lane
+     - 1e1d7a2
+     - placement repair
+     - -0.010
+     - -0.01
+     - not run
+     - no route
+     - no route
+     - about 456,000 (53.9%)
+     - lane_place.rst
+   * - lane place 2
+     - lane
+     - 7591660
+     - placement repair
+     - +0.061
+     - 0
+     - not run
+     - no route
+     - no route
+     - 456,222 (53.7%)
+     - lane_place.rst
+   * - chip place stand-in
+     - chip top
+     - 3fa34a5
+     - placement repair
+     - +0.07 (-0.64 before the second repair)
+     - 0
+     - not run
+     - no route
+     - no route
+     - 296,800
+     - chip_place.rst
+   * - chip place 1
+     - chip top
+     - 2549039
+     - placement repair
+     - +0.095
+     - 0
+     - -0.11 (ideal clocks)
+     - no route
+     - no route
+     - 352,155 (53.1%)
+     - chip_place.rst
