@@ -539,17 +539,36 @@ Every sweep position needs four products, so a sweep takes ``ceil(4 / N_MAC)`` c
      - 1,060
      - 1,060
 
-A single-pulse fit takes about 275 cycles at ``N_MAC`` = 4 and 531 at 2 or 3. Only ``N_MAC`` = 4 meets the 560-cycle target, with 14 cycles to spare. At 2 or 3 a refit window takes 1.48 window periods of 717 cycles. Under back-to-back refits the fitter then takes two windows in three and the third is lost, which is 67% of the window rate. A window-level calculation with the buffer rules of this specification (3,000 back-to-back windows, ``PRETRIG`` = 16) gives this figure. The first plan had about 630 cycles at 3 and 800 at 2, because its pass 1 formed only the two single-pulse correlations and fitted one position per cycle even at ``N_MAC`` = 2. Pass 1 now takes all four window correlations, which doubles it below ``N_MAC`` = 4. The measured figure is ``FIGURE fit_cycles`` from the workload run.
+A single-pulse fit takes about 275 cycles at ``N_MAC`` = 4 and 531 at 2 or 3. The fitter's cycle-accurate count at s = 1, from its own test bench, is 553 cycles at ``N_MAC`` = 4 and about 1,070 at 2 and 3, seven more than the table because of turnarounds between the steps. Only ``N_MAC`` = 4 meets the 560-cycle target, with 7 cycles to spare. At 2 or 3 a refit window takes 1.48 window periods of 717 cycles. Under back-to-back refits the fitter then takes two windows in three and the third is lost, which is 67% of the window rate. A window-level calculation with the buffer rules of this specification (3,000 back-to-back windows, ``PRETRIG`` = 16) gives this figure. The first plan had about 630 cycles at 3 and 800 at 2, because its pass 1 formed only the two single-pulse correlations and fitted one position per cycle even at ``N_MAC`` = 2. Pass 1 now takes all four window correlations, which doubles it below ``N_MAC`` = 4. The measured figure is ``FIGURE fit_cycles`` from the workload run.
 
 Physical plan
 -------------
 
-All sizes here rest on the planned cell counts and an assumed average cell area, and they are estimates until trial synthesis. We take 20 um² per cell, which is one scan flop (63.5 um²) in every five cells and 9 um² for the others. Utilization is counted as sign-off counts it, cells and macros over the core.
+The plan was first sized from the planned cell counts (16,000 per lane, 11,000 in the top) and has since been derived again from the lane's synthesis and placement, which gave about 28,000 logic cells per lane (runs/lane_size.rst). The figures below are from the placed lane and the placed chip (runs/lane_place.rst, runs/chip_place.rst) and move until RTL freeze. Utilization is counted as sign-off counts it, cells and macros over the core.
+
+Lane
+~~~~
+
+The lane is 840 um tall (222 rows of 3.78 um inside its core), so that four lanes and three channels fit the core height. Its width follows from 52% starting utilization of its cells and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - SRAMs (kit LEF views)
+     - 2 x 236.80 x 118.78 um (256x16) and 2 x 416.64 x 118.78 um (256x32), 155,231 um²
+   * - Standard cells at the floorplan
+     - 434,313 um²
+   * - Core width at 52%
+     - 1,368.0 um, so the lane is 1,377.6 x 840.0 um
+   * - After placement repair
+     - 30,587 cells, 456,222 um², 53.7%
 
 Die and core
 ~~~~~~~~~~~~
 
-The west pad column sets the height. It holds 44 pads of 80 um: 32 ADC pads, one IOVDD/IOVSS pair per lane and two VDD/VSS pairs. The kit's supply pads need 1 um fillers where they abut another pad, which adds 22 um. The pads stand 140 um inside the die edge (bond pads and seal ring) and are 180 um deep, as are the corner cells, so each end of the column costs 320 um.
+The west pad column sets the height. Each lane's eight signal pads stand at the heights of its ADC pins (80 um pitch, 140 to 700 um above the lane's bottom edge), with the lane's IOVDD/IOVSS pair at the two ends of its group, so a group is 10 pads and two 1 um fillers, 802 um. With a lane pitch of 870 um only 68 um remain between groups, so the two core VDD/VSS pairs (162 um each with fillers) stand at the ends of the column. The pads stand 140 um inside the die edge (bond pads and seal ring) and are 180 um deep, so each end of the column costs 320 um.
 
 .. list-table::
    :header-rows: 1
@@ -558,55 +577,33 @@ The west pad column sets the height. It holds 44 pads of 80 um: 32 ADC pads, one
      - Derivation
      - um
    * - Pad column
-     - 44 x 80 + 22
-     - 3,542
+     - 162 + 3 x 870 + 802 + 162
+     - 3,736
    * - Die height
-     - 3,542 + 2 x 320, rounded up
-     - 4,200
+     - 3,736 + 2 x 320, rounded up
+     - 4,380
    * - Core height
-     - 4,200 - 2 x (320 + 50 um for the core ring)
-     - 3,460
+     - 4,380 - 2 x 370, in whole rows
+     - 3,636.4
+   * - Top column
+     - (335,776 um² of cells + 385,067 um² of SRAMs) / (0.52 x 3,636.4)
+     - 382
    * - Core width
-     - lane 1,110 + top column 330
-     - 1,440
+     - lane 1,377.6 + top column 382
+     - 1,759.7
    * - Die width
-     - 1,440 + 2 x 370
-     - 2,180
+     - core + 2 x 370, rounded
+     - 2,500
 
-The north edge holds 9 signal pads, the south edge 5 and the east edge 23, each with its supply pairs. The north and south rows have 1,540 um each and the east column 3,560 um, so no other edge limits the die.
-
-Lane and top area
-~~~~~~~~~~~~~~~~~
-
-The SRAM sizes come from the kit's LEF views.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Lane (each)
-     - Top
-   * - Macros
-     - 2 x 236.80 x 118.78 (256x16) and 2 x 416.64 x 118.78 (256x32), 155,230 um²
-     - 4 x 702.83 x 136.97 (two-port 256x32), 385,070 um²
-   * - Planned cells at 20 um²
-     - 16,000, 320,000 um²
-     - 11,000, 220,000 um²
-   * - Area at 52%
-     - 913,900 um²
-     - 1,163,600 um²
-   * - Shape
-     - 840 um tall, 220 rows of 3.78 um, core 1,099 um wide, about 1,110 um with its margins
-     - a column 3,460 um tall and 336 um wide
-
-Four lanes of 840 um and three channels of 30 um take 3,450 um of the 3,460 um core height. The top column gets 330 um, which puts the top at 53% instead of 52%. Counted over the whole core, with the lanes as macros, the chip comes to about 87%, so the 52% target applies to each lane's core and to the top column. The lane's width follows from its own synthesis at 52%, and the core width is fixed at RTL freeze.
+Four lanes of 840 um and three channels of 30 um take 3,450 um, centred on the core so that the channel between lanes 1 and 2 lies on the die's mid-height. The strips of 94 um below and above the lane column get no rows west of the top column. Counted over the whole core, with the lanes as macros, the chip is far above 52%, so the 52% target applies to each lane's core and to the top column.
 
 Floorplan
 ~~~~~~~~~
 
 - The four lanes stand in a column on the west side of the core, lane 0 in the south, with plain channels of 30 um between them.
 - Inside a lane, capture and the elastic buffer sit at the west edge facing the lane's pads. The window SRAMs stand on the south edge with their pins facing north and the template SRAMs on the north edge with their pins facing south, and the fitter lies between them. Every other port is on the east edge.
-- The histogram SRAMs are turned so that they are 137 um wide, and stand on the core's east edge with their pins facing west, two at each end. The 629 um gap at mid-height carries the readout and command nets to the east pads, and ``dsk_control`` sits beside it.
+- The histogram SRAMs are turned so that they are 137 um wide, and stand on the core's east edge with their pins facing west, two at each end. The gap of about 805 um at mid-height carries the readout and command nets to the east pads.
+- The readout divider, its clock buffer and multiplexer, the command pin registers and the readout output registers are held in a 40 um band at the core's east edge in the mid-height gap. The mid-height release registers of ``dsk_control`` stand at the die's mid-height, and one release register pair stands beside each lane's ``dsk_rel`` pin.
 - The top logic fills the column between the lanes' east edges and the histogram SRAMs.
 
 Layers and power
