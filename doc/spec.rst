@@ -544,7 +544,7 @@ A single-pulse fit takes about 275 cycles at ``N_MAC`` = 4 and 531 at 2 or 3. Th
 Physical plan
 -------------
 
-The plan was first sized from the planned cell counts (16,000 per lane, 11,000 in the top) and has since been derived again from the lane's synthesis and placement, which gave about 28,000 logic cells per lane (runs/lane_size.rst). The figures below are from the placed lane and the placed chip (runs/lane_place.rst, runs/chip_place.rst) and move until RTL freeze. Utilization is counted as sign-off counts it, cells and macros over the core.
+The plan was first sized from the planned cell counts (16,000 per lane, 11,000 in the top) and has since been derived again from the lane's synthesis and placement, which gave about 28,000 logic cells per lane (run record "Lane size at the first synthesis"). The figures below are from the placed lane and the placed chip (run records "Lane placement at 140 MHz" and "Chip placement at 140 MHz") and move until RTL freeze. Utilization is counted as sign-off counts it, cells and macros over the core.
 
 Lane
 ~~~~

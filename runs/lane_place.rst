@@ -45,4 +45,4 @@ On RTL commit 7591660 the worst setup slack is +0.061 ns with TNS 0.
      - +0.075
      - +0.363
 
-The lane came out 1,377.6 um wide at 52% starting utilization (30,587 placed cells), against 1,100 um in the first plan, because the lane is about 28,000 logic cells instead of 16,000 (see lane_size.rst). Not checked in these runs: hold, the clock tree, routing and extracted timing.
+The lane came out 1,377.6 um wide at 52% starting utilization (30,587 placed cells), against 1,100 um in the first plan, because the lane is about 28,000 logic cells instead of 16,000 (see the run record "Lane size at the first synthesis"). Not checked in these runs: hold, the clock tree, routing and extracted timing.
