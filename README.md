@@ -1,0 +1,65 @@
+# Buckie-DPP
+
+Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight detectors in IHP SG13G2 at a 140 MHz core clock. Four double-data-rate ADC lanes enter on the west edge. Each lane is a hardened partition (`dpp_lane`, placed four times) that captures and aligns its ADC, removes the baseline, catches pulses into windows in a pair of SRAMs and fits each window with a template and its derivative, refitting it as two pulses when the residual is high. The top (`dpp_chip`) decodes in-band commands, releases samples to all four lanes in the same cycle, merges the fitted events, stamps their time of flight against the beam-pulse marker, fills a 1,024-bin histogram in four two-port SRAMs and sends events, histogram dumps and status to the readout FPGA on the east edge.
+
+![Placed chip: pad ring, the four lanes as hardened blocks (green), the histogram SRAMs (brown) and the top's cells (red)](runs/chip_placed.png)
+
+**Status: not signed off.** Both levels are placed at 140 MHz on the designed floorplan. Clock trees, routing, GDS and a full `signoff run` are not done yet.
+
+## Targets and results
+
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Setup, slow corner, placed lane | -0.36 ns or better at placement (trial target) | +0.061 ns, TNS 0 | lane place 2, 7591660 |
+| Setup, slow corner, placed chip top | -0.36 ns or better at placement (trial target) | +0.095 ns, TNS 0 | chip place 1, 2549039 |
+| Setup and hold, both modes, both corners, signed off | 0 violations | not run (no clock tree or routing yet) | |
+| Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 524 (chip bench workload), 553 worst case (fitter, s = 1) | `signoff --only bench` |
+| Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency bench; open, see below |
+| Same-cycle release | all four lanes | holds in every phase and offset run | latency bench, chip bench `deskew` |
+| Histogram increment and forwarding | one core cycle | met at placement: the bank paths are above the top's worst slack of +0.095 ns | chip place 1, 2549039 |
+| Starting utilization | 52% | lane 51.8% at floorplan, top column 51.9% | lane place 2, chip place 1 |
+| Channels between partitions | 40 um or less | 30 um | chip place 1 |
+| Layers | lane Metal1 to Metal5 with a TopMetal1 grid, top all layers with TopMetal2 power | as specified in the flow settings; checked by the floorplan check | `check_floorplan` |
+| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | not run | |
+| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | not run (no clock tree) | |
+| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns in all placements | not run (no clock tree) | |
+| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | bounded by `set_max_delay` in the constraints; no routed report yet | |
+| Lane size | planned 16,000 cells | 27,828 logic cells at `N_MAC` = 4 (30,587 placed); the plan was corrected | lane size, 7591660 |
+| Top size | planned 11,000 cells | 20,172 placed cells with scan and repair buffers | chip place 1, 2549039 |
+
+## What is closed and what is open
+
+Closed: the specification, the interface note, the review table, the bit-true reference model and its cases, the full RTL at `N_MAC` = 4, the lane and chip benches on the RTL, the four-state check, the scan flush of the placed lane, and placement of both levels at 140 MHz with early sign-off passing.
+
+Open:
+- The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
+- Clock trees, routing, GDS, views from the routed lane, flat timing, IR drop, DRC, LVS and a full sign-off run at both levels.
+- RTL freeze is not declared.
+
+## Running it
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs the model's self-test and checks the generated cases, `signoff run --only lock,design,bench,mutants` on both levels, the latency bench, the four-state check, the lane flow through global placement with its placement check and a scan flush, and early sign-off on the placed lane and the synthesized chip. It ends with one line `N passed, N failed`.
+
+Other targets: `make lane-place`, `make lane-views`, `make chip-place`, `make chip-picture`, `make xcheck`, `make scan-flush`, `make latency`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in slang front end), Verilator, Icarus Verilog, KLayout, Python 3 (standard library only) and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file: `lane/`, `top/`, `mem/` (SRAM wrappers), `common/` (synchronizers, clock gate, clock mux, clock buffer) |
+| `tb/` | lane, chip and latency benches, four-state bench |
+| `model/` | bit-true reference model and case generator |
+| `tests/cases/` | generated test cases |
+| `constraints/` | SDC per level and mode |
+| `flow/` | ORFS configurations and Tcl hooks per level |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table and run records |
