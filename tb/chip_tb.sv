@@ -566,11 +566,14 @@ module chip_tb;
     drain_commands();
   endtask
 
+  int          sep_min = 16;
+
   // a template scaled for TSHIFT 8 gives amplitudes near one tenth of the pulse height
   task automatic enable_lanes(input longint resid_thr);
     send_register(4'hE, 4'h4, 32'd8);
     send_register(4'hE, 4'h1, 32'd100);
     send_register(4'hE, 4'h3, 32'(resid_thr));
+    send_register(4'hE, 4'h5, 32'(sep_min));
     send_register(4'hE, 4'h0, 32'h41);
     drain_commands();
   endtask
@@ -583,6 +586,7 @@ module chip_tb;
       model[j].write_register(4, 32'd8);
       model[j].write_register(1, 32'd100);
       model[j].write_register(3, 32'(resid_thr));
+      model[j].write_register(5, 32'(sep_min));
       model[j].write_register(0, 32'h41);
       for (longint k = 0; k < stream[j].sample.size(); k++) begin
         model[j].template_valid = !(k >= template_off_from && k < template_off_to);
@@ -703,13 +707,15 @@ module chip_tb;
       fail($sformatf("range misses %0d, events give %0d", top_status[4], range_misses));
   endtask
 
-  // R1: frame offsets up to four lane cycles and random phases
+  // R1: frame offsets up to four lane cycles and random phases, with pairs close enough that
+  // the solve's three steps matter
   task automatic run_deskew();
     longint first;
     first = 7000;
+    sep_min = 3;
     bring_up(first + 700 * 12 + 1500, 4);
     for (int w = 0; w < 12; w++)
-      equal_pulse(first + 700 * w + $urandom_range(0, 50), 600.0 + 50 * w, (w % 3 == 0) ? 45 : 0, 500.0);
+      equal_pulse(first + 700 * w + $urandom_range(0, 50), 600.0 + 50 * w, (w % 3 == 0) ? 4 + w / 3 : 0, 500.0);
     run_models(1000, -1, -1);
     start_traffic(1000);
     wait_sample(first + 700 * 12 + 400);
@@ -864,7 +870,7 @@ module chip_tb;
     first = 7000;
     bring_up(first + 900 * 14 + 1500, 0);
     for (int g = 0; g < 14; g++)
-      equal_pulse(first + 900 * g + $urandom_range(0, 30), 600.0 + 30 * g, (g % 2 == 1) ? 40 : 0, 600.0);
+      equal_pulse(first + 900 * g + $urandom_range(0, 30), 600.0 + 30 * g, (g % 2 == 1) ? 17 + g % 4 : 0, 600.0);
     run_models(1000, -1, -1);
     send_register(4'hF, 4'h0, 32'd2);
     hist_shift = 2;
@@ -1035,7 +1041,8 @@ module chip_tb;
     pass();
   endtask
 
-  // same-bin increments on every bank, and a dump while increments arrive
+  // same-bin increments on every bank, and a dump while increments arrive; a bin of 512 samples
+  // takes one or two pulse groups, so that counts of 8 and more reach the dump
   task automatic run_histogram();
     longint first;
     first = 7000;
@@ -1043,11 +1050,12 @@ module chip_tb;
     for (int w = 0; w < 40; w++)
       equal_pulse(first + 300 * w + (w % 4), 600.0 + 20 * w, (w % 2 == 0) ? 60 : 0, 700.0);
     run_models(1000, -1, -1);
-    send_register(4'hF, 4'h0, 32'd4);
-    hist_shift = 4;
+    send_register(4'hF, 4'h0, 32'd9);
+    hist_shift = 9;
     start_traffic(1000);
     wait_sample(first + 300 * 15);
     send_simple(4'h4);
+    status_during_dump();
     wait_sample(first + 300 * 25);
     send_simple(4'h4);
     send_simple(4'h4);
@@ -1068,6 +1076,36 @@ module chip_tb;
     check_all_seen(first + 300 * 40);
     check_equal_times();
     pass();
+  endtask
+
+  // Status records go out between the chunks of a dump, not after it. Events and status records
+  // alternate with chunks, so while the status records are on their way no two chunks follow
+  // each other without a record between them, give or take the chunks already under way.
+  task automatic status_during_dump();
+    longint chunks_before;
+    longint records_before;
+    longint chunks;
+    int     waited;
+    while (next_chunk < 2)
+      @(posedge ro_clk);
+    for (int j = 0; j < 4; j++)
+      lane_status_seen[j] = 0;
+    top_status_seen = 0;
+    send_simple(4'h5);
+    drain_commands();
+    chunks_before = 64 * dumps_seen + next_chunk;
+    records_before = records_seen;
+    waited = 0;
+    while (!top_status_seen) begin
+      @(posedge ro_clk);
+      waited++;
+      if (waited > 40000)
+        fail("no top status record for a request during a dump");
+    end
+    chunks = 64 * dumps_seen + next_chunk - chunks_before;
+    if (chunks > records_seen - records_before - chunks + 2)
+      fail($sformatf("%0d chunks and %0d other records between a status request and its top status record", chunks, records_seen - records_before - chunks));
+    $display("status during a dump: %0d chunks and %0d other records up to the top status record", chunks, records_seen - records_before - chunks);
   endtask
 
   // dumps add up: every increment lands in exactly one dump

@@ -125,6 +125,12 @@ class adc_stream;
     end
   endfunction
 
+  function void shift_level(int from, int to, int delta);
+    for (int k = from; k <= to && k < sample.size(); k++)
+      if (k >= 0)
+        sample[k] = shortint'(sample[k] + delta);
+  endfunction
+
   function void flatten(int from, int to, int level);
     for (int k = from; k <= to && k < sample.size(); k++)
       if (k >= 0)
@@ -158,6 +164,7 @@ class fit_window;
   int          record_count;
   logic [63:0] records [2];
   bit          refit;
+  int          separation;                     // s, 0 without a second peak
   longint      last_index;
   longint      seen_count;
   longint      last_release_cycle;
@@ -376,6 +383,7 @@ class lane_model;
         end
     end
     s = has2 ? q2 - q1 : 0;
+    win.separation = s;
 
     // pass 1
     c1 = 0;

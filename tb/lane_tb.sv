@@ -163,6 +163,7 @@ module lane_tb;
   longint    locked_frame = -1;
   longint    buffered [$];
   longint    release_count = 0;
+  longint    stream_ahead = 0;                 // stream index less R of the last release
   longint    release_cycle [];
   bit        release_enable = 1;
   bit        release_force = 0;
@@ -254,6 +255,14 @@ module lane_tb;
     return 1;
   endfunction
 
+  // the window of a trigger at stream sample k, while no resync has moved R against the stream
+  function automatic fit_window window_at(longint k);
+    foreach (model.windows[n])
+      if (model.windows[n].trigger_index == k - stream_ahead)
+        return model.windows[n];
+    return null;
+  endfunction
+
   task automatic take_pulse(input longint c, input logic [63:0] data);
     fit_window win;
     int        found;
@@ -342,12 +351,61 @@ module lane_tb;
     return n;
   endfunction
 
+  // RESIDUAL AT ITS THRESHOLD
+
+  // A window's residual is known when it opens: the pre-trigger samples are in the model's ring
+  // and the rest follow the stream under the frozen baseline. RESID_THR is then set to the
+  // residual or one below it, so that an energy off by one flips the refit.
+  bit     boundary_mode = 0;
+  int     boundary_count = 0;
+  longint boundary_thr [$];
+  longint boundary_index [$];
+
+  // false when the refit does not hinge on the residual
+  function automatic bit window_residual(fit_window win, output longint residual);
+    longint w;
+    longint second_peak;
+    longint level;
+    longint energy;
+    longint c1;
+    longint c2;
+    longint a;
+    longint b;
+    level = (model.baseline + 2048) >>> 12;
+    energy = 0;
+    c1 = 0;
+    c2 = 0;
+    second_peak = -8192;
+    for (int i = 0; i < 256; i++) begin
+      if (i <= win.pretrig)
+        w = model.y_ring[(win.start_index + i) & 511];
+      else
+        w = longint'(stream.value(win.start_index + i + stream_ahead)) - level;
+      if (i >= win.pretrig + win.sep_min && w > second_peak)
+        second_peak = w;
+      energy += w * w;
+      c1 += w * longint'(signed'(model.template_word[i][31:16]));
+      c2 += w * longint'(signed'(model.template_word[i][15:0]));
+    end
+    a = sat16(rs(c1, model.tshift));
+    b = sat16(rs(c2, model.tshift));
+    residual = energy - ((a * a + b * b) <<< model.tshift);
+    return second_peak > win.trig_thr;
+  endfunction
+
+  initial
+    forever begin
+      wait (boundary_thr.size() > 0);
+      cfg_write(9'h003, 32'(boundary_thr.pop_front()));
+    end
+
   // PER CYCLE: STROBES, RELEASES AND RECORDS
 
   always @(posedge clk_core) begin
     longint k;
     longint c;
     bit     release_now;
+    longint residual;
 
     cyc = now_cycle();
     c = cyc - 1;
@@ -452,7 +510,14 @@ module lane_tb;
         if (credit > 0) begin
           credit--;
           k = buffered.pop_front();
+          stream_ahead = k - release_count;
           model.push(release_count, stream.value(k));
+          if (boundary_mode && model.open_window != null && model.open_window.trigger_index == release_count && !model.open_window.fresh_short)
+            if (window_residual(model.open_window, residual)) begin
+              boundary_thr.push_back(residual - ((boundary_count % 2 == 0) ? 1 : 0));
+              boundary_index.push_back(release_count);
+              boundary_count++;
+            end
           if (stream.is_frame(k))
             pop_fr_expect.push_back(cyc);
         end
@@ -692,7 +757,14 @@ module lane_tb;
     void'($urandom(seed + 11));
     bring_up(count * 256 + 2000, 700, 3, 0.81);
     first = 500;
-    schedule_refits(first, count);
+
+    // a small trigger pulse ahead of the main one moves q1, so that a window waiting for the
+    // fitter has another q1 than the window queued behind it
+    for (int w = 0; w < count; w++) begin
+      pulse_at(first + 256 * w, 350.0);
+      stream.add_pulse(real'(first + 256 * w + 2 + $urandom_range(0, 9)) - 0.45, 900.0 + $urandom_range(0, 600));
+      stream.add_pulse(real'(first + 256 * w + 30 + $urandom_range(0, 110)) - 0.4, 300.0 + $urandom_range(0, 1200));
+    end
     load_and_enable(template_normal, 100, 1000);
 
     wait_sample(first + 256 * 8 + 40);
@@ -720,8 +792,10 @@ module lane_tb;
   endtask
 
   task automatic run_template();
-    longint first;
-    longint dropped_before;
+    longint    first;
+    longint    dropped_before;
+    fit_window fitting;
+    longint    write_at;
     void'($urandom(seed + 23));
     bring_up(40000, 520, 2, 0.55);
     first = 600;
@@ -765,6 +839,37 @@ module lane_tb;
     cfg_write(9'h000, ctrl_word(0, 0, 4));
     wait_cycles(50);
     template_load(template_negative, 0, 255);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+
+    // trigger off while a fit runs, a template word in the very next cycle: dropped, the fit unchanged
+    wait_sample(first + 700 * 30 + 200);
+    fitting = window_at(first + 700 * 30);
+    if (fitting == null)
+      fail("bench: no window for the pulse at the fit");
+    while (!fitting.complete)
+      @(posedge clk_core);
+    wait_cycles(20);
+    dropped_before = model.dropped_writes;
+    @(negedge clk_core);
+    cfg_valid = 1;
+    cfg_addr = 9'h000;
+    cfg_data = ctrl_word(0, 0, 4);
+    model.write_register(0, cfg_data);
+    @(negedge clk_core);
+    cfg_addr = {1'b1, 8'd128};
+    cfg_data = 32'h7FFF8000;
+    model.write_template(128, cfg_data, lane_idle_expected());
+    write_at = now_cycle();
+    @(negedge clk_core);
+    cfg_valid = 0;
+    if (model.dropped_writes != dropped_before + 1)
+      fail("bench: the template word during the fit was expected to be dropped");
+    while (fitting.seen_count < fitting.record_count)
+      @(posedge clk_core);
+    if (fitting.first_record_cycle <= write_at)
+      fail("bench: the fit ended before the template word was written");
+    wait_cycles(20);
+    check_status("template word during a fit", 0, 1, 1);
     cfg_write(9'h000, ctrl_word(1, 0, 4));
     wait_sample(first + 700 * 40);
     drain(1500);
@@ -947,6 +1052,7 @@ module lane_tb;
   endtask
 
   task automatic run_resync();
+    fit_window after_lock [$];
     longint frame;
     longint arrival;
     int     errors_before;
@@ -958,11 +1064,16 @@ module lane_tb;
     for (int w = 0; w < 12; w++)
       double_at(3000 + 1500 * w, 700.0, 35, 450.0);
     load_and_enable(template_normal, 100, 1000);
+
+    // TSHIFT 8 against a template scaled for 16 gives amplitudes fine enough to show a baseline a few counts off
+    cfg_write(9'h004, 32'd8);
     wait_sample(1500);
 
-    // a frame inside the 8 dropped cycles is dropped, the next one taken
+    // A frame inside the 8 dropped cycles is dropped and the next one taken. A pulse 20 samples
+    // after the frame meets a baseline loaded from the frame sample and barely moved since.
     for (int round = 0; round < 2; round++) begin
       frame = next_frame_after(now_cycle() + 40);
+      pulse_at(frame + (round == 0 ? 64 : 0) + 20, 500.0 + 200 * round);
       wait_for_cycle(write_cycle(frame) - (round == 0 ? 4 : 13) - 1);
       top_resync();
       wait_cycles(30);
@@ -973,6 +1084,7 @@ module lane_tb;
       if (locked_frame != frame + (round == 0 ? 64 : 0))
         fail($sformatf("frame %0d taken after the resync, expected %0d", locked_frame, frame + (round == 0 ? 64 : 0)));
       wait_cycles(800);
+      after_lock.push_back(window_at(locked_frame + 20));
     end
 
     // release into an empty buffer: after a resync, while the lane waits for its frame
@@ -1019,6 +1131,9 @@ module lane_tb;
 
     wait_sample(3000 + 1500 * 12);
     drain(1500);
+    foreach (after_lock[n])
+      if (after_lock[n] == null || after_lock[n].seen_count == 0)
+        fail($sformatf("no record for the pulse 20 samples after the frame of resync %0d", n));
     check_status("resyncs", 0, 0, 1);
     pass();
   endtask
@@ -1040,6 +1155,8 @@ module lane_tb;
     // negative template gives a negative amplitude and a clamp
     for (int w = 8; w < 12; w++)
       double_at(first + 700 * w, 1800.0, 40, 1200.0);
+    for (int w = 14; w < 22; w++)
+      double_at(first + 700 * w, 900.0 + 50 * w, 35 + 5 * w, 600.0);
 
     load_and_enable(template_normal, 100, 32'hFFFFFFFF);
     cfg_write(9'h004, 32'd6);
@@ -1057,17 +1174,51 @@ module lane_tb;
     if (sat_seen == 0 || clamp_seen == 0 || negative_seen == 0)
       fail($sformatf("flags not exercised: saturated %0d, clamped %0d, negative %0d", sat_seen, clamp_seen, negative_seen));
     check_status("flags", 0, 0, 1);
+
+    // pairs with RESID_THR one below and at the residual: refit, then none, in turn
+    cfg_write(9'h000, ctrl_word(0, 0, 4));
+    template_load(template_normal, 0, 255);
+    cfg_write(9'h004, 32'd16);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    boundary_mode = 1;
+    wait_sample(first + 700 * 22 + 100);
+    drain(1500);
+    boundary_mode = 0;
+    if (boundary_count < 6)
+      fail($sformatf("%0d windows with RESID_THR at their residual", boundary_count));
+    foreach (boundary_index[n])
+      foreach (model.windows[k])
+        if (model.windows[k].trigger_index == boundary_index[n] && model.windows[k].refit != (n % 2 == 0))
+          fail($sformatf("bench: window n=%0d refit %0b with RESID_THR at its residual less %0d", boundary_index[n], model.windows[k].refit, (n % 2 == 0) ? 1 : 0));
+    check_status("residual at its threshold", 0, 0, 1);
     pass();
   endtask
 
-  // register limits: PRETRIG above 128, SEP_MIN 0, shifts at their ends
+  // register limits: PRETRIG above 128, SEP_MIN 0, shifts at their ends, then strongly
+  // overlapping pairs and a trigger with too few fresh samples
   task automatic run_registers();
-    longint first;
+    longint    first;
+    longint    overlap;
+    longint    stale;
+    int        close_pairs;
+    fit_window win;
     void'($urandom(seed + 83));
     bring_up(40000, 900, 3, 0.05);
     first = 600;
     for (int w = 0; w < 24; w++)
       double_at(first + 800 * w, 400.0 + 40 * w, 20 + 7 * w, 350.0);
+
+    overlap = first + 800 * 24 + 600;
+    for (int w = 0; w < 8; w++)
+      double_at(overlap + 600 * w, 700.0 + 60 * w, 2 + w % 5, 500.0 + 90 * w);
+
+    // pulse B, 10 samples after window A ends, finds 10 fresh samples of 40 and is lost; the level
+    // steps up by 150 while the baseline is frozen for B, so the first free sample triggers C
+    stale = overlap + 600 * 8 + 400;
+    pulse_at(stale, 800.0);
+    pulse_at(stale + 226, 700.0);
+    stream.shift_level(int'(stale + 226 + 120), int'(stale + 226 + 216 + 30), 150);
+
     load_and_enable(template_normal, 100, 0);
 
     cfg_write(9'h002, 32'd200);
@@ -1094,6 +1245,40 @@ module lane_tb;
     wait_sample(first + 800 * 24);
     drain(1500);
     check_status("registers", 0, 0, 1);
+
+    // pairs 2 to 6 samples apart, with the second-peak search starting 1 and 3 samples after the trigger
+    cfg_write(9'h001, 32'd100);
+    cfg_write(9'h002, 32'd16);
+    cfg_write(9'h004, 32'd16);
+    cfg_write(9'h005, 32'd1);
+    cfg_write(9'h006, 32'd256);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    wait_sample(overlap + 600 * 4 - 200);
+    cfg_write(9'h005, 32'd3);
+    wait_sample(overlap + 600 * 7 + 300);
+    cfg_write(9'h002, 32'd40);
+    cfg_write(9'h003, 32'hFFFFFFFF);
+    cfg_write(9'h005, 32'd16);
+    wait_sample(overlap + 600 * 8);
+    close_pairs = 0;
+    for (int w = 0; w < 8; w++) begin
+      win = window_at(overlap + 600 * w);
+      if (win != null && win.refit && win.separation <= 6 && win.seen_count == 2)
+        close_pairs++;
+    end
+    if (close_pairs < 6)
+      fail($sformatf("%0d of 8 overlapping pairs refitted with a separation of at most 6", close_pairs));
+    check_status("overlapping pairs", 0, 0, 1);
+
+    wait_sample(stale + 226 + 600);
+    drain(1500);
+    win = window_at(stale + 226);
+    if (win == null || !win.fresh_short)
+      fail("bench: pulse B was expected to meet too few fresh samples");
+    win = window_at(stale + 226 + 216);
+    if (win == null || win.seen_count == 0)
+      fail("no window at the first sample after the frozen span of the lost window");
+    check_status("trigger before PRETRIG fresh samples", 0, 0, 1);
     pass();
   endtask
 
