@@ -352,7 +352,7 @@ The reference instant is the falling edge of the latest lane's ``adcN_clk`` at t
 
 The nine cycles from e1 are the second synchronizer stage, the deskew write with ``dsk_stb``, the top's input register, the slot cycle with its one cycle of margin, the mid-height and lane-side release registers, the lane's release register and the baseline register, and the SRAM write edge. Every sample is released on its fixed slot, so the count from e1 is 9 for the frame sample that set the slot, in every lane phase, and the synchronizer spread of later samples is absorbed by the slot margin. The latency in nanoseconds moves with lane phase only by the wait for the core edge and the pattern position, and it stays below 100 ns (14 core cycles) by 5.1 ns at the slow corner and 7.4 ns at the fast corner.
 
-The latency bench asserts, for every lane phase and frame offset it runs, that the latest lane's frame-flagged sample is written 9 core cycles after e1 (e1 being the first core edge after the write pointer changes), that every sample is written on its slot in all four lanes in the same cycle, and that no latency exceeds 14 core cycles from the reference instant.
+Counted from the pin edge, the latency takes two values across lane phases, because the pin edge is not synchronous to the core. For a delay D from the pin edge to the first synchronizer stage and a lane phase p after a core edge, the first stage takes the sample on core edge ceil((p + D) / T) after the pin edge, which changes by one as p crosses T - D modulo T. No design with a synchronizer can give one pin-referenced count for every phase, so we hold the count fixed where it can be fixed: for each phase it is the same at every frame and every resync, and from e1 it is 9 in every phase. The latency bench (tb/latency_tb.sv, run by scripts/run_latency.sh) asserts these, the 14-edge bound and the same-cycle release on all four lanes, and it reports the pin-referenced count per phase. On the RTL it measured 11 core edges for lane phases of 0.2 to 4.1 ns after a core edge and 12 edges for 4.5 to 6.9 ns. The stricter reading of one count for every phase is listed as an open item.
 
 ADC capture window
 ~~~~~~~~~~~~~~~~~~
