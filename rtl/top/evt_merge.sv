@@ -37,12 +37,19 @@ module evt_merge (
   logic [3:0]        in_valid;
   logic [3:0][63:0]  in_data;
   logic [3:0]        skid_empty;
+  logic [3:0]        skid_several;
   logic [3:0][63:0]  skid_head;
   logic [3:0]        skid_pop;
 
   logic [1:0]        last_lane;
-  logic              pick_found;
+  logic              pick_valid;
   logic [1:0]        pick_lane;
+  logic              take;
+  logic [3:0]        waiting_held;
+  logic [3:0]        waiting_taken;
+  logic [2:0]        next_if_held;
+  logic [2:0]        next_if_taken;
+  logic [2:0]        next_pick;
 
   logic              s1_valid;
   logic [1:0]        s1_lane;
@@ -102,7 +109,8 @@ module evt_merge (
       .push_data (in_data[k]),
       .pop       (skid_pop[k]),
       .head      (skid_head[k]),
-      .empty     (skid_empty[k])
+      .empty     (skid_empty[k]),
+      .several   (skid_several[k])
     );
   end
 
@@ -117,43 +125,77 @@ module evt_merge (
     end
   end
 
-  // ROUND ROBIN
-  always_comb begin
-    pick_found = 1'b0;
-    pick_lane  = last_lane;
-    for (int step = 1; step <= 4; step++) begin
-      if (!pick_found && !skid_empty[2'(last_lane + 2'(step))]) begin
-        pick_found = 1'b1;
-        pick_lane  = 2'(last_lane + 2'(step));
-      end
-    end
-  end
-
   // PIPELINE ADVANCE
   assign advance3 = !rec_valid || rec_take;
   assign advance2 = !s2_valid || advance3;
   assign advance1 = !s1_valid || advance2;
 
+  assign take = advance1 && hist_ready && pick_valid;
+
   always_comb begin
     skid_pop = 4'd0;
-    if (advance1 && pick_found && hist_ready) begin
+    if (take) begin
       skid_pop[pick_lane] = 1'b1;
+    end
+  end
+
+  // ROUND ROBIN
+  // The pick is a register, so the select of the four skid heads starts from flops. It is formed one
+  // cycle early from the buffer states of the next cycle, so a record is still taken in the cycle after
+  // it lands and the pop timing is that of a pick made in the same cycle.
+  function automatic logic [2:0] round_robin(input logic [3:0] waiting, input logic [1:0] after);
+    logic       found;
+    logic [1:0] lane;
+    found = 1'b0;
+    lane  = after;
+    for (int step = 1; step <= 4; step++) begin
+      if (!found && waiting[2'(after + 2'(step))]) begin
+        found = 1'b1;
+        lane  = 2'(after + 2'(step));
+      end
+    end
+    return {found, lane};
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      waiting_held[k]  = !skid_empty[k] || in_valid[k];
+      waiting_taken[k] = waiting_held[k];
+      if (pick_lane == 2'(k)) begin
+        waiting_taken[k] = skid_several[k] || in_valid[k];
+      end
+    end
+  end
+
+  assign next_if_held  = round_robin(waiting_held, last_lane);
+  assign next_if_taken = round_robin(waiting_taken, pick_lane);
+  assign next_pick     = take ? next_if_taken : next_if_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_lane  <= 2'd0;
+      last_lane  <= 2'd3;
+    end else begin
+      pick_valid <= next_pick[2];
+      pick_lane  <= next_pick[1:0];
+      if (take) begin
+        last_lane <= pick_lane;
+      end
     end
   end
 
   // STAGE 1: PICK
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid  <= 1'b0;
-      s1_lane   <= 2'd0;
-      s1_data   <= 64'd0;
-      last_lane <= 2'd3;
+      s1_valid <= 1'b0;
+      s1_lane  <= 2'd0;
+      s1_data  <= 64'd0;
     end else if (advance1) begin
-      s1_valid <= skid_pop != 4'd0;
-      if (skid_pop != 4'd0) begin
-        s1_lane   <= pick_lane;
-        s1_data   <= skid_head[pick_lane];
-        last_lane <= pick_lane;
+      s1_valid <= take;
+      if (take) begin
+        s1_lane <= pick_lane;
+        s1_data <= skid_head[pick_lane];
       end
     end
   end

@@ -6,7 +6,8 @@ module evt_skid (
   input  logic [63:0] push_data,
   input  logic        pop,
   output logic [63:0] head,
-  output logic        empty
+  output logic        empty,
+  output logic        several          // two records or more
 );
 
   logic [3:0][63:0] entry;
@@ -38,7 +39,8 @@ module evt_skid (
     end
   end
 
-  assign head  = entry[read_ptr];
-  assign empty = count == 3'd0;
+  assign head    = entry[read_ptr];
+  assign empty   = count == 3'd0;
+  assign several = count > 3'd1;
 
 endmodule
