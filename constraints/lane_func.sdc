@@ -28,6 +28,11 @@ set_false_path -hold -from [get_clocks clk_core] -through $scan_data -to [get_cl
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk_adc] -through $scan_data -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_adc] -through $scan_data -to [get_clocks clk_core]
 
+# The chain enters the lane at an ADC-domain flop, which makes scan_in a third hop. Its input delay already spends
+# 3.5 ns after the core clock's mean arrival, which the bound does not count as latency, so the hop from the port
+# gets 5.0 ns beyond that budget and the core insertion.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in] -through $scan_data -to [get_clocks clk_adc]
+
 # The timer does not stop clk_core at the capture clock mux from its select alone, so the test input is cut there.
 set_disable_timing -from A1 -to X [get_cells u_capture.u_adc_clk_mux.u_mux]
 

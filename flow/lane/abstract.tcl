@@ -12,7 +12,7 @@ proc um { value } {
 # ANTENNA AREAS
 # OpenROAD's abstract carries no antenna values, so the chip's antenna check would not see the lane's gates behind
 # a pin. Each pin gets the gate and diffusion areas of the cell pins on its net, from the cells' LEF views, where a
-# pin that lists several layers has one area.
+# pin that lists several layers has one area. The areas stand on the pin's own layer, where the chip joins it.
 set lef_files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]
 foreach macro {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   lappend lef_files $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$macro.lef
@@ -79,9 +79,11 @@ foreach name [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName 
   set bterm [$block findBTerm $name]
   set kind [$bterm getSigType]
   set shapes {}
+  set pin_layer ""
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
+      set pin_layer [$layer getName]
       set spacing [$layer getSpacing]
       lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       dict lappend pockets [$layer getName] [list [expr { [$box xMin] - $spacing }] [expr { [$box yMin] - $spacing }] \
@@ -103,10 +105,10 @@ foreach name [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName 
       }
     }
     if { $diff > 0 } {
-      lappend lines [format "    ANTENNADIFFAREA %.4f LAYER Metal1 ;" $diff]
+      lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff $pin_layer]
     }
     if { $gate > 0 } {
-      lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f LAYER Metal1 ;" $gate]
+      lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate $pin_layer]
     }
   }
   foreach shape [lsort -index 0 $shapes] {

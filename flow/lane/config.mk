@@ -59,5 +59,6 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03
+
+# Stages from the clock tree on read their settings from layout.mk, which only their stamps hash.
+include $(LANE_FLOW)/layout.mk

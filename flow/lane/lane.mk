@@ -18,9 +18,14 @@ LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_synth.odb constraints/lane_func.sdc f
 LANE_GLOBAL_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/lane/check_placed.tcl \
   constraints/lane_func.sdc constraints/lane_shift.sdc $(LANE_HOOKS)
 LANE_PLACE_INPUTS := $(LANE_RESULTS)/3_3_place_gp.odb constraints/lane_func.sdc scripts/check_floorplan.tcl $(LANE_HOOKS)
+LANE_LAYOUT_HOOKS := flow/lane/layout.mk
+LANE_CTS_INPUTS := $(LANE_BUILD)/placed.odb constraints/lane_func.sdc flow/lane/cts.tcl scripts/lane_clock_report.tcl \
+  $(LANE_LAYOUT_HOOKS)
+LANE_GRT_INPUTS := $(LANE_BUILD)/cts.odb flow/lane/antenna_diodes.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
+LANE_ROUTE_INPUTS := $(LANE_BUILD)/grt.odb flow/lane/fill.tcl $(LANE_LAYOUT_HOOKS)
+LANE_FINAL_INPUTS := $(LANE_BUILD)/routed.odb scripts/lane_clock_report.tcl $(LANE_LAYOUT_HOOKS)
 LANE_VIEWS := $(LANE_BUILD)/views
-LANE_VIEW_SOURCE := $(LANE_BUILD)/placed.odb
-LANE_VIEWS_INPUTS := $(LANE_VIEW_SOURCE) constraints/lane_func.sdc flow/lane/views.tcl flow/lane/abstract.tcl
+LANE_VIEWS_INPUTS := $(LANE_BUILD)/final.odb constraints/lane_func.sdc flow/lane/views.tcl flow/lane/abstract.tcl
 
 # Hash of the named files and the RTL folder, rewritten only when it differs from the last one.
 define lane_hash
@@ -29,7 +34,8 @@ define lane_hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views lane-ci lane-check-floorplan lane-clean FORCE
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route lane-final lane-views lane-ci \
+  lane-check-floorplan lane-clean FORCE
 
 # SYNTHESIS
 $(LANE_STAMPS)/synth.hash: FORCE
@@ -85,18 +91,76 @@ $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.hash
 
 lane-place: $(LANE_STAMPS)/place.done
 
+# CLOCK TREE
+# The clock tree starts from the repaired placement, not from the flow's own copy before repair.
+$(LANE_STAMPS)/cts.hash: $(LANE_STAMPS)/place.done FORCE
+	$(call lane_hash,$(LANE_CTS_INPUTS))
+
+$(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.hash
+	cp $(LANE_BUILD)/placed.odb $(LANE_RESULTS)/3_place.odb
+	$(LANE_ORFS) do-4_1_cts do-4_cts
+	cp $(LANE_RESULTS)/4_cts.odb $(LANE_BUILD)/cts.odb
+	cp $(LANE_RESULTS)/4_cts.sdc $(LANE_BUILD)/cts.sdc
+	for corner in slow fast; do \
+	  LANE_DB=$(LANE_BUILD)/cts.odb LANE_CORNER=$$corner $(LANE_OPENROAD) -log $(LANE_BUILD)/clock_cts_$$corner.log \
+	    scripts/lane_clock_report.tcl || exit 1; \
+	done
+	touch $@
+
+lane-cts: $(LANE_STAMPS)/cts.done
+
+# GLOBAL ROUTING
+$(LANE_STAMPS)/grt.hash: $(LANE_STAMPS)/cts.done FORCE
+	$(call lane_hash,$(LANE_GRT_INPUTS))
+
+$(LANE_STAMPS)/grt.done: $(LANE_STAMPS)/grt.hash
+	$(LANE_ORFS) do-5_1_grt
+	cp $(LANE_RESULTS)/5_1_grt.odb $(LANE_BUILD)/grt.odb
+	touch $@
+
+lane-grt: $(LANE_STAMPS)/grt.done
+
+# DETAILED ROUTING
+# Global routing stops with an error while any overflow remains, so detailed routing starts only from a clean one.
+$(LANE_STAMPS)/route.hash: $(LANE_STAMPS)/grt.done FORCE
+	$(call lane_hash,$(LANE_ROUTE_INPUTS))
+
+$(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.hash
+	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(LANE_RESULTS)/5_route.odb $(LANE_BUILD)/routed.odb
+	touch $@
+
+lane-route: $(LANE_STAMPS)/route.done
+
+# FINAL DATABASE AND GDS
+$(LANE_STAMPS)/final.hash: $(LANE_STAMPS)/route.done FORCE
+	$(call lane_hash,$(LANE_FINAL_INPUTS))
+
+$(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.hash
+	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final.odb
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_BUILD)/final.spef
+	for corner in slow fast; do \
+	  LANE_DB=$(LANE_BUILD)/final.odb LANE_CORNER=$$corner LANE_SPEF=$(LANE_BUILD)/final.spef $(LANE_OPENROAD) \
+	    -log $(LANE_BUILD)/clock_final_$$corner.log scripts/lane_clock_report.tcl || exit 1; \
+	done
+	touch $@
+
+lane-final: $(LANE_STAMPS)/final.done
+
 # VIEWS
 # The chip flow takes the views as soon as the LEF exists, so the LEF is written last.
-$(LANE_STAMPS)/views.hash: $(LANE_STAMPS)/place.done FORCE
+$(LANE_STAMPS)/views.hash: $(LANE_STAMPS)/final.done FORCE
 	$(call lane_hash,$(LANE_VIEWS_INPUTS))
 
 $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.hash
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typ fast; do \
-	  LANE_DB=$(LANE_VIEW_SOURCE) LANE_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) \
+	  LANE_DB=$(LANE_BUILD)/final.odb LANE_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) LANE_ROUTED=1 \
 	    $(LANE_OPENROAD) -log $(LANE_VIEWS)/views_$$corner.log flow/lane/views.tcl || exit 1; \
 	done
-	LANE_DB=$(LANE_VIEW_SOURCE) LANE_LEF=$(LANE_VIEWS)/dpp_lane.lef.new $(LANE_OPENROAD) -log $(LANE_VIEWS)/abstract.log \
+	LANE_DB=$(LANE_BUILD)/final.odb LANE_LEF=$(LANE_VIEWS)/dpp_lane.lef.new $(LANE_OPENROAD) -log $(LANE_VIEWS)/abstract.log \
 	  flow/lane/abstract.tcl
 	mv -f $(LANE_VIEWS)/dpp_lane.lef.new $(LANE_VIEWS)/dpp_lane.lef
 	touch $@

@@ -1,0 +1,50 @@
+# CONSTRAINTS WITH THE TREE
+# Port budgets count from the tree's mean arrival, so the SDC is read again once the tree stands. The scan enable
+# is left free in the flow, so that repair also sees the shift paths.
+set ::clock_tree_built 1
+source $::env(LANE_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ADC CLOCK INSERTION
+# The lane's share of the adc_clk insertion is reached with delay cells between the port and the clock mux, so
+# that the shift clock through the mux is not delayed. Cells are added until the registers' mean late arrival at
+# the slow corner lies within half a cell of the target. Falling-edge registers count from the falling edge.
+proc adc_insertion {} {
+  set half_period [expr { [get_property [get_clocks clk_adc] period] / 2.0 }]
+  set times {}
+  foreach pin [all_registers -rise_clock clk_adc -edge_triggered -clock_pins] {
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  foreach pin [all_registers -fall_clock clk_adc -edge_triggered -clock_pins] {
+    lappend times [expr { [get_property $pin arrival_max_rise] - $half_period }]
+  }
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+
+set mux_input [get_pins u_capture.u_adc_clk_mux.u_mux/A0]
+lassign [[[ord::get_db_block] findInst u_capture.u_adc_clk_mux.u_mux] getLocation] mux_x mux_y
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set target $::env(LANE_ADC_INSERTION)
+set count 0
+while { 1 } {
+  set insertion [adc_insertion]
+  set missing [expr { $target - $insertion }]
+  if { $missing > 0.45 } {
+    set cell sg13g2_dlygate4sd3_1
+  } elseif { $missing > 0.15 } {
+    set cell sg13g2_dlygate4sd1_1
+  } else {
+    break
+  }
+  insert_buffer -buffer_cell $cell -load_pins $mux_input -buffer_name adc_clk_delay_$count -net_name adc_clk_delay \
+    -location [list [expr { double($mux_x) / $dbu - 5.0 * ($count + 1) }] [expr { double($mux_y) / $dbu }]]
+  estimate_parasitics -placement
+  incr count
+}
+utl::info FLW 906 [format "adc_clk: %d delay cells, mean late insertion %.3f ns at the slow corner." $count $insertion]
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose

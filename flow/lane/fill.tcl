@@ -1,0 +1,3 @@
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement

@@ -1,0 +1,22 @@
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the clock tree too, so leaves take at most 8 sinks.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_FLOW)/cts.tcl
+export LANE_SDC = $(LANE_REPO)/constraints/lane_func.sdc
+# Mean late arrival of adc_clk at its registers from the port, slow corner, in ns
+export LANE_ADC_INSERTION = 2.6
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/antenna_diodes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTING
+# Fill goes in before detailed routing, without decaps, which break Metal1 spacing on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(LANE_FLOW)/fill.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
