@@ -841,7 +841,7 @@ module lane_tb;
     template_load(template_negative, 0, 255);
     cfg_write(9'h000, ctrl_word(1, 0, 4));
 
-    // trigger off while a fit runs, a template word in the very next cycle: dropped, the fit unchanged
+    // trigger off during a fit, then a template word in the next cycle
     wait_sample(first + 700 * 30 + 200);
     fitting = window_at(first + 700 * 30);
     if (fitting == null)
@@ -1175,7 +1175,7 @@ module lane_tb;
       fail($sformatf("flags not exercised: saturated %0d, clamped %0d, negative %0d", sat_seen, clamp_seen, negative_seen));
     check_status("flags", 0, 0, 1);
 
-    // pairs with RESID_THR one below and at the residual: refit, then none, in turn
+    // pairs with RESID_THR one below and at the residual in turn
     cfg_write(9'h000, ctrl_word(0, 0, 4));
     template_load(template_normal, 0, 255);
     cfg_write(9'h004, 32'd16);
@@ -1212,8 +1212,8 @@ module lane_tb;
     for (int w = 0; w < 8; w++)
       double_at(overlap + 600 * w, 700.0 + 60 * w, 2 + w % 5, 500.0 + 90 * w);
 
-    // pulse B, 10 samples after window A ends, finds 10 fresh samples of 40 and is lost; the level
-    // steps up by 150 while the baseline is frozen for B, so the first free sample triggers C
+    // Pulse B comes 10 samples after window A ends and finds 10 fresh samples of 40, so it is lost.
+    // The level steps up by 150 while the baseline is frozen for B, so the first free sample triggers C.
     stale = overlap + 600 * 8 + 400;
     pulse_at(stale, 800.0);
     pulse_at(stale + 226, 700.0);
@@ -1246,7 +1246,7 @@ module lane_tb;
     drain(1500);
     check_status("registers", 0, 0, 1);
 
-    // pairs 2 to 6 samples apart, with the second-peak search starting 1 and 3 samples after the trigger
+    // pairs 2 to 6 samples apart, second-peak search from 1 and then 3 samples after the trigger
     cfg_write(9'h001, 32'd100);
     cfg_write(9'h002, 32'd16);
     cfg_write(9'h004, 32'd16);
