@@ -101,7 +101,17 @@ module hist_dump (
     end
   end
 
+  // CHUNK WORD
+  // The selected word is registered to take the 512-bit select off the path into ro_d. The formatter
+  // moves word_select once per clk_ro period and loads the word three cycles later.
   assign bin_count = chunk[word_select[4:1]];
-  assign word      = word_select[0] ? bin_count[15:0] : bin_count[31:16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= 16'd0;
+    end else begin
+      word <= word_select[0] ? bin_count[15:0] : bin_count[31:16];
+    end
+  end
 
 endmodule

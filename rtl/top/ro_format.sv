@@ -45,6 +45,7 @@ module ro_format (
   logic [79:0] body;              // words after the header, first in the top bits
   logic [2:0]  body_left;
   logic [4:0]  chunk_word;
+  logic        chunk_last;        // chunk_word is the chunk's last word
 
   logic        chunk_ready;
   logic [5:0]  chunk_index;
@@ -86,8 +87,20 @@ module ro_format (
   assign start_top    = ro_enable && !busy && !start_chunk && top_pending;
   assign start_record = ro_enable && !busy && !start_chunk && !top_pending && rec_valid;
 
-  assign rec_take   = start_record;
-  assign chunk_sent = ro_enable && busy && sending_chunk && chunk_word == 5'd31;
+  assign rec_take = start_record;
+
+  // LAST CHUNK WORD
+  // The sequence registers move only with ro_enable, so the flag is ready in the cycle after them and
+  // chunk_sent reaches the dump sequencer from two flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_last <= 1'b0;
+    end else begin
+      chunk_last <= busy && sending_chunk && chunk_word == 5'd31;
+    end
+  end
+
+  assign chunk_sent = ro_enable && chunk_last;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -129,7 +142,7 @@ module ro_format (
       if (busy && sending_chunk) begin
         ro_d       <= chunk_data;
         chunk_word <= chunk_word + 5'd1;
-        if (chunk_word == 5'd31) begin
+        if (chunk_last) begin
           busy          <= 1'b0;
           sending_chunk <= 1'b0;
         end
