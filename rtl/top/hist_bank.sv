@@ -112,9 +112,18 @@ module hist_bank (
   // Both older operations on the bin are still in flight when this one read the SRAM: the last one
   // wrote after the read, the one before wrote on the read's own edge. Every candidate is incremented
   // straight from its flop and the forward select comes last, which keeps the carry chain off the select.
+  // The carries come from a prefix AND in five levels instead of a ripple through 32 bits.
   function automatic logic [31:0] add_one(input logic [31:0] value, input logic enable);
-    if (enable && value != 32'hFFFF_FFFF) begin
-      return value + 32'd1;
+    logic [31:0] ones;          // bits 0 to i of value are all one
+    ones = value;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        ones[i] = ones[i] && ones[i - span];
+      end
+    end
+
+    if (enable && !ones[31]) begin
+      return value ^ {ones[30:0], 1'b1};
     end
     return value;
   endfunction
