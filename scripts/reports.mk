@@ -1,0 +1,24 @@
+.PHONY: gray-report clock-report flat-timing
+
+# INPUTS
+# The placed databases with estimated wiring until the routed ones exist. A routed run names the final databases and
+# one SPEF per corner, for example REPORT_LANE_DB=build/lane/final.odb REPORT_LANE_SPEF_slow=build/lane/views/dpp_lane_slow.spef
+REPORT_DIR := build/reports
+REPORT_LANE_DB ?= build/lane/placed.odb
+REPORT_CHIP_DB ?= build/chip/place.odb
+REPORT_CORNERS := slow fast
+REPORT_OPENROAD := openroad -exit -no_init -threads 2
+
+spef_for = $(if $(REPORT_$(1)_SPEF_$(2)),$(1)_SPEF=$(REPORT_$(1)_SPEF_$(2)))
+
+# Each corner runs in its own session, also after another corner failed, and the target fails if any did.
+
+# GRAY POINTER BUSES
+gray-report:
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	$(foreach corner,$(REPORT_CORNERS), \
+	  LANE_DB=$(REPORT_LANE_DB) CHIP_DB=$(REPORT_CHIP_DB) CORNER=$(corner) $(call spef_for,LANE,$(corner)) \
+	    $(REPORT_OPENROAD) -log $(REPORT_DIR)/gray_$(corner).rpt scripts/report_gray.tcl > /dev/null || status=$$?; \
+	  tail -n 1 $(REPORT_DIR)/gray_$(corner).rpt;) \
+	exit $$status
