@@ -771,7 +771,10 @@ module chip_tb;
     longint reset_at;
     longint frame;
     real    frame_time;
+    real    next_frame_time;
     longint set_edge;
+    longint clear_edge;
+    int     held;
     longint t0_edge_now;
     int     resyncs_before;
     int     errors_before;
@@ -808,26 +811,38 @@ module chip_tb;
     if (top_status[3] <= resyncs_before)
       fail("no resync after the ADC reset ended");
 
-    // Short hold between two frame groups: the first slot without a lane 1 credit and the end of
-    // the hold give one deskew error and one resync each, and lanes 0, 2 and 3 find no frame
-    // before the hold ends, so the watchdog stays quiet. Strobes of the running lanes are in
-    // flight at the second resync, and any stale credit would show as a further deskew error.
+    // Short hold of the earliest lane from just after one frame group to the next. Its start gives
+    // a slot without a credit of that lane, one deskew error and a resync. Its end gives the
+    // second, timed so that the latest lane's frame strobe is in flight at the resync, and before
+    // any lane reaches 8 credits. Counted as a credit, that strobe would let the slot origin come
+    // before the latest lane's frame, and a further deskew error would follow.
     wait_quiet(50);
     request_status();
     errors_before = top_status[2];
     resyncs_before = top_status[3];
+    held = 0;
+    for (int j = 1; j < 4; j++)
+      if (lane_start[j] < lane_start[held])
+        held = j;
     frame = stream[0].frame_phase + 64 * ((adc_next[0] + 200 - stream[0].frame_phase) / 64);
     frame_time = -1.0;
     for (int j = 0; j < 4; j++)
       if (lane_start[j] + lane_cycle() * (frame + 1) > frame_time)
         frame_time = lane_start[j] + lane_cycle() * (frame + 1);
-    set_edge = ro_edges + longint'($floor((frame_time + 20.0 * period - ro_rise_time[ro_edges]) / (4.0 * period)));
+    next_frame_time = -1.0;
+    for (int j = 0; j < 4; j++)
+      if (j != held && lane_start[j] + lane_cycle() * (frame + 65) > next_frame_time)
+        next_frame_time = lane_start[j] + lane_cycle() * (frame + 65);
     @(posedge ro_clk);
     #0.1;
+    set_edge = ro_edges + longint'($floor((frame_time + 20.0 * period - ro_rise_time[ro_edges]) / (4.0 * period)));
+    clear_edge = ro_edges + longint'($floor((next_frame_time - 10.0 * period - ro_rise_time[ro_edges]) / (4.0 * period)));
     repeat (set_edge - ro_edges - 13)
       cmd_queue.push_back(5'd0);
-    send_register(4'h1, 4'h0, 32'h43);
-    send_register(4'h1, 4'h0, 32'h41);
+    send_register(4'(held), 4'h0, 32'h43);
+    repeat (clear_edge - set_edge - 14)
+      cmd_queue.push_back(5'd0);
+    send_register(4'(held), 4'h0, 32'h41);
     drain_commands();
     wait_ns(3000.0);
 

@@ -58,6 +58,7 @@ module latency_tb;
   localparam int FRAME_REPEAT = 320;             // frames at one slot position and one pin phase
   localparam int PHASES = 25;
   localparam int RESYNCS = 2;
+  localparam int SLOTS [5] = '{0, 3, 6, 8, 11};
 
   real period = 7.142857;
   int  seed = 1;
@@ -248,6 +249,21 @@ module latency_tb;
   int          other_min [PHASES];
   int          other_max [PHASES];
   int          frames_now = 0;                 // origin-position frames since the last origin
+  longint      first_release = -1;             // first release since the last origin
+  logic [13:0] release_slots = 0;              // release cycles less the first, modulo 14
+
+  // releases since the last origin all fall on one placement of the slot pattern
+  function automatic bit on_slot_pattern(logic [13:0] seen);
+    logic [13:0] pattern;
+    for (int k = 0; k < 14; k++) begin
+      pattern = 0;
+      foreach (SLOTS[n])
+        pattern[(SLOTS[n] + k) % 14] = 1'b1;
+      if ((seen & ~pattern) == 0)
+        return 1;
+    end
+    return 0;
+  endfunction
 
   function automatic longint first_change_after(int j, real t);
     foreach (stage_edges[j][n])
@@ -279,8 +295,14 @@ module latency_tb;
     if (measuring) begin
       if (release_at != 4'b0000 && release_at != 4'b1111)
         fail("d", $sformatf("release reaches the lanes as %04b", release_at));
-      if (release_at == 4'b1111)
+      if (release_at == 4'b1111) begin
         releases++;
+        if (first_release < 0)
+          first_release = m;
+        release_slots[(m - first_release) % 14] = 1'b1;
+        if (!on_slot_pattern(release_slots))
+          fail("d", $sformatf("releases at %014b of the 14-cycle pattern, off the slot offsets", release_slots));
+      end
       if (window_write != 4'b0000 && window_write != 4'b1111)
         fail("d", $sformatf("window SRAM writes in the lanes as %04b", window_write));
 
@@ -288,6 +310,8 @@ module latency_tb;
         if (resync_at_lane != 4'b1111)
           fail("d", $sformatf("resync reaches the lanes as %04b", resync_at_lane));
         resyncs_seen++;
+        first_release = -1;
+        release_slots = 0;
         origin_frame = -1;
         frames_now = 0;
       end
@@ -416,6 +440,8 @@ module latency_tb;
         adc_running[j] = 1;
       wait_until($realtime + 33.3);
       origin_frame = -1;
+      first_release = -1;
+      release_slots = 0;
       frames_now = 0;
       resyncs_seen = 0;
       resyncs_requested = 0;
@@ -468,7 +494,7 @@ module latency_tb;
     any_max = (edges_max > any_max) ? edges_max : any_max;
     $display("FIGURE latency_edges %0d %0d", edges_min, edges_max);
     $display("FIGURE latency_edges_any_slot %0d %0d", any_min, any_max);
-    $display("checks: at most %0d edges, one value per phase over frames and resyncs, %0d edges from e1 in every phase, %0d releases in one cycle on all lanes",
+    $display("checks: at most %0d edges, one value per phase over frames and resyncs, %0d edges from e1 in every phase, %0d releases in one cycle on all lanes and on the slot pattern",
              MAX_EDGES, E1_TO_WRITE, releases);
 
     // STRICT READING
