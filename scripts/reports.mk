@@ -22,3 +22,24 @@ gray-report:
 	    $(REPORT_OPENROAD) -log $(REPORT_DIR)/gray_$(corner).rpt scripts/report_gray.tcl > /dev/null || status=$$?; \
 	  tail -n 1 $(REPORT_DIR)/gray_$(corner).rpt;) \
 	exit $$status
+
+# CLOCK SKEW AND INSERTION
+# The lane session writes its own insertion, and the chip session adds it to each copy's port arrival.
+REPORT_LANE_VIEWS ?= build/lane/views
+
+clock-report:
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	$(foreach corner,$(REPORT_CORNERS), \
+	  rm -f $(REPORT_DIR)/lane_insertion_$(corner).txt $(REPORT_DIR)/clocks_$(corner).rpt; \
+	  LANE_DB=$(REPORT_LANE_DB) CORNER=$(corner) LANE_INSERTION=$(REPORT_DIR)/lane_insertion_$(corner).txt \
+	    $(call spef_for,LANE,$(corner)) \
+	    $(REPORT_OPENROAD) -log $(REPORT_DIR)/clocks_lane_$(corner).rpt scripts/report_clocks.tcl > /dev/null || status=$$?; \
+	  tail -n 1 $(REPORT_DIR)/clocks_lane_$(corner).rpt; \
+	  if [ -f $(REPORT_DIR)/lane_insertion_$(corner).txt ]; then \
+	    CHIP_DB=$(REPORT_CHIP_DB) CORNER=$(corner) LANE_INSERTION=$(REPORT_DIR)/lane_insertion_$(corner).txt \
+	      LANE_VIEWS=$(REPORT_LANE_VIEWS) $(call spef_for,CHIP,$(corner)) \
+	      $(REPORT_OPENROAD) -log $(REPORT_DIR)/clocks_$(corner).rpt scripts/report_clocks.tcl > /dev/null || status=$$?; \
+	    tail -n 1 $(REPORT_DIR)/clocks_$(corner).rpt; \
+	  fi;) \
+	exit $$status
