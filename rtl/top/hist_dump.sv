@@ -26,6 +26,8 @@ module hist_dump (
   logic [4:0]        received;
   logic [2:0]        returns;
   logic [15:0][31:0] chunk;
+  logic [15:0]       bin_select;    // one-hot bin of word_select
+  logic              half_select;
   logic [31:0]       bin_count;
 
   // READ REQUESTS
@@ -102,15 +104,31 @@ module hist_dump (
   end
 
   // CHUNK WORD
-  // The selected word is registered to take the 512-bit select off the path into ro_d. The formatter
-  // moves word_select once per clk_ro period and loads the word three cycles later.
-  assign bin_count = chunk[word_select[4:1]];
+  // word_select is decoded into a one-hot register first, so that each select flop drives 32 bits of
+  // the chunk instead of 512. The formatter moves word_select once per clk_ro period and loads the word
+  // four core cycles later, which leaves room for both registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_select  <= 16'd0;
+      half_select <= 1'b0;
+    end else begin
+      bin_select  <= 16'd1 << word_select[4:1];
+      half_select <= word_select[0];
+    end
+  end
+
+  always_comb begin
+    bin_count = 32'd0;
+    for (int b = 0; b < 16; b++) begin
+      bin_count = bin_count | (chunk[b] & {32{bin_select[b]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= 16'd0;
     end else begin
-      word <= word_select[0] ? bin_count[15:0] : bin_count[31:16];
+      word <= half_select ? bin_count[15:0] : bin_count[31:16];
     end
   end
 
