@@ -136,10 +136,11 @@ module dsk_control (
         ignore_count <= ignore_count - 4'd1;
       end
 
+      // without a resync release_go equals release_now, so the late resync decision stays off the credit update
       for (int k = 0; k < 4; k++) begin
-        if (stb_seen[k] && !release_go && credit[k] != 4'hF) begin
+        if (stb_seen[k] && !release_now && credit[k] != 4'hF) begin
           credit[k] <= credit[k] + 4'd1;
-        end else if (!stb_seen[k] && release_go && credit[k] != 4'd0) begin
+        end else if (!stb_seen[k] && release_now && credit[k] != 4'd0) begin
           credit[k] <= credit[k] - 4'd1;
         end
       end
