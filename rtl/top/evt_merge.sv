@@ -42,8 +42,9 @@ module evt_merge (
   logic [3:0]        skid_pop;
 
   logic [1:0]        last_lane;
-  logic              pick_valid;
+  logic [3:0]        pick;             // one-hot copy of pick_lane, 0 for no pick
   logic [1:0]        pick_lane;
+  logic [63:0]       pick_data;
   logic              take;
   logic [3:0]        waiting_held;
   logic [3:0]        waiting_taken;
@@ -116,7 +117,8 @@ module evt_merge (
 
   // READY LOOP
   // Ready is raised only while the buffer and the input register are empty. The loop through the
-  // lane is three registers deep, so at most four records follow, and the buffer holds four.
+  // lane is three registers deep, so at most four records follow, and the buffer holds four. The bound
+  // counts no pops, so it does not depend on when the pick takes a record.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_evt_ready <= 4'd0;
@@ -130,14 +132,8 @@ module evt_merge (
   assign advance2 = !s2_valid || advance3;
   assign advance1 = !s1_valid || advance2;
 
-  assign take = advance1 && hist_ready && pick_valid;
-
-  always_comb begin
-    skid_pop = 4'd0;
-    if (take) begin
-      skid_pop[pick_lane] = 1'b1;
-    end
-  end
+  assign take     = advance1 && hist_ready && pick != 4'd0;
+  assign skid_pop = take ? pick : 4'd0;
 
   // ROUND ROBIN
   // The pick is a register, so the select of the four skid heads starts from flops. It is formed one
@@ -173,12 +169,12 @@ module evt_merge (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
-      pick_lane  <= 2'd0;
-      last_lane  <= 2'd3;
+      pick      <= 4'd0;
+      pick_lane <= 2'd0;
+      last_lane <= 2'd3;
     end else begin
-      pick_valid <= next_pick[2];
-      pick_lane  <= next_pick[1:0];
+      pick      <= next_pick[2] ? 4'd1 << next_pick[1:0] : 4'd0;
+      pick_lane <= next_pick[1:0];
       if (take) begin
         last_lane <= pick_lane;
       end
@@ -186,6 +182,13 @@ module evt_merge (
   end
 
   // STAGE 1: PICK
+  always_comb begin
+    pick_data = 64'd0;
+    for (int k = 0; k < 4; k++) begin
+      pick_data = pick_data | (skid_head[k] & {64{pick[k]}});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -195,7 +198,7 @@ module evt_merge (
       s1_valid <= take;
       if (take) begin
         s1_lane <= pick_lane;
-        s1_data <= skid_head[pick_lane];
+        s1_data <= pick_data;
       end
     end
   end
