@@ -37,6 +37,11 @@ create_clock -name clk_adc3 -period 20.0 [get_ports adc3_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_adc*]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_adc*]
 
+# PROPAGATED CLOCKS
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

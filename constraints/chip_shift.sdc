@@ -3,6 +3,10 @@ create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # Scan mode switches every clock multiplexer to clk_core and holds the reset
 # synchronizers inactive, and scan enable holds the flops in shift.
 set_case_analysis 1 [get_ports scan_mode]

@@ -20,12 +20,20 @@ CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LAN
   $(addprefix $(CHIP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk \
   $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl check_place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
+CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) \
+  $(addprefix $(CHIP_FLOW)/,layout.mk clock_trunk.tcl cts.tcl clock_report.tcl report_timing.tcl)
+CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/antenna_cells.tcl \
+  $(CHIP_ROOT)/flow/common/fastroute.tcl
+CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill.tcl
+CHIP_FINAL_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py \
+  $(CHIP_FLOW)/clock_report.tcl $(CHIP_FLOW)/report_timing.tcl $(CHIP_ROOT)/build/lane/final.gds
 
 CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CHIP_FLOW)/config.mk WORK_HOME=$(CHIP_BUILD)/orfs \
   LANE_VIEWS=$(CHIP_LANE_DIR) CHIP_TOP_RTL="$(CHIP_TOP_RTL)"
 
-.PHONY: chip-stub chip-synth chip-floorplan chip-place chip-place-report chip-early-place chip-picture chip-clean FORCE
+.PHONY: chip-stub chip-synth chip-floorplan chip-place chip-place-report chip-early-place chip-picture chip-cts chip-grt \
+  chip-route chip-final chip-signoff chip-clean FORCE
 
 chip-synth: $(CHIP_BUILD)/synth.v
 chip-floorplan: $(CHIP_BUILD)/floorplan.odb
@@ -43,6 +51,10 @@ $(CHIP_BUILD)/%.hash: FORCE
 $(CHIP_BUILD)/synth.hash: $(CHIP_LANE_VIEWS)
 $(CHIP_BUILD)/floorplan.hash: $(CHIP_BUILD)/synth.v
 $(CHIP_BUILD)/place.hash: $(CHIP_BUILD)/floorplan.odb
+$(CHIP_BUILD)/cts.hash: $(CHIP_BUILD)/place.odb
+$(CHIP_BUILD)/grt.hash: $(CHIP_BUILD)/cts.odb
+$(CHIP_BUILD)/route.hash: $(CHIP_BUILD)/grt.odb
+$(CHIP_BUILD)/final.hash: $(CHIP_BUILD)/routed.odb
 
 # LANE STAND-IN
 $(CHIP_BUILD)/lane_stub/dpp_lane.lef: $(CHIP_BUILD)/stub.hash
@@ -74,6 +86,64 @@ $(CHIP_BUILD)/place.odb: $(CHIP_BUILD)/place.hash
 	CHIP_DB=$(CHIP_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 -log $(CHIP_BUILD)/check_place.log \
 	  $(CHIP_FLOW)/check_place.tcl
 	cp $(CHIP_RESULTS)/3_place.odb $@
+
+# CLOCK TREE
+# Trunk and taps by script, the tree below the register taps by the tree
+# builder, then balancing and repair at both corners. Clock and timing
+# reports take one corner a session.
+CHIP_REPORT = CHIP_SDC=$(CHIP_ROOT)/constraints/chip_func.sdc LANE_VIEWS=$(CHIP_LANE_DIR) \
+  openroad -exit -no_init -threads 4
+
+$(CHIP_BUILD)/cts.odb: $(CHIP_BUILD)/cts.hash
+	cp $(CHIP_BUILD)/place.odb $(CHIP_RESULTS)/3_place.odb
+	$(CHIP_ORFS) do-4_1_cts do-4_cts
+	for corner in slow fast; do \
+	  CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_CORNER=$$corner $(CHIP_REPORT) -log $(CHIP_BUILD)/clock_cts_$$corner.rpt \
+	    $(CHIP_FLOW)/clock_report.tcl || exit 1; \
+	  CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_CORNER=$$corner $(CHIP_REPORT) -log $(CHIP_BUILD)/timing_cts_$$corner.rpt \
+	    $(CHIP_FLOW)/report_timing.tcl || exit 1; \
+	done
+	cp $(CHIP_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTING
+# Lane boundary diodes, global routing with repair, antenna repair
+$(CHIP_BUILD)/grt.odb: $(CHIP_BUILD)/grt.hash
+	$(CHIP_ORFS) do-5_1_grt
+	cp $(CHIP_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTING
+# Global routing stops on any overflow, so this starts only from a clean one.
+$(CHIP_BUILD)/routed.odb: $(CHIP_BUILD)/route.hash
+	$(CHIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(CHIP_RESULTS)/5_route.odb $@
+
+# FINAL DATABASE AND GDS
+# The flow's GDS, then the kit's seal ring and a tiled fill in its top cell.
+# sealring.py draws its width upright, so it takes the die's height there.
+CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/final.hash
+	$(CHIP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(CHIP_RESULTS)/6_final.def); \
+	$(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd input=$(CHIP_RESULTS)/6_final.gds -rd output=$(CHIP_BUILD)/sealed.gds -rd width=$${die#* } -rd height=$${die% *}
+	$(CHIP_KLAYOUT) -r $(CHIP_FLOW)/fill_gds.py -rd input=$(CHIP_BUILD)/sealed.gds -rd output=$(CHIP_BUILD)/final.gds \
+	  | tee $(CHIP_BUILD)/fill.log
+	cp $(CHIP_RESULTS)/6_final.odb $@
+	for corner in slow fast; do \
+	  CHIP_DB=$@ CHIP_SPEF=$(CHIP_RESULTS)/6_final.spef CHIP_CORNER=$$corner $(CHIP_REPORT) \
+	    -log $(CHIP_BUILD)/clock_final_$$corner.rpt $(CHIP_FLOW)/clock_report.tcl || exit 1; \
+	  CHIP_DB=$@ CHIP_SPEF=$(CHIP_RESULTS)/6_final.spef CHIP_CORNER=$$corner $(CHIP_REPORT) \
+	    -log $(CHIP_BUILD)/timing_final_$$corner.rpt $(CHIP_FLOW)/report_timing.tcl || exit 1; \
+	done
+
+chip-cts: $(CHIP_BUILD)/cts.odb
+chip-grt: $(CHIP_BUILD)/grt.odb
+chip-route: $(CHIP_BUILD)/routed.odb
+chip-final: $(CHIP_BUILD)/final.odb
+
+chip-signoff: $(CHIP_BUILD)/final.odb
+	cd $(CHIP_ROOT) && signoff run signoff/chip.toml -j 4 --out build/signoff/chip.full
 
 # PLACED DESIGN
 chip-place-report: $(CHIP_BUILD)/place.odb

@@ -74,3 +74,7 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
+
+# Stages from the clock tree on read their settings from layout.mk, which
+# only their stamps hash.
+include $(CHIP_FLOW)/layout.mk

@@ -1,0 +1,171 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SINKS
+# Everything on the pad's net: the lanes' clk_core ports, the SRAM clock
+# pins, and the top's registers with the test input of the clk_ro mux
+set pad_pin [[$block findInst u_pad_clk_core] findITerm p2c]
+set root [$pad_pin getNet]
+set lanes {}
+set srams {}
+set registers {}
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$inst eq [$pad_pin getInst]} {
+    continue
+  } elseif {$master eq "dpp_lane"} {
+    lappend lanes $iterm
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    dict lappend srams [$inst getName] $iterm
+  } else {
+    lappend registers [list [lindex [centre [$iterm getBBox]] 1] $iterm]
+  }
+}
+if {[llength $lanes] != 4 || [dict size $srams] != 4} {
+  utl::error CHIP 10 "clk_core reaches [llength $lanes] lanes and [dict size $srams] SRAMs, not 4 and 4"
+}
+
+set lane_right 0
+foreach iterm $lanes {
+  set lane_right [expr {max($lane_right, [[[$iterm getInst] getBBox] xMax])}]
+}
+set sram_left [$core xMax]
+foreach name [dict keys $srams] {
+  set sram_left [expr {min($sram_left, [[[$block findInst $name] getBBox] xMin])}]
+}
+
+# The tree builder moves the test input of the clk_ro mux like any sink, so
+# the mux is released from do-not-touch until the tree stands (cts.tcl).
+[sta::sta_to_db_inst [get_cells u_clk_rst/u_ro_clk_mux/u_mux]] setDoNotTouch 0
+
+# TAPS
+# One buffer beside each lane port and each SRAM's two clock pins, and one
+# for each eighth of the registers in height order at their centroid. Each
+# tap is {name master x y sinks}.
+set taps {}
+foreach iterm $lanes {
+  lassign [centre [$iterm getBBox]] x y
+  lappend taps [list clk_core_tap_[[$iterm getInst] getName] sg13g2_buf_4 [expr {$lane_right + 5 * $dbu}] $y \
+    [list $iterm]]
+}
+
+set bank 0
+foreach name [lsort [dict keys $srams]] {
+  set pins [dict get $srams $name]
+  set y 0
+  foreach iterm $pins {
+    incr y [lindex [centre [$iterm getBBox]] 1]
+  }
+  lappend taps [list clk_core_tap_hist$bank sg13g2_buf_4 [expr {$sram_left - 8 * $dbu}] [expr {$y / [llength $pins]}] $pins]
+  incr bank
+}
+
+set register_taps 8
+set registers [lsort -integer -index 0 $registers]
+set count [llength $registers]
+for {set group 0} {$group < $register_taps} {incr group} {
+  set members [lrange $registers [expr {$group * $count / $register_taps}] \
+    [expr {($group + 1) * $count / $register_taps - 1}]]
+  set sum_x 0
+  set sum_y 0
+  set sinks {}
+  foreach member $members {
+    lassign [centre [[lindex $member 1] getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend sinks [lindex $member 1]
+  }
+  lappend taps [list clk_core_tap_reg$group sg13g2_buf_8 [expr {$sum_x / [llength $members]}] \
+    [expr {$sum_y / [llength $members]}] $sinks]
+}
+
+# TRUNK
+# From the pad along the top column to the die's mid-height, with a buffer
+# every 250 um or less. The last one is the split.
+set spacing [expr {250 * $dbu}]
+set trunk_x [expr {($lane_right + $sram_left) / 2}]
+set trunk_top [expr {[$core yMax] - 20 * $dbu}]
+set trunk_stages [expr {int(ceil(double($trunk_top - $die_middle) / $spacing))}]
+set net $root
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+  set y [expr {$trunk_top - $stage * ($trunk_top - $die_middle) / $trunk_stages}]
+  set net [clock_buffer clk_core_trunk_$stage sg13g2_buf_16 $trunk_x $y $net]
+}
+set split $net
+
+# BRANCHES
+# North and south of the split, a spine buffer every 250 um or less up to
+# the farthest tap, and each tap driven from the spine buffer nearest to it.
+# The north spine stands 15 um east of the trunk that it runs beside.
+# The balancing after the tree finds each sink's tap in ::clock_sinks
+set ::clock_sinks {}
+set clock_nets {}
+foreach branch {north south} {
+  set sign [expr {$branch eq "north" ? 1 : -1}]
+  set branch_taps {}
+  set reach 0
+  foreach tap $taps {
+    set offset [expr {$sign * ([lindex $tap 3] - $die_middle)}]
+    if {$offset >= 0} {
+      lappend branch_taps $tap
+      set reach [expr {max($reach, $offset)}]
+    }
+  }
+  set x [expr {$branch eq "north" ? $trunk_x + 15 * $dbu : $trunk_x}]
+  set stages [expr {max(1, int(ceil(double($reach) / $spacing)))}]
+  set step [expr {$reach / $stages}]
+  set net $split
+  set spine {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set y [expr {$die_middle + $sign * $stage * $step}]
+    set net [clock_buffer clk_core_${branch}_$stage sg13g2_buf_16 $x $y $net]
+    lappend spine [list $y $net]
+  }
+
+  foreach tap $branch_taps {
+    lassign $tap name master x y sinks
+    set nearest ""
+    foreach node $spine {
+      if {$nearest eq "" || abs([lindex $node 0] - $y) < abs([lindex $nearest 0] - $y)} {
+        set nearest $node
+      }
+    }
+    set tap_net [clock_buffer $name $master $x $y [lindex $nearest 1]]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $tap_net
+      dict set ::clock_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
+    }
+    if {[string match clk_core_tap_reg* $name]} {
+      lappend clock_nets $name
+    }
+  }
+}
+global_connect
+
+# The tree builder works only below the register taps: with the trunk nets
+# in its list it would buffer the trunk again.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -clk_nets $clock_nets]
+
+utl::info CHIP 11 "clk_core trunk of [expr {$trunk_stages + 1}] buffers, [llength $taps] taps, [llength $registers] registers"

@@ -1,0 +1,87 @@
+[sta::sta_to_db_inst [get_cells u_clk_rst/u_ro_clk_mux/u_mux]] setDoNotTouch 1
+
+# CONSTRAINTS WITH THE TREE
+# The scan enable is left free, so that repair also sees the shift paths.
+set ::clock_tree_built 1
+source $::env(CHIP_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# LANE INSERTION
+# The lane's own clk_core insertion stands in its slow view as the late
+# clock tree path from the port.
+set view [open $::env(LANE_VIEWS)/dpp_lane_slow.lib]
+set text [read $view]
+close $view
+set start [string first {pin("clk_core")} $text]
+set at [string first max_clock_tree_path $text $start]
+set at [string first {values("} $text $at]
+if {$start < 0 || $at < 0 || [scan [string range $text [expr {$at + 8}] end] %f lane_insertion] != 1} {
+  utl::error CHIP 12 "no clk_core insertion in the lane's slow view"
+}
+
+# Mean late arrival at each tap's sinks, at the slow corner, with the lanes'
+# insertion added behind their ports
+proc tap_arrivals {lane_insertion} {
+  set sums {}
+  set counts {}
+  dict for {key tap} $::clock_sinks {
+    set arrival [get_property [sta::find_pin $key] arrival_max_rise]
+    if {[string match clk_core_tap_u_lane* $tap]} {
+      set arrival [expr {$arrival + $lane_insertion}]
+    }
+    if {![dict exists $sums $tap]} {
+      dict set sums $tap 0.0
+    }
+    dict set sums $tap [expr {[dict get $sums $tap] + $arrival}]
+    dict incr counts $tap
+  }
+  set means {}
+  dict for {tap sum} $sums {
+    dict set means $tap [expr {$sum / [dict get $counts $tap]}]
+  }
+  return $means
+}
+
+# BALANCE
+# Delay cells ahead of the early taps, until every tap lies within half a
+# small delay cell of the latest tap before balancing. At the slow corner
+# the small cell gives about 0.22 ns and the large one about 0.7 ns. The SRAM
+# clock pins are aimed 0.3 ns early to give their read-data flops room.
+set sram_lead 0.3
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set target 0.0
+dict for {tap arrival} [tap_arrivals $lane_insertion] {
+  set target [expr {max($target, $arrival)}]
+}
+for {set round 0} {$round < 10} {incr round} {
+  set added 0
+  dict for {tap arrival} [tap_arrivals $lane_insertion] {
+    set lead [expr {[string match clk_core_tap_hist* $tap] ? $sram_lead : 0.0}]
+    set missing [expr {$target - $lead - $arrival}]
+    if {$missing > 0.75} {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif {$missing > 0.12} {
+      set cell sg13g2_dlygate4sd1_1
+    } else {
+      continue
+    }
+    lassign [[$block findInst $tap] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] -buffer_name ${tap}_delay_$round \
+      -net_name ${tap}_delay -location [list [expr {double($x) / $dbu - 4.0 * ($round + 1)}] [expr {double($y) / $dbu}]]
+    incr added
+  }
+  estimate_parasitics -placement
+  if {$added == 0} {
+    break
+  }
+}
+dict for {tap arrival} [tap_arrivals $lane_insertion] {
+  utl::info CHIP 13 [format "%-28s mean late arrival %.3f ns" $tap $arrival]
+}
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,23 @@
+# CLOCK TREE
+# The trunk and taps are placed by clock_trunk.tcl, which also gives the tree
+# builder its list of tap nets. The kit's fanout limit of 8 binds the clock
+# tree too.
+export PRE_CTS_TCL = $(CHIP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL = $(CHIP_FLOW)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CHIP_SDC = $(CHIP_ROOT)/constraints/chip_func.sdc
+export LANE_VIEWS
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna_cells.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(CHIP_FLOW)/fill.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# GDS
+export ADDITIONAL_GDS += $(CHIP_ROOT)/build/lane/final.gds
