@@ -2,7 +2,6 @@
   "top": "dpp_lane",
   "files": [
     "rtl/common/clk_buf.sv",
-    "rtl/common/clk_gate.sv",
     "rtl/common/clk_mux.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",

@@ -223,9 +223,10 @@ The ADC domains meet the core only in the elastic buffers. Their Gray pointers a
 The ``func`` mode holds ``scan_mode`` and ``scan_en`` at 0. In ``shift`` both are 1 and the chip runs from ``clk_core`` at 25 MHz:
 
 - every clock multiplexer (``u_capture/u_adc_clk_mux`` in each lane and ``u_clk_rst/u_ro_clk_mux``) selects ``clk_core``;
-- every clock gate is an integrated gating cell with ``scan_en`` on its test enable, so gated registers shift;
 - the reset synchronizers hold their outputs inactive;
 - every flop is a scan flop, chains 0 to 3 run through lanes 0 to 3 and chain 4 through the top, and no chain ends on a synchronizer's first stage.
+
+The design has no clock gates yet. Gating the fitter and the skid buffers while they are idle is the first power measure we would add, with integrated gating cells (``sg13g2_slgcp_1``) whose test enable is ``scan_en`` so that gated registers shift.
 
 Resets
 ------
