@@ -6,6 +6,7 @@
 REPORT_DIR := build/reports
 REPORT_LANE_DB ?= build/lane/placed.odb
 REPORT_CHIP_DB ?= build/chip/place.odb
+REPORT_LANE_VIEWS ?= build/lane/views
 REPORT_CORNERS := slow fast
 REPORT_OPENROAD := openroad -exit -no_init -threads 2
 
@@ -25,7 +26,6 @@ gray-report:
 
 # CLOCK SKEW AND INSERTION
 # The lane session writes its own insertion, and the chip session adds it to each copy's port arrival.
-REPORT_LANE_VIEWS ?= build/lane/views
 
 clock-report:
 	@mkdir -p $(REPORT_DIR)
@@ -43,3 +43,11 @@ clock-report:
 	    tail -n 1 $(REPORT_DIR)/clocks_$(corner).rpt; \
 	  fi;) \
 	exit $$status
+
+# FLAT TIMING
+# Both netlists are written from the databases, and each lane copy takes the lane's parasitics under its own path.
+# Without SPEF files for both levels and both corners the placement wiring is estimated.
+REPORT_SPEFS := $(strip $(foreach corner,$(REPORT_CORNERS),$(REPORT_CHIP_SPEF_$(corner)) $(REPORT_LANE_SPEF_$(corner))))
+
+flat-timing:
+	@bash scripts/flat_timing.sh $(REPORT_DIR)/flat $(REPORT_CHIP_DB) $(REPORT_LANE_DB) $(REPORT_LANE_VIEWS) $(REPORT_SPEFS)
