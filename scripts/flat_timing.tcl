@@ -177,6 +177,9 @@ if { $mode eq "func" } {
     set readout_hold [expr { min($readout_hold, $hold) }]
     puts [format "%-10s %9.3f %9.3f" $port $setup $hold]
   }
+  if { !$::clock_tree_built } {
+    puts "note: with ideal clocks clk_ro_fwd leaves out the divider, buffer and pad, so these are not the FPGA's margins"
+  }
   report_checks -to $readout_ports -path_delay max -format full_clock_expanded -digits 3
   report_checks -to $readout_ports -path_delay min -format full_clock_expanded -digits 3
   set readout [format ", readout setup %.3f hold %.3f" $readout_setup $readout_hold]
@@ -185,8 +188,9 @@ if { $mode eq "func" } {
 # SUMMARY
 set verdict [expr { $setup_wns < 0 || $hold_wns < 0 ? "FAIL" : "PASS" }]
 puts ""
-puts [format "FLAT %s %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f, lane boundaries setup %.3f hold %.3f%s" \
-  $mode $corner $verdict $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold $readout]
+set basis [expr { $::clock_tree_built ? "propagated clocks" : "ideal clocks" }]
+puts [format "FLAT %s %s %s (%s): setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f, lane boundaries setup %.3f hold %.3f%s" \
+  $mode $corner $verdict $basis $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold $readout]
 if { $verdict eq "FAIL" } {
   exit 2
 }

@@ -205,8 +205,10 @@ set worst_delay [tcl::mathfunc::max {*}[lmap entry $summary { lindex $entry 1 }]
 set worst_spread [tcl::mathfunc::max {*}[lmap entry $summary { lindex $entry 2 }]]
 set verdict [expr { $misses ? "FAIL" : "PASS" }]
 puts ""
-puts [format "GRAY %s %s: 8 buses, worst delay %.3f ns (limit %.1f), worst spread %.3f ns (limit %.1f), %d over" \
-  $corner $verdict $worst_delay $limit_delay $worst_spread $limit_spread $misses]
+set basis [expr { [info exists ::env(LANE_SPEF)] ? "parasitics from SPEF" : "estimated wiring" }]
+append basis [expr { $::clock_tree_built ? ", propagated clocks" : ", ideal clocks" }]
+puts [format "GRAY %s %s (%s): 8 buses, worst delay %.3f ns (limit %.1f), worst spread %.3f ns (limit %.1f), %d over" \
+  $corner $verdict $basis $worst_delay $limit_delay $worst_spread $limit_spread $misses]
 if { $misses } {
   exit 2
 }
