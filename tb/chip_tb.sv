@@ -1060,10 +1060,17 @@ module chip_tb;
   // takes one or two pulse groups, so that counts of 8 and more reach the dump
   task automatic run_histogram();
     longint first;
+    longint routed;
+    int     resyncs_before;
     first = 7000;
-    bring_up(first + 300 * 40 + 1500, 4);
+    routed = first + 300 * 40 + 6000;
+    bring_up(routed + 2400 + 1500, 4);
     for (int w = 0; w < 40; w++)
       equal_pulse(first + 300 * w + (w % 4), 600.0 + 20 * w, (w % 2 == 0) ? 60 : 0, 700.0);
+    for (int w = 0; w < 4; w++) begin
+      equal_pulse(routed + 300 * w, 800.0, 0, 0.0);
+      equal_pulse(routed + 1800 + 300 * w, 800.0, 0, 0.0);
+    end
     run_models(1000, -1, -1);
     send_register(4'hF, 4'h0, 32'd9);
     hist_shift = 9;
@@ -1090,6 +1097,27 @@ module chip_tb;
     end
     check_all_seen(first + 300 * 40);
     check_equal_times();
+
+    // events sent and not histogrammed, then a RESYNC write, after which every event has flag 4
+    if (adc_next[0] > routed - 200)
+      fail("bench: the dumps ran past the routed pulses");
+    resyncs_before = top_status[3];
+    send_register(4'hF, 4'h3, 32'h1);
+    drain_commands();
+    hist_enable = 0;
+    wait_sample(routed + 1500);
+    send_register(4'hF, 4'h2, 32'h0);
+    drain_commands();
+    expect_no_t0 = 1;
+    wait_sample(routed + 2400 + 400);
+    wait_quiet(300);
+    check_all_seen(routed + 2400);
+    if (flag4_seen != 16)
+      fail($sformatf("%0d events with flag 4 after the RESYNC write, 16 due", flag4_seen));
+    request_status();
+    if (top_status[3] != resyncs_before + 1)
+      fail($sformatf("%0d resyncs for one RESYNC write", top_status[3] - resyncs_before));
+    dump_and_compare_total();
     pass();
   endtask
 
