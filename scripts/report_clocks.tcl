@@ -214,11 +214,13 @@ proc shifted { entry offset } {
 set core_limit_skew 0.7
 set core_limit_insertion 6.0
 set adc_limit_skew 0.5
-set adc_limit_low 2.5
-set adc_limit_high 4.0
+
+# The lane clock's insertion target binds the slow corner. At the fast corner the latency budget takes 0.45 to 0.55
+# times the slow range, and that range is held here.
+lassign [dict get {slow {2.5 4.0} fast {1.1 2.2}} $corner] adc_limit_low adc_limit_high
 
 puts ""
-puts "Clock arrival from the pads at the $corner corner: $database, $wiring (ns)"
+puts "Clock arrival from the clock pins, input pads included, at the $corner corner: $database, $wiring (ns)"
 puts "Lane sinks: port arrival in the chip plus the lane's own insertion from [dict get $lane database], [dict get $lane wiring]"
 puts ""
 puts [format "%-30s %5s %7s %7s %7s" "clk_core sinks" Count Min Max Skew]

@@ -50,15 +50,11 @@ if { [info exists ::env(LANE_SPEF)] } {
 # CLOCK TREE
 # Before the tree is built a clock net carries thousands of sinks, and a propagated clock then has a slew of
 # nanoseconds at the launching register, so the clocks stay ideal until no net at a clock pin has more than 32 sinks.
-set largest_fanout 0
 set fanouts [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set net [get_full_name [get_nets -of_objects $pin]]
-  dict incr fanouts $net
+  dict incr fanouts [get_full_name [get_nets -of_objects $pin]]
 }
-foreach {net sinks} $fanouts {
-  set largest_fanout [expr { max($largest_fanout, $sinks) }]
-}
+set largest_fanout [tcl::mathfunc::max 0 {*}[dict values $fanouts]]
 set ::clock_tree_built [expr { $largest_fanout <= 32 }]
 set clocking [expr { $::clock_tree_built ? "propagated clocks" : "ideal clocks (no clock tree, $largest_fanout sinks on one net)" }]
 read_sdc constraints/lane_func.sdc
