@@ -3,6 +3,7 @@ proc fail { message } {
   exit 1
 }
 
+# INPUTS
 foreach name {CHIP_NETLIST LANE_NETLIST CHIP_SPEF LANE_SPEF CORNER MODE} {
   if { ![info exists ::env($name)] } {
     fail "$name is not set"
@@ -77,16 +78,17 @@ if { $::clock_tree_built } {
 }
 
 # LANE CROSSINGS
-# The chip's constraints see each lane through its timing model. Flat, the crossings inside every copy need the
-# bounds of the lane's own functional constraints again: the capture clock multiplexer's test input is cut, the
-# elastic buffer's pointers, overflow flag and words get 5.0 ns to the other domain with no hold check, the reset
-# synchronizers get 5.0 ns, and the scan chain's hops between the domains get 5.0 ns.
+# The chip's constraints see each lane through its timing model, so the bounds of the lane's own functional
+# constraints are given again here for every copy.
 if { $mode eq "func" } {
   foreach lane $lanes {
     set adc_clock [get_clocks clk_adc[string index $lane end]]
     set core_clock [get_clocks clk_core]
+
+    # Capture clock multiplexer
     set_disable_timing -from A1 -to X [get_cells $lane/u_capture.u_adc_clk_mux.u_mux]
 
+    # Elastic buffer
     foreach {from to} [list \
       [get_cells $lane/u_efifo.wr_gray*] [get_pins $lane/u_efifo.g_wr_sync*.u_sync.meta*/D] \
       [get_cells $lane/u_efifo.rd_gray*] [get_pins $lane/u_efifo.g_rd_sync*.u_sync.meta*/D] \
@@ -96,10 +98,12 @@ if { $mode eq "func" } {
       set_false_path -hold -from $from -to $to
     }
 
+    # Reset synchronizers
     set reset_pins [get_pins "$lane/u_rst_core.*/RESET_B $lane/u_rst_adc.*/RESET_B"]
     set_max_delay 5.0 -ignore_clock_latency -to $reset_pins
     set_false_path -hold -to $reset_pins
 
+    # Scan hops between the domains
     set scan_data [get_pins $lane/*/SCD]
     foreach {from to} [list $core_clock $adc_clock $adc_clock $core_clock] {
       set_max_delay 5.0 -ignore_clock_latency -from $from -through $scan_data -to $to

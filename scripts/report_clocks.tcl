@@ -3,6 +3,7 @@ proc fail { message } {
   exit 1
 }
 
+# INPUTS
 foreach name {CORNER LANE_INSERTION} {
   if { ![info exists ::env($name)] } {
     fail "$name is not set"
@@ -101,7 +102,7 @@ proc arrivals { pins edge_time } {
   return [lsort -real -index 0 $entries]
 }
 
-# A group is {count min max earliest latest}.
+# Sink group as {count min max earliest latest}
 proc group { label entries } {
   if { $entries eq {} } {
     fail "no sinks in $label"
@@ -142,6 +143,7 @@ if { !$chip_level } {
     }
   }
 
+  # Hand-over file
   set insertion [dict create corner $corner database $database wiring $wiring \
     core_flops [group "clk_core registers" $core_flops] core_srams [group "clk_core SRAM clock pins" $core_srams] \
     adc_rise [group "rising-edge capture and FIFO registers" $adc_rise] \
@@ -178,6 +180,7 @@ if { [dict get $lane corner] ne $corner } {
   fail "lane insertion $::env(LANE_INSERTION) is for the [dict get $lane corner] corner, not $corner"
 }
 
+# Top sinks
 set top_flops {}
 set top_srams {}
 foreach entry [arrivals [all_registers -rise_clock clk_core -edge_triggered -clock_pins] 0.0] {
@@ -211,6 +214,7 @@ proc shifted { entry offset } {
   return [list $count [expr { $low + $offset }] [expr { $high + $offset }] $earliest $latest]
 }
 
+# Limits
 set core_limit_skew 0.7
 set core_limit_insertion 6.0
 set adc_limit_skew 0.5
@@ -219,6 +223,7 @@ set adc_limit_skew 0.5
 # times the slow range, and that range is held here.
 lassign [dict get {slow {2.5 4.0} fast {1.1 2.2}} $corner] adc_limit_low adc_limit_high
 
+# Core clock
 puts ""
 puts "Clock arrival from the clock pins, input pads included, at the $corner corner: $database, $wiring (ns)"
 puts "Lane sinks: port arrival in the chip plus the lane's own insertion from [dict get $lane database], [dict get $lane wiring]"
@@ -255,6 +260,7 @@ if { $core_skew > $core_limit_skew || $core_high > $core_limit_insertion } {
 puts [format "clk_core: skew %.3f (limit %.1f), insertion %.3f (limit %.1f)  %s" $core_skew $core_limit_skew \
   $core_high $core_limit_insertion $core_result]
 
+# Lane clocks
 puts ""
 puts [format "%-8s %-9s %-5s %7s %7s %7s %7s %7s  %s" Lane Clock Edge Port Min Max Skew Limits Result]
 set adc_worst_skew 0.0
@@ -279,6 +285,7 @@ foreach instance $lanes {
   }
 }
 
+# Verdict
 set verdict [expr { $misses ? "FAIL" : "PASS" }]
 puts ""
 puts [format "CLOCKS %s %s: clk_core skew %.3f insertion %.3f, lane clocks skew %.3f insertion %.3f to %.3f, %d over" \

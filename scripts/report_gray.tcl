@@ -3,6 +3,7 @@ proc fail { message } {
   exit 1
 }
 
+# INPUTS
 foreach name {LANE_DB CHIP_DB CORNER} {
   if { ![info exists ::env($name)] } {
     fail "$name is not set"
@@ -101,6 +102,7 @@ proc arrival { pin kind transitions } {
   return [tcl::mathfunc::$kind {*}$values]
 }
 
+# Limits
 set limit_delay 5.0
 set limit_spread 1.0
 set rows {}
@@ -108,6 +110,7 @@ set summary {}
 foreach {bus sync} {wr_gray g_wr_sync rd_gray g_rd_sync} {
   set stage_pattern [format {u_efifo[./]%s\\?\[(\d+)\\?\][./]u_sync[./]meta(_reg)?\M} $sync]
   set launch_pattern [format {u_efifo[./]%s\\?\[(\d+)\\?\]} $bus]
+  # First stages
   set stages [dict create]
   foreach cell [get_cells -hierarchical *${sync}*] {
     set name [get_full_name $cell]
@@ -122,6 +125,7 @@ foreach {bus sync} {wr_gray g_wr_sync rd_gray g_rd_sync} {
     fail "$bus has first stages for bits {[lsort -integer [dict keys $stages]]}, not exactly 0 to 3"
   }
 
+  # Launching registers and delays
   set launches {}
   set earliest {}
   set latest {}
@@ -148,8 +152,7 @@ foreach {bus sync} {wr_gray g_wr_sync rd_gray g_rd_sync} {
     }
     lappend launches $launch
 
-    # With ideal clocks the launch stays at the rising edge at 0, while the pin's own arrival property would still
-    # show the propagated clock.
+    # With ideal clocks the launch is the edge itself, although the clock pin's arrival property is propagated.
     set launch_early 0.0
     set launch_late 0.0
     if { $::clock_tree_built } {
@@ -176,11 +179,13 @@ puts "Delay from the launching register's clock pin to the first stage's D pin (
 if { $outline_note ne "" } {
   puts $outline_note
 }
+# Bits
 puts ""
 puts [format "%-8s %3s  %-34s %-46s %6s %6s" Bus Bit Launch "First stage" Early Late]
 foreach row $rows {
   puts [format "%-8s %3d  %-34s %-46s %6.3f %6.3f" {*}$row]
 }
+# Buses in each placement
 puts ""
 puts "Each placement holds the same lane layout, so its buses carry the delays above."
 puts [format "%-10s %-8s %9s %6s %7s %6s  %s" Placement Bus "Max delay" Limit Spread Limit Result]
@@ -197,6 +202,7 @@ foreach placement $placements {
   }
 }
 
+# Verdict
 set worst_delay [tcl::mathfunc::max {*}[lmap entry $summary { lindex $entry 1 }]]
 set worst_spread [tcl::mathfunc::max {*}[lmap entry $summary { lindex $entry 2 }]]
 set verdict [expr { $misses ? "FAIL" : "PASS" }]
