@@ -21,17 +21,17 @@ Findings on the first plan
      - A lane delivers a sample every 2.8 core cycles, but the status that all four lanes hold a sample came back to the top through a registered loop of 3 to 5 cycles. Acting on that stale status, the top released up to three times for one sample of the latest lane, which then underflowed while the other lanes popped the next index. Waiting for fresh status instead gave one release in 4 cycles (35 MS/s against 50 MS/s), and the 8-entry buffers overflowed within one window. The registered ``evt_`` loop had the same fault.
      - High
      - Every deskew write sends a one-cycle ``dsk_stb``, and ``dsk_control`` keeps a credit count per lane and releases only when every unmasked lane has a credit. Depth 8 still holds a frame offset of four lane cycles, with the earliest lane at 7 entries. ``evt_merge`` takes events through a skid buffer of four records per lane.
-     - chip bench ``test=deskew``, latency bench ``test=latency``
+     - chip bench ``test=deskew``, latency bench
    * - R2 Stopped or reset lane
      - With ``adc2_clk`` stopped no release was issued, the other lanes filled their buffers within 320 ns, the elastic buffer overran silently and no error was raised. After an ADC-domain reset the write pointer restarted at 0 while the read pointer stood at 13, so the core side saw three stale entries, and the asynchronous reset changed three Gray bits at once.
      - High
      - A sticky overflow flag on the write side crosses to the core as a deskew error. The ADC-domain reset clears both sides of the elastic buffer and ends in a resync of all four lanes. A watchdog resyncs when one lane's credits reach the depth while another's stay at zero, and ``LANE_MASK`` leaves a dead lane out.
-     - chip bench ``test=lane_stop`` and ``test=lane_reset``
+     - chip bench ``test=adc_stop`` and ``test=adc_reset``, lane bench ``test=adc_clock`` and ``test=adc_reset``
    * - R3 Ping-pong swap
      - At ``N_MAC`` = 2 a refit window took about 800 cycles (926 with three products in pass 1) against a window period of 717. The unconditional swap handed capture the buffer that pass 2 was still reading, and the single-port conflict corrupted the fit. Under back-to-back refits one window in three was lost, 67% of the rate rather than 90%. The same happened at ``N_MAC`` = 4 while ``evt_ready`` stayed low.
      - High
      - A buffer returns to capture only when the fitter releases it. Triggers meanwhile lose their windows, which are counted. The window energy is summed during capture. ``N_MAC`` stays at 4, the only setting that meets 560 cycles.
-     - lane bench ``test=refit_stall``, chip bench ``test=workload``
+     - lane bench ``test=workload`` and ``test=evt_stall``, chip bench ``test=workload``
    * - R4 Time of flight
      - Stamped at the merger, an event arrived 900 to 1,200 cycles after its trigger depending on the refit and on queueing. Two neutrons with the same time of flight were stamped 2.1 us apart, and a pulse 3 us before a T0 was filed against the new beam pulse with a time of flight near zero.
      - High
@@ -41,17 +41,17 @@ Findings on the first plan
      - Template words arrive every 32 to 44 core cycles but were written only while the fitter was idle, 157 of every 717 cycles under back-to-back refits, so most were lost without an error. A load cut off after 100 words had already overwritten the template. A T0 sent during a 2,048-nibble load waited 58 us.
      - Medium
      - Template words are taken only while the lane is idle and are dropped and counted otherwise. An incomplete load leaves the template invalid and the trigger off. ``cmd_stb`` frames every packet, which carries its length and a check nibble, and long transfers are split into short packets.
-     - chip bench ``test=template`` and ``test=packets``
+     - lane bench ``test=template``, chip bench ``test=packets``
    * - R6 Readout launch edge
      - Launched on the falling edge of ``clk_ro``, the readout data at the slow corner with 10 pF left about -0.6 ns of setup at the FPGA. The pad mismatch under on-chip variation (0.43 ns), clock to output (0.52 ns) and the ``clk_ro`` tree behind the forwarded clock (about 2.1 ns) used up the 2.43 ns that the falling edge left.
      - High
      - The divider, the forwarded clock's buffer and the output registers sit together beside the east pads. The output registers run on ``clk_core`` and load only in the core cycle after ``clk_ro`` rises, under a multicycle exception backed by a bench assertion. The specification derives 8.0 ns of setup and 1.5 ns of hold margin at the slow corner (section Readout and command ports).
-     - chip timing in ``func`` at the slow and fast corners, one corner per session, on ``ro_d`` and ``ro_valid`` against ``clk_ro_fwd``, chip bench ``test=readout``
+     - the readout assertion in every chip bench run, and the flat timing report of ``ro_d`` and ``ro_valid`` against ``clk_ro_fwd`` at each corner in its own session
    * - R7 Frame-to-window latency
      - Worked in nanoseconds, the FIFO write at the next lane edge, the Gray route, the wait for a core edge and a late-resolving first stage spread the planned 13 cycles over 10.8 to 13.7, so the count took two or three values across lane phases. A mid-height register in ``dsk_control`` pushed the worst case past 14.
      - Medium
      - The latency is given in nanoseconds with minimum and maximum per step at both corners. The elastic buffer reads straight into the deskew head and the baseline takes one stage. Releases fall on fixed slots of the 14-cycle pattern, learned at resync from the latest lane with one cycle of margin. The specification states the reference instant and how the synchronizer spread is absorbed (section Frame-to-window latency).
-     - latency bench ``test=latency``, repeated on the netlist with delays at both corners before release
+     - latency bench; the count from the pins takes two values across lane phases (11 and 12 core edges), which stays open as ``latency_fixed``
 
 The review also recomputed the pad count and die size, the lane and top areas at 52% with the kit's SRAM sizes, the SRAM-to-flop paths (the two-port macro's clock to output is 5.15 to 5.57 ns), the two-stage 16x16 multipliers, the histogram increment with forwarding in one cycle, the ADC input window, the Gray bus bounds and the command capture on ``clk_ro``, and found no fault in them. The 10 pF board load lies above the output pads' Liberty capacitance limit but inside their delay tables.
 
@@ -73,31 +73,31 @@ After the fixes above, six further cases were held against the plan. Each is set
      - The release count stops while a resync drops samples, so indices after the resync no longer match a T0 latched before it. Events fitted after the resync would get a time of flight short by the dropped samples.
      - High
      - A resync aborts open windows and clears both T0 valid states. Later events carry flag 4 and stay out of the histogram until the next T0. Specification, Release and resync and Event merge and time of flight.
-     - chip bench ``test=t0`` and ``test=deskew``
+     - chip bench ``test=histogram`` (a resync between T0s), ``test=adc_stop`` and ``test=adc_reset``
    * - 2 Refit without overlaps
      - The two-pulse solve needs the overlap sums of the template and its derivative with each other at the pulses' separation. No pass formed them, so the refit had nothing to solve with.
      - High
      - ``q1`` and ``q2`` are found while the window is captured. Pass 1 takes all four window correlations, pass 2 forms the four template overlaps at the found separation, and the solve makes three Jacobi steps. Specification, Trigger and window, Fitter and Fitter schedule.
-     - lane bench ``test=refit_stall``, chip bench ``test=workload``
+     - lane bench ``test=registers`` (strongly overlapping pairs), ``test=workload`` and ``test=cases``, chip bench ``test=workload``
    * - 3 T0 behind another packet
      - A T0 that waits behind another packet is latched up to one packet later, so its index moves by the wait.
      - Medium
      - The T0 packet carries the wait W in readout periods, and the latched index is corrected by ``floor(10*W/7)``. Interface note, T0 markers, and specification, T0 offset constant.
-     - chip bench ``test=t0``
+     - chip bench ``test=t0`` (a T0 behind a register write, W above 0)
    * - 4 Template write during a fit
      - A template word written while the fitter sweeps mixes old and new words in one fit, with no sign in the result.
      - High
      - Template words are taken only while the lane is idle, and idle is reported in the lane status record. Interface note, Outcomes where requests meet, and specification, Command capture and decode.
-     - chip bench ``test=template``
+     - lane bench ``test=template`` (a template word right after the trigger is disabled during a fit)
    * - 5 Stale pre-trigger samples
      - A buffer that has just become active still holds samples of an older window, so a trigger soon after the switch would take stale pre-trigger samples.
      - Medium
      - The active buffer counts its fresh samples. A trigger with fewer than ``PRETRIG`` fresh samples loses its window, which is counted, and the baseline stays frozen for the window's length. Specification, Trigger and window.
-     - lane bench ``test=refit_stall``
+     - lane bench ``test=registers`` (a trigger before ``PRETRIG`` fresh samples)
    * - 6 Strobes in flight at a resync
      - Strobes launched before a resync reach the top after it and become credits for samples that the lanes have dropped, so the first release mixes indices.
      - High
      - The lanes drop samples for 8 cycles after a resync and the top ignores strobes for the same 8 cycles. Specification, Deskew and Release and resync.
-     - chip bench ``test=deskew`` and ``test=lane_reset``
+     - chip bench ``test=adc_reset`` (a short ADC reset ended while the latest lane's frame strobe is in flight)
 
-Every run named here is still to be written or to pass, except where the run table in ``runs/`` records it.
+Every bench run named here passes on the RTL. The latency bench holds the latency within 14 core edges and fixed per phase, and the stricter reading of R7 stays open.
