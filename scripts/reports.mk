@@ -12,9 +12,8 @@ REPORT_OPENROAD := openroad -exit -no_init -threads 2
 
 spef_for = $(if $(REPORT_$(1)_SPEF_$(2)),$(1)_SPEF=$(REPORT_$(1)_SPEF_$(2)))
 
-# Each corner runs in its own session, also after another corner failed, and the target fails if any did.
-
 # GRAY POINTER BUSES
+# Each corner runs in its own session, also after the other one failed, and the target fails if either did.
 gray-report:
 	@mkdir -p $(REPORT_DIR)
 	@status=0; \
@@ -26,7 +25,6 @@ gray-report:
 
 # CLOCK SKEW AND INSERTION
 # The lane session writes its own insertion, and the chip session adds it to each copy's port arrival.
-
 clock-report:
 	@mkdir -p $(REPORT_DIR)
 	@status=0; \
