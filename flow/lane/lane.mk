@@ -22,7 +22,7 @@ LANE_LAYOUT_HOOKS := flow/lane/layout.mk
 LANE_CTS_INPUTS := $(LANE_BUILD)/placed.odb constraints/lane_func.sdc flow/lane/cts.tcl scripts/lane_clock_report.tcl \
   $(LANE_LAYOUT_HOOKS)
 LANE_GRT_INPUTS := $(LANE_BUILD)/cts.odb flow/lane/antenna_diodes.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
-LANE_ROUTE_INPUTS := $(LANE_BUILD)/grt.odb flow/lane/fill.tcl $(LANE_LAYOUT_HOOKS)
+LANE_ROUTE_INPUTS := $(LANE_BUILD)/grt.odb $(LANE_LAYOUT_HOOKS)
 LANE_FINAL_INPUTS := $(LANE_BUILD)/routed.odb scripts/lane_clock_report.tcl $(LANE_LAYOUT_HOOKS)
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_VIEWS_INPUTS := $(LANE_BUILD)/final.odb constraints/lane_func.sdc flow/lane/views.tcl flow/lane/abstract.tcl

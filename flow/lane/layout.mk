@@ -16,7 +16,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/antenna_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTING
-# Fill goes in before detailed routing, without decaps, which break Metal1 spacing on this kit.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = $(LANE_FLOW)/fill.tcl
+# Fill goes in after the router's antenna repair, which needs free sites for its diodes, and without decaps,
+# which break Metal1 spacing on this kit.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,3 +1,0 @@
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
