@@ -733,11 +733,18 @@ module chip_tb;
     longint first;
     longint stop_at;
     int     resyncs_before;
+    int     errors_before;
     first = 7000;
-    bring_up(first + 700 * 16 + 1500, 4);
+    bring_up(first + 700 * 25 + 1500, 4);
     for (int w = 0; w < 16; w++)
       if (w < 5 || w > 9)
         equal_pulse(first + 700 * w + 13 * w, 600.0 + 30 * w, (w % 2 == 0) ? 60 : 0, 400.0);
+    for (int w = 18; w < 21; w++)
+      for (int j = 0; j < 4; j++)
+        if (j != 2)
+          stream[j].add_pulse(real'(first + 700 * w) - 0.45, 700.0 + 20 * w);
+    for (int w = 22; w < 25; w++)
+      equal_pulse(first + 700 * w, 650.0 + 20 * w, 0, 0.0);
     stop_at = first + 700 * 5 + 100;
     lose_from.push_back(stop_at - 400);
     lose_to.push_back(stop_at + 700 * 4);
@@ -762,6 +769,48 @@ module chip_tb;
       fail("no resync after the lane clock stopped");
     if (lane_status[2][5][1] !== 1'b1)
       fail("lane 2 not ready after its clock restarted");
+
+    // lane 2 masked and its clock stopped again: the other lanes run on with no resync and no
+    // deskew error, so their events keep a valid T0
+    check_filing = 1;
+    t0_known = 0;
+    previous_known = 0;
+    send_t0_at(ro_edges + 20, 0);
+    send_register(4'hF, 4'h1, 32'hB);
+    drain_commands();
+    request_status();
+    errors_before = top_status[2];
+    resyncs_before = top_status[3];
+    wait_sample(first + 700 * 18 - 60);
+    adc_stop_ns[2] = 6000.0;
+    adc_restart_fraction[2] = 0.6;
+    adc_stop_request[2] = 1;
+    wait (!adc_stop_request[2]);
+    wait_sample(first + 700 * 20 + 600);
+    request_status();
+    if (top_status[2] != errors_before || top_status[3] != resyncs_before)
+      fail($sformatf("%0d deskew errors and %0d resyncs while the stopped lane was masked", top_status[2] - errors_before, top_status[3] - resyncs_before));
+    if (events_seen[0] == 0 || !t0_known)
+      fail("no event filed while lane 2 was masked");
+
+    // unmasked and resynced: flag 4 until the next T0, then normal filing on all lanes
+    send_register(4'hF, 4'h1, 32'hF);
+    send_register(4'hF, 4'h2, 32'h0);
+    drain_commands();
+    expect_no_t0 = 1;
+    wait_sample(first + 700 * 22 + 500);
+    if (flag4_seen != 4)
+      fail($sformatf("%0d events with flag 4 after the resync that brought lane 2 back, 4 due", flag4_seen));
+    expect_no_t0 = 0;
+    t0_known = 0;
+    send_t0_at(ro_edges + 20, 0);
+    wait_sample(first + 700 * 25);
+    wait_quiet(200);
+    check_all_seen(first + 700 * 25);
+    check_equal_times();
+    request_status();
+    if (top_status[3] - resyncs_before < 1 || top_status[3] - resyncs_before > 2)
+      fail($sformatf("%0d resyncs for unmasking lane 2 and a RESYNC write", top_status[3] - resyncs_before));
     pass();
   endtask
 
