@@ -1,6 +1,4 @@
 #!/bin/bash
-# Usage: flat_timing.sh OUT_DIR CHIP_DB LANE_DB LANE_VIEWS [CHIP_SPEF_SLOW LANE_SPEF_SLOW CHIP_SPEF_FAST LANE_SPEF_FAST]
-# Without SPEF files the wiring of both placed databases is estimated and written as SPEF first.
 set -u
 
 fail() {
