@@ -8,6 +8,7 @@ all: lane-place chip-place
 include flow/lane/lane.mk
 include flow/chip/chip.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 # CI
 # One command for CI and for a quick local check; it ends with the count line that CI reads.
