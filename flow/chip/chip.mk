@@ -22,7 +22,7 @@ CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config
   $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl check_place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
 CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) \
   $(addprefix $(CHIP_FLOW)/,layout.mk clock_trunk.tcl cts.tcl clock_report.tcl report_timing.tcl)
-CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/antenna_cells.tcl \
+CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/global_route.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill.tcl
 CHIP_FINAL_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py \

@@ -61,11 +61,11 @@ foreach name [dict keys $srams] {
 # TAPS
 # One buffer beside each lane port and each SRAM's two clock pins, and one
 # for each eighth of the registers in height order at their centroid. Each
-# tap is {name master x y sinks}.
+# tap is {name x y sinks}, and every tap is a buf_8.
 set taps {}
 foreach iterm $lanes {
   lassign [centre [$iterm getBBox]] x y
-  lappend taps [list clk_core_tap_[[$iterm getInst] getName] sg13g2_buf_4 [expr {$lane_right + 5 * $dbu}] $y \
+  lappend taps [list clk_core_tap_[[$iterm getInst] getName] [expr {$lane_right + 5 * $dbu}] $y \
     [list $iterm]]
 }
 
@@ -76,7 +76,7 @@ foreach name [lsort [dict keys $srams]] {
   foreach iterm $pins {
     incr y [lindex [centre [$iterm getBBox]] 1]
   }
-  lappend taps [list clk_core_tap_hist$bank sg13g2_buf_4 [expr {$sram_left - 8 * $dbu}] [expr {$y / [llength $pins]}] $pins]
+  lappend taps [list clk_core_tap_hist$bank [expr {$sram_left - 8 * $dbu}] [expr {$y / [llength $pins]}] $pins]
   incr bank
 }
 
@@ -95,7 +95,7 @@ for {set group 0} {$group < $register_taps} {incr group} {
     incr sum_y $y
     lappend sinks [lindex $member 1]
   }
-  lappend taps [list clk_core_tap_reg$group sg13g2_buf_8 [expr {$sum_x / [llength $members]}] \
+  lappend taps [list clk_core_tap_reg$group [expr {$sum_x / [llength $members]}] \
     [expr {$sum_y / [llength $members]}] $sinks]
 }
 
@@ -125,7 +125,7 @@ foreach branch {north south} {
   set branch_taps {}
   set reach 0
   foreach tap $taps {
-    set offset [expr {$sign * ([lindex $tap 3] - $die_middle)}]
+    set offset [expr {$sign * ([lindex $tap 2] - $die_middle)}]
     if {$offset >= 0} {
       lappend branch_taps $tap
       set reach [expr {max($reach, $offset)}]
@@ -143,14 +143,14 @@ foreach branch {north south} {
   }
 
   foreach tap $branch_taps {
-    lassign $tap name master x y sinks
+    lassign $tap name x y sinks
     set nearest ""
     foreach node $spine {
       if {$nearest eq "" || abs([lindex $node 0] - $y) < abs([lindex $nearest 0] - $y)} {
         set nearest $node
       }
     }
-    set tap_net [clock_buffer $name $master $x $y [lindex $nearest 1]]
+    set tap_net [clock_buffer $name sg13g2_buf_8 $x $y [lindex $nearest 1]]
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $tap_net

@@ -2,10 +2,13 @@
 
 # CONSTRAINTS WITH THE TREE
 # The scan enable is left free, so that repair also sees the shift paths.
+# It was constant in the placement's repair, which left its net to every
+# flop unbuffered: repair_design builds that tree here.
 set ::clock_tree_built 1
 source $::env(CHIP_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+repair_design
 
 # LANE INSERTION
 # The lane's own clk_core insertion stands in its slow view as the late
