@@ -364,7 +364,7 @@ Release and resync
 
 The top keeps one credit count per lane, raised by the lane's ``dsk_stb`` and lowered by each release. It sends ``dsk_rel`` to all lanes in the same cycle, only when every unmasked lane has a credit and only on a release slot. A strobe that arrives in a slot's own cycle counts for that slot. Releases are therefore at least two cycles apart, which the lane relies on to prepare the baseline step of the next sample. The slots are five fixed positions of the 14-cycle pattern in which five lane cycles repeat, at offsets 0, 3, 6, 8 and 11 from the learned slot origin. Every lane counts the releases, and the count R is the sample index of the next released sample. All lanes see the same releases, so their counts agree.
 
-A resync is started by the ``RESYNC`` register, by a deskew error of any unmasked lane (``dsk_err``, or ``dsk_pop_fr`` from some unmasked lanes but not all), by the end of a lane's ADC-domain reset, and by the watchdog when one unmasked lane's credits reach 8 while another's are 0. At a resync:
+A resync is started by the ``RESYNC`` register, by a deskew error of any unmasked lane (``dsk_err``, or ``dsk_pop_fr`` from some unmasked lanes but not all), by the end of an unmasked lane's ADC-domain reset, and by the watchdog when one unmasked lane's credits reach 8 while another's are 0. At a resync:
 
 - The top sends ``dsk_resync`` to every lane, clears all credits and ignores ``dsk_stb`` for 8 cycles.
 - Each lane empties its deskew buffer, aborts a window that is still filling and counts no lost window for it (a full window that waits for the fitter is kept and fitted), drops every sample for 8 cycles, then drops samples until one carries the frame flag. It writes that sample and all after it and raises ``dsk_ready``.
