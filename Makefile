@@ -41,14 +41,9 @@ chip-function:
 	signoff run signoff/chip.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/chip.function
 
 # OWN CHECKS
-# An own check that misses a target stands as a row of signoff/pending under its key, like sign-off's open items:
-# exit status 2 of the check is a listed miss only while that row exists, and a row under a passing check fails.
+# A measured miss of an own check (exit 2) passes only while signoff/pending lists its key.
 latency:
-	@bash scripts/run_latency.sh; status=$$?; \
-	listed=0; grep -q '^latency_fixed ' signoff/pending 2>/dev/null && listed=1; \
-	if [ $$status -eq 2 ] && [ $$listed -eq 1 ]; then echo "latency: listed miss latency_fixed"; exit 0; fi; \
-	if [ $$status -eq 0 ] && [ $$listed -eq 1 ]; then echo "latency: passes, so remove latency_fixed from signoff/pending"; exit 1; fi; \
-	exit $$status
+	bash scripts/own_check.sh latency_fixed bash scripts/run_latency.sh
 
 scan-flush-lane-placed: lane-global-place
 	bash scripts/scan_flush.sh build/lane/global_place.odb dpp_lane scan_in scan_out
@@ -62,3 +57,26 @@ chip-early: chip-synth
 
 clean-signoff:
 	rm -rf build/signoff
+
+# FULL SIGN-OFF
+# Rebuilds both levels to GDS and their views, runs the sign-off command on the lane and then on the chip, whose
+# levels check reads the lane's run from build/signoff/lane, then the project's own checks on the final databases
+# with the parasitics that sign-off extracted. It ends with one count line.
+FINAL_REPORTS := REPORT_LANE_DB=build/lane/final.odb REPORT_CHIP_DB=build/chip/final.odb \
+  REPORT_LANE_SPEF_slow=build/signoff/lane/parasitics/slow_1p08V_125C.spef \
+  REPORT_LANE_SPEF_fast=build/signoff/lane/parasitics/fast_1p32V_m40C.spef \
+  REPORT_CHIP_SPEF_slow=build/signoff/chip/parasitics/slow_1p08V_125C.spef \
+  REPORT_CHIP_SPEF_fast=build/signoff/chip/parasitics/fast_1p32V_m40C.spef
+
+signoff:
+	$(MAKE) --no-print-directory lane-final lane-views chip-final
+	bash scripts/run_steps.sh \
+	  "lane_signoff=signoff run signoff/lane.toml -j $(SIGNOFF_JOBS)" \
+	  "chip_signoff=signoff run signoff/chip.toml -j $(SIGNOFF_JOBS)" \
+	  "latency=$(MAKE) --no-print-directory latency" \
+	  "xcheck=$(MAKE) --no-print-directory xcheck" \
+	  "scan_lane=bash scripts/scan_flush.sh build/lane/final.odb dpp_lane scan_in scan_out" \
+	  "scan_chip=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[4]' 'scan_out[4]' build/checks/scan_dpp_lane_final_scan_out/netlist.v" \
+	  "gray=bash scripts/own_check.sh gray_buses --status-file build/reports/gray.status $(MAKE) --no-print-directory gray-report $(FINAL_REPORTS)" \
+	  "clocks=bash scripts/own_check.sh clock_targets --status-file build/reports/clocks.status $(MAKE) --no-print-directory clock-report $(FINAL_REPORTS)" \
+	  "flat_timing=bash scripts/own_check.sh flat_timing --status-file build/reports/flat.status $(MAKE) --no-print-directory flat-timing $(FINAL_REPORTS)"

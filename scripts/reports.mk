@@ -21,6 +21,7 @@ gray-report:
 	  LANE_DB=$(REPORT_LANE_DB) CHIP_DB=$(REPORT_CHIP_DB) CORNER=$(corner) $(call spef_for,LANE,$(corner)) \
 	    $(REPORT_OPENROAD) -log $(REPORT_DIR)/gray_$(corner).rpt scripts/report_gray.tcl > /dev/null || status=$$?; \
 	  tail -n 1 $(REPORT_DIR)/gray_$(corner).rpt;) \
+	echo $$status > $(REPORT_DIR)/gray.status; \
 	exit $$status
 
 # CLOCK SKEW AND INSERTION
@@ -40,6 +41,7 @@ clock-report:
 	      $(REPORT_OPENROAD) -log $(REPORT_DIR)/clocks_$(corner).rpt scripts/report_clocks.tcl > /dev/null || status=$$?; \
 	    tail -n 1 $(REPORT_DIR)/clocks_$(corner).rpt; \
 	  fi;) \
+	echo $$status > $(REPORT_DIR)/clocks.status; \
 	exit $$status
 
 # FLAT TIMING
@@ -48,4 +50,6 @@ clock-report:
 REPORT_SPEFS := $(strip $(foreach corner,$(REPORT_CORNERS),$(REPORT_CHIP_SPEF_$(corner)) $(REPORT_LANE_SPEF_$(corner))))
 
 flat-timing:
-	@bash scripts/flat_timing.sh $(REPORT_DIR)/flat $(REPORT_CHIP_DB) $(REPORT_LANE_DB) $(REPORT_LANE_VIEWS) $(REPORT_SPEFS)
+	@mkdir -p $(REPORT_DIR)
+	@bash scripts/flat_timing.sh $(REPORT_DIR)/flat $(REPORT_CHIP_DB) $(REPORT_LANE_DB) $(REPORT_LANE_VIEWS) $(REPORT_SPEFS); \
+	status=$$?; echo $$status > $(REPORT_DIR)/flat.status; exit $$status
