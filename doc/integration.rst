@@ -116,7 +116,7 @@ Pin order
 
 The lane's west pins stand at the pad pitch of 80 um around the lane's middle, from south to north ``adc_d[0]``, ``adc_d[1]``, ``adc_d[2]``, ``adc_fr``, ``adc_clk``, ``adc_d[3]``, ``adc_d[4]``, ``adc_d[5]``. The east pins run from south to north in the groups ``evt_data``, ``evt_valid``, ``evt_ready``, ``dsk_*``, ``clk_core``, ``rst_n``, ``scan_*``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``, at a pitch of 5.04 um around the middle.
 
-The chip pads are placed by ``flow/chip/pad.tcl`` in the order below, centred on their edge or, for the north and south edges, on the top column. The supply pairs are spread over the marked places of each edge.
+The chip pads are placed by the pad script of the chip flow in the order below. The west pads follow the lanes' pins. The other edges are centred on their edge or, for the north and south edges, on the top column, with their supply pairs spread among the signal pads.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ The chip pads are placed by ``flow/chip/pad.tcl`` in the order below, centred on
    * - Edge
      - Order
    * - West, south to north
-     - lane 0, VDD/VSS pair 0, lane 1, lane 2, VDD/VSS pair 1, lane 3, where lane N is ``adcN_d[0]``, ``adcN_d[1]``, ``adcN_d[2]``, ``adcN_fr``, IOVDD, ``adcN_clk``, IOVSS, ``adcN_d[3]``, ``adcN_d[4]``, ``adcN_d[5]``
+     - VDD, VSS, then for lanes 0 to 3 in turn IOVDD, ``adcN_d[0]``, ``adcN_d[1]``, ``adcN_d[2]``, ``adcN_fr``, ``adcN_clk``, ``adcN_d[3]``, ``adcN_d[4]``, ``adcN_d[5]``, IOVSS, then VDD, VSS. Each lane's signal pads stand at the heights of its pins, and each supply pad has a 1 um filler on either side
    * - East, south to north
      - ``cmd_d[3]`` to ``cmd_d[0]``, ``cmd_stb``, IOVDD/IOVSS, ``ro_d[0]`` to ``ro_d[3]``, IOVDD/IOVSS, ``ro_d[4]`` to ``ro_d[7]``, ``ro_clk``, ``ro_valid``, IOVDD/IOVSS, ``ro_d[8]`` to ``ro_d[11]``, VDD/VSS, ``ro_d[12]`` to ``ro_d[15]``, VDD/VSS
    * - North, west to east
@@ -163,7 +163,11 @@ The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u
 Not yet delivered
 -----------------
 
-- No level has been routed, so none of the views above exists yet. The chip flow places the lanes from stub LEF and Liberty views of the planned 1,100 x 840 um outline until the lane views are written.
-- The top-level Makefile has no targets for the hand-off views yet, and the lane's Liberty views per corner are still to be written.
-- The Gray bus report for the eight buses in each placement, the clock skew and insertion reports and the flat timing across the hierarchy have not been run.
+- The lane's LEF and per-corner Liberty views are written by ``make lane-views``, from the placed lane until the routed lane is final. The chip GDS, netlist and SPEF come from ``make chip-final`` and sign-off's extraction, and none of them has passed sign-off yet.
+- The Gray bus report, the clock skew and insertion report and the flat timing across the hierarchy exist as make targets (``gray-report``, ``clock-report``, ``flat-timing``) and have been run on placed databases only.
 - The pad order above follows the pad script as it stands and is final only at RTL freeze, together with the core width.
+
+Scan
+----
+
+Each lane holds one chain from ``scan_in`` to ``scan_out`` through every flop of the lane, and the top holds chain 4 from the ``scan_in[4]`` pad to the ``scan_out[4]`` pad. The chains put the falling-edge capture flops first and add a lockup latch where the chain changes clock domain. Because the first flops of a lane's chain take their bit on the falling edge, a pattern appears at ``scan_out`` one cycle earlier than the chain's flop count, so the tester's shift length is the flop count less one. The scan flush script (``scripts/scan_flush.sh``) works out the expected latency from each flop's clock edge and shifts a pattern and a walking one through a chain of a given netlist.
