@@ -106,9 +106,12 @@ $(CHIP_BUILD)/cts.odb: $(CHIP_BUILD)/cts.hash
 	cp $(CHIP_RESULTS)/4_cts.odb $@
 
 # GLOBAL ROUTING
-# Lane boundary diodes, global routing with repair, antenna repair
+# Lane boundary diodes, global routing with repair, antenna repair. The
+# repair here loads the slow corner alone: with both corners in one session
+# the clk_ro paths read 2.3 ns short, and the repair spends its time on
+# them. Hold at the fast corner was repaired with the tree.
 $(CHIP_BUILD)/grt.odb: $(CHIP_BUILD)/grt.hash
-	$(CHIP_ORFS) do-5_1_grt
+	$(CHIP_ORFS) CORNERS=slow do-5_1_grt
 	cp $(CHIP_RESULTS)/5_1_grt.odb $@
 
 # DETAILED ROUTING

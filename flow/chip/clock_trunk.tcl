@@ -164,8 +164,9 @@ foreach branch {north south} {
 global_connect
 
 # The tree builder works only below the register taps: with the trunk nets
-# in its list it would buffer the trunk again.
+# in its list it would buffer the trunk again. Its non-default rules are
+# left off, since the repair after global routing stops on them (GRT-0183).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -clk_nets $clock_nets]
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -clk_nets $clock_nets]
 
 utl::info CHIP 11 "clk_core trunk of [expr {$trunk_stages + 1}] buffers, [llength $taps] taps, [llength $registers] registers"

@@ -7,7 +7,7 @@ export POST_CTS_TCL = $(CHIP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CHIP_SDC = $(CHIP_ROOT)/constraints/chip_func.sdc
 export LANE_VIEWS
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTING
