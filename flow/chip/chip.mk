@@ -21,7 +21,7 @@ CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LAN
 CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk \
   $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl check_place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
 CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) \
-  $(addprefix $(CHIP_FLOW)/,layout.mk clock_trunk.tcl cts.tcl clock_report.tcl report_timing.tcl)
+  $(addprefix $(CHIP_FLOW)/,layout.mk clock_trunk.tcl cts.tcl shift_hold.tcl clock_report.tcl report_timing.tcl)
 CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/global_route.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill.tcl
@@ -89,14 +89,16 @@ $(CHIP_BUILD)/place.odb: $(CHIP_BUILD)/place.hash
 
 # CLOCK TREE
 # Trunk and taps by script, the tree below the register taps by the tree
-# builder, then balancing and repair at both corners. Clock and timing
-# reports take one corner a session.
+# builder, then balancing and repair at both corners, and hold repair in
+# shift. Clock and timing reports take one corner a session.
 CHIP_REPORT = CHIP_SDC=$(CHIP_ROOT)/constraints/chip_func.sdc LANE_VIEWS=$(CHIP_LANE_DIR) \
   openroad -exit -no_init -threads 4
 
 $(CHIP_BUILD)/cts.odb: $(CHIP_BUILD)/cts.hash
 	cp $(CHIP_BUILD)/place.odb $(CHIP_RESULTS)/3_place.odb
 	$(CHIP_ORFS) do-4_1_cts do-4_cts
+	CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SHIFT_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc LANE_VIEWS=$(CHIP_LANE_DIR) \
+	  openroad -exit -no_init -threads 4 -log $(CHIP_BUILD)/shift_hold.log $(CHIP_FLOW)/shift_hold.tcl
 	for corner in slow fast; do \
 	  CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_CORNER=$$corner $(CHIP_REPORT) -log $(CHIP_BUILD)/clock_cts_$$corner.rpt \
 	    $(CHIP_FLOW)/clock_report.tcl || exit 1; \

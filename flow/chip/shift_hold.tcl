@@ -1,0 +1,31 @@
+# SHIFT HOLD
+# In shift the tester drives the inputs from the clk_core edge at the pins,
+# while the tree brings that edge to the registers 2 to 4.5 ns later. The
+# command pins, the reset and the chain 4 input need delay for it, which
+# the repair in func does not see. Shift has no generated clock, so both
+# corners go in one session.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+define_corners slow fast
+foreach {corner cell_corner pad_corner sram_corner} {
+  slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty -corner $corner $platform/lib/sg13g2_io_$pad_corner.lib
+  read_liberty -corner $corner $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+  read_liberty -corner $corner $::env(LANE_VIEWS)/dpp_lane_$corner.lib
+}
+read_db $::env(CHIP_DB)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(CHIP_SHIFT_SDC)
+# input pads would otherwise serve as hold buffers
+set_dont_use [get_lib_cells */sg13g2_IOPad*]
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+report_worst_slack -min -digits 3
+write_db $::env(CHIP_DB)
