@@ -31,12 +31,13 @@ METAL_FILL = [
 CELL_SPACE = 1.2  # device fill to any cell outline, covering the wells at its edge
 
 
-def drawn(layout, top, number):
+def drawn(layout, top, number, store):
+    """Drawing and pin shapes of a layer, kept in the lanes' hierarchy."""
     region = pya.Region()
     for datatype in (0, 2):
         index = layout.find_layer(number, datatype)
         if index is not None:
-            region += pya.Region(top.begin_shapes_rec(index))
+            region += pya.Region(top.begin_shapes_rec(index), store)
     return region
 
 
@@ -63,8 +64,10 @@ def main():
     top = layout.top_cell()
     dbu = layout.dbu
     started = time.time()
+    store = pya.DeepShapeStore()
+    store.threads = 4
 
-    seal = drawn(layout, top, 39).merged()
+    seal = drawn(layout, top, 39, store).merged()
     inner = seal.holes().sized(-round(MARGIN / dbu))
     if inner.is_empty():
         sys.exit("fill_gds: no seal ring in the top cell")
@@ -82,7 +85,7 @@ def main():
         print(f"{name}: {fill.count()} tiles, {fill.area() * dbu * dbu / 1e6:.3f} mm2")
 
     for name, number, size, pitch, space in METAL_FILL:
-        keep_out = drawn(layout, top, number).sized(round(space / dbu))
+        keep_out = drawn(layout, top, number, store).sized(round(space / dbu))
         fill = tiles(inner - keep_out, size, pitch, (0.0, 0.0), dbu)
         top.shapes(layout.layer(number, FILLER)).insert(fill)
         print(f"{name}: {fill.count()} tiles, {fill.area() * dbu * dbu / 1e6:.3f} mm2")
