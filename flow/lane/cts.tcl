@@ -44,6 +44,64 @@ while { 1 } {
 }
 utl::info FLW 906 [format "adc_clk: %d delay cells, mean late insertion %.3f ns at the slow corner." $count $insertion]
 
+# SHIFT CLOCK INTO THE ADC DOMAIN
+# The tree builder balances the mux's clk_core input like a register pin and then the ADC tree adds its own
+# insertion, so in shift the ADC-domain flops would be clocked about 1.6 ns after the core flops. The input
+# moves to the clk_core tree net whose arrival, with the mux and the ADC tree after it, lands nearest the core
+# flops' mean, and the delay buffers left without a load are removed.
+proc mean_arrival { pins } {
+  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+
+set block [ord::get_db_block]
+set mux [$block findInst u_capture.u_adc_clk_mux.u_mux]
+set adc_tree [expr { [mean_arrival [all_registers -rise_clock clk_adc -edge_triggered -clock_pins]]
+                     - [get_property [get_pins u_capture.u_adc_clk_mux.u_mux/A0] arrival_max_rise] }]
+set core_pins {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  if { ![string match *u_macro/* [get_full_name $pin]] } {
+    lappend core_pins $pin
+  }
+}
+set wanted [expr { [mean_arrival $core_pins] - $adc_tree }]
+
+set best ""
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_.*clk_core} [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if { [llength [$output getITerms]] > 8 } {
+    continue
+  }
+  set offset [expr { abs([get_property [get_pins [$inst getName]/X] arrival_max_rise] - $wanted) }]
+  if { $best eq "" || $offset < $best_offset } {
+    set best $output
+    set best_offset $offset
+  }
+}
+set select [$mux findITerm A1]
+set old_net [$select getNet]
+$select disconnect
+$select connect $best
+
+set removed 0
+while { [llength [$old_net getITerms]] == 1 } {
+  set driver [[lindex [$old_net getITerms] 0] getInst]
+  if { ![string match delaybuf_* [$driver getName]] } {
+    break
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  set old_net $input
+  incr removed
+}
+estimate_parasitics -placement
+utl::info FLW 908 [format "Shift clock into the ADC domain from %s, %d delay buffers removed, %.3f ns off the target." \
+  [$best getName] $removed $best_offset]
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
