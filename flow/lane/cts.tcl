@@ -102,6 +102,39 @@ estimate_parasitics -placement
 utl::info FLW 908 [format "Shift clock into the ADC domain from %s, %d delay buffers removed, %.3f ns off the target." \
   [$best getName] $removed $best_offset]
 
+# SCAN PORT BUFFERS
+# The chain is stitched after the ports were buffered, so scan_in and scan_out get their own buffer beside the pin.
+proc buffer_port { port } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set outer [$bterm getNet]
+  set inner [odb::dbNet_create $block ${port}_buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${port}_buffer]
+  if { [$bterm getIoType] eq "INPUT" } {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  }
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  $buffer setLocation [expr { max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin])) }] \
+    [expr { max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin])) }]
+  $buffer setPlacementStatus PLACED
+}
+
+buffer_port scan_in
+buffer_port scan_out
+global_connect
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

@@ -9,7 +9,8 @@ export LANE_SDC = $(LANE_REPO)/constraints/lane_func.sdc
 # Mean late arrival of adc_clk at its registers from the port, slow corner, in ns
 export LANE_ADC_INSERTION = 2.6
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
+# Routed SRAM input holds came out up to 0.06 ns below the global-route estimate.
+export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/antenna_diodes.tcl
