@@ -24,7 +24,7 @@ CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) \
   $(addprefix $(CHIP_FLOW)/,layout.mk clock_trunk.tcl cts.tcl shift_hold.tcl clock_report.tcl report_timing.tcl)
 CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/global_route.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
-CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill.tcl
+CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk
 CHIP_FINAL_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py \
   $(CHIP_FLOW)/clock_report.tcl $(CHIP_FLOW)/report_timing.tcl $(CHIP_ROOT)/build/lane/final.gds
 

@@ -15,8 +15,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTING
+# Fill goes in after routing, without decaps, which break Metal1 spacing on
+# this kit. Placed before, it left the antenna repair after detailed routing
+# no room for its diodes (DPL-0036).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = $(CHIP_FLOW)/fill.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # GDS
