@@ -50,3 +50,35 @@ output_pct = [0.0, 30.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_efifo.wr_gray", "u_efifo.rd_gray", "u_efifo.ovf_sticky"]
+reason = "the elastic buffer's pointers are Gray-coded and change one bit a step, and the overflow flag is a sticky level; every bit crosses through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_efifo.mem"]
+reason = "an elastic-buffer word is written in the ADC domain and read in the core domain only after the synchronized write pointer shows it, and it is held until the read pointer passes it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw pad reset asserts every domain at once and releases each through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.adc_reset"]
+modes = ["func"]
+reason = "the register bit that holds the lane's ADC domain in reset reaches that domain only through the ADC reset synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latch of the scan chain where it passes from the falling-edge capture flops to the rising-edge flops"
+
+[[allow]]
+what = "constant_output"
+names = ["evt_data[63]"]
+reason = "the top bit of the record type field is 0 for both record types (pulse and status) and is kept for further record types"
