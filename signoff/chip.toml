@@ -51,3 +51,14 @@ reason = "the top's scan chain is stitched after global placement, so the synthe
 [[timing.macro_pin]]
 name = ["u_pad_ro_clk/pad", "u_pad_ro_valid/pad", "u_pad_ro_d_*/pad", "u_pad_scan_out_*/pad"]
 reason = "the 10 pF board load lies above the output pads' Liberty capacitance limit (0.66 pF for the 4 mA pad, 2.1 pF for the 16 mA pad) and inside the range of their delay tables"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw pad reset asserts every domain at once and releases each through its own reset synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latch of the top's scan chain where it changes clock edge"
