@@ -72,3 +72,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - no route
      - 352,155 (53.1%)
      - chip_place.rst
+   * - lane sign-off 1
+     - lane
+     - 110d4de (flow a7d822e)
+     - routed, GDS, full sign-off
+     - +0.136
+     - 0
+     - -0.013 (func), -1.336 (shift)
+     - 0
+     - 0
+     - 494,103 (57.3%)
+     - lane_signoff_1.rst
