@@ -4,7 +4,9 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Placed chip: pad ring, the four lanes as hardened blocks (green), the histogram SRAMs (brown) and the top's cells (red)](runs/chip_placed.png)
 
-**Status: not signed off.** Both levels are placed at 140 MHz on the designed floorplan. Clock trees, routing, GDS and a full `signoff run` are not done yet.
+**Status: not signed off.** Both levels are placed at 140 MHz on the designed floorplan. The lane has been taken to GDS and through a full `signoff run`, which fails on the items listed in `signoff/pending`; the chip has a clock tree and global routing but no sign-off run yet.
+
+![Routed lane: template SRAMs on the north edge, window SRAMs on the south edge](runs/lane_routed.png)
 
 ## Targets and results
 
@@ -12,7 +14,9 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 |---|---|---|---|
 | Setup, slow corner, placed lane | -0.36 ns or better at placement (trial target) | +0.061 ns, TNS 0 | lane place 2, 7591660 |
 | Setup, slow corner, placed chip top | -0.36 ns or better at placement (trial target) | +0.095 ns, TNS 0 | chip place 1, 2549039 |
-| Setup and hold, both modes, both corners, signed off | 0 violations | not run (no clock tree or routing yet) | |
+| Setup and hold, lane, signed off (extracted, 5% OCV, all corners) | 0 violations | func +0.136 ns slow; hold -0.013 ns func fast, -1.336 ns shift slow (fixed in the flow, not yet rebuilt) | lane sign-off 1, 110d4de |
+| Setup and hold, chip, signed off | 0 violations | not run | |
+| Benches, mutants, coverage | every run passes; 26 of 30 and 14 of 20 control mutants; 90% of lines and branches | lane: 10 runs pass, mutants 26 of 30 and 20 of 20, coverage 99.3% lines and 97.4% branches; chip: 8 runs pass, mutants 26 of 30 and 16 of 20, coverage 97.6% and 95.6% | CI dry run on 36c23ad; lane sign-off 1; coverage from the bench maintenance run |
 | Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 524 (chip bench workload), 553 worst case (fitter, s = 1) | `signoff --only bench` |
 | Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency bench; open, see below |
 | Same-cycle release | all four lanes | holds in every phase and offset run | latency bench, chip bench `deskew` |
@@ -20,10 +24,10 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 | Starting utilization | 52% | lane 51.8% at floorplan, top column 51.9% | lane place 2, chip place 1 |
 | Channels between partitions | 40 um or less | 30 um | chip place 1 |
 | Layers | lane Metal1 to Metal5 with a TopMetal1 grid, top all layers with TopMetal2 power | as specified in the flow settings; checked by the floorplan check | `check_floorplan` |
-| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | not run | |
-| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | not run (no clock tree) | |
-| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns in all placements | not run (no clock tree) | |
-| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | bounded by `set_max_delay` in the constraints; no routed report yet | |
+| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.06% (0.7 mV); chip not run | lane sign-off 1 |
+| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | inside the lane 0.18 ns of skew at 1.5 to 1.7 ns; across the chip not yet measured | lane sign-off 1 |
+| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns in all placements | inside the lane: skew 0.19 ns, 2.43 to 2.62 ns from the port at the slow corner; from the pad not yet measured | lane sign-off 1 |
+| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | 0.50 ns and 0.11 ns (slow), 0.21 ns and 0.05 ns (fast) on the lane after the clock tree; not yet on the routed lane | `make gray-report` |
 | Lane size | planned 16,000 cells | 27,828 logic cells at `N_MAC` = 4 (30,587 placed); the plan was corrected | lane size, 7591660 |
 | Top size | planned 11,000 cells | 20,172 placed cells with scan and repair buffers | chip place 1, 2549039 |
 
@@ -32,8 +36,9 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 Closed: the specification, the interface note, the review table, the bit-true reference model and its cases, the full RTL at `N_MAC` = 4, the lane and chip benches on the RTL, the four-state check, the scan flush of the placed lane, and placement of both levels at 140 MHz with early sign-off passing.
 
 Open:
+- The lane's full sign-off fails on shift-mode hold, a few picoseconds of func hold at the template SRAMs, port buffers on the scan ports, the load on two window-SRAM outputs and the missing recorded figures. The flow fixes for all but the SRAM load are committed but were not rebuilt and signed off in this session.
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
-- Clock trees, routing, GDS, views from the routed lane, flat timing, IR drop, DRC, LVS and a full sign-off run at both levels.
+- The chip's detailed routing, GDS with seal ring and fill, IR drop, DRC, LVS and its full sign-off run; flat timing, the clock report and the Gray report on routed databases.
 - RTL freeze is not declared.
 
 ## Running it
