@@ -4,9 +4,11 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 
+# A buffer named after the net that it drives, with a suffix: a net named
+# like an instance breaks the SPEF's node names (STA-1652).
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input

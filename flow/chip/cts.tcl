@@ -70,8 +70,8 @@ for {set round 0} {$round < 10} {incr round} {
     } else {
       continue
     }
-    lassign [[$block findInst $tap] getLocation] x y
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] -buffer_name ${tap}_delay_$round \
+    lassign [[$block findInst ${tap}_buf] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins ${tap}_buf/A] -buffer_name ${tap}_delay_$round \
       -net_name ${tap}_delay -location [list [expr {double($x) / $dbu - 4.0 * ($round + 1)}] [expr {double($y) / $dbu}]]
     incr added
   }
