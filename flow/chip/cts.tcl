@@ -8,7 +8,12 @@ set ::clock_tree_built 1
 source $::env(CHIP_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+
+# The merger's select gates drive wires along the lane column, which grew
+# by half from placement to routing (an a221oi_1 at 0.27 pF and 5.1 ns of
+# slew once routed), so slew and load are repaired here with margins.
+# With those margins at global routing a repeater found no legal site.
+repair_design -slew_margin 50 -cap_margin 20
 
 # LANE INSERTION
 # The lane's own clk_core insertion stands in its slow view as the late

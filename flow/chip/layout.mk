@@ -11,13 +11,7 @@ export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTING
-# Slew and capacitance margins for the repair here: the merger's select
-# gates drive wires across the lane column, and one a221oi_1 whose net the
-# global router estimated near the slew limit had 0.27 pF and 5.1 ns of slew
-# once routed.
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTING
