@@ -52,3 +52,5 @@ Failed, with the cause found:
 - record: no figures were recorded in ``runs/signoff.csv``.
 
 The fixes of 423f2df and b5f2a7f were not built in this run.
+
+.. image:: lane_routed.png

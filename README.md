@@ -2,11 +2,9 @@
 
 Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight detectors in IHP SG13G2 at a 140 MHz core clock. Four double-data-rate ADC lanes enter on the west edge. Each lane is a hardened partition (`dpp_lane`, placed four times) that captures and aligns its ADC, removes the baseline, catches pulses into windows in a pair of SRAMs and fits each window with a template and its derivative, refitting it as two pulses when the residual is high. The top (`dpp_chip`) decodes in-band commands, releases samples to all four lanes in the same cycle, merges the fitted events, stamps their time of flight against the beam-pulse marker, fills a 1,024-bin histogram in four two-port SRAMs and sends events, histogram dumps and status to the readout FPGA on the east edge.
 
-![Placed chip: pad ring, the four lanes as hardened blocks (green), the histogram SRAMs (brown) and the top's cells (red)](runs/chip_placed.png)
+![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
 **Status: not signed off.** Both levels are placed at 140 MHz on the designed floorplan. The lane has been taken to GDS and through a full `signoff run`, which fails on the items listed in `signoff/pending`; the chip has a clock tree and global routing but no sign-off run yet.
-
-![Routed lane: template SRAMs on the north edge, window SRAMs on the south edge](runs/lane_routed.png)
 
 ## Targets and results
 
