@@ -83,3 +83,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 494,103 (57.3%)
      - lane_signoff_1.rst
+   * - lane sign-off 2
+     - lane
+     - f93bf39, clean checkout
+     - routed, GDS, full sign-off
+     - +0.104
+     - 0
+     - -0.015 (func and shift, fast, 2 endpoints)
+     - 0
+     - 0
+     - 494,504 (57.3%)
+     - lane_signoff_2.rst
