@@ -94,3 +94,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 494,504 (57.3%)
      - lane_signoff_2.rst
+   * - chip route 1
+     - chip
+     - 4b86b3a
+     - routed, sealed and filled GDS (flow reports only)
+     - -1.38 (extracted, flow report)
+     - not recorded
+     - not recorded
+     - 0 at global route
+     - not run
+     - not recorded
+     - chip_route_1.rst
