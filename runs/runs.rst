@@ -105,3 +105,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - not run
      - not recorded
      - chip_route_1.rst
+   * - chip sign-off 1
+     - chip
+     - 74dfefa (flow), 661879d
+     - routed, sealed and filled GDS, full sign-off
+     - -1.225
+     - -9.96
+     - +0.052 (fast), -0.097 removal (shift)
+     - 0
+     - 120,907 (DRC deck)
+     - 397,998 (84.3% of the core with lanes)
+     - chip_signoff_1.rst

@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: not signed off.** The lane has been rebuilt from a clean checkout to GDS and through a full `signoff run`: 27 checks pass, and hold at the fast corner (15 ps on two SRAM inputs), the load on two SRAM outputs and the recorded figures stay open in `signoff/pending`. The chip has been routed to a sealed and filled GDS in a first build (the picture below), but its timing is not closed and it has had no sign-off run. RTL freeze is not declared.
+**Status: not signed off.** The lane has been rebuilt from a clean checkout to GDS and through a full `signoff run`: 27 checks pass, and hold at the fast corner (15 ps on two SRAM inputs), the load on two SRAM outputs and the recorded figures stay open in `signoff/pending`. The chip has been routed to a sealed and filled GDS (the picture below). Its first full sign-off fails on setup (-1.225 ns), electrical limits, fill DRC, eight unlisted crossings, gate-level deskew errors and the lane's open items. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 | Setup, slow corner, placed lane | -0.36 ns or better at placement (trial target) | +0.061 ns, TNS 0 | lane place 2, 7591660 |
 | Setup, slow corner, placed chip top | -0.36 ns or better at placement (trial target) | +0.095 ns, TNS 0 | chip place 1, 2549039 |
 | Setup and hold, lane, signed off (extracted, 5% OCV, all corners) | 0 violations | setup +0.104 ns (func, slow); hold -0.015 ns at the fast corner on 2 endpoints, +0.013 ns elsewhere | lane sign-off 2, f93bf39 |
-| Setup and hold, chip, signed off | 0 violations | no sign-off run; the first routed build read -1.38 ns of setup at the slow corner after extraction in the flow's own report | chip flow, 4b86b3a |
+| Setup and hold, chip, signed off | 0 violations | setup -1.225 ns at the slow corner (28 endpoints), hold +0.052 ns at the fast corner, shift removal -0.097 ns | chip sign-off 1 |
 | Benches, mutants, coverage | every run passes; 26 of 30 and 14 of 20 control mutants; 90% of lines and branches | lane: 10 runs pass, gate-level runs 20 of 20, mutants 26 of 30 and 20 of 20, coverage 99.3% lines and 97.4% branches; chip: 8 runs pass, mutants 26 of 30 and 16 of 20, coverage 97.6% and 95.6% | CI dry run on 5e15c42; lane sign-off 2; chip coverage from a `--only coverage` run |
 | Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 524 (chip bench workload), 553 worst case (fitter, s = 1) | `signoff --only bench` |
 | Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency bench; open, see below |
@@ -22,8 +22,8 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 | Starting utilization | 52% | lane 51.8% at floorplan, top column 51.9% | lane place 2, chip place 1 |
 | Channels between partitions | 40 um or less | 30 um | chip place 1 |
 | Layers | lane Metal1 to Metal5 with a TopMetal1 grid, top all layers with TopMetal2 power | as specified in the flow settings; checked by the floorplan check | `check_floorplan` |
-| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.06% (0.70 mV); chip not run | lane sign-off 2 |
-| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | inside the lane 0.18 ns of skew at 1.5 to 1.7 ns (slow); across the chip not yet measured on a routed build | lane sign-off 1 and 2 |
+| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.06% (0.70 mV); chip 1.17% VDD, 0.97% VSS | lane sign-off 2, chip sign-off 1 |
+| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.21 ns over top and lane registers with the lane view's insertion (0.43 ns with the lane's own report), at most 4.41 ns of insertion (slow); sign-off's own skew figure reads 0.94 ns, not yet reconciled | chip sign-off 1 |
 | Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns in all placements | inside the lane: skew 0.19 ns, 2.43 to 2.62 ns from the port at the slow corner; from the pad not yet measured on a routed chip | lane sign-off 1 and 2 |
 | Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | 0.50 ns and 0.11 ns (slow), 0.21 ns and 0.05 ns (fast) on the lane after the clock tree; not yet on the routed lane | `make gray-report` |
 | Lane size | planned 16,000 cells | 27,828 logic cells at `N_MAC` = 4 (30,587 placed); the plan was corrected | lane size, 7591660 |
@@ -36,7 +36,7 @@ Closed: the specification, the interface note, the review table, the bit-true re
 Open:
 - The lane's full sign-off fails on hold at the fast corner (15 ps on two window-SRAM data inputs), the load on two window-SRAM outputs (82 and 76 fF against 64 fF) and the missing recorded figures. The first wants a delay-cell ECO on the routed database, the second the two flops behind each output at the macro's pins.
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
-- The chip's timing after routing, its IR drop, DRC and LVS and its full sign-off run, which needs the lane's run to pass first; flat timing, the clock report and the Gray report on routed databases.
+- The chip's sign-off fails on setup after extraction (the merger's select across the lane column), slew on `scan_mode`, three loads, fill DRC (GFil.j and density), eight unlisted crossings, three deskew errors in gate-level simulation and the lane's open run; see the chip sign-off record. Flat timing, the clock report and the Gray report have not been run on the routed databases.
 - RTL freeze is not declared.
 
 ## Running it
