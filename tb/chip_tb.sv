@@ -7,7 +7,10 @@ module chip_tb;
   // DUT PORTS
 
   logic        clk_core = 0;
-  logic        rst_n = 0;
+  // rst_n starts high and falls in bring_up: an asynchronous reset acts on an edge in simulation,
+  // so a pin held low from time 0 would leave the ADC-side flops, whose clock starts after the
+  // reset, at their power-up values
+  logic        rst_n = 1;
   logic [4:0]  scan_out;
   logic        adc_clk [4];
   logic [5:0]  adc_d [4];
@@ -552,6 +555,19 @@ module chip_tb;
     end
     rst_n = 0;
     in_reset = 1;
+    // Power-up: each ADC clock gives three edges while rst_n is low, as a free-running ADC clock
+    // does. In a two-state simulation from random flop values an asynchronous reset acts only on
+    // an edge, so a derived reset that starts low would otherwise leave the lane's ADC-side flops
+    // (elastic buffer write pointer, overflow flag) at random values until the first edge after
+    // the core has left reset.
+    for (int e = 0; e < 3; e++) begin
+      wait_ns(2.5);
+      for (int j = 0; j < 4; j++)
+        adc_clk[j] = 1;
+      wait_ns(2.5);
+      for (int j = 0; j < 4; j++)
+        adc_clk[j] = 0;
+    end
     repeat (5) @(posedge clk_core);
     adc_running = 1;
     wait_ns(3.3);
