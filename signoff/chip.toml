@@ -53,10 +53,30 @@ name = ["u_pad_ro_clk/pad", "u_pad_ro_valid/pad", "u_pad_ro_d_*/pad", "u_pad_sca
 reason = "the 10 pF board load lies above the output pads' Liberty capacitance limit (0.66 pF for the 4 mA pad, 2.1 pF for the 16 mA pad) and inside the range of their delay tables"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.rst_n"]
+modes = ["func"]
+reason = "inside each lane the pad reset reaches only the asynchronous clears of the reset synchronizers u_rst_core and u_rst_adc (the latter through the adc_reset mask). The lane's timing view hides them, so the reset entry of the lane's own crossings check judges these chains"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the raw pad reset asserts every domain at once and releases each through its own reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in functional operation, so the first flop of each lane's chain selects its functional input and never samples scan_in. The pin matters only in shift, where it is timed against clk_core"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.evt_data[63]"]
+to = ["u_evt_merge.in_data"]
+reason = "the top bit of the record type is 0 for both record types and is driven by a tie cell inside the lane, so the timing view gives it no clock. The other 63 bits leave lane output registers on clk_core and are timed as same-clock paths"
 
 [[allow]]
 what = "latch"
