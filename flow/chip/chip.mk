@@ -25,7 +25,9 @@ CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) \
 CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/global_route.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk
-CHIP_FINAL_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py \
+CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk \
+  $(addprefix $(CHIP_ROOT)/flow/common/,eco.tcl fastroute.tcl)
+CHIP_FINAL_INPUTS := $(CHIP_BUILD)/eco.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py \
   $(CHIP_FLOW)/clock_report.tcl $(CHIP_FLOW)/report_timing.tcl $(CHIP_ROOT)/build/lane/final.gds
 
 CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -33,7 +35,7 @@ CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   LANE_VIEWS=$(CHIP_LANE_DIR) CHIP_TOP_RTL="$(CHIP_TOP_RTL)"
 
 .PHONY: chip-stub chip-synth chip-floorplan chip-place chip-place-report chip-early-place chip-picture chip-cts chip-grt \
-  chip-route chip-final chip-signoff chip-clean FORCE
+  chip-route chip-eco chip-final chip-signoff chip-clean FORCE
 
 chip-synth: $(CHIP_BUILD)/synth.v
 chip-floorplan: $(CHIP_BUILD)/floorplan.odb
@@ -54,7 +56,8 @@ $(CHIP_BUILD)/place.hash: $(CHIP_BUILD)/floorplan.odb
 $(CHIP_BUILD)/cts.hash: $(CHIP_BUILD)/place.odb
 $(CHIP_BUILD)/grt.hash: $(CHIP_BUILD)/cts.odb
 $(CHIP_BUILD)/route.hash: $(CHIP_BUILD)/grt.odb
-$(CHIP_BUILD)/final.hash: $(CHIP_BUILD)/routed.odb
+$(CHIP_BUILD)/eco.hash: $(CHIP_BUILD)/routed.odb
+$(CHIP_BUILD)/final.hash: $(CHIP_BUILD)/eco.odb
 
 # LANE STAND-IN
 $(CHIP_BUILD)/lane_stub/dpp_lane.lef: $(CHIP_BUILD)/stub.hash
@@ -122,12 +125,26 @@ $(CHIP_BUILD)/routed.odb: $(CHIP_BUILD)/route.hash
 	$(CHIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(CHIP_RESULTS)/5_route.odb $@
 
+# ECO ON THE ROUTED DATABASE
+# Repair on the parasitics extracted from the routed database (flow/common/eco.tcl), with only the changed
+# nets rerouted: slew, load and setup in func at the slow corner alone (the clk_ro latency mixes corners in
+# one session), then hold and removal in shift at the fast corner.
+CHIP_ECO = $(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_ROOT)/flow/common/eco.tcl
+
+$(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.hash
+	ECO_INPUT=$(CHIP_BUILD)/routed.odb ECO_SDC=$(CHIP_RESULTS)/5_route.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_func.odb \
+	  ECO_STEPS="design setup" ECO_SETUP_MARGIN=0.1 $(CHIP_ECO) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_func
+	ECO_INPUT=$(CHIP_BUILD)/eco_func.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$@.new \
+	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_shift
+	mv -f $@.new $@
+
 # FINAL DATABASE AND GDS
 # The flow's GDS, then the kit's seal ring and a tiled fill in its top cell.
 # sealring.py draws its width upright, so it takes the die's height there.
 CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
 $(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/final.hash
+	cp $(CHIP_BUILD)/eco.odb $(CHIP_RESULTS)/5_route.odb
 	$(CHIP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(CHIP_RESULTS)/6_final.def); \
 	$(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
@@ -145,6 +162,7 @@ $(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/final.hash
 chip-cts: $(CHIP_BUILD)/cts.odb
 chip-grt: $(CHIP_BUILD)/grt.odb
 chip-route: $(CHIP_BUILD)/routed.odb
+chip-eco: $(CHIP_BUILD)/eco.odb
 chip-final: $(CHIP_BUILD)/final.odb
 
 chip-signoff: $(CHIP_BUILD)/final.odb

@@ -10,7 +10,7 @@ LANE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspat
   WORK_HOME=$(LANE_BUILD)/orfs LANE_RTL=$(abspath $(LANE_RTL))
 LANE_OPENROAD := openroad -exit -no_init -threads 4
 
-LANE_HOOKS := flow/lane/config.mk $(wildcard flow/common/*.tcl)
+LANE_HOOKS := flow/lane/config.mk $(addprefix flow/common/,fastroute.tcl make_tracks.tcl scan.tcl)
 LANE_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) rtl/mem/sram_sp_256x16.sv rtl/mem/sram_sp_256x32.sv \
   $(sort $(wildcard $(LANE_RTL)/*.sv)) flow/lane/synth.tcl $(LANE_HOOKS)
 LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_synth.odb constraints/lane_func.sdc flow/lane/floorplan.tcl flow/lane/pins.tcl flow/lane/macros.tcl \
@@ -23,7 +23,8 @@ LANE_CTS_INPUTS := $(LANE_BUILD)/placed.odb constraints/lane_func.sdc flow/lane/
   $(LANE_LAYOUT_HOOKS)
 LANE_GRT_INPUTS := $(LANE_BUILD)/cts.odb flow/lane/antenna_diodes.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/grt.odb $(LANE_LAYOUT_HOOKS)
-LANE_FINAL_INPUTS := $(LANE_BUILD)/routed.odb scripts/lane_clock_report.tcl $(LANE_LAYOUT_HOOKS)
+LANE_ECO_INPUTS := $(LANE_BUILD)/routed.odb flow/common/eco.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
+LANE_FINAL_INPUTS := $(LANE_BUILD)/eco.odb scripts/lane_clock_report.tcl $(LANE_LAYOUT_HOOKS)
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_VIEWS_INPUTS := $(LANE_BUILD)/final.odb constraints/lane_func.sdc flow/lane/views.tcl flow/lane/abstract.tcl
 
@@ -34,7 +35,7 @@ define lane_hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route lane-final lane-views lane-ci \
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views lane-ci \
   lane-check-floorplan lane-clean FORCE
 
 # SYNTHESIS
@@ -132,11 +133,28 @@ $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.hash
 
 lane-route: $(LANE_STAMPS)/route.done
 
+# ECO ON THE ROUTED DATABASE
+# Slew, capacitance, setup and hold repaired on the parasitics extracted from the routed database, with only the
+# changed nets rerouted (flow/common/eco.tcl).
+$(LANE_STAMPS)/eco.hash: $(LANE_STAMPS)/route.done FORCE
+	$(call lane_hash,$(LANE_ECO_INPUTS))
+
+$(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.hash
+	ECO_INPUT=$(LANE_BUILD)/routed.odb ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_OUTPUT=$(LANE_BUILD)/eco.odb \
+	  ECO_STEPS="design setup hold" ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05 \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(LANE_BUILD)/eco.odb
+	touch $@
+
+lane-eco: $(LANE_STAMPS)/eco.done
+
 # FINAL DATABASE AND GDS
-$(LANE_STAMPS)/final.hash: $(LANE_STAMPS)/route.done FORCE
+# The repaired database takes the place of the routed one.
+$(LANE_STAMPS)/final.hash: $(LANE_STAMPS)/eco.done FORCE
 	$(call lane_hash,$(LANE_FINAL_INPUTS))
 
 $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.hash
+	cp $(LANE_BUILD)/eco.odb $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final.odb
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds

@@ -1,0 +1,235 @@
+# ECO ON THE ROUTED DATABASE
+# Runs in the flow's environment (make run RUN_SCRIPT=...), with these settings:
+#   ECO_INPUT   routed database (the route stage's copy)
+#   ECO_SDC     constraints of the routed database
+#   ECO_OUTPUT  database to write
+#   ECO_STEPS   any of: design setup hold
+#   ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CAP_MARGIN, ECO_SLEW_MARGIN (ns and percent)
+# The routed database is extracted with the kit's extraction rules and the tech LEF's cut resistances, the
+# same source of parasitics that sign-off reads, and repaired on those parasitics: slew and capacitance,
+# then setup, then hold. Cells that were there before are locked while the new and resized cells are
+# legalized, and only the nets on changed or moved cells lose their wires, so the detailed router reroutes
+# those alone. A second extraction at the end reports what the repair left.
+
+proc eco_env { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set sta_recovery_removal_checks_enabled 1
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set steps [eco_env ECO_STEPS "design setup hold"]
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef [file rootname $::env(ECO_OUTPUT)]
+
+# EXTRACTION
+# Cut resistances per cut from the kit's tech LEF, which the database does not keep for every layer.
+# The database's own values are put back afterwards, so that the written database is unchanged there.
+# Sign-off times the slow corner with 12% more capacitance than the rules' nominal and the fast corner
+# with 12% less, so each corner reads its own scaled copy.
+proc eco_extract { file } {
+  global tech rules
+  set saved {}
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set found [$tech findLayer $layer]
+    if { $found ne "NULL" } {
+      lappend saved $found [$found getResistance]
+      $found setResistance $ohms
+    }
+  }
+  if { ![info exists ::eco_process_corner] } {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_process_corner 1
+  }
+  extract_parasitics -ext_model_file $rules
+  write_spef $file
+  set text [read [set channel [open $file]]]
+  close $channel
+  if { ![regexp -line {^\*C_UNIT 1 PF$} $text] } {
+    error "no *C_UNIT 1 PF line in $file"
+  }
+  foreach name [sta::scenes] {
+    set scale [expr { [string match *slow* $name] ? 1.12 : [string match *fast* $name] ? 0.88 : 1.0 }]
+    set scaled [file rootname $file]_$name.spef
+    set channel [open $scaled w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $name $scaled
+  }
+  foreach {found ohms} $saved {
+    $found setResistance $ohms
+  }
+}
+
+proc eco_report { label } {
+  puts "ECO $label"
+  report_worst_slack -max -digits 4
+  report_tns -max -digits 4
+  report_worst_slack -min -digits 4
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_extract $spef.before.spef
+eco_report before
+
+# STATE BEFORE THE REPAIR
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+global_route -start_incremental
+
+# REPAIR
+# The test nets (scan_mode, scan_en) are constant in func by case analysis, so repair_design would leave
+# their slew and load alone. They are released for it and held at their func value of 0 again after it.
+# The clock multiplexers on those nets are dont_touch, which stops buffering in front of them
+# (RSZ-3006), so they are freed for this repair alone.
+if { "design" in $steps } {
+  set test_ports [get_ports -quiet {scan_mode scan_en}]
+  set freed {}
+  foreach net [$block getNets] {
+    if { ![string match scan_mode* [$net getName]] && ![string match scan_en* [$net getName]] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst isDoNotTouch] } {
+        $inst setDoNotTouch 0
+        lappend freed $inst
+      }
+    }
+  }
+  unset_case_analysis $test_ports
+  repair_design -verbose -cap_margin [eco_env ECO_CAP_MARGIN 10] -slew_margin [eco_env ECO_SLEW_MARGIN 10]
+  set_case_analysis 0 $test_ports
+  foreach inst $freed {
+    $inst setDoNotTouch 1
+  }
+}
+if { "setup" in $steps } {
+  repair_timing -setup -verbose -setup_margin [eco_env ECO_SETUP_MARGIN 0.05] -repair_tns 100
+}
+if { "hold" in $steps } {
+  repair_timing -hold -verbose -hold_margin [eco_env ECO_HOLD_MARGIN 0.05] -setup_margin 0.0
+}
+
+# LEGALIZATION OF THE NEW AND RESIZED CELLS
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName] } {
+    dict set changed $name 1
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "ECO new or resized cells: [dict size $changed]"
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" && ![dict exists $changed [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation] } {
+    dict set changed $name 1
+  }
+}
+puts "ECO changed or moved cells: [dict size $changed]"
+
+# WIRES OF THE TOUCHED NETS
+set touched [dict create]
+dict for {name unused} $changed {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# The detailed router stops on existing wires that hold extension points (DRT-1010, at the SRAM and
+# boundary pins), so those nets lose their wires too and are routed again.
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]] } {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $odb::dbWireDecoder_POINT_EXT } {
+      dict set touched [$net getName] $net
+      incr extended
+      break
+    }
+  }
+}
+puts "ECO nets with extension points: $extended"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO nets to reroute: [dict size $touched]"
+global_route -end_incremental
+
+# DETAILED ROUTING OF THE TOUCHED NETS AND ANTENNA REPAIR
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+set rounds 0
+while { [check_antennas] && $rounds < 5 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL AND SUPPLY CONNECTIONS
+if { [info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne "" } {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+
+eco_extract $spef.after.spef
+eco_report after
+
+write_db $::env(ECO_OUTPUT)
