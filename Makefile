@@ -35,10 +35,10 @@ cases-check:
 
 # FUNCTION
 lane-function:
-	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/lane.function
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/lane.function
 
 chip-function:
-	signoff run signoff/chip.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/chip.function
+	signoff run signoff/chip.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/chip.function
 
 # OWN CHECKS
 # A measured miss of an own check (exit 2) passes only while signoff/pending lists its key.
