@@ -1,61 +1,99 @@
 #!/bin/bash
 set -u
 
+label=FLAT
 fail() {
-  echo "FLAT FAIL: $*"
+  echo "$label FAIL: $*"
   exit 1
 }
 
-[ $# -eq 4 ] || [ $# -eq 8 ] || fail "usage: $0 OUT_DIR CHIP_DB LANE_DB LANE_VIEWS [CHIP_SPEF_SLOW LANE_SPEF_SLOW CHIP_SPEF_FAST LANE_SPEF_FAST]"
-out_dir=$1
-chip_db=$2
-lane_db=$3
-lane_views=$4
-for file in "$chip_db" "$lane_db" "$lane_views/dpp_lane_slow.lib" "${@:5}"; do
-  [ -r "$file" ] || fail "$file cannot be read"
+usage="usage: $0 timing|clocks|gray OUT_DIR CHIP LANE [CHIP_SPEF_SLOW LANE_SPEF_SLOW CHIP_SPEF_FAST LANE_SPEF_FAST]"
+[ $# -eq 4 ] || [ $# -eq 8 ] || fail "$usage"
+report=$1
+out_dir=$2
+chip=$3
+lane=$4
+case $report in
+  timing) script=scripts/flat_timing.tcl; modes="func shift" ;;
+  clocks) script=scripts/report_clocks.tcl; modes=func; label=CLOCKS ;;
+  gray) script=scripts/report_gray.tcl; modes=func; label=GRAY ;;
+  *) fail "$usage" ;;
+esac
+for file in "$chip" "$lane" "${@:5}"; do
+  [ -r "$file" ] && [ -s "$file" ] || fail "$file cannot be read"
 done
 mkdir -p "$out_dir"
+rm -f "$out_dir/summary.txt"
 estimate=$([ $# -eq 4 ] && echo 1 || echo 0)
+threads=${FLAT_THREADS:-2}
 
 # NETLISTS AND ESTIMATED WIRING
+# A level given as a database has its netlist written from it, since the flow's own netlists leave out the antenna
+# diodes that the SPEF still names. A level given as a netlist needs its SPEF files.
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 for level in chip lane; do
-  if [ $level = chip ]; then database=$chip_db; else database=$lane_db; fi
-  rm -f "$out_dir/dpp_$level.v" "$out_dir/dpp_${level}_estimated.spef"
-  openroad -exit -no_init -threads 2 -log "$out_dir/netlist_$level.log" /dev/stdin > /dev/null <<EOF || fail "no netlist from $database, see $out_dir/netlist_$level.log"
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_liberty $sram/\${macro}_slow_1p08V_125C.lib
-}
-read_liberty $lane_views/dpp_lane_slow.lib
-read_db $database
-write_verilog $out_dir/dpp_$level.v
+  if [ $level = chip ]; then source_file=$chip; else source_file=$lane; fi
+  netlist=$out_dir/dpp_$level.v
+  rm -f "$netlist" "$out_dir/dpp_${level}_estimated.spef"
+  case $source_file in
+    *.v)
+      [ $estimate = 0 ] || fail "$source_file is a netlist, so its wiring cannot be estimated: give the SPEF files"
+      cp "$source_file" "$netlist"
+      continue
+      ;;
+    *.odb) ;;
+    *) fail "$source_file is neither a database (.odb) nor a netlist (.v)" ;;
+  esac
+  openroad -exit -no_init -threads "$threads" -log "$out_dir/netlist_$level.log" /dev/stdin > /dev/null <<EOF \
+    || fail "no netlist from $source_file, see $out_dir/netlist_$level.log"
+read_db $source_file
+write_verilog $netlist
 if { $estimate } {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    read_liberty $sram/\${macro}_slow_1p08V_125C.lib
+  }
   source $platform/setRC.tcl
   estimate_parasitics -placement -spef_file $out_dir/dpp_${level}_estimated.spef
 }
 EOF
+  [ -s "$netlist" ] || fail "no netlist from $source_file, see $out_dir/netlist_$level.log"
 done
 
-# TIMING
-# One mode and one corner a session
+# SESSIONS
+# One mode and one corner a session. A session that ends without its summary line failed to run, and that outranks
+# a measured miss (status 2).
 if [ $estimate = 1 ]; then
   spef_slow=("$out_dir/dpp_chip_estimated.spef" "$out_dir/dpp_lane_estimated.spef")
   spef_fast=("${spef_slow[@]}")
+  wiring=estimated
 else
   spef_slow=("$5" "$6")
   spef_fast=("$7" "$8")
+  wiring=extracted
 fi
 status=0
-for mode in func shift; do
+for mode in $modes; do
   for corner in slow fast; do
     if [ $corner = slow ]; then spefs=("${spef_slow[@]}"); else spefs=("${spef_fast[@]}"); fi
-    report=$out_dir/${mode}_$corner.rpt
+    rpt=$out_dir/${mode}_$corner.rpt
+    start=$SECONDS
     CHIP_NETLIST=$out_dir/dpp_chip.v LANE_NETLIST=$out_dir/dpp_lane.v CHIP_SPEF=${spefs[0]} LANE_SPEF=${spefs[1]} \
-      CORNER=$corner MODE=$mode sta -no_init -exit -threads 2 scripts/flat_timing.tcl > "$report" 2>&1 || status=$?
-    grep -E '^FLAT |^Error' "$report" || { echo "FLAT FAIL: $mode $corner ended without a summary, see $report"; status=1; }
+      CORNER=$corner MODE=$mode WIRING=$wiring sta -no_init -exit -threads "$threads" "$script" > "$rpt" 2>&1
+    session=$?
+    summary=$(grep -E "^$label " "$rpt" | tail -n 1)
+    if [ -z "$summary" ]; then
+      summary="$label FAIL: $mode $corner ended without a summary, see $rpt"
+      session=1
+    elif [ $session -ne 0 ] && [ $session -ne 2 ]; then
+      session=1
+    fi
+    echo "$summary [$((SECONDS - start)) s]" | tee -a "$out_dir/summary.txt"
+    if [ $session -eq 1 ] || { [ $session -eq 2 ] && [ $status -eq 0 ]; }; then
+      status=$session
+    fi
   done
 done
 exit $status
