@@ -60,9 +60,10 @@ clean-signoff:
 
 # FULL SIGN-OFF
 # Rebuilds both levels to GDS and their views, runs the sign-off command on the lane and then on the chip, whose
-# levels check reads the lane's run from build/signoff/lane, then the project's own checks on the final databases
-# with the parasitics that sign-off extracted. It ends with one count line.
-FINAL_REPORTS := REPORT_LANE_DB=build/lane/final.odb REPORT_CHIP_DB=build/chip/final.odb \
+# levels check reads the lane's run from build/signoff/lane, then the project's own checks on the netlists and
+# parasitics that sign-off wrote from the final databases, whose instance names match its SPEF. It ends with one
+# count line.
+FINAL_REPORTS := REPORT_LANE=build/signoff/lane/layout/final.v REPORT_CHIP=build/signoff/chip/layout/final.v \
   REPORT_LANE_SPEF_slow=build/signoff/lane/parasitics/slow_1p08V_125C.spef \
   REPORT_LANE_SPEF_fast=build/signoff/lane/parasitics/fast_1p32V_m40C.spef \
   REPORT_CHIP_SPEF_slow=build/signoff/chip/parasitics/slow_1p08V_125C.spef \

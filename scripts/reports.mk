@@ -2,13 +2,13 @@
 
 # INPUTS
 # Each report times the chip with every lane copy linked in flat, one mode and one corner a session. By default the
-# placed databases with their wiring estimated; a routed run names the final databases (or netlists) and one SPEF
-# per level and corner, for example REPORT_LANE_SPEF_slow=build/signoff/lane/parasitics/slow_1p08V_125C.spef.
+# placed databases with their wiring estimated. A routed run names each level's netlist and one SPEF per level and
+# corner, as the sign-off target does with the netlists and parasitics that sign-off wrote.
 REPORT_DIR := build/reports
-REPORT_LANE_DB ?= build/lane/placed.odb
-REPORT_CHIP_DB ?= build/chip/place.odb
+REPORT_LANE ?= build/lane/placed.odb
+REPORT_CHIP ?= build/chip/place.odb
 REPORT_SPEFS = $(strip $(foreach corner,slow fast,$(REPORT_CHIP_SPEF_$(corner)) $(REPORT_LANE_SPEF_$(corner))))
-REPORT_INPUTS = $(REPORT_CHIP_DB) $(REPORT_LANE_DB) $(REPORT_SPEFS)
+REPORT_INPUTS = $(REPORT_CHIP) $(REPORT_LANE) $(REPORT_SPEFS)
 
 # The status goes to a file as well, since make turns every failing recipe into status 2.
 define run_report
