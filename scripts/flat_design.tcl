@@ -17,7 +17,7 @@ set corner $::env(CORNER)
 if { $corner ni {slow fast} } {
   fail "corner $corner is neither slow nor fast"
 }
-set wiring [expr { [info exists ::env(WIRING)] && $::env(WIRING) eq "estimated" ? "estimated wiring" : "parasitics from SPEF" }]
+set wiring [expr { [info exists ::env(WIRING)] && $::env(WIRING) eq "estimated" ? "estimated wiring" : "SPEF parasitics" }]
 
 # LIBRARIES
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -175,7 +175,7 @@ if { $bare ne {} } {
 # DESIGN SUMMARY
 puts ""
 puts "Netlists: $::env(CHIP_NETLIST), $::env(LANE_NETLIST) in [join $lanes {, }]"
-puts "Parasitics ($wiring): $::env(CHIP_SPEF), $::env(LANE_SPEF) under each lane"
+puts "Wiring: $wiring from $::env(CHIP_SPEF) and, under each lane, $::env(LANE_SPEF)"
 puts "Annotation: every driver with a load, [llength $unannotated] drivers without one have no parasitics"
 if { $::clock_tree_built } {
   puts "Clocks: propagated"
