@@ -11,6 +11,57 @@
 # legalized, and only the nets on changed or moved cells lose their wires, so the detailed router reroutes
 # those alone. A second extraction at the end reports what the repair left.
 
+# EXTRACTION
+# extract_parasitics rewrites the wire of every net it extracts, reordering the paths and dropping the
+# router's patches. The detailed router then reads the untouched nets as broken routing (about 197,000
+# min-area, spacing and short markers on the lane), so extraction must never run on wires that are still
+# to be routed or written. The input is extracted in a session of its own, and the output once written.
+# Cut resistances per cut come from the kit's tech LEF, which the database does not keep for every layer.
+proc eco_write_spef { file } {
+  set tech [[ord::get_db] getTech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set found [$tech findLayer $layer]
+    if { $found ne "NULL" } {
+      $found setResistance $ohms
+    }
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $file
+}
+
+if { [info exists ::env(ECO_SPEF_ONLY)] } {
+  read_db $::env(ECO_INPUT)
+  eco_write_spef $::env(ECO_SPEF_ONLY)
+  exit
+}
+
+# Sign-off times the slow corner with 12% more capacitance than the rules' nominal and the fast corner
+# with 12% less, so each corner reads its own scaled copy.
+proc eco_read_spef { file } {
+  set text [read [set channel [open $file]]]
+  close $channel
+  if { ![regexp -line {^\*C_UNIT 1 PF$} $text] } {
+    error "no *C_UNIT 1 PF line in $file"
+  }
+  foreach name [sta::scenes] {
+    set scale [expr { [string match *slow* $name] ? 1.12 : [string match *fast* $name] ? 0.88 : 1.0 }]
+    set scaled [file rootname $file]_$name.spef
+    set channel [open $scaled w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $name $scaled
+  }
+}
+
+proc eco_report { label } {
+  puts "ECO $label"
+  report_worst_slack -max -digits 4
+  report_tns -max -digits 4
+  report_worst_slack -min -digits 4
+  report_check_types -max_slew -max_capacitance -violators
+}
+
 proc eco_env { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
@@ -34,59 +85,14 @@ if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {
 }
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set steps [eco_env ECO_STEPS "design setup hold"]
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set spef [file rootname $::env(ECO_OUTPUT)]
 
-# EXTRACTION
-# Cut resistances per cut from the kit's tech LEF, which the database does not keep for every layer.
-# The database's own values are put back afterwards, so that the written database is unchanged there.
-# Sign-off times the slow corner with 12% more capacitance than the rules' nominal and the fast corner
-# with 12% less, so each corner reads its own scaled copy.
-proc eco_extract { file } {
-  global tech rules
-  set saved {}
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    set found [$tech findLayer $layer]
-    if { $found ne "NULL" } {
-      lappend saved $found [$found getResistance]
-      $found setResistance $ohms
-    }
-  }
-  if { ![info exists ::eco_process_corner] } {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_process_corner 1
-  }
-  extract_parasitics -ext_model_file $rules
-  write_spef $file
-  set text [read [set channel [open $file]]]
-  close $channel
-  if { ![regexp -line {^\*C_UNIT 1 PF$} $text] } {
-    error "no *C_UNIT 1 PF line in $file"
-  }
-  foreach name [sta::scenes] {
-    set scale [expr { [string match *slow* $name] ? 1.12 : [string match *fast* $name] ? 0.88 : 1.0 }]
-    set scaled [file rootname $file]_$name.spef
-    set channel [open $scaled w]
-    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $channel
-    read_spef -corner $name $scaled
-  }
-  foreach {found ohms} $saved {
-    $found setResistance $ohms
-  }
-}
-
-proc eco_report { label } {
-  puts "ECO $label"
-  report_worst_slack -max -digits 4
-  report_tns -max -digits 4
-  report_worst_slack -min -digits 4
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-eco_extract $spef.before.spef
+# PARASITICS OF THE INPUT
+set ::env(ECO_SPEF_ONLY) $spef.before.spef
+exec $::env(OPENROAD_EXE) -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_SPEF_ONLY)
+eco_read_spef $spef.before.spef
 eco_report before
 
 # STATE BEFORE THE REPAIR
@@ -176,29 +182,6 @@ dict for {name unused} $changed {
     }
   }
 }
-# The detailed router stops on existing wires that hold extension points (DRT-1010, at the SRAM and
-# boundary pins), so those nets lose their wires too and are routed again.
-set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { $wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]] } {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while { 1 } {
-    set op [$decoder next]
-    if { $op == $odb::dbWireDecoder_END_DECODE } {
-      break
-    }
-    if { $op == $odb::dbWireDecoder_POINT_EXT } {
-      dict set touched [$net getName] $net
-      incr extended
-      break
-    }
-  }
-}
-puts "ECO nets with extension points: $extended"
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -209,6 +192,18 @@ puts "ECO nets to reroute: [dict size $touched]"
 global_route -end_incremental
 
 # DETAILED ROUTING OF THE TOUCHED NETS AND ANTENNA REPAIR
+# Read back from the database, the clock nets' pin vias break the tree's double-spacing rule against the
+# cells' own supply pins (31 Metal1 markers on the lane, 0.25 um apart where the kit asks for 0.22), and
+# the router reroutes those clock nets to clear them. Nets that keep their wires therefore drop the rule,
+# whose widths are the default ones, while the router runs.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && ![dict exists $touched [$net getName]] } {
+    lappend ruled $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
@@ -221,6 +216,9 @@ while { [check_antennas] && $rounds < 5 } {
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+foreach {net rule} $ruled {
+  $net setNonDefaultRule $rule
+}
 
 # FILL AND SUPPLY CONNECTIONS
 if { [info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne "" } {
@@ -228,8 +226,9 @@ if { [info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne "" } {
 }
 global_connect
 check_placement
-
-eco_extract $spef.after.spef
-eco_report after
-
 write_db $::env(ECO_OUTPUT)
+
+# PARASITICS OF THE OUTPUT
+eco_write_spef $spef.after.spef
+eco_read_spef $spef.after.spef
+eco_report after
