@@ -24,7 +24,7 @@ LANE_CTS_INPUTS := $(LANE_BUILD)/placed.odb constraints/lane_func.sdc flow/lane/
 LANE_GRT_INPUTS := $(LANE_BUILD)/cts.odb flow/lane/antenna_diodes.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/grt.odb $(LANE_LAYOUT_HOOKS)
 LANE_ECO_INPUTS := $(LANE_BUILD)/routed.odb flow/common/eco.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
-LANE_FINAL_INPUTS := $(LANE_BUILD)/routed.odb scripts/lane_clock_report.tcl $(LANE_LAYOUT_HOOKS)
+LANE_FINAL_INPUTS := $(LANE_BUILD)/eco.odb scripts/lane_clock_report.tcl $(LANE_LAYOUT_HOOKS)
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_VIEWS_INPUTS := $(LANE_BUILD)/final.odb constraints/lane_func.sdc flow/lane/views.tcl flow/lane/abstract.tcl
 
@@ -135,8 +135,7 @@ lane-route: $(LANE_STAMPS)/route.done
 
 # ECO ON THE ROUTED DATABASE
 # Slew, capacitance, setup and hold repaired on the parasitics extracted from the routed database, with only the
-# changed nets rerouted (flow/common/eco.tcl). Not yet part of the build: the detailed route of its first run left
-# about 197,000 violations over the whole lane instead of rerouting the 712 touched nets.
+# changed nets rerouted (flow/common/eco.tcl).
 $(LANE_STAMPS)/eco.hash: $(LANE_STAMPS)/route.done FORCE
 	$(call lane_hash,$(LANE_ECO_INPUTS))
 
@@ -150,10 +149,12 @@ $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.hash
 lane-eco: $(LANE_STAMPS)/eco.done
 
 # FINAL DATABASE AND GDS
-$(LANE_STAMPS)/final.hash: $(LANE_STAMPS)/route.done FORCE
+# The repaired database takes the place of the routed one.
+$(LANE_STAMPS)/final.hash: $(LANE_STAMPS)/eco.done FORCE
 	$(call lane_hash,$(LANE_FINAL_INPUTS))
 
 $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.hash
+	cp $(LANE_BUILD)/eco.odb $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final.odb
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
