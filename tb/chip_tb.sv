@@ -1122,12 +1122,14 @@ module chip_tb;
   endtask
 
   // same-bin increments on every bank, and a dump while increments arrive; a bin of 512 samples
-  // takes one or two pulse groups, so that counts of 8 and more reach the dump
+  // takes one or two pulse groups, so that counts of 8 and more reach the dump. The groups start
+  // where two of them fall 70 samples inside the edges of bin 11, so that such a count also
+  // reaches word 11 of a chunk whatever small shift the bring-up gives.
   task automatic run_histogram();
     longint first;
     longint routed;
     int     resyncs_before;
-    first = 7000;
+    first = 7130;
     routed = first + 300 * 40 + 6000;
     bring_up(routed + 2400 + 1500, 4);
     for (int w = 0; w < 40; w++)
