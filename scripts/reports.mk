@@ -1,9 +1,9 @@
 .PHONY: gray-report clock-report flat-timing
 
 # INPUTS
-# Each report times the chip with every lane copy linked in flat, one mode and one corner a session. By default the
-# placed databases with their wiring estimated. A routed run names each level's netlist and one SPEF per level and
-# corner, as the sign-off target does with the netlists and parasitics that sign-off wrote.
+# Each report times the chip with every lane copy linked in flat, one mode and one corner a session. Without SPEF
+# files the placed databases are read and their wiring is estimated. A routed run names each level's netlist and one
+# SPEF per level and corner, as the sign-off target does with the netlists and parasitics that sign-off wrote.
 REPORT_DIR := build/reports
 REPORT_LANE ?= build/lane/placed.odb
 REPORT_CHIP ?= build/chip/place.odb
