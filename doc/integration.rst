@@ -163,9 +163,9 @@ The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u
 Not yet delivered
 -----------------
 
-- The lane's LEF and per-corner Liberty views are written by ``make lane-views``, from the placed lane until the routed lane is final. The chip GDS, netlist and SPEF come from ``make chip-final`` and sign-off's extraction, and none of them has passed sign-off yet.
-- The Gray bus report, the clock skew and insertion report and the flat timing across the hierarchy exist as make targets (``gray-report``, ``clock-report``, ``flat-timing``) and have been run on placed databases only.
-- The pad order above follows the pad script as it stands and is final only at RTL freeze, together with the core width.
+- The lane's LEF and per-corner Liberty views are written by ``make lane-views`` from the routed lane, one corner a session. The chip GDS, netlist and SPEF come from ``make chip-final`` and sign-off's extraction, and neither level has passed sign-off yet.
+- The Gray bus report, the clock skew and insertion report and the flat timing across the hierarchy (``gray-report``, ``clock-report``, ``flat-timing``) have been run on the routed lane and chip with sign-off's netlists and SPEF files (run record "Flat reports on the routed lane and chip"). Flat timing still fails on hold at the lanes' ADC and reset inputs, which the chip's sign-off does not see through the lane views.
+- The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 
 Scan
 ----

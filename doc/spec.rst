@@ -550,7 +550,7 @@ The plan was first sized from the planned cell counts (16,000 per lane, 11,000 i
 Lane
 ~~~~
 
-The lane is 840 um tall (222 rows of 3.78 um inside its core), so that four lanes and three channels fit the core height. Its width follows from 52% starting utilization of its cells and SRAMs.
+The lane is 840 um tall (220 rows of 3.78 um inside its core, which keeps one row height above and below), so that four lanes and three channels fit the core height. Its width follows from 52% starting utilization of its cells and SRAMs, counted without the synthesis buffers that the floorplan removes, and is rounded up to ten sites.
 
 .. list-table::
    :header-rows: 1
@@ -560,11 +560,13 @@ The lane is 840 um tall (222 rows of 3.78 um inside its core), so that four lane
    * - SRAMs (kit LEF views)
      - 2 x 236.80 x 118.78 um (256x16) and 2 x 416.64 x 118.78 um (256x32), 155,231 um²
    * - Standard cells at the floorplan
-     - 434,313 um²
+     - 433,036 um²
+   * - Core height
+     - 220 x 3.78 = 831.6 um
    * - Core width at 52%
-     - 1,368.0 um, so the lane is 1,377.6 x 840.0 um
-   * - After placement repair
-     - 30,587 cells, 456,222 um², 53.7%
+     - (433,036 + 155,231) / (0.52 x 831.6) = 1,360.4 um, rounded up to 1,363.2 um
+   * - Lane outline
+     - 1,363.2 + 2 x 4.8 = 1,372.8 x 840.0 um, 51.9% at the floorplan
 
 Die and core
 ~~~~~~~~~~~~
@@ -587,14 +589,16 @@ The west pad column sets the height. Each lane's eight signal pads stand at the 
      - 4,380 - 2 x 370, in whole rows
      - 3,636.4
    * - Top column
-     - (335,776 um² of cells + 385,067 um² of SRAMs) / (0.52 x 3,636.4)
-     - 382
+     - (334,036 um² of cells + 385,067 um² of SRAMs) / (0.52 x 3,636.4)
+     - 380.3
    * - Core width
-     - lane 1,377.6 + top column 382
-     - 1,759.7
+     - lane 1,372.8 + top column 380.3 = 1,753.1, rounded up
+     - 1,760
    * - Die width
-     - core + 2 x 370, rounded
+     - core + 2 x 370
      - 2,500
+
+The top column is then 387.2 um wide, 51.1% at the floorplan.
 
 Four lanes of 840 um and three channels of 30 um take 3,450 um, centred on the core so that the channel between lanes 1 and 2 lies on the die's mid-height. The strips of 94 um below and above the lane column get no rows west of the top column. Counted over the whole core, with the lanes as macros, the chip is far above 52%, so the 52% target applies to each lane's core and to the top column.
 
@@ -617,4 +621,30 @@ The static IR drop of 3% per rail is shared out because the drops of the two lev
 RTL freeze
 ----------
 
-RTL freeze has not been declared. The core width and the outline in the sign-off limits are fixed at that point.
+RTL freeze is declared with the commit that adds this section. The RTL under ``rtl/`` is unchanged since commit 9a43b61 and is frozen at that content. From here on a change to the RTL goes in as an ECO, a patch in ``eco/`` applied to a copy, with its own sign-off configuration.
+
+The last RTL changes before freeze came from placement runs: the merger keeps its pick as a one-hot register (71ab719) and the deskew control updates its credits from ``release_now`` (42ddaa3). The routed chip's setup miss on the merger's select after extraction is left to repair on the routed database rather than to a new register stage, because the path is one long net across the lane column behind a weak driver.
+
+The outline follows from the frozen netlist at 52% starting utilization with the core height from the west pad column (see "Die and core" above). The figures come from the floorplans of the build made for this freeze (``make chip-final`` at commit e31550a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Chip
+   * - Cells at the floorplan
+     - 433,036 um² (without synthesis buffers)
+     - 334,036 um², 17,938 cells in the top
+   * - SRAMs
+     - 155,231 um²
+     - 385,067 um²
+   * - Core
+     - 1,363.2 x 831.6 um at (4.8, 3.78)
+     - 1,760 x 3,640 um at (370, 370), 3,636.4 um of rows
+   * - Die
+     - 1,372.8 x 840.0 um
+     - 2,500 x 4,380 um
+   * - Utilization at the floorplan
+     - 51.9%
+     - 51.1% over the top column
