@@ -44,7 +44,8 @@ export POST_SYNTH_TCL = $(LANE_FLOW)/synth.tcl
 # FLOORPLAN
 export LANE_HEIGHT = 840.0
 export LANE_UTILIZATION = 0.52
-export LANE_WIDTH = 1372.8  # frozen with the RTL, as 52% gave it
+# Width frozen with the RTL, as 52% gave it
+export LANE_WIDTH = 1372.8
 export PRE_FLOORPLAN_TCL  = $(LANE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/pins.tcl
 export MAKE_TRACKS = $(LANE_COMMON)/make_tracks.tcl

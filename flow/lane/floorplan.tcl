@@ -1,7 +1,7 @@
 # CORE SIZE
 # The height follows the chip's west pad column. The width gives the starting utilization over cells and macros,
 # counted without the synthesis buffers that the floorplan removes, and never less than the template SRAM row.
-# LANE_WIDTH, when given, fixes the die width instead, as it will be from RTL freeze on.
+# LANE_WIDTH, when given, fixes the die width instead, as it does from RTL freeze on.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
