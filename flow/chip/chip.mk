@@ -27,7 +27,7 @@ CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/glo
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk
 CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk \
   $(addprefix $(CHIP_ROOT)/flow/common/,eco.tcl fastroute.tcl)
-CHIP_FINAL_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py \
+CHIP_FINAL_INPUTS := $(CHIP_BUILD)/eco.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py \
   $(CHIP_FLOW)/clock_report.tcl $(CHIP_FLOW)/report_timing.tcl $(CHIP_ROOT)/build/lane/final.gds
 
 CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -57,7 +57,7 @@ $(CHIP_BUILD)/cts.hash: $(CHIP_BUILD)/place.odb
 $(CHIP_BUILD)/grt.hash: $(CHIP_BUILD)/cts.odb
 $(CHIP_BUILD)/route.hash: $(CHIP_BUILD)/grt.odb
 $(CHIP_BUILD)/eco.hash: $(CHIP_BUILD)/routed.odb
-$(CHIP_BUILD)/final.hash: $(CHIP_BUILD)/routed.odb
+$(CHIP_BUILD)/final.hash: $(CHIP_BUILD)/eco.odb
 
 # LANE STAND-IN
 $(CHIP_BUILD)/lane_stub/dpp_lane.lef: $(CHIP_BUILD)/stub.hash
@@ -128,8 +128,7 @@ $(CHIP_BUILD)/routed.odb: $(CHIP_BUILD)/route.hash
 # ECO ON THE ROUTED DATABASE
 # Repair on the parasitics extracted from the routed database (flow/common/eco.tcl), with only the changed
 # nets rerouted: slew, load and setup in func at the slow corner alone (the clk_ro latency mixes corners in
-# one session), then hold and removal in shift at the fast corner. Not yet part of the build, since the lane's
-# first run of the same script failed at its detailed route.
+# one session), then hold and removal in shift at the fast corner.
 CHIP_ECO = $(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_ROOT)/flow/common/eco.tcl
 
 $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.hash
@@ -145,6 +144,7 @@ $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.hash
 CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
 $(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/final.hash
+	cp $(CHIP_BUILD)/eco.odb $(CHIP_RESULTS)/5_route.odb
 	$(CHIP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(CHIP_RESULTS)/6_final.def); \
 	$(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
