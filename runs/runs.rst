@@ -116,3 +116,47 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 120,907 (DRC deck)
      - 397,998 (84.3% of the core with lanes)
      - chip_signoff_1.rst
+   * - lane sign-off 3
+     - lane
+     - e31550a
+     - rebuilt after the machine change, full sign-off
+     - +0.104
+     - 0
+     - -0.015 (fast, 2 endpoints)
+     - 0
+     - 0
+     - 494,504 (57.3%)
+     - lane_signoff_3.rst
+   * - lane sign-off 4
+     - lane
+     - 7181df4
+     - with the ECO on the routed database, full sign-off
+     - +0.104
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 494,702
+     - lane_signoff_3.rst
+   * - chip sign-off 2
+     - chip
+     - e31550a
+     - rebuilt after the machine change, slack and electrical alone, full run unfinished at writing
+     - -0.686
+     - -5.16
+     - +0.049 (fast), -0.033 (shift, fast)
+     - 0
+     - not in at writing
+     - not recorded
+     - chip_signoff_2.rst
+   * - chip ECO
+     - chip
+     - e06fb31
+     - ECO on the routed database of chip sign-off 2, the ECO's own extraction
+     - -0.033
+     - -0.117
+     - +0.051 (shift, fast)
+     - 0
+     - not run
+     - not recorded
+     - chip_signoff_2.rst

@@ -8,27 +8,42 @@ import pya
 # type, and only inside the seal ring.
 FILLER = 22
 MARGIN = 5.0  # um inside the seal ring
+GRID = 0.005  # manufacturing grid
 
-# Layer, tile size, tile pitch and offset or space to the drawn layer, in um.
-# The device layers stay clear of every cell outline, and their fill may
-# cross, since the filler rules space each only from the other's drawn
-# shapes. Outside the cells there is little room, so both are drawn at the
-# densest pitch that their rules allow. The metals stay clear only of their
-# own layer's shapes.
-DEVICE_FILL = [
-    ("Activ", 1, (3.4, 3.4), (5.0, 5.0), (0.0, 0.0)),
-    ("GatPoly", 5, (4.2, 1.4), (5.0, 2.2), (0.0, 0.0)),
+# Device fill tile, 5 um square: an Activ square crossed by a wide GatPoly
+# bar with 0.4 um end caps, and a GatPoly strip clear of the Activ between
+# rows. Poly fill that only partly covers Activ fill breaks GFil.j, so both
+# layers are drawn in one tile and never on separate grids. Each shape keeps
+# half its layer's fill space from the tile edge. Strips too narrow for the
+# tile take a bar alone.
+DEVICE_TILE = (5.0, 5.0)
+DEVICE_SHAPES = [
+    (1, (0.8, 1.6, 4.2, 4.75)),
+    (5, (0.4, 2.0, 4.6, 4.35)),
+    (5, (0.4, 0.4, 4.6, 1.15)),
 ]
-METAL_FILL = [
-    ("Metal1", 8, (5.0, 2.0), (6.2, 3.2), 0.6),
-    ("Metal2", 10, (5.0, 2.0), (6.2, 3.2), 0.6),
-    ("Metal3", 30, (5.0, 2.0), (6.2, 3.2), 0.6),
-    ("Metal4", 50, (5.0, 2.0), (6.2, 3.2), 0.6),
-    ("Metal5", 67, (5.0, 2.0), (6.2, 3.2), 0.6),
-    ("TopMetal1", 126, (5.0, 10.0), (8.0, 13.0), 3.0),
-    ("TopMetal2", 134, (5.0, 10.0), (8.0, 13.0), 3.0),
-]
+BAR_TILE = (5.0, 1.8)
+BAR_SHAPES = [(5, (0.4, 0.4, 4.6, 1.4))]
 CELL_SPACE = 1.2  # device fill to any cell outline, covering the wells at its edge
+
+# Metal fill: layer, preferred direction, space to the layer's drawn shapes,
+# then passes of tile size (along and across that direction) and space to
+# other tiles. The first pass sets the density in open areas. The later ones
+# take what it leaves. Inside the lanes Metal2 and Metal3 are cut into narrow
+# gaps by via landings and short routes, so these two layers are filled
+# close to the rule's 0.42 um and down to 2 x 1 um tiles, or the 800 um
+# windows over the lane column stay below 25%.
+DENSE = [((5.0, 2.0), 1.2), ((4.0, 1.0), 0.45), ((2.0, 1.0), 0.45)]
+PLAIN = [((5.0, 2.0), 1.2), ((4.0, 1.0), 0.6)]
+METAL_FILL = [
+    ("Metal1", 8, "x", 0.6, PLAIN),
+    ("Metal2", 10, "y", 0.45, DENSE),
+    ("Metal3", 30, "x", 0.45, DENSE),
+    ("Metal4", 50, "y", 0.6, PLAIN),
+    ("Metal5", 67, "x", 0.6, PLAIN),
+    ("TopMetal1", 126, "y", 3.0, [((10.0, 5.0), 3.0)]),
+    ("TopMetal2", 134, "x", 3.0, [((10.0, 5.0), 3.0)]),
+]
 
 
 def drawn(layout, top, number, store):
@@ -41,21 +56,34 @@ def drawn(layout, top, number, store):
     return region
 
 
-def tiles(area, size, pitch, offset, dbu):
-    """Tiles of a grid over the area's box that lie wholly inside the area."""
-    box = area.bbox()
-    width, height = (round(value / dbu) for value in size)
-    step_x, step_y = (round(value / dbu) for value in pitch)
-    shift_x, shift_y = (round(value / dbu) for value in offset)
-    grid = pya.Region()
-    y = box.bottom - box.bottom % step_y + shift_y
-    while y + height <= box.top:
-        x = box.left - box.left % step_x + shift_x
-        while x + width <= box.right:
-            grid.insert(pya.Box(x, y, x + width, y + height))
-            x += step_x
-        y += step_y
-    return grid.inside(area)
+def fill(layout, area, tile, shapes):
+    """Tiles of one pattern in the area, each polygon on its own grid.
+
+    The tile box must lie wholly in the area. The grid of a polygon may start
+    anywhere, so the area is pulled in by one grid step and the tiles are
+    then snapped to the grid. Returns the shapes per layer and the area left.
+    """
+    dbu = layout.dbu
+    grid = round(GRID / dbu)
+    pattern = layout.create_cell("fill_pattern")
+    for number, box in shapes:
+        pattern.shapes(layout.layer(number, FILLER)).insert(pya.DBox(*box))
+    scratch = layout.create_cell("fill_scratch")
+    footprint = pya.Box(0, 0, round(tile[0] / dbu), round(tile[1] / dbu))
+    left = pya.Region()
+    scratch.fill_region(area.sized(-grid), pattern.cell_index(), footprint, None, left, pya.Vector(), None)
+    result = {}
+    for number, _ in shapes:
+        result[number] = pya.Region()
+        result[number].insert(scratch.begin_shapes_rec(layout.layer(number, FILLER)))
+        result[number] = result[number].snapped(grid, grid)
+    layout.delete_cell(scratch.cell_index())
+    layout.delete_cell(pattern.cell_index())
+    return result, left
+
+
+def report(name, region, dbu):
+    print(f"{name}: {region.count()} tiles, {region.area() * dbu * dbu / 1e6:.3f} mm2")
 
 
 def main():
@@ -72,23 +100,42 @@ def main():
     if inner.is_empty():
         sys.exit("fill_gds: no seal ring in the top cell")
 
+    # DEVICE FILL
     cells = pya.Region()
     for instance in top.each_inst():
         if "sealring" not in instance.cell.name:
             cells.insert(instance.bbox())
-    cells = cells.sized(round(CELL_SPACE / dbu))
+    device_area = inner - cells.sized(round(CELL_SPACE / dbu))
+    device = {1: pya.Region(), 5: pya.Region()}
+    for tile, shapes in ((DEVICE_TILE, DEVICE_SHAPES), (BAR_TILE, BAR_SHAPES)):
+        placed, device_area = fill(layout, device_area, tile, shapes)
+        for number, region in placed.items():
+            device[number] += region
+    for name, number in (("Activ", 1), ("GatPoly", 5)):
+        top.shapes(layout.layer(number, FILLER)).insert(device[number])
+        report(name, device[number], dbu)
 
-    device_area = inner - cells
-    for name, number, size, pitch, offset in DEVICE_FILL:
-        fill = tiles(device_area, size, pitch, offset, dbu)
-        top.shapes(layout.layer(number, FILLER)).insert(fill)
-        print(f"{name}: {fill.count()} tiles, {fill.area() * dbu * dbu / 1e6:.3f} mm2")
-
-    for name, number, size, pitch, space in METAL_FILL:
-        keep_out = drawn(layout, top, number, store).sized(round(space / dbu))
-        fill = tiles(inner - keep_out, size, pitch, (0.0, 0.0), dbu)
-        top.shapes(layout.layer(number, FILLER)).insert(fill)
-        print(f"{name}: {fill.count()} tiles, {fill.area() * dbu * dbu / 1e6:.3f} mm2")
+    # METAL FILL
+    # A pass's tile box is the tile grown by half its space, so the free
+    # area is grown by as much. What a pass leaves is pulled in by the
+    # difference before the next, smaller pass. The free area is made flat
+    # first: grown in the hierarchy, its pieces would close the gaps round
+    # drawn shapes that lie on their borders.
+    for name, number, direction, space, passes in METAL_FILL:
+        free = pya.Region()
+        free.insert(inner - drawn(layout, top, number, store).sized(round(space / dbu)))
+        area = free.merged()
+        half = 0.0
+        metal = pya.Region()
+        for (along, across), tile_space in passes:
+            area = area.sized(round((tile_space / 2 - half) / dbu))
+            half = tile_space / 2
+            width, height = (along, across) if direction == "x" else (across, along)
+            shapes = [(number, (half, half, half + width, half + height))]
+            placed, area = fill(layout, area, (width + tile_space, height + tile_space), shapes)
+            metal += placed[number]
+        top.shapes(layout.layer(number, FILLER)).insert(metal)
+        report(name, metal, dbu)
 
     layout.write(output)  # noqa: F821
     print(f"fill_gds: {time.time() - started:.0f} s")

@@ -4,40 +4,47 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: not signed off.** The lane has been rebuilt from a clean checkout to GDS and through a full `signoff run`: 27 checks pass, and hold at the fast corner (15 ps on two SRAM inputs), the load on two SRAM outputs and the recorded figures stay open in `signoff/pending`. The chip has been routed to a sealed and filled GDS (the picture below). Its first full sign-off fails on setup (-1.225 ns), electrical limits, fill DRC, eight unlisted crossings, gate-level deskew errors and the lane's open items. RTL freeze is not declared.
+**Status: not signed off.** RTL freeze is declared (see below). The lane, rebuilt with the ECO on its routed database, passes every check of its full `signoff run` on the design, and that run ends in FAIL only on three rows of `signoff/pending` that it asked to remove, which are now removed; a new full run is needed to show SIGNOFF PASS. The chip's sign-off still fails on setup, clock slew, electrical limits, fill DRC and the lane run it reads. Flat timing across the hierarchy fails on hold at the lanes' ADC and reset inputs. The open items stand in `signoff/pending` with their figures.
+
+## RTL freeze
+
+RTL freeze is declared at commit 29bbe99. The RTL under `rtl/` is that of commit 9a43b61 and is frozen. The outlines that 52% starting utilization gives the frozen netlist, with the core height from the west pad column, are derived in the specification (section "RTL freeze"): the lane is 1,372.8 x 840.0 um and the chip 2,500 x 4,380 um with a 1,760 um core, of which the top column takes 387.2 um.
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, placed lane | -0.36 ns or better at placement (trial target) | +0.061 ns, TNS 0 | lane place 2, 7591660 |
-| Setup, slow corner, placed chip top | -0.36 ns or better at placement (trial target) | +0.095 ns, TNS 0 | chip place 1, 2549039 |
-| Setup and hold, lane, signed off (extracted, 5% OCV, all corners) | 0 violations | setup +0.104 ns (func, slow); hold -0.015 ns at the fast corner on 2 endpoints, +0.013 ns elsewhere | lane sign-off 2, f93bf39 |
-| Setup and hold, chip, signed off | 0 violations | setup -1.225 ns at the slow corner (28 endpoints), hold +0.052 ns at the fast corner, shift removal -0.097 ns | chip sign-off 1 |
-| Benches, mutants, coverage | every run passes; 26 of 30 and 14 of 20 control mutants; 90% of lines and branches | lane: 10 runs pass, gate-level runs 20 of 20, mutants 26 of 30 and 20 of 20, coverage 99.3% lines and 97.4% branches; chip: 8 runs pass, mutants 26 of 30 and 16 of 20, coverage 97.6% and 95.6% | CI dry run on 5e15c42; lane sign-off 2; chip coverage from a `--only coverage` run |
-| Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 524 (chip bench workload), 553 worst case (fitter, s = 1) | `signoff --only bench` |
+| Setup and hold, lane (extracted, 5% OCV, all corners, both modes) | 0 violations | without the ECO: setup +0.104 ns, hold -0.015 ns on 2 endpoints at the fast corner; with the ECO: setup +0.104 ns, hold +0.014 ns, no electrical violation | lane sign-off 3, e31550a; lane sign-off 4, 7181df4 |
+| Setup and hold, chip | 0 violations | setup -0.686 ns (TNS -7.81) at the slow corner, hold met; after the chip ECO on the same routed database: setup -0.033 ns (TNS -0.117), shift hold +0.051 ns, in the ECO's own re-extraction | chip sign-off 2, e31550a; chip ECO, e06fb31 |
+| Flat timing across the hierarchy | 0 violations | func setup -0.686 ns (slow); func hold -0.247 ns at the lanes' ADC falling-edge capture (slow); shift hold -3.984 ns at the lanes' pin inputs; readout at the FPGA pins +8.229 ns setup, +2.552 ns hold | flat reports, af22905 |
+| Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | lane: 14 bench items, mutants 26 of 30 and 20 of 20, coverage 99.3% and 97.4%; chip: 15 bench items, mutants 26 of 30 and 16 of 20, coverage 97.6% and 95.6%; gate-level runs pass on both levels | lane sign-off 3; chip sign-off 2; CI dry run on aa705ec |
+| Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 553 worst case (fitter, s = 1) | lane sign-off 3 |
 | Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency bench; open, see below |
 | Same-cycle release | all four lanes | holds in every phase and offset run | latency bench, chip bench `deskew` |
-| Histogram increment and forwarding | one core cycle | met at placement: the bank paths are above the top's worst slack of +0.095 ns | chip place 1, 2549039 |
-| Starting utilization | 52% | lane 51.8% at floorplan, top column 51.9% | lane place 2, chip place 1 |
-| Channels between partitions | 40 um or less | 30 um | chip place 1 |
-| Layers | lane Metal1 to Metal5 with a TopMetal1 grid, top all layers with TopMetal2 power | as specified in the flow settings; checked by the floorplan check | `check_floorplan` |
-| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.06% (0.70 mV); chip 1.17% VDD, 0.97% VSS | lane sign-off 2, chip sign-off 1 |
-| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.21 ns over top and lane registers with the lane view's insertion (0.43 ns with the lane's own report), at most 4.41 ns of insertion (slow); sign-off's own skew figure reads 0.94 ns, not yet reconciled | chip sign-off 1 |
-| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns in all placements | inside the lane: skew 0.19 ns, 2.43 to 2.62 ns from the port at the slow corner; from the pad not yet measured on a routed chip | lane sign-off 1 and 2 |
-| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | 0.50 ns and 0.11 ns (slow), 0.21 ns and 0.05 ns (fast) on the lane after the clock tree; not yet on the routed lane | `make gray-report` |
-| Lane size | planned 16,000 cells | 27,828 logic cells at `N_MAC` = 4 (30,587 placed); the plan was corrected | lane size, 7591660 |
-| Top size | planned 11,000 cells | 20,172 placed cells with scan and repair buffers | chip place 1, 2549039 |
+| Starting utilization | 52% | lane 51.9% at the floorplan, top column 51.1% | RTL freeze, specification |
+| Channels between partitions | 40 um or less | 30 um | chip floorplan |
+| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.06% (0.70 mV); chip 1.17% on VDD, 0.97% on VSS | lane sign-off 3, chip sign-off 2 |
+| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.561 ns and 4.379 ns (slow), 0.272 ns and 1.923 ns (fast), top and lanes together | flat reports, af22905 |
+| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns from the pad in all placements | skew 0.019 ns, insertion 2.836 to 3.686 ns (slow) in all four placements | flat reports, af22905 |
+| Clock slew | 150 ps | lane met; chip 152.8 ps at the typical corner on 7 clock pins of the command pin registers | chip sign-off 2 |
+| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.514 ns and 0.105 ns (slow), 0.212 ns and 0.036 ns (fast) | flat reports, af22905 |
+| Scan | five chains, every flop, flushed on the final netlists | on the final netlists the lane's chain (3,322 flops) and the top's chain 4 (3,362 flops) flush; chains 0 to 3, which pass through the lanes, were not flushed at chip level because the flush script traces a chain inside one netlist only | lane sign-off 3, chip sign-off 2 |
+| Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | CI dry run on aa705ec |
+| Lane size | planned 16,000 cells | 27,633 logic cells at `N_MAC` = 4 (32,385 placed); the plan was corrected | lane sign-off 3 |
+| Top size | planned 11,000 cells | 17,938 cells in the top at the floorplan | RTL freeze |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface note, the review table, the bit-true reference model and its cases, the full RTL at `N_MAC` = 4, the lane and chip benches on the RTL with mutants and coverage, the four-state check, the scan flush of the placed lane, placement of both levels at 140 MHz with early sign-off passing, and the lane's DRC, LVS, routing, antenna, IR, power, equivalence and gate-level checks in sign-off.
+Closed: the specification, the interface note, the review table, the bit-true reference model and its cases, the full RTL at `N_MAC` = 4 and its freeze, the benches with mutants and coverage in CI, the four-state check, both levels routed to GDS with a full `signoff run`, the scripted ECO on the routed database at both levels, and the flat clock and Gray bus reports.
 
 Open:
-- The lane's full sign-off fails on hold at the fast corner (15 ps on two window-SRAM data inputs), the load on two window-SRAM outputs (82 and 76 fF against 64 fF) and the missing recorded figures. The first wants a delay-cell ECO on the routed database, the second the two flops behind each output at the macro's pins.
+- The chip's setup after extraction: -0.686 ns on the merger's select across the lane column in the routed build, -0.033 ns after the chip ECO. The ECO is in the flow, and a full sign-off of the rebuilt chip is still to be run.
+- The chip's clock slew (152.8 ps against 150 ps at the typical corner) on the command pin registers, its electrical limits, and fill DRC; see the chip sign-off record.
+- Hold at the lanes' ADC falling-edge capture in the flat run (-0.247 ns at the slow corner), which the lane views hide from the chip's sign-off, and hold in `shift` at the lanes' pin inputs (-3.984 ns), where the flat run does not yet apply the shift mode's constant scan enable to the capture flops.
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
-- The chip's sign-off fails on setup after extraction (the merger's select across the lane column), slew on `scan_mode`, three loads, fill DRC (GFil.j and density), eight unlisted crossings, three deskew errors in gate-level simulation and the lane's open run; see the chip sign-off record. Flat timing, the clock report and the Gray report have not been run on the routed databases.
-- RTL freeze is not declared.
+- The chip's levels check reads the lane run without the ECO, which still fails on hold.
+- The scan flush of chains 0 to 3 at chip level, which needs the flush script to trace through the lane's netlist.
+- Fill DRC: the revised fill script (device fill drawn as one Activ and GatPoly tile, metal fill in passes) drew this build's fill. The front-end rules of the chip's DRC, the filler tables among them, gave no marker. The density and back-end results were not in when this was written.
 
 ## Running it
 
