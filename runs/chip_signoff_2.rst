@@ -56,3 +56,5 @@ The ECO script that closed the lane was run on a copy of this chip's routed data
 After the ECO the ``scan_mode`` slew and the two loads no longer appear in its report. The ECO's own extraction uses the same rules and corner scaling as the sign-off command, and before repair it gave the sign-off's -0.686 ns exactly, but its figures after repair are not a sign-off result.
 
 Still open: setup -0.033 ns after the ECO on the merger's paths, the clock slew on the command pin registers, fill DRC (the figures of this build's DRC were not in when this record was written) and the chip's levels check, which reads the lane run without the ECO.
+
+The picture ``runs/chip_routed.png`` now shows this build's sealed and filled GDS (``scripts/gds_picture.py build/chip/final.gds``, 1,000 x 1,752 pixels).

@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: not signed off.** RTL freeze is declared (see below). The lane, rebuilt with the ECO on its routed database, passes every check of its full `signoff run` on the design, and that run ends in FAIL only on three rows of `signoff/pending` that it asked to remove, which are now removed; a new full run is needed to show SIGNOFF PASS. The chip's sign-off still fails on setup, clock slew, electrical limits, fill DRC and the lane run it reads. Flat timing across the hierarchy fails on hold at the lanes' ADC and reset inputs. The open items stand in `signoff/pending` with their figures.
+**Status: not signed off.** RTL freeze is declared (see below). The lane, rebuilt with the ECO on its routed database, passes every check of its full `signoff run` on the design, and that run ends in FAIL only on three rows of `signoff/pending` that it asked to remove, which are now removed; a new full run is needed to show SIGNOFF PASS. The chip's sign-off still fails on setup, clock slew and electrical limits and on the lane run it reads, and its DRC had not finished at this writing. Flat timing across the hierarchy fails on hold at the lanes' ADC and reset inputs. The open items stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
