@@ -78,6 +78,7 @@ signoff:
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "scan_lane=bash scripts/scan_flush.sh build/lane/final.odb dpp_lane scan_in scan_out" \
 	  "scan_chip=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[4]' 'scan_out[4]' build/checks/scan_dpp_lane_final_scan_out/netlist.v" \
+	  $(foreach chain,0 1 2 3,"scan_chip_lane$(chain)=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' build/checks/scan_dpp_lane_final_scan_out/netlist.v") \
 	  "gray=bash scripts/own_check.sh gray_buses --status-file build/reports/gray.status $(MAKE) --no-print-directory gray-report $(FINAL_REPORTS)" \
 	  "clocks=bash scripts/own_check.sh clock_targets --status-file build/reports/clocks.status $(MAKE) --no-print-directory clock-report $(FINAL_REPORTS)" \
 	  "flat_timing=bash scripts/own_check.sh flat_timing --status-file build/reports/timing.status $(MAKE) --no-print-directory flat-timing $(FINAL_REPORTS)"

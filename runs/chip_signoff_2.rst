@@ -1,7 +1,7 @@
 Chip rebuilt after the machine change, signed off, and its ECO
 ==============================================================
 
-The chip was rebuilt from the RTL on the lane views of lane sign-off run 3 (``make chip-final`` at e31550a, four threads, about 110 minutes, of which detailed routing with three antenna rounds took 55 and the own fill 15). ``signoff run signoff/chip.toml -j 4 --record`` was started on it. Its DRC with the extra rules had not finished when this record was written, so slack and electrical were also run alone (``--only slack,electrical``, out folder build/chip_timing) on the same database.
+The chip was rebuilt from the RTL on the lane views of lane sign-off run 3 (``make chip-final`` at e31550a, four threads, about 110 minutes, of which detailed routing with three antenna rounds took 55 and the own fill 15). ``signoff run signoff/chip.toml -j 4 --record`` was run on it (90 minutes on a loaded machine, DRC with the extra rules the longest), and slack and electrical were also run alone (``--only slack,electrical``, out folder build/chip_timing) on the same database with the same figures. The verdict is ``SIGNOFF FAIL``: 23 checks pass, slack, electrical, drc and levels fail on listed items, and mutants, gatesim, clocks and record fail.
 
 .. code-block:: text
 
@@ -33,7 +33,14 @@ The chip was rebuilt from the RTL on the lane views of lane sign-off run 3 (``ma
      - 1.17%, 0.97%
      - 1.17%, 0.97%
 
-Passed in the full run by the time of writing: lock, design, size, structure, equiv, antenna, placement, crossings (16 crossings, all listed), routing, bench (15 of 15), grid, power, parasitics, corners, coverage, constrained, exceptions, sdc, macros, ir and lvs (26 of 26). Gate-level simulation passes 16 of 17 items, and its only failure asks to remove the pending row of the three deskew errors, which the bench's reset change cured.
+Passed: lock, design, size, structure, equiv, antenna, placement, crossings (16 crossings, all listed), routing, bench (15 of 15), grid, power (227 mW), parasitics, corners, coverage, constrained, exceptions, sdc, macros, ir, lvs (26 of 26), rtl and goals. The failures:
+
+- gatesim passes 16 of 17 items, and its only failure asks to remove the pending row of the three deskew errors, which the bench's reset change cured. The row is removed.
+- record failed only because its pending row had nothing left to list. The run wrote the chip's rows of ``runs/signoff.csv``, and the row is removed.
+- mutants caught 25 of 30 (85% needed). This run compiled its mutant bench before the histogram test's change in 37bf67b, and ``--only lock,bench,mutants`` on that change catches 26 of 30 (see the bench and mutants record).
+- clocks: 152.8 ps of clock slew on 7 clock pins of the command pin registers at the typical corner, against 150 ps.
+- drc: 19 markers. M2Fil.h fails in 16 windows of 800 um and M3Fil.h in 2, where Metal2 or Metal3 with fill covers under 25% over the lane column, and one TM2.bR marker lies at (2071.7, 1423.8) um. The filler and front-end rules give no marker, against 120,848 GFil.j markers in the build before.
+- levels reads the lane run without the ECO (run 3), which fails on its listed hold and load items.
 
 The scan flush passes the top's chain on the final netlist (``scan_in[4]`` to ``scan_out[4]``, 3,362 flops). The four chains through the lanes were not flushed at chip level: the flush script traces a chain inside one netlist only, so each stops at the lane's ``scan_out`` pin (net ``scan_out_int[0]`` has no driver). The lane's own chain flushes on the lane's final netlist (3,322 flops).
 
@@ -55,6 +62,6 @@ The ECO script that closed the lane was run on a copy of this chip's routed data
 
 After the ECO the ``scan_mode`` slew and the two loads no longer appear in its report. The ECO's own extraction uses the same rules and corner scaling as the sign-off command, and before repair it gave the sign-off's -0.686 ns exactly, but its figures after repair are not a sign-off result.
 
-Still open: setup -0.033 ns after the ECO on the merger's paths, the clock slew on the command pin registers, fill DRC (the figures of this build's DRC were not in when this record was written) and the chip's levels check, which reads the lane run without the ECO.
+Still open: setup -0.033 ns after the ECO on the merger's paths, the clock slew on the command pin registers, the Metal2 and Metal3 density over the lane column (the lane's own wiring and fill leave too little metal there, which fill in the chip's top cell cannot reach), the one TM2.bR marker, and the chip's levels check, which reads the lane run without the ECO.
 
 The picture ``runs/chip_routed.png`` now shows this build's sealed and filled GDS (``scripts/gds_picture.py build/chip/final.gds``, 1,000 x 1,752 pixels).

@@ -141,13 +141,13 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
    * - chip sign-off 2
      - chip
      - e31550a
-     - rebuilt after the machine change, slack and electrical alone, full run unfinished at writing
+     - rebuilt after the machine change, full sign-off
      - -0.686
      - -5.16
      - +0.049 (fast), -0.033 (shift, fast)
      - 0
-     - not in at writing
-     - not recorded
+     - 19 (DRC deck)
+     - 398,018
      - chip_signoff_2.rst
    * - chip ECO
      - chip

@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: not signed off.** RTL freeze is declared (see below). The lane, rebuilt with the ECO on its routed database, passes every check of its full `signoff run` on the design, and that run ends in FAIL only on three rows of `signoff/pending` that it asked to remove, which are now removed; a new full run is needed to show SIGNOFF PASS. The chip's sign-off still fails on setup, clock slew and electrical limits and on the lane run it reads, and its DRC had not finished at this writing. Flat timing across the hierarchy fails on hold at the lanes' ADC and reset inputs. The open items stand in `signoff/pending` with their figures.
+**Status: not signed off.** RTL freeze is declared (see below). The lane, rebuilt with the ECO on its routed database, passes every check of its full `signoff run` on the design, and that run ends in FAIL only on three rows of `signoff/pending` that it asked to remove, which are now removed; a new full run is needed to show SIGNOFF PASS. The chip's full sign-off fails on setup, clock slew, electrical limits, 19 DRC markers of metal density and one TopMetal2 spacing, and the lane run it reads. Flat timing across the hierarchy fails on hold at the lanes' ADC and reset inputs. The open items stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -26,6 +26,7 @@ RTL freeze is declared at commit 29bbe99. The RTL under `rtl/` is that of commit
 | Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.06% (0.70 mV); chip 1.17% on VDD, 0.97% on VSS | lane sign-off 3, chip sign-off 2 |
 | Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.561 ns and 4.379 ns (slow), 0.272 ns and 1.923 ns (fast), top and lanes together | flat reports, af22905 |
 | Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns from the pad in all placements | skew 0.019 ns, insertion 2.836 to 3.686 ns (slow) in all four placements | flat reports, af22905 |
+| DRC | no marker | lane 0; chip 19 (Metal2 and Metal3 density over the lane column, one TM2.bR) | lane sign-off 4, chip sign-off 2 |
 | Clock slew | 150 ps | lane met; chip 152.8 ps at the typical corner on 7 clock pins of the command pin registers | chip sign-off 2 |
 | Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.514 ns and 0.105 ns (slow), 0.212 ns and 0.036 ns (fast) | flat reports, af22905 |
 | Scan | five chains, every flop, flushed on the final netlists | on the final netlists the lane's chain (3,322 flops) and the top's chain 4 (3,362 flops) flush; chains 0 to 3, which pass through the lanes, were not flushed at chip level because the flush script traces a chain inside one netlist only | lane sign-off 3, chip sign-off 2 |
@@ -44,7 +45,8 @@ Open:
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
 - The chip's levels check reads the lane run without the ECO, which still fails on hold.
 - The scan flush of chains 0 to 3 at chip level, which needs the flush script to trace through the lane's netlist.
-- Fill DRC: the revised fill script (device fill drawn as one Activ and GatPoly tile, metal fill in passes) drew this build's fill. The front-end rules of the chip's DRC, the filler tables among them, gave no marker. The density and back-end results were not in when this was written.
+- Fill DRC: with the revised fill script the chip's DRC falls from 120,907 markers to 19. Metal2 and Metal3 density stay under 25% in 18 windows of 800 um over the lane column, and one TM2.bR marker remains.
+- The chip's full run caught 25 of 30 mutants, since it compiled its bench before the histogram test's change; that change alone gives 26 of 30.
 
 ## Running it
 
