@@ -15,9 +15,9 @@ RTL freeze is declared at commit 29bbe99. The RTL under `rtl/` is that of commit
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | Setup and hold, lane (extracted, 5% OCV, all corners, both modes) | 0 violations | without the ECO: setup +0.104 ns, hold -0.015 ns on 2 endpoints at the fast corner; with the ECO: setup +0.104 ns, hold +0.014 ns, no electrical violation | lane sign-off 3, e31550a; lane sign-off 4, 7181df4 |
-| Setup and hold, chip | 0 violations | setup -0.686 ns (TNS -7.81) at the slow corner, hold met; after the chip ECO on the same routed database: setup -0.033 ns (TNS -0.117), shift hold +0.051 ns, in the ECO's own re-extraction | chip sign-off 2, e31550a; chip ECO, e06fb31 |
+| Setup and hold, chip | 0 violations | setup -0.686 ns (20 endpoints, TNS -5.16) at the slow corner, recovery -0.337 ns, func hold met, shift hold -0.033 ns at the fast corner; after the chip ECO on the same routed database: setup -0.033 ns (TNS -0.117), shift hold +0.051 ns, in the ECO's own re-extraction | chip sign-off 2, e31550a; chip ECO, e06fb31 |
 | Flat timing across the hierarchy | 0 violations | func setup -0.686 ns (slow); func hold -0.247 ns at the lanes' ADC falling-edge capture (slow); shift hold -3.984 ns at the lanes' pin inputs; readout at the FPGA pins +8.229 ns setup, +2.552 ns hold | flat reports, af22905 |
-| Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | lane: 14 bench items, mutants 26 of 30 and 20 of 20, coverage 99.3% and 97.4%; chip: 15 bench items, mutants 26 of 30 and 16 of 20, coverage 97.6% and 95.6%; gate-level runs pass on both levels | lane sign-off 3; chip sign-off 2; CI dry run on aa705ec |
+| Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | lane: 14 bench items, mutants 26 of 30 and 20 of 20, coverage 99.3% and 97.4%; chip: 15 bench items, mutants 26 of 30 and 16 of 20 (25 of 30 in the full run, whose bench predates the histogram test's change), coverage 97.6% and 95.6%; gate-level runs pass on both levels | lane sign-off 3; chip sign-off 2; `--only lock,bench,mutants` on 37bf67b; CI dry run on aa705ec |
 | Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 553 worst case (fitter, s = 1) | lane sign-off 3 |
 | Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency bench; open, see below |
 | Same-cycle release | all four lanes | holds in every phase and offset run | latency bench, chip bench `deskew` |
