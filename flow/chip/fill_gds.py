@@ -10,15 +10,15 @@ FILLER = 22
 MARGIN = 5.0  # um inside the seal ring
 GRID = 0.005  # manufacturing grid
 
-# Device fill tile, 5 um square: an Activ square crossed by a wide GatPoly
-# bar with 0.4 um end caps, and a GatPoly strip clear of the Activ between
-# rows. Poly fill that only partly covers Activ fill breaks GFil.j, so both
-# layers are drawn in one tile and never on separate grids. Each shape keeps
-# half its layer's fill space from the tile edge. Strips too narrow for the
-# tile take a bar alone.
+# Device fill tile, 5 um square: an Activ rectangle crossed by a wide GatPoly
+# bar with 0.3 um end caps, like a long transistor, and a GatPoly strip clear
+# of the Activ between rows. Poly fill that only partly covers Activ fill
+# breaks GFil.j, so both layers are drawn in one tile and never on separate
+# grids. Each shape keeps half its layer's fill space from the tile edge.
+# Strips too narrow for the tile take a bar alone.
 DEVICE_TILE = (5.0, 5.0)
 DEVICE_SHAPES = [
-    (1, (0.8, 1.6, 4.2, 4.75)),
+    (1, (0.7, 1.45, 4.3, 4.75)),
     (5, (0.4, 2.0, 4.6, 4.35)),
     (5, (0.4, 0.4, 4.6, 1.15)),
 ]
@@ -56,22 +56,26 @@ def drawn(layout, top, number, store):
     return region
 
 
-def fill(layout, area, tile, shapes):
+def fill(layout, area, box, step, shapes):
     """Tiles of one pattern in the area, each polygon on its own grid.
 
-    The tile box must lie wholly in the area. The grid of a polygon may start
-    anywhere, so the area is pulled in by one grid step and the tiles are
-    then snapped to the grid. Returns the shapes per layer and the area left.
+    The box of every tile lies wholly in the area, and the tiles repeat at
+    the step. The grid of a polygon may start anywhere, so the area is pulled
+    in by one grid step and the tiles are then snapped to the grid. Returns
+    the shapes per layer and the area left beyond the boxes grown to the step.
     """
     dbu = layout.dbu
     grid = round(GRID / dbu)
     pattern = layout.create_cell("fill_pattern")
-    for number, box in shapes:
-        pattern.shapes(layout.layer(number, FILLER)).insert(pya.DBox(*box))
+    for number, shape in shapes:
+        pattern.shapes(layout.layer(number, FILLER)).insert(pya.DBox(*shape))
     scratch = layout.create_cell("fill_scratch")
-    footprint = pya.Box(0, 0, round(tile[0] / dbu), round(tile[1] / dbu))
+    step_x, step_y = (round(value / dbu) for value in step)
+    box = pya.DBox(*box).to_itype(dbu)
+    grown = pya.Vector((step_x - box.width()) // 2, (step_y - box.height()) // 2)
     left = pya.Region()
-    scratch.fill_region(area.sized(-grid), pattern.cell_index(), footprint, None, left, pya.Vector(), None)
+    scratch.fill_region(area.sized(-grid), pattern.cell_index(), box,
+                        pya.Vector(step_x, 0), pya.Vector(0, step_y), None, left, grown, None)
     result = {}
     for number, _ in shapes:
         result[number] = pya.Region()
@@ -108,7 +112,7 @@ def main():
     device_area = inner - cells.sized(round(CELL_SPACE / dbu))
     device = {1: pya.Region(), 5: pya.Region()}
     for tile, shapes in ((DEVICE_TILE, DEVICE_SHAPES), (BAR_TILE, BAR_SHAPES)):
-        placed, device_area = fill(layout, device_area, tile, shapes)
+        placed, device_area = fill(layout, device_area, (0.0, 0.0, *tile), tile, shapes)
         for number, region in placed.items():
             device[number] += region
     for name, number in (("Activ", 1), ("GatPoly", 5)):
@@ -116,23 +120,23 @@ def main():
         report(name, device[number], dbu)
 
     # METAL FILL
-    # A pass's tile box is the tile grown by half its space, so the free
-    # area is grown by as much. What a pass leaves is pulled in by the
-    # difference before the next, smaller pass. The free area is made flat
-    # first: grown in the hierarchy, its pieces would close the gaps round
-    # drawn shapes that lie on their borders.
+    # Every tile needs its box, the tile grown by half the layer's smallest
+    # tile space, inside the free area grown by as much, so that tiles of
+    # different passes and polygons keep that space. The growth must stay
+    # below the space to drawn shapes, or it would close over thin routes.
+    # The free area is made flat first, since its pieces in the hierarchy
+    # would close such gaps where they meet.
     for name, number, direction, space, passes in METAL_FILL:
+        margin = min(tile_space for _, tile_space in passes) / 2
         free = pya.Region()
         free.insert(inner - drawn(layout, top, number, store).sized(round(space / dbu)))
-        area = free.merged()
-        half = 0.0
+        area = free.merged().sized(round(margin / dbu))
         metal = pya.Region()
         for (along, across), tile_space in passes:
-            area = area.sized(round((tile_space / 2 - half) / dbu))
-            half = tile_space / 2
             width, height = (along, across) if direction == "x" else (across, along)
-            shapes = [(number, (half, half, half + width, half + height))]
-            placed, area = fill(layout, area, (width + tile_space, height + tile_space), shapes)
+            shapes = [(number, (margin, margin, margin + width, margin + height))]
+            box = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
+            placed, area = fill(layout, area, box, (width + tile_space, height + tile_space), shapes)
             metal += placed[number]
         top.shapes(layout.layer(number, FILLER)).insert(metal)
         report(name, metal, dbu)
