@@ -65,3 +65,8 @@ After the ECO the ``scan_mode`` slew and the two loads no longer appear in its r
 Still open: setup -0.033 ns after the ECO on the merger's paths, the clock slew on the command pin registers, the Metal2 and Metal3 density over the lane column (the lane's own wiring and fill leave too little metal there, which fill in the chip's top cell cannot reach), the one TM2.bR marker, and the chip's levels check, which reads the lane run without the ECO.
 
 The picture ``runs/chip_routed.png`` now shows this build's sealed and filled GDS (``scripts/gds_picture.py build/chip/final.gds``, 1,000 x 1,752 pixels).
+
+Fill script versions
+--------------------
+
+The fill of this build was drawn at 03:35 by the fill script as it then stood in the working tree, still under test. It was neither d46825f nor cc7c398. d46825f committed a later intermediate version, which can put Metal2 and Metal3 tiles on or within 0.42 um of thin routes. cc7c398 replaces it. On a copy of this build's sealed GDS, cc7c398 gives no marker in the kit's density deck (``run_drc.py --density_only``, 4 threads). The main and extra decks were not run on the chip with it, and neither was LVS. So the lane column's density misses above came from the fill, not from the lane's wiring, and the sentence above saying that top-cell fill cannot reach them is wrong. The one TM2.bR marker is already in the sealed GDS before fill. It comes from a 2 um router wire on TopMetal2 over ``u_hist1``, 2.4 um from an 8 um strap, and needs a wide-metal spacing rule or blockage in routing.

@@ -45,7 +45,7 @@ Open:
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
 - The chip's levels check reads the lane run without the ECO, which still fails on hold.
 - The scan flush of chains 0 to 3 at chip level, which needs the flush script to trace through the lane's netlist.
-- Fill DRC: with the revised fill script the chip's DRC falls from 120,907 markers to 19. Metal2 and Metal3 density stay under 25% in 18 windows of 800 um over the lane column, and one TM2.bR marker remains.
+- Fill DRC: with a revised fill the chip's DRC fell from 120,907 markers to 19 (18 density windows over the lane column, one TM2.bR). The committed fill script (cc7c398) gives no density marker on a copy of that build's sealed GDS, but the main and extra decks and LVS have not been run on the chip with it. The TM2.bR marker is a router wire beside a TopMetal2 strap over u_hist1 and needs a routing fix.
 - The chip's full run caught 25 of 30 mutants, since it compiled its bench before the histogram test's change; that change alone gives 26 of 30.
 
 ## Running it
