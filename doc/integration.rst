@@ -170,4 +170,4 @@ Not yet delivered
 Scan
 ----
 
-Each lane holds one chain from ``scan_in`` to ``scan_out`` through every flop of the lane, and the top holds chain 4 from the ``scan_in[4]`` pad to the ``scan_out[4]`` pad. The chains put the falling-edge capture flops first and add a lockup latch where the chain changes clock domain. Because the first flops of a lane's chain take their bit on the falling edge, a pattern appears at ``scan_out`` one cycle earlier than the chain's flop count, so the tester's shift length is the flop count less one. The scan flush script (``scripts/scan_flush.sh``) works out the expected latency from each flop's clock edge and shifts a pattern and a walking one through a chain of a given netlist.
+Each lane holds one chain from ``scan_in`` to ``scan_out`` through every flop of the lane, and the top holds chain 4 from the ``scan_in[4]`` pad to the ``scan_out[4]`` pad. The chains put the falling-edge capture flops first and add a lockup latch where the chain changes clock domain. Because the first flops of a lane's chain take their bit on the falling edge, a pattern appears at ``scan_out`` one cycle earlier than the chain's flop count, so the tester's shift length is the flop count less one. The scan flush script (``scripts/scan_flush.sh``) works out the expected latency from each flop's clock edge and shifts a pattern and a walking one through a chain. Given the lane's netlist beside the chip's, it traces chains 0 to 3 through the lane copies and simulates the chip with that netlist as ``dpp_lane``. Each chip run traces all five chains, and it fails when a flop of the top or of a lane copy lies on no chain or on two, or when a lane is not wholly on its own chain.

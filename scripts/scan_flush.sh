@@ -42,13 +42,13 @@ yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $CELL_LIB $I
 # scan data through SCD, its enable from the scan enable port and its clock from the clock port, through
 # buffers, inverters, clock gates and multiplexers that select on the scan mode port.
 python3 - "$NETLIST" "$TOP" "$SCAN_IN" "$SCAN_OUT" "$SCAN_EN" "$SCAN_MODE" "$CLOCK" "$RESET" "$OUT" \
-  "$CELL_LIB" "$IO_LIB" $SRAM/lib/*_typ_1p20V_25C.lib <<'EOF'
+  "$CELL_LIB" "$IO_LIB" $SRAM/lib/*_typ_1p20V_25C.lib -- "$@" <<'EOF'
 import re
 import sys
 
 netlist, top, scan_in, scan_out, scan_en, scan_mode, clock, reset, out = sys.argv[1:10]
-libraries = sys.argv[10:]
-problems = []
+libraries = sys.argv[10:sys.argv.index('--')]
+extra_files = sys.argv[sys.argv.index('--') + 1:]
 
 # LIBERTY
 cells = {}
@@ -85,13 +85,9 @@ for path in libraries:
         if cell is not None and depth <= cell_depth:
             cell = None
 
-# NETLIST
-text = open(netlist).read()
-body = re.search(r'\bmodule\s+' + re.escape(top) + r'\b(.*?)\bendmodule', text, re.S)
-if not body:
-    print(f'SCAN FAIL: no module {top} in {netlist}')
-    sys.exit(1)
-body = re.sub(r'//[^\n]*', '', body.group(1))
+# NETLISTS
+# The top comes from the design, and any module that it instantiates from the files given after the port names
+# (a hardened block's netlist) is read as well, so that the chain is traced through the block.
 identifier = r'(?:\\\S+\s|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)'
 
 def net_name(token):
@@ -100,56 +96,137 @@ def net_name(token):
         return token[1:].strip()
     return re.sub(r'\s+', '', token)
 
-ports = {}
-port_order = []
-for direction, msb, lsb, names in re.findall(r'\b(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\])?\s*([^;]+);', body):
-    for name in names.split(','):
-        name = name.strip()
-        if msb:
-            step = -1 if int(msb) >= int(lsb) else 1
-            bits = [f'{name}[{k}]' for k in range(int(msb), int(lsb) + step, step)]
-        else:
-            bits = [name]
-        ports[name] = (direction, bits)
-        port_order.append(name)
-port_bits = {bit for direction, bits in ports.values() for bit in bits}
+def read_module(text, name):
+    body = re.search(r'\bmodule\s+' + re.escape(name) + r'\b(.*?)\bendmodule', text, re.S)
+    if not body:
+        return None
+    body = re.sub(r'//[^\n]*', '', body.group(1))
+    module = {'ports': {}, 'port_order': [], 'direction': {}, 'alias': {}, 'instances': {}, 'connections': {}}
+    for direction, msb, lsb, names in re.findall(r'\b(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\])?\s*([^;]+);',
+                                                 body):
+        for port in names.split(','):
+            port = port.strip()
+            if msb:
+                step = -1 if int(msb) >= int(lsb) else 1
+                bits = [f'{port}[{k}]' for k in range(int(msb), int(lsb) + step, step)]
+            else:
+                bits = [port]
+            module['ports'][port] = (direction, bits)
+            module['port_order'].append(port)
+            module['direction'].update((bit, direction) for bit in bits)
+    alias = module['alias']
+    for left, right in re.findall(r'\bassign\s+(' + identifier + r')\s*=\s*(' + identifier + r')\s*;', body):
+        left, right = find(module, net_name(left)), find(module, net_name(right))
+        if left != right:
+            alias[left] = right
+    for master, instance, connections in re.findall(
+            r'(?<=;)\s*([A-Za-z_][\w$]*)\s+(' + identifier + r')\s*\(((?:\s*\..*?)?)\)\s*;', body, re.S):
+        if master in ('input', 'output', 'inout', 'wire', 'assign'):
+            continue
+        pins = {}
+        for pin, net in re.findall(r'\.([A-Za-z_][\w$]*)\s*\(\s*(' + identifier + r')?\s*\)', connections):
+            if net:
+                pins[pin] = find(module, net_name(net))
+        module['instances'][net_name(instance)] = (master, pins)
+        if master not in cells:
+            module['connections'][net_name(instance)] = connections
+    return module
+
+def find(module, net):
+    while net in module['alias']:
+        net = module['alias'][net]
+    return net
+
+sources = [(netlist, open(netlist).read())] + [(path, open(path).read()) for path in extra_files]
+modules = {}
+pending = [top]
+while pending:
+    name = pending.pop()
+    for path, text in sources:
+        module = read_module(text, name)
+        if module:
+            modules[name] = module
+            break
+    else:
+        if name == top:
+            print(f'SCAN FAIL: no module {top} in {netlist}')
+            sys.exit(1)
+        continue
+    pending += sorted({master for master, pins in module['instances'].values()
+                       if master not in cells and master not in modules and master not in pending})
+blocks = set(modules) - {top}
+
+# Bus pins of block instances are written as concatenations, most significant bit first. A concatenation that
+# does not match the port bit for bit is left unconnected, so a chain through it shows up as broken.
+for module in modules.values():
+    for instance, connections in module['connections'].items():
+        master, pins = module['instances'][instance]
+        if master not in blocks:
+            continue
+        for pin, items in re.findall(r'\.([A-Za-z_][\w$]*)\s*\(\s*\{(.*?)\}\s*\)', connections, re.S):
+            bits = modules[master]['ports'].get(pin, ('', []))[1]
+            items = [item.strip() for item in items.split(',')]
+            if len(items) != len(bits):
+                continue
+            for bit, item in zip(bits, items):
+                if re.fullmatch(r'\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?', item):
+                    pins[bit] = find(module, net_name(item))
+
+for name, module in modules.items():
+    driver = module['driver'] = {}
+    for instance, (master, pins) in module['instances'].items():
+        for pin, net in pins.items():
+            if master in blocks:
+                if modules[master]['direction'].get(pin) == 'output':
+                    driver[net] = (instance, pin)
+            elif master in cells and cells[master]['pins'].get(pin) == 'output':
+                driver[net] = (instance, pin)
+    for port, (direction, bits) in module['ports'].items():
+        if direction == 'input':
+            for bit in bits:
+                driver[find(module, bit)] = ('port', bit)
+
+ports = modules[top]['ports']
+port_order = modules[top]['port_order']
+port_bits = set(modules[top]['direction'])
 missing = [port for port in (scan_in, scan_out, scan_en, scan_mode, clock) if port not in port_bits]
 if missing:
     print(f'SCAN FAIL: {top} has no port {" ".join(missing)}')
     sys.exit(1)
 
-alias = {}
-def find(net):
-    while net in alias:
-        net = alias[net]
-    return net
+# HIERARCHY
+# A place in the design is a path of block instance names from the top. Instance and net names are shown with
+# the path in front, joined by a slash.
+module_cache = {(): modules[top]}
+def module_at(path):
+    if path not in module_cache:
+        master = module_at(path[:-1])['instances'][path[-1]][0]
+        module_cache[path] = modules[master]
+    return module_cache[path]
 
-for left, right in re.findall(r'\bassign\s+(' + identifier + r')\s*=\s*(' + identifier + r')\s*;', body):
-    left, right = find(net_name(left)), find(net_name(right))
-    if left != right:
-        alias[left] = right
+def label(path, name):
+    return '/'.join(path + (name,))
 
-instances = {}
-for master, name, connections in re.findall(r'(?<=;)\s*([A-Za-z_][\w$]*)\s+(' + identifier + r')\s*\(((?:\s*\..*?)?)\)\s*;',
-                                            body, re.S):
-    if master in ('input', 'output', 'inout', 'wire', 'assign'):
-        continue
-    pins = {}
-    for pin, net in re.findall(r'\.([A-Za-z_][\w$]*)\s*\(\s*(' + identifier + r')?\s*\)', connections):
-        if net:
-            pins[pin] = find(net_name(net))
-    instances[net_name(name)] = (master, pins)
-
-driver = {}
-for name, (master, pins) in instances.items():
-    library_cell = cells.get(master)
-    for pin, net in pins.items():
-        if library_cell and library_cell['pins'].get(pin) == 'output':
-            driver[net] = (name, pin)
-for name, (direction, bits) in ports.items():
-    if direction == 'input':
-        for bit in bits:
-            driver[find(bit)] = ('port', bit)
+# Cell output or top input port that drives a net, followed out of and into blocks through their ports.
+def driver_of(path, net):
+    while True:
+        module = module_at(path)
+        if net not in module['driver']:
+            return f'net {label(path, net)} has no driver'
+        name, pin = module['driver'][net]
+        if name == 'port':
+            if not path:
+                return path, name, pin
+            parent_pins = module_at(path[:-1])['instances'][path[-1]][1]
+            if pin not in parent_pins:
+                return f'port {pin} of {label(path[:-1], path[-1])} is not connected'
+            path, net = path[:-1], parent_pins[pin]
+            continue
+        master = module['instances'][name][0]
+        if master in blocks:
+            path, net = path + (name,), find(modules[master], pin)
+            continue
+        return path, name, pin
 
 def single_input(master, pin):
     if master not in cells:
@@ -162,84 +239,93 @@ def single_input(master, pin):
 
 # Source of a net through buffers and inverters (and through the clock cells when tracing a clock), with the
 # number of inversions on the way.
-def source(net, through_clock_cells=False):
+def source(path, net, through_clock_cells=False):
     inversions = 0
     seen = set()
     while True:
-        if net in seen:
-            return f'loop at net {net}', inversions
-        seen.add(net)
-        if net not in driver:
-            return f'undriven net {net}', inversions
-        name, pin = driver[net]
+        if (path, net) in seen:
+            return f'loop at net {label(path, net)}', inversions
+        seen.add((path, net))
+        found = driver_of(path, net)
+        if isinstance(found, str):
+            return found, inversions
+        path, name, pin = found
         if name == 'port':
             return ('port', pin), inversions
-        master, pins = instances[name]
+        master, pins = module_at(path)['instances'][name]
         following, inverting = single_input(master, pin)
         if following is None and through_clock_cells and master in cells:
             if cells[master]['gate_clock']:
                 following = cells[master]['gate_clock']
             elif {'A0', 'A1', 'S'} <= set(pins):
-                select, select_inversions = source(pins['S'])
+                select, select_inversions = source(path, pins['S'])
                 if select != ('port', scan_mode):
-                    return f'clock multiplexer {name} not selected by {scan_mode}', inversions
+                    return f'clock multiplexer {label(path, name)} not selected by {scan_mode}', inversions
                 following = 'A0' if select_inversions % 2 else 'A1'
         if following is None or following not in pins:
-            return f'{master} {name}', inversions
+            return f'{master} {label(path, name)}', inversions
         inversions += inverting
         net = pins[following]
 
 # CHAIN
-chain = []
-lockups = []
-inversions = 0
-net = find(scan_out)
-visited = set()
-while True:
-    if net not in driver:
-        problems.append(f'chain broken: net {net} has no driver')
-        break
-    name, pin = driver[net]
-    if name == 'port':
-        if pin != scan_in:
-            problems.append(f'chain reaches input port {pin}, not {scan_in}')
-        break
-    if name in visited:
-        problems.append(f'chain loops at {name}')
-        break
-    visited.add(name)
-    master, pins = instances[name]
-    library_cell = cells.get(master, {})
-    if library_cell.get('ff') and 'SCD' in library_cell['pins'] and 'SCD' not in pins:
-        problems.append(f'chain broken: SCD of {name} is not connected')
-        chain.append(name)
-        break
-    if library_cell.get('ff') and 'SCD' in pins:
-        chain.append(name)
-        inversions += pin == 'Q_N'
-        net = pins['SCD']
-    elif library_cell.get('latch') and 'D' in pins:
-        lockups.append(name)
-        net = pins['D']
-    else:
-        following, inverting = single_input(master, pin)
-        if following is None or following not in pins:
-            problems.append(f'chain broken at {master} {name} (output {pin}, net {net})')
+def trace(chain_in, chain_out):
+    chain = []
+    lockups = []
+    visited = set()
+    problems = []
+    inversions = 0
+    path = ()
+    net = find(modules[top], chain_out)
+    while True:
+        found = driver_of(path, net)
+        if isinstance(found, str):
+            problems.append(f'chain broken: {found}')
             break
-        inversions += inverting
-        net = pins[following]
-chain.reverse()
+        path, name, pin = found
+        if name == 'port':
+            if pin != chain_in:
+                problems.append(f'chain reaches input port {pin}, not {chain_in}')
+            break
+        if path + (name,) in visited:
+            problems.append(f'chain loops at {label(path, name)}')
+            break
+        visited.add(path + (name,))
+        master, pins = module_at(path)['instances'][name]
+        library_cell = cells.get(master, {})
+        if library_cell.get('ff') and 'SCD' in library_cell['pins'] and 'SCD' not in pins:
+            problems.append(f'chain broken: SCD of {label(path, name)} is not connected')
+            chain.append(path + (name,))
+            break
+        if library_cell.get('ff') and 'SCD' in pins:
+            chain.append(path + (name,))
+            inversions += pin == 'Q_N'
+            net = pins['SCD']
+        elif library_cell.get('latch') and 'D' in pins:
+            lockups.append(path + (name,))
+            net = pins['D']
+        else:
+            following, inverting = single_input(master, pin)
+            if following is None or following not in pins:
+                problems.append(f'chain broken at {master} {label(path, name)} (output {pin}, net {label(path, net)})')
+                break
+            inversions += inverting
+            net = pins[following]
+    chain.reverse()
+    return chain, lockups, inversions, problems
+
+chain, lockups, inversions, problems = trace(scan_in, scan_out)
 
 # SCAN ENABLE AND CLOCK OF EVERY CHAIN FLOP
 falling = []
-for name in chain:
-    master, pins = instances[name]
-    enable, enable_inversions = source(pins.get('SCE', ''))
+for flop in chain:
+    path, name = flop[:-1], flop[-1]
+    pins = module_at(path)['instances'][name][1]
+    enable, enable_inversions = source(path, pins.get('SCE', ''))
     if enable != ('port', scan_en) or enable_inversions % 2:
-        problems.append(f'{name}: SCE from {enable}, not from {scan_en}')
-    root, clock_inversions = source(pins.get('CLK', ''), through_clock_cells=True)
+        problems.append(f'{label(path, name)}: SCE from {enable}, not from {scan_en}')
+    root, clock_inversions = source(path, pins.get('CLK', ''), through_clock_cells=True)
     if root != ('port', clock):
-        problems.append(f'{name}: clock in shift from {root}, not from {clock}')
+        problems.append(f'{label(path, name)}: clock in shift from {root}, not from {clock}')
     falling.append(clock_inversions % 2 == 1)
 
 # Latency in half periods from a scan_in change just after a rising edge: each flop takes the bit at the first
@@ -249,26 +335,88 @@ for edge in falling:
     time += 1 if (time % 2 == 0) == edge else 2
 latency = time // 2
 
-flops = sorted(name for name, (master, pins) in instances.items() if cells.get(master, {}).get('ff'))
-off_chain = sorted(set(flops) - set(chain))
+# FLOPS OFF THE CHAINS
+# Bits of a scan_in bus are separate chains, ending at the same bit of the scan_out bus, and all of them are
+# traced. Every flop of the top and of each block instance must be on exactly one chain, and a block instance
+# that a chain enters must lie on it whole. Flops on no chain fail this run unless another chain is broken:
+# then they cannot be told apart from the flops behind that break, and the broken chain's own run fails.
+def flops_in(path):
+    found = []
+    for name, (master, pins) in module_at(path)['instances'].items():
+        if master in blocks:
+            found += flops_in(path + (name,))
+        elif cells.get(master, {}).get('ff'):
+            found.append(path + (name,))
+    return found
+
+def bus_bit(bit):
+    match = re.fullmatch(r'(.*)\[(\d+)\]', bit)
+    return (match.group(1), int(match.group(2))) if match else (bit, None)
+
+def part(flop):
+    return flop[0] if len(flop) > 1 else 'the top'
+
+in_bus, index = bus_bit(scan_in)
+out_bus, out_index = bus_bit(scan_out)
+chain_ends = [(scan_in, scan_out)]
+if index is not None and index == out_index and in_bus in ports and out_bus in ports:
+    chain_ends = [(bit, f'{out_bus}[{bus_bit(bit)[1]}]') for bit in sorted(ports[in_bus][1], key=lambda bit: bus_bit(bit)[1])
+                  if f'{out_bus}[{bus_bit(bit)[1]}]' in ports[out_bus][1]]
+chains = {}
+broken = []
+for chain_in, chain_out in chain_ends:
+    if chain_in == scan_in:
+        chains[chain_in] = set(chain)
+        continue
+    other_chain, other_lockups, other_inversions, other_problems = trace(chain_in, chain_out)
+    chains[chain_in] = set(other_chain)
+    if other_problems:
+        broken.append(chain_in)
+
+flops = flops_in(())
+off_chain = sorted(set(flops) - set().union(*chains.values()))
+for path in sorted({flop[:depth] for flop in chain for depth in range(1, len(flop))}):
+    outside = [flop for flop in flops if flop[:len(path)] == path and flop not in chains[scan_in]]
+    if outside:
+        problems.append(f'{len(outside)} flops of {"/".join(path)} not on this chain, such as {label(outside[0][:-1], outside[0][-1])}')
+shared = [flop for flop in chain if sum(flop in members for members in chains.values()) > 1]
+if shared:
+    problems.append(f'{len(shared)} flops also on another chain, such as {label(shared[0][:-1], shared[0][-1])}')
+
 modelled = set(re.findall(r'^module\s+(\S+?)\s*\(', open(f'{out}/cells.v').read(), re.M))
-unknown = sorted({master for master, pins in instances.values() if master not in modelled})
+all_instances = [item for module in modules.values() for item in module['instances'].values()]
+unknown = sorted({master for master, pins in all_instances if master not in modelled and master not in blocks})
 
 with open(f'{out}/chain.txt', 'w') as report:
-    for name, edge in zip(chain, falling):
-        report.write(f'{name} {"fall" if edge else "rise"}\n')
+    for flop, edge in zip(chain, falling):
+        report.write(f'{label(flop[:-1], flop[-1])} {"fall" if edge else "rise"}\n')
 with open(f'{out}/off_chain.txt', 'w') as report:
-    report.write(''.join(f'{name}\n' for name in off_chain))
+    report.write(''.join(f'{label(flop[:-1], flop[-1])}\n' for flop in off_chain))
 
+# SUMMARY
+def tally(members):
+    counts = {}
+    for flop in members:
+        counts[part(flop)] = counts.get(part(flop), 0) + 1
+    return ', '.join(f'{count} in {name}' for name, count in counts.items())
+
+listed = ' '.join(label(flop[:-1], flop[-1]) for flop in off_chain[:10]) + (' ...' if len(off_chain) > 10 else '')
 if problems:
-    print(f'SCAN: {len(chain)} flops from the break to {scan_out}')
+    print(f'SCAN: {len(chain)} flops from the break to {scan_out}' + (f' ({tally(chain)})' if blocks else ''))
 else:
-    print(f'SCAN: {scan_in} to {scan_out}: {len(chain)} flops ({sum(falling)} on the falling edge), {len(lockups)} '
-          f'lockup latches, {inversions} inversions, shift latency {latency} cycles')
-print(f'SCAN: {len(flops)} flops in {top}, {len(off_chain)} not on the chain{": " if off_chain else ""}'
-      + ' '.join(off_chain[:10]) + (' ...' if len(off_chain) > 10 else ''))
-if off_chain:
-    problems.append(f'{len(off_chain)} flops not on the chain, listed in {out}/off_chain.txt')
+    print(f'SCAN: {scan_in} to {scan_out}: {len(chain)} flops ({sum(falling)} on the falling edge'
+          + (f', {tally(chain)}' if blocks else '') + f'), {len(lockups)} lockup latches, {inversions} inversions, '
+          f'shift latency {latency} cycles')
+if len(chains) == 1 and not blocks:
+    print(f'SCAN: {len(flops)} flops in {top}, {len(off_chain)} not on the chain{": " if off_chain else ""}{listed}')
+else:
+    print(f'SCAN: {len(flops)} flops in {top} ({tally(sorted(flops, key=len))}), '
+          + ', '.join(f'{len(members)} on {chain_in}' for chain_in, members in chains.items())
+          + f', {len(off_chain)} on no chain{": " if off_chain else ""}{listed}')
+if off_chain and broken and not problems:
+    print(f'SCAN: flops on no chain left to the runs of the broken chains {" ".join(broken)}')
+elif off_chain:
+    problems.append(f'{len(off_chain)} flops on no chain, listed in {out}/off_chain.txt')
 for problem in problems[:20]:
     print(f'SCAN: {problem}')
 if problems:
@@ -380,7 +528,7 @@ gate_models = {
     'sg13g2_lgcp_1': 'module sg13g2_lgcp_1 (input CLK, input GATE, output GCLK);\n'
                      '  reg enable;\n  always @* if (!CLK) enable = GATE;\n  assign GCLK = CLK & enable;\nendmodule\n',
 }
-connected = {master for master, pins in instances.values() if pins}
+connected = {master for master, pins in all_instances if pins}
 macros = []
 with open(f'{out}/models.v', 'w') as models:
     for master in unknown:

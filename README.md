@@ -44,7 +44,6 @@ Open:
 - Hold at the lanes' ADC falling-edge capture in the flat run (-0.247 ns at the slow corner), which the lane views hide from the chip's sign-off, and hold in `shift` at the lanes' pin inputs (-3.984 ns), where the flat run does not yet apply the shift mode's constant scan enable to the capture flops.
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
 - The chip's levels check reads the lane run without the ECO, which still fails on hold.
-- The scan flush of chains 0 to 3 at chip level, which needs the flush script to trace through the lane's netlist.
 - Fill DRC: with a revised fill the chip's DRC fell from 120,907 markers to 19 (18 density windows over the lane column, one TM2.bR). The committed fill script (cc7c398) gives no density marker on a copy of that build's sealed GDS, but the main and extra decks and LVS have not been run on the chip with it. The TM2.bR marker is a router wire beside a TopMetal2 strap over u_hist1 and needs a routing fix.
 - The chip's full run caught 25 of 30 mutants, since it compiled its bench before the histogram test's change; that change alone gives 26 of 30.
 
