@@ -65,8 +65,29 @@ set ::clock_tree_built [expr { $largest_fanout <= 32 }]
 set clocking [expr { $::clock_tree_built ? "propagated clocks" : "ideal clocks" }]
 
 # CONSTRAINTS
-if { [catch { read_sdc constraints/chip_$mode.sdc } message] } {
-  fail "constraints/chip_$mode.sdc: $message"
+# The mode's SDC files and variables as the chip's sign-off configuration gives them, with the variables that the
+# sign-off timing sets beside them
+foreach name {MODE_SDC MODE_VARS} {
+  if { ![info exists ::env($name)] } {
+    fail "$name is not set: run the report through scripts/flat_timing.sh"
+  }
+}
+if { [catch { llength $::env(MODE_SDC) } count] || $count == 0 } {
+  fail "no SDC file for $mode in MODE_SDC ($::env(MODE_SDC))"
+}
+if { [catch { dict size $::env(MODE_VARS) }] } {
+  fail "MODE_VARS is not a list of names and values: $::env(MODE_VARS)"
+}
+set mode_vars [dict merge $::env(MODE_VARS) \
+  [list SIGNOFF_MODE $mode SIGNOFF_CORNER $cell_corner SIGNOFF_ROLE $corner]]
+dict for {name value} $mode_vars {
+  set ::$name $value
+  set ::env($name) $value
+}
+foreach file $::env(MODE_SDC) {
+  if { [catch { read_sdc $file } message] } {
+    fail "$file: $message"
+  }
 }
 
 # Pins or cells of a lane copy that an exception names, never an empty set
@@ -172,6 +193,45 @@ if { $bare ne {} } {
   fail "[llength $bare] drivers with loads and no parasitics, first [lrange $bare 0 4]"
 }
 
+# TEST CONTROLS
+# Where the mode's case analysis holds a scan port, every pin that it steers (the scan enables of all flops, the
+# clock multiplexer selects) must take the same value, in the top and in each lane copy.
+proc held_pins { port pins } {
+  set value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]]
+  set counts [dict create]
+  set other {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set level [expr { [string match u_lane?/* $name] ? [lindex [split $name /] 0] : "top" }]
+    dict incr counts $level
+    if { $value in {0 1} && [sta::pin_sim_logic_value $pin] ne $value } {
+      lappend other $name
+    }
+  }
+  if { $other ne {} } {
+    fail "$port is held at $value, but [llength $other] of its pins are not, first [lrange $other 0 4]"
+  }
+  return [list $value $counts]
+}
+
+foreach port {scan_mode scan_en} {
+  if { [get_ports -quiet $port] eq "" } {
+    fail "dpp_chip has no $port port"
+  }
+}
+set scan_enables [get_pins -hierarchical -quiet */SCE]
+set clock_selects [get_pins -hierarchical -quiet *clk_mux*/S]
+lassign [held_pins scan_en $scan_enables] scan_en_value enable_counts
+set scan_mode_value [lindex [held_pins scan_mode $clock_selects] 0]
+foreach level [concat top $lanes] {
+  if { ![dict exists $enable_counts $level] } {
+    fail "no scan enable pin in $level"
+  }
+}
+if { [llength $clock_selects] != [llength $lanes] + 1 } {
+  fail "[llength $clock_selects] clock multiplexer selects, not one in the top and one in each lane"
+}
+
 # DESIGN SUMMARY
 puts ""
 puts "Netlists: $::env(CHIP_NETLIST), $::env(LANE_NETLIST) in [join $lanes {, }]"
@@ -182,3 +242,7 @@ if { $::clock_tree_built } {
 } else {
   puts "Clocks: ideal, since one net still drives $largest_fanout register clock pins"
 }
+puts "Constraints: [join $::env(MODE_SDC) {, }][expr { [dict size $::env(MODE_VARS)] ? " with $::env(MODE_VARS)" : "" }]"
+puts [format "Test controls: scan_mode %s at %d clock multiplexer selects, scan_en %s at %d scan enables (%s)" \
+  $scan_mode_value [llength $clock_selects] $scan_en_value [llength $scan_enables] \
+  [join [lmap {level count} $enable_counts { list $level $count }] {, }]]

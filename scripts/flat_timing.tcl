@@ -84,8 +84,9 @@ if { $mode eq "func" } {
 # SUMMARY
 set verdict [expr { $setup_wns < 0 || $hold_wns < 0 ? "FAIL" : "PASS" }]
 puts ""
-puts [format "FLAT %s %s %s (%s, %s): setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f, lane boundaries setup %.3f hold %.3f%s" \
-  $mode $corner $verdict $wiring $clocking $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold $readout]
+puts [format "FLAT %s %s %s (%s, %s, scan_mode %s scan_en %s): setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f, lane boundaries setup %.3f hold %.3f%s" \
+  $mode $corner $verdict $wiring $clocking $scan_mode_value $scan_en_value $setup_wns $setup_tns $hold_wns $hold_tns \
+  $boundary_setup $boundary_hold $readout]
 if { $verdict eq "FAIL" } {
   exit 2
 }

@@ -41,7 +41,8 @@ Closed: the specification, the interface note, the review table, the bit-true re
 Open:
 - The chip's setup after extraction: -0.686 ns on the merger's select across the lane column in the routed build, -0.033 ns after the chip ECO. The ECO is in the flow, and a full sign-off of the rebuilt chip is still to be run.
 - The chip's clock slew (152.8 ps against 150 ps at the typical corner) on the command pin registers, its electrical limits, and fill DRC; see the chip sign-off record.
-- Hold at the lanes' ADC falling-edge capture in the flat run (-0.247 ns at the slow corner), which the lane views hide from the chip's sign-off, and hold in `shift` at the lanes' pin inputs (-3.984 ns), where the flat run does not yet apply the shift mode's constant scan enable to the capture flops.
+- Hold at the lanes' ADC falling-edge capture in the flat run (-0.247 ns at the slow corner). The input pads delay a falling `adc_clk` edge 0.74 ns more than a rising data edge, and the lane's Liberty view reads the hold 0.31 ns short (it leaves out the lane's derates and the clock's slew at the pin), so the chip's sign-off does not see it.
+- Hold in `shift` in the flat run at the lanes' ADC capture D pins (-3.984 ns) and rst_n removal at `u_lane3`'s reset synchronizers (-3.283 ns). The kit's scan flops check D while scan_en holds them on SCD, and the chip's shift constraints time those inputs from the `clk_core` edge at the pin, about 4.4 ns before the lane flops' clock.
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
 - The chip's levels check reads the lane run without the ECO, which still fails on hold.
 - Fill DRC: with a revised fill the chip's DRC fell from 120,907 markers to 19 (18 density windows over the lane column, one TM2.bR). The committed fill script (cc7c398) gives no density marker on a copy of that build's sealed GDS, but the main and extra decks and LVS have not been run on the chip with it. The TM2.bR marker is a router wire beside a TopMetal2 strap over u_hist1 and needs a routing fix.
