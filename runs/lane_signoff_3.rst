@@ -39,3 +39,19 @@ Cause of the ECO's first failure: ``extract_parasitics`` rewrites the stored wir
 The final lane netlist flushes its chain (``scripts/scan_flush.sh`` on ``build/lane/final.odb`` of run 3): 3,322 flops, a walking one arrives 3,321 cycles after ``scan_in``.
 
 Not run: the chip was built and signed off on the lane views of run 3, without the lane ECO, since a chip rebuild on the new views did not fit in the session. The lane's views from run 4 have the same LEF and Liberty timing within a picosecond.
+
+Run 5: the ECO build signed off
+-------------------------------
+
+Run 4's build (7181df4) was signed off again in full with the pending rows removed, from a clone at e4b284b with that build in its folder (``signoff run signoff/lane.toml -j 4 --record``, 72 minutes). The verdict is ``SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Every figure equals run 4's, so ``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   setup_slack_ns 0.103918      hold_slack_ns 0.014437 (shift, fast)
+   hold func slow/typ/fast      0.125 / 0.084 / 0.050
+   power_mw 45.31               ir_drop_pct 0.0585
+   cell_area_um2 494,702        utilisation_pct 57.3
+   lines 99.3%, branches 97.4%  mutants 86.7%, control mutants 100%
+   clock_slew_ps 74.3           router_violations 0, drc_violations 0
+
+The build predates two later changes to the lane's inputs. The die width in the lane's configuration is now a constant of 1,372.8 um, the width that the floorplan script derives for the frozen netlist, so the outline is unchanged. The hold bound of the falling-edge ADC capture is now 1.6 ns (see the specification's ADC capture window), which changes the lane's timing repair. The run on a build with both is recorded below when it has run.

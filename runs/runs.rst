@@ -138,6 +138,17 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 494,702
      - lane_signoff_3.rst
+   * - lane sign-off 5
+     - lane
+     - 7181df4
+     - run 4's build, full sign-off: SIGNOFF PASS
+     - +0.104
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 494,702
+     - lane_signoff_3.rst
    * - chip sign-off 2
      - chip
      - e31550a

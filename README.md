@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: not signed off.** RTL freeze is declared (see below). The lane, rebuilt with the ECO on its routed database, passes every check of its full `signoff run` on the design, and that run ends in FAIL only on three rows of `signoff/pending` that it asked to remove, which are now removed; a new full run is needed to show SIGNOFF PASS. The chip's full sign-off fails on setup, clock slew, electrical limits, 19 DRC markers of metal density and one TopMetal2 spacing, and the lane run it reads. Flat timing across the hierarchy fails on hold at the lanes' ADC and reset inputs. The open items stand in `signoff/pending` with their figures.
+**Status: not signed off.** RTL freeze is declared (see below). The lane is signed off: its build with the ECO on the routed database (7181df4) gives SIGNOFF PASS in a full `signoff run` (lane sign-off 5). A lane rebuild with a tighter hold bound on the falling-edge ADC capture, which flat timing of the chip calls for, is not yet signed off. The chip's full sign-off fails on setup, clock slew, electrical limits, 19 DRC markers of metal density and one TopMetal2 spacing, and the lane run it reads. Flat timing across the hierarchy fails on hold at the lanes' ADC and reset inputs. The open items stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -29,7 +29,7 @@ RTL freeze is declared at commit 29bbe99. The RTL under `rtl/` is that of commit
 | DRC | no marker | lane 0; chip 19 (Metal2 and Metal3 density over the lane column, one TM2.bR) | lane sign-off 4, chip sign-off 2 |
 | Clock slew | 150 ps | lane met; chip 152.8 ps at the typical corner on 7 clock pins of the command pin registers | chip sign-off 2 |
 | Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.514 ns and 0.105 ns (slow), 0.212 ns and 0.036 ns (fast) | flat reports, af22905 |
-| Scan | five chains, every flop, flushed on the final netlists | on the final netlists the lane's chain (3,322 flops) and the top's chain 4 (3,362 flops) flush; chains 0 to 3, which pass through the lanes, were not flushed at chip level because the flush script traces a chain inside one netlist only | lane sign-off 3, chip sign-off 2 |
+| Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,362 flops), with every one of the 16,650 flops on exactly one chain; the lane's own chain flushes | scan flush record (chip sign-off 2 with lane run 3's netlist) |
 | Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | CI dry run on aa705ec |
 | Lane size | planned 16,000 cells | 27,633 logic cells at `N_MAC` = 4 (32,385 placed); the plan was corrected | lane sign-off 3 |
 | Top size | planned 11,000 cells | 17,938 cells in the top at the floorplan | RTL freeze |
