@@ -69,7 +69,11 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 set_input_delay -clock clk_adc -max 5.5 $adc_inputs
 set_input_delay -clock clk_adc -min 2.5 $adc_inputs
 set_input_delay -clock clk_adc -clock_fall -max 5.5 -add_delay $adc_inputs
-set_input_delay -clock clk_adc -clock_fall -min 2.5 -add_delay $adc_inputs
+
+# At the slow corner the chip's input pads pass a falling adc_clk edge 0.84 ns after the pin and a rising data edge
+# 0.10 ns after it (the kit's IOPadIn tables), and the falling edge reaches the port with 0.2 ns of slew, so the
+# falling-edge capture sees its data about 0.83 ns earlier than at the pins. Its hold bound keeps 0.9 ns for that.
+set_input_delay -clock clk_adc -clock_fall -min 1.6 -add_delay $adc_inputs
 
 # RESET
 # rst_n is asynchronous to both clocks and is released through u_rst_core and u_rst_adc, which also take the

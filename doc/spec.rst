@@ -396,6 +396,8 @@ Data and frame are valid from 4.5 ns before to 2.5 ns after each edge at the pin
 
 The rising and falling edges of the lane clock pass the input pad with different delays, so the falling-edge insertion is about 0.6 ns longer at the slow corner. Both edges must meet the insertion target.
 
+The lane is built and timed without the pads, so its constraints carry the pad difference for the falling-edge capture, whose clock is the late edge and whose data can be the early one. Its hold bound at the lane's pins is 1.6 ns after the falling edge instead of 2.5 ns. With the bound at 2.5 ns, flat timing of the chip missed hold on ``u_capture.fall_data`` by up to 0.247 ns at the slow corner, while the chip's sign-off through the lane's Liberty view read it as met.
+
 Readout and command ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -614,7 +616,7 @@ Floorplan
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The lanes route signals on Metal1 to Metal5 and carry their grid on TopMetal1, with their supply pins there. The top routes on every layer and joins the lanes' TopMetal1 pins from TopMetal2 straps, fed from the core ring and the supply pads.
+The lanes route signals on Metal1 to Metal5 and carry their grid on TopMetal1, with their supply pins there. The top routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for its supply straps, which join the lanes' TopMetal1 pins and are fed from the core ring and the supply pads. TopMetal2 carries no signal because its straps are 8 um wide and a wire beside one needs 5 um of space over a long parallel run, which the router did not always keep.
 
 The static IR drop of 3% per rail is shared out because the drops of the two levels add. A lane may drop 1.5% from its supply pins to any of its cells, and the chip 1.5% from the pads to every cell and lane pin. At the typical corner (1.2 V) that is 18 mV for each level.
 
