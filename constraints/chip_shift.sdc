@@ -12,6 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds rst_n released while it shifts, since a reset pulse would
+# clear the chains.
+set_case_analysis 1 [get_ports rst_n]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -23,7 +27,7 @@ set_load 10.0 [all_outputs]
 # PORTS
 # Every other port is driven and sampled by the tester within 30% of the
 # shift period around the clk_core edge at the pins.
-set shift_inputs [get_ports "rst_n scan_in[*] adc*_clk adc*_d[*] adc*_fr cmd_d[*] cmd_stb"]
+set shift_inputs [get_ports "scan_in[*] adc*_clk adc*_d[*] adc*_fr cmd_d[*] cmd_stb"]
 set_input_delay -clock clk_core -max 12.0 $shift_inputs
 set_input_delay -clock clk_core -min 0.0 $shift_inputs
 set_output_delay -clock clk_core -max 12.0 [all_outputs]

@@ -134,6 +134,13 @@ if { $mode eq "func" } {
   }
 }
 
+# In shift every flop takes SCD, since scan_en is held at 1 (checked pin by pin below), so the ADC pins reach no
+# captured D. The kit's scan flops check D whatever the scan enable, and the lane views carry no shift arcs to the
+# chip's own sign-off, so only this run sees those checks. They are cut here, and func times these pins.
+if { $mode eq "shift" } {
+  set_false_path -from [lane_objects ports {adc*_d[*] adc*_fr}] -to [lane_objects pins {u_lane*/u_capture.*/D}]
+}
+
 # PARASITICS
 # Read after the constraints, since a port load set after the SPEF is timed without its wire until the SPEF is
 # read again.
