@@ -25,7 +25,7 @@ CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) \
 CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/global_route.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk
-CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk \
+CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/chip.mk \
   $(addprefix $(CHIP_ROOT)/flow/common/,eco.tcl fastroute.tcl)
 CHIP_FINAL_INPUTS := $(CHIP_BUILD)/eco.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py \
   $(CHIP_FLOW)/clock_report.tcl $(CHIP_FLOW)/report_timing.tcl $(CHIP_ROOT)/build/lane/final.gds
@@ -128,14 +128,22 @@ $(CHIP_BUILD)/routed.odb: $(CHIP_BUILD)/route.hash
 # ECO ON THE ROUTED DATABASE
 # Repair on the parasitics extracted from the routed database (flow/common/eco.tcl), with only the changed
 # nets rerouted: slew, load and setup in func at the slow corner alone (the clk_ro latency mixes corners in
-# one session), then hold and removal in shift at the fast corner.
+# one session), then hold and removal in shift at the fast corner. The func repair runs twice, since the
+# first round sizes its new nets without wires: on the chip of e31550a it ended at -0.033 ns once rerouted
+# and extracted, where its own estimate had been +0.002 ns. Slew and load misses on the extracted wires get a
+# buffer at their driver in each round (drivers), and the lockup latch into clk_ro, which stands beside its
+# launching flop, a buffer at its output (lockup).
 CHIP_ECO = $(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_ROOT)/flow/common/eco.tcl
 
 $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.hash
 	ECO_INPUT=$(CHIP_BUILD)/routed.odb ECO_SDC=$(CHIP_RESULTS)/5_route.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_func.odb \
-	  ECO_STEPS="design setup" ECO_SETUP_MARGIN=0.1 $(CHIP_ECO) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_func
-	ECO_INPUT=$(CHIP_BUILD)/eco_func.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$@.new \
-	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_shift
+	  ECO_STEPS="lockup drivers design setup" ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 $(CHIP_ECO) CORNERS=slow \
+	  RUN_LOG_NAME_STEM=5_4_eco_func
+	ECO_INPUT=$(CHIP_BUILD)/eco_func.odb ECO_SDC=$(CHIP_RESULTS)/5_route.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_func_2.odb \
+	  ECO_STEPS="drivers design setup" ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 $(CHIP_ECO) CORNERS=slow \
+	  RUN_LOG_NAME_STEM=5_5_eco_func_2
+	ECO_INPUT=$(CHIP_BUILD)/eco_func_2.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$@.new \
+	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_6_eco_shift
 	mv -f $@.new $@
 
 # FINAL DATABASE AND GDS

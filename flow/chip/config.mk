@@ -72,8 +72,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # ROUTING
+# TopMetal2 carries the power mesh alone. The router once left a signal wire
+# 2.4 um from an 8 um strap there, inside the 5 um that wide TopMetal2 needs
+# over a long parallel run (TM2.bR), so signals stop at TopMetal1.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+export MAX_ROUTING_LAYER = TopMetal1
 
 # Stages from the clock tree on read their settings from layout.mk, which
 # only their stamps hash.

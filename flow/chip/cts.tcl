@@ -1,5 +1,14 @@
 [sta::sta_to_db_inst [get_cells u_clk_rst/u_ro_clk_mux/u_mux]] setDoNotTouch 1
 
+# CLK_RO DRIVER
+# The clk_ro buffer drives the forwarded clock's pad 390 um away and the seven clk_ro registers. As a buf_4
+# it gave those registers 152.8 ps of clock slew at the typical corner, over the 150 ps limit, so it is
+# swapped for a buf_8 with the same pins and the generated clock on its output stays.
+set ro_buffer [sta::sta_to_db_inst [get_cells u_clk_rst/u_ro_buf/u_buf]]
+$ro_buffer setDoNotTouch 0
+$ro_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+$ro_buffer setDoNotTouch 1
+
 # CONSTRAINTS WITH THE TREE
 # The scan enable is left free, so that repair also sees the shift paths.
 # It was constant in the placement's repair, which left its net to every

@@ -3,7 +3,7 @@
 #   ECO_INPUT   routed database (the route stage's copy)
 #   ECO_SDC     constraints of the routed database
 #   ECO_OUTPUT  database to write
-#   ECO_STEPS   any of: design setup hold
+#   ECO_STEPS   any of: lockup drivers design setup hold
 #   ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CAP_MARGIN, ECO_SLEW_MARGIN (ns and percent)
 # The routed database is extracted with the kit's extraction rules and the tech LEF's cut resistances, the
 # same source of parasitics that sign-off reads, and repaired on those parasitics: slew and capacitance,
@@ -108,6 +108,74 @@ if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 global_route -start_incremental
+
+# LOCKUP LATCH OUTPUTS
+# A lockup latch stands beside the flop that launches into it, so its Q can run across the die to the first flop
+# of the next clock root (0.26 pF and 1.5 ns on the chip's hop into clk_ro). A buffer beside the latch drives
+# that wire instead.
+proc eco_location { iterm } {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+proc eco_buffer_loads { driver name } {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  if { $loads eq {} } {
+    return 0
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $name -net_name $name \
+    -location [eco_location [sta::sta_to_db_pin $driver]]
+  return 1
+}
+
+if { "lockup" in $steps } {
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match scan_lockup_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_dllrq_1" } {
+      incr count [eco_buffer_loads [get_pins [$inst getName]/Q] [$inst getName]_drive]
+    }
+  }
+  puts "ECO lockup latch outputs buffered: $count"
+}
+
+# SLEW AND LOAD ON THE EXTRACTED WIRES
+# repair_design sizes nets on its own wire estimates, which miss the long routed nets that break the slew and load
+# limits on the extracted parasitics. Each net that breaks a limit on the extracted parasitics gets a buf_8 beside
+# its driver, which then sees one input. Pads, ports, clock nets and test nets are left to the steps below.
+if { "drivers" in $steps } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violations [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $violations "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $candidate]
+      set inst [$iterm getInst]
+      if { [string match u_pad_* [$inst getName]] || [$inst isDoNotTouch] || [[$iterm getNet] getSigType] eq "CLOCK" \
+        || [string match scan_* [[$iterm getNet] getName]] } {
+        continue
+      }
+      dict set drivers [get_full_name $candidate] $candidate
+    }
+  }
+  set count 0
+  dict for {name driver} $drivers {
+    incr count [eco_buffer_loads $driver eco_drive_$count]
+  }
+  puts "ECO drivers buffered for slew or load: $count"
+}
 
 # REPAIR
 # The test nets (scan_mode, scan_en) are constant in func by case analysis, so repair_design would leave
