@@ -171,3 +171,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - not run
      - not recorded
      - chip_signoff_2.rst
+   * - chip sign-off 3
+     - chip
+     - 0d2bce3
+     - rebuilt on the lane views of 7181df4, two func ECO rounds, shift constraints before 52ec860, full sign-off: SIGNOFF PASS
+     - +0.018
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 398,286
+     - chip_signoff_3.rst

@@ -67,3 +67,8 @@ Each failure mode was seen once on a broken copy of a netlist:
 - one top flop taken out of its chain: chains 4 and 0 both fail (``1 flops on no chain``).
 
 The lane netlist used at chip level was run 3's, which differs from the ECO build's by a few ECO buffers. The chip chains were not run with the ECO build's lane netlist in this record.
+
+Chip sign-off 3
+---------------
+
+The five chains were flushed again on the final database of chip sign-off 3 (the chip flow of 0d2bce3 on the lane views of 7181df4), with the netlist written from that lane build's final database as ``dpp_lane``. Every chain passes with the same counts as above: chains 0 to 3 hold 3,322 flops each (6 on the falling edge, one lockup latch, shift length 3,321), chain 4 holds 3,362 flops (one lockup latch, shift length 3,362), and none of the 16,650 flops is on no chain. The runs took 218 to 253 s each.

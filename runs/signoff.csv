@@ -1,19 +1,19 @@
 name,figure,value
 chip,bench_fit_cycles,524
-chip,cell_area_um2,398018
+chip,cell_area_um2,398286
 chip,core_area_um2,6.39883e+06
 chip,die_area_um2,1.095e+07
-chip,excepted_endpoints,94
+chip,excepted_endpoints,96
 chip,exceptions,13
-chip,hold_slack_ns,-0.033215
+chip,hold_slack_ns,0.05224
 chip,max_delays_ns,7.14286
 chip,multicycles,6
 chip,period_ns,7.14286
-chip,power_mw,227.19
-chip,setup_slack_ns,-0.685962
+chip,power_mw,227.236
+chip,setup_slack_ns,0.017536
 chip,synth_cells,16990
-chip,timed_endpoints,17681
-chip,wire_length_um,2.29241e+06
+chip,timed_endpoints,17682
+chip,wire_length_um,2.30026e+06
 lane,bench_fit_cycles,525
 lane,cell_area_um2,494702
 lane,core_area_um2,1.13364e+06
