@@ -156,15 +156,15 @@ Clocks and constraints
      - ``clk_core`` 40 ns
      - none
 
-Both modes set ``scan_mode`` and ``scan_en`` by case analysis, 0 in ``func`` and 1 in ``shift``. The setup uncertainty is 3% of each period, the hold uncertainty 50 ps, and every mode carries 5% on-chip variation on cells and nets. Each exception has its reason written beside it in the constraint file.
+Both modes set ``scan_mode`` and ``scan_en`` by case analysis, 0 in ``func`` and 1 in ``shift``. The ``shift`` mode also holds ``rst_n`` at 1, since the tester keeps reset released while it shifts. The setup uncertainty is 3% of each period, the hold uncertainty 50 ps, and every mode carries 5% on-chip variation on cells and nets. Each exception has its reason written beside it in the constraint file.
 
-The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the generated clock and must not be removed or resized. The lane clocks meet ``clk_core`` only inside the lanes, so the chip constraints relate no lane clock to any other clock.
+The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the generated clock and must not be removed. The chip flow swaps the buffer for a buf_8 once, when the clock tree is built, to keep the clk_ro registers' clock slew under 150 ps, and no repair may resize either cell. The lane clocks meet ``clk_core`` only inside the lanes, so the chip constraints relate no lane clock to any other clock.
 
 Not yet delivered
 -----------------
 
-- The lane's LEF and per-corner Liberty views are written by ``make lane-views`` from the routed lane, one corner a session. The chip GDS, netlist and SPEF come from ``make chip-final`` and sign-off's extraction, and neither level has passed sign-off yet.
-- The Gray bus report, the clock skew and insertion report and the flat timing across the hierarchy (``gray-report``, ``clock-report``, ``flat-timing``) have been run on the routed lane and chip with sign-off's netlists and SPEF files (run record "Flat reports on the routed lane and chip"). Flat timing still fails on hold at the lanes' ADC and reset inputs, which the chip's sign-off does not see through the lane views.
+- The lane's LEF and per-corner Liberty views are written by ``make lane-views`` from the routed lane, one corner a session. The chip GDS, netlist and SPEF come from ``make chip-final`` and sign-off's extraction. Both levels have passed sign-off (run records "Lane signed off again after the machine change, without and with the ECO" and "Chip signed off"), on builds that predate the lane's falling-edge ADC hold bound and the chip's shift constraints of the same session.
+- The Gray bus report, the clock skew and insertion report and the flat timing across the hierarchy (``gray-report``, ``clock-report``, ``flat-timing``) have been run on the signed-off lane and chip with sign-off's netlists and SPEF files. Flat timing still fails on hold at the lanes' falling-edge ADC capture, which the chip's sign-off does not see through the lane views, and which the lane's new hold bound addresses once the chip is rebuilt on the new lane.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 
 Scan
