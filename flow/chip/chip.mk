@@ -101,7 +101,7 @@ $(CHIP_BUILD)/cts.odb: $(CHIP_BUILD)/cts.hash
 	cp $(CHIP_BUILD)/place.odb $(CHIP_RESULTS)/3_place.odb
 	$(CHIP_ORFS) do-4_1_cts do-4_cts
 	CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SHIFT_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc LANE_VIEWS=$(CHIP_LANE_DIR) \
-	  openroad -exit -no_init -threads 4 -log $(CHIP_BUILD)/shift_hold.log $(CHIP_FLOW)/shift_hold.tcl
+	  openroad -exit -no_init -threads 8 -log $(CHIP_BUILD)/shift_hold.log $(CHIP_FLOW)/shift_hold.tcl
 	for corner in slow fast; do \
 	  CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_CORNER=$$corner $(CHIP_REPORT) -log $(CHIP_BUILD)/clock_cts_$$corner.rpt \
 	    $(CHIP_FLOW)/clock_report.tcl || exit 1; \

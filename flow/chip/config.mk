@@ -5,7 +5,7 @@ export CHIP_COMMON = $(CHIP_ROOT)/flow/common
 export DESIGN_NAME = dpp_chip
 export DESIGN_NICKNAME = chip
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # VIEWS
 # The lane is a hardened macro. LANE_VIEWS holds dpp_lane.lef and

@@ -7,7 +7,7 @@ LANE_FLOW := $(LANE_REPO)/flow/lane
 export LANE_COMMON = $(LANE_REPO)/flow/common
 LANE_RTL ?= $(LANE_REPO)/rtl/lane
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # SOURCES
 export SYNTH_HDL_FRONTEND = slang

@@ -8,7 +8,7 @@ LANE_RESULTS := $(LANE_BUILD)/orfs/results/ihp-sg13g2/lane/base
 LANE_LOGS := $(LANE_BUILD)/orfs/logs/ihp-sg13g2/lane/base
 LANE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
   WORK_HOME=$(LANE_BUILD)/orfs LANE_RTL=$(abspath $(LANE_RTL))
-LANE_OPENROAD := openroad -exit -no_init -threads 4
+LANE_OPENROAD := openroad -exit -no_init -threads 8
 
 LANE_HOOKS := flow/lane/config.mk $(addprefix flow/common/,fastroute.tcl make_tracks.tcl scan.tcl)
 LANE_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) rtl/mem/sram_sp_256x16.sv rtl/mem/sram_sp_256x32.sv \
