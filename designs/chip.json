@@ -85,7 +85,9 @@
       "+test=t0",
       "+test=packets",
       "+test=histogram",
-      "+test=reset"
+      "+test=reset",
+      "+test=congestion",
+      "+test=residual"
     ]
   },
   "spec": "doc/spec.rst",

@@ -60,7 +60,8 @@
       "+test=resync",
       "+test=flags",
       "+test=registers",
-      "+test=cases"
+      "+test=cases",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,3 +40,62 @@ After the chip bench's reset change (``rst_n`` falls after time 0, three ADC edg
 Known weakness: the chip bench's check of strobes in flight at a resync (``test=adc_reset``) fails a copy of the RTL without the 8-cycle strobe-ignore window in 5 of 8 seeds only, because a stale credit on any lane other than the latest one has no visible effect.
 
 The largest uncovered code is the elastic buffer's write into a full buffer, which the design cannot reach (the core side reads continuously and the core reset clears both sides), the saturation of the scaled overlaps and the ``N_MAC``-dependent paths of the fitter.
+
+Survivors of the d574bb7 draw
+-----------------------------
+
+We took the survivors of the mutant draw on commit d574bb7 and gave the benches new runs for those that a legal use of the ports can reach. The chip figures before come from ``signoff run signoff/chip.toml -j 4 --only lock,design,bench,mutants``, the lane figures before from the CI dry run of the same commit (``signoff run signoff/lane.toml -j 8 --only lock,design,bench,mutants,coverage``). The figures after come from ``signoff run signoff/NAME.toml -j 4 --only lock,design,bench,mutants,coverage`` on both levels with the new benches. Only the benches changed, so both runs drew the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Mutants, all
+     - Mutants, control
+     - Lines
+     - Branches
+   * - lane, before
+     - 10 runs pass, 10.7 s of simulation
+     - 26 of 30
+     - 20 of 20
+     - 99.3%
+     - 97.4%
+   * - lane, after
+     - 11 runs pass, 12.3 s of simulation
+     - 27 of 30
+     - 20 of 20
+     - 99.3%
+     - 97.4%
+   * - chip, before
+     - 8 runs pass, 13.4 s of simulation
+     - 26 of 30
+     - 16 of 20
+     - not run
+     - not run
+   * - chip, after
+     - 10 runs pass, 18.6 s of simulation
+     - 26 of 30
+     - 19 of 20
+     - 98.9%
+     - 96.6%
+
+New runs:
+
+- lane ``test=scan`` kills lane 12 (``clk_core`` inverted at the test input of the capture clock multiplexer). With ``scan_mode`` at 1 and ``scan_en`` at 0, as in a scan capture cycle, the capture flops run on ``clk_core``. The run stops the lane clock, raises ``scan_mode`` while ``clk_core`` is low, drives the upper half and the frame bit around each rising edge of ``clk_core`` and the lower half around each falling edge, and sends a resync. The frame sample must be the first write into the deskew buffer, followed by a write in every cycle until the buffer is full. Clocked on the falling edge, the capture never sees the frame bit and writes nothing.
+- chip ``test=congestion`` kills chip 91 and 98. Back-to-back refit windows on all lanes (every 260 samples) meet three dumps in a row, so the readout backs up into the lanes, the fitters wait on full queues, windows wait for the fitter and some are lost. Every window must give its events or be counted lost by its lane (11 of 40 per lane are lost in this run), the fitted count must match, and four status requests afterwards must each report ``max_fit_cycles`` 1023 on every lane. Chip 98 (the window's PRETRIG reloaded from the queued copy while it waits) gives the first waiting window a time 16 samples off. Chip 91 (bit 7 of lane 0's queue entry 2 never written) shows in the status record that passes through that entry, whose ``max_fit_cycles`` then reads 1015. No pulse record shows it, because every pulse time of the chip runs has bit 7 at 0 (a fine time of 0 to 127) except the first pulse of one close pair in ``test=deskew``, which is lane 0's first record and passes entry 0.
+- chip ``test=residual`` kills chip 101 (``readback_d2`` inverted in lane 0's window, which corrupts the sliding energy once the ring wraps). RESID_THR is written before each window to the window's residual from a first pass of the model, or one below it, in turn, so the refit decision of every window hinges on an exact energy. A pulse under the trigger threshold, 70 samples ahead of each trigger, leaves the ring while the window fills. The model takes the same thresholds at the same samples.
+
+Survivors that stay, with our reasoning. This is reasoning from the RTL and the specification, not a proof:
+
+- lane 3 and chip 23 (``A_REN`` of a template SRAM held at 1 during a write). The macro model then writes through, so ``A_DOUT`` shows the written word after a write instead of the last read. Template words are written only while the lane is idle, when no sweep is in flight. The read data is registered and enters an accumulator only in the slot of a read that the sweep issued two cycles before, and template B's data is replaced by 0 where no read was issued. Every read that is used therefore overwrites ``A_DOUT`` first.
+- lane 15 (``A_REN`` of window buffer 1 held at 1 during a write). Every capture write is followed in the next cycle by the read of the entry three places ahead, and the read-back pipeline takes the SRAM output of that read. The flop behind the SRAM takes ``A_DOUT`` one cycle after each access, so the written-through word sits in it for one cycle that neither the read-back nor the fitter uses. The fitter reads only the buffer it owns, which capture does not write.
+- lane 4 (the deskew pops in a resync cycle). This needs ``dsk_rel`` and ``dsk_resync`` in the same cycle. ``dsk_control`` drops a release that meets a resync, and both leave it through the same two register stages. The lane counts every release, so a release in a resync cycle would also advance R, which the interface rules out during a resync.
+- chip 9 (bit 6 of ``clear_addr`` inverted at the flop in histogram bank 0). The clear then walks 0x40, 0x01, 0x42, 0x03 and so on, and still ends on 0xFF after 256 cycles. We enumerated the sequence: it writes each of the 256 bins once, and ready rises in the same cycle. Nothing reads the bank while it clears (a dump read needs the clear done, and the merger takes no record until every bank is ready), so only the order of the zero writes differs.
+- chip 10 (``last_was_chunk`` forced to 0 in the branch that sends the body of an event or status record). That branch runs only after ``start_top`` or ``start_record``, which clear the flag at the same edge, and only ``start_chunk`` sets it, together with ``sending_chunk``, which selects the chunk branch instead. The flag is already 0 there.
+- chip 97 (lane 1's template write enable taken as ``!tmpl_write && idle``). The lane then writes the last accepted word again in every idle cycle without a template write, so each word reaches the SRAM one cycle late and is then rewritten with the same value. A word would be lost only if another template word arrived, or idle ended, in the cycle after it. At the chip pins, packets reach a lane at least 16 core cycles apart (three nibbles and a gap at one nibble per ``ro_clk`` period), and idle ends only through a CTRL write or a core reset, which leaves the template invalid anyway. The lane bench writes template words back to back, which is how the lane draw would catch this change.
+- chip 25 (bit 4 of the deskew error count forced to 0 in ``value != 16'hFFFF``). The comparison never sees 0xFFFF, so the counter wraps to 0 where it should hold, and the first difference is at the 65,536th deskew error (not 65,519 as written above). Every deskew error starts a resync, and the next one needs a new frame flag (one sample in 64) or the end of a lane's ADC-domain reset, which takes a register packet of 15 ``ro_clk`` periods to clear and shares one to set it with the other lanes. The fastest route we found gives one error in about 0.5 us, so 65,536 errors take over 30 ms of simulated time, more than 100 s at the chip bench's speed of about 300 us per second, against 40 s for all runs together. A preload of the counter would need a hierarchical reference into the design, and the sign-off design check fails such a bench (``bench/inside``, tried on a scratch copy of the chip bench).
+
+Not run: gatesim on the new runs. The lane's scan run drives only ports and holds ``scan_en`` at 0, as the inserted-scan setting does for the netlists, but it has not been simulated on the synthesized or final netlist yet.
+
+Known weakness: nearly every pulse of the chip bench has a fine time of 0 to 127, so bit 7 of the time field and negative fine times reach the readout only through the first pulse of one close pair in ``test=deskew`` (one event per lane).

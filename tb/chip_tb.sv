@@ -418,6 +418,7 @@ module chip_tb;
       next_window[lane] = found;
     end
     win = model[lane].windows[next_window[lane]];
+    win.seen_count++;
     position = record_in_window[lane];
     expected = win.records[position];
     if (expected[55:40] !== amplitude || expected[61:56] !== flags[3:0])
@@ -594,6 +595,10 @@ module chip_tb;
     drain_commands();
   endtask
 
+  // RESID_THR written to the models at given stream samples, one value per lane
+  longint resid_at [$];
+  longint resid_value [4][$];
+
   // runs the model of every lane over its whole stream
   task automatic run_models(input longint resid_thr, input longint template_off_from, input longint template_off_to);
     for (int j = 0; j < 4; j++) begin
@@ -606,6 +611,9 @@ module chip_tb;
       model[j].write_register(0, 32'h41);
       for (longint k = 0; k < stream[j].sample.size(); k++) begin
         model[j].template_valid = !(k >= template_off_from && k < template_off_to);
+        foreach (resid_at[n])
+          if (resid_at[n] == k)
+            model[j].write_register(3, 32'(resid_value[j][n]));
         model[j].push(k, stream[j].value(k));
       end
     end
@@ -662,6 +670,8 @@ module chip_tb;
       "packets":    run_packets();
       "histogram":  run_histogram();
       "reset":      run_reset();
+      "congestion": run_congestion();
+      "residual":   run_residual();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1226,6 +1236,139 @@ module chip_tb;
     wait_quiet(100);
     compare_histogram();
     $display("%0d dumps, %0d range misses", dumps_seen, range_misses);
+  endtask
+
+  // R3 at the pins: back-to-back refit windows on all lanes while dumps follow each other, so that
+  // the readout backs up into the lanes, the fitters wait on full queues and windows wait for the
+  // fitter or are lost. Every window must give its events or be counted lost by its lane.
+  task automatic run_congestion();
+    longint first;
+    int     count;
+    int     spacing;
+    int     lost_total;
+    int     seen;
+    int     unseen;
+    int     short_lost;
+    first = 7000;
+    count = 40;
+    spacing = 260;
+    bring_up(first + spacing * count + 1500, 4);
+    for (int w = 0; w < count; w++)
+      for (int j = 0; j < 4; j++) begin
+        stream[j].add_pulse(real'(first + spacing * w) - 0.45 + 0.3 * ((w + j) % 3), 500.0 + $urandom_range(0, 900));
+        stream[j].add_pulse(real'(first + spacing * w + 30 + $urandom_range(0, 100)) - 0.4 + 0.25 * (w % 4), 300.0 + $urandom_range(0, 1000));
+      end
+    lose_from.push_back(first);
+    lose_to.push_back(first + spacing * count);
+    run_models(1000, -1, -1);
+    send_register(4'hF, 4'h0, 32'd4);
+    hist_shift = 4;
+    start_traffic(1000);
+
+    // dumps back to back from the second window on
+    wait_sample(first + spacing);
+    for (int d = 0; d < 3; d++) begin
+      send_simple(4'h4);
+      drain_commands();
+      wait (next_chunk == 0 && dumps_seen > d && words.size() == 0);
+    end
+
+    wait_sample(first + spacing * count + 400);
+    wait_quiet(300);
+
+    // Fits that waited on a full queue count their wait, so max_fit_cycles has saturated. Four
+    // requests put a status record through every entry of each lane's queue.
+    for (int r = 0; r < 4; r++) begin
+      request_status();
+      for (int j = 0; j < 4; j++)
+        if (lane_status[j][4] != 1023)
+          fail($sformatf("lane %0d reports max_fit_cycles %0d after fits waited on a full queue, 1023 due", j, lane_status[j][4]));
+    end
+    lost_total = 0;
+    for (int j = 0; j < 4; j++) begin
+      seen = 0;
+      unseen = 0;
+      short_lost = 0;
+      foreach (model[j].windows[k])
+        if (model[j].windows[k].complete && model[j].windows[k].last_index < first + spacing * count) begin
+          if (model[j].windows[k].fresh_short)
+            short_lost++;
+          else if (model[j].windows[k].seen_count == 0)
+            unseen++;
+          else
+            seen++;
+        end
+      $display("lane %0d: %0d windows with events, %0d without, %0d lost as counted", j, seen, unseen + short_lost, lane_status[j][1]);
+      if (lane_status[j][1] != unseen + short_lost)
+        fail($sformatf("lane %0d counts %0d lost windows, %0d windows gave no event", j, lane_status[j][1], unseen + short_lost));
+      if (lane_status[j][3] != seen)
+        fail($sformatf("lane %0d counts %0d fitted windows, %0d gave events", j, lane_status[j][3], seen));
+      lost_total += unseen;
+    end
+    if (lost_total == 0)
+      fail("the readout never held back the lanes long enough to lose a window");
+    dump_and_compare_total();
+    pass();
+  endtask
+
+  // Refit decisions with RESID_THR at each window's residual and one below it, in turn. A small
+  // pulse under the trigger threshold ahead of each window leaves the ring while the window fills,
+  // so the sliding energy must take its squares off exactly for the decision to come out right.
+  task automatic run_residual();
+    longint first;
+    int     count;
+    int     spacing;
+    int     refits;
+    first = 7000;
+    count = 12;
+    spacing = 700;
+    bring_up(first + spacing * count + 1500, 4);
+    for (int w = 0; w < count; w++)
+      for (int j = 0; j < 4; j++) begin
+        stream[j].add_pulse(real'(first + spacing * w - 70) - 0.3, 55.0 + 3 * w);
+        stream[j].add_pulse(real'(first + spacing * w) - 0.45 + 0.3 * (w % 3), 600.0 + 25 * w);
+        stream[j].add_pulse(real'(first + spacing * w + 20 + 3 * w) - 0.4 + 0.2 * (w % 4), 300.0 + 20 * w);
+      end
+
+    // residuals from a first pass of the models, thresholds for the second
+    run_models(1000, -1, -1);
+    for (int w = 0; w < count; w++) begin
+      resid_at.push_back(first + spacing * w - 300);
+      for (int j = 0; j < 4; j++) begin
+        fit_window win;
+        win = null;
+        foreach (model[j].windows[k])
+          if (model[j].windows[k].trigger_index >= first + spacing * w - 5 && model[j].windows[k].trigger_index <= first + spacing * w + 5)
+            win = model[j].windows[k];
+        if (win == null || !win.complete || win.residual < 1 || win.residual > 64'hFFFFFFFF)
+          fail($sformatf("bench: lane %0d has no window with a usable residual at pulse %0d", j, w));
+        resid_value[j].push_back(win.residual - ((w % 2 == 0) ? 1 : 0));
+      end
+    end
+    for (int j = 0; j < 4; j++)
+      model[j] = new;
+    run_models(1000, -1, -1);
+    refits = 0;
+    for (int j = 0; j < 4; j++)
+      foreach (model[j].windows[k])
+        refits += model[j].windows[k].refit;
+    if (refits != 4 * count / 2)
+      fail($sformatf("bench: %0d refits with RESID_THR at the residuals, %0d due", refits, 4 * count / 2));
+
+    start_traffic(1000);
+    for (int w = 0; w < count; w++) begin
+      wait_sample(resid_at[w]);
+      for (int j = 0; j < 4; j++)
+        send_register(4'(j), 4'h3, 32'(resid_value[j][w]));
+      drain_commands();
+      if (adc_next[0] > first + spacing * w - 120)
+        fail("bench: RESID_THR written too late for its window");
+    end
+    wait_sample(first + spacing * count + 400);
+    wait_quiet(200);
+    check_all_seen(first + spacing * count);
+    request_status();
+    pass();
   endtask
 
   // rst_n in mid-traffic, a status request in the first ro_clk period after it ends

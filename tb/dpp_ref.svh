@@ -164,6 +164,7 @@ class fit_window;
   int          record_count;
   logic [63:0] records [2];
   bit          refit;
+  longint      residual;                       // Q of the single-pulse fit
   int          separation;                     // s, 0 without a second peak
   longint      last_index;
   longint      seen_count;
@@ -401,6 +402,7 @@ class lane_model;
     a = sat16(rs(c1, tshift));
     b = sat16(rs(c2, tshift));
     q = energy - ((a * a + b * b) <<< tshift);
+    win.residual = q;
 
     win.refit = has2 && (m2 > win.trig_thr) && (q > resid_thr);
     if (!win.refit) begin

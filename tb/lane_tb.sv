@@ -24,6 +24,7 @@ module lane_tb;
   logic        cfg_valid = 0;
   logic [8:0]  cfg_addr = 0;
   logic [31:0] cfg_data = 0;
+  logic        scan_mode = 0;
   logic        scan_out;
 
   dpp_lane dut (
@@ -45,7 +46,7 @@ module lane_tb;
     .cfg_valid  (cfg_valid),
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .scan_en    (1'b0),
     .scan_in    (1'b0),
     .scan_out   (scan_out)
@@ -178,6 +179,7 @@ module lane_tb;
   bit        check_ready = 1;
   bit        in_reset = 1;
   longint    ready_due = -1;
+  bit        scan_capture = 0;                 // the run drives and checks the ports itself
 
   function automatic bit is_slot(longint c);
     int phase;
@@ -410,7 +412,11 @@ module lane_tb;
     cyc = now_cycle();
     c = cyc - 1;
 
-    if (in_reset) begin
+    if (scan_capture) begin
+      release_next = 0;
+      resync_next = resync_request;
+      resync_request = 0;
+    end else if (in_reset) begin
       if (dsk_stb || dsk_err || evt_valid || dsk_ready)
         fail("an output is active while the lane is in reset");
       release_next = 0;
@@ -711,6 +717,7 @@ module lane_tb;
       "flags":        run_flags();
       "registers":    run_registers();
       "cases":        run_cases();
+      "scan":         run_scan();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1279,6 +1286,90 @@ module lane_tb;
     if (win == null || win.seen_count == 0)
       fail("no window at the first sample after the frozen span of the lost window");
     check_status("trigger before PRETRIG fresh samples", 0, 0, 1);
+    pass();
+  endtask
+
+  // SCAN CAPTURE
+
+  // With scan_mode at 1 and scan_en at 0 the capture flops run on clk_core, the rising edge taking
+  // the upper half and the frame bit and the falling edge the lower half. The pins are driven for
+  // exactly that, so a capture clock on the wrong edge of clk_core loses the frame bit.
+  bit     scan_driving = 0;
+  longint scan_sample = 0;
+  longint scan_frame_sample = -1;
+  longint scan_frame_cycle = -1;
+
+  initial
+    forever begin
+      logic [11:0] value;
+      wait (scan_driving);
+      value = 12'(600 + 37 * scan_sample);
+      @(negedge clk_core);
+      #1.5;
+      adc_d = value[11:6];
+      adc_fr = (scan_sample == scan_frame_sample);
+      @(posedge clk_core);
+      if (scan_sample == scan_frame_sample)
+        scan_frame_cycle = now_cycle();
+      #1.5;
+      adc_d = value[5:0];
+      adc_fr = 0;
+      scan_sample++;
+    end
+
+  task automatic run_scan();
+    longint first_write;
+    int     writes;
+    int     errors;
+    void'($urandom(seed + 97));
+    bring_up(3000, 620, 0, 0.42);
+    wait_cycles(600);
+    if (!write_locked)
+      fail("no frame found in functional mode");
+
+    // lane clock stopped low, then scan_mode raised while clk_core is low, so the switch makes no edge
+    adc_running = 0;
+    wait_cycles(20);
+    @(negedge clk_core);
+    scan_capture = 1;
+    scan_mode = 1;
+    scan_sample = 0;
+    scan_frame_sample = 40;
+    scan_driving = 1;
+
+    // after a resync the frame sample is written first, then one sample in every cycle until the
+    // deskew buffer is full, since nothing is released
+    wait_cycles(10);
+    top_resync();
+    first_write = -1;
+    writes = 0;
+    errors = 0;
+    for (int n = 0; n < 120; n++) begin
+      @(negedge clk_core);
+      if (dsk_err)
+        errors++;
+      if (dsk_stb) begin
+        if (writes == 0) begin
+          if (!dsk_stb_fr)
+            fail("scan capture: the first write after the resync carries no frame flag");
+          first_write = now_cycle();
+        end else begin
+          if (dsk_stb_fr)
+            fail("scan capture: a second frame flag");
+          if (now_cycle() != first_write + writes)
+            fail($sformatf("scan capture: write %0d in cycle %0d, the frame was written in cycle %0d", writes, now_cycle(), first_write));
+        end
+        writes++;
+      end
+    end
+    scan_driving = 0;
+    if (writes == 0)
+      fail("scan capture: no frame sample written with the capture clocked from clk_core");
+    if (first_write - scan_frame_cycle < 2 || first_write - scan_frame_cycle > 8)
+      fail($sformatf("scan capture: frame written %0d cycles after its rising edge", first_write - scan_frame_cycle));
+    if (writes != 8 || errors == 0)
+      fail($sformatf("scan capture: %0d writes and %0d overflow errors with no release, 8 writes and an overflow due", writes, errors));
+    $display("scan capture: frame written %0d cycles after its rising edge, %0d writes, %0d overflow errors", first_write - scan_frame_cycle, writes, errors);
     pass();
   endtask
 
