@@ -55,3 +55,25 @@ Run 4's build (7181df4) was signed off again in full with the pending rows remov
    clock_slew_ps 74.3           router_violations 0, drc_violations 0
 
 The build predates two later changes to the lane's inputs. The die width in the lane's configuration is now a constant of 1,372.8 um, the width that the floorplan script derives for the frozen netlist, so the outline is unchanged. The hold bound of the falling-edge ADC capture is now 1.6 ns (see the specification's ADC capture window), which changes the lane's timing repair. The run on a build with both is recorded below when it has run.
+
+Run 6: the committed flow at eight threads
+------------------------------------------
+
+The machine was replaced again, so the lane was rebuilt from the committed files at bca6161 with the flow pinned to eight threads (``make lane-views``, 1 h 48 min from synthesis to the views). This build has the 1.6 ns falling-edge hold bound and the constant die width, and its benches have the scan-capture run. ``signoff run signoff/lane.toml -j 4 --record`` on it (70 minutes, beside the chip build) gives ``SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and it wrote the lane's rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   ECO before   worst slack max 0.0584, worst slack min -0.0118
+   RSZ-0038     Inserted 4 buffers in 4 nets. (1 slew, 1 fanout, 2 load misses)
+   RSZ-0032     Inserted 8 hold buffers.
+   ECO          changed or moved cells: 12, nets to reroute: 23
+   ECO after    worst slack max 0.0584, worst slack min 0.0546
+
+   setup_slack_ns 0.058308      hold_slack_ns 0.010987 (shift, fast)
+   hold func slow/typ/fast      0.154 / 0.096 / 0.055
+   power_mw 45.32               ir_drop_pct 0.0585
+   cell_area_um2 494,783        utilisation_pct 57.3
+   lines 99.3%, branches 97.4%  mutants 90.0% (27 of 30), control mutants 100%
+   clock_slew_ps 68.9           router_violations 0, drc_violations 0, lvs 11 of 11
+
+Setup is 0.046 ns below run 5, on the same kind of path, since the tighter hold bound at the ADC capture moves the lane's repair. The lane's final chain flushes (``scripts/scan_flush.sh`` on ``build/lane/final.odb``: 3,322 flops, 6 on the falling edge, one lockup latch, a walking one 3,321 cycles after ``scan_in``). Not checked by sign-off: fill density (the drc check notes "density was not checked" on the lane).

@@ -149,6 +149,17 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 494,702
      - lane_signoff_3.rst
+   * - lane sign-off 6
+     - lane
+     - bca6161
+     - rebuild at eight threads, full sign-off: SIGNOFF PASS
+     - +0.058
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 494,783
+     - lane_signoff_3.rst
    * - chip sign-off 2
      - chip
      - e31550a

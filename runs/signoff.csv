@@ -15,16 +15,16 @@ chip,synth_cells,16990
 chip,timed_endpoints,17682
 chip,wire_length_um,2.30026e+06
 lane,bench_fit_cycles,525
-lane,cell_area_um2,494702
+lane,cell_area_um2,494783
 lane,core_area_um2,1.13364e+06
 lane,die_area_um2,1.15315e+06
 lane,excepted_endpoints,261
 lane,exceptions,20
-lane,hold_slack_ns,0.014437
+lane,hold_slack_ns,0.010987
 lane,max_delays_ns,15
 lane,period_ns,7.14286
-lane,power_mw,45.3093
-lane,setup_slack_ns,0.103918
+lane,power_mw,45.3205
+lane,setup_slack_ns,0.058308
 lane,synth_cells,35229
 lane,timed_endpoints,17028
-lane,wire_length_um,1.37102e+06
+lane,wire_length_um,1.37078e+06
