@@ -163,7 +163,7 @@ The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u
 Not yet delivered
 -----------------
 
-- The lane's LEF and per-corner Liberty views are written by ``make lane-views`` from the routed lane, one corner a session. The chip GDS, netlist and SPEF come from ``make chip-final`` and sign-off's extraction. Both levels have passed sign-off (run records "Lane signed off again after the machine change, without and with the ECO" and "Chip signed off"), on builds that predate the lane's falling-edge ADC hold bound and the chip's shift constraints of the same session.
+- The lane's LEF and per-corner Liberty views are written by ``make lane-views`` from the routed lane, one corner a session. The chip GDS, netlist and SPEF come from ``make chip-final`` and sign-off's extraction. Both levels have passed sign-off on one build of the committed flow, the chip on the views of that lane build (run records "Lane signed off again after the machine change, without and with the ECO", run 6, and "Chip sign-off 4"), and flat timing across both passes on the netlists and parasitics that those runs wrote.
 - The Gray bus report, the clock skew and insertion report and the flat timing across the hierarchy (``gray-report``, ``clock-report``, ``flat-timing``) have been run on the signed-off lane and chip with sign-off's netlists and SPEF files. Flat timing still fails on hold at the lanes' falling-edge ADC capture, which the chip's sign-off does not see through the lane views, and which the lane's new hold bound addresses once the chip is rebuilt on the new lane.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 

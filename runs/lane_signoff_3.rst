@@ -76,4 +76,4 @@ The machine was replaced again, so the lane was rebuilt from the committed files
    lines 99.3%, branches 97.4%  mutants 90.0% (27 of 30), control mutants 100%
    clock_slew_ps 68.9           router_violations 0, drc_violations 0, lvs 11 of 11
 
-Setup is 0.046 ns below run 5, on the same kind of path, since the tighter hold bound at the ADC capture moves the lane's repair. The lane's final chain flushes (``scripts/scan_flush.sh`` on ``build/lane/final.odb``: 3,322 flops, 6 on the falling edge, one lockup latch, a walking one 3,321 cycles after ``scan_in``). Not checked by sign-off: fill density (the drc check notes "density was not checked" on the lane).
+The picture ``runs/lane_routed.png`` now shows this build's GDS (``scripts/gds_picture.py build/lane/final.gds``, 1,000 x 612 pixels). Setup is 0.046 ns below run 5. The worst path is the fitter's accumulator (``u_fitter.tag_a_first_q`` to ``u_fitter.acc_high_q[39]``). The build differs from run 5 in the ADC hold bound and the thread count, and we did not separate the two. The lane's final chain flushes (``scripts/scan_flush.sh`` on ``build/lane/final.odb``: 3,322 flops, 6 on the falling edge, one lockup latch, a walking one 3,321 cycles after ``scan_in``). Not checked by sign-off: fill density (the drc check notes "density was not checked" on the lane).

@@ -100,3 +100,40 @@ Not checked
 -----------
 
 The lane clock insertion at the fast corner is held to the specification's derived range of 1.1 to 2.2 ns, since the requirement bounds it at the slow corner only. Coupling capacitance in the sign-off SPEF is taken as grounded, as in the sign-off command's own timing. The reports were not run by ``make signoff`` itself, which rebuilds both levels. Through ``scripts/own_check.sh`` with the same inputs, ``gray_buses`` and ``clock_targets`` passed, and ``flat_timing`` failed as a miss that signoff/pending does not list.
+
+Chip sign-off 4 with lane sign-off 6
+------------------------------------
+
+The three reports were run again through ``scripts/own_check.sh`` on the netlists and SPEF files that lane sign-off 6 and chip sign-off 4 wrote (the chip built on that lane's views), with the inputs that ``make signoff`` gives them. All three pass, and ``flat_timing`` has left ``signoff/pending``.
+
+.. code-block:: text
+
+   FLAT func slow PASS: setup WNS 0.058 TNS 0.000, hold WNS 0.133 TNS 0.000, lane boundaries setup 2.367 hold 0.133, readout setup 8.213 hold 2.758
+   FLAT func fast PASS: setup WNS 2.012 TNS 0.000, hold WNS 0.054 TNS 0.000, lane boundaries setup 4.067 hold 0.109, readout setup 9.085 hold 3.311
+   FLAT shift slow PASS: setup WNS 7.917 TNS 0.000, hold WNS 0.142 TNS 0.000, lane boundaries setup 7.917 hold 0.460
+   FLAT shift fast PASS: setup WNS 7.215 TNS 0.000, hold WNS 0.054 TNS 0.000, lane boundaries setup 7.215 hold 0.109
+   CLOCKS slow PASS: clk_core skew 0.563 insertion 4.388, lane clocks skew 0.018 insertion 2.821 to 3.665, 0 over
+   CLOCKS fast PASS: clk_core skew 0.285 insertion 1.935, lane clocks skew 0.020 insertion 1.185 to 1.525, 0 over
+   GRAY slow PASS: 8 buses, worst delay 0.514 ns in u_lane1 rd_gray (limit 5.0), worst spread 0.108 ns in u_lane1 wr_gray (limit 1.0), 0 over
+   GRAY fast PASS: 8 buses, worst delay 0.212 ns in u_lane0 rd_gray (limit 5.0), worst spread 0.037 ns in u_lane1 wr_gray (limit 1.0), 0 over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip sign-off 3 with lane sign-off 5
+     - Chip sign-off 4 with lane sign-off 6
+   * - Hold at the falling-edge ADC capture, slow (ns)
+     - -0.208
+     - +0.33 (``u_capture.fall_data[2]``, all four lanes)
+   * - Setup WNS, ``func``, slow (ns)
+     - +0.004
+     - +0.058 (the lane fitter's ``acc_high_q[39]``)
+   * - Hold WNS, ``func``, slow and fast (ns)
+     - -0.208, +0.052
+     - +0.133 (``u_capture.rise_frame``), +0.054
+   * - Hold WNS, ``shift``, slow and fast (ns)
+     - +0.154, +0.052
+     - +0.142, +0.054
+
+The worst setup path is inside the lane and equals lane sign-off 6's figure (+0.058 ns). Each session took 61 to 89 s with two threads. Not run: the reports through ``make signoff`` itself, whose sign-off steps were run as separate commands on this build.

@@ -193,3 +193,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 398,286
      - chip_signoff_3.rst
+   * - chip sign-off 4
+     - chip
+     - bca6161
+     - rebuilt on the lane views of lane sign-off 6, eight threads, full sign-off: SIGNOFF PASS
+     - +0.110
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - 397,787
+     - chip_signoff_4.rst

@@ -72,3 +72,8 @@ Chip sign-off 3
 ---------------
 
 The five chains were flushed again on the final database of chip sign-off 3 (the chip flow of 0d2bce3 on the lane views of 7181df4), with the netlist written from that lane build's final database as ``dpp_lane``. Every chain passes with the same counts as above: chains 0 to 3 hold 3,322 flops each (6 on the falling edge, one lockup latch, shift length 3,321), chain 4 holds 3,362 flops (one lockup latch, shift length 3,362), and none of the 16,650 flops is on no chain. The runs took 218 to 253 s each.
+
+Chip sign-off 4
+---------------
+
+The lane's chain was flushed on the final database of lane sign-off 6, and the five chip chains on the chip built on that lane's views (chip sign-off 4), with the netlist that the lane run wrote as ``dpp_lane``. These are the scan steps of ``make signoff``, run as separate commands on the same build. Every chain passes with the same counts as before: chains 0 to 3 hold 3,322 flops each (6 on the falling edge, one lockup latch, shift length 3,321), chain 4 holds 3,362 flops (one lockup latch, shift length 3,362), the lane's own chain 3,322, and none of the 16,650 flops is on no chain. The chip runs took 215 to 250 s each.
