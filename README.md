@@ -42,7 +42,7 @@ Open:
 - `make signoff` has not been run in one command from a clean checkout. Its steps were run as separate commands on one build of the committed flow (lane sign-off 6, then chip sign-off 4 on the lane's views, with the scan flush, flat timing, clock, Gray bus, four-state and latency steps on the same build), since the lane's sign-off ran beside the chip build to fit the day. By the times of these runs, it takes about six hours in one command at eight threads.
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
 - Mutants that no bench run catches: chip 9, 10, 23 and 25 and chip control mutant 97, and lane 3, 4 and 15. Both levels are above their bars. The bench and mutants record gives, for each, our reasoning why no legal use of the ports reaches it (reasoning, not a proof). Chip 25 needs 65,536 deskew errors, beyond the bench's time budget, and a preload of the counter from the bench is refused by the sign-off's design check.
-- The sign-off command does not check fill density on the lane, and the antenna check does not see nets across the lane's edge inside the chip's GDS. The stricter antenna deck has not been run on the chip's GDS.
+- The sign-off command does not check fill density on the lane, and the antenna check does not see nets across the lane's edge inside the chip's GDS. A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins, was run on the chip's final GDS of chip sign-off 4 and stopped at its 50-minute time-out in its last step, so it gave no result.
 
 ## Running it
 
