@@ -83,3 +83,7 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_fit_cycles"
 max = 560
+
+[[goal]]
+figure = "die_area_um2"
+max = 10950000

@@ -42,3 +42,7 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_fit_cycles"
 max = 560
+
+[[goal]]
+figure = "die_area_um2"
+max = 1153152
