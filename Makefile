@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 SIGNOFF_JOBS ?= 8
+# The Python that has the klayout module (the machine image sets it; this is its place there).
+export PYTHON_EXE ?= /opt/eda/bin/python
 
 .PHONY: all test model-test cases-check lane-function chip-function lane-early chip-early latency signoff clean-signoff
 
@@ -19,6 +21,7 @@ test:
 	  "chip_function=$(MAKE) --no-print-directory chip-function" \
 	  "latency=$(MAKE) --no-print-directory latency" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
+	  "antenna_selftest=$(MAKE) --no-print-directory antenna-strict-selftest" \
 	  "lane_flow=$(MAKE) --no-print-directory lane-global-place" \
 	  "lane_scan=$(MAKE) --no-print-directory scan-flush-lane-placed" \
 	  "lane_early=$(MAKE) --no-print-directory lane-early" \
@@ -59,26 +62,37 @@ clean-signoff:
 	rm -rf build/signoff
 
 # FULL SIGN-OFF
-# Rebuilds both levels to GDS and their views, runs the sign-off command on the lane and then on the chip, whose
-# levels check reads the lane's run from build/signoff/lane, then the project's own checks on the netlists and
-# parasitics that sign-off wrote from the final databases, whose instance names match its SPEF. It ends with one
-# count line.
+# Rebuilds both levels to GDS and their views and signs them off, in phases whose steps run side by side, each with
+# its own output folder and a pinned thread count (at most 13 of the 15 cores at once):
+#   1. the lane to its views (8 threads);
+#   2. the lane's sign-off (4 jobs) beside the chip build on the lane's views (8 threads) and the lane's scan flush;
+#   3. the chip's sign-off (8 jobs), whose levels check reads the lane's run in build/signoff/lane, beside the
+#      stricter antenna check on the chip's GDS (4 threads);
+#   4. the project's own checks on the netlists and parasitics that sign-off wrote from the final databases, whose
+#      instance names match its SPEF, beside the chip's scan flushes, the four-state check and the latency bench.
+# The run prints each step's wall time and ends with one count line.
 FINAL_REPORTS := REPORT_LANE=build/signoff/lane/layout/final.v REPORT_CHIP=build/signoff/chip/layout/final.v \
   REPORT_LANE_SPEF_slow=build/signoff/lane/parasitics/slow_1p08V_125C.spef \
   REPORT_LANE_SPEF_fast=build/signoff/lane/parasitics/fast_1p32V_m40C.spef \
   REPORT_CHIP_SPEF_slow=build/signoff/chip/parasitics/slow_1p08V_125C.spef \
   REPORT_CHIP_SPEF_fast=build/signoff/chip/parasitics/fast_1p32V_m40C.spef
+SCAN_LANE_MODEL := build/checks/scan_dpp_lane_final_scan_out/netlist.v
 
 signoff:
-	$(MAKE) --no-print-directory lane-final lane-views chip-final
-	bash scripts/run_steps.sh \
-	  "lane_signoff=signoff run signoff/lane.toml -j $(SIGNOFF_JOBS)" \
-	  "chip_signoff=signoff run signoff/chip.toml -j $(SIGNOFF_JOBS)" \
+	LOG_DIR=build/signoff_run bash scripts/run_phases.sh \
+	  "lane_build=$(MAKE) --no-print-directory lane-views" \
+	  -- \
+	  "lane_signoff=signoff run signoff/lane.toml -j 4" \
+	  "chip_build=$(MAKE) --no-print-directory chip-final" \
+	  "scan_lane=bash scripts/scan_flush.sh build/lane/final.odb dpp_lane scan_in scan_out" \
+	  -- \
+	  "chip_signoff=signoff run signoff/chip.toml -j 8" \
+	  "antenna_strict=$(MAKE) --no-print-directory antenna-strict" \
+	  -- \
+	  "scan_chip=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[4]' 'scan_out[4]' $(SCAN_LANE_MODEL)" \
+	  $(foreach chain,0 1 2 3,"scan_chip_lane$(chain)=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' $(SCAN_LANE_MODEL)") \
 	  "latency=$(MAKE) --no-print-directory latency" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
-	  "scan_lane=bash scripts/scan_flush.sh build/lane/final.odb dpp_lane scan_in scan_out" \
-	  "scan_chip=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[4]' 'scan_out[4]' build/checks/scan_dpp_lane_final_scan_out/netlist.v" \
-	  $(foreach chain,0 1 2 3,"scan_chip_lane$(chain)=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' build/checks/scan_dpp_lane_final_scan_out/netlist.v") \
 	  "gray=bash scripts/own_check.sh gray_buses --status-file build/reports/gray.status $(MAKE) --no-print-directory gray-report $(FINAL_REPORTS)" \
 	  "clocks=bash scripts/own_check.sh clock_targets --status-file build/reports/clocks.status $(MAKE) --no-print-directory clock-report $(FINAL_REPORTS)" \
 	  "flat_timing=bash scripts/own_check.sh flat_timing --status-file build/reports/timing.status $(MAKE) --no-print-directory flat-timing $(FINAL_REPORTS)"

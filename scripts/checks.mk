@@ -19,3 +19,23 @@ scan-flush-lane: lane-place
 scan-flush-chip: chip-place scan-flush-lane
 	bash scripts/scan_flush.sh build/chip/place.odb dpp_chip 'scan_in[4]' 'scan_out[4]' \
 	  build/checks/scan_dpp_lane_placed_scan_out/netlist.v
+
+# STRICTER ANTENNA CHECK
+# The kit's antenna deck with a diode counted only where the gate's net joins it (see scripts/antenna_strict.sh),
+# on the chip's final GDS, where the lanes' nets cross their edges. Its time-out fits the chip's run with room.
+ANTENNA_DIR := build/checks/antenna_strict
+.PHONY: antenna-strict antenna-strict-selftest
+
+antenna-strict: chip-final
+	ANTENNA_TIMEOUT=$(ANTENNA_TIMEOUT) bash scripts/own_check.sh antenna_strict \
+	  bash scripts/antenna_strict.sh build/chip/final.gds dpp_chip $(ANTENNA_DIR)
+ANTENNA_TIMEOUT ?= 10800
+
+# The check must fail on a gate joined to a large plate without a diode, and pass on the same gate with a small pad.
+antenna-strict-selftest:
+	@mkdir -p build/checks/antenna_selftest
+	$(PYTHON_EXE) tests/antenna/make_gds.py build/checks/antenna_selftest
+	bash scripts/antenna_strict.sh build/checks/antenna_selftest/bad.gds antenna_probe build/checks/antenna_selftest/bad; \
+	  status=$$?; [ $$status -eq 2 ] || { echo "self-test: the bad GDS gave status $$status, not 2"; exit 1; }
+	bash scripts/antenna_strict.sh build/checks/antenna_selftest/good.gds antenna_probe build/checks/antenna_selftest/good
+	@echo "self-test: the strict antenna check fails on the bad GDS and passes on the good one"

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Stricter antenna check of a GDS: the kit's antenna deck, changed as the sign-off command's closing guide gives
+# (ihp-sg13g2 section), so that a diode counts for a gate only where the gate's net joins it. The kit's deck counts
+# a diode that only a higher metal joins, and so passes most antennas on nets across a hardened block's edge.
+# The deck is written at run time from the kit's copy, outside the repository.
+# Usage: antenna_strict.sh GDS TOPCELL OUTDIR
+# Exit 0: the deck ran to its end and found no marker. Exit 2: markers (a measured miss). Exit 1: the check could
+# not run (no kit deck, the edit did not apply, a time-out, a crash, no report, an unread report).
+set -u
+gds=$(realpath -m "$1")
+top=$2
+out=$(realpath -m "$3")
+timeout_s=${ANTENNA_TIMEOUT:-10800}
+threads=${ANTENNA_THREADS:-4}
+deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+mkdir -p "$out"
+rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/summary.txt"
+if [ ! -f "$deck_dir/antenna.drc" ]; then
+  echo "antenna_strict: no kit deck at $deck_dir/antenna.drc"; exit 1
+fi
+if [ ! -s "$gds" ]; then
+  echo "antenna_strict: no GDS at $gds"; exit 1
+fi
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+    -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" >"$out/strict.drc"
+# The three edits must each have applied, or the deck is the kit's own.
+changed=$(diff "$deck_dir/antenna.drc" "$out/strict.drc" | grep -c '^>')
+for pattern in '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})'; do
+  if ! grep -qF "$pattern" "$out/strict.drc"; then
+    echo "antenna_strict: the deck's edit '$pattern' did not apply"; exit 1
+  fi
+done
+if grep -qF 'area(d) > 0.16 ? 1 : 0' "$out/strict.drc"; then
+  echo "antenna_strict: the deck still counts a diode that only a higher metal joins"; exit 1
+fi
+echo "antenna_strict: deck written with $changed changed lines; GDS $gds, top cell $top, time-out $timeout_s s, $threads threads"
+
+start=$(date +%s)
+timeout "$timeout_s" klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" \
+  -rd report="$out/antenna.lyrdb" -rd threads="$threads" >"$out/klayout.log" 2>&1
+status=$?
+echo "antenna_strict: klayout ended with status $status after $(( $(date +%s) - start )) s"
+if [ "$status" -ne 0 ]; then
+  tail -n 5 "$out/klayout.log"
+  [ "$status" -eq 124 ] && echo "antenna_strict: time-out after $timeout_s s"
+  exit 1
+fi
+
+python3 - "$out/antenna.lyrdb" "$out/summary.txt" <<'PY'
+import sys, collections
+import xml.etree.ElementTree as ET
+path, summary = sys.argv[1], sys.argv[2]
+try:
+    root = ET.parse(path).getroot()
+except Exception as error:
+    print(f"antenna_strict: report {path} cannot be read: {error}")
+    sys.exit(1)
+items = root.find("items")
+categories = root.find("categories")
+if items is None or categories is None:
+    print(f"antenna_strict: report {path} has no items or categories section")
+    sys.exit(1)
+rules = [c.findtext("name") for c in categories.findall("category")]
+counts = collections.Counter()
+for item in items.findall("item"):
+    name = (item.findtext("category") or "").strip("'")
+    if not name:
+        print("antenna_strict: an item without a rule name")
+        sys.exit(1)
+    counts[name] += 1
+lines = [f"rules in the deck: {len(rules)}", f"markers: {sum(counts.values())}"]
+lines += [f"  {name}: {count}" for name, count in sorted(counts.items())]
+open(summary, "w").write("\n".join(lines) + "\n")
+print("\n".join("antenna_strict: " + line for line in lines))
+sys.exit(2 if counts else 0)
+PY
