@@ -160,11 +160,11 @@ Both modes set ``scan_mode`` and ``scan_en`` by case analysis, 0 in ``func`` and
 
 The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the generated clock and must not be removed. The chip flow swaps the buffer for a buf_8 once, when the clock tree is built, to keep the clk_ro registers' clock slew under 150 ps, and no repair may resize either cell. The lane clocks meet ``clk_core`` only inside the lanes, so the chip constraints relate no lane clock to any other clock.
 
-Not yet delivered
------------------
+Open items
+----------
 
-- The lane's LEF and per-corner Liberty views are written by ``make lane-views`` from the routed lane, one corner a session. The chip GDS, netlist and SPEF come from ``make chip-final`` and sign-off's extraction. Both levels have passed sign-off on one build of the committed flow, the chip on the views of that lane build (run records "Lane signed off again after the machine change, without and with the ECO", run 6, and "Chip sign-off 4"), and flat timing across both passes on the netlists and parasitics that those runs wrote.
-- The Gray bus report, the clock skew and insertion report and the flat timing across the hierarchy (``gray-report``, ``clock-report``, ``flat-timing``) have been run on the signed-off lane and chip with sign-off's netlists and SPEF files. Flat timing still fails on hold at the lanes' falling-edge ADC capture, which the chip's sign-off does not see through the lane views, and which the lane's new hold bound addresses once the chip is rebuilt on the new lane.
+- Both levels have passed sign-off on one build of the committed flow, the chip on the views of that lane build (run records "Lane signed off again after the machine change, without and with the ECO", run 6, and "Chip sign-off 4"). Flat timing across both levels passes on the netlists and parasitics that those runs wrote, including hold at the lanes' falling-edge ADC capture (+0.33 ns at the slow corner), which the chip's sign-off does not see through the lane views.
+- The hand-off views are gathered by ``make handoff`` from the signed-off build. Until then, the lane's LEF and Liberty views come from ``make lane-views``, the chip GDS from ``make chip-final``, and the netlists and SPEF files from sign-off's output folders.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 
 Scan

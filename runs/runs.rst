@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner (1.08 V, 125 C) in ``func`` with 5% OCV derates and the locked uncertainty. Placement figures use placement wire estimates and ideal clocks. Hold was not repaired in any of these runs. Areas are standard cells without the SRAM macros, and utilization counts cells and macros over the core (for the chip, over the top column).
+One row for each run that decided something. Slack is at the slow corner (1.08 V, 125 C) in ``func`` with 5% OCV derates and the locked uncertainty. Placement rows use placement wire estimates and ideal clocks, and hold is not repaired at placement. Rows after the clock tree carry the flow's hold repair, and routed rows its ECO where the row says so. Areas are standard cells without the SRAM macros, and utilization counts cells and macros over the core (for the chip, over the top column).
 
 .. list-table::
    :header-rows: 1
