@@ -57,6 +57,8 @@ module latency_tb;
   localparam int E1_TO_WRITE = 9;                // first synchronizer edge to window write
   localparam int FRAME_REPEAT = 320;             // frames at one slot position and one pin phase
   localparam int PHASES = 25;
+  localparam int OFFSETS = 5;                    // whole lane cycles of frame offset, 0 to 4
+  localparam int SETUPS = PHASES + OFFSETS * 5;
   localparam int RESYNCS = 2;
   localparam int SLOTS [5] = '{0, 3, 6, 8, 11};
 
@@ -240,14 +242,18 @@ module latency_tb;
   logic [3:0]  stage_before [4];
   longint      stage_edges [4][$];
 
-  real         phase_of [PHASES];
-  int          latest_of [PHASES];
-  int          edges_of [PHASES];
-  int          e1_of [PHASES];
-  int          frames_of [PHASES];
-  int          resyncs_of [PHASES];
-  int          other_min [PHASES];
-  int          other_max [PHASES];
+  real         phase_of [SETUPS];
+  int          latest_of [SETUPS];
+  int          edges_of [SETUPS];
+  int          e1_of [SETUPS];
+  int          frames_of [SETUPS];
+  int          resyncs_of [SETUPS];
+  int          other_min [SETUPS];
+  int          other_max [SETUPS];
+  real         pins_ns_of [SETUPS];            // pin edge to window write
+  real         ahead_of [SETUPS][4];           // frame pin edge ahead of the latest lane's
+  int          release_of [SETUPS][4];         // core edges from the pin edge's cycle to the release
+  longint      lane_releases [4][$];
   int          frames_now = 0;                 // origin-position frames since the last origin
   longint      first_release = -1;             // first release since the last origin
   logic [13:0] release_slots = 0;              // release cycles less the first, modulo 14
@@ -291,6 +297,13 @@ module latency_tb;
       end
       stage_before[j] = first_stage[j];
     end
+
+    for (int j = 0; j < 4; j++)
+      if (release_at[j]) begin
+        lane_releases[j].push_back(m);
+        if (lane_releases[j].size() > 8)
+          void'(lane_releases[j].pop_front());
+      end
 
     if (measuring) begin
       if (release_at != 4'b0000 && release_at != 4'b1111)
@@ -339,6 +352,17 @@ module latency_tb;
           if (edges_of[setup] < 0) begin
             phase_of[setup] = fall - $floor(fall / period) * period;
             latest_of[setup] = latest;
+            pins_ns_of[setup] = (m + 1) * period - fall;
+
+            // The lane registers dsk_rel before the pop, so the release that pops the frame sample
+            // is at the lane port two cycles before dsk_pop_fr.
+            for (int j = 0; j < 4; j++) begin
+              ahead_of[setup][j] = fall - pin_edge(j, k);
+              release_of[setup][j] = -1;
+              foreach (lane_releases[j][n])
+                if (lane_releases[j][n] <= m - 2)
+                  release_of[setup][j] = int'(lane_releases[j][n] - longint'($floor(fall / period)));
+            end
           end
         end
 
@@ -396,6 +420,9 @@ module latency_tb;
 
   initial begin
     real    base;
+    real    phase;
+    int     offset;
+    int     earliest;
     real    next_origin;
     longint target;
     int     latest;
@@ -410,7 +437,7 @@ module latency_tb;
 
     #1;
     void'($urandom(seed));
-    for (int s = 0; s < PHASES; s++) begin
+    for (int s = 0; s < SETUPS; s++) begin
       edges_of[s] = -1;
       e1_of[s] = -1;
       frames_of[s] = 0;
@@ -419,7 +446,7 @@ module latency_tb;
       other_max[s] = -1;
     end
 
-    for (int s = 0; s < PHASES; s++) begin
+    for (int s = 0; s < SETUPS; s++) begin
       setup = s;
       rst_n = 0;
       measuring = 0;
@@ -433,9 +460,27 @@ module latency_tb;
       // the frame sample 17 of the latest lane completes at base + phase, 49 core periods after its lane starts
       latest = s % 4;
       base = $ceil(($realtime + 200.0) / period) * period + 14.0 * period;
-      for (int j = 0; j < 4; j++)
-        lane_start[j] = (j == latest) ? base + sweep_phase(s)
-                                      : clear_of_edges(base + sweep_phase(s) - $urandom_range(500, 78000) / 1000.0);
+      if (s < PHASES) begin
+        for (int j = 0; j < 4; j++)
+          lane_start[j] = (j == latest) ? base + sweep_phase(s)
+                                        : clear_of_edges(base + sweep_phase(s) - $urandom_range(500, 78000) / 1000.0);
+      end else begin
+
+        // OFFSET SWEEP
+        // One lane leads the latest by exactly 0 to 4 lane cycles, so it shares the latest lane's
+        // phase, and the other two lie at random between them. Five phases, one in each fifth of
+        // the core period, are taken for every offset.
+        offset = (s - PHASES) / 5;
+        phase = sweep_phase(5 * ((s - PHASES) % 5) + (s - PHASES + offset) % 5);
+        earliest = (latest + 1 + s % 3) % 4;
+        for (int j = 0; j < 4; j++)
+          if (j == latest || offset == 0)
+            lane_start[j] = base + phase;
+          else if (j == earliest)
+            lane_start[j] = base + phase - offset * lane_cycle();
+          else
+            lane_start[j] = clear_of_edges(base + phase - $urandom_range(500, offset * 20000 - 500) / 1000.0);
+      end
       for (int j = 0; j < 4; j++)
         adc_running[j] = 1;
       wait_until($realtime + 33.3);
@@ -469,15 +514,34 @@ module latency_tb;
     // PER-PHASE TABLE
 
     $display("phase_ns  latest  frames  resyncs  pins_to_write  e1_to_write  other_slots");
-    for (int s = 0; s < PHASES; s++)
+    for (int s = 0; s < SETUPS; s++)
       $display("%8.3f  %6d  %6d  %7d  %13d  %11d  %0d to %0d", phase_of[s], latest_of[s], frames_of[s], resyncs_of[s],
                edges_of[s], e1_of[s], other_min[s], other_max[s]);
+
+    // OFFSETS AND RELEASE
+
+    // Offsets are frame pin edges ahead of the latest lane's, in ns and in whole lane cycles.
+    // Releases count core edges from the edge at or before the latest lane's frame pin edge.
+    $display("OFFSETS seed=%0d period_ns=%0.6f lane_cycle_ns=%0.6f setups=%0d sweep_from=%0d", seed, period, lane_cycle(), SETUPS, PHASES);
+    $display("OFFSETS setup phase_ns latest ahead0_ns ahead1_ns ahead2_ns ahead3_ns ahead0_cyc ahead1_cyc ahead2_cyc ahead3_cyc e1_edges e1_ns pins_edges pins_ns release0 release1 release2 release3");
+    for (int s = 0; s < SETUPS; s++) begin
+      string row;
+      row = $sformatf("OFFSETS %5d %8.3f %6d", s, phase_of[s], latest_of[s]);
+      for (int j = 0; j < 4; j++)
+        row = {row, $sformatf(" %9.3f", ahead_of[s][j])};
+      for (int j = 0; j < 4; j++)
+        row = {row, $sformatf(" %10d", int'($floor(ahead_of[s][j] / lane_cycle() + 1.0e-6)))};
+      row = {row, $sformatf(" %8d %6.3f %10d %7.3f", e1_of[s], e1_of[s] * period, edges_of[s], pins_ns_of[s])};
+      for (int j = 0; j < 4; j++)
+        row = {row, $sformatf(" %8d", release_of[s][j])};
+      $display("%s", row);
+    end
 
     edges_min = 99;
     edges_max = -1;
     any_min = 99;
     any_max = -1;
-    for (int s = 0; s < PHASES; s++) begin
+    for (int s = 0; s < SETUPS; s++) begin
       if (!low.exists(edges_of[s])) begin
         values.push_back(edges_of[s]);
         low[edges_of[s]] = phase_of[s];
