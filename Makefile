@@ -11,6 +11,7 @@ include flow/lane/lane.mk
 include flow/chip/chip.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include scripts/handoff.mk
 
 # CI
 # One command for CI and for a quick local check; it ends with the count line that CI reads.
@@ -69,7 +70,8 @@ clean-signoff:
 #   3. the chip's sign-off (8 jobs), whose levels check reads the lane's run in build/signoff/lane, beside the
 #      stricter antenna check on the chip's GDS (4 threads);
 #   4. the project's own checks on the netlists and parasitics that sign-off wrote from the final databases, whose
-#      instance names match its SPEF, beside the chip's scan flushes, the four-state check and the latency bench.
+#      instance names match its SPEF, beside the chip's scan flushes, the four-state check and the latency bench;
+#   5. the hand-off views of both levels, gathered from that build, and their check.
 # The run prints each step's wall time and ends with one count line.
 FINAL_REPORTS := REPORT_LANE=build/signoff/lane/layout/final.v REPORT_CHIP=build/signoff/chip/layout/final.v \
   REPORT_LANE_SPEF_slow=build/signoff/lane/parasitics/slow_1p08V_125C.spef \
@@ -95,4 +97,6 @@ signoff:
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "gray=bash scripts/own_check.sh gray_buses --status-file build/reports/gray.status $(MAKE) --no-print-directory gray-report $(FINAL_REPORTS)" \
 	  "clocks=bash scripts/own_check.sh clock_targets --status-file build/reports/clocks.status $(MAKE) --no-print-directory clock-report $(FINAL_REPORTS)" \
-	  "flat_timing=bash scripts/own_check.sh flat_timing --status-file build/reports/timing.status $(MAKE) --no-print-directory flat-timing $(FINAL_REPORTS)"
+	  "flat_timing=bash scripts/own_check.sh flat_timing --status-file build/reports/timing.status $(MAKE) --no-print-directory flat-timing $(FINAL_REPORTS)" \
+	  -- \
+	  "handoff=$(MAKE) --no-print-directory handoff handoff-selftest"
