@@ -1,12 +1,10 @@
 #!/usr/bin/env bash
-# Stricter antenna check of a GDS: the kit's antenna deck, changed as the sign-off command's closing guide gives
-# (ihp-sg13g2 section), so that a diode counts for a gate only where the gate's net joins it. The kit's deck counts
-# a diode that only a higher metal joins, and so passes most antennas on nets across a hardened block's edge.
-# The deck is written at run time from the kit's copy, outside the repository.
-# Usage: antenna_strict.sh GDS TOPCELL OUTDIR
-# Exit 0: the deck ran to its end and found no marker. Exit 2: markers (a measured miss). Exit 1: the check could
-# not run (no kit deck, the edit did not apply, a time-out, a crash, no report, an unread report).
 set -u
+
+# The kit's antenna deck counts a diode that only a higher metal joins, so it passes most antennas on nets across
+# a hardened block's edge. The stricter form from the sign-off command's closing guide (ihp-sg13g2 section) counts
+# a diode only at the layers where the gate's net already reaches it. The deck is written at run time.
+# Exit 2 is a measured miss (markers), exit 1 a check that could not run.
 gds=$(realpath -m "$1")
 top=$2
 out=$(realpath -m "$3")

@@ -1,8 +1,4 @@
-"""Writes the Gray pointer bus table (delay to the first synchronizer stage and bit spread of each of the eight
-buses, at the slow and the fast corner) as an RST list-table, from the Gray report's func_slow.rpt and
-func_fast.rpt. Fails when a report, a corner's verdict line or one of the eight buses is missing.
-Usage: python3 gray_table.py REPORT_DIR
-"""
+# Usage: python3 gray_table.py REPORT_DIR (with func_slow.rpt and func_fast.rpt of the Gray report)
 import os
 import re
 import sys

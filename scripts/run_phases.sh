@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
-# Runs named steps in phases: the steps of one phase run side by side, and a phase starts when the one before it
-# has ended. Arguments are NAME=COMMAND, with a lone '--' between phases. A step that fails does not stop the run:
-# a later step that needs its result fails by itself. Each step's output goes to LOG_DIR/NAME.log; the run prints
-# each step's verdict and wall time, the wall time of each phase and of the whole run, and ends with one count line.
 set -u
+
+# Arguments are NAME=COMMAND, with a lone '--' between phases. A failed step does not stop the run, since a later
+# step that needs its result fails by itself.
 
 log_dir=${LOG_DIR:-build/ci}
 mkdir -p "$log_dir"

@@ -1,10 +1,5 @@
-"""Writes two small GDS files for the strict antenna check's self-test (generated at run time, never committed).
-
-good.gds: one transistor gate whose poly joins a small Metal1 pad; bad.gds: the same gate joined to a 200 x 20 um
-Metal1 plate and no diode, whose metal-to-gate area ratio is far above the kit's limit.
-Layers are the kit's drawing layers as its antenna deck reads them (Activ 1/0, GatPoly 5/0, Cont 6/0, Metal1 8/0).
-Usage: $PYTHON_EXE make_gds.py OUTDIR
-"""
+# Two probes for the strict antenna check: one gate whose poly joins a small Metal1 pad (good.gds), and the same
+# gate on a 200 x 20 um Metal1 plate with no diode (bad.gds). Written at run time, never committed.
 import os
 import sys
 
