@@ -21,8 +21,8 @@ CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LAN
 CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk \
   $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl check_place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
 CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) \
-  $(addprefix $(CHIP_FLOW)/,layout.mk clock_trunk.tcl cts.tcl shift_hold.tcl clock_report.tcl report_timing.tcl)
-CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/global_route.tcl \
+  $(addprefix $(CHIP_FLOW)/,layout.mk layer_rc.tcl clock_trunk.tcl cts.tcl shift_hold.tcl clock_report.tcl report_timing.tcl)
+CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/layer_rc.tcl $(CHIP_FLOW)/global_route.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk
 CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/chip.mk \

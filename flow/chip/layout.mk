@@ -9,6 +9,8 @@ export CHIP_SDC = $(CHIP_ROOT)/constraints/chip_func.sdc
 export LANE_VIEWS
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
+# Layer parasitics of the estimates, fitted to the kit's extraction (layer_rc.tcl), from the tree on.
+export LAYER_PARASITICS_FILE = $(CHIP_FLOW)/layer_rc.tcl
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl

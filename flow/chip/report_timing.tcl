@@ -15,7 +15,7 @@ read_liberty $::env(LANE_VIEWS)/dpp_lane_$corner.lib
 read_db $::env(CHIP_DB)
 
 # PARASITICS
-source $platform/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 if {[info exists ::env(CHIP_SPEF)]} {
   read_spef $::env(CHIP_SPEF)
 } elseif {[info exists ::env(CHIP_GLOBAL_ROUTE)]} {

@@ -17,7 +17,7 @@ foreach {corner cell_corner pad_corner sram_corner} {
   read_liberty -corner $corner $::env(LANE_VIEWS)/dpp_lane_$corner.lib
 }
 read_db $::env(CHIP_DB)
-source $platform/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SHIFT_SDC)
 # input pads would otherwise serve as hold buffers
