@@ -87,7 +87,8 @@
       "+test=histogram",
       "+test=reset",
       "+test=congestion",
-      "+test=residual"
+      "+test=residual",
+      "+test=dsk_saturate"
     ]
   },
   "spec": "doc/spec.rst",

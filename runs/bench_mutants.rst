@@ -32,7 +32,7 @@ Survivors that stay, with the reason no bench run sees them:
 - lane 12: the clock multiplexer's test input inverted, which shows only in scan mode, which no bench run uses.
 - chip 9: one address bit of the histogram's power-up clear inverted, which still clears all 256 bins in another order.
 - chip 10: a readout flag held at 0 where it is already 0.
-- chip 25: the saturation of the deskew error counter, which needs 65,519 errors.
+- chip 25: the saturation of the deskew error counter, which needs 65,519 errors (since caught by ``test=dsk_saturate``, see the last section).
 - chip control 91, 97, 98 and 101 were not analysed further, since the control bar passes.
 
 After the chip bench's reset change (``rst_n`` falls after time 0, three ADC edges in reset), a CI dry run on da72647 caught 25 of 30 chip mutants, below the 85% bar. The new survivor was chip 12, bit 3 of word 11 of the dump's chunk buffer stuck at 0. The reset change had moved every time of flight by a few samples, and bin 11 of the histogram test then took one pulse group (4 counts) instead of two, so no dumped count at word 11 had bit 3 set. The histogram test's groups now start at sample 7,130 instead of 7,000, which puts two groups 70 samples inside the edges of bin 11 (12 counts). ``signoff run --only lock,bench,mutants`` on that bench gives 15 of 15 bench items and 26 of 30 mutants again, with 9, 10, 23 and 25 surviving as before. Only word 11 was moved into reach. Bins at other words still take 4, 8 or 12 counts as the groups fall, so bits 0 and 1 of a dumped count, and bit 3 at some words, are still tested only by chance.
@@ -94,8 +94,83 @@ Survivors that stay, with our reasoning. This is reasoning from the RTL and the 
 - chip 9 (bit 6 of ``clear_addr`` inverted at the flop in histogram bank 0). The clear then walks 0x40, 0x01, 0x42, 0x03 and so on, and still ends on 0xFF after 256 cycles. We enumerated the sequence: it writes each of the 256 bins once, and ready rises in the same cycle. Nothing reads the bank while it clears (a dump read needs the clear done, and the merger takes no record until every bank is ready), so only the order of the zero writes differs.
 - chip 10 (``last_was_chunk`` forced to 0 in the branch that sends the body of an event or status record). That branch runs only after ``start_top`` or ``start_record``, which clear the flag at the same edge, and only ``start_chunk`` sets it, together with ``sending_chunk``, which selects the chunk branch instead. The flag is already 0 there.
 - chip 97 (lane 1's template write enable taken as ``!tmpl_write && idle``). The lane then writes the last accepted word again in every idle cycle without a template write, so each word reaches the SRAM one cycle late and is then rewritten with the same value. A word would be lost only if another template word arrived, or idle ended, in the cycle after it. At the chip pins, packets reach a lane at least 16 core cycles apart (three nibbles and a gap at one nibble per ``ro_clk`` period), and idle ends only through a CTRL write or a core reset, which leaves the template invalid anyway. The lane bench writes template words back to back, which is how the lane draw would catch this change.
-- chip 25 (bit 4 of the deskew error count forced to 0 in ``value != 16'hFFFF``). The comparison never sees 0xFFFF, so the counter wraps to 0 where it should hold, and the first difference is at the 65,536th deskew error (not 65,519 as written above). Every deskew error starts a resync, and the next one needs a new frame flag (one sample in 64) or the end of a lane's ADC-domain reset, which takes a register packet of 15 ``ro_clk`` periods to clear and shares one to set it with the other lanes. The fastest route we found gives one error in about 0.5 us, so 65,536 errors take over 30 ms of simulated time, more than 100 s at the chip bench's speed of about 300 us per second, against 40 s for all runs together. A preload of the counter would need a hierarchical reference into the design, and the sign-off design check fails such a bench (``bench/inside``, tried on a scratch copy of the chip bench).
 
 Not run: gatesim on the new runs. The lane's scan run drives only ports and holds ``scan_en`` at 0, as the inserted-scan setting does for the netlists, but it has not been simulated on the synthesized or final netlist yet.
 
 Known weakness: nearly every pulse of the chip bench has a fine time of 0 to 127, so bit 7 of the time field and negative fine times reach the readout only through the first pulse of one close pair in ``test=deskew`` (one event per lane).
+
+Deskew error counter at its limit
+---------------------------------
+
+Chip 25 (bit 4 of the deskew error count forced to 0 in ``value != 16'hFFFF``) makes the counter wrap to 0 at the 65,536th deskew error where it should hold 0xFFFF. We looked for the fastest legal way to make that many errors. One schedule reaches it in a single run of about a minute, which is now ``test=dsk_saturate``.
+
+``dsk_control`` counts one error per core cycle, however many lanes are in error in that cycle. Every error starts a resync, which ignores lane errors for 8 cycles and makes every lane drop samples until its next frame flag. Errors can therefore come from only two sources:
+
+- Frame-driven errors (the watchdog, a slot without a credit, a deskew-buffer overflow or underflow). Each one needs a frame flag found after the last resync, so there is at most one per frame group, one in 64 samples (1.28 us).
+- The end of an unmasked lane's ADC-domain reset, one per register packet that clears ``CTRL.adc_reset``. A register packet and its gap take 14 ``ro_clk`` periods (400 ns), and one packet to all lanes sets the bit for four clears, so this source gives at most 2.0 errors per us.
+
+An elastic-buffer overflow needs the core side in reset, which also clears the counter. We found no schedule of ``LANE_MASK`` writes that gives more than one error per two packets, and T0, dump and status packets give none. The bound is therefore 2.78 errors per us, or 23.6 ms of simulated time for 65,536 errors.
+
+We measured the rates with a rate run in a scratch copy of the chip bench, built with the bench's own Verilator command line (from ``build/signoff/chip/bench/build.log.cmd``) and run on one thread. In that copy only, the counts come from the counter's value at the start and the end of each schedule, read through a hierarchical reference. The committed run reads the status record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Schedule
+     - Lane clocks
+     - Errors per us
+     - Simulation speed
+     - 65,536 errors
+   * - set all lanes, clear lanes 0 to 3, back to back
+     - running
+     - 2.28 (91 in 40 us)
+     - 284 us/s
+     - 28.8 ms, about 100 s
+   * - the same, locked to the frame groups (16 errors in 6.4 us)
+     - running
+     - 2.50 (4,800 in 1.92 ms)
+     - 284 to 339 us/s
+     - 26.2 ms, 77.7 s measured
+   * - lane 3 held in reset, no packets (watchdog only)
+     - running
+     - 0.80 (21 in 26.1 us)
+     - 292 us/s
+     - 81.5 ms, about 280 s
+   * - set all lanes, clear lanes 0 to 3, back to back
+     - lane 0 only
+     - 2.16 (4,313 in 2 ms)
+     - 430 us/s
+     - 30.4 ms, about 70 s
+   * - set all lanes, clear lanes 0 to 3, back to back
+     - stopped
+     - 2.00 (3,999 in 2 ms)
+     - 500 to 700 us/s
+     - 32.8 ms, 60 to 66 s measured
+
+With the lane clocks running, even the bound of 23.6 ms takes about 70 s at the measured speed, because four lane clocks on their own phases cost about half the simulation speed. With the clocks stopped, the frame-driven errors are lost but the run is shorter in wall time. We take stopped lane clocks as a legal use of the ports. The specification (Resets) has the ADC-domain reset act while the lane clock is stopped and the lane give ``dsk_err`` when the hold ends, and the architecture's test list has a lane clock that stops.
+
+``test=dsk_saturate`` brings the chip up, stops all four lane clocks and reads the status. It then sends rounds of one register write to all lanes that sets ``adc_reset`` and four writes to single lanes that clear it. After 16,382 rounds the status must show exactly four more deskew errors and resyncs per round (65,529 in this run), and after two more rounds both counters must read 0xFFFF. For the mutant we copied the RTL to a scratch directory and gave ``u_deskew_errors`` alone a counter with bit 4 at 0 in its comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Deskew errors, resyncs at the end
+     - Result
+     - Wall time
+   * - unchanged
+     - 65,535 and 65,535
+     - BENCH PASS
+     - 63.4 s, 65.7 s
+   * - chip 25
+     - 1 and 65,535
+     - BENCH FAIL
+     - 59.5 s, 65.8 s
+
+The runs were ``obj/bench +verilator+seed+1 +test=dsk_saturate +period_ns=7.14286`` from the project's root, and the mutant's run added ``+verilator+rand+reset+1`` as the mutant runs do. Each simulates 32.8 ms at 500 to 555 us/s, on a machine with a load of 7 to 12. A 2 ms run of the same schedule in the scratch copy reached 673 us/s, so an idle machine may need about 50 s.
+
+The cost is large. The chip's ten other runs take about 17 s together, and this run alone takes about 60 s, so sign-off will note that the runs exceed 40 s. Gate-level simulation repeats every run from four starts on two netlists, and on those netlists the bench so far ran at 140 to 280 us/s. The bench watchdog now allows 36 ms for this run only.
+
+With the run added, ``signoff run signoff/chip.toml --only lock,design,bench,mutants,coverage`` at three jobs passed 18 of 18 bench items, caught 27 of 30 mutants (survivors 9, 10 and 23) and 19 of 20 control mutants (survivor 97), and passed coverage, in 1,213 s. Its bench note reads "the runs took 76 s in all; over 40 s makes gatesim and mutants slow".
+
+Not run: gatesim with the new run, which repeats it on two netlists from four starts, and a check that the mid-run count fails on a bad input. Only the final check has been seen to fail, on chip 25.

@@ -652,6 +652,8 @@ module chip_tb;
 
   initial begin
     #5ms;
+    if (test_name == "dsk_saturate")
+      #31ms;
     fail("watchdog: the run did not finish");
   end
 
@@ -672,6 +674,7 @@ module chip_tb;
       "reset":      run_reset();
       "congestion": run_congestion();
       "residual":   run_residual();
+      "dsk_saturate": run_dsk_saturate();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1427,6 +1430,54 @@ module chip_tb;
     wait_quiet(200);
     check_all_seen(first + 700 * 24);
     check_equal_times();
+    pass();
+  endtask
+
+  // every lane's ADC reset set, then cleared lane by lane
+  task automatic adc_reset_rounds(input int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      send_register(4'hE, 4'h0, 32'h42);
+      for (int j = 0; j < 4; j++)
+        send_register(4'(j), 4'h0, 32'h40);
+      while (cmd_queue.size() > 100)
+        @(posedge ro_clk);
+    end
+    drain_commands();
+  endtask
+
+  // deskew error and resync counters held at 65,535
+  task automatic run_dsk_saturate();
+    int rounds;
+    int errors_before;
+    int resyncs_before;
+    bring_up(2000, 4);
+    wait_ns(2000.0);
+
+    // Lane clocks stopped: the end of a lane's ADC reset is then the only deskew error, one per
+    // clearing packet. Running clocks add at most one watchdog error per frame but halve the
+    // simulation speed.
+    for (int j = 0; j < 4; j++) begin
+      adc_stop_ns[j] = 40.0e6;
+      adc_stop_request[j] = 1;
+    end
+    wait_ns(1000.0);
+    request_status();
+    errors_before = top_status[2];
+    resyncs_before = top_status[3];
+
+    // just below 65,535, every clear counted once
+    rounds = (65532 - errors_before) / 4;
+    adc_reset_rounds(rounds);
+    request_status();
+    if (top_status[2] != errors_before + 4 * rounds || top_status[3] != resyncs_before + 4 * rounds)
+      fail($sformatf("%0d deskew errors and %0d resyncs after %0d ADC reset ends, %0d and %0d due", top_status[2], top_status[3],
+                     4 * rounds, errors_before + 4 * rounds, resyncs_before + 4 * rounds));
+
+    // eight more ends pass 65,535
+    adc_reset_rounds(2);
+    request_status();
+    if (top_status[2] != 16'hFFFF || top_status[3] != 16'hFFFF)
+      fail($sformatf("deskew errors %04h and resyncs %04h after more than 65,535 of each, both must hold at FFFF", top_status[2], top_status[3]));
     pass();
   endtask
 
