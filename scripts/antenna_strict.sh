@@ -8,7 +8,7 @@ set -u
 gds=$(realpath -m "$1")
 top=$2
 out=$(realpath -m "$3")
-timeout_s=${ANTENNA_TIMEOUT:-10800}
+timeout_s=${ANTENNA_TIMEOUT:-7200}
 threads=${ANTENNA_THREADS:-4}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
@@ -46,8 +46,11 @@ if [ "$status" -ne 0 ]; then
 fi
 
 python3 - "$out/antenna.lyrdb" "$out/summary.txt" <<'PY'
-import sys, collections
+import collections
+import re
+import sys
 import xml.etree.ElementTree as ET
+
 path, summary = sys.argv[1], sys.argv[2]
 try:
     root = ET.parse(path).getroot()
@@ -61,14 +64,38 @@ if items is None or categories is None:
     sys.exit(1)
 rules = [c.findtext("name") for c in categories.findall("category")]
 counts = collections.Counter()
+gates = {}
 for item in items.findall("item"):
     name = (item.findtext("category") or "").strip("'")
     if not name:
         print("antenna_strict: an item without a rule name")
         sys.exit(1)
     counts[name] += 1
+    ratios = {}
+    centre = None
+    for value in item.iter("value"):
+        text = value.text or ""
+        number = re.match(r"\[#(\w+)\] float: (\S+)$", text)
+        polygon = re.match(r"polygon: \(([^)]*)\)", text)
+        if number:
+            ratios[number.group(1)] = float(number.group(2))
+        elif polygon:
+            points = [tuple(map(float, p.split(","))) for p in polygon.group(1).split(";")]
+            centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    if centre is None:
+        print(f"antenna_strict: a {name} item without a polygon")
+        sys.exit(1)
+    # the cumulative metal ratio of the gate, over the layers that the item reports
+    total = sum(v for k, v in ratios.items() if re.fullmatch(r"(m\d|tm\d)_ratio", k))
+    key = (round(centre[0], 3), round(centre[1], 3))
+    gates[key] = max(gates.get(key, 0.0), total)
 lines = [f"rules in the deck: {len(rules)}", f"markers: {sum(counts.values())}"]
 lines += [f"  {name}: {count}" for name, count in sorted(counts.items())]
+if gates:
+    worst = max(gates.items(), key=lambda g: g[1])
+    lines.append(f"gates: {len(gates)}, worst cumulative metal ratio {worst[1]:.1f} at {worst[0][0]:.2f} {worst[0][1]:.2f} um, "
+                 f"{sum(1 for r in gates.values() if r > 220)} above 220")
+    lines += [f"  gate at {x:.2f} {y:.2f} um: ratio {r:.1f}" for (x, y), r in sorted(gates.items(), key=lambda g: -g[1])]
 open(summary, "w").write("\n".join(lines) + "\n")
 print("\n".join("antenna_strict: " + line for line in lines))
 sys.exit(2 if counts else 0)

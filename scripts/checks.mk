@@ -22,14 +22,15 @@ scan-flush-chip: chip-place scan-flush-lane
 
 # STRICTER ANTENNA CHECK
 # The kit's antenna deck with a diode counted only where the gate's net joins it (see scripts/antenna_strict.sh),
-# on the chip's final GDS, where the lanes' nets cross their edges. Its time-out fits the chip's run with room.
+# on the chip's final GDS, where the lanes' nets cross their edges. The chip took 54 minutes at four threads, so the
+# time-out is two hours.
 ANTENNA_DIR := build/checks/antenna_strict
 .PHONY: antenna-strict antenna-strict-selftest
 
 antenna-strict: chip-final
 	ANTENNA_TIMEOUT=$(ANTENNA_TIMEOUT) bash scripts/own_check.sh antenna_strict \
 	  bash scripts/antenna_strict.sh build/chip/final.gds dpp_chip $(ANTENNA_DIR)
-ANTENNA_TIMEOUT ?= 10800
+ANTENNA_TIMEOUT ?= 7200
 
 # The check must fail on a gate joined to a large plate without a diode, and pass on the same gate with a small pad.
 antenna-strict-selftest:
