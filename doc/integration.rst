@@ -6,32 +6,52 @@ Buckie-DPP is built in two levels. The lane partition ``dpp_lane`` is hardened o
 Hand-off views
 --------------
 
-Every view is built from a clean checkout by the flow. The lane views are written from the routed lane database, each Liberty view in a session with only its corner loaded.
+Every view is built from a clean checkout by ``make signoff``, which ends by gathering them with ``make handoff`` into ``build/handoff/`` without rebuilding anything. ``MANIFEST.csv`` lists each file with its size, SHA-256, level, corner or mode, its source in the build and the commit of the checkout. The lane's Liberty views are written from the routed lane database, each in a session with only its corner loaded.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Lane
-     - Chip
-   * - GDS
+   * - File
+     - Contents
+     - Judged by sign-off
+   * - ``lane/dpp_lane.gds``
      - lane with its four SRAMs merged
-     - full chip with lanes, SRAMs, pads, seal and fill
-   * - LEF
-     - abstract, signal pins on Metal3 at the west and east edges, supply pins on TopMetal1, obstruction on Metal1 to Metal5
-     - none
-   * - Liberty
-     - one per corner: slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C
-     - none
-   * - Netlist
-     - Verilog with scan chain, SRAMs as kit macros
-     - Verilog with lanes as instances of ``dpp_lane``
-   * - SPEF
-     - one per corner
-     - one per corner, top level only
-   * - SDC
-     - ``constraints/lane_func.sdc``, ``constraints/lane_shift.sdc``
-     - ``constraints/chip_func.sdc``, ``constraints/chip_shift.sdc``
+     - the file that both sign-off runs read
+   * - ``lane/dpp_lane.lef``
+     - abstract, signal pins on Metal3 at the west and east edges, supply pins on TopMetal1, obstruction on Metal1 to Metal5, gate and diffusion antenna areas on the pins
+     - the file that the chip's sign-off read
+   * - ``lane/dpp_lane_{slow,typ,fast}.lib``
+     - timing model per corner: slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C
+     - the files that the chip's sign-off read
+   * - ``lane/dpp_lane.v``, ``lane/dpp_lane.pg.v``
+     - netlist with scan chain and the SRAMs as kit macros, without and with supply pins
+     - written by the lane's sign-off run from the judged database
+   * - ``lane/dpp_lane_<corner>.spef``
+     - sign-off's extraction at the slow, typical and fast corner
+     - written by the lane's sign-off run
+   * - ``lane/dpp_lane_{func,shift}.sdc``
+     - constraints of both modes
+     - the files that sign-off read
+   * - ``lane/dpp_lane_pins.csv``
+     - every signal pin with direction, edge, index along the edge, layer and centre
+     - written by ``make handoff`` from the judged database
+   * - ``chip/dpp_chip.gds``
+     - full chip with lanes, SRAMs, pads, seal ring and fill
+     - the file that the chip's sign-off read
+   * - ``chip/dpp_chip.v``, ``chip/dpp_chip.pg.v``
+     - netlist with the lanes as instances of ``dpp_lane``, without and with supply pins
+     - written by the chip's sign-off run from the judged database
+   * - ``chip/dpp_chip_<corner>.spef``
+     - sign-off's extraction of the top level at three corners
+     - written by the chip's sign-off run
+   * - ``chip/dpp_chip_{func,shift}.sdc``
+     - constraints of both modes
+     - the files that sign-off read
+   * - ``chip/dpp_chip_pads.csv``
+     - every pad in order along each edge with its cell, type, signal, centre and bond pad centre
+     - written by ``make handoff`` from the judged database
+
+``make handoff`` compares each copied input with the hash that the sign-off report gives for it, and fails on a difference. Its check then compares the pin order with the LEF's pins and the netlists' ports, and its self-test shows the check failing on a removed pin and on a truncated file. The lane LEF carries no partial metal areas, so a router of the chip cannot count the lane's own metal on a net that crosses the lane's edge. The chip flow places a diode beside each lane input on the east edge and beside each top gate that a lane output drives for that reason.
 
 The lane's Liberty view carries its clock pins, the boundary timing of every registered port and the timing of the ADC inputs to the capture registers. The chip uses the lane's LEF and Liberty views, never its netlist, for placement and timing. Flat timing across the hierarchy uses the lane netlist and SPEF.
 
@@ -159,6 +179,15 @@ Clocks and constraints
 Both modes set ``scan_mode`` and ``scan_en`` by case analysis, 0 in ``func`` and 1 in ``shift``. The ``shift`` mode also holds ``rst_n`` at 1, since the tester keeps reset released while it shifts. The setup uncertainty is 3% of each period, the hold uncertainty 50 ps, and every mode carries 5% on-chip variation on cells and nets. Each exception has its reason written beside it in the constraint file.
 
 The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the generated clock and must not be removed. The chip flow swaps the buffer for a buf_8 once, when the clock tree is built, to keep the clk_ro registers' clock slew under 150 ps, and no repair may resize either cell. The lane clocks meet ``clk_core`` only inside the lanes, so the chip constraints relate no lane clock to any other clock.
+
+What integration must keep
+--------------------------
+
+- The release reaches all four lanes from one register through one more register beside each lane. A change of the top must keep that depth equal for every lane, or the same-cycle release is lost.
+- ``u_clk_rst/u_ro_buf/u_buf`` (a buf_8) and ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the ``clk_ro`` generated clock. Neither may be removed or resized.
+- The tester holds ``rst_n`` released while it shifts, as the ``shift`` mode assumes. Chains 0 to 3 hold 3,322 flops each with a shift length of 3,321 cycles, and chain 4 holds 3,362 flops with a shift length of 3,362 cycles.
+- The static IR drop budget of 3% per rail is shared, 1.5% inside the lane from its supply pins and 1.5% across the chip from the supply pads to every cell and lane pin. Sign-off feeds the lane's grid over its TopMetal1 supply pins and the chip's over the pins on its supply pads, so a chip that feeds the lanes differently must keep its own share.
+- The board load on every output pad is taken as 10 pF. This lies above the output pads' Liberty capacitance limit (0.66 pF for the 4 mA pad, 2.1 pF for the 16 mA pad at the slow corner) but inside their delay tables, and the readout timing was closed with it.
 
 Open items
 ----------
