@@ -173,4 +173,6 @@ The cost is large. The chip's ten other runs take about 17 s together, and this 
 
 With the run added, ``signoff run signoff/chip.toml --only lock,design,bench,mutants,coverage`` at three jobs passed 18 of 18 bench items, caught 27 of 30 mutants (survivors 9, 10 and 23) and 19 of 20 control mutants (survivor 97), and passed coverage, in 1,213 s. Its bench note reads "the runs took 76 s in all; over 40 s makes gatesim and mutants slow".
 
-Not run: gatesim with the new run, which repeats it on two netlists from four starts, and a check that the mid-run count fails on a bad input. Only the final check has been seen to fail, on chip 25.
+``signoff run signoff/chip.toml --only gatesim`` at two jobs, on the synthesized and final netlists of the chip build of bca6161, passed 22 of 22 items with the new run in 922 s.
+
+Not run: a check that the mid-run count fails on a bad input. Only the final check has been seen to fail, on chip 25.
