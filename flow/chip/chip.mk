@@ -23,6 +23,7 @@ CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config
 CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) \
   $(addprefix $(CHIP_FLOW)/,layout.mk layer_rc.tcl clock_trunk.tcl cts.tcl shift_hold.tcl clock_report.tcl report_timing.tcl)
 CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/layer_rc.tcl $(CHIP_FLOW)/global_route.tcl \
+  $(CHIP_FLOW)/antenna_repair.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk
 CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/chip.mk \

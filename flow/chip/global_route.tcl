@@ -39,10 +39,80 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# TIE CELLS BESIDE THE SRAM PINS
+# The placer left the ties of the SRAMs' unused inputs a median 300 um from their pins, routed mostly on Metal4
+# and Metal5. A tie's output diffusion is under the 0.16 um2 that the kit's antenna rules count as a diode, so
+# such a net is unprotected, and the stricter antenna deck read ratios of 200 to 263 on ten SRAM inputs of chip
+# sign-off 4. Each tie that drives only SRAM pins goes beside its pin.
+set ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} continue
+  set pins {}
+  foreach load [$net getITerms] {
+    if {$load ne "NULL" && [$load getInst] ne $inst} {
+      lappend pins $load
+    }
+  }
+  if {$pins eq {} || [llength [$net getBTerms]]} continue
+  set macro [[lindex $pins 0] getInst]
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+  set only_macro 1
+  foreach pin $pins {
+    if {[$pin getInst] ne $macro} {
+      set only_macro 0
+    }
+  }
+  if {!$only_macro} continue
+  set pin [[lindex $pins 0] getBBox]
+  set box [$macro getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  # beside the macro edge that holds the pin
+  set edges [list \
+    [expr {abs($x - [$box xMin])}] [list [expr {[$box xMin] - $width}] [expr {$y - $height / 2}]] \
+    [expr {abs([$box xMax] - $x)}] [list [$box xMax] [expr {$y - $height / 2}]] \
+    [expr {abs($y - [$box yMin])}] [list [expr {$x - $width / 2}] [expr {[$box yMin] - $height}]] \
+    [expr {abs([$box yMax] - $y)}] [list [expr {$x - $width / 2}] [$box yMax]]]
+  set best {}
+  foreach {distance location} $edges {
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $location]
+    }
+  }
+  $inst setLocation {*}[lindex $best 1]
+  $inst setPlacementStatus PLACED
+  incr ties
+}
+
+# SCAN MODE BUFFER
+# scan_mode is held by case analysis in both modes, so the flow's repair leaves its net alone, and the input pad
+# alone drove the four lanes and the clock multiplexer over 3.4 mm with a 4 ns slew. A buf_16 below the pad
+# takes the whole net.
+set pad [$block findInst u_pad_scan_mode]
+set pad_net [[$pad findITerm p2c] getNet]
+set core [$block getCoreArea]
+set margin [expr {10 * $dbu}]
+set pad_box [$pad getBBox]
+set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_net getName] -buffer_name scan_mode_buf \
+  -net_name scan_mode_buffered -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
 global_connect
 detailed_placement
 check_placement
 utl::info CHIP 14 "Lane boundary diodes: $count."
+utl::info CHIP 17 "Tie cells moved beside their SRAM pins: $ties."
 
 # BLOCKAGES OUTSIDE THE PADS
 # Without them the global router takes a congested net out through the

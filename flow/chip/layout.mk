@@ -14,7 +14,8 @@ export LAYER_PARASITICS_FILE = $(CHIP_FLOW)/layer_rc.tcl
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # DETAILED ROUTING
 # Fill goes in after routing, without decaps, which break Metal1 spacing on
