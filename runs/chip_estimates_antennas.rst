@@ -135,3 +135,14 @@ The sign-off command sees the lanes and the SRAMs only through their abstracts, 
 None lies at a lane's edge: the diodes that the chip flow puts beside each east-edge lane input and beside each top gate that a lane drives hold those nets. The SRAM markers come from the ties of unused SRAM inputs. The placer had left 976 of those ties a median 296 um (up to 470 um) from their pins, routed mostly on Metal4 and Metal5, and a tie's output diffusion is under the 0.16 um2 that the deck counts as a diode, so each such net is unprotected metal on an SRAM gate. The router's own antenna model passes them, since it takes the tie's diffusion as protection and sees none of the SRAM's internal metal.
 
 The chip flow now moves every tie that drives only SRAM pins beside its pin before global routing (1,016 in the rebuild below), and repairs antennas at global routing with a 10% margin below the limit, which covers the two top nets at ratios of 200.0 and 200.6.
+
+On the final GDS of the rebuild above (ties moved, 10% margin, no scan_mode buffer), the stricter check (``scripts/antenna_strict.sh``, 3,118 s at four threads) gave:
+
+::
+
+   antenna_strict: markers: 12
+   antenna_strict: gates: 2, worst cumulative metal ratio 203.8 at 1983.57 1299.52 um, 0 above 220
+
+Every SRAM input and both top nets of chip sign-off 4 are gone. The one gate pair left is the input of ``hold3940``, a ``sg13g2_dlygate4sd3_1`` that the ECO's shift hold repair added, on a 200 um Metal2 net from another hold cell (Metal2 ratio 199.9, Metal1 3.9). The deck does not count the driving hold cell's small output diffusion as a diode, while the router's model does, so the router passes the net even with a 10% margin (``repair_antennas -ratio_margin 10`` on the ECO's output found no violation). The ratio is within the 220 that the closing guide allows to stand, but the check counts every marker, so ``antenna_strict`` would report this gate as a miss. Whether the gate recurs depends on the hold cells that a rebuild at eight threads places.
+
+Not done: a rebuild at eight threads with all three changes and the scan_mode buffer, a sign-off run on either rebuild, and a fix for nets driven by cells whose output diffusion is under 0.16 um2 (ties elsewhere than at the SRAMs, hold cells), which the router's antenna model treats as protected.
