@@ -180,6 +180,32 @@ Both modes set ``scan_mode`` and ``scan_en`` by case analysis, 0 in ``func`` and
 
 The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the generated clock and must not be removed. The chip flow swaps the buffer for a buf_8 once, when the clock tree is built, to keep the clk_ro registers' clock slew under 150 ps, and no repair may resize either cell. The lane clocks meet ``clk_core`` only inside the lanes, so the chip constraints relate no lane clock to any other clock.
 
+Gray pointer buses
+------------------
+
+Each lane copy carries two 4-bit Gray buses from its ADC domain to ``clk_core`` and back (``wr_gray`` and ``rd_gray`` of ``u_efifo``). The bound is 5.0 ns from the launching register's clock pin to the first synchronizer stage and 1.0 ns of spread between the bits. The flat report of ``make signoff`` run 1 (78de1e0) gives the same figures to the picosecond in all four lane copies, since the wiring is the lane's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus, in each of ``u_lane0`` to ``u_lane3``
+     - Delay slow (ns)
+     - Spread slow (ns)
+     - Delay fast (ns)
+     - Spread fast (ns)
+   * - ``wr_gray``
+     - 0.474
+     - 0.108
+     - 0.200
+     - 0.037
+   * - ``rd_gray``
+     - 0.514
+     - 0.092
+     - 0.212
+     - 0.032
+
+The table of all eight buses is in the run record "Gray pointer buses, make signoff run 1".
+
 What integration must keep
 --------------------------
 
@@ -192,8 +218,7 @@ What integration must keep
 Open items
 ----------
 
-- Both levels have passed sign-off on one build of the committed flow, the chip on the views of that lane build (run records "Lane signed off again after the machine change, without and with the ECO", run 6, and "Chip sign-off 4"). Flat timing across both levels passes on the netlists and parasitics that those runs wrote, including hold at the lanes' falling-edge ADC capture (+0.33 ns at the slow corner), which the chip's sign-off does not see through the lane views.
-- The hand-off views are gathered by ``make handoff`` from the signed-off build. Until then, the lane's LEF and Liberty views come from ``make lane-views``, the chip GDS from ``make chip-final``, and the netlists and SPEF files from sign-off's output folders.
+- ``make signoff`` ran once in one command (run 1, of 78de1e0): SIGNOFF PASS at the lane and at the chip, and every own check passed except the stricter antenna check (80 markers on twelve gates, ratios 200.0 to 262.6). The chip flow has since moved the SRAM ties beside their pins and added an antenna margin and a scan_mode buffer, and a rebuild with the ties and the margin at four threads left one gate pair at a ratio of 203.8. The flow after 78de1e0 has not yet been through ``make signoff``, so these views are still those of run 1's flow.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 
 Scan

@@ -204,3 +204,36 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 397,787
      - chip_signoff_4.rst
+   * - make signoff 1
+     - lane and chip
+     - 78de1e0
+     - one command from a fresh clone, eight threads: SIGNOFF PASS at both levels, 15 of 16 steps (the stricter antenna check failed)
+     - +0.058 lane, +0.110 chip
+     - 0
+     - +0.011 lane, +0.054 chip (fast)
+     - 0
+     - 0
+     - 494,783 lane, 397,787 chip
+     - make_signoff_1.rst
+   * - chip fitted parasitics
+     - chip
+     - 977e054
+     - rebuilt from the placement of chip sign-off 4, four threads; routed, before the ECO, kit's extraction
+     - -0.072
+     - -0.072
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - chip_estimates_antennas.rst
+   * - chip ties and antenna margin
+     - chip
+     - 786724f without the scan_mode buffer
+     - rebuilt from the same placement, four threads; routed before the ECO, then after it
+     - +0.050 before, +0.218 after
+     - 0
+     - +0.054 (shift, fast, after)
+     - 0
+     - 0 (router)
+     - not recorded
+     - chip_estimates_antennas.rst

@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: both levels signed off on one build of the committed flow, and flat timing met.** The lane built from bca6161 gives SIGNOFF PASS (lane sign-off 6), and the chip built on its views gives SIGNOFF PASS (chip sign-off 4). On the netlists and parasitics of those two runs, flat timing across the hierarchy, the clock and Gray bus reports, the scan flush of all five chains and the four-state check pass. `make signoff` has not been run in one command: its steps were run as separate commands on that build. One item stays open in `signoff/pending` (`latency_fixed`, see below).
+**Status: both levels signed off by one `make signoff` in one command, with one own check failing.** `make signoff` run 1, from a fresh clone of 78de1e0, gives SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), and its flat timing, clock, Gray bus, scan flush, four-state and latency steps pass (the latency as the listed miss `latency_fixed`). The stricter antenna check failed on that run's chip GDS (80 markers on twelve gates). The chip flow has since been changed at the causes of that failure and of the chip's setup miss before its ECO (record "Chip estimates and antennas after chip sign-off 4"), but the changed flow has not yet been through `make signoff`, so release 1.0 is not yet made.
 
 ## RTL freeze
 
@@ -14,35 +14,38 @@ RTL freeze is declared at commit 29bbe99. The RTL under `rtl/` is that of commit
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Setup and hold, lane (extracted, 5% OCV, all corners, both modes) | 0 violations | setup +0.058 ns, hold +0.011 ns (shift, fast), no electrical violation | lane sign-off 6, bca6161 |
-| Setup and hold, chip | 0 violations | setup +0.110 ns (func, slow), recovery met, hold +0.054 ns (fast), no electrical violation | chip sign-off 4, bca6161 |
-| Flat timing across the hierarchy | 0 violations | func setup +0.058 ns and hold +0.133 ns (slow), +2.012 ns and +0.054 ns (fast); shift hold +0.142 ns (slow) and +0.054 ns (fast); readout at the FPGA pins +8.213 ns setup, +2.758 ns hold | flat reports on chip sign-off 4 with lane sign-off 6 |
-| Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | lane: 15 bench items, mutants 27 of 30 and 20 of 20, coverage 99.3% and 97.4%; chip: 17 bench items, mutants 26 of 30 (86.7%) and 19 of 20, coverage 98.9% and 96.6%; gate-level runs pass on both levels | lane sign-off 6, chip sign-off 4 |
+| Setup and hold, lane (extracted, 5% OCV, all corners, both modes) | 0 violations | setup +0.058 ns, hold +0.011 ns (shift, fast), no electrical violation | lane sign-off 6 (bca6161), repeated by make signoff run 1 (78de1e0) |
+| Setup and hold, chip | 0 violations | setup +0.110 ns (func, slow), recovery met, hold +0.054 ns (fast), no electrical violation | chip sign-off 4 (bca6161), repeated by make signoff run 1 (78de1e0) |
+| Flat timing across the hierarchy | 0 violations | func setup +0.058 ns and hold +0.133 ns (slow), +2.012 ns and +0.054 ns (fast); shift hold +0.142 ns (slow) and +0.054 ns (fast); readout at the FPGA pins +8.213 ns setup, +2.758 ns hold | flat reports of make signoff run 1 (78de1e0), as on chip sign-off 4 |
+| Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | lane: 15 bench items, mutants 27 of 30 and 20 of 20, coverage 99.3% and 97.4%; chip: 17 bench items, mutants 26 of 30 (86.7%) and 19 of 20, coverage 98.9% and 96.6%; gate-level runs pass on both levels. With `test=dsk_saturate` added: chip 18 bench items, mutants 27 of 30 and 19 of 20, gate-level runs pass | make signoff run 1 (78de1e0); the chip bench of 450acd9 by `signoff run --only lock,design,bench,mutants,coverage` and `--only gatesim` |
 | Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 553 worst case (fitter, s = 1) | lane sign-off 6 |
 | Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency bench; open, see below |
-| Same-cycle release | all four lanes | holds in every phase and offset run | latency bench, chip bench `deskew` |
+| Same-cycle release | all four lanes, frame offsets up to four lane cycles | holds in all 50 setups, offsets 0 to 4 lane cycles | latency record (26a2001), chip bench `deskew` |
 | Starting utilization | 52% | lane 51.9% at the floorplan, top column 51.1% | RTL freeze, specification |
 | Channels between partitions | 40 um or less | 30 um | chip floorplan |
-| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.06% (0.70 mV); chip 1.17% (14.0 mV) | lane sign-off 6, chip sign-off 4 |
-| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.563 ns and 4.388 ns (slow), 0.285 ns and 1.935 ns (fast), top and lanes together | flat reports on chip sign-off 4 |
-| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns from the pad in all placements | skew 0.018 ns, insertion 2.821 to 3.665 ns (slow) in all four placements | flat reports on chip sign-off 4 |
-| DRC | no marker | lane 0; chip 0 with the kit's main, extra and density decks (1,221 bond-pad markers inside the kit's pad cells are not counted by the sign-off) | lane sign-off 6, chip sign-off 4 |
-| Clock slew | 150 ps | lane 68.9 ps, chip 77.8 ps | lane sign-off 6, chip sign-off 4 |
-| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.514 ns and 0.108 ns (slow), 0.212 ns and 0.037 ns (fast) | flat reports on chip sign-off 4 |
-| Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,362 flops), with every one of the 16,650 flops on exactly one chain; the lane's own chain flushes | scan flush record, chip sign-off 4 |
-| Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | `make xcheck` on 86b1317 |
+| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.06% (0.70 mV); chip 1.17% (14.0 mV) | make signoff run 1 (78de1e0), as lane sign-off 6 and chip sign-off 4 |
+| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.563 ns and 4.388 ns (slow), 0.285 ns and 1.935 ns (fast), top and lanes together | flat reports of make signoff run 1 (78de1e0) |
+| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns from the pad in all placements | skew 0.018 ns, insertion 2.821 to 3.665 ns (slow) in all four placements | flat reports of make signoff run 1 (78de1e0) |
+| DRC | no marker | lane 0; chip 0 with the kit's main, extra and density decks (1,221 bond-pad markers inside the kit's pad cells are not counted by the sign-off) | make signoff run 1 (78de1e0), as lane sign-off 6 and chip sign-off 4 |
+| Clock slew | 150 ps | lane 68.9 ps, chip 77.8 ps | make signoff run 1 (78de1e0), as lane sign-off 6 and chip sign-off 4 |
+| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.514 ns and 0.108 ns (slow), 0.212 ns and 0.037 ns (fast) | flat reports of make signoff run 1 (78de1e0) |
+| Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,362 flops), with every one of the 16,650 flops on exactly one chain; the lane's own chain flushes | make signoff run 1 (78de1e0) |
+| Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | make signoff run 1 (78de1e0) |
+| Antennas across block edges (stricter deck) | no marker | 80 markers on twelve gates (ratios 200.0 to 262.6) on the chip of 78de1e0; one gate pair at 203.8 on a rebuild with the SRAM ties moved and a 10% margin | make signoff run 1; antenna record (rebuild at four threads) |
+| Setup before the chip's ECO | close to the target | -1.161 ns (TNS -11.80) on the chip of 78de1e0; -0.072 ns with fitted layer parasitics, +0.050 ns with the ties moved as well | estimate and antenna record (rebuilds at four threads) |
 | Lane size | planned 16,000 cells | 27,633 logic cells at `N_MAC` = 4 (32,405 placed); the plan was corrected | lane sign-off 6 |
 | Top size | planned 11,000 cells | 17,938 cells in the top at the floorplan | RTL freeze |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface note, the review table, the bit-true reference model and its cases, the full RTL at `N_MAC` = 4 and its freeze, the benches with mutants and coverage in CI, the four-state check, the lane and the chip each signed off in a full `signoff run` (SIGNOFF PASS), the scripted ECO on the routed database at both levels, the scan flush of all five chains, and the flat clock and Gray bus reports.
+Closed: the specification, the interface note, the review table, the bit-true reference model and its cases, the full RTL at `N_MAC` = 4 and its freeze, the benches with mutants and coverage in CI, the four-state check, the lane and the chip signed off by one `make signoff` in one command (SIGNOFF PASS at both levels, run 1), the scripted ECO on the routed database at both levels, the scan flush of all five chains, the flat timing, clock and Gray bus reports (all eight buses tabled), the hand-off target with its check, and the deskew and latency record over frame offsets of 0 to 4 lane cycles.
 
 Open:
-- `make signoff` has not been run in one command from a clean checkout. Its steps were run as separate commands on one build of the committed flow (lane sign-off 6, then chip sign-off 4 on the lane's views, with the scan flush, flat timing, clock, Gray bus, four-state and latency steps on the same build), since the lane's sign-off ran beside the chip build to fit the day. By the times of these runs, it takes about six hours in one command at eight threads.
-- The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`).
-- Mutants that no bench run catches: chip 9, 10, 23 and 25 and chip control mutant 97, and lane 3, 4 and 15. Both levels are above their bars. The bench and mutants record gives, for each, our reasoning why no legal use of the ports reaches it (reasoning, not a proof). Chip 25 needs 65,536 deskew errors, beyond the bench's time budget, and a preload of the counter from the bench is refused by the sign-off's design check.
-- The sign-off command does not check fill density on the lane, and the antenna check does not see nets across the lane's edge inside the chip's GDS. A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins, was run on the chip's final GDS of chip sign-off 4 and stopped at its 50-minute time-out in its last step, so it gave no result.
+- `make signoff` on the flow after 78de1e0. Run 1 was of 78de1e0, before the chip flow's changes (fitted layer parasitics, SRAM ties beside their pins, a 10% antenna repair margin, a scan_mode buffer) and the chip bench's `test=dsk_saturate`. Those were tried on chip rebuilds at four threads only, and the scan_mode buffer only on the tree database of one of them. Run 1 took 4 h 35 min on a loaded machine. Release 1.0 (`signoff run --release` on both levels, the release section, the tag) waits for that run.
+- The stricter antenna check (`antenna_strict`). On run 1's chip it failed with 80 markers on twelve gates, ten of them SRAM inputs held by ties that the placer had left far from their pins. On the rebuild with the ties moved, one gate pair remained at a ratio of 203.8, the input of a hold cell that the ECO added, whose small driver diffusion the router counts as a diode and the kit's deck does not. Nets driven by cells with under 0.16 um2 of output diffusion are not yet handled.
+- The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge, 74.5 to 81.2 ns). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`), and the latency record gives the table over frame offsets.
+- Mutants that no bench run catches: chip 9, 10 and 23 and chip control mutant 97, and lane 3, 4 and 15. Both levels are above their bars. The bench and mutants record gives, for each, our reasoning why no legal use of the ports reaches it (reasoning, not a proof).
+- The sign-off command does not check fill density on the lane.
 
 ## Running it
 
@@ -52,11 +55,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-test and checks the generated cases, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the latency bench, the four-state check, the lane flow through global placement with its placement check and a scan flush, and early sign-off on the placed lane and the synthesized chip. It ends with one line `N passed, N failed`.
 
-Other targets: `make lane-place`, `make lane-final`, `make lane-views`, `make chip-place`, `make chip-final`, `make xcheck`, `make scan-flush`, `make latency`, `make gray-report`, `make clock-report`, `make flat-timing`, and `make signoff`, which rebuilds both levels to GDS, runs the sign-off command on both and the project's own checks, and ends in one summary line. The project's own checks keep a measured miss (exit status 2) as a row of `signoff/pending` under a key without a colon.
+Other targets: `make lane-place`, `make lane-final`, `make lane-views`, `make chip-place`, `make chip-final`, `make xcheck`, `make scan-flush`, `make latency`, `make gray-report`, `make clock-report`, `make flat-timing`, `make antenna-strict` (the stricter antenna deck on the chip GDS) and `make antenna-strict-selftest`, `make handoff` (gathers both levels' views into `build/handoff/` from a signed-off build, checks them, and `make handoff-selftest` shows the check failing), and `make signoff`, which rebuilds both levels to GDS and signs them off in five phases with steps side by side (lane to views; lane sign-off beside the chip build; chip sign-off beside the stricter antenna check; scan flushes, four-state check, latency bench and flat reports; hand-off), prints each step's wall time and ends in one summary line. The project's own checks keep a measured miss (exit status 2) as a row of `signoff/pending` under a key without a colon.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in slang front end), Verilator, Icarus Verilog, KLayout, Python 3 (standard library only) and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in slang front end), Verilator, Icarus Verilog, KLayout, Python 3 (with NumPy for the layer parasitics fit), the klayout Python module of `$PYTHON_EXE` for the antenna self-test and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Layout of the repository
 
