@@ -146,3 +146,8 @@ On the final GDS of the rebuild above (ties moved, 10% margin, no scan_mode buff
 Every SRAM input and both top nets of chip sign-off 4 are gone. The one gate pair left is the input of ``hold3940``, a ``sg13g2_dlygate4sd3_1`` that the ECO's shift hold repair added, on a 200 um Metal2 net from another hold cell (Metal2 ratio 199.9, Metal1 3.9). The deck does not count the driving hold cell's small output diffusion as a diode, while the router's model does, so the router passes the net even with a 10% margin (``repair_antennas -ratio_margin 10`` on the ECO's output found no violation). The ratio is within the 220 that the closing guide allows to stand, but the check counts every marker, so ``antenna_strict`` would report this gate as a miss. Whether the gate recurs depends on the hold cells that a rebuild at eight threads places.
 
 Not done: a rebuild at eight threads with all three changes and the scan_mode buffer, a sign-off run on either rebuild, and a fix for nets driven by cells whose output diffusion is under 0.16 um2 (ties elsewhere than at the SRAMs, hold cells), which the router's antenna model treats as protected.
+
+Rebuild of a1d0727 at eight threads
+-----------------------------------
+
+At the end of the work, the chip of a1d0727 (all the changes above, the scan_mode buffer included, eight threads) was rebuilt from the clock tree on the placement of ``make signoff`` run 1 and taken through detailed routing. The hooks moved 1,016 ties and inserted ``scan_mode_buf`` (``sg13g2_buf_16``), global routing took 2,350,080 um of wire, its repair ended at -0.150 ns on one endpoint (``u_cmd_rx/pin_d[0]``, scan data input), and the router left no DRC marker and no antenna violation by its own model. Extracted with the kit's rules and read with sign-off's slow-corner scaling, the routed chip meets setup before its ECO at +0.027 ns (``u_evt_merge/s1_data[22]``), with no endpoint violating. Its ECO, final GDS, sign-off and stricter antenna check were not run.

@@ -237,3 +237,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (router)
      - not recorded
      - chip_estimates_antennas.rst
+   * - chip a1d0727 routed
+     - chip
+     - a1d0727
+     - rebuilt from the tree on the placement of make signoff run 1, eight threads; routed, before the ECO, kit's extraction
+     - +0.027
+     - 0
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - chip_estimates_antennas.rst

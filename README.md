@@ -32,7 +32,7 @@ RTL freeze is declared at commit 29bbe99. The RTL under `rtl/` is that of commit
 | Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,362 flops), with every one of the 16,650 flops on exactly one chain; the lane's own chain flushes | make signoff run 1 (78de1e0) |
 | Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | make signoff run 1 (78de1e0) |
 | Antennas across block edges (stricter deck) | no marker | 80 markers on twelve gates (ratios 200.0 to 262.6) on the chip of 78de1e0; one gate pair at 203.8 on a rebuild with the SRAM ties moved and a 10% margin | make signoff run 1; antenna record (rebuild at four threads) |
-| Setup before the chip's ECO | close to the target | -1.161 ns (TNS -11.80) on the chip of 78de1e0; -0.072 ns with fitted layer parasitics, +0.050 ns with the ties moved as well | estimate and antenna record (rebuilds at four threads) |
+| Setup before the chip's ECO | close to the target | -1.161 ns (TNS -11.80) on the chip of 78de1e0; -0.072 ns with fitted layer parasitics and +0.050 ns with the ties moved as well (four threads); +0.027 ns, no endpoint violating, on the chip of a1d0727 at eight threads | estimate and antenna record (rebuilds from the tree) |
 | Lane size | planned 16,000 cells | 27,633 logic cells at `N_MAC` = 4 (32,405 placed); the plan was corrected | lane sign-off 6 |
 | Top size | planned 11,000 cells | 17,938 cells in the top at the floorplan | RTL freeze |
 
