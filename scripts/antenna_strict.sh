@@ -4,7 +4,7 @@ set -u
 # The kit's antenna deck counts a diode that only a higher metal joins, so it passes most antennas on nets across
 # a hardened block's edge. The stricter form from the sign-off command's closing guide (ihp-sg13g2 section) counts
 # a diode only at the layers where the gate's net already reaches it. The deck is written at run time.
-# Exit 2 is a measured miss (markers), exit 1 a check that could not run.
+# Exit 2 is a measured miss (a gate above the tolerance below), exit 1 a check that could not run.
 gds=$(realpath -m "$1")
 top=$2
 out=$(realpath -m "$3")
@@ -52,6 +52,9 @@ import sys
 import xml.etree.ElementTree as ET
 
 path, summary = sys.argv[1], sys.argv[2]
+# The closing guide of the sign-off command (ihp-sg13g2 section) lets a ratio up to 220 stand on this deck, against
+# the rule's 200; a gate above 220 fails the check, and every marker is listed in the summary.
+TOLERANCE = 220.0
 try:
     root = ET.parse(path).getroot()
 except Exception as error:
@@ -87,6 +90,9 @@ for item in items.findall("item"):
         sys.exit(1)
     # the cumulative metal ratio of the gate, over the layers that the item reports
     total = sum(v for k, v in ratios.items() if re.fullmatch(r"(m\d|tm\d)_ratio", k))
+    if total <= 0:
+        print(f"antenna_strict: a {name} item without a metal ratio")
+        sys.exit(1)
     key = (round(centre[0], 3), round(centre[1], 3))
     gates[key] = max(gates.get(key, 0.0), total)
 lines = [f"rules in the deck: {len(rules)}", f"markers: {sum(counts.values())}"]
@@ -96,7 +102,10 @@ if gates:
     lines.append(f"gates: {len(gates)}, worst cumulative metal ratio {worst[1]:.1f} at {worst[0][0]:.2f} {worst[0][1]:.2f} um, "
                  f"{sum(1 for r in gates.values() if r > 220)} above 220")
     lines += [f"  gate at {x:.2f} {y:.2f} um: ratio {r:.1f}" for (x, y), r in sorted(gates.items(), key=lambda g: -g[1])]
+over = sum(1 for r in gates.values() if r > TOLERANCE)
+lines.append(f"verdict: {'FAIL' if over else 'PASS'}, {over} gates above {TOLERANCE:.0f}"
+             + (f", {len(gates) - over} gates between 200 and {TOLERANCE:.0f} stand" if len(gates) > over else ""))
 open(summary, "w").write("\n".join(lines) + "\n")
 print("\n".join("antenna_strict: " + line for line in lines))
-sys.exit(2 if counts else 0)
+sys.exit(2 if over else 0)
 PY
