@@ -1,19 +1,19 @@
 name,figure,value
 chip,bench_fit_cycles,524
-chip,cell_area_um2,397787
+chip,cell_area_um2,398266
 chip,core_area_um2,6.39883e+06
 chip,die_area_um2,1.095e+07
-chip,excepted_endpoints,104
+chip,excepted_endpoints,106
 chip,exceptions,14
-chip,hold_slack_ns,0.053853
+chip,hold_slack_ns,0.053521
 chip,max_delays_ns,7.14286
 chip,multicycles,6
 chip,period_ns,7.14286
 chip,power_mw,227.235
-chip,setup_slack_ns,0.109864
+chip,setup_slack_ns,0.156297
 chip,synth_cells,16990
-chip,timed_endpoints,17678
-chip,wire_length_um,2.28999e+06
+chip,timed_endpoints,17679
+chip,wire_length_um,1.8592e+06
 lane,bench_fit_cycles,525
 lane,cell_area_um2,494783
 lane,core_area_um2,1.13364e+06
