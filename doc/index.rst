@@ -10,3 +10,4 @@ Buckie-DPP is a four-lane neutron time-of-flight pulse processor in IHP SG13G2 w
    interface
    integration
    design_review
+   release

@@ -183,7 +183,7 @@ The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u
 Gray pointer buses
 ------------------
 
-Each lane copy carries two 4-bit Gray buses from its ADC domain to ``clk_core`` and back (``wr_gray`` and ``rd_gray`` of ``u_efifo``). The bound is 5.0 ns from the launching register's clock pin to the first synchronizer stage and 1.0 ns of spread between the bits. The flat report of ``make signoff`` run 1 (78de1e0) gives the same figures to the picosecond in all four lane copies, since the wiring is the lane's own:
+Each lane copy carries two 4-bit Gray buses from its ADC domain to ``clk_core`` and back (``wr_gray`` and ``rd_gray`` of ``u_efifo``). The bound is 5.0 ns from the launching register's clock pin to the first synchronizer stage and 1.0 ns of spread between the bits. The flat report of ``make signoff`` run 2 (dfbc506) gives the same figures, equal to those of run 1, to the picosecond in all four lane copies, since the wiring is the lane's own:
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +204,14 @@ Each lane copy carries two 4-bit Gray buses from its ADC domain to ``clk_core`` 
      - 0.212
      - 0.032
 
-The table of all eight buses is in the run record "Gray pointer buses, make signoff run 1".
+The table of all eight buses is in the run record "Gray pointer buses, make signoff run 2".
 
 What integration must keep
 --------------------------
 
 - The release reaches all four lanes from one register through one more register beside each lane. A change of the top must keep that depth equal for every lane, or the same-cycle release is lost.
 - ``u_clk_rst/u_ro_buf/u_buf`` (a buf_8) and ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the ``clk_ro`` generated clock. Neither may be removed or resized.
+- ``scan_mode_buf`` (a buf_16 below the ``scan_mode`` pad) drives the whole ``scan_mode`` net. Case analysis holds that net in both modes, so timing repair never sees its load: a change that adds loads to it must size its driver by hand.
 - The tester holds ``rst_n`` released while it shifts, as the ``shift`` mode assumes. Chains 0 to 3 hold 3,322 flops each with a shift length of 3,321 cycles, and chain 4 holds 3,362 flops with a shift length of 3,362 cycles.
 - The static IR drop budget of 3% per rail is shared, 1.5% inside the lane from its supply pins and 1.5% across the chip from the supply pads to every cell and lane pin. Sign-off feeds the lane's grid over its TopMetal1 supply pins and the chip's over the pins on its supply pads, so a chip that feeds the lanes differently must keep its own share.
 - The board load on every output pad is taken as 10 pF. This lies above the output pads' Liberty capacitance limit (0.66 pF for the 4 mA pad, 2.1 pF for the 16 mA pad at the slow corner) but inside their delay tables, and the readout timing was closed with it.
@@ -218,7 +219,9 @@ What integration must keep
 Open items
 ----------
 
-- ``make signoff`` ran once in one command (run 1, of 78de1e0): SIGNOFF PASS at the lane and at the chip, and every own check passed except the stricter antenna check (80 markers on twelve gates, ratios 200.0 to 262.6). The chip flow has since moved the SRAM ties beside their pins and added an antenna margin and a scan_mode buffer, and a rebuild with the ties and the margin at four threads left one gate pair at a ratio of 203.8. The flow after 78de1e0 has not yet been through ``make signoff``, so these views are still those of run 1's flow.
+- The views of release 1.0 are those of ``make signoff`` run 2 (dfbc506): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), every own check passing, the latency as the listed miss ``latency_fixed``. Its record is "make signoff, second run in one command".
+- The stricter antenna deck marks four gates inside the top logic at ratios 200.1 to 200.3, within the tolerance of 220 that the sign-off command's closing guide gives it; none lies at a lane edge. A chip that reroutes the top should run ``make antenna-strict`` again.
+- The frame-to-window latency from the pins takes 11 or 12 core edges with the lane clock's phase (listed as ``latency_fixed``); it is fixed at 9 edges from the first synchronizer edge.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 
 Scan

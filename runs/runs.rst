@@ -248,3 +248,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (router)
      - not recorded
      - chip_estimates_antennas.rst
+   * - make signoff 2
+     - lane and chip
+     - dfbc506 (clone of 04137f3, fast-forwarded in phase 1)
+     - one command from a fresh clone, eight threads, with the chip flow's changes after 78de1e0: SIGNOFF PASS at both levels, 17 of 17 steps, stricter antenna check passing; routed chip +0.0275 before its ECO
+     - +0.058 lane, +0.156 chip
+     - 0
+     - +0.011 lane, +0.054 chip (fast)
+     - 0
+     - 0
+     - 494,783 lane, 398,266 chip
+     - make_signoff_2.rst

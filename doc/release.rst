@@ -1,0 +1,81 @@
+Release 1.0
+===========
+
+Release 1.0 of Buckie-DPP is the lane partition ``dpp_lane`` and the chip ``dpp_chip`` as built and signed off by ``make signoff`` run 2, from a fresh clone of commit 04137f3 whose checkout was fast-forwarded during the run's first phase to dfbc506, a commit that changes only the recorded figures (``runs/signoff.csv``), so that every stage was built from the inputs of dfbc506. The run record "make signoff, second run in one command" gives every step, verdict and wall time of that run, and the README's targets table takes its figures from it.
+
+What is delivered
+-----------------
+
+- The RTL of both levels, frozen at commit 29bbe99 (the content of 9a43b61), with the specification, the interface note and the design review table.
+- The bit-true reference model with its generated cases, the lane, chip, latency and four-state benches, and the mutant and coverage runs of the sign-off command.
+- The flows of both levels (``flow/``), their constraints for the ``func`` and ``shift`` modes (``constraints/``) and the sign-off configurations (``signoff/``).
+- The hand-off views of both levels, gathered by ``make handoff`` into ``build/handoff/`` with a manifest of sizes, checksums and the commit: the lane's GDS, LEF abstract, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC of both modes and pin order; the chip's sealed and filled GDS, netlists, SPEF, SDC and pad order. The integration notes list each file and say which sign-off judged it. No generated file is committed.
+- The run records in ``runs/`` and the layout pictures ``runs/lane_routed.png`` and ``runs/chip_routed.png``.
+
+How to rebuild
+--------------
+
+From a clean checkout, with ``build/`` empty (or a link to an empty folder), the tools that the README lists and the IHP SG13G2 kit in ``$PDK_ROOT``:
+
+::
+
+   make signoff     # both levels to GDS, both sign-off runs, the own checks, then make handoff
+   make handoff     # again, on its own: gathers and checks the views of the built levels, rebuilds nothing
+
+``make signoff`` runs in five phases with its steps side by side and the flow pinned at eight threads, so that a rebuild gives the same databases. Every stage is redone when the content of its inputs changes, not their dates. The release bars are then applied by the sign-off command on each level, each with its own output folder:
+
+::
+
+   signoff run signoff/lane.toml --release -j 3 --out build/signoff_release/lane
+   signoff run signoff/chip.toml --release -j 8 --out build/signoff_release/chip
+
+Release bars
+------------
+
+``signoff run --release`` on the build of run 2:
+
+::
+
+   SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The chip's release run was still running when this page was committed (26 checks passed, none failed). At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules (590 rules on the lane, against 862 in its sign-off run of ``make signoff``).
+
+Run times
+---------
+
+On this machine (15 cores), with the flow at eight threads and nothing else running at eight threads, ``make signoff`` run 2 took 15,889 s (4 h 25 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Steps, side by side
+     - Wall time (s)
+   * - 1
+     - lane to GDS and views
+     - 6,626
+   * - 2
+     - lane sign-off (four cores); chip to GDS (eight threads); lane scan flush
+     - 5,067
+   * - 3
+     - chip sign-off (eight cores); stricter antenna check on the chip GDS (four threads)
+     - 3,857
+   * - 4
+     - five chip scan flushes, four-state check, latency bench, flat timing, clock and Gray reports
+     - 287
+   * - 5
+     - hand-off views, their check and its self-test
+     - 52
+
+Within phase 2 the lane sign-off took 4,002 s and the chip build 5,067 s; in phase 3 the chip sign-off took 3,857 s and the antenna check 3,264 s. ``make handoff`` alone on a built tree takes about a minute. The lane's release run took 43 minutes at three cores, beside phases 2 and 3. ``make test`` (CI) takes about 27 minutes.
+
+Known limits
+------------
+
+- The frame-to-window latency from the pins is 11 or 12 core edges, depending on the lane clock's phase to the core (74.5 to 81.2 ns); it is 9 edges from the first synchronizer edge in every phase, and every latency is within the specification's 14. The specification's reading "fixed across lane phases" is met from the first synchronizer edge and not from the pins, which no synchronizer can meet. It is listed in ``signoff/pending`` as ``latency_fixed``.
+- The stricter antenna deck marks four gates in the top logic at ratios 200.1 to 200.3 against the rule's 200. The check lets them stand within the tolerance of 220 that the sign-off command's closing guide gives this deck.
+- Seven mutants survive the benches (chip 9, 10, 23 and control 97; lane 3, 4 and 15), with both levels above their bars. The reasoning for each is in the bench and mutants record; it is reasoning, not a proof.
+- Power is an estimate: the bench workload's activity without cell delays (no glitch power), at the typical corner; the chip's figure takes each lane's power from the lane's own sign-off run.
+- The output pads drive a board load of 10 pF, above their Liberty capacitance limit and inside their delay tables (see the integration notes, "What integration must keep").
+- Fill density is not checked on the lane by the sign-off command, and the kit's extra DRC rules are left out at a release of over 10,000 cells (the sign-off runs of ``make signoff`` run them on both levels, with no marker).
+- No silicon exists; every figure is from the tools on this machine.
