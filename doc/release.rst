@@ -37,8 +37,9 @@ Release bars
 ::
 
    SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
 
-The chip's release run was still running when this page was committed (26 checks passed, none failed). At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules (590 rules on the lane, against 862 in its sign-off run of ``make signoff``).
+Every figure of the two release runs equals that of run 2's sign-off runs (chip setup +0.156 ns, hold +0.054 ns, 227.19 mW, mutants 27 of 30). At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules (590 rules on the lane and 591 with density on the chip, against 862 and 863 in the sign-off runs of ``make signoff``, which found no marker either).
 
 Run times
 ---------
@@ -67,7 +68,7 @@ On this machine (15 cores), with the flow at eight threads and nothing else runn
      - hand-off views, their check and its self-test
      - 52
 
-Within phase 2 the lane sign-off took 4,002 s and the chip build 5,067 s; in phase 3 the chip sign-off took 3,857 s and the antenna check 3,264 s. ``make handoff`` alone on a built tree takes about a minute. The lane's release run took 43 minutes at three cores, beside phases 2 and 3. ``make test`` (CI) takes about 27 minutes.
+Within phase 2 the lane sign-off took 4,002 s and the chip build 5,067 s; in phase 3 the chip sign-off took 3,857 s and the antenna check 3,264 s. ``make handoff`` alone on a built tree takes about a minute. The release runs took 43 minutes (lane) and 75 minutes (chip) at three cores each, beside phases 2 to 4. ``make test`` (CI) takes about 27 minutes.
 
 Known limits
 ------------

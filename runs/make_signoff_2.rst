@@ -129,9 +129,9 @@ Release bars
 ::
 
    SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   chip: still running when this record was committed; 26 checks had passed (drc, lvs, ir, routing and timing among them) and none had failed; gatesim, mutants, levels, goals and record remained
+   SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
 
-At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules and says so ("the kit's extra rules were not run: this is a release of over 10,000 cells"). The lane's drc check also notes that density was not checked, as in every lane run.
+The lane's release run took 43 minutes and the chip's 75, and every figure equals that of the sign-off runs above. At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules and says so ("the kit's extra rules were not run: this is a release of over 10,000 cells"). The lane's drc check also notes that density was not checked, as in every lane run.
 
 What failed and what was done
 -----------------------------

@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: both levels signed off by one `make signoff` in one command, with every own check passing or listed; release 1.0 awaits the chip's release bars.** `make signoff` run 2, from a fresh clone (04137f3, fast-forwarded during its first phase to dfbc506, which changes only the recorded figures), gives SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), and its flat timing, clock, Gray bus, scan flush, four-state, stricter antenna and hand-off steps pass, the latency as the listed miss `latency_fixed`: "17 passed, 0 failed" in 4 h 25 min. `signoff run --release` on that build gives SIGNOFF PASS at the lane (30 checks); the chip's release run was still running when this was committed, with 26 of its checks passed and none failed. The documentation's page "Release 1.0" says what is delivered, how to rebuild it and its known limits.
+**Status: release 1.0. Both levels are signed off by one `make signoff` in one command, with every own check passing or listed, and pass the release bars.** `make signoff` run 2, from a fresh clone (04137f3, fast-forwarded during its first phase to dfbc506, which changes only the recorded figures), gives SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), and its flat timing, clock, Gray bus, scan flush, four-state, stricter antenna and hand-off steps pass, the latency as the listed miss `latency_fixed`: "17 passed, 0 failed" in 4 h 25 min. `signoff run --release` on that build gives SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks). Release 1.0 is that build; its figures come from run 2, and the repository tags the commit that records it as `v1.0`. The documentation's page "Release 1.0" says what is delivered, how to rebuild it and its known limits.
 
 ## RTL freeze
 
@@ -40,14 +40,14 @@ RTL freeze is declared at commit 29bbe99. The RTL under `rtl/` is that of commit
 
 ## What is closed and what is open
 
-Closed: the specification, the interface note, the review table, the bit-true reference model and its cases, the full RTL at `N_MAC` = 4 and its freeze, the benches with mutants and coverage in CI, the four-state check, the lane and the chip signed off by one `make signoff` in one command (SIGNOFF PASS at both levels, run 2, with every own check passing or listed), the chip's setup before its ECO (+0.0275 ns, against -1.161 ns before the chip flow's changes at the causes), the stricter antenna check on the chip GDS inside `make signoff`, the scripted ECO on the routed database at both levels, the scan flush of all five chains, the flat timing, clock and Gray bus reports (all eight buses tabled), the hand-off views with their manifest and check, the deskew and latency record over frame offsets of 0 to 4 lane cycles, and the lane's release bars (SIGNOFF PASS).
+Closed: the specification, the interface note, the review table, the bit-true reference model and its cases, the full RTL at `N_MAC` = 4 and its freeze, the benches with mutants and coverage in CI, the four-state check, the lane and the chip signed off by one `make signoff` in one command (SIGNOFF PASS at both levels, run 2, with every own check passing or listed), the chip's setup before its ECO (+0.0275 ns, against -1.161 ns before the chip flow's changes at the causes), the stricter antenna check on the chip GDS inside `make signoff`, the scripted ECO on the routed database at both levels, the scan flush of all five chains, the flat timing, clock and Gray bus reports (all eight buses tabled), the hand-off views with their manifest and check, the deskew and latency record over frame offsets of 0 to 4 lane cycles, and the release bars on both levels (SIGNOFF PASS at the lane and the chip).
 
 Open:
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge, 74.5 to 81.2 ns). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`), and the latency record gives the table over frame offsets.
 - The stricter antenna deck marks four gates inside the top logic at ratios 200.1 to 200.3 (above the rule's 200, within the closing guide's tolerance of 220). Each is fed by a `buf_1` whose output diffusion the router counts as a diode and the deck does not; the flow does not yet repair nets by that stricter count.
 - The ECO's first round on the routed chip still buffers nets that its 20% capacitance margin catches (29 capacitance, 4 slew, 5 fanout), and its reroute costs one path 0.38 ns, which the second round recovers. Not analysed further.
 - Mutants that no bench run catches: chip 9, 10 and 23 and chip control mutant 97, and lane 3, 4 and 15. Both levels are above their bars. The bench and mutants record gives, for each, our reasoning why no legal use of the ports reaches it (reasoning, not a proof).
-- The sign-off command does not check fill density on the lane, and at a release of over 10,000 cells it leaves out the kit's extra DRC rules; the sign-off runs of `make signoff` run them on both levels (0 markers; 862 rules on the lane, 863 and density on the chip), against 590 rules on the lane at its release.
+- The sign-off command does not check fill density on the lane, and at a release of over 10,000 cells it leaves out the kit's extra DRC rules; the sign-off runs of `make signoff` run them on both levels (0 markers; 862 rules on the lane, 863 and density on the chip), against 590 rules on the lane and 591 and density on the chip at their releases.
 
 ## Running it
 
