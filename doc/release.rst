@@ -22,6 +22,8 @@ From a clean checkout, with ``build/`` empty (or a link to an empty folder), the
    make signoff     # both levels to GDS, both sign-off runs, the own checks, then make handoff
    make handoff     # again, on its own: gathers and checks the views of the built levels, rebuilds nothing
 
+Release 1.0 stays buildable from commit 0d5893b by the same commands. The locked limits of the specification were later extended with power goals (``power_mw`` at most 35.0 at the lane and 175.0 at the chip, for release 1.1), so a rebuild of 0d5893b beside the newer locked limits fails only its ``lock`` check, whose copies of the limits are those of release 1.0.
+
 ``make signoff`` runs in five phases with its steps side by side and the flow pinned at eight threads, so that a rebuild gives the same databases. Every stage is redone when the content of its inputs changes, not their dates. The release bars are then applied by the sign-off command on each level, each with its own output folder:
 
 ::

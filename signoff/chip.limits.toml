@@ -87,3 +87,7 @@ max = 560
 [[goal]]
 figure = "die_area_um2"
 max = 10950000
+
+[[goal]]
+figure = "power_mw"
+max = 175.0

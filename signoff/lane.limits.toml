@@ -46,3 +46,7 @@ max = 560
 [[goal]]
 figure = "die_area_um2"
 max = 1153152
+
+[[goal]]
+figure = "power_mw"
+max = 35.0
