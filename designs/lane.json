@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/clk_buf.sv",
     "rtl/common/clk_mux.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/mem/sram_sp_256x16.sv",

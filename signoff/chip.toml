@@ -75,7 +75,7 @@ reason = "scan_en is held low in functional operation, so the first flop of each
 [[crossing]]
 scheme = "static"
 from = ["u_lane*.evt_data[63]"]
-to = ["u_evt_merge.in_data"]
+to = ["u_evt_merge.g_lane*.in_data"]
 reason = "the top bit of the record type is 0 for both record types and is driven by a tie cell inside the lane, so the timing view gives it no clock. The other 63 bits leave lane output registers on clk_core and are timed as same-clock paths"
 
 [[allow]]

@@ -41,6 +41,7 @@ module dpp_lane #(
   logic        rst_core_n;
   logic        rst_adc_request_n;
   logic        rst_adc_n;
+  logic        gates_open;
 
   logic        word_valid;
   logic [12:0] word;
@@ -118,6 +119,11 @@ module dpp_lane #(
 
   // The register bit is masked in scan mode so that shifting through it cannot reset the ADC domain.
   assign rst_adc_request_n = rst_n && (!adc_reset || scan_mode);
+
+  // The clock gates are held open during the core reset as well as in scan shift. A reset that is
+  // low from time zero has no edge in two-state simulation, so a flop there is reset only at a
+  // clock edge, and a closed gate would leave it at its power-up value.
+  assign gates_open = scan_en || !rst_core_n;
 
   reset_sync u_rst_adc (
     .clk       (adc_clk_int),
@@ -216,6 +222,7 @@ module dpp_lane #(
   lane_window u_window (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .gates_open   (gates_open),
     .pop          (pop),
     .y            (y),
     .corrected    (corrected),
@@ -255,6 +262,7 @@ module dpp_lane #(
   ) u_fitter (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .gates_open     (gates_open),
     .win_valid      (win_valid),
     .win_buf        (win_buf),
     .win_base       (win_base),
@@ -286,6 +294,7 @@ module dpp_lane #(
   lane_regs u_regs (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .gates_open     (gates_open),
     .cfg_valid      (cfg_valid),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
@@ -317,6 +326,7 @@ module dpp_lane #(
   lane_event u_event (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .gates_open     (gates_open),
     .res_valid      (res_valid),
     .res_data       (res_data),
     .res_ready      (res_ready),

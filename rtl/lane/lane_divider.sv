@@ -2,6 +2,7 @@
 module lane_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gates_open,     // scan shift or core reset
   input  logic        start,
   input  logic [15:0] amplitude,
   input  logic [15:0] slope,
@@ -25,6 +26,8 @@ module lane_divider (
   logic        negative_q;
   logic        zero_q;        // amplitude not positive
   logic        over_q;        // |numerator| >= 256 * amplitude, the quotient exceeds 255
+  logic        load;
+  logic        divider_clock;
 
   logic        positive;
   logic [24:0] high_sum;
@@ -60,7 +63,19 @@ module lane_divider (
     minus_three = {1'b0, shifted} - {1'b0, triple_q};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // DIVIDER REGISTERS
+  // Every register here loads only in a branch of the chain below, so its clock is gated on the
+  // chain's three conditions.
+  assign load = start || check_q || active_q;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (gates_open),
+    .gated_clock (divider_clock)
+  );
+
+  always_ff @(posedge divider_clock or negedge rst_n) begin
     if (!rst_n) begin
       active_q    <= 1'b0;
       check_q     <= 1'b0;

@@ -2,6 +2,7 @@
 module lane_event (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gates_open,     // scan shift or core reset
   input  logic        res_valid,
   input  logic [63:0] res_data,
   output logic        res_ready,
@@ -35,17 +36,13 @@ module lane_event (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        queue[i] <= 64'd0;
-      end
       wr_ptr    <= 2'd0;
       rd_ptr    <= 2'd0;
       count     <= 3'd0;
       res_ready <= 1'b1;
     end else begin
       if (push) begin
-        queue[wr_ptr] <= push_result ? res_data : status_record;
-        wr_ptr        <= wr_ptr + 2'd1;
+        wr_ptr <= wr_ptr + 2'd1;
       end
       if (send) begin
         rd_ptr <= rd_ptr + 2'd1;
@@ -53,6 +50,32 @@ module lane_event (
       count     <= count_next;
       res_ready <= (count_next != 3'd4);
     end
+  end
+
+  // ENTRIES
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        load;
+    logic        entry_clock;
+    logic [63:0] record;
+
+    assign load = push && (wr_ptr == 2'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (gates_open),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        record <= 64'd0;
+      end else if (load) begin
+        record <= push_result ? res_data : status_record;
+      end
+    end
+
+    assign queue[i] = record;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4,6 +4,7 @@ module lane_fitter #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gates_open,     // scan shift or core reset
 
   // WINDOW
   input  logic        win_valid,
@@ -74,6 +75,9 @@ module lane_fitter #(
   logic        limit_carry_q;
   logic [1:0]  limit_add_q;     // halves of the subtraction still to do
   logic [4:0]  limit_count_q;
+  logic        limit_load;
+  logic        handover_clock;
+  logic        limit_clock;
 
   // SEQUENCER
   seq_state_t  seq_q;
@@ -189,6 +193,18 @@ module lane_fitter #(
   logic [1:0][15:0]       scaled;
   logic [3:0][15:0]       c_q;        // c1 .. c4, a = c1 and b = c2
   logic [3:0][15:0]       r_q;        // r1 .. r4
+  logic [1:0][15:0]       c12_q;
+  logic [1:0][15:0]       c34_q;
+  logic [1:0][15:0]       r12_q;
+  logic [1:0][15:0]       r34_q;
+  logic                   c12_load;
+  logic                   c34_load;
+  logic                   r12_load;
+  logic                   r34_load;
+  logic                   c12_clock;
+  logic                   c34_clock;
+  logic                   r12_clock;
+  logic                   r34_clock;
   logic [3:0][15:0]       jacobi_q;   // a1, b1, a2, b2
   logic                   r_ready_q;
 
@@ -266,7 +282,14 @@ module lane_fitter #(
   // HAND-OVER
   assign fit_take = win_valid && !busy_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_handover (
+    .clk         (clk),
+    .enable      (fit_take),
+    .test_enable (gates_open),
+    .gated_clock (handover_clock)
+  );
+
+  always_ff @(posedge handover_clock or negedge rst_n) begin
     if (!rst_n) begin
       tshift_q <= '0;
       has2_q   <= 1'b0;
@@ -301,7 +324,16 @@ module lane_fitter #(
   // Q > RESID_THR is tested as (E - RESID_THR - 1) >> T >= a*a + b*b, which is exact because
   // (a*a + b*b) * 2^T is a multiple of 2^T, and needs no 64-bit datapath. The subtraction
   // is done in two halves and the shift one bit per cycle, long before pass 1 ends.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign limit_load = fit_take || (limit_add_q == 2'd2) || (limit_add_q == 2'd1) || (limit_count_q != 5'd0);
+
+  clock_gate u_gate_limit (
+    .clk         (clk),
+    .enable      (limit_load),
+    .test_enable (gates_open),
+    .gated_clock (limit_clock)
+  );
+
+  always_ff @(posedge limit_clock or negedge rst_n) begin
     if (!rst_n) begin
       limit_q       <= '0;
       limit_thr_q   <= '0;
@@ -733,25 +765,80 @@ module lane_fitter #(
     end
   end
 
+  // SCALED SUMS
+  // Each pair of sums is taken in one scaler cycle of one pass and has its own clock gate.
+  assign c12_load = capture_q && !capture_pass2_q;
+  assign c34_load = capture_second_q && !capture_pass2_q;
+  assign r12_load = capture_q && capture_pass2_q;
+  assign r34_load = capture_second_q && capture_pass2_q;
+
+  clock_gate u_gate_c12 (
+    .clk         (clk),
+    .enable      (c12_load),
+    .test_enable (gates_open),
+    .gated_clock (c12_clock)
+  );
+
+  always_ff @(posedge c12_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      c12_q <= '0;
+    end else if (c12_load) begin
+      c12_q <= scaled;
+    end
+  end
+
+  clock_gate u_gate_c34 (
+    .clk         (clk),
+    .enable      (c34_load),
+    .test_enable (gates_open),
+    .gated_clock (c34_clock)
+  );
+
+  always_ff @(posedge c34_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      c34_q <= '0;
+    end else if (c34_load) begin
+      c34_q <= scaled;
+    end
+  end
+
+  clock_gate u_gate_r12 (
+    .clk         (clk),
+    .enable      (r12_load),
+    .test_enable (gates_open),
+    .gated_clock (r12_clock)
+  );
+
+  always_ff @(posedge r12_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      r12_q <= '0;
+    end else if (r12_load) begin
+      r12_q <= scaled;
+    end
+  end
+
+  clock_gate u_gate_r34 (
+    .clk         (clk),
+    .enable      (r34_load),
+    .test_enable (gates_open),
+    .gated_clock (r34_clock)
+  );
+
+  always_ff @(posedge r34_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      r34_q <= '0;
+    end else if (r34_load) begin
+      r34_q <= scaled;
+    end
+  end
+
+  assign c_q = {c34_q, c12_q};
+  assign r_q = {r34_q, r12_q};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_q       <= '0;
-      r_q       <= '0;
       r_ready_q <= 1'b0;
     end else begin
-      if (capture_q && !capture_pass2_q) begin
-        c_q[1:0] <= scaled;
-      end
-      if (capture_second_q && !capture_pass2_q) begin
-        c_q[3:2] <= scaled;
-      end
-      if (capture_q && capture_pass2_q) begin
-        r_q[1:0] <= scaled;
-      end
-      if (capture_second_q && capture_pass2_q) begin
-        r_q[3:2] <= scaled;
-      end
-
       if (fit_take) begin
         r_ready_q <= 1'b0;
       end else if (capture_second_q && capture_pass2_q) begin
@@ -874,6 +961,7 @@ module lane_fitter #(
   lane_divider u_div_first (
     .clk           (clk),
     .rst_n         (rst_n),
+    .gates_open    (gates_open),
     .start         (div_first_start),
     .amplitude     (jacobi_q[0]),
     .slope         (jacobi_q[1]),
@@ -887,6 +975,7 @@ module lane_fitter #(
   lane_divider u_div_second (
     .clk           (clk),
     .rst_n         (rst_n),
+    .gates_open    (gates_open),
     .start         (dt_pair_m2_q),
     .amplitude     (jacobi_q[2]),
     .slope         (jacobi_q[3]),

@@ -2,6 +2,7 @@
 module lane_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gates_open,     // scan shift or core reset
   input  logic        cfg_valid,
   input  logic [8:0]  cfg_addr,
   input  logic [31:0] cfg_data,
@@ -58,6 +59,17 @@ module lane_regs (
   logic        loading;
   logic [7:0]  expected;              // next word of an unbroken load
 
+  logic        trig_thr_write;
+  logic        pretrig_write;
+  logic        resid_thr_write;
+  logic        sep_min_write;
+  logic        dt_scale_write;
+  logic        trig_thr_clock;
+  logic        pretrig_clock;
+  logic        resid_thr_clock;
+  logic        sep_min_clock;
+  logic        dt_scale_clock;
+
   logic [15:0] lost_count;
   logic [15:0] dropped_count;
   logic [15:0] fitted_count;
@@ -86,12 +98,7 @@ module lane_regs (
       trig_en        <= 1'b0;
       adc_reset      <= 1'b0;
       bl_shift       <= 4'd4;
-      trig_thr       <= 13'd100;
-      pretrig        <= 8'd16;
-      resid_thr      <= 32'hFFFF_FFFF;
       tshift         <= 5'd16;
-      sep_min        <= 8'd16;
-      dt_scale       <= 16'd256;
       status_request <= 1'b0;
     end else begin
       status_request <= reg_write && (cfg_addr_q[3:0] == ADDR_STATUS);
@@ -102,15 +109,93 @@ module lane_regs (
             adc_reset <= cfg_data_q[1];
             bl_shift  <= cfg_data_q[7:4];
           end
-          ADDR_TRIG_THR:  trig_thr  <= cfg_data_q[12:0];
-          ADDR_PRETRIG:   pretrig   <= cfg_data_q[7:0];
-          ADDR_RESID_THR: resid_thr <= cfg_data_q;
-          ADDR_TSHIFT:    tshift    <= cfg_data_q[4:0];
-          ADDR_SEP_MIN:   sep_min   <= cfg_data_q[7:0];
-          ADDR_DT_SCALE:  dt_scale  <= cfg_data_q[15:0];
+          ADDR_TSHIFT: tshift <= cfg_data_q[4:0];
           default: ;
         endcase
       end
+    end
+  end
+
+  // GATED CONTROL REGISTERS
+  // The control and TSHIFT registers are too narrow to pay for a clock gate and stay above.
+  assign trig_thr_write  = reg_write && (cfg_addr_q[3:0] == ADDR_TRIG_THR);
+  assign pretrig_write   = reg_write && (cfg_addr_q[3:0] == ADDR_PRETRIG);
+  assign resid_thr_write = reg_write && (cfg_addr_q[3:0] == ADDR_RESID_THR);
+  assign sep_min_write   = reg_write && (cfg_addr_q[3:0] == ADDR_SEP_MIN);
+  assign dt_scale_write  = reg_write && (cfg_addr_q[3:0] == ADDR_DT_SCALE);
+
+  clock_gate u_gate_trig_thr (
+    .clk         (clk),
+    .enable      (trig_thr_write),
+    .test_enable (gates_open),
+    .gated_clock (trig_thr_clock)
+  );
+
+  always_ff @(posedge trig_thr_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_thr <= 13'd100;
+    end else if (trig_thr_write) begin
+      trig_thr <= cfg_data_q[12:0];
+    end
+  end
+
+  clock_gate u_gate_pretrig (
+    .clk         (clk),
+    .enable      (pretrig_write),
+    .test_enable (gates_open),
+    .gated_clock (pretrig_clock)
+  );
+
+  always_ff @(posedge pretrig_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pretrig <= 8'd16;
+    end else if (pretrig_write) begin
+      pretrig <= cfg_data_q[7:0];
+    end
+  end
+
+  clock_gate u_gate_resid_thr (
+    .clk         (clk),
+    .enable      (resid_thr_write),
+    .test_enable (gates_open),
+    .gated_clock (resid_thr_clock)
+  );
+
+  always_ff @(posedge resid_thr_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      resid_thr <= 32'hFFFF_FFFF;
+    end else if (resid_thr_write) begin
+      resid_thr <= cfg_data_q;
+    end
+  end
+
+  clock_gate u_gate_sep_min (
+    .clk         (clk),
+    .enable      (sep_min_write),
+    .test_enable (gates_open),
+    .gated_clock (sep_min_clock)
+  );
+
+  always_ff @(posedge sep_min_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sep_min <= 8'd16;
+    end else if (sep_min_write) begin
+      sep_min <= cfg_data_q[7:0];
+    end
+  end
+
+  clock_gate u_gate_dt_scale (
+    .clk         (clk),
+    .enable      (dt_scale_write),
+    .test_enable (gates_open),
+    .gated_clock (dt_scale_clock)
+  );
+
+  always_ff @(posedge dt_scale_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dt_scale <= 16'd256;
+    end else if (dt_scale_write) begin
+      dt_scale <= cfg_data_q[15:0];
     end
   end
 

@@ -2,6 +2,7 @@
 module lane_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gates_open,     // scan shift or core reset
 
   // SAMPLE STREAM
   input  logic        pop,
@@ -107,6 +108,8 @@ module lane_window (
   logic [7:0]         pos1_next;
   logic [7:0]         pos2_next;
   logic               has_peak2_next;
+  logic               peak_load;
+  logic               peak_clock;
   logic               window_end;
 
   logic [7:0]         end_base;
@@ -125,6 +128,7 @@ module lane_window (
   logic [7:0]         queued_q1;
   logic [7:0]         queued_q2;
   logic               queued_has2;
+  logic               queued_clock;
 
   // BUFFER STATES
   assign buffer_ready = (state[0] == ACTIVE) || (state[1] == ACTIVE);
@@ -377,7 +381,17 @@ module lane_window (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The trackers change only in the two branches above, so their gate opens on either condition.
+  assign peak_load = tag_first || tag_member;
+
+  clock_gate u_gate_peak (
+    .clk         (clk),
+    .enable      (peak_load),
+    .test_enable (gates_open),
+    .gated_clock (peak_clock)
+  );
+
+  always_ff @(posedge peak_clock or negedge rst_n) begin
     if (!rst_n) begin
       peak1     <= 13'd0;
       peak2     <= 13'd0;
@@ -443,7 +457,14 @@ module lane_window (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_queued (
+    .clk         (clk),
+    .enable      (queue_end),
+    .test_enable (gates_open),
+    .gated_clock (queued_clock)
+  );
+
+  always_ff @(posedge queued_clock or negedge rst_n) begin
     if (!rst_n) begin
       queued_buf    <= 1'b0;
       queued_base   <= 8'd0;

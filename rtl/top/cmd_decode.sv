@@ -2,6 +2,7 @@
 module cmd_decode (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gates_open,
 
   // NIBBLES
   input  logic        nibble_valid,
@@ -68,6 +69,8 @@ module cmd_decode (
   logic [3:0]  length_expected;
   logic        drop;
   logic        commit;
+  logic        packet_clock;
+  logic        candidate_clock;
 
   logic [11:0] ten_wait;
   logic [11:0] ten_wait_q;
@@ -99,7 +102,23 @@ module cmd_decode (
   end
 
   // FRAMING
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The framing registers and the T0 candidate move only with a nibble, so each group has a clock
+  // gate opened by nibble_valid.
+  clock_gate u_gate_packet (
+    .clk         (clk),
+    .enable      (nibble_valid),
+    .test_enable (gates_open),
+    .gated_clock (packet_clock)
+  );
+
+  clock_gate u_gate_candidate (
+    .clk         (clk),
+    .enable      (nibble_valid),
+    .test_enable (gates_open),
+    .gated_clock (candidate_clock)
+  );
+
+  always_ff @(posedge packet_clock or negedge rst_n) begin
     if (!rst_n) begin
       state         <= DRAIN;
       packet_type   <= 4'd0;
@@ -108,7 +127,6 @@ module cmd_decode (
       check_sum     <= 4'd0;
       check_ok      <= 1'b0;
       payload       <= 44'd0;
-      t0_candidate  <= 32'd0;
     end else if (nibble_valid) begin
       case (state)
         IDLE: begin
@@ -132,9 +150,8 @@ module cmd_decode (
               state <= DRAIN;
             end
           end else if ({1'b0, position} == {1'b0, packet_length} + 5'd2) begin
-            state        <= CHECKED;
-            check_ok     <= check_sum == nibble;
-            t0_candidate <= release_count - {22'd0, wait_offset};
+            state    <= CHECKED;
+            check_ok <= check_sum == nibble;
           end else begin
             payload <= {payload[39:0], nibble};
           end
@@ -150,6 +167,18 @@ module cmd_decode (
           end
         end
       endcase
+    end
+  end
+
+  // T0 CANDIDATE
+  // Taken at each packet's check nibble, under the condition that moves the framing to CHECKED.
+  always_ff @(posedge candidate_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      t0_candidate <= 32'd0;
+    end else if (nibble_valid) begin
+      if (state == BODY && nibble_stb && position != 4'd1 && {1'b0, position} == {1'b0, packet_length} + 5'd2) begin
+        t0_candidate <= release_count - {22'd0, wait_offset};
+      end
     end
   end
 

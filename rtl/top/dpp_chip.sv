@@ -110,6 +110,7 @@ module dpp_chip (
   // CLOCKS AND RESETS
   logic             clk_ro;
   logic             rst_core_n;
+  logic             gates_open;
   logic             rst_ro_n;
   logic             ro_enable;
 
@@ -326,6 +327,11 @@ module dpp_chip (
     .ro_enable  (ro_enable)
   );
 
+  // The clock gates are held open during the core reset as well as in scan shift. A reset that is
+  // low from time zero has no edge in two-state simulation, so a gated flop would otherwise be reset
+  // only at a clock edge that its closed gate never passes.
+  assign gates_open = scan_en_int || !rst_core_n;
+
   // the forwarded clock is clk_ro itself, defined as clk_ro_fwd at the pad
   assign ro_clk_int = clk_ro;
 
@@ -451,6 +457,7 @@ module dpp_chip (
   cmd_decode u_cmd_decode (
     .clk                (clk_core_int),
     .rst_n              (rst_core_n),
+    .gates_open         (gates_open),
     .nibble_valid       (nibble_valid),
     .nibble_stb         (nibble_stb),
     .nibble             (nibble),
@@ -497,6 +504,7 @@ module dpp_chip (
   evt_merge u_evt_merge (
     .clk            (clk_core_int),
     .rst_n          (rst_core_n),
+    .gates_open     (gates_open),
     .lane_evt_valid (lane_evt_valid),
     .lane_evt_data  (lane_evt_data),
     .lane_evt_ready (lane_evt_ready),
@@ -523,6 +531,7 @@ module dpp_chip (
   hist_bank u_hist0 (
     .clk         (clk_core_int),
     .rst_n       (rst_core_n),
+    .gates_open  (gates_open),
     .ready       (hist_ready[0]),
     .inc_valid   (hist_inc[0]),
     .inc_addr    (hist_addr),
@@ -537,6 +546,7 @@ module dpp_chip (
   hist_bank u_hist1 (
     .clk         (clk_core_int),
     .rst_n       (rst_core_n),
+    .gates_open  (gates_open),
     .ready       (hist_ready[1]),
     .inc_valid   (hist_inc[1]),
     .inc_addr    (hist_addr),
@@ -551,6 +561,7 @@ module dpp_chip (
   hist_bank u_hist2 (
     .clk         (clk_core_int),
     .rst_n       (rst_core_n),
+    .gates_open  (gates_open),
     .ready       (hist_ready[2]),
     .inc_valid   (hist_inc[2]),
     .inc_addr    (hist_addr),
@@ -565,6 +576,7 @@ module dpp_chip (
   hist_bank u_hist3 (
     .clk         (clk_core_int),
     .rst_n       (rst_core_n),
+    .gates_open  (gates_open),
     .ready       (hist_ready[3]),
     .inc_valid   (hist_inc[3]),
     .inc_addr    (hist_addr),
@@ -580,6 +592,7 @@ module dpp_chip (
   ro_format u_ro_format (
     .clk                (clk_core_int),
     .rst_n              (rst_core_n),
+    .gates_open         (gates_open),
     .ro_enable          (ro_enable),
     .rec_valid          (rec_valid),
     .rec_status         (rec_status),

@@ -2,6 +2,7 @@
 module evt_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gates_open,
 
   // LANE PORTS
   input  logic [3:0]       lane_evt_valid,
@@ -35,7 +36,7 @@ module evt_merge (
 );
 
   logic [3:0]        in_valid;
-  logic [3:0][63:0]  in_data;
+  logic [3:0][63:0]  in_record;
   logic [3:0]        skid_empty;
   logic [3:0]        skid_several;
   logic [3:0][63:0]  skid_head;
@@ -90,15 +91,32 @@ module evt_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 4'd0;
-      in_data  <= '0;
     end else begin
       in_valid <= lane_evt_valid;
-      for (int k = 0; k < 4; k++) begin
-        if (lane_evt_valid[k]) begin
-          in_data[k] <= lane_evt_data[k];
-        end
+    end
+  end
+
+  // Each lane's record register has its own clock gate, opened by that lane's valid.
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    logic        lane_clock;
+    logic [63:0] in_data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_evt_valid[k]),
+      .test_enable (gates_open),
+      .gated_clock (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        in_data <= 64'd0;
+      end else if (lane_evt_valid[k]) begin
+        in_data <= lane_evt_data[k];
       end
     end
+
+    assign in_record[k] = in_data;
   end
 
   // SKID BUFFERS
@@ -106,8 +124,9 @@ module evt_merge (
     evt_skid u_skid (
       .clk       (clk),
       .rst_n     (rst_n),
+      .gates_open (gates_open),
       .push      (in_valid[k]),
-      .push_data (in_data[k]),
+      .push_data (in_record[k]),
       .pop       (skid_pop[k]),
       .head      (skid_head[k]),
       .empty     (skid_empty[k]),

@@ -2,6 +2,7 @@
 module hist_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gates_open,
   output logic        ready,           // the bins have been cleared since reset
 
   // INCREMENT
@@ -49,6 +50,12 @@ module hist_bank (
   logic        write;
   logic [7:0]  write_addr;
   logic [31:0] write_data;
+  logic        dump_load;
+
+  logic        s1_clock;
+  logic        s2_clock;
+  logic        last_clock;
+  logic        dump_clock;
 
   // CLEAR AFTER RESET
   // The SRAM powers up with random contents, so every bin is written to zero before the bank takes work.
@@ -68,8 +75,10 @@ module hist_bank (
 
   // STAGE 0: READ ON PORT B
   // A dump read waits for a cycle without an increment, or joins an increment of the same bin.
+  // An increment reads in any case, so read leaves out the address compare of dump_accept and
+  // stays shallow enough to open the stage 1 clock gate.
   assign dump_accept = dump_valid && !clearing && (!inc_valid || inc_addr == dump_addr);
-  assign read        = inc_valid || dump_accept;
+  assign read        = inc_valid || (dump_valid && !clearing);
   assign read_addr   = inc_valid ? inc_addr : dump_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,12 +86,27 @@ module hist_bank (
       s1_valid <= 1'b0;
       s1_inc   <= 1'b0;
       s1_dump  <= 1'b0;
-      s1_addr  <= 8'd0;
     end else begin
       s1_valid <= read;
       s1_inc   <= inc_valid;
       s1_dump  <= dump_accept;
-      s1_addr  <= read_addr;
+    end
+  end
+
+  // Address and data fields load only with an operation in their stage. In every other cycle the
+  // stage's valid bit is low, and no forward select or output reads them.
+  clock_gate u_gate_s1 (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (gates_open),
+    .gated_clock (s1_clock)
+  );
+
+  always_ff @(posedge s1_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_addr <= 8'd0;
+    end else if (read) begin
+      s1_addr <= read_addr;
     end
   end
 
@@ -93,7 +117,6 @@ module hist_bank (
       s2_valid     <= 1'b0;
       s2_inc       <= 1'b0;
       s2_dump      <= 1'b0;
-      s2_addr      <= 8'd0;
       s2_rdata     <= 32'd0;
       s2_hit_last  <= 1'b0;
       s2_hit_older <= 1'b0;
@@ -101,10 +124,24 @@ module hist_bank (
       s2_valid     <= s1_valid;
       s2_inc       <= s1_inc;
       s2_dump      <= s1_dump;
-      s2_addr      <= s1_addr;
       s2_rdata     <= sram_rdata;
       s2_hit_last  <= s2_valid && s2_addr == s1_addr;
       s2_hit_older <= last_valid && last_addr == s1_addr;
+    end
+  end
+
+  clock_gate u_gate_s2 (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (gates_open),
+    .gated_clock (s2_clock)
+  );
+
+  always_ff @(posedge s2_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_addr <= 8'd0;
+    end else if (s1_valid) begin
+      s2_addr <= s1_addr;
     end
   end
 
@@ -146,30 +183,59 @@ module hist_bank (
   assign write_addr = clearing ? clear_addr : s2_addr;
   assign write_data = (clearing || s2_dump) ? 32'd0 : count_next;
 
+  // The forwarding pair loads in every cycle, so that an older write is never forwarded stale.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid  <= 1'b0;
-      last_addr   <= 8'd0;
       last_data   <= 32'd0;
       older_data  <= 32'd0;
     end else begin
       last_valid  <= s2_valid;
-      last_addr   <= s2_addr;
       last_data   <= write_data;
       older_data  <= last_data;
     end
   end
 
+  clock_gate u_gate_last (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (gates_open),
+    .gated_clock (last_clock)
+  );
+
+  always_ff @(posedge last_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      last_addr <= 8'd0;
+    end else if (s2_valid) begin
+      last_addr <= s2_addr;
+    end
+  end
+
   // DUMP DATA
+  assign dump_load = s2_valid && s2_dump;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_rvalid <= 1'b0;
-      dump_raddr  <= 8'd0;
-      dump_rdata  <= 32'd0;
     end else begin
-      dump_rvalid <= s2_valid && s2_dump;
-      dump_raddr  <= s2_addr;
-      dump_rdata  <= count_next;
+      dump_rvalid <= dump_load;
+    end
+  end
+
+  clock_gate u_gate_dump (
+    .clk         (clk),
+    .enable      (dump_load),
+    .test_enable (gates_open),
+    .gated_clock (dump_clock)
+  );
+
+  always_ff @(posedge dump_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_raddr <= 8'd0;
+      dump_rdata <= 32'd0;
+    end else if (dump_load) begin
+      dump_raddr <= s2_addr;
+      dump_rdata <= count_next;
     end
   end
 

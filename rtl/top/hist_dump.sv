@@ -2,6 +2,7 @@
 module hist_dump (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gates_open,
   input  logic             dump_request,
 
   // BANKS
@@ -91,15 +92,33 @@ module hist_dump (
   end
 
   // CHUNK BUFFER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chunk <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (return_valid[k]) begin
-          chunk[4'({return_addr[k], 2'(k)})] <= return_data[k];
+  // Bank k returns bin 4a+k of the chunk at address a. Its four bins are held in two pairs, bins k and
+  // k+4 behind one clock gate and bins k+8 and k+12 behind another, each opened by a return to its pair.
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    for (genvar h = 0; h < 2; h++) begin : g_pair
+      logic             load;
+      logic             pair_clock;
+      logic [1:0][31:0] pair;
+
+      assign load = return_valid[k] && return_addr[k][1] == 1'(h);
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (gates_open),
+        .gated_clock (pair_clock)
+      );
+
+      always_ff @(posedge pair_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          pair <= '0;
+        end else if (load) begin
+          pair[return_addr[k][0]] <= return_data[k];
         end
       end
+
+      assign chunk[8 * h + k]     = pair[0];
+      assign chunk[8 * h + 4 + k] = pair[1];
     end
   end
 

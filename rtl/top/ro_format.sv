@@ -2,6 +2,7 @@
 module ro_format (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gates_open,
   input  logic             ro_enable,
 
   // RECORDS FROM THE MERGER
@@ -43,6 +44,11 @@ module ro_format (
   logic        last_was_chunk;
   logic        top_pending;
   logic [79:0] body;              // words after the header, first in the top bits
+  logic [79:0] body_next;
+  logic [39:0] body_high;
+  logic [39:0] body_low;
+  logic        body_high_clock;
+  logic        body_low_clock;
   logic [2:0]  body_left;
   logic [4:0]  chunk_word;
   logic        chunk_last;        // chunk_word is the chunk's last word
@@ -66,6 +72,7 @@ module ro_format (
   hist_dump u_dump (
     .clk          (clk),
     .rst_n        (rst_n),
+    .gates_open    (gates_open),
     .dump_request (dump_request),
     .read_valid   (dump_valid),
     .read_addr    (dump_addr),
@@ -133,7 +140,6 @@ module ro_format (
       busy           <= 1'b0;
       sending_chunk  <= 1'b0;
       last_was_chunk <= 1'b0;
-      body           <= 80'd0;
       body_left      <= 3'd0;
       chunk_word     <= 5'd0;
     end else if (ro_enable) begin
@@ -148,7 +154,6 @@ module ro_format (
         end
       end else if (busy) begin
         ro_d      <= body[79:64];
-        body      <= {body[63:0], 16'd0};
         body_left <= body_left - 3'd1;
         if (body_left == 3'd1) begin
           busy <= 1'b0;
@@ -161,19 +166,16 @@ module ro_format (
         last_was_chunk <= 1'b1;
       end else if (start_top) begin
         ro_d           <= {KIND_TOP, 12'h000};
-        body           <= {dropped_packets, deskew_errors, resyncs, range_misses, 16'd0};
         body_left      <= 3'd4;
         busy           <= 1'b1;
         last_was_chunk <= 1'b0;
       end else if (start_record && rec_status) begin
         ro_d           <= {KIND_LANE, 2'b00, rec_lane, 8'h00};
-        body           <= {rec_data[61:46], rec_data[45:30], rec_data[29:14], 6'd0, rec_data[13:4], 13'd0, rec_data[2:0]};
         body_left      <= 3'd5;
         busy           <= 1'b1;
         last_was_chunk <= 1'b0;
       end else if (start_record) begin
         ro_d           <= {KIND_EVENT, rec_lane, event_flags, event_seq};
-        body           <= {event_amplitude, event_tof, 32'd0};
         body_left      <= 3'd3;
         busy           <= 1'b1;
         last_was_chunk <= 1'b0;
@@ -183,5 +185,55 @@ module ro_format (
       end
     end
   end
+
+  // RECORD BODY
+  // The body takes the branches of the word sequence above and holds in the others.
+  always_comb begin
+    body_next = body;
+    if (busy) begin
+      if (!sending_chunk) begin
+        body_next = {body[63:0], 16'd0};
+      end
+    end else if (start_top) begin
+      body_next = {dropped_packets, deskew_errors, resyncs, range_misses, 16'd0};
+    end else if (start_record && rec_status) begin
+      body_next = {rec_data[61:46], rec_data[45:30], rec_data[29:14], 6'd0, rec_data[13:4], 13'd0, rec_data[2:0]};
+    end else if (start_record) begin
+      body_next = {event_amplitude, event_tof, 32'd0};
+    end
+  end
+
+  // Each half of the body has its own clock gate, opened by ro_enable like the word sequence.
+  clock_gate u_gate_body_high (
+    .clk         (clk),
+    .enable      (ro_enable),
+    .test_enable (gates_open),
+    .gated_clock (body_high_clock)
+  );
+
+  clock_gate u_gate_body_low (
+    .clk         (clk),
+    .enable      (ro_enable),
+    .test_enable (gates_open),
+    .gated_clock (body_low_clock)
+  );
+
+  always_ff @(posedge body_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      body_high <= 40'd0;
+    end else if (ro_enable) begin
+      body_high <= body_next[79:40];
+    end
+  end
+
+  always_ff @(posedge body_low_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      body_low <= 40'd0;
+    end else if (ro_enable) begin
+      body_low <= body_next[39:0];
+    end
+  end
+
+  assign body = {body_high, body_low};
 
 endmodule
