@@ -12,6 +12,7 @@ include flow/chip/chip.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/handoff.mk
+include scripts/power.mk
 
 # CI
 # One command for CI and for a quick local check; it ends with the count line that CI reads.
@@ -23,6 +24,7 @@ test:
 	  "latency=$(MAKE) --no-print-directory latency" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "antenna_selftest=$(MAKE) --no-print-directory antenna-strict-selftest" \
+	  "gates_open=$(MAKE) --no-print-directory gates-open" \
 	  "lane_flow=$(MAKE) --no-print-directory lane-global-place" \
 	  "lane_scan=$(MAKE) --no-print-directory scan-flush-lane-placed" \
 	  "lane_early=$(MAKE) --no-print-directory lane-early" \

@@ -82,3 +82,9 @@ reason = "the top bit of the record type is 0 for both record types and is drive
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latch of the top's scan chain where it changes clock edge"
+
+[[extra_bench]]
+top = "chip_quiet_tb"
+files = ["tests/quiet/chip_quiet_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=quiet"]

@@ -82,3 +82,9 @@ reason = "lockup latch of the scan chain where it passes from the falling-edge c
 what = "constant_output"
 names = ["evt_data[63]"]
 reason = "the top bit of the record type field is 0 for both record types (pulse and status) and is kept for further record types"
+
+[[extra_bench]]
+top = "lane_quiet_tb"
+files = ["tests/quiet/lane_quiet_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=quiet"]

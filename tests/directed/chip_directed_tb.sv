@@ -1,0 +1,547 @@
+`timescale 1ns/1ps
+
+module chip_directed_tb;
+
+  `include "tb/dpp_ref.svh"
+
+  // DUT PORTS
+
+  logic        clk_core = 0;
+  logic        rst_n = 1;                      // falls after time 0, so that the asynchronous reset acts
+  logic        scan_mode = 0;
+  logic        scan_en = 0;
+  logic [4:0]  scan_in = 0;
+  logic [4:0]  scan_out;
+  logic        adc_clk [4];
+  logic [5:0]  adc_d [4];
+  logic        adc_fr [4];
+  logic        ro_clk;
+  logic [15:0] ro_d;
+  logic        ro_valid;
+  logic [3:0]  cmd_d = 0;
+  logic        cmd_stb = 0;
+
+  initial
+    for (int j = 0; j < 4; j++) begin
+      adc_clk[j] = 0;
+      adc_d[j] = 0;
+      adc_fr[j] = 0;
+    end
+
+  dpp_chip dut (
+    .clk_core  (clk_core),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .adc0_clk  (adc_clk[0]),
+    .adc0_d    (adc_d[0]),
+    .adc0_fr   (adc_fr[0]),
+    .adc1_clk  (adc_clk[1]),
+    .adc1_d    (adc_d[1]),
+    .adc1_fr   (adc_fr[1]),
+    .adc2_clk  (adc_clk[2]),
+    .adc2_d    (adc_d[2]),
+    .adc2_fr   (adc_fr[2]),
+    .adc3_clk  (adc_clk[3]),
+    .adc3_d    (adc_d[3]),
+    .adc3_fr   (adc_fr[3]),
+    .ro_clk    (ro_clk),
+    .ro_d      (ro_d),
+    .ro_valid  (ro_valid),
+    .cmd_d     (cmd_d),
+    .cmd_stb   (cmd_stb)
+  );
+
+  // RUN SETTINGS
+
+  string  test_name;
+  bit     verbose = 0;
+  real    period = 7.142857;
+  longint cycle = 0;
+  int     trace_file = 0;
+  string  trace_name;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL chip %s: %s (cycle %0d, %0.3f ns)", test_name, reason, cycle, $realtime);
+    $finish;
+    wait (0);
+  endtask
+
+  task automatic wait_until(input real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  function automatic real lane_period();
+    return 2.8 * period;
+  endfunction
+
+  // CORE CLOCK
+  initial begin
+    longint m;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "reset";
+    void'($value$plusargs("period_ns=%f", period));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("trace=%s", trace_name)) begin
+      trace_file = $fopen(trace_name, "w");
+      if (trace_file == 0)
+        fail($sformatf("cannot open %s", trace_name));
+      $fdisplay(trace_file, "# rst_n scan_mode scan_en scan_in scan_out adc0_clk adc0_d adc0_fr adc1_clk adc1_d adc1_fr adc2_clk adc2_d adc2_fr adc3_clk adc3_d adc3_fr ro_clk ro_d ro_valid cmd_d cmd_stb");
+    end
+    m = 0;
+    forever begin
+      m++;
+      wait_until(m * period);
+      clk_core = 1;
+      wait_until(m * period + period / 2.0);
+      clk_core = 0;
+    end
+  end
+
+  initial begin
+    #2ms;
+    fail("watchdog: the run did not finish");
+  end
+
+  // PORT TRACE
+  always @(posedge clk_core) begin
+    cycle++;
+    #(period / 4.0);
+    if (trace_file != 0)
+      $fdisplay(trace_file, "%0d %b %b %b %02h %02h %b %02h %b %b %02h %b %b %02h %b %b %02h %b %b %04h %b %h %b", cycle, rst_n, scan_mode, scan_en,
+                scan_in, scan_out, adc_clk[0], adc_d[0], adc_fr[0], adc_clk[1], adc_d[1], adc_fr[1], adc_clk[2], adc_d[2], adc_fr[2],
+                adc_clk[3], adc_d[3], adc_fr[3], ro_clk, ro_d, ro_valid, cmd_d, cmd_stb);
+  end
+
+  final
+    if (trace_file != 0) begin
+      $fdisplay(trace_file, "end %0d", cycle);
+      $fclose(trace_file);
+    end
+
+  // ADC LANES
+  // Sample k of every lane carries the same frame flag; lane j starts its samples a few lane cycles
+  // after the others, and no lane edge comes within 0.2 ns of a core edge.
+  adc_stream stream [4];
+  real       lane_start [4];
+  longint    adc_next [4];
+  int        frame_lag [4] = '{0, 2, 4, 1};
+  real       lane_fraction [4] = '{0.31, 0.77, 0.12, 0.55};
+  bit        adc_running = 0;
+
+  task automatic adc_driver(input int j);
+    real rise;
+    forever begin
+      rise = lane_start[j] + lane_period() * adc_next[j];
+      wait_until(rise - 6.0);
+      adc_d[j] = stream[j].value(adc_next[j])[11:6];
+      adc_fr[j] = stream[j].is_frame(adc_next[j]);
+      wait_until(rise);
+      adc_clk[j] = 1;
+      wait_until(rise + 4.0);
+      adc_d[j] = stream[j].value(adc_next[j])[5:0];
+      adc_fr[j] = 0;
+      wait_until(rise + lane_period() / 2.0);
+      adc_clk[j] = 0;
+      adc_next[j]++;
+    end
+  endtask
+
+  initial begin
+    wait (adc_running);
+    fork
+      adc_driver(0);
+      adc_driver(1);
+      adc_driver(2);
+      adc_driver(3);
+    join_none
+  end
+
+  task automatic wait_sample(input longint k);
+    while (adc_next[0] < k)
+      @(posedge clk_core);
+  endtask
+
+  // COMMAND PORT
+  // Each item is {cmd_stb, cmd_d}, driven 5 ns after a rising edge of ro_clk and taken at the next one.
+  logic [4:0] cmd_queue [$];
+  bit         cmd_hold = 0;                    // stop popping items, as in a reset
+
+  initial
+    forever begin
+      logic [4:0] item;
+      @(posedge ro_clk);
+      #5.0;
+      item = (cmd_queue.size() > 0 && !cmd_hold) ? cmd_queue.pop_front() : 5'd0;
+      cmd_stb = item[4];
+      cmd_d = item[3:0];
+    end
+
+  function automatic void push_packet(logic [3:0] nibbles [$]);
+    logic [3:0] check;
+    check = 0;
+    foreach (nibbles[k]) begin
+      cmd_queue.push_back({1'b1, nibbles[k]});
+      check ^= nibbles[k];
+    end
+    cmd_queue.push_back({1'b1, check});
+    cmd_queue.push_back(5'd0);
+  endfunction
+
+  function automatic void send_register(logic [3:0] target, logic [3:0] address, logic [31:0] data);
+    logic [3:0] p [$];
+    p = {4'h1, 4'd10, target, address};
+    for (int k = 7; k >= 0; k--)
+      p.push_back(data[4 * k +: 4]);
+    push_packet(p);
+  endfunction
+
+  function automatic void send_simple(logic [3:0] kind);
+    push_packet({kind, 4'd0});
+  endfunction
+
+  function automatic void send_t0(int wait_periods);
+    push_packet({4'h3, 4'd2, 4'(wait_periods >> 4), 4'(wait_periods)});
+  endfunction
+
+  // every template word t = 1, d = 0, on all lanes
+  function automatic void send_sum_template();
+    logic [3:0] p [$];
+    for (int w = 0; w < 256; w++) begin
+      p = {4'h2, 4'd11, 4'hF, 4'(w >> 4), 4'(w), 4'h0, 4'h0, 4'h0, 4'h1, 4'h0, 4'h0, 4'h0, 4'h0};
+      push_packet(p);
+    end
+  endfunction
+
+  task automatic drain_commands();
+    while (cmd_queue.size() > 0)
+      @(posedge ro_clk);
+    repeat (2) @(posedge ro_clk);
+  endtask
+
+  // READOUT
+  logic [15:0] words [$];
+  int          record_length = 0;
+  bit          in_reset = 1;
+  logic [15:0] lane_status [4][6];
+  bit          lane_status_seen [4];
+  logic [15:0] top_status [5];
+  bit          top_status_seen = 0;
+  longint      dump_bins [1024];
+  int          next_chunk = 0;
+  int          dumps_seen = 0;
+
+  function automatic int length_of(logic [3:0] kind);
+    case (kind)
+      4'h1: return 4;
+      4'h2: return 33;
+      4'h3: return 6;
+      4'h4: return 5;
+      default: return 0;
+    endcase
+  endfunction
+
+  always @(posedge ro_clk) begin
+    if (!in_reset) begin
+      if (!ro_valid && ro_d !== 16'd0)
+        fail($sformatf("ro_d %04h while ro_valid is 0", ro_d));
+      if (ro_valid) begin
+        if (words.size() == 0) begin
+          record_length = length_of(ro_d[15:12]);
+          if (record_length == 0)
+            fail($sformatf("readout word %04h starts no known record", ro_d));
+        end
+        words.push_back(ro_d);
+        if (words.size() == record_length) begin
+          take_record();
+          words.delete();
+        end
+      end else if (words.size() > 0)
+        fail($sformatf("record %04h broken off after %0d words", words[0], words.size()));
+    end
+  end
+
+  // while rst_n is low the readout pins stay at 0
+  always @(posedge clk_core)
+    if (!rst_n && (ro_clk !== 1'b0 || ro_valid !== 1'b0 || ro_d !== 16'd0))
+      fail("ro_clk, ro_valid or ro_d not 0 while rst_n is low");
+
+  // EXPECTED EVENTS
+  // The lanes run noise-free on flat levels away from the pulses, so each lane's model runs over the
+  // stream index, and an event's ToF less 256 times its model index is one constant for every lane
+  // and pulse under one T0.
+  lane_model model [4];
+  int        next_window [4];
+  int        epoch = 0;                        // 0 before the reset, 1 after it
+  longint    epoch_from [2];
+  longint    epoch_to [2];
+  bit        offset_known = 0;
+  longint    tof_offset = 0;
+  int        events_seen [4];
+  longint    hist_expected [1024];
+  longint    range_misses = 0;
+
+  task automatic run_model(input int j, input int trig_thr);
+    model[j] = new;
+    for (int w = 0; w < 256; w++)
+      model[j].write_template(w, 32'h0001_0000, 1);
+    model[j].write_register(4, 32'd0);
+    model[j].write_register(1, 32'(trig_thr));
+    model[j].write_register(0, 32'h31);
+    for (longint k = 0; k < stream[j].sample.size(); k++)
+      model[j].push(k, stream[j].value(k));
+    next_window[j] = 0;
+  endtask
+
+  task automatic take_record();
+    case (words[0][15:12])
+      4'h1: take_event(words[0][11:10], words[0][9:4], words[0][3:0], words[1], {words[2], words[3]});
+      4'h2: begin
+        if (words[0][9:4] != next_chunk)
+          fail($sformatf("dump chunk %0d where chunk %0d was due", words[0][9:4], next_chunk));
+        for (int b = 0; b < 16; b++)
+          dump_bins[16 * next_chunk + b] += {words[1 + 2 * b], words[2 + 2 * b]};
+        next_chunk = (next_chunk + 1) % 64;
+        if (next_chunk == 0)
+          dumps_seen++;
+      end
+      4'h3: begin
+        for (int k = 0; k < 6; k++)
+          lane_status[words[0][9:8]][k] = words[k];
+        lane_status_seen[words[0][9:8]] = 1;
+      end
+      4'h4: begin
+        for (int k = 0; k < 5; k++)
+          top_status[k] = words[k];
+        top_status_seen = 1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic take_event(input int lane, input logic [5:0] flags, input logic [3:0] seq_number, input logic [15:0] amplitude, input logic [31:0] tof);
+    fit_window win;
+    longint    offset;
+    if (verbose)
+      $display("event lane %0d flags %02h seq %0d amplitude %0d tof %0d", lane, flags, seq_number, signed'(amplitude), tof);
+    while (next_window[lane] < model[lane].windows.size() &&
+           (model[lane].windows[next_window[lane]].trigger_index < epoch_from[epoch] || model[lane].windows[next_window[lane]].fresh_short))
+      next_window[lane]++;
+    if (next_window[lane] >= model[lane].windows.size() || model[lane].windows[next_window[lane]].trigger_index > epoch_to[epoch])
+      fail($sformatf("lane %0d event amplitude %0d with no window due", lane, signed'(amplitude)));
+    win = model[lane].windows[next_window[lane]];
+    if (amplitude !== win.records[0][55:40] || flags[3:0] !== win.records[0][59:56])
+      fail($sformatf("lane %0d window at sample %0d: amplitude %0d flags %02h, the model gives %0d and %02h", lane, win.trigger_index,
+                     signed'(amplitude), flags, signed'(win.records[0][55:40]), win.records[0][61:56]));
+    if (flags[5:4] !== 2'b00 || seq_number !== 4'd1)
+      fail($sformatf("lane %0d event with flags %02h and t0_seq %0d after the first T0 since reset", lane, flags, seq_number));
+    offset = longint'(tof) - longint'(win.records[0][39:0]);
+    if (!offset_known) begin
+      tof_offset = offset;
+      offset_known = 1;
+    end else if (offset != tof_offset)
+      fail($sformatf("lane %0d window at sample %0d: ToF %0d is %0d off the other events' alignment", lane, win.trigger_index, tof, offset - tof_offset));
+    win.seen_count++;
+    next_window[lane]++;
+    events_seen[lane]++;
+    if (epoch == 1) begin
+      if ((tof >> 8) < 1024)
+        hist_expected[tof >> 8]++;
+      else
+        range_misses++;
+    end
+  endtask
+
+  task automatic check_all_seen();
+    fit_window win;
+    for (int j = 0; j < 4; j++)
+      foreach (model[j].windows[k]) begin
+        win = model[j].windows[k];
+        if (win.trigger_index >= epoch_from[epoch] && win.trigger_index <= epoch_to[epoch] && !win.fresh_short && win.seen_count == 0)
+          fail($sformatf("lane %0d window at sample %0d gave no event", j, win.trigger_index));
+      end
+  endtask
+
+  task automatic request_status(input string where);
+    for (int j = 0; j < 4; j++)
+      lane_status_seen[j] = 0;
+    top_status_seen = 0;
+    send_simple(4'h5);
+    wait_status(where);
+  endtask
+
+  task automatic wait_status(input string where);
+    drain_commands();
+    for (int n = 0; n < 1000 && !top_status_seen; n++)
+      @(posedge ro_clk);
+    if (!top_status_seen || !lane_status_seen[0] || !lane_status_seen[1] || !lane_status_seen[2] || !lane_status_seen[3])
+      fail($sformatf("%s: status records missing", where));
+    for (int j = 0; j < 4; j++)
+      $display("%s: lane %0d lost %0d dropped %0d fitted %0d max_fit_cycles %0d flags %03b", where, j,
+               lane_status[j][1], lane_status[j][2], lane_status[j][3], lane_status[j][4], lane_status[j][5][2:0]);
+    $display("%s: top dropped packets %0d deskew errors %0d resyncs %0d range misses %0d", where, top_status[1], top_status[2], top_status[3], top_status[4]);
+  endtask
+
+  // BRING-UP
+  task automatic bring_up(input int length);
+    real base;
+    base = 3.0 * period;
+    for (int j = 0; j < 4; j++) begin
+      stream[j] = new(length, 300 + 150 * j, 1, 0, 10);
+      lane_start[j] = base + lane_period() * frame_lag[j] + 0.2 + lane_fraction[j] * (period / 5.0 - 0.4) + (period / 5.0) * j;
+      adc_next[j] = 0;
+      events_seen[j] = 0;
+    end
+    foreach (hist_expected[b])
+      hist_expected[b] = 0;
+    @(negedge clk_core);
+    rst_n = 0;
+    in_reset = 1;
+    adc_running = 1;
+    repeat (8) @(posedge clk_core);
+    #(period * 0.4);
+    rst_n = 1;
+    repeat (3) @(posedge ro_clk);
+    in_reset = 0;
+  endtask
+
+  task automatic pass();
+    $display("events per lane %0d %0d %0d %0d", events_seen[0], events_seen[1], events_seen[2], events_seen[3]);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // RUNS
+
+  initial begin
+    wait (test_name.len() > 0);
+    #1;
+    case (test_name)
+      "reset": run_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  // rst_n falls while a window fills on every lane. The command port's reset lets go two ro_clk edges
+  // after ro_clk starts, and a register write (TRIG_THR 250 on all lanes) is taken at the third edge,
+  // followed by a status request. After the template is loaded again, pulses 180 above the level
+  // must not trigger and pulses 400 above it must, on all lanes with one ToF alignment, and the
+  // histogram holds only the events after the reset.
+  task automatic run_reset();
+    longint first;
+    longint drop;
+    longint restart;
+    longint ro_rise_cycle;
+    longint release_cycle;
+    first = 5900;
+    bring_up(16000);
+    for (int j = 0; j < 4; j++) begin
+      stream[j].sample[first] += 300;
+      stream[j].sample[first + 1] += 300;
+      stream[j].sample[first + 300] += 320;
+      stream[j].sample[first + 301] += 320;
+      stream[j].sample[first + 700] += 340;
+      stream[j].sample[first + 701] += 340;
+    end
+    restart = 12700;
+    for (int w = 0; w < 8; w++)
+      for (int j = 0; j < 4; j++) begin
+        stream[j].sample[restart + 150 * w] += (w % 2 == 0) ? 180 : 400;
+        stream[j].sample[restart + 150 * w + 1] += (w % 2 == 0) ? 180 : 400;
+      end
+    for (int j = 0; j < 4; j++)
+      run_model(j, 100);
+    epoch_from[0] = first - 10;
+    epoch_to[0] = first + 310;
+
+    send_sum_template();
+    send_register(4'hE, 4'h4, 32'd0);
+    send_register(4'hE, 4'h0, 32'h31);
+    send_t0(0);
+    drain_commands();
+    if (adc_next[0] > first - 100)
+      fail($sformatf("bench: set-up took until sample %0d", adc_next[0]));
+
+    // reset between edges while the third window fills
+    drop = first + 700 + 20;
+    wait_sample(drop);
+    check_all_seen();
+    @(negedge clk_core);
+    #1.3;
+    rst_n = 0;
+    in_reset = 1;
+    cmd_hold = 1;
+    cmd_queue.delete();
+    words.delete();
+    repeat (20) @(posedge clk_core);
+    #(period * 0.4);
+    rst_n = 1;
+    release_cycle = cycle;
+    for (int j = 0; j < 4; j++)
+      run_model(j, 250);
+    epoch = 1;
+    epoch_from[1] = restart - 10;
+    epoch_to[1] = restart + 150 * 8;
+    offset_known = 0;
+
+    // first access: the command nibble taken at the third ro_clk edge, a status request behind it
+    send_register(4'hE, 4'h1, 32'd250);
+    for (int j = 0; j < 4; j++)
+      lane_status_seen[j] = 0;
+    top_status_seen = 0;
+    send_simple(4'h5);
+    @(posedge ro_clk);
+    ro_rise_cycle = cycle;
+    if (ro_rise_cycle - release_cycle > 5)
+      fail($sformatf("ro_clk started %0d core edges after rst_n rose", ro_rise_cycle - release_cycle));
+    in_reset = 0;
+    @(posedge ro_clk);
+    cmd_hold = 0;
+    wait_status("first access after reset");
+    for (int j = 0; j < 4; j++)
+      if (lane_status[j][1] != 0 || lane_status[j][2] != 0 || lane_status[j][3] != 0 || lane_status[j][4] != 0 || lane_status[j][5][0] !== 0)
+        fail($sformatf("lane %0d status after reset: %04h %04h %04h %04h %04h", j, lane_status[j][1], lane_status[j][2], lane_status[j][3],
+                       lane_status[j][4], lane_status[j][5]));
+    if (top_status[1] != 0 || top_status[2] != 0 || top_status[4] != 0)
+      fail("top counters not cleared by rst_n");
+
+    send_sum_template();
+    send_register(4'hE, 4'h4, 32'd0);
+    send_register(4'hE, 4'h0, 32'h31);
+    send_t0(0);
+    drain_commands();
+    if (adc_next[0] > restart - 100)
+      fail($sformatf("bench: set-up after the reset took until sample %0d", adc_next[0]));
+    wait_sample(restart + 150 * 8 + 400);
+    check_all_seen();
+    for (int j = 0; j < 4; j++)
+      if (events_seen[j] != 2 + 4)
+        fail($sformatf("lane %0d gave %0d events, 2 before the reset and 4 after it due", j, events_seen[j]));
+
+    request_status("after the reset");
+    for (int j = 0; j < 4; j++)
+      if (lane_status[j][1] != 0 || lane_status[j][3] != 4)
+        fail($sformatf("lane %0d counts %0d lost and %0d fitted windows, 0 and 4 due", j, lane_status[j][1], lane_status[j][3]));
+    if (top_status[2] != 0 || top_status[4] != range_misses)
+      fail($sformatf("top status: %0d deskew errors and %0d range misses, 0 and %0d due", top_status[2], top_status[4], range_misses));
+
+    // the histogram holds the events since the reset only
+    foreach (dump_bins[b])
+      dump_bins[b] = 0;
+    send_simple(4'h4);
+    drain_commands();
+    for (int n = 0; n < 4000 && !(dumps_seen > 0 && next_chunk == 0 && words.size() == 0); n++)
+      @(posedge ro_clk);
+    if (dumps_seen == 0)
+      fail("no histogram dump");
+    foreach (dump_bins[b])
+      if (dump_bins[b] != hist_expected[b])
+        fail($sformatf("bin %0d dumped %0d, %0d events since the reset fall in it", b, dump_bins[b], hist_expected[b]));
+    $display("%0d range misses after the reset, histogram as the events since the reset", range_misses);
+    pass();
+  endtask
+
+endmodule

@@ -1,0 +1,679 @@
+`timescale 1ns/1ps
+
+module lane_directed_tb;
+
+  `include "tb/dpp_ref.svh"
+
+  // DUT PORTS
+
+  logic        clk_core = 0;
+  logic        rst_n = 1;                      // falls after time 0, so that the asynchronous reset acts
+  logic        adc_clk = 0;
+  logic [5:0]  adc_d = 0;
+  logic        adc_fr = 0;
+  logic        dsk_stb;
+  logic        dsk_stb_fr;
+  logic        dsk_pop_fr;
+  logic        dsk_err;
+  logic        dsk_ready;
+  logic        dsk_rel = 0;
+  logic        dsk_resync = 0;
+  logic        evt_valid;
+  logic [63:0] evt_data;
+  logic        evt_ready = 1;
+  logic        cfg_valid = 0;
+  logic [8:0]  cfg_addr = 0;
+  logic [31:0] cfg_data = 0;
+  logic        scan_mode = 0;
+  logic        scan_en = 0;
+  logic        scan_in = 0;
+  logic        scan_out;
+
+  dpp_lane dut (
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .adc_clk    (adc_clk),
+    .adc_d      (adc_d),
+    .adc_fr     (adc_fr),
+    .dsk_stb    (dsk_stb),
+    .dsk_stb_fr (dsk_stb_fr),
+    .dsk_pop_fr (dsk_pop_fr),
+    .dsk_err    (dsk_err),
+    .dsk_ready  (dsk_ready),
+    .dsk_rel    (dsk_rel),
+    .dsk_resync (dsk_resync),
+    .evt_valid  (evt_valid),
+    .evt_data   (evt_data),
+    .evt_ready  (evt_ready),
+    .cfg_valid  (cfg_valid),
+    .cfg_addr   (cfg_addr),
+    .cfg_data   (cfg_data),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RUN SETTINGS
+
+  string  test_name;
+  bit     verbose = 0;
+  real    period = 7.142857;
+  longint cycle = 0;
+  int     trace_file = 0;
+  string  trace_name;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL lane %s: %s (cycle %0d, %0.3f ns)", test_name, reason, cycle, $realtime);
+    $finish;
+    wait (0);
+  endtask
+
+  task automatic wait_until(input real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  // CORE CLOCK
+  // Edges sit at whole multiples of the period, so that 14 core cycles stay locked to 5 lane cycles.
+  initial begin
+    longint m;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "baseline_step";
+    void'($value$plusargs("period_ns=%f", period));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("trace=%s", trace_name)) begin
+      trace_file = $fopen(trace_name, "w");
+      if (trace_file == 0)
+        fail($sformatf("cannot open %s", trace_name));
+      $fdisplay(trace_file, "# rst_n adc_clk adc_d adc_fr dsk_stb dsk_stb_fr dsk_pop_fr dsk_err dsk_ready dsk_rel dsk_resync evt_valid evt_data evt_ready cfg_valid cfg_addr cfg_data scan_mode scan_en scan_in scan_out");
+    end
+    m = 0;
+    forever begin
+      m++;
+      wait_until(m * period);
+      clk_core = 1;
+      wait_until(m * period + period / 2.0);
+      clk_core = 0;
+    end
+  end
+
+  initial begin
+    #3ms;
+    fail("watchdog: the run did not finish");
+  end
+
+  // PORT TRACE
+  always @(posedge clk_core) begin
+    #(period / 4.0);
+    if (trace_file != 0)
+      $fdisplay(trace_file, "%0d %b %b %02h %b %b %b %b %b %b %b %b %b %016h %b %b %03h %08h %b %b %b %b", cycle, rst_n, adc_clk, adc_d, adc_fr,
+                dsk_stb, dsk_stb_fr, dsk_pop_fr, dsk_err, dsk_ready, dsk_rel, dsk_resync, evt_valid, evt_data, evt_ready,
+                cfg_valid, cfg_addr, cfg_data, scan_mode, scan_en, scan_in, scan_out);
+  end
+
+  final
+    if (trace_file != 0) begin
+      $fdisplay(trace_file, "end %0d", cycle);
+      $fclose(trace_file);
+    end
+
+  // ADC LANE
+  // One sample per 2.8 core periods. The upper half and the frame flag are set 6 ns ahead of the rising
+  // edge and the lower half 4 ns after it, and no lane edge comes within 0.2 ns of a core edge.
+  adc_stream stream;
+  real       adc_edge = 0.0;                   // next rising edge
+  longint    adc_next = 0;                     // sample of that edge
+  bit        adc_running = 0;
+
+  function automatic real lane_period();
+    return 2.8 * period;
+  endfunction
+
+  initial
+    forever begin
+      wait (adc_running);
+      wait_until(adc_edge - 6.0);
+      adc_d = stream.value(adc_next)[11:6];
+      adc_fr = stream.is_frame(adc_next);
+      wait_until(adc_edge);
+      adc_clk = 1;
+      wait_until(adc_edge + 4.0);
+      adc_d = stream.value(adc_next)[5:0];
+      adc_fr = 0;
+      wait_until(adc_edge + lane_period() / 2.0);
+      adc_clk = 0;
+      adc_next++;
+      adc_edge += lane_period();
+    end
+
+  task automatic wait_sample(input longint k);
+    while (adc_next < k)
+      @(posedge clk_core);
+  endtask
+
+  // TOP SIDE OF THE LANE
+  // Credits from dsk_stb, releases on the five slots of the 14-cycle pattern. The written samples are
+  // the stream in order from the frame sample that the lane locked on, which is the latest frame
+  // sample sent, since a sample reaches dsk_stb a few lane cycles after its rising edge.
+  lane_model model;
+  bit        in_reset = 1;
+  bit        locked = 0;
+  longint    locked_frame = -1;
+  longint    write_next = 0;
+  longint    buffered [$];
+  int        credit = 0;
+  longint    slot_origin = 0;
+  longint    release_count = 0;                // R
+  longint    resync_cycle = -100;
+  bit        resync_request = 0;
+  bit        release_next = 0;
+  bit        resync_next = 0;
+  int        err_count = 0;
+  longint    last_err_cycle = -1;
+  longint    strobes = 0;
+  longint    skipped_slots = 0;
+  bit        expect_no_strobe = 0;
+  bit        ready_check = 1;
+  longint    lock_cycle = 0;
+
+  function automatic bit is_slot(longint c);
+    int phase;
+    phase = int'((c - slot_origin) % 14);
+    return c >= slot_origin && (phase == 0 || phase == 3 || phase == 6 || phase == 8 || phase == 11);
+  endfunction
+
+  function automatic longint latest_frame(longint limit);
+    longint k;
+    k = limit;
+    while (k >= 0 && !stream.is_frame(k))
+      k--;
+    return k;
+  endfunction
+
+  // EVENTS
+  int          next_window = 0;                // first window of the model not fully seen
+  int          next_record = 0;
+  longint      pulses_seen = 0;
+  bit          status_due = 0;
+  logic [63:0] status_seen;
+  bit          status_arrived = 0;
+
+  function automatic bit window_gives_records(fit_window win);
+    return !win.fresh_short && !win.aborted;
+  endfunction
+
+  task automatic take_pulse(input logic [63:0] data);
+    fit_window win;
+    while (next_window < model.windows.size() && !window_gives_records(model.windows[next_window]))
+      next_window++;
+    if (next_window >= model.windows.size())
+      fail($sformatf("pulse record %016h with no window in the model", data));
+    win = model.windows[next_window];
+    if (!win.complete)
+      fail($sformatf("pulse record %016h before window n=%0d has ended", data, win.trigger_index));
+    if (data !== win.records[next_record])
+      fail($sformatf("window n=%0d record %0d: %016h, the model gives %016h (amplitude %0d against %0d)", win.trigger_index,
+                     next_record, data, win.records[next_record], signed'(data[55:40]), signed'(win.records[next_record][55:40])));
+    if (verbose)
+      $display("window n=%0d record %0d: amplitude %0d, time %0d", win.trigger_index, next_record, signed'(data[55:40]), data[39:0]);
+    win.seen_count++;
+    pulses_seen++;
+    next_record++;
+    if (next_record == win.record_count) begin
+      next_record = 0;
+      next_window++;
+    end
+  endtask
+
+  // windows ended before the given release and not yet seen
+  function automatic int windows_missing(longint limit);
+    int missing;
+    missing = 0;
+    for (int k = next_window; k < model.windows.size(); k++)
+      if (window_gives_records(model.windows[k]) && model.windows[k].complete && model.windows[k].last_index < limit)
+        missing++;
+    return missing;
+  endfunction
+
+  // PER CYCLE
+  // The state that tasks change is read here, and the tasks change it only at the falling edge.
+  always @(posedge clk_core) begin
+    longint c;
+    longint k;
+    bit     release_now;
+    cycle++;
+    c = cycle - 1;
+
+    if (in_reset) begin
+      if (dsk_stb || dsk_err || evt_valid || dsk_ready || dsk_pop_fr)
+        fail("a lane output is active while the core domain is in reset");
+      release_next = 0;
+      resync_next = 0;
+    end else begin
+
+      // samples written in cycle c
+      if (dsk_stb && c > resync_cycle + 2) begin
+        if (c <= resync_cycle + 8)
+          fail($sformatf("sample written %0d cycles after a resync", c - resync_cycle));
+        if (expect_no_strobe)
+          fail("dsk_stb while the ADC domain is held in reset");
+        if (!locked) begin
+          if (!dsk_stb_fr)
+            fail("first sample after a resync or reset carries no frame flag");
+          locked_frame = latest_frame(adc_next - 1);
+          write_next = locked_frame;
+          locked = 1;
+          lock_cycle = cycle;
+          slot_origin = cycle + 4;
+        end
+        if (dsk_stb_fr !== stream.is_frame(write_next))
+          fail($sformatf("sample %0d: frame flag %0b, the stream has %0b", write_next, dsk_stb_fr, stream.is_frame(write_next)));
+        buffered.push_back(write_next);
+        write_next++;
+        credit++;
+        strobes++;
+        if (credit > 6)
+          fail($sformatf("%0d samples wait in the deskew buffer", credit));
+      end
+
+      if (dsk_err) begin
+        err_count++;
+        last_err_cycle = c;
+      end
+      if (!locked && dsk_ready && c > resync_cycle + 4)
+        fail("dsk_ready high before a frame was found");
+      if (locked && ready_check && !dsk_ready && cycle > lock_cycle + 2)
+        fail("dsk_ready low with the frame found");
+
+      // records of cycle c
+      if (evt_valid && evt_ready) begin
+        if (evt_data[63:62] == 2'b01) begin
+          if (!status_due)
+            fail($sformatf("status record %016h not requested", evt_data));
+          status_seen = evt_data;
+          status_arrived = 1;
+          status_due = 0;
+        end else if (evt_data[63:62] == 2'b00)
+          take_pulse(evt_data);
+        else
+          fail($sformatf("record of unknown kind %016h", evt_data));
+      end
+
+      // resync or release in cycle cycle
+      resync_next = resync_request;
+      if (resync_request) begin
+        resync_cycle = cycle;
+        credit = 0;
+        locked = 0;
+        ready_check = 1;
+        buffered.delete();
+        model.resync(release_count);
+      end
+      release_now = !resync_request && locked && is_slot(cycle);
+      if (release_now && credit == 0) begin
+        skipped_slots++;
+        release_now = 0;
+      end
+      resync_request = 0;
+      release_next = release_now;
+      if (release_now) begin
+        credit--;
+        k = buffered.pop_front();
+        model.push(release_count, stream.value(k));
+        release_count++;
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    dsk_rel = release_next && !in_reset;
+    dsk_resync = resync_next && !in_reset;
+  end
+
+  task automatic top_resync();
+    @(negedge clk_core);
+    resync_request = 1;
+    @(negedge clk_core);
+  endtask
+
+  // CONFIGURATION
+
+  task automatic cfg_drive(input logic [8:0] address, input logic [31:0] data);
+    @(negedge clk_core);
+    cfg_valid = 1;
+    cfg_addr = address;
+    cfg_data = data;
+    if (address[8])
+      model.write_template(address[7:0], data, !model.trig_en && model.open_window == null);
+    else
+      model.write_register(address[3:0], data);
+  endtask
+
+  task automatic cfg_end();
+    @(negedge clk_core);
+    cfg_valid = 0;
+  endtask
+
+  task automatic cfg_write(input logic [8:0] address, input logic [31:0] data);
+    cfg_drive(address, data);
+    cfg_end();
+  endtask
+
+  function automatic logic [31:0] ctrl_word(bit trig_en, bit adc_reset, int shift);
+    return {24'd0, 4'(shift), 2'b00, adc_reset, trig_en};
+  endfunction
+
+  // Every word is t = 1 and d = 0, so that with TSHIFT 0 a pulse's amplitude is the exact sum of the
+  // window's baseline-corrected samples, and one count of baseline error anywhere changes it.
+  task automatic load_sum_template();
+    for (int j = 0; j < 256; j++)
+      cfg_drive({1'b1, 8'(j)}, 32'h0001_0000);
+    cfg_end();
+  endtask
+
+  task automatic request_status();
+    status_due = 1;
+    status_arrived = 0;
+    cfg_write(9'h00F, 32'd0);
+  endtask
+
+  task automatic wait_status(input string where);
+    int waited;
+    waited = 0;
+    while (!status_arrived) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("%s: no status record", where));
+    end
+    $display("%s: status lost %0d dropped %0d fitted %0d max_fit_cycles %0d idle %0b ready %0b template %0b", where,
+             status_seen[61:46], status_seen[45:30], status_seen[29:14], status_seen[13:4], status_seen[2], status_seen[1], status_seen[0]);
+  endtask
+
+  // STREAM HELPERS
+
+  // a two-sample box, so that the trigger sample is exactly k
+  task automatic box(input longint k, input int height);
+    stream.sample[k] = shortint'(stream.sample[k] + height);
+    stream.sample[k + 1] = shortint'(stream.sample[k + 1] + height);
+  endtask
+
+  task automatic level_from(input longint k, input int level);
+    for (longint n = k; n < stream.sample.size(); n++)
+      stream.sample[n] = shortint'(level);
+  endtask
+
+  // BRING-UP
+  // Reset with the lane clock already running, then a resync as the top gives one.
+  task automatic bring_up(input int length, input int level, input real phase);
+    stream = new(length, level, 1, 0, 7);
+    model = new;
+    @(negedge clk_core);
+    rst_n = 0;
+    in_reset = 1;
+    adc_edge = ($floor($realtime / period) + 3.0) * period + 0.2 + phase * (period / 5.0 - 0.4);
+    adc_running = 1;
+    wait_cycles(6);
+    #(period * 0.4);
+    rst_n = 1;
+    wait_cycles(2);
+    @(negedge clk_core);
+    in_reset = 0;
+    top_resync();
+  endtask
+
+  task automatic drain(input int cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge clk_core);
+      quiet = evt_valid ? 0 : quiet + 1;
+    end
+  endtask
+
+  task automatic finish_checks(input string where, input int fitted);
+    int missing;
+    missing = windows_missing(release_count - 300);
+    if (missing != 0)
+      fail($sformatf("%s: %0d windows ended with no record", where, missing));
+    request_status();
+    wait_status(where);
+    if (status_seen[61:46] != 0 || status_seen[45:30] != 0)
+      fail($sformatf("%s: %0d windows lost and %0d template words dropped", where, status_seen[61:46], status_seen[45:30]));
+    if (status_seen[29:14] != fitted)
+      fail($sformatf("%s: %0d windows fitted, %0d due", where, status_seen[29:14], fitted));
+  endtask
+
+  task automatic pass();
+    $display("%0d pulse records, %0d releases, %0d deskew errors, %0d empty slots", pulses_seen, release_count, err_count, skipped_slots);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // RUNS
+
+  initial begin
+    wait (test_name.len() > 0);
+    #1;
+    case (test_name)
+      "baseline_step": run_baseline_step();
+      "core_reset":    run_core_reset();
+      "adc_reset":     run_adc_reset();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  // Window A freezes the average while the level steps up by 60. Pulse B comes exactly PRETRIG (128)
+  // samples after A's window, so B's window holds the samples from the first one after the freeze,
+  // where the average steps from its stale value, and a step change of the quiet input. C and D
+  // repeat this at shifts 5 and 10, each written while a window holds the average frozen.
+  task automatic run_baseline_step();
+    longint a;
+    longint b;
+    longint c;
+    longint d;
+    a = 700;
+    b = a + 256;
+    c = b + 256;
+    d = c + 300;
+    bring_up(int'(d + 900), 1000, 0.37);
+    box(a, 300);
+    level_from(a + 60, 1060);
+    level_from(a + 198, 1030);
+    box(b, 300);
+    level_from(b + 100, 990);
+    level_from(b + 168, 1010);
+    box(c, 300);
+    level_from(c + 90, 1080);
+    level_from(c + 150, 1050);
+    box(d, 300);
+
+    load_sum_template();
+    cfg_write(9'h004, 32'd0);
+    cfg_write(9'h002, 32'd128);
+    cfg_write(9'h001, 32'd100);
+    cfg_write(9'h000, ctrl_word(1, 0, 2));
+    if (adc_next > a - 200)
+      fail("bench: set-up ran into the first window");
+
+    wait_sample(b + 40);
+    cfg_write(9'h000, ctrl_word(1, 0, 5));
+    wait_sample(c + 40);
+    cfg_write(9'h000, ctrl_word(1, 0, 10));
+    wait_sample(d + 300);
+    drain(600);
+    if (pulses_seen != 4)
+      fail($sformatf("%0d pulse records for windows A to D, 4 due", pulses_seen));
+    foreach (model.windows[k])
+      if (model.windows[k].fresh_short)
+        fail($sformatf("bench: window n=%0d short of fresh samples", model.windows[k].trigger_index));
+    finish_checks("baseline steps", 4);
+    pass();
+  endtask
+
+  // rst_n falls while a window fills, with a register write inside the reset and one in its last cycle,
+  // both ignored. TRIG_THR goes in the first cycle after the reset ends and STATUS in the second.
+  // Pulses of 180 above the level then must not trigger, pulses of 400 must, and a small bump 30
+  // samples ahead of each would enter the window if PRETRIG had taken the ignored value of 40.
+  task automatic run_core_reset();
+    longint first;
+    longint restart;
+    first = 600;
+    bring_up(12000, 800, 0.61);
+    for (int w = 0; w < 3; w++)
+      box(first + 400 * w, 250 + 20 * w);
+    load_sum_template();
+    cfg_write(9'h004, 32'd0);
+    cfg_write(9'h000, ctrl_word(1, 0, 3));
+    wait_sample(first + 400 * 2 + 30);
+    if (pulses_seen != 2)
+      fail($sformatf("%0d pulse records before the reset, 2 due", pulses_seen));
+
+    // reset between edges
+    @(negedge clk_core);
+    #1.3;
+    rst_n = 0;
+    in_reset = 1;
+    wait_cycles(3);
+    cfg_write(9'h002, 32'd40);
+    wait_cycles(12);
+    model = new;
+    next_window = 0;
+    next_record = 0;
+    locked = 0;
+    credit = 0;
+    buffered.delete();
+    release_count = 0;
+    resync_cycle = -100;
+    status_due = 0;
+
+    // released between edges: the synchronizer lets go at the second edge, which still sees the reset
+    @(posedge clk_core);
+    #(period * 0.4);
+    rst_n = 1;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    cfg_valid = 1;
+    cfg_addr = 9'h002;
+    cfg_data = 32'd40;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    in_reset = 0;
+    cfg_addr = 9'h001;
+    cfg_data = 32'd250;
+    model.write_register(1, 32'd250);
+    @(negedge clk_core);
+    cfg_addr = 9'h00F;
+    cfg_data = 32'd0;
+    status_due = 1;
+    status_arrived = 0;
+    @(negedge clk_core);
+    cfg_valid = 0;
+    wait_status("first cycles after the core reset");
+    if (status_seen[61:4] != 0 || status_seen[2] !== 1'b1 || status_seen[0] !== 1'b0)
+      fail($sformatf("status after reset %016h: counters 0, idle 1 and template invalid due", status_seen));
+
+    // the lane finds its frame with no resync, and traffic resumes from release 0
+    restart = adc_next + 500;
+    for (int w = 0; w < 8; w++) begin
+      box(restart + 300 * w, (w % 2 == 0) ? 180 : 400);
+      box(restart + 300 * w - 30, 60);
+    end
+    load_sum_template();
+    cfg_write(9'h004, 32'd0);
+    cfg_write(9'h000, ctrl_word(1, 0, 3));
+    if (adc_next > restart - 60)
+      fail("bench: set-up after the reset ran into the first window");
+    wait_sample(restart + 300 * 8);
+    drain(600);
+    if (!locked)
+      fail("no frame found after the core reset");
+    if (pulses_seen != 2 + 4 || model.windows.size() != 4)
+      fail($sformatf("%0d windows after the reset, 4 due (TRIG_THR written in the first cycle)", model.windows.size()));
+    foreach (model.windows[k])
+      if (model.windows[k].pretrig != 16)
+        fail("bench: the model took PRETRIG from inside the reset");
+    finish_checks("after the core reset", 4);
+    pass();
+  endtask
+
+  // CTRL.adc_reset set while a window fills and cleared some lane cycles ahead of a frame sample,
+  // with TRIG_THR and STATUS written in the two cycles after the clearing write. One dsk_err, a
+  // resync from the top, the frame right after it, and the model's windows from then on.
+  task automatic run_adc_reset();
+    longint first;
+    longint frame;
+    longint restart;
+    int     errors_before;
+    int     waited;
+    first = 600;
+    bring_up(12000, 900, 0.23);
+    for (int w = 0; w < 3; w++)
+      box(first + 350 * w, 300);
+    load_sum_template();
+    cfg_write(9'h004, 32'd0);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    wait_sample(first + 350 * 2 + 40);
+    if (pulses_seen != 2)
+      fail($sformatf("%0d pulse records before the ADC reset, 2 due", pulses_seen));
+
+    errors_before = err_count;
+    ready_check = 0;
+    cfg_write(9'h000, ctrl_word(1, 1, 4));
+    wait_cycles(6);
+    @(negedge clk_core);
+    expect_no_strobe = 1;
+    wait_cycles(60);
+    if (dsk_ready)
+      fail("dsk_ready high while the ADC domain is held in reset");
+
+    // clear about 10 lane cycles ahead of a frame sample
+    frame = latest_frame(adc_next) + 64;
+    while (frame - adc_next < 20)
+      frame += 64;
+    restart = frame + 200;
+    for (int w = 0; w < 6; w++) begin
+      box(restart + 300 * w, (w % 2 == 0) ? 180 : 400);
+    end
+    wait_sample(frame - 10);
+    if (err_count != errors_before)
+      fail($sformatf("%0d dsk_err pulses while the ADC domain is held in reset", err_count - errors_before));
+    cfg_drive(9'h000, ctrl_word(1, 0, 4));
+    expect_no_strobe = 0;
+    cfg_drive(9'h001, 32'd250);
+    status_due = 1;
+    status_arrived = 0;
+    cfg_drive(9'h00F, 32'd0);
+    cfg_end();
+    waited = 0;
+    while (err_count == errors_before) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 8)
+        fail("no dsk_err within 8 cycles of the end of the ADC-domain reset");
+    end
+    top_resync();
+    wait_status("first cycles after the ADC reset");
+    if (status_seen[0] !== 1'b1 || status_seen[1] !== 1'b0 || status_seen[2] !== 1'b0)
+      fail($sformatf("status after the ADC reset %016h: template valid, not ready, not idle due", status_seen));
+    wait_sample(frame + 20);
+    if (!locked)
+      fail("no frame found after the ADC reset");
+    if (locked_frame != frame)
+      fail($sformatf("frame %0d taken after the ADC reset, the first one after it is %0d", locked_frame, frame));
+    wait_sample(restart + 300 * 6);
+    drain(600);
+    if (err_count != errors_before + 1)
+      fail($sformatf("%0d dsk_err pulses for one ADC-domain reset", err_count - errors_before));
+    if (pulses_seen != 2 + 3)
+      fail($sformatf("%0d pulse records, 2 before the ADC reset and 3 after it due", pulses_seen));
+    finish_checks("after the ADC reset", 5);
+    pass();
+  endtask
+
+endmodule
