@@ -88,3 +88,9 @@ top = "chip_quiet_tb"
 files = ["tests/quiet/chip_quiet_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=quiet"]
+
+[[extra_bench]]
+top = "chip_directed_tb"
+files = ["tests/directed/chip_directed_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=reset", "+test=second_pass"]

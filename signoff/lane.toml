@@ -88,3 +88,9 @@ top = "lane_quiet_tb"
 files = ["tests/quiet/lane_quiet_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=quiet"]
+
+[[extra_bench]]
+top = "lane_directed_tb"
+files = ["tests/directed/lane_directed_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=baseline_step", "+test=core_reset", "+test=adc_reset", "+test=queue_full", "+test=second_pass"]

@@ -275,6 +275,7 @@ module chip_directed_tb;
   // and pulse under one T0.
   lane_model model [4];
   int        next_window [4];
+  int        next_record [4];                  // record of a refit window due next
   int        epoch = 0;                        // 0 before the reset, 1 after it
   longint    epoch_from [2];
   longint    epoch_to [2];
@@ -294,6 +295,7 @@ module chip_directed_tb;
     for (longint k = 0; k < stream[j].sample.size(); k++)
       model[j].push(k, stream[j].value(k));
     next_window[j] = 0;
+    next_record[j] = 0;
   endtask
 
   task automatic take_record();
@@ -323,8 +325,9 @@ module chip_directed_tb;
   endtask
 
   task automatic take_event(input int lane, input logic [5:0] flags, input logic [3:0] seq_number, input logic [15:0] amplitude, input logic [31:0] tof);
-    fit_window win;
-    longint    offset;
+    fit_window   win;
+    logic [63:0] record;
+    longint      offset;
     if (verbose)
       $display("event lane %0d flags %02h seq %0d amplitude %0d tof %0d", lane, flags, seq_number, signed'(amplitude), tof);
     while (next_window[lane] < model[lane].windows.size() &&
@@ -333,19 +336,24 @@ module chip_directed_tb;
     if (next_window[lane] >= model[lane].windows.size() || model[lane].windows[next_window[lane]].trigger_index > epoch_to[epoch])
       fail($sformatf("lane %0d event amplitude %0d with no window due", lane, signed'(amplitude)));
     win = model[lane].windows[next_window[lane]];
-    if (amplitude !== win.records[0][55:40] || flags[3:0] !== win.records[0][59:56])
+    record = win.records[next_record[lane]];
+    if (amplitude !== record[55:40] || flags[3:0] !== record[59:56])
       fail($sformatf("lane %0d window at sample %0d: amplitude %0d flags %02h, the model gives %0d and %02h", lane, win.trigger_index,
-                     signed'(amplitude), flags, signed'(win.records[0][55:40]), win.records[0][61:56]));
+                     signed'(amplitude), flags, signed'(record[55:40]), record[61:56]));
     if (flags[5:4] !== 2'b00 || seq_number !== 4'd1)
       fail($sformatf("lane %0d event with flags %02h and t0_seq %0d after the first T0 since reset", lane, flags, seq_number));
-    offset = longint'(tof) - longint'(win.records[0][39:0]);
+    offset = longint'(tof) - longint'(record[39:0]);
     if (!offset_known) begin
       tof_offset = offset;
       offset_known = 1;
     end else if (offset != tof_offset)
       fail($sformatf("lane %0d window at sample %0d: ToF %0d is %0d off the other events' alignment", lane, win.trigger_index, tof, offset - tof_offset));
     win.seen_count++;
-    next_window[lane]++;
+    next_record[lane]++;
+    if (next_record[lane] == win.record_count) begin
+      next_record[lane] = 0;
+      next_window[lane]++;
+    end
     events_seen[lane]++;
     if (epoch == 1) begin
       if ((tof >> 8) < 1024)
@@ -421,6 +429,7 @@ module chip_directed_tb;
     #1;
     case (test_name)
       "reset": run_reset();
+      "second_pass": run_second_pass();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -541,6 +550,110 @@ module chip_directed_tb;
       if (dump_bins[b] != hist_expected[b])
         fail($sformatf("bin %0d dumped %0d, %0d events since the reset fall in it", b, dump_bins[b], hist_expected[b]));
     $display("%0d range misses after the reset, histogram as the events since the reset", range_misses);
+    pass();
+  endtask
+
+  // TEMPLATE OF THE PULSE SHAPE
+  function automatic void send_template(logic [3:0] lanes, logic [31:0] shape [256]);
+    logic [3:0] p [$];
+    for (int w = 0; w < 256; w++) begin
+      p = {4'h2, 4'd11, lanes, 4'(w >> 4), 4'(w)};
+      for (int k = 7; k >= 0; k--)
+        p.push_back(shape[w][4 * k +: 4]);
+      push_packet(p);
+    end
+  endfunction
+
+  // SECOND PASS OF A WINDOW LEFT AT ONE PULSE
+  // Lane 0 runs windows Z, A and B in each trial, the others none. With SEP_MIN at 4 a single pulse has
+  // a second peak one sample after its first, and its residual lies below RESID_THR, so the fitter stops
+  // the second pass of Z and A once the residual is known. B, a double pulse 6 samples apart, is refit.
+  // A histogram dump and status requests to lanes 1 to 3 hold the readout back, and 18 status requests
+  // to lane 0 early in the trial fill its event queue, so that Z's record waits until lane 0's records
+  // leave their skid buffer in the top, about 1,700 cycles after Z ends. A is taken then, and B ends
+  // close to the cycle in which A's second pass would have ended had it run on. The trials move B by
+  // three samples each. Histogram increments are off (EVT_CTRL 1), so every dumped bin is 0.
+  localparam int SECOND_PASS_TRIALS = 3;
+  localparam int SECOND_PASS_SPACING = 4000;   // samples, a multiple of ten so that every trial sees one phase of ro_clk
+
+  task automatic run_second_pass();
+    logic [31:0] shape [256];
+    longint      base;
+    longint      from;
+    fit_window   win;
+
+    make_template(16, 16, 1, shape);
+    base = 6600;
+    bring_up(int'(base + SECOND_PASS_SPACING * SECOND_PASS_TRIALS + 2000));
+    for (int t = 0; t < SECOND_PASS_TRIALS; t++) begin
+      from = base + SECOND_PASS_SPACING * t;
+      stream[0].add_pulse(real'(from + 472) - 0.45, 1200.0);
+      stream[0].add_pulse(real'(from + 829) - 0.45, 1500.0);
+      stream[0].add_pulse(real'(from + 1276 + 3 * t) - 0.45, 1500.0);
+      stream[0].add_pulse(real'(from + 1282 + 3 * t) - 0.45, 1500.0);
+    end
+    model[0] = new;
+    for (int w = 0; w < 256; w++)
+      model[0].write_template(w, shape[w], 1);
+    model[0].write_register(5, 32'd4);
+    model[0].write_register(3, 32'd5_000_000);
+    model[0].write_register(0, 32'h41);
+    for (longint k = 0; k < stream[0].sample.size(); k++)
+      model[0].push(k, stream[0].value(k));
+    for (int j = 1; j < 4; j++)
+      model[j] = new;
+    for (int j = 0; j < 4; j++) begin
+      next_window[j] = 0;
+      next_record[j] = 0;
+    end
+    epoch_from[0] = base;
+    epoch_to[0] = base + SECOND_PASS_SPACING * SECOND_PASS_TRIALS;
+    if (model[0].windows.size() != 3 * SECOND_PASS_TRIALS)
+      fail($sformatf("bench: %0d windows in the model, %0d due", model[0].windows.size(), 3 * SECOND_PASS_TRIALS));
+    foreach (model[0].windows[k]) begin
+      win = model[0].windows[k];
+      if (win.fresh_short || (k % 3 != 2 && (win.separation == 0 || win.refit)) || (k % 3 == 2 && !win.refit))
+        fail($sformatf("bench: window n=%0d is not as planned (separation %0d, refit %0b)", win.trigger_index, win.separation, win.refit));
+    end
+
+    send_template(4'h1, shape);
+    send_register(4'h0, 4'h5, 32'd4);
+    send_register(4'h0, 4'h3, 32'd5_000_000);
+    send_register(4'h0, 4'h0, 32'h41);
+    send_register(4'hF, 4'h3, 32'd1);
+    send_t0(0);
+    drain_commands();
+    if (adc_next[0] > base - 100)
+      fail($sformatf("bench: set-up took until sample %0d", adc_next[0]));
+
+    for (int t = 0; t < SECOND_PASS_TRIALS; t++) begin
+      wait_sample(base + SECOND_PASS_SPACING * t);
+      if (dumps_seen != t || next_chunk != 0 || words.size() != 0 || cmd_queue.size() != 0)
+        fail($sformatf("bench: trial %0d starts before the readout of the last one has ended", t));
+      send_simple(4'h4);
+      for (int n = 0; n < 100; n++) begin
+        if (n < 36 && n % 2 == 0)
+          send_register(4'h0, 4'hF, 32'd0);
+        else
+          send_register(4'(1 + n % 3), 4'hF, 32'd0);
+      end
+    end
+    wait_sample(base + SECOND_PASS_SPACING * SECOND_PASS_TRIALS + 1000);
+    check_all_seen();
+    if (events_seen[0] != 4 * SECOND_PASS_TRIALS || events_seen[1] + events_seen[2] + events_seen[3] != 0)
+      fail($sformatf("events per lane %0d %0d %0d %0d, %0d on lane 0 alone due", events_seen[0], events_seen[1], events_seen[2],
+                     events_seen[3], 4 * SECOND_PASS_TRIALS));
+    if (dumps_seen != SECOND_PASS_TRIALS || words.size() != 0)
+      fail($sformatf("%0d dumps ended, %0d due", dumps_seen, SECOND_PASS_TRIALS));
+    foreach (dump_bins[k])
+      if (dump_bins[k] != 0)
+        fail($sformatf("bin %0d dumped %0d with histogram increments off", k, dump_bins[k]));
+    for (int j = 0; j < 4; j++) begin
+      if (!lane_status_seen[j] || lane_status[j][1] != 0 || lane_status[j][2] != 0)
+        fail($sformatf("lane %0d: no status record, or windows lost or template words dropped", j));
+      if (lane_status[j][5][2:0] !== ((j == 0) ? 3'b011 : 3'b110))
+        fail($sformatf("lane %0d status flags %03b", j, lane_status[j][5][2:0]));
+    end
     pass();
   endtask
 

@@ -202,6 +202,8 @@ module lane_directed_tb;
   bit          status_due = 0;
   logic [63:0] status_seen;
   bit          status_arrived = 0;
+  logic [63:0] status_expect [$];              // status records queued by a run, in order
+  logic [63:0] status_mask [$];                // the fields of each that the run knows
 
   function automatic bit window_gives_records(fit_window win);
     return !win.fresh_short && !win.aborted;
@@ -292,7 +294,14 @@ module lane_directed_tb;
 
       // records of cycle c
       if (evt_valid && evt_ready) begin
-        if (evt_data[63:62] == 2'b01) begin
+        if (evt_data[63:62] == 2'b01 && status_expect.size() > 0) begin
+          if ((evt_data & status_mask[0]) !== (status_expect[0] & status_mask[0]))
+            fail($sformatf("status record %016h, %016h due in the fields %016h", evt_data, status_expect[0], status_mask[0]));
+          void'(status_expect.pop_front());
+          void'(status_mask.pop_front());
+          status_seen = evt_data;
+          status_arrived = 1;
+        end else if (evt_data[63:62] == 2'b01) begin
           if (!status_due)
             fail($sformatf("status record %016h not requested", evt_data));
           status_seen = evt_data;
@@ -464,6 +473,8 @@ module lane_directed_tb;
       "baseline_step": run_baseline_step();
       "core_reset":    run_core_reset();
       "adc_reset":     run_adc_reset();
+      "queue_full":    run_queue_full();
+      "second_pass":   run_second_pass();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -673,6 +684,141 @@ module lane_directed_tb;
     if (pulses_seen != 2 + 3)
       fail($sformatf("%0d pulse records, 2 before the ADC reset and 3 after it due", pulses_seen));
     finish_checks("after the ADC reset", 5);
+    pass();
+  endtask
+
+  // A status record as the interface gives it
+  function automatic logic [63:0] status_word(int lost, int dropped, int fitted, int max_fit, bit idle, bit ready, bit valid);
+    return {2'b01, 16'(lost), 16'(dropped), 16'(fitted), 10'(max_fit), 1'b0, idle, ready, valid};
+  endfunction
+
+  task automatic expect_status(input logic [63:0] value, input logic [63:0] mask);
+    status_expect.push_back(value);
+    status_mask.push_back(mask);
+    cfg_write(9'h00F, 32'd0);
+  endtask
+
+  task automatic wait_expected_status(input string where, input int limit);
+    int waited;
+    waited = 0;
+    while (status_expect.size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: %0d status records still due", where, status_expect.size()));
+    end
+  endtask
+
+  // EVENT QUEUE FULL
+  // With evt_ready low, four status records fill the event queue from reset, so that its write pointer
+  // has come round to the entry at its head. CTRL is then written with trig_en set, which clears idle,
+  // and a template word is dropped. The four records must leave the lane as they were queued.
+  task automatic run_queue_full();
+    logic [63:0] queued;
+    logic [63:0] changed;
+    bring_up(3000, 800, 0.52);
+    wait_sample(400);
+    if (!locked)
+      fail("no frame found");
+    @(negedge clk_core);
+    evt_ready = 0;
+    wait_cycles(4);
+    queued = status_word(0, 0, 0, 0, 1, 1, 0);
+    changed = status_word(0, 1, 0, 0, 0, 1, 0);
+    for (int n = 0; n < 4; n++) begin
+      expect_status(queued, '1);
+      wait_cycles(3);
+    end
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    wait_cycles(3);
+    cfg_write({1'b1, 8'd7}, 32'h0001_0000);
+    wait_cycles(40);
+    if (evt_valid)
+      fail("a record left the lane with evt_ready low");
+    @(negedge clk_core);
+    evt_ready = 1;
+    wait_expected_status("queue released", 20);
+    expect_status(changed, '1);
+    wait_expected_status("status after the queue", 20);
+    pass();
+  endtask
+
+  // SECOND PASS OF A WINDOW LEFT AT ONE PULSE
+  // With SEP_MIN at 4, window A's own pulse gives it a second peak one sample after the first, and its
+  // residual lies below RESID_THR, so the fitter stops A's second pass once the residual is known and
+  // sends one pulse. Window B, a double pulse 6 samples apart, is refit. A's hand-over is held back by
+  // window Z, whose record waits behind four status records while evt_ready is low. evt_ready rises a
+  // set number of samples ahead of B's last sample, so that B is taken close to the cycle in which A's
+  // second pass would have ended had it run on, and the trials add two samples to that distance each.
+  localparam int SECOND_PASS_TRIALS = 9;
+  localparam int SECOND_PASS_AHEAD = 178;      // samples from the release of evt_ready to B's last sample
+
+  task automatic run_second_pass();
+    logic [31:0] words [256];
+    logic [63:0] mask;
+    longint      first;
+    longint      z;
+    longint      a;
+    longint      b;
+    longint      target;
+    fit_window   win;
+
+    first = 600;
+    bring_up(first + 1000 * SECOND_PASS_TRIALS + 800, 700, 0.33);
+    for (int t = 0; t < SECOND_PASS_TRIALS; t++) begin
+      z = first + 1000 * t;
+      a = z + 290;
+      b = a + 290;
+      stream.add_pulse(real'(z) - 0.45, 1200.0);
+      stream.add_pulse(real'(a) - 0.45, 1500.0);
+      stream.add_pulse(real'(b) - 0.45, 1500.0);
+      stream.add_pulse(real'(b + 6) - 0.45, 1500.0);
+    end
+    make_template(16, 16, 1, words);
+    for (int j = 0; j < 256; j++)
+      cfg_drive({1'b1, 8'(j)}, words[j]);
+    cfg_end();
+    cfg_write(9'h003, 32'd5_000_000);
+    cfg_write(9'h005, 32'd4);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    if (adc_next > first - 100)
+      fail("bench: set-up ran into the first window");
+
+    // lost 0, dropped 0, idle 0, dsk_ready 1, template valid; fitted and max_fit_cycles not checked
+    mask = {2'b11, 32'hFFFF_FFFF, 26'd0, 4'hF};
+    for (int t = 0; t < SECOND_PASS_TRIALS; t++) begin
+      z = first + 1000 * t;
+      b = z + 580;
+      wait_sample(z + 100);
+      if (pulses_seen != 4 * t)
+        fail($sformatf("trial %0d: %0d pulse records before it, %0d due", t, pulses_seen, 4 * t));
+      @(negedge clk_core);
+      evt_ready = 0;
+      wait_cycles(4);
+      for (int n = 0; n < 4; n++) begin
+        expect_status(status_word(0, 0, 0, 0, 0, 1, 1), mask);
+        wait_cycles(3);
+      end
+      target = b + 239 - (SECOND_PASS_AHEAD + 2 * t) - locked_frame;
+      while (release_count <= target)
+        @(posedge clk_core);
+      @(negedge clk_core);
+      evt_ready = 1;
+    end
+    wait_sample(first + 1000 * SECOND_PASS_TRIALS + 400);
+    drain(800);
+    if (pulses_seen != 4 * SECOND_PASS_TRIALS)
+      fail($sformatf("%0d pulse records, %0d due", pulses_seen, 4 * SECOND_PASS_TRIALS));
+    if (model.windows.size() != 3 * SECOND_PASS_TRIALS)
+      fail($sformatf("bench: %0d windows in the model, %0d due", model.windows.size(), 3 * SECOND_PASS_TRIALS));
+    foreach (model.windows[k]) begin
+      win = model.windows[k];
+      if (k % 3 != 2 && (win.separation == 0 || win.refit))
+        fail($sformatf("bench: window n=%0d has no second peak or is refit", win.trigger_index));
+      if (k % 3 == 2 && !win.refit)
+        fail($sformatf("bench: window n=%0d is not refit", win.trigger_index));
+    end
+    finish_checks("second passes", 3 * SECOND_PASS_TRIALS);
     pass();
   endtask
 
