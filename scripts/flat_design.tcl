@@ -226,9 +226,21 @@ foreach port {scan_mode scan_en} {
     fail "dpp_chip has no $port port"
   }
 }
-set scan_enables [get_pins -hierarchical -quiet */SCE]
+# The clock gates' test enables follow scan_en and the core reset, so they are held open in shift only.
+set scan_enables {}
+set gate_enables {}
+foreach pin [get_pins -hierarchical -quiet */SCE] {
+  if { [string match sg13g2_slgcp_* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    lappend gate_enables $pin
+  } else {
+    lappend scan_enables $pin
+  }
+}
 set clock_selects [get_pins -hierarchical -quiet *clk_mux*/S]
 lassign [held_pins scan_en $scan_enables] scan_en_value enable_counts
+if { $mode eq "shift" } {
+  held_pins scan_en $gate_enables
+}
 set scan_mode_value [lindex [held_pins scan_mode $clock_selects] 0]
 foreach level [concat top $lanes] {
   if { ![dict exists $enable_counts $level] } {
@@ -238,6 +250,16 @@ foreach level [concat top $lanes] {
 if { [llength $clock_selects] != [llength $lanes] + 1 } {
   fail "[llength $clock_selects] clock multiplexer selects, not one in the top and one in each lane"
 }
+
+# CLOCKED REGISTERS
+# Every register takes a clock in this mode, the ones behind clock gates included, also in shift where the gates'
+# test enable is held at 1.
+source flow/common/clock_gates.tcl
+set unclocked [unclocked_registers]
+if { $unclocked ne {} } {
+  fail "[llength $unclocked] register clock pins take no clock in $mode, first [lrange $unclocked 0 4]"
+}
+set gate_count [llength [clock_gate_cells]]
 
 # DESIGN SUMMARY
 puts ""
@@ -253,3 +275,5 @@ puts "Constraints: [join $::env(MODE_SDC) {, }][expr { [dict size $::env(MODE_VA
 puts [format "Test controls: scan_mode %s at %d clock multiplexer selects, scan_en %s at %d scan enables (%s)" \
   $scan_mode_value [llength $clock_selects] $scan_en_value [llength $scan_enables] \
   [join [lmap {level count} $enable_counts { list $level $count }] {, }]]
+puts [format "Clock gates: %d, test enables %s, every register clocked in %s" $gate_count \
+  [expr { $mode eq "shift" ? "held at $scan_en_value" : "free" }] $mode]

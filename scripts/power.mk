@@ -1,4 +1,4 @@
-.PHONY: directed-tests gates-open quiet-power power-estimate
+.PHONY: directed-tests gates-open quiet-power power-estimate gate-table
 
 # DIRECTED TESTS AND GATES-OPEN COMPARISON
 directed-tests:
@@ -25,3 +25,9 @@ power-estimate:
 	bash scripts/power/breakdown.sh chip $(RELEASE_TREE)/build
 	python3 scripts/power/estimate.py
 	cp build/power/estimate.rst doc/power_estimate.inc
+
+# One row for each clock gate of the current RTL: flops served, enable, duty on the bench workload and the
+# saving expected from release 1.0's figures (needs the breakdown that power-estimate writes).
+gate-table:
+	bash scripts/power/gate_table.sh
+	cp build/power/gate_table.rst doc/gate_table.inc

@@ -105,6 +105,50 @@ puts [format "clk_core: skew %.3f (limit %.1f), insertion %.3f (limit %.1f)  %s"
 puts "  earliest $core_earliest"
 puts "  latest   $core_latest"
 
+# GATED AND UNGATED REGISTERS
+# A register is gated when a clock gate drives its clock through buffers alone. Each level's registers are split
+# so, and the worst skew between the two kinds is the larger of the two cross spreads.
+source flow/common/clock_gates.tcl
+proc stats { entries } {
+  set values [lmap entry $entries { lindex $entry 0 }]
+  return [list [llength $values] [lindex $values 0] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] \
+    [lindex $values end]]
+}
+set kinds [dict create]
+foreach entry [lsort -real -index 0 $core_sinks] {
+  set name [lindex $entry 1]
+  if { [string match RM_IHPSG13_* [get_property [get_cells -of_objects [get_pins $name]] ref_name]] } {
+    continue
+  }
+  set place top
+  regexp {^(u_lane\d)/} $name -> place
+  set kind [expr { [clock_gate_of [get_pins $name]] eq "" ? "ungated" : "gated" }]
+  dict lappend kinds "$place $kind" $entry
+  dict lappend kinds "all $kind" $entry
+}
+puts ""
+puts [format "%-28s %5s %7s %7s %7s %7s" "clk_core registers" Count Min Mean Max Skew]
+foreach place [concat top $lanes all] {
+  foreach kind {gated ungated} {
+    if { ![dict exists $kinds "$place $kind"] } {
+      puts [format "%-28s %5d" "$place $kind" 0]
+      continue
+    }
+    lassign [stats [dict get $kinds "$place $kind"]] count low mean high
+    puts [format "%-28s %5d %7.3f %7.3f %7.3f %7.3f" "$place $kind" $count $low $mean $high [expr { $high - $low }]]
+  }
+}
+set gate_count [llength [clock_gate_cells]]
+if { [dict exists $kinds "all gated"] && [dict exists $kinds "all ungated"] } {
+  lassign [stats [dict get $kinds "all gated"]] - gated_low - gated_high
+  lassign [stats [dict get $kinds "all ungated"]] - ungated_low - ungated_high
+  puts [format "Worst skew between gated and ungated registers: %.3f (gated later %.3f, ungated later %.3f), %d clock gates" \
+    [expr { max($gated_high - $ungated_low, $ungated_high - $gated_low) }] [expr { $gated_high - $ungated_low }] \
+    [expr { $ungated_high - $gated_low }] $gate_count]
+} else {
+  puts "Worst skew between gated and ungated registers: none, $gate_count clock gates"
+}
+
 # LANE CLOCKS
 # Only the capture and FIFO write registers count, not the read pointer synchronizers or the reset synchronizer
 # behind them. The pads pass rise and fall with different delays, so each edge has its own skew.

@@ -13,23 +13,44 @@ CHIP_LANE_VIEWS := $(addprefix $(CHIP_LANE_DIR)/,dpp_lane.lef dpp_lane_slow.lib 
 CHIP_SDC := $(CHIP_ROOT)/constraints/chip_func.sdc $(CHIP_ROOT)/constraints/chip_shift.sdc
 
 CHIP_STUB_INPUTS := $(CHIP_ROOT)/rtl/lane/dpp_lane.sv $(CHIP_FLOW)/lane_stub.tcl
+CHIP_GATE_SCRIPTS := $(addprefix $(CHIP_ROOT)/flow/common/,gate_list.tcl check_gates.tcl)
 CHIP_SYNTH_INPUTS := $(CHIP_RTL) $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/synth.tcl $(CHIP_FLOW)/scan_insert.tcl \
-  $(CHIP_ROOT)/flow/common/scan.tcl $(CHIP_LANE_VIEWS)
+  $(CHIP_ROOT)/flow/common/scan.tcl $(CHIP_LANE_VIEWS) $(CHIP_GATE_SCRIPTS)
 CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LANE_VIEWS) \
   $(addprefix $(CHIP_FLOW)/,pad.tcl floorplan.tcl macro_place.tcl tapcell.tcl pdn.tcl) \
   $(addprefix $(CHIP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
-CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk \
+CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_ROOT)/flow/common/place_gates.tcl \
   $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl check_place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
-CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) \
-  $(addprefix $(CHIP_FLOW)/,layout.mk layer_rc.tcl clock_trunk.tcl cts.tcl shift_hold.tcl clock_report.tcl report_timing.tcl)
-CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/layer_rc.tcl $(CHIP_FLOW)/global_route.tcl \
+CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) $(CHIP_GATE_SCRIPTS) \
+  $(addprefix $(CHIP_FLOW)/,layout.mk layer_rc.tcl clock_trunk.tcl cts.tcl shift_hold.tcl clock_report.tcl report_timing.tcl) \
+  $(addprefix $(CHIP_ROOT)/flow/common/,balance_gates.tcl clock_gates.tcl)
+CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/layer_rc.tcl $(CHIP_FLOW)/global_route.tcl $(CHIP_GATE_SCRIPTS) \
   $(CHIP_FLOW)/antenna_repair.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk
 CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/chip.mk \
   $(addprefix $(CHIP_ROOT)/flow/common/,eco.tcl fastroute.tcl)
-CHIP_FINAL_INPUTS := $(CHIP_BUILD)/eco.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py \
-  $(CHIP_FLOW)/clock_report.tcl $(CHIP_FLOW)/report_timing.tcl $(CHIP_ROOT)/build/lane/final.gds
+CHIP_FINAL_INPUTS := $(CHIP_BUILD)/eco.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py $(CHIP_GATE_SCRIPTS) \
+  $(CHIP_FLOW)/clock_report.tcl $(CHIP_FLOW)/report_timing.tcl $(CHIP_ROOT)/build/lane/final.gds \
+  $(CHIP_ROOT)/flow/common/clock_gates.tcl
+
+# CLOCK GATES
+# The RTL's clock_gate instances in the top are held against each saved
+# database as in the lane flow (flow/common/check_gates.tcl).
+CHIP_GATES := $(CHIP_BUILD)/gates.txt
+CHIP_GATE_LIST = GATE_TOP=dpp_chip GATE_LIST=$(CHIP_GATES) GATE_RTL="$(CHIP_RTL)" \
+  GATE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(CHIP_LANE_DIR)/dpp_lane_slow.lib" \
+  GATE_BLACKBOXES="RM_IHPSG13_2P_256x32_c2_bm_bist dpp_lane" \
+  yosys -q -l $(CHIP_BUILD)/gate_list.log -c $(CHIP_ROOT)/flow/common/gate_list.tcl
+define chip_check_gates
+	GATE_DB=$(1) GATE_LIST=$(CHIP_GATES) GATE_NETLIST=$(CHIP_RESULTS)/1_2_yosys.v GATE_CLOCK_ROOT=u_pad_clk_core/p2c \
+	  GATE_TEST_ENABLE=u_pad_scan_en/p2c $(2) \
+	  openroad -exit -no_init -threads 1 -log $(CHIP_BUILD)/gates_$(notdir $(basename $(1))).log \
+	  $(CHIP_ROOT)/flow/common/check_gates.tcl
+endef
 
 CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CHIP_FLOW)/config.mk WORK_HOME=$(CHIP_BUILD)/orfs \
@@ -71,6 +92,8 @@ chip-stub: $(CHIP_BUILD)/lane_stub/dpp_lane.lef
 # SYNTHESIS
 $(CHIP_BUILD)/synth.v: $(CHIP_BUILD)/synth.hash
 	$(CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(CHIP_GATE_LIST)
+	$(call chip_check_gates,$(CHIP_RESULTS)/1_synth.odb)
 	cp $(CHIP_RESULTS)/1_2_yosys.v $@
 
 # FLOORPLAN
@@ -89,6 +112,7 @@ $(CHIP_BUILD)/place.odb: $(CHIP_BUILD)/place.hash
 	$(CHIP_ORFS) do-place
 	CHIP_DB=$(CHIP_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 -log $(CHIP_BUILD)/check_place.log \
 	  $(CHIP_FLOW)/check_place.tcl
+	$(call chip_check_gates,$(CHIP_RESULTS)/3_place.odb)
 	cp $(CHIP_RESULTS)/3_place.odb $@
 
 # CLOCK TREE
@@ -109,6 +133,7 @@ $(CHIP_BUILD)/cts.odb: $(CHIP_BUILD)/cts.hash
 	  CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_CORNER=$$corner $(CHIP_REPORT) -log $(CHIP_BUILD)/timing_cts_$$corner.rpt \
 	    $(CHIP_FLOW)/report_timing.tcl || exit 1; \
 	done
+	$(call chip_check_gates,$(CHIP_RESULTS)/4_cts.odb,GATE_MAX_LOADS=8)
 	cp $(CHIP_RESULTS)/4_cts.odb $@
 
 # GLOBAL ROUTING
@@ -118,6 +143,7 @@ $(CHIP_BUILD)/cts.odb: $(CHIP_BUILD)/cts.hash
 # them. Hold at the fast corner was repaired with the tree.
 $(CHIP_BUILD)/grt.odb: $(CHIP_BUILD)/grt.hash
 	$(CHIP_ORFS) CORNERS=slow do-5_1_grt
+	$(call chip_check_gates,$(CHIP_RESULTS)/5_1_grt.odb,GATE_MAX_LOADS=8)
 	cp $(CHIP_RESULTS)/5_1_grt.odb $@
 
 # DETAILED ROUTING
@@ -160,6 +186,7 @@ $(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/final.hash
 	  -rd input=$(CHIP_RESULTS)/6_final.gds -rd output=$(CHIP_BUILD)/sealed.gds -rd width=$${die#* } -rd height=$${die% *}
 	$(CHIP_KLAYOUT) -r $(CHIP_FLOW)/fill_gds.py -rd input=$(CHIP_BUILD)/sealed.gds -rd output=$(CHIP_BUILD)/final.gds \
 	  | tee $(CHIP_BUILD)/fill.log
+	$(call chip_check_gates,$(CHIP_RESULTS)/6_final.odb,GATE_MAX_LOADS=8)
 	cp $(CHIP_RESULTS)/6_final.odb $@
 	for corner in slow fast; do \
 	  CHIP_DB=$@ CHIP_SPEF=$(CHIP_RESULTS)/6_final.spef CHIP_CORNER=$$corner $(CHIP_REPORT) \

@@ -156,7 +156,9 @@ foreach branch {north south} {
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $tap_net
-      dict set ::clock_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
+      if {![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        dict set ::clock_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
+      }
     }
     if {[string match clk_core_tap_reg* $name]} {
       lappend clock_nets $name
@@ -165,10 +167,30 @@ foreach branch {north south} {
 }
 global_connect
 
-# The tree builder works only below the register taps: with the trunk nets
-# in its list it would buffer the trunk again. Its non-default rules are
-# left off, since the repair after global routing stops on them (GRT-0183).
+# GATED NETS
+# Each clock gate hangs on a register tap like a register, and its output
+# net goes into the tree builder's list too, since a net behind a gate that
+# is left out gets no tree. The balancing after the tree moves each gate to
+# a tap that lines its subtree up with the ungated registers.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || ![string match clk_core_tap_reg* [$clock_net getName]]} {
+    utl::error CHIP 17 "clock gate [$inst getName] is not on a clk_core register tap"
+  }
+  lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  incr gates
+}
+
+# The tree builder works only below the register taps and the gates: with
+# the trunk nets in its list it would buffer the trunk again. Its non-default
+# rules are left off, since the repair after global routing stops on them
+# (GRT-0183).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -clk_nets $clock_nets]
 
-utl::info CHIP 11 "clk_core trunk of [expr {$trunk_stages + 1}] buffers, [llength $taps] taps, [llength $registers] registers"
+utl::info CHIP 11 "clk_core trunk of [expr {$trunk_stages + 1}] buffers, [llength $taps] taps,\
+  [expr {[llength $registers] - $gates}] registers, $gates clock gates"

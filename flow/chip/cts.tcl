@@ -62,9 +62,10 @@ proc tap_arrivals {lane_insertion} {
 
 # BALANCE
 # Delay cells ahead of the early taps, until every tap lies within half a
-# small delay cell of the latest tap before balancing. At the slow corner
-# the small cell gives about 0.22 ns and the large one about 0.7 ns. The SRAM
-# clock pins are aimed 0.3 ns early to give their read-data flops room.
+# buffer of the latest tap before balancing. At the slow corner a buf_2 in
+# front of a tap gives about 0.11 ns, the small delay cell about 0.22 ns and
+# the large one about 0.7 ns. The SRAM clock pins are aimed 0.3 ns early to
+# give their read-data flops room.
 set sram_lead 0.3
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -79,8 +80,10 @@ for {set round 0} {$round < 10} {incr round} {
     set missing [expr {$target - $lead - $arrival}]
     if {$missing > 0.75} {
       set cell sg13g2_dlygate4sd3_1
-    } elseif {$missing > 0.12} {
+    } elseif {$missing > 0.17} {
       set cell sg13g2_dlygate4sd1_1
+    } elseif {$missing > 0.06} {
+      set cell sg13g2_buf_2
     } else {
       continue
     }
@@ -96,6 +99,17 @@ for {set round 0} {$round < 10} {incr round} {
 }
 dict for {tap arrival} [tap_arrivals $lane_insertion] {
   utl::info CHIP 13 [format "%-28s mean late arrival %.3f ns" $tap $arrival]
+}
+
+# GATED AND UNGATED REGISTERS
+# The top's gates stand on the register taps' trees. The buffers of those
+# trees, the spine and the register taps may serve a gate as its tap.
+set balance_tap_pattern {^(clkbuf|delaybuf)_.*clk_core_tap_reg|^clk_core_(north|south)_\d+_buf$|^clk_core_tap_reg\d+_buf$}
+set balance_reach 250.0
+source $::env(CHIP_COMMON)/balance_gates.tcl
+set unclocked [unclocked_registers]
+if {$unclocked ne {}} {
+  utl::error CHIP 18 "[llength $unclocked] register clock pins take no clock, first [lrange $unclocked 0 4]"
 }
 
 # TIMING REPAIR

@@ -31,3 +31,6 @@ if {$tie_net ne "NULL"} {
   scan_remove_tie $tie_net
 }
 $out_pad_core connect $chain_net
+
+# CLOCK GATES
+source $::env(CHIP_COMMON)/place_gates.tcl

@@ -24,6 +24,13 @@ read_sdc $::env(CHIP_SHIFT_SDC)
 set_dont_use [get_lib_cells */sg13g2_IOPad*]
 estimate_parasitics -placement
 
+# Every register takes the shift clock, the ones behind clock gates too, so that none is left out of the repair.
+source [file dirname [info script]]/../common/clock_gates.tcl
+set unclocked [unclocked_registers]
+if {$unclocked ne {}} {
+  utl::error CHIP 16 "[llength $unclocked] register clock pins take no clock in shift, first [lrange $unclocked 0 4]"
+}
+
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement

@@ -1,7 +1,8 @@
 # SCAN REPLACEMENT AND STITCHING
 
 # Every flop becomes its scan twin, with its enable on the scan enable port's net. Run before the power grid,
-# since scan_replace crashes on IHP once the grid is built.
+# since scan_replace crashes on IHP once the grid is built. The clock gates also have an SCE pin, their test
+# enable, which keeps the net that the RTL gives it.
 proc scan_insert_flops { enable_port } {
   scan_replace
   set block [ord::get_db_block]
@@ -9,7 +10,7 @@ proc scan_insert_flops { enable_port } {
   set count 0
   foreach inst [$block getInsts] {
     set enable [$inst findITerm SCE]
-    if { $enable eq "NULL" } {
+    if { $enable eq "NULL" || [$inst findITerm SCD] eq "NULL" } {
       continue
     }
     $enable connect $enable_net

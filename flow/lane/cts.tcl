@@ -6,6 +6,16 @@ source $::env(LANE_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# GATED AND UNGATED SINKS
+# Any buffer of the lane's own tree may serve a gate as its tap.
+set balance_tap_pattern {^(clkbuf|delaybuf)_.*clk_core}
+set balance_reach 250.0
+source $::env(LANE_COMMON)/balance_gates.tcl
+set unclocked [unclocked_registers]
+if { $unclocked ne {} } {
+  utl::error FLW 923 "[llength $unclocked] register clock pins take no clock, first [lrange $unclocked 0 4]"
+}
+
 # ADC CLOCK INSERTION
 # The lane's share of the adc_clk insertion is reached with delay cells between the port and the clock mux, so
 # that the shift clock through the mux is not delayed. Cells are added until the registers' mean late arrival at

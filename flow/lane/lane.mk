@@ -12,21 +12,42 @@ LANE_OPENROAD := openroad -exit -no_init -threads 8
 
 LANE_HOOKS := flow/lane/config.mk $(addprefix flow/common/,fastroute.tcl make_tracks.tcl scan.tcl)
 LANE_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) rtl/mem/sram_sp_256x16.sv rtl/mem/sram_sp_256x32.sv \
-  $(sort $(wildcard $(LANE_RTL)/*.sv)) flow/lane/synth.tcl $(LANE_HOOKS)
+  $(sort $(wildcard $(LANE_RTL)/*.sv)) flow/lane/synth.tcl flow/common/gate_list.tcl flow/common/check_gates.tcl $(LANE_HOOKS)
 LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_synth.odb constraints/lane_func.sdc flow/lane/floorplan.tcl flow/lane/pins.tcl flow/lane/macros.tcl \
   flow/lane/tapcell.tcl flow/lane/pdn.tcl $(LANE_HOOKS)
-LANE_GLOBAL_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/lane/check_placed.tcl \
-  constraints/lane_func.sdc constraints/lane_shift.sdc $(LANE_HOOKS)
-LANE_PLACE_INPUTS := $(LANE_RESULTS)/3_3_place_gp.odb constraints/lane_func.sdc scripts/check_floorplan.tcl $(LANE_HOOKS)
+LANE_GLOBAL_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/common/place_gates.tcl \
+  flow/lane/check_placed.tcl constraints/lane_func.sdc constraints/lane_shift.sdc $(LANE_HOOKS)
+LANE_PLACE_INPUTS := $(LANE_RESULTS)/3_3_place_gp.odb constraints/lane_func.sdc scripts/check_floorplan.tcl flow/common/check_gates.tcl \
+  $(LANE_HOOKS)
 LANE_LAYOUT_HOOKS := flow/lane/layout.mk
-LANE_CTS_INPUTS := $(LANE_BUILD)/placed.odb constraints/lane_func.sdc flow/lane/cts.tcl scripts/lane_clock_report.tcl \
+LANE_GATE_SCRIPTS := flow/common/gate_list.tcl flow/common/check_gates.tcl
+LANE_CTS_INPUTS := $(LANE_BUILD)/placed.odb constraints/lane_func.sdc flow/lane/cts.tcl flow/common/balance_gates.tcl \
+  scripts/lane_clock_report.tcl flow/common/clock_gates.tcl $(LANE_GATE_SCRIPTS) $(LANE_LAYOUT_HOOKS)
+LANE_GRT_INPUTS := $(LANE_BUILD)/cts.odb flow/lane/antenna_diodes.tcl flow/common/fastroute.tcl flow/common/check_gates.tcl \
   $(LANE_LAYOUT_HOOKS)
-LANE_GRT_INPUTS := $(LANE_BUILD)/cts.odb flow/lane/antenna_diodes.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/grt.odb $(LANE_LAYOUT_HOOKS)
 LANE_ECO_INPUTS := $(LANE_BUILD)/routed.odb flow/common/eco.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
-LANE_FINAL_INPUTS := $(LANE_BUILD)/eco.odb scripts/lane_clock_report.tcl $(LANE_LAYOUT_HOOKS)
+LANE_FINAL_INPUTS := $(LANE_BUILD)/eco.odb scripts/lane_clock_report.tcl flow/common/clock_gates.tcl $(LANE_GATE_SCRIPTS) \
+  $(LANE_LAYOUT_HOOKS)
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_VIEWS_INPUTS := $(LANE_BUILD)/final.odb constraints/lane_func.sdc flow/lane/views.tcl flow/lane/abstract.tcl
+
+# CLOCK GATES
+# The RTL's clock_gate instances, listed from the elaborated RTL, are held against each saved database: one
+# sg13g2_slgcp_1 in each, none added, removed or resized, its clock from clk_core through buffers alone, one
+# test enable net for all that reads scan_en, and from the tree on at most 8 loads on each gate's output.
+LANE_GATES := $(LANE_BUILD)/gates.txt
+LANE_GATE_LIST = GATE_TOP=dpp_lane GATE_LIST=$(LANE_GATES) \
+  GATE_RTL="$(filter %.sv,$(LANE_SYNTH_INPUTS))" \
+  GATE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach m,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)" \
+  GATE_BLACKBOXES="RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist" \
+  yosys -q -l $(LANE_BUILD)/gate_list.log -c flow/common/gate_list.tcl
+define lane_check_gates
+	GATE_DB=$(1) GATE_LIST=$(LANE_GATES) GATE_NETLIST=$(LANE_RESULTS)/1_2_yosys.v GATE_CLOCK_ROOT=clk_core \
+	  GATE_TEST_ENABLE=scan_en $(2) \
+	  $(LANE_OPENROAD) -log $(LANE_BUILD)/gates_$(notdir $(basename $(1))).log flow/common/check_gates.tcl
+endef
 
 # Hash of the named files and the RTL folder, rewritten only when it differs from the last one.
 define lane_hash
@@ -36,7 +57,7 @@ define lane_hash
 endef
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views lane-ci \
-  lane-check-floorplan lane-clean FORCE
+  lane-check-floorplan lane-picture lane-clean FORCE
 
 # SYNTHESIS
 $(LANE_STAMPS)/synth.hash: FORCE
@@ -45,6 +66,8 @@ $(LANE_STAMPS)/synth.hash: FORCE
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.hash
 	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_BUILD)/synth.v
+	$(LANE_GATE_LIST)
+	$(call lane_check_gates,$(LANE_RESULTS)/1_synth.odb)
 	touch $@
 
 lane-synth: $(LANE_STAMPS)/synth.done
@@ -88,6 +111,7 @@ $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.hash
 	cp $(LANE_RESULTS)/3_place.sdc $(LANE_BUILD)/placed.sdc
 	LANE_DB=$(LANE_BUILD)/placed.odb $(LANE_OPENROAD) -log $(LANE_BUILD)/check_floorplan.log \
 	  scripts/check_floorplan.tcl
+	$(call lane_check_gates,$(LANE_BUILD)/placed.odb)
 	touch $@
 
 lane-place: $(LANE_STAMPS)/place.done
@@ -102,6 +126,7 @@ $(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.hash
 	$(LANE_ORFS) do-4_1_cts do-4_cts
 	cp $(LANE_RESULTS)/4_cts.odb $(LANE_BUILD)/cts.odb
 	cp $(LANE_RESULTS)/4_cts.sdc $(LANE_BUILD)/cts.sdc
+	$(call lane_check_gates,$(LANE_BUILD)/cts.odb,GATE_MAX_LOADS=8)
 	for corner in slow fast; do \
 	  LANE_DB=$(LANE_BUILD)/cts.odb LANE_CORNER=$$corner $(LANE_OPENROAD) -log $(LANE_BUILD)/clock_cts_$$corner.log \
 	    scripts/lane_clock_report.tcl || exit 1; \
@@ -117,6 +142,7 @@ $(LANE_STAMPS)/grt.hash: $(LANE_STAMPS)/cts.done FORCE
 $(LANE_STAMPS)/grt.done: $(LANE_STAMPS)/grt.hash
 	$(LANE_ORFS) do-5_1_grt
 	cp $(LANE_RESULTS)/5_1_grt.odb $(LANE_BUILD)/grt.odb
+	$(call lane_check_gates,$(LANE_BUILD)/grt.odb,GATE_MAX_LOADS=8)
 	touch $@
 
 lane-grt: $(LANE_STAMPS)/grt.done
@@ -159,6 +185,7 @@ $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.hash
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final.odb
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_BUILD)/final.spef
+	$(call lane_check_gates,$(LANE_BUILD)/final.odb,GATE_MAX_LOADS=8)
 	for corner in slow fast; do \
 	  LANE_DB=$(LANE_BUILD)/final.odb LANE_CORNER=$$corner LANE_SPEF=$(LANE_BUILD)/final.spef $(LANE_OPENROAD) \
 	    -log $(LANE_BUILD)/clock_final_$$corner.log scripts/lane_clock_report.tcl || exit 1; \
@@ -184,6 +211,15 @@ $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.hash
 	touch $@
 
 lane-views: $(LANE_STAMPS)/views.done
+
+# PICTURE
+# Placement with the tree, gated flops and clock gates marked
+lane-picture: $(LANE_BUILD)/lane_gates.png
+
+$(LANE_BUILD)/lane_gates.png: $(LANE_STAMPS)/cts.done flow/lane/picture.tcl flow/lane/picture.py
+	LANE_DB=$(LANE_BUILD)/cts.odb LANE_BOXES=$(LANE_BUILD)/lane_gates.boxes openroad -exit -no_init -threads 1 \
+	  flow/lane/picture.tcl
+	$(PYTHON_EXE) flow/lane/picture.py $(LANE_BUILD)/lane_gates.boxes $@
 
 lane-check-floorplan: $(LANE_STAMPS)/place.done
 	LANE_DB=$(LANE_BUILD)/placed.odb $(LANE_OPENROAD) scripts/check_floorplan.tcl
