@@ -226,7 +226,43 @@ The ``func`` mode holds ``scan_mode`` and ``scan_en`` at 0. In ``shift`` both ar
 - the reset synchronizers hold their outputs inactive;
 - every flop is a scan flop, chains 0 to 3 run through lanes 0 to 3 and chain 4 through the top, and no chain ends on a synchronizer's first stage.
 
-The design has no clock gates yet. Gating the fitter and the skid buffers while they are idle is the first power measure we would add, with integrated gating cells (``sg13g2_slgcp_1``) whose test enable is ``scan_en`` so that gated registers shift.
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 clocked every ``clk_core`` flop on every edge, and clock network and flops took 84% of the chip's power on the bench workload. Release 1.1 adds integrated clock gates as a power measure. Every gate is one ``clock_gate`` (``rtl/common``), which holds one ``sg13g2_slgcp_1``, a latch-based gate with a test enable. No other logic touches a clock.
+
+A gate serves a group of at least 8 flops that load together, and its ``enable`` is the condition under which the release 1.0 RTL loads them. The gated registers keep their load logic as it was, so the gate only stops edges that would not have changed them, and a build whose gates pass the clock straight through (the gates-open build) behaves exactly as release 1.0. Where a group's registers load under different conditions, the enable is their OR.
+
+The test enable of every gate is ``gates_open``, which is ``scan_en`` or the core reset:
+
+- in ``shift`` every gate is open and every flop shifts;
+- in scan capture (``scan_mode`` 1, ``scan_en`` 0) the reset synchronizers hold the core reset inactive, so each gate follows its functional enable;
+- while the core reset is asserted every gate is open. The asynchronous clear needs no clock, but a reset held low from time zero has no edge in a two-state simulator, where a flop is cleared only at a clock edge. Without this term the locked lane bench left gated configuration registers at 0 instead of their reset values.
+
+The enable comes from a flop or through a few levels of logic, since the gate's clock pin sits one subtree ahead of its flops and its setup check has less time than a flop-to-flop path. The gating checks are timed from Liberty in both modes at both corners.
+
+Not gated:
+
+- the ``clk_adc`` domain, the synchronizers and reset synchronizers, the release path to the lanes and the credit counters;
+- the ``clk_ro`` divider, the ``cmd_rx`` registers and the readout output registers;
+- the SRAM read-data flops;
+- in ``hist_bank`` the stage valid bits, the hit flags and the forwarding pair, which load every cycle so that an older increment is never forwarded stale (design review CG2);
+- in ``lane_baseline`` the step, sample and corrected registers, which precompute every cycle (CG3), and ``average``, whose load passes the trigger's threshold compare;
+- registers whose worst setup path had less than 0.2 ns of slack in release 1.0 (CG5), such as the fitter's accumulators, the multiply-accumulate registers and the Jacobi estimates (+0.195 ns);
+- groups whose load condition is deep logic (the window energy, the deskew buffer entries, the merger's second stage and record registers), and groups below 8 flops.
+
+In ``hist_bank`` the stage address fields and the dump fields loaded every cycle in release 1.0. They are gated on an increment or dump in their stage, as the plan gives them. Their values then differ from release 1.0 only in cycles whose valid bit is low, which no port reads.
+
+The tree builder puts a buffered subtree under each gate, so a gate drives one buffer, and the gates are placed at the centroid of their flops. A balance script then moves each gated subtree to the tap whose arrival suits it and delays early groups of flops (``flow/common/balance_gates.tcl``). Release 1.0's lane tree was built of ``sg13g2_buf_16`` alone (611 buffers, 18.2 mW of the lane's 18.9 mW of clock network). The lane tree now takes ``buf_16`` at the root, ``buf_8`` inside and ``buf_4`` at the leaves.
+
+Power plan
+~~~~~~~~~~
+
+Before the RTL changed, the load duty of every register was measured in the locked benches' workload runs on release 1.0's RTL, and the saving of each candidate group was estimated from release 1.0's sign-off power of each instance. The estimate below is that plan. It counts groups that the RTL later left ungated (see above), and it does not count the smaller clock buffers.
+
+.. include:: power_estimate.inc
+
+The goals are at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload, each about 27% off its level's clock and flop power.
 
 Resets
 ------

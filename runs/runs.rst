@@ -259,3 +259,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 494,783 lane, 398,266 chip
      - make_signoff_2.rst
+   * - lane gating 1
+     - lane
+     - 3f07222 (RTL of 98b24a5, flow of e0ece01)
+     - 19 clock gates, tree of buf_16, buf_8 and buf_4, to views; power, slack, clocks and electrical checks only
+     - +0.066
+     - 0
+     - +0.024 (shift, fast)
+     - 0
+     - not run
+     - not recorded
+     - lane_gating_1.rst
