@@ -50,7 +50,10 @@ proc summary {label entries} {
   puts [format "%-30s        latest   %s" "" [lindex $entries end 1]]
 }
 
+source [file dirname [info script]]/../common/clock_gates.tcl
 set flops {}
+set gated {}
+set ungated {}
 set srams {}
 set lanes {}
 foreach pin [all_registers -rise_clock clk_core -clock_pins] {
@@ -62,6 +65,11 @@ foreach pin [all_registers -rise_clock clk_core -clock_pins] {
     lappend srams [list $arrival $name]
   } else {
     lappend flops [list $arrival $name]
+    if {[clock_gate_of $pin] eq ""} {
+      lappend ungated [list $arrival $name]
+    } else {
+      lappend gated [list $arrival $name]
+    }
   }
 }
 set lane_flops {}
@@ -73,11 +81,25 @@ foreach entry $lanes {
 puts "clk_core arrival from the pad at the $corner corner (ns)"
 puts [format "%-30s %5s  %6s  %6s  %6s  %6s" Sinks Count Min Max Mean Spread]
 summary "top registers" $flops
+if {$gated ne {}} {
+  summary "top registers, gated" $gated
+}
+if {$ungated ne {}} {
+  summary "top registers, ungated" $ungated
+}
 summary "histogram SRAM clock pins" $srams
 summary "lane clk_core ports" $lanes
 summary "lane registers, latest" $lane_flops
 summary "top and lane registers" [concat $flops $lane_flops]
 puts [format "lane clk_core insertion in its view: %.3f early, %.3f late" $lane_min $lane_max]
+if {$gated ne {} && $ungated ne {}} {
+  set gated [lsort -real -index 0 $gated]
+  set ungated [lsort -real -index 0 $ungated]
+  set gated_later [expr {[lindex $gated end 0] - [lindex $ungated 0 0]}]
+  set ungated_later [expr {[lindex $ungated end 0] - [lindex $gated 0 0]}]
+  puts [format "worst skew between the top's gated and ungated registers: %.3f (gated later %.3f, ungated later %.3f), %d clock gates" \
+    [expr {max($gated_later, $ungated_later)}] $gated_later $ungated_later [llength [clock_gate_cells]]]
+}
 
 set ro_flops {}
 foreach pin [all_registers -rise_clock clk_ro -clock_pins] {

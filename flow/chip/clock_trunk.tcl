@@ -24,11 +24,13 @@ proc centre {box} {
 
 # SINKS
 # Everything on the pad's net: the lanes' clk_core ports, the SRAM clock
-# pins, and the top's registers with the test input of the clk_ro mux
+# pins, the clock gates, and the top's registers with the test input of the
+# clk_ro mux
 set pad_pin [[$block findInst u_pad_clk_core] findITerm p2c]
 set root [$pad_pin getNet]
 set lanes {}
 set srams {}
+set gates {}
 set registers {}
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
@@ -39,6 +41,8 @@ foreach iterm [$root getITerms] {
     lappend lanes $iterm
   } elseif {[string match RM_IHPSG13_* $master]} {
     dict lappend srams [$inst getName] $iterm
+  } elseif {[string match sg13g2_slgcp_* $master]} {
+    lappend gates [list [lindex [centre [$iterm getBBox]] 1] $iterm]
   } else {
     lappend registers [list [lindex [centre [$iterm getBBox]] 1] $iterm]
   }
@@ -61,9 +65,13 @@ foreach name [dict keys $srams] {
 [sta::sta_to_db_inst [get_cells u_clk_rst/u_ro_clk_mux/u_mux]] setDoNotTouch 0
 
 # TAPS
-# One buffer beside each lane port and each SRAM's two clock pins, and one
-# for each eighth of the registers in height order at their centroid. Each
-# tap is {name x y sinks}, and every tap is a buf_8.
+# One buffer beside each lane port and each SRAM's two clock pins, one for
+# each eighth of the registers in height order at their centroid, and one
+# for each group of up to eight clock gates in height order at theirs. A
+# gate's subtree has a level or two fewer than a register tap's, which the
+# gate itself and its tap make up, so the gated flops land near the
+# ungated ones before any balancing. Each tap is {name x y sinks}, and
+# every tap is a buf_8.
 set taps {}
 foreach iterm $lanes {
   lassign [centre [$iterm getBBox]] x y
@@ -82,23 +90,30 @@ foreach name [lsort [dict keys $srams]] {
   incr bank
 }
 
-set register_taps 8
-set registers [lsort -integer -index 0 $registers]
-set count [llength $registers]
-for {set group 0} {$group < $register_taps} {incr group} {
-  set members [lrange $registers [expr {$group * $count / $register_taps}] \
-    [expr {($group + 1) * $count / $register_taps - 1}]]
-  set sum_x 0
-  set sum_y 0
-  set sinks {}
-  foreach member $members {
-    lassign [centre [[lindex $member 1] getBBox]] x y
-    incr sum_x $x
-    incr sum_y $y
-    lappend sinks [lindex $member 1]
+# Centroid tap for each of some groups of {y iterm} in height order
+proc group_taps {prefix items groups} {
+  set taps {}
+  set items [lsort -integer -index 0 $items]
+  set count [llength $items]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $items [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set sinks {}
+    foreach member $members {
+      lassign [centre [[lindex $member 1] getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend sinks [lindex $member 1]
+    }
+    lappend taps [list $prefix$group [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $sinks]
   }
-  lappend taps [list clk_core_tap_reg$group [expr {$sum_x / [llength $members]}] \
-    [expr {$sum_y / [llength $members]}] $sinks]
+  return $taps
+}
+
+lappend taps {*}[group_taps clk_core_tap_reg $registers 8]
+if {$gates ne {}} {
+  lappend taps {*}[group_taps clk_core_tap_gate $gates [expr {([llength $gates] + 7) / 8}]]
 }
 
 # TRUNK
@@ -156,8 +171,15 @@ foreach branch {north south} {
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $tap_net
-      if {![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
-        dict set ::clock_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
+      set inst [$iterm getInst]
+      if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        dict set ::clock_sinks "[$inst getName]/[[$iterm getMTerm] getName]" $name
+        continue
+      }
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          dict set ::clock_sinks "[[$load getInst] getName]/[[$load getMTerm] getName]" $name
+        }
       }
     }
     if {[string match clk_core_tap_reg* $name]} {
@@ -168,29 +190,31 @@ foreach branch {north south} {
 global_connect
 
 # GATED NETS
-# Each clock gate hangs on a register tap like a register, and its output
-# net goes into the tree builder's list too, since a net behind a gate that
-# is left out gets no tree. The balancing after the tree moves each gate to
-# a tap that lines its subtree up with the ungated registers.
-set gates 0
+# Every gate's output net goes into the tree builder's list, since a net
+# behind a gate that is left out gets no tree. A gate that is not on a gate
+# tap did not hang on the pad's net.
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL" || ![string match clk_core_tap_reg* [$clock_net getName]]} {
-    utl::error CHIP 17 "clock gate [$inst getName] is not on a clk_core register tap"
+  if {$clock_net eq "NULL" || ![string match clk_core_tap_gate* [$clock_net getName]]} {
+    utl::error CHIP 17 "clock gate [$inst getName] is not on a clk_core gate tap"
   }
   lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-  incr gates
 }
 
 # The tree builder works only below the register taps and the gates: with
 # the trunk nets in its list it would buffer the trunk again. Its non-default
 # rules are left off, since the repair after global routing stops on them
-# (GRT-0183).
+# (GRT-0183). The net names go in joined by spaces, as the database writes
+# them: as a Tcl list, the names of gated nets with escaped brackets would
+# carry braces, and the tree builder would not find them (CTS-0056).
+# The tree builder takes the strongest buffer that it is offered at every level, which made release 1.0's tree of
+# 578 buf_16 (18.0 mW of the top's 20.1 mW of clock network). Below the taps it gets buf_8, with buf_4 at the leaves.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -clk_nets $clock_nets]
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -clk_nets [join $clock_nets " "] \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4]
 
 utl::info CHIP 11 "clk_core trunk of [expr {$trunk_stages + 1}] buffers, [llength $taps] taps,\
-  [expr {[llength $registers] - $gates}] registers, $gates clock gates"
+  [llength $registers] registers, [llength $gates] clock gates"

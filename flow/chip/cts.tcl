@@ -102,9 +102,9 @@ dict for {tap arrival} [tap_arrivals $lane_insertion] {
 }
 
 # GATED AND UNGATED REGISTERS
-# The top's gates stand on the register taps' trees. The buffers of those
-# trees, the spine and the register taps may serve a gate as its tap.
-set balance_tap_pattern {^(clkbuf|delaybuf)_.*clk_core_tap_reg|^clk_core_(north|south)_\d+_buf$|^clk_core_tap_reg\d+_buf$}
+# Each of the top's gates then tries the spine, the register and gate taps
+# and the buffers of the register taps' trees nearby.
+set balance_tap_pattern {^(clkbuf|delaybuf)_.*clk_core_tap_reg|^clk_core_(north|south)_\d+_buf$|^clk_core_tap_(reg|gate)\d+_buf$}
 set balance_reach 250.0
 source $::env(CHIP_COMMON)/balance_gates.tcl
 set unclocked [unclocked_registers]

@@ -2,15 +2,15 @@
 # The tree builder balances a gate's subtree against the rest only by whole-tree latency, or not at all where it
 # is given its nets, and it taps a few flops straight off inner tree nets. Both leave groups of flops well ahead of
 # or behind the rest. Here every clk_core flop outside the macros is grouped by the gate above it and by the net
-# at its clock pin, and measured against the median flop before any change (late arrival, slow corner, placement
-# parasitics):
+# at its clock pin, and measured against the median ungated flop before any change (late arrival, slow corner,
+# placement parasitics):
 # - A gate whose subtree is off by more than the tolerance tries the tree nets nearby whose arrival suits it best,
 #   once, and keeps the one that brings its subtree closest to the median. Where the subtree is still early by half
 #   a buffer or more, a cell goes in front of the gate's clock pin.
 # - A group of flops on one net that is early by half a buffer or more gets a buffer in front of it.
-# Nothing is sped up otherwise, so the latest flops and the insertion stay where the tree builder left them. Macro
-# clock pins stay as they are. The caller names the tree buffers that may serve as taps (balance_tap_pattern) and
-# how far from a gate they may stand (balance_reach, um).
+# Nothing is sped up otherwise, so the latest flops and the insertion stay where the tree builder left them. The
+# caller names the tree buffers that may serve as taps (balance_tap_pattern) and how far from a gate they may stand
+# (balance_reach, um).
 source [file join [file dirname [info script]] clock_gates.tcl]
 
 set balance_tolerance 0.04
@@ -116,15 +116,50 @@ proc pins_offset { pins reference } {
   return [expr { [mean [lmap pin $pins { get_property $pin arrival_max_rise }]] - $reference }]
 }
 
-# The reference is the median flop before any change, so that delayed groups do not move it.
+# Moves a clock input pin to the nearby tree net that brings the mean late arrival at some clock pins closest to a
+# goal. A few nets whose arrival suits best are tried, each measured with its new wire, since the tap's arrival
+# alone misjudged longer moves, and the best one or the pin's own net is kept. Returns the offset from the goal.
+proc retap { pin pins goal pattern reach tolerance } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  set offset [pins_offset $pins $goal]
+  set box [[$iterm getInst] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  set wanted [expr { [get_property $pin arrival_max_rise] - $offset }]
+  set best_net [$iterm getNet]
+  set best_offset $offset
+  foreach candidate [tap_candidates $pattern $wanted $x $y $reach 5] {
+    $iterm disconnect
+    $iterm connect [lindex $candidate 0]
+    estimate_parasitics -placement
+    set trial [pins_offset $pins $goal]
+    if { abs($trial) < abs($best_offset) - $tolerance / 4 } {
+      set best_net [lindex $candidate 0]
+      set best_offset $trial
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best_net
+  estimate_parasitics -placement
+  return $best_offset
+}
+
+# The reference is the median ungated flop before any change, the level to which the tree builder balanced its
+# register tree and, at the chip, the trunk its taps. It is fixed, so that delayed groups do not move it.
 set groups [balance_groups]
 set arrivals {}
+set ungated_arrivals {}
 dict for {key members} $groups {
-  lappend arrivals {*}[lmap member $members { lindex $member 1 }]
+  set times [lmap member $members { lindex $member 1 }]
+  lappend arrivals {*}$times
+  if { [lindex $key 0] eq "" } {
+    lappend ungated_arrivals {*}$times
+  }
 }
-set reference [median $arrivals]
-utl::info FLW 920 [format "Balance: %d flops in %d groups, median late arrival %.3f ns, spread %.3f ns" \
-  [llength $arrivals] [dict size $groups] $reference \
+set reference [median [expr { $ungated_arrivals ne {} ? $ungated_arrivals : $arrivals }]]
+utl::info FLW 920 [format "Balance: %d flops in %d groups, %d ungated with a median late arrival of %.3f ns, spread %.3f ns" \
+  [llength $arrivals] [dict size $groups] [llength $ungated_arrivals] $reference \
   [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]]
 
 # Each trial move is measured with its new wire, since the tap's arrival alone misjudged longer moves. A miss of
@@ -153,34 +188,18 @@ for { set round 0 } { $round < $balance_rounds } { incr round } {
     }
     dict set gates_off $gate 1
     set db_gate [sta::sta_to_db_inst [get_cells $gate]]
-    set clock_iterm [$db_gate findITerm CLK]
     lassign [$db_gate getLocation] x y
     set x [expr { double($x) / $dbu }]
     set y [expr { double($y) / $dbu }]
     set clock_pin [get_pins $gate/CLK]
     if { ![dict exists $touched_gates $gate] } {
       dict set touched_gates $gate tried
-      set wanted [expr { [get_property $clock_pin arrival_max_rise] - $offset }]
-      set best_net [$clock_iterm getNet]
-      set best_offset $offset
-      foreach candidate [tap_candidates $balance_tap_pattern $wanted $x $y $balance_reach 5] {
-        $clock_iterm disconnect
-        $clock_iterm connect [lindex $candidate 0]
-        estimate_parasitics -placement
-        set trial [pins_offset $pins $reference]
-        if { abs($trial) < abs($best_offset) - $balance_tolerance / 4 } {
-          set best_net [lindex $candidate 0]
-          set best_offset $trial
-        }
-      }
-      $clock_iterm disconnect
-      $clock_iterm connect $best_net
-      estimate_parasitics -placement
-      if { $best_offset != $offset } {
+      set moved [retap $clock_pin $pins $reference $balance_tap_pattern $balance_reach $balance_tolerance]
+      if { $moved != $offset } {
         dict set touched_gates $gate moved
         incr moved_gates
         incr changed
-        set offset $best_offset
+        set offset $moved
       }
     }
     if { $offset < -$balance_step / 2 } {
@@ -214,7 +233,28 @@ for { set round 0 } { $round < $balance_rounds } { incr round } {
   }
 }
 
-# Tree buffers that a moved gate left without a load
+# MACRO CLOCK PINS
+# Where the caller gives a lead (balance_macro_lead, ns), a macro clock pin that arrives later than that lead ahead
+# of the reference tries the nearby tree nets too. The tree builder hangs the gates on the macro tree and delays that
+# tree for their subtrees, which takes the SRAM clocks with it and cuts the time of their read paths.
+set moved_macros 0
+if { [info exists balance_macro_lead] } {
+  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    if { ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+      continue
+    }
+    set goal [expr { $reference - $balance_macro_lead }]
+    set offset [pins_offset [list $pin] $goal]
+    if { $offset > $balance_tolerance } {
+      set moved [retap $pin [list $pin] $goal $balance_tap_pattern $balance_reach $balance_tolerance]
+      if { $moved != $offset } {
+        incr moved_macros
+      }
+    }
+  }
+}
+
+# Tree buffers that a moved pin left without a load
 set removed 0
 set found 1
 while { $found } {
@@ -246,8 +286,8 @@ dict for {key members} [balance_groups] {
     lappend gated {*}$times
   }
 }
-utl::info FLW 921 [format "Balance: %d gates moved to another tap, %d gates and %d flop groups delayed, %d tree buffers without a load removed" \
-  $moved_gates $delayed_gates $delayed_groups $removed]
+utl::info FLW 921 [format "Balance: %d gates and %d macro clock pins moved to another tap, %d gates and %d flop groups delayed, %d tree buffers without a load removed" \
+  $moved_gates $moved_macros $delayed_gates $delayed_groups $removed]
 foreach kind {gated ungated} {
   set times [set $kind]
   if { $times ne {} } {

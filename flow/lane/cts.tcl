@@ -7,9 +7,11 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # GATED AND UNGATED SINKS
-# Any buffer of the lane's own tree may serve a gate as its tap.
+# Any buffer of the lane's own tree may serve a gate or an SRAM as its tap. The SRAM clock pins are aimed 0.1 ns
+# ahead of the median flop, as the tree of release 1.0 left them, for their read-data flops.
 set balance_tap_pattern {^(clkbuf|delaybuf)_.*clk_core}
 set balance_reach 250.0
+set balance_macro_lead 0.1
 source $::env(LANE_COMMON)/balance_gates.tcl
 set unclocked [unclocked_registers]
 if { $unclocked ne {} } {

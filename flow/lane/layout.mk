@@ -1,10 +1,9 @@
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the clock tree too, so leaves take at most 8 sinks.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-# Root at buf_16, tree at buf_8, leaves at buf_4
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
+# The kit's fanout limit of 8 binds the clock tree too, so leaves take at most 8 sinks. The tree builder takes the
+# strongest buffer that it is offered at every level, which made release 1.0's tree of 611 buf_16 (18.2 mW of the
+# lane's 18.9 mW of clock network), so it gets buf_16 at the root, buf_8 inside and buf_4 at the leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/cts.tcl
 export LANE_SDC = $(LANE_REPO)/constraints/lane_func.sdc
