@@ -101,3 +101,43 @@ After the fixes above, six further cases were held against the plan. Each is set
      - chip bench ``test=adc_reset`` (a short ADC reset ended while the latest lane's frame strobe is in flight)
 
 Every bench run named here passes on the RTL. The latency bench holds the latency within 14 core edges and fixed per phase, and the stricter reading of R7 stays open.
+
+Review of the clock gating plan (release 1.1)
+---------------------------------------------
+
+The release 1.1 plan for clock gates was reviewed against the requirements and the release 1.0 figures by reading and calculation. Each finding changed the plan as stated, and the specification's sections "Clock gating" and "Power plan" carry the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG1 Power targets
+     - Taking 35% off the lane's clock and flop power (37.9 mW) left 24.7 + 6.0 + 1.4 = 32.04 mW against a goal of 32.0 mW before any gate's own power, and the chip 162.3 mW against 160.0 mW. On the bench workload the fitter's accumulators and multiply-accumulate registers load in most cycles, so the 35% had no basis.
+     - High
+     - The load duty of every register was measured in release 1.0's bench workload, and each group's saving estimated from release 1.0's sign-off power of each instance, before the RTL changed. The goals are 35.0 mW per lane and 175.0 mW for the chip, each about 27% off its level's clock and flop power.
+     - the estimate table in the specification (34.17 mW lane, 160.76 mW chip for the plan's groups); the gate table of the RTL; sign-off's power check on the gated lane (run record "Lane with clock gates, first build": 28.80 mW, release 1.0 45.32 mW); the quiet workload by ``scripts/power/quiet_power.sh`` (lane 41.50 mW before, 24.40 mW after; chip 211.16 mW before)
+   * - CG2 Histogram forwarding
+     - The forwarding pair loads every cycle. With the stage gated on an increment, bin 5 incremented in cycles 0 and 2 forwards a value one increment old and a count is lost. Gated valid bits never clear after the last increment, so stale hits follow.
+     - High
+     - The stage valid bits, the hit flags and the forwarding pair stay ungated. Only address and data fields are gated, on an increment or dump in their stage.
+     - directed test ``hist_bank`` (bin 5 in cycles 0 and 2, back to back, across a dump, 6,000 random cycles), seen to fail with the forwarding pair or the valid bits gated; gates-open comparison of every port in every cycle; locked chip bench
+   * - CG3 Baseline precompute
+     - The step, sample and corrected registers compute every cycle ahead of the release. Gated on the release, the update uses the previous sample's step, so with shift 2 and samples 100 then 120 the average runs one step behind the model.
+     - High
+     - Only ``average`` may be gated, on its release 1.0 load condition. The precompute registers stay ungated. ``average`` itself stays ungated in the RTL, since its load passes the trigger's threshold compare.
+     - directed tests ``baseline`` (the plan's example, a step during a freeze, steps in quiet input, against the model) and lane ``test=baseline_step``, seen to fail with the step precompute loaded only on a release
+   * - CG4 Gate drive
+     - ``sg13g2_slgcp_1`` has drive strength 1. With 64 clock pins and their wire it would give about 0.73 ns of transition and exceed the fanout limit of 8, and it is ``dont_use``, so repair cannot resize it.
+     - Medium
+     - The tree builder hangs a buffered subtree under each gate, so each gate drives one buffer. A balance script places gated subtrees on taps whose arrival suits them.
+     - sign-off's slew, fanout and clock checks (gated lane: clock slew 65.8 ps, skew 0.213 ns); the flow's gate check at every saved database (at most 1 load on a gate output); the clock reports with gated and ungated sinks apart (lane: 1.695 to 1.810 ns gated, 1.643 to 1.781 ns ungated at the slow corner)
+   * - CG5 Worst-path margin
+     - The lane's worst path, ``tag_a_first_q`` to ``acc_high_q[39]``, had +0.058 ns. A gate on ``acc_high_q`` would put launch and capture on different branches, and 5% OCV on the extra 0.5 ns of unshared clock takes about 0.05 ns, for about 0.5 mW of saving.
+     - Medium
+     - Registers whose worst setup path had less than 0.2 ns of slack in release 1.0 stay ungated (the accumulators, multiply-accumulate registers and Jacobi estimates at the lane). Every gated top group had at least 0.45 ns in release 1.0.
+     - routed slow-corner timing of the gated lane (setup +0.066 ns, gating checks +2.753 ns); the chip's routed timing and flat timing follow in ``make signoff``

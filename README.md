@@ -4,7 +4,9 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: release 1.0. Both levels are signed off by one `make signoff` in one command, with every own check passing or listed, and pass the release bars.** `make signoff` run 2, from a fresh clone (04137f3, fast-forwarded during its first phase to dfbc506, which changes only the recorded figures), gives SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), and its flat timing, clock, Gray bus, scan flush, four-state, stricter antenna and hand-off steps pass, the latency as the listed miss `latency_fixed`: "17 passed, 0 failed" in 4 h 25 min. `signoff run --release` on that build gives SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks). Release 1.0 is that build; its figures come from run 2, and the repository tags the commit that records it as `v1.0`. The documentation's page "Release 1.0" says what is delivered, how to rebuild it and its known limits.
+**Status: release 1.0 is signed off; release 1.1 (clock gating) is in progress.** Release 1.0 is the build of `make signoff` run 2, from a fresh clone (04137f3, fast-forwarded during its first phase to dfbc506, which changes only the recorded figures): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), with its flat timing, clock, Gray bus, scan flush, four-state, stricter antenna and hand-off steps passing and the latency as the listed miss `latency_fixed` ("17 passed, 0 failed" in 4 h 25 min), and `signoff run --release` passing at both levels. Commit 0d5893b records that release; the repository holds no tag. The documentation's page "Release 1.0" says what is delivered, how to rebuild it and its known limits.
+
+Release 1.1 adds integrated clock gates and smaller clock buffers against the power goals of the specification (35.0 mW per lane and 175.0 mW for the chip on the bench workload). The gated RTL passes the locked benches, the gates-open comparison and the new directed tests, and the first gated lane came out at 28.80 mW (run record "Lane with clock gates, first build"). One `make signoff` of release 1.1 at both levels has not been run yet.
 
 ## RTL freeze
 
@@ -29,7 +31,10 @@ RTL freeze is declared at commit 29bbe99. The RTL under `rtl/` is that of commit
 | DRC | no marker | lane 0; chip 0 with the kit's main and extra rules and density (1,221 bond-pad markers inside the kit's pad cells are not counted by the sign-off) | make signoff run 2 (dfbc506) |
 | LVS | clean | lane 11 of 11 items; chip 26 of 26 items | make signoff run 2 (dfbc506) |
 | Clock slew | 150 ps | lane 68.9 ps, chip 73.1 ps | make signoff run 2 (dfbc506) |
-| Power (no target; for the record) | none | lane 45.32 mW, chip 227.19 mW with the four lanes (typical corner, bench workload, no glitch power) | make signoff run 2 (dfbc506) |
+| Power, bench workload, release 1.0 | no goal in release 1.0 | lane 45.32 mW, chip 227.19 mW with the four lanes (typical corner, no glitch power) | make signoff run 2 (dfbc506) |
+| Power, quiet workload, release 1.0 | for the record | lane 41.50 mW, chip 211.16 mW with the four lanes at their quiet power | `scripts/power/quiet_power.sh` on a rebuild of 0d5893b |
+| Power, bench workload, release 1.1 | lane at most 35.0 mW, chip at most 175.0 mW | lane 28.80 mW (first gated lane, not yet signed off); chip not yet measured | lane gating 1 (RTL of 98b24a5, flow of e0ece01) |
+| Power, quiet workload, release 1.1 | for the record | lane 24.40 mW; chip not yet measured | lane gating 1, same build |
 | Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.514 ns and 0.108 ns (slow), 0.212 ns and 0.037 ns (fast); all eight tabled | flat reports of make signoff run 2 (dfbc506) |
 | Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,362 flops), with every one of the 16,650 flops on exactly one chain; the lane's own chain flushes | make signoff run 2 (dfbc506) |
 | Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | make signoff run 2 (dfbc506) |
@@ -55,9 +60,9 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's self-test and checks the generated cases, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the latency bench, the four-state check, the lane flow through global placement with its placement check and a scan flush, and early sign-off on the placed lane and the synthesized chip. It ends with one line `N passed, N failed`.
+It runs the model's self-test and checks the generated cases, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the latency bench, the four-state check, the gates-open comparison (every locked bench run, the quiet benches and the directed tests on the gated RTL and on a build whose gates pass the clock straight through, compared at every port in every cycle), the lane flow through global placement with its placement check and a scan flush, and early sign-off on the placed lane and the synthesized chip. It ends with one line `N passed, N failed`.
 
-Other targets: `make lane-place`, `make lane-final`, `make lane-views`, `make chip-place`, `make chip-final`, `make xcheck`, `make scan-flush`, `make latency`, `make gray-report`, `make clock-report`, `make flat-timing`, `make antenna-strict` (the stricter antenna deck on the chip GDS) and `make antenna-strict-selftest`, `make handoff` (gathers both levels' views into `build/handoff/` from a signed-off build, checks them, and `make handoff-selftest` shows the check failing), and `make signoff`, which rebuilds both levels to GDS and signs them off in five phases with steps side by side (lane to views; lane sign-off beside the chip build; chip sign-off beside the stricter antenna check; scan flushes, four-state check, latency bench and flat reports; hand-off), prints each step's wall time and ends in one summary line. The release bars are applied afterwards on the built tree, each level with its own output folder: `signoff run signoff/lane.toml --release --out build/signoff_release/lane`, then the same for `signoff/chip.toml`. The project's own checks keep a measured miss (exit status 2) as a row of `signoff/pending` under a key without a colon.
+Other targets: `make lane-place`, `make lane-final`, `make lane-views`, `make chip-place`, `make chip-final`, `make xcheck`, `make scan-flush`, `make latency`, `make gray-report`, `make clock-report`, `make flat-timing`, `make antenna-strict` (the stricter antenna deck on the chip GDS) and `make antenna-strict-selftest`, `make directed-tests`, `make gates-open`, `make quiet-power` (the quiet workload on the built databases by the sign-off command's power check), `make power-estimate` and `make gate-table` (the power plan's tables, which need a built release 1.0 beside the checkout), `make handoff` (gathers both levels' views into `build/handoff/` from a signed-off build, checks them, and `make handoff-selftest` shows the check failing), and `make signoff`, which rebuilds both levels to GDS and signs them off in five phases with steps side by side (lane to views; lane sign-off beside the chip build; chip sign-off beside the stricter antenna check; scan flushes, four-state check, latency bench and flat reports; hand-off), prints each step's wall time and ends in one summary line. The release bars are applied afterwards on the built tree, each level with its own output folder: `signoff run signoff/lane.toml --release --out build/signoff_release/lane`, then the same for `signoff/chip.toml`. The project's own checks keep a measured miss (exit status 2) as a row of `signoff/pending` under a key without a colon.
 
 ## Tools
 
@@ -67,7 +72,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file: `lane/`, `top/`, `mem/` (SRAM wrappers), `common/` (synchronizers, clock gate, clock mux, clock buffer) |
+| `rtl/` | SystemVerilog, one module per file: `lane/`, `top/`, `mem/` (SRAM wrappers), `common/` (two-flop synchronizer, reset synchronizer, clock multiplexer, clock buffer and, from release 1.1, the clock gate wrapper) |
 | `tb/` | lane, chip and latency benches, four-state bench |
 | `model/` | bit-true reference model and case generator |
 | `tests/cases/` | generated test cases |
