@@ -686,3 +686,12 @@ The outline follows from the frozen netlist at 52% starting utilization with the
    * - Utilization at the floorplan
      - 51.9%
      - 51.1% over the top column
+
+RTL freeze, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The freeze above was opened once, for the power goals that the specification gained for release 1.1, since clock gates can only be added in the RTL. The RTL of release 1.1 is that of commit 98b24a5 (the clock gates of the section "Clock gating"), and it is frozen at that content. The reasons that it may be frozen are the runs on that content: the locked lane and chip benches pass on the RTL (``signoff run --only lock,design,bench,mutants,coverage`` at both levels in ``make test``), the gates-open comparison passes on every locked bench run, the quiet benches and the directed tests, and it was seen to fail with one enable tied low, and the directed tests of histogram forwarding, baseline precompute, each reset in mid-traffic and the gated-ungated race pass in Verilator and Icarus.
+
+Three groups have a gate enable that opens more often than their value changes: the lane's peak trackers (the enable is a window start or a window member, duty 0.333 on the bench workload, while a new peak changes them in about 1.2% of cycles, both read from release 1.0's bench simulation), the record body of ``ro_format`` (``ro_enable``, duty 0.25, against about 0.027 for a body load) and the packet and T0-candidate fields of ``cmd_decode`` (a nibble, duty 0.25, against 0.004 to 0.05). Each enable is the outer load condition of the release 1.0 RTL. The exact conditions would put a 13-bit compare, or the packet's position compare, into the enable, deeper than the two levels of logic that the plan allows ahead of a gate, and they were not adopted. The saving left in these groups was not estimated.
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and goes in with the run that shows it.

@@ -176,3 +176,37 @@ With the run added, ``signoff run signoff/chip.toml --only lock,design,bench,mut
 ``signoff run signoff/chip.toml --only gatesim`` at two jobs, on the synthesized and final netlists of the chip build of bca6161, passed 22 of 22 items with the new run in 922 s.
 
 Not run: a check that the mid-run count fails on a bad input. Only the final check has been seen to fail, on chip 25.
+
+Release 1.1: the gated RTL
+--------------------------
+
+The CI dry run on feccb8b (RTL of 98b24a5, with the clock gates) ran ``signoff run --only lock,design,bench,mutants,coverage`` on both levels with the locked benches and the project's extra benches (the quiet workload at both levels, the lane's directed ``queue_full`` and ``second_pass`` runs, the chip's directed ``reset`` and ``second_pass`` runs). The mutants are drawn anew on the gated RTL, so their numbers do not match release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all, with the extra benches
+     - Mutants, all, locked bench alone (binds at a release)
+     - Mutants, control
+     - Lines, branches (locked bench alone)
+   * - lane
+     - 27 of 30 (survivors 3, 4, 16; 0 and 27 equivalent)
+     - 90.0%
+     - 20 of 20 (101 equivalent)
+     - 98.8%, 93.2%
+   * - chip
+     - 27 of 30 (survivors 11, 12, 23; 25 and 27 equivalent)
+     - 86.7% (26 of 30; one more is caught only by the directed ``second_pass`` run)
+     - 18 of 20 (survivors 97, 98)
+     - not printed by this run
+
+Release 1.0's locked chip bench caught 27 of 30 of its own mutants (90%). With the gated RTL the locked chip bench alone reaches 86.7%: above the specification's bar of 85%, below release 1.0's 90%. The locked bench may not change, and the extra benches do not count at a release, so this stays a listed miss of the 1.1 aim of keeping release 1.0's rate. Survivors, with the reason that no bench run sees them (reasoning, not a proof, except where a proof is named):
+
+- lane 3 and 16, chip 23: an SRAM's read enable stuck at 1 during a write, as in release 1.0. The template and window SRAMs are written only when their read data is not used.
+- lane 4: the deskew pops in a resync cycle, as in release 1.0. The top never sends a release and a resync in the same cycle.
+- chip 11: one address bit of the histogram's power-up clear inverted, which still clears all 256 bins in another order (release 1.0's chip 9).
+- chip 12: ``last_was_chunk`` forced to 0 in the body branch of ``ro_format``. That branch is reached only after a top or record start, each of which clears ``last_was_chunk``, so it is already 0 there (release 1.0's chip 10).
+- chip control 97: the load condition inside the gated always block of a skid entry stuck at 1. The gate's enable is the same condition, so the gated register still loads only when it did. This survivor comes from the gates: each gated register keeps its release 1.0 load logic, so that the gates-open build equals release 1.0, and the two copies of the condition mask each other. It is listed for that reason and not answered by a test.
+- chip control 98: a lane's template write strobe inverted ahead of the idle check, which delays each template write by one cycle and writes the same word again while no write is pending. Only two template writes in consecutive core cycles would show it, and the command decoder delivers at most one register write every four core cycles.
+- equivalents named by the sign-off command: lane 0, 27 and control 101; chip 25 (a gate's test enable inverted, which in the benches' functional mode only holds that gate open) and 27 (a lane's ``gates_open`` reset term stuck, which only opens that lane's gates while the core reset is asserted). Both chip equivalents only open a gate more often.

@@ -23,7 +23,7 @@ lane,exceptions,20
 lane,hold_slack_ns,0.010987
 lane,max_delays_ns,15
 lane,period_ns,7.14286
-lane,power_mw,45.3205
+lane,power_mw,28.563
 lane,setup_slack_ns,0.058308
 lane,synth_cells,35229
 lane,timed_endpoints,17028

@@ -26,7 +26,7 @@ LANE_CTS_INPUTS := $(LANE_BUILD)/placed.odb constraints/lane_func.sdc flow/lane/
 LANE_GRT_INPUTS := $(LANE_BUILD)/cts.odb flow/lane/antenna_diodes.tcl flow/common/fastroute.tcl flow/common/check_gates.tcl \
   $(LANE_LAYOUT_HOOKS)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/grt.odb $(LANE_LAYOUT_HOOKS)
-LANE_ECO_INPUTS := $(LANE_BUILD)/routed.odb flow/common/eco.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
+LANE_ECO_INPUTS := $(LANE_BUILD)/routed.odb constraints/lane_shift.sdc flow/common/eco.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
 LANE_FINAL_INPUTS := $(LANE_BUILD)/eco.odb scripts/lane_clock_report.tcl flow/common/clock_gates.tcl $(LANE_GATE_SCRIPTS) \
   $(LANE_LAYOUT_HOOKS)
 LANE_VIEWS := $(LANE_BUILD)/views
@@ -161,14 +161,21 @@ lane-route: $(LANE_STAMPS)/route.done
 
 # ECO ON THE ROUTED DATABASE
 # Slew, capacitance, setup and hold repaired on the parasitics extracted from the routed database, with only the
-# changed nets rerouted (flow/common/eco.tcl).
+# changed nets rerouted (flow/common/eco.tcl). The flow's constraints time func alone, with 0.1 ns of minimum
+# input delay; shift has none, so a second round repairs hold in shift at the fast corner. Without it the lane of
+# make signoff run 3 missed shift hold by 1.7 ps at the fast corner, from cfg_data[4] to its input register,
+# which the func round saw with 0.1 ns more margin.
 $(LANE_STAMPS)/eco.hash: $(LANE_STAMPS)/route.done FORCE
 	$(call lane_hash,$(LANE_ECO_INPUTS))
 
 $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.hash
-	ECO_INPUT=$(LANE_BUILD)/routed.odb ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_OUTPUT=$(LANE_BUILD)/eco.odb \
+	ECO_INPUT=$(LANE_BUILD)/routed.odb ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_OUTPUT=$(LANE_BUILD)/eco_func.odb \
 	  ECO_STEPS="design setup hold" ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05 \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	ECO_INPUT=$(LANE_BUILD)/eco_func.odb ECO_SDC=$(abspath constraints/lane_shift.sdc) ECO_OUTPUT=$(LANE_BUILD)/eco.odb.new \
+	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_shift
+	mv -f $(LANE_BUILD)/eco.odb.new $(LANE_BUILD)/eco.odb
 	test -s $(LANE_BUILD)/eco.odb
 	touch $@
 
