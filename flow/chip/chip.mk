@@ -21,7 +21,7 @@ CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_FLOW)/config.mk $(CHIP_LAN
   $(addprefix $(CHIP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_ROOT)/flow/common/place_gates.tcl \
   $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl check_place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
-CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) $(CHIP_GATE_SCRIPTS) \
+CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) $(CHIP_GATE_SCRIPTS) $(CHIP_ROOT)/flow/common/clock_fanout.tcl \
   $(addprefix $(CHIP_FLOW)/,layout.mk layer_rc.tcl clock_trunk.tcl cts.tcl shift_hold.tcl clock_report.tcl report_timing.tcl) \
   $(addprefix $(CHIP_ROOT)/flow/common/,balance_gates.tcl clock_gates.tcl)
 CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/layer_rc.tcl $(CHIP_FLOW)/global_route.tcl $(CHIP_GATE_SCRIPTS) \
@@ -56,7 +56,7 @@ CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CHIP_FLOW)/config.mk WORK_HOME=$(CHIP_BUILD)/orfs \
   LANE_VIEWS=$(CHIP_LANE_DIR) CHIP_TOP_RTL="$(CHIP_TOP_RTL)"
 
-.PHONY: chip-stub chip-synth chip-floorplan chip-place chip-place-report chip-early-place chip-picture chip-cts chip-grt \
+.PHONY: chip-stub chip-synth chip-floorplan chip-place chip-place-report chip-early-place chip-picture chip-gates-picture chip-cts chip-grt \
   chip-route chip-eco chip-final chip-signoff chip-clean FORCE
 
 chip-synth: $(CHIP_BUILD)/synth.v
@@ -220,3 +220,12 @@ $(CHIP_BUILD)/chip_placed.png: $(CHIP_BUILD)/place.odb $(CHIP_FLOW)/picture.tcl 
 
 chip-clean:
 	rm -rf $(CHIP_BUILD)/orfs $(CHIP_BUILD)/*.hash $(CHIP_BUILD)/*.odb $(CHIP_BUILD)/synth.v
+
+# PICTURE OF THE CLOCK GATES
+# The final chip with the top's clock gates (yellow squares), gated flops (blue), other cells, the SRAMs and the
+# lane copies in outline; drawn by the lane's picture scripts.
+chip-gates-picture: $(CHIP_BUILD)/chip_gates.png
+
+$(CHIP_BUILD)/chip_gates.png: $(CHIP_BUILD)/final.odb $(CHIP_ROOT)/flow/lane/picture.tcl $(CHIP_ROOT)/flow/lane/picture.py
+	LANE_DB=$< LANE_BOXES=$(CHIP_BUILD)/chip_gates.boxes openroad -exit -no_init -threads 1 $(CHIP_ROOT)/flow/lane/picture.tcl
+	PICTURE_SIZE=600x1050 $(PYTHON_EXE) $(CHIP_ROOT)/flow/lane/picture.py $(CHIP_BUILD)/chip_gates.boxes $@

@@ -9,6 +9,11 @@ $ro_buffer setDoNotTouch 0
 $ro_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
 $ro_buffer setDoNotTouch 1
 
+# TREE BUFFER FANOUT
+# No buffer of the tree may drive more than Liberty's 8 loads (flow/common/clock_fanout.tcl says where it did).
+source $::env(CHIP_COMMON)/clock_fanout.tcl
+utl::info CHIP 19 "clock buffers added to keep the tree's fanout at 8: [split_clock_fanout 8]"
+
 # CONSTRAINTS WITH THE TREE
 # The scan enable is left free, so that repair also sees the shift paths.
 # It was constant in the placement's repair, which left its net to every

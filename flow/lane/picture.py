@@ -14,6 +14,7 @@ styles = {
     "die": (0, 0x202020, 0x808080),
     "core": (1, 0x303030, 0x606060),
     "sram": (2, 0x8a5a14, 0xf0b050),
+    "lane": (6, 0x000000, 0x9060ff),
     "cell": (3, 0x505050, 0x505050),
     "gated": (4, 0x30a0d0, 0x30a0d0),
     "gate": (5, 0xffe000, 0xffffff),
@@ -40,9 +41,12 @@ for kind, (number, fill, frame) in styles.items():
     node.fill_color = fill
     node.frame_color = frame
     node.dither_pattern = 0
-    node.width = 1 if kind in ("die", "core", "sram", "gate") else 0
+    node.width = 1 if kind in ("die", "core", "sram", "lane", "gate") else 0
+    if kind == "lane":
+        node.dither_pattern = 1
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1000, 640)
+width, height = (int(value) for value in os.environ.get("PICTURE_SIZE", "1000x640").split("x"))
+view.save_image(picture, width, height)
 print(f"{picture}: {os.path.getsize(picture)} bytes")

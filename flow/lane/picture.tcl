@@ -1,3 +1,4 @@
+# Also drawn for the chip, whose lane copies are drawn as outlines.
 read_db $::env(LANE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -40,7 +41,9 @@ set gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
-  if { [$master isBlock] } {
+  if { [$master getName] eq "dpp_lane" } {
+    set kind lane
+  } elseif { [$master isBlock] } {
     set kind sram
   } elseif { [string match sg13g2_slgcp_* [$master getName]] } {
     lappend gates $inst
