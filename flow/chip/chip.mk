@@ -161,14 +161,21 @@ $(CHIP_BUILD)/routed.odb: $(CHIP_BUILD)/route.hash
 # buffer at their driver in each round (drivers), and the lockup latch into clk_ro, which stands beside its
 # launching flop, a buffer at its output (lockup).
 CHIP_ECO = $(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_ROOT)/flow/common/eco.tcl
+# A round's repair sizes the buffers it inserts on no wire at all, since their nets are routed only at the round's
+# end ("EST-0027 no estimated parasitics"). In make signoff runs 3 and 4 the first round put sg13g2_buf_1 and buf_2
+# on the test-enable net of the top's clock gates, which once routed carried 0.08 to 0.23 pF, 0.5 to 1.0 ns each:
+# the gates' SCE pins missed setup by 0.062 ns after the round in run 3 and by 0.687 ns in run 4, where the second
+# round left -0.539 ns. The func rounds therefore may use no buffer weaker than buf_4. DONT_USE_CELLS goes on the
+# command line, since the platform's config overwrites it, so it repeats the platform's list and the chip's pads.
+CHIP_ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*
 
 $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.hash
 	ECO_INPUT=$(CHIP_BUILD)/routed.odb ECO_SDC=$(CHIP_RESULTS)/5_route.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_func.odb \
 	  ECO_STEPS="lockup drivers design setup" ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 $(CHIP_ECO) CORNERS=slow \
-	  RUN_LOG_NAME_STEM=5_4_eco_func
+	  'DONT_USE_CELLS=$(CHIP_ECO_DONT_USE)' RUN_LOG_NAME_STEM=5_4_eco_func
 	ECO_INPUT=$(CHIP_BUILD)/eco_func.odb ECO_SDC=$(CHIP_RESULTS)/5_route.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_func_2.odb \
 	  ECO_STEPS="drivers design setup" ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 $(CHIP_ECO) CORNERS=slow \
-	  RUN_LOG_NAME_STEM=5_5_eco_func_2
+	  'DONT_USE_CELLS=$(CHIP_ECO_DONT_USE)' RUN_LOG_NAME_STEM=5_5_eco_func_2
 	ECO_INPUT=$(CHIP_BUILD)/eco_func_2.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$@.new \
 	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_6_eco_shift
 	mv -f $@.new $@
