@@ -120,7 +120,7 @@ The release 1.1 plan for clock gates was reviewed against the requirements and t
      - Taking 35% off the lane's clock and flop power (37.9 mW) left 24.7 + 6.0 + 1.4 = 32.04 mW against a goal of 32.0 mW before any gate's own power, and the chip 162.3 mW against 160.0 mW. On the bench workload the fitter's accumulators and multiply-accumulate registers load in most cycles, so the 35% had no basis.
      - High
      - The load duty of every register was measured in release 1.0's bench workload, and each group's saving estimated from release 1.0's sign-off power of each instance, before the RTL changed. The goals are 35.0 mW per lane and 175.0 mW for the chip, each about 27% off its level's clock and flop power.
-     - the estimate table in the specification (34.17 mW lane, 160.76 mW chip for the plan's groups); the gate table of the RTL; sign-off's power check on the gated lane (run record "Lane with clock gates, first build": 28.80 mW, release 1.0 45.32 mW); the quiet workload by ``scripts/power/quiet_power.sh`` (lane 41.50 mW before, 24.40 mW after; chip 211.16 mW before)
+     - the estimate table in the specification (34.17 mW lane, 160.76 mW chip for the plan's groups); the gate table of the RTL; sign-off's power check in make signoff run 5 (lane 28.56 mW against 45.32 mW in release 1.0; chip 138.71 mW against 227.19 mW); the quiet workload by ``scripts/power/quiet_power.sh`` (lane 41.50 mW and chip 211.16 mW before; lane 24.16 mW and chip 119.61 mW after)
    * - CG2 Histogram forwarding
      - The forwarding pair loads every cycle. With the stage gated on an increment, bin 5 incremented in cycles 0 and 2 forwards a value one increment old and a count is lost. Gated valid bits never clear after the last increment, so stale hits follow.
      - High
@@ -135,9 +135,9 @@ The release 1.1 plan for clock gates was reviewed against the requirements and t
      - ``sg13g2_slgcp_1`` has drive strength 1. With 64 clock pins and their wire it would give about 0.73 ns of transition and exceed the fanout limit of 8, and it is ``dont_use``, so repair cannot resize it.
      - Medium
      - The tree builder hangs a buffered subtree under each gate, so each gate drives one buffer. A balance script places gated subtrees on taps whose arrival suits them.
-     - sign-off's slew, fanout and clock checks (gated lane: clock slew 65.8 ps, skew 0.213 ns); the flow's gate check at every saved database (at most 1 load on a gate output); the clock reports with gated and ungated sinks apart (lane: 1.695 to 1.810 ns gated, 1.643 to 1.781 ns ungated at the slow corner)
+     - sign-off's slew, fanout and clock checks in make signoff run 5 (clock slew lane 65.5 ps, chip 142.4 ps; no pin over the fanout limit once the chip tree splits overloaded buffers, which run 3 missed at one gate's subtree root); the flow's gate check at every saved database; the clock reports with gated and ungated sinks apart (flat report of run 5 at the slow corner: in the top gated registers 4.345 to 4.690 ns and ungated 4.407 to 4.631 ns; in each lane copy 1,039 gated flops over 0.084 ns and 2,147 ungated over 0.227 ns; worst skew between gated and ungated registers over top and lanes 0.424 ns, within the core skew of 0.599 ns)
    * - CG5 Worst-path margin
      - The lane's worst path, ``tag_a_first_q`` to ``acc_high_q[39]``, had +0.058 ns. A gate on ``acc_high_q`` would put launch and capture on different branches, and 5% OCV on the extra 0.5 ns of unshared clock takes about 0.05 ns, for about 0.5 mW of saving.
      - Medium
      - Registers whose worst setup path had less than 0.2 ns of slack in release 1.0 stay ungated (the accumulators, multiply-accumulate registers and Jacobi estimates at the lane). Every gated top group had at least 0.45 ns in release 1.0.
-     - routed slow-corner timing of the gated lane (setup +0.066 ns, gating checks +2.753 ns); the chip's routed timing and flat timing follow in ``make signoff``
+     - routed slow-corner timing in ``func`` at both levels in make signoff run 5 (lane setup +0.065 ns; chip +0.102 ns and +0.044 ns; flat setup +0.081 ns, hold +0.044 ns), with the worst gated and ungated paths and the gating checks in the run record "make signoff, runs 4 and 5". Run 4 missed setup by 0.535 ns at the gates' test-enable pins after the chip ECO's first round had put weak buffers on that net, which the ECO's buffer choice now prevents

@@ -55,6 +55,17 @@ Every view is built from a clean checkout by ``make signoff``, which ends by gat
 
 The lane's Liberty view carries its clock pins, the boundary timing of every registered port and the timing of the ADC inputs to the capture registers. The chip uses the lane's LEF and Liberty views, never its netlist, for placement and timing. Flat timing across the hierarchy uses the lane netlist and SPEF.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds clock gates inside both levels (see the specification, "Clock gating"). Ports, pin order, outlines, budgets and exceptions are those of release 1.0. What changed in the views:
+
+- The lane's ``clk_core`` insertion now runs through its 19 clock gates for the gated flops. The Liberty views carry the insertion from the lane's clock port to every sink, gated or not, as ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk_core``; in the slow view of make signoff run 4 they are 1.391 ns and 1.649 ns. The chip's tree balances its taps against the late value of the slow view, as before.
+- The lane's tree is built from ``sg13g2_buf_16`` at the root, ``sg13g2_buf_8`` inside and ``sg13g2_buf_4`` at the leaves, where release 1.0 used ``buf_16`` throughout. The clock slew stays under 150 ps at every sink (sign-off's clock check).
+- The test enable of every gate, in the lane and in the top, is ``scan_en`` or the level's core reset. In ``shift`` (``scan_en`` 1) every gate is open and every flop shifts, so the chains, their lengths and the shift procedure are those of release 1.0. In scan capture (``scan_mode`` 1, ``scan_en`` 0) each gate follows its functional enable. While the core reset is asserted every gate is open.
+- Every timing arc in the lane's views comes from the routed lane with the gates in. The views were not compared arc by arc with release 1.0's.
+- The lane's views are again written one corner a session (``flow/lane/views.tcl``), as the sign-off command's closing guide asks, since with several corners loaded the fast view would take the slow corner's clock-to-output.
+
 Lane ports
 ----------
 
@@ -212,15 +223,15 @@ What integration must keep
 - The release reaches all four lanes from one register through one more register beside each lane. A change of the top must keep that depth equal for every lane, or the same-cycle release is lost.
 - ``u_clk_rst/u_ro_buf/u_buf`` (a buf_8) and ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the ``clk_ro`` generated clock. Neither may be removed or resized.
 - ``scan_mode_buf`` (a buf_16 below the ``scan_mode`` pad) drives the whole ``scan_mode`` net. Case analysis holds that net in both modes, so timing repair never sees its load: a change that adds loads to it must size its driver by hand.
-- The tester holds ``rst_n`` released while it shifts, as the ``shift`` mode assumes. Chains 0 to 3 hold 3,322 flops each with a shift length of 3,321 cycles, and chain 4 holds 3,362 flops with a shift length of 3,362 cycles.
+- The tester holds ``rst_n`` released while it shifts, as the ``shift`` mode assumes. Chains 0 to 3 hold 3,322 flops each with a shift length of 3,321 cycles, and chain 4 holds 3,370 flops with a shift length of 3,370 cycles (3,362 in release 1.0).
 - The static IR drop budget of 3% per rail is shared, 1.5% inside the lane from its supply pins and 1.5% across the chip from the supply pads to every cell and lane pin. Sign-off feeds the lane's grid over its TopMetal1 supply pins and the chip's over the pins on its supply pads, so a chip that feeds the lanes differently must keep its own share.
 - The board load on every output pad is taken as 10 pF. This lies above the output pads' Liberty capacitance limit (0.66 pF for the 4 mA pad, 2.1 pF for the 16 mA pad at the slow corner) but inside their delay tables, and the readout timing was closed with it.
 
 Open items
 ----------
 
-- The views of release 1.0 are those of ``make signoff`` run 2 (dfbc506): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), every own check passing, the latency as the listed miss ``latency_fixed``. Its record is "make signoff, second run in one command".
-- The stricter antenna deck marks four gates inside the top logic at ratios 200.1 to 200.3, within the tolerance of 220 that the sign-off command's closing guide gives it; none lies at a lane edge. A chip that reroutes the top should run ``make antenna-strict`` again.
+- The views of release 1.1 are those of ``make signoff`` run 5 (d34d090), in the tree of run 4: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), every own check passing or listed. Its record is "make signoff, runs 4 and 5". Release 1.0's views were those of run 2 (dfbc506).
+- The stricter antenna deck marks two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, on the net from a tie cell to the SRAM pin ``A_BIST_ADDR[5]``, against the tolerance of 220 that the sign-off command's closing guide gives it (listed as ``antenna_strict``); three gates between 200 and 220 stand within it. A chip that reroutes the top should run ``make antenna-strict`` again.
 - The frame-to-window latency from the pins takes 11 or 12 core edges with the lane clock's phase (listed as ``latency_fixed``); it is fixed at 9 edges from the first synchronizer edge.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 

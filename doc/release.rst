@@ -1,10 +1,103 @@
+Releases
+========
+
+Each release is the build of one ``make signoff`` from a fresh clone, named by its commit; the repository holds no tag. The README's targets table gives the figures of the latest release beside those of release 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with integrated clock gates in both levels, against the power goals that the specification gained (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Function, ports, outlines, budgets, clocks and scan are those of release 1.0. It is the build of ``make signoff`` run 5 (commit d34d090) in the tree of run 4; the run record "make signoff, runs 4 and 5" gives every step.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: 19 clock gates in each lane and 48 in the top, each a ``clock_gate`` wrapper around one ``sg13g2_slgcp_1``, on the groups and with the enables of the specification's section "Clock gating"; test enable ``scan_en`` or the core reset. The RTL is frozen at the content of 98b24a5 (specification, "RTL freeze, release 1.1").
+- Tests: directed tests of histogram forwarding, baseline precompute, each reset in mid-traffic and a gated-ungated race; the gates-open comparison; quiet-workload benches at both levels; directed lane and chip benches as extra benches of sign-off.
+- Flow: the gates are listed from the RTL and held against every saved database; each is placed at its flops' centroid; the tree builder hangs a buffered subtree under each gate; a balance script moves gated subtrees to suitable taps; both trees use ``buf_16`` at the root, ``buf_8`` inside and ``buf_4`` at the leaves (release 1.0's were ``buf_16`` throughout); the chip tree splits any tree buffer with more than 8 loads; the lane ECO repairs shift hold in a second round; the chip ECO's func rounds insert no buffer weaker than ``buf_4`` and no delay cell.
+- Power plan, gate table and review: the specification's sections "Clock gating" and "Power plan", and CG1 to CG5 in the design review.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 2)
+     - Release 1.1 (run 5)
+   * - Power, bench workload, lane
+     - 45.32 mW
+     - 28.56 mW
+   * - Power, bench workload, chip with four lanes
+     - 227.19 mW
+     - 138.71 mW
+   * - Power, quiet workload, lane and chip
+     - 41.50 mW and 211.16 mW
+     - lane 24.16 mW and chip 119.61 mW
+   * - Setup and hold, lane
+     - +0.058 ns and +0.011 ns
+     - +0.065 ns and +0.051 ns
+   * - Setup and hold, chip
+     - +0.156 ns and +0.054 ns
+     - +0.102 ns and +0.044 ns
+   * - ``clk_core`` skew and insertion, slow corner (flat)
+     - 0.611 ns and 4.523 ns
+     - 0.599 ns and 4.690 ns
+   * - Clock slew, lane and chip
+     - 68.9 ps and 73.1 ps
+     - 65.5 ps and 142.4 ps
+   * - Cell area, lane and chip
+     - 494,783 um² and 398,266 um²
+     - 492,697 um² and 421,630
+
+How to rebuild
+~~~~~~~~~~~~~~
+
+Release 1.1 is rebuilt from commit d34d090 (or any later commit that changes only records) by ``make signoff`` in a clean checkout with ``build/`` empty, then the release bars:
+
+::
+
+   make signoff
+   signoff run signoff/lane.toml --release -j 3 --out build/signoff_release/lane
+   signoff run signoff/chip.toml --release -j 3 --out build/signoff_release/chip
+
+Release 1.0 is rebuilt from commit 0d5893b in the same way (see below). Both need the tools that the README lists and the IHP SG13G2 kit in ``$PDK_ROOT``.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release -j 3`` on the build of runs 4 and 5, each level with its own output folder:
+
+::
+
+   SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's release run read the lane of run 4, which run 5 kept unchanged; the chip's read the chip of run 5 and ran beside that run's phases 3 to 5 (2,773 s to its last check). Setup, hold and power equal those of the sign-off runs (chip setup +0.102 ns, hold +0.044 ns, 138.71 mW). At the release the chip's mutants count by the locked bench alone: 26 of 30 (86.7%), control 18 of 20. The kit's extra DRC rules are left out at a release of over 10,000 cells, as in release 1.0.
+
+Run times
+~~~~~~~~~
+
+On this machine (15 cores), with the flow at eight threads: run 4 took 8,235 s (phase 1, the lane to its views, 3,539 s; phase 2, the lane's sign-off beside the chip build, 2,742 s; phase 3, the chip's sign-off beside the stricter antenna check, 1,774 s; phases 4 and 5, 180 s), with a copy of the ECO trial and other runs beside it for part of the time. Run 5, which kept the lane and the chip up to its routed database, took 3,647 s (phase 2, the lane's sign-off beside the chip's ECO and final stages, 1,668 s; phase 3 1,782 s; phases 4 and 5 196 s). ``make test`` (CI) takes about 27 minutes.
+
+Known limits
+~~~~~~~~~~~~
+
+- Run 5 is a second ``make signoff`` in the tree of run 4, after a fast-forward that changed only the chip ECO's buffer choice. The stages whose inputs did not change were kept by the build's content hashes; a single ``make signoff`` of d34d090 from a fresh clone has not been run.
+- The stricter antenna deck marks two gates inside each lane's window SRAM at a ratio of 244.3 against the tolerance of 220, on the net from a tie cell to the SRAM pin ``A_BIST_ADDR[5]`` (listed as ``antenna_strict``).
+- The locked chip bench alone catches 86.7% of the gated RTL's mutants, above the bar of 85% and below release 1.0's 90%; the project's extra benches bring it to 90%, but do not count at a release.
+- Three gate enables open more often than their groups change, and the gates' test enable includes the core reset; see the specification's sections "Clock gating" and "RTL freeze, release 1.1".
+- The chip's clock slew is 142.4 ps at its worst sink, inside the 150 ps limit with little room.
+- Power is an estimate: the bench workload's activity without cell delays (no glitch power), at the typical corner; the chip's figure takes each lane's power from the lane's own sign-off run.
+- Release 1.0's limits on the latency, the output pads' board load, fill density on the lane and the kit's extra DRC rules at a release hold as listed below. No silicon exists; every figure is from the tools on this machine.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Buckie-DPP is the lane partition ``dpp_lane`` and the chip ``dpp_chip`` as built and signed off by ``make signoff`` run 2, from a fresh clone of commit 04137f3 whose checkout was fast-forwarded during the run's first phase to dfbc506, a commit that changes only the recorded figures (``runs/signoff.csv``), so that every stage was built from the inputs of dfbc506. The run record "make signoff, second run in one command" gives every step, verdict and wall time of that run, and the README's targets table takes its figures from it.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 - The RTL of both levels, frozen at commit 29bbe99 (the content of 9a43b61), with the specification, the interface note and the design review table.
 - The bit-true reference model with its generated cases, the lane, chip, latency and four-state benches, and the mutant and coverage runs of the sign-off command.
@@ -13,7 +106,7 @@ What is delivered
 - The run records in ``runs/`` and the layout pictures ``runs/lane_routed.png`` and ``runs/chip_routed.png``.
 
 How to rebuild
---------------
+~~~~~~~~~~~~~~
 
 From a clean checkout, with ``build/`` empty (or a link to an empty folder), the tools that the README lists and the IHP SG13G2 kit in ``$PDK_ROOT``:
 
@@ -32,7 +125,7 @@ Release 1.0 stays buildable from commit 0d5893b by the same commands. The locked
    signoff run signoff/chip.toml --release -j 8 --out build/signoff_release/chip
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` on the build of run 2:
 
@@ -44,7 +137,7 @@ Release bars
 Every figure of the two release runs equals that of run 2's sign-off runs (chip setup +0.156 ns, hold +0.054 ns, 227.19 mW, mutants 27 of 30). At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules (590 rules on the lane and 591 with density on the chip, against 862 and 863 in the sign-off runs of ``make signoff``, which found no marker either).
 
 Run times
----------
+~~~~~~~~~
 
 On this machine (15 cores), with the flow at eight threads and nothing else running at eight threads, ``make signoff`` run 2 took 15,889 s (4 h 25 min):
 
@@ -73,7 +166,7 @@ On this machine (15 cores), with the flow at eight threads and nothing else runn
 Within phase 2 the lane sign-off took 4,002 s and the chip build 5,067 s; in phase 3 the chip sign-off took 3,857 s and the antenna check 3,264 s. ``make handoff`` alone on a built tree takes about a minute. The release runs took 43 minutes (lane) and 75 minutes (chip) at three cores each, beside phases 2 to 4. ``make test`` (CI) takes about 27 minutes.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The frame-to-window latency from the pins is 11 or 12 core edges, depending on the lane clock's phase to the core (74.5 to 81.2 ns); it is 9 edges from the first synchronizer edge in every phase, and every latency is within the specification's 14. The specification's reading "fixed across lane phases" is met from the first synchronizer edge and not from the pins, which no synchronizer can meet. It is listed in ``signoff/pending`` as ``latency_fixed``.
 - The stricter antenna deck marks four gates in the top logic at ratios 200.1 to 200.3 against the rule's 200. The check lets them stand within the tolerance of 220 that the sign-off command's closing guide gives this deck.

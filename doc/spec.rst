@@ -264,6 +264,8 @@ Before the RTL changed, the load duty of every register was measured in the lock
 
 The goals are at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload, each about 27% off its level's clock and flop power.
 
+Sign-off's power check on release 1.1 (make signoff run 5) gives 28.56 mW per lane and 138.71 mW for the chip on the bench workload, and the quiet workload lane 24.16 mW and chip 119.61 mW. Both lie below the estimate, which leaves out the smaller clock buffers: the lane's clock network fell from 18.92 mW to 8.17 mW, its flops from 19.02 mW to 13.03 mW.
+
 Resets
 ------
 

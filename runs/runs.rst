@@ -270,3 +270,36 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - not run
      - not recorded
      - lane_gating_1.rst
+   * - make signoff 3
+     - lane and chip
+     - feccb8b
+     - one command from a fresh clone, the gated RTL: lane shift hold -0.0017 ns, chip fanout 16 at one gate subtree's root, recorded figures of release 1.0, stricter antenna 244.3 inside the lane's window SRAM; lane 28.56 mW, chip 138.72 mW
+     - +0.065 lane, +0.035 chip
+     - 0
+     - -0.0017 lane (shift, fast), +0.051 chip
+     - 0
+     - 0
+     - 492,403 lane, 421,088 chip
+     - make_signoff_3.rst
+   * - make signoff 4
+     - lane and chip
+     - 831e6b8, fast-forwarded in phase 1 to d476a94
+     - one command from a fresh clone: SIGNOFF PASS lane (release bars too); chip setup -0.535 ns at the clock gates' SCE pins after the ECO's first round
+     - +0.065 lane, -0.535 chip
+     - -2.743 chip
+     - +0.051 lane, +0.044 chip
+     - 0
+     - 0
+     - 492,697 lane, 421,605 chip
+     - make_signoff_4.rst
+   * - make signoff 5
+     - lane and chip
+     - d34d090, in the tree of run 4
+     - the chip redone from its ECO with no buffer weaker than buf_4 and no delay cell in the func rounds; SIGNOFF PASS lane (30 checks) and chip (31 checks), 17 of 17 steps
+     - +0.065 lane, +0.102 chip
+     - 0
+     - +0.051 lane, +0.044 chip (fast)
+     - 0
+     - 0
+     - 492,697 lane, 421,630 chip
+     - make_signoff_4.rst
