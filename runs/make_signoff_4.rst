@@ -4,7 +4,7 @@ make signoff, runs 4 and 5 (release 1.1)
 Run 4
 -----
 
-``make signoff`` was run once in one command from a fresh clone of 831e6b8 (the lane ECO's shift round), with ``build/`` linked to an empty folder under ``/var/cache``. During phase 1 (the lane build) its checkout was fast-forwarded twice, to 4101a4b (the chip tree's fanout split, the chip gate picture) and to d476a94 (the chip's recorded figures from run 3 and the listed stricter antenna miss). Neither commit changes an input of the lane's stages, and the chip's stages all ran after the second. The clone had no ``../shared`` beside it until phase 2 ended, so the lane's sign-off in this run shows ``lock`` as not applicable; the chip's sign-off and the lane's release run below compared the lock (PASS). The run took 8,235 s and ended with "15 passed, 2 failed".
+``make signoff`` was run once in one command from a fresh clone of 831e6b8 (the lane ECO's shift round), with ``build/`` linked to an empty folder under ``/var/cache``. During phase 1 (the lane build) its checkout was fast-forwarded twice, to 4101a4b (the chip tree's fanout split, the chip gate picture) and to d476a94 (the chip's recorded figures from run 3 and the listed stricter antenna miss). Neither commit changes an input of the lane's stages, and the chip's stages all ran after the second. The locked limits' folder was not beside the clone until phase 2 ended, so the lane's sign-off in this run shows ``lock`` as not applicable; the chip's sign-off and the lane's release run below compared the lock (PASS). The run took 8,235 s and ended with "15 passed, 2 failed".
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ Run 4
      - PASS
      - 25
 
-The lane of run 4 is the lane of release 1.1. Its sign-off figures: power 28.563 mW on the bench workload (clock network 8.17, flops 13.03, SRAMs 5.97, other logic 1.39), setup +0.0649 ns (func, slow), hold +0.0508 ns (func and shift, fast), clock slew 65.5 ps, ``clk_core`` port skew 0.095 ns, IR drop 0.03%, 862 DRC rules with no marker, LVS 11 of 11, mutants 27 of 30 (90.0% by the locked bench alone) and 20 of 20, lines 99.3% and branches 94.5% (94.2% by the locked bench alone). ``signoff run signoff/lane.toml --release -j 3`` on this build, once ``../shared`` stood beside the clone: SIGNOFF PASS lane, 30 passed (lock included).
+The lane of run 4 is the lane of release 1.1. Its sign-off figures: power 28.563 mW on the bench workload (clock network 8.17, flops 13.03, SRAMs 5.97, other logic 1.39), setup +0.0649 ns (func, slow), hold +0.0508 ns (func and shift, fast), clock slew 65.5 ps, ``clk_core`` port skew 0.095 ns, IR drop 0.03%, 862 DRC rules with no marker, LVS 11 of 11, mutants 27 of 30 (90.0% by the locked bench alone) and 20 of 20, lines 99.3% and branches 94.5% (94.2% by the locked bench alone). ``signoff run signoff/lane.toml --release -j 3`` on this build, once the locked limits' folder stood beside the clone: SIGNOFF PASS lane, 30 passed (lock included).
 
 The chip missed setup on six paths from the core reset synchronizer's ``held`` flop to the SCE pins of the top's clock gates, the test-enable net ``gates_open``. Before the ECO the routed chip had -0.267 ns elsewhere (``u_ro_format/u_dump``) and these paths had room. The ECO's first round split the test-enable net's fanout with ``sg13g2_buf_1`` and ``buf_2`` sized on no wire; routed, they drove 0.08 to 0.23 pF at 0.5 to 0.8 ns each, the round ended at -0.687 ns and the second at -0.539 ns. Run 3 showed the same mechanism on a smaller scale (run record "make signoff, third run"); release 1.0's first-round loss of 0.38 ns was probably of the same kind, but its logs were not read again. Everything else at the chip passed: power 138.71 mW (the top 24.46 mW, of which clock network 10.78, flops 7.31, pads 6.06, other logic 0.31; the four lanes 114.26), hold +0.044 ns, clock slew 142.0 ps at ``u_ro_format/u_dump/bin_select[0]`` (limit 150), IR drop 0.69%, DRC, LVS, mutants 27 of 30 and 18 of 20, coverage, gate-level runs. The flat clock report gave ``clk_core`` skew 0.599 ns and insertion 4.689 ns at the slow corner (0.256 ns and 2.039 ns fast).
 
@@ -59,7 +59,7 @@ The chip's func ECO rounds now may insert no buffer weaker than ``buf_4`` and no
 Run 5
 -----
 
-``make signoff`` was run again in the tree of run 4, after its checkout was fast-forwarded to d34d090, which changes only the chip ECO's buffer choice (``flow/chip/chip.mk``); ``../shared`` stood beside the clone throughout. Every stage whose inputs' content was unchanged was kept: the lane's build took 1 s, and the chip was redone from its ECO. It ended in 3,647 s with "17 passed, 0 failed".
+``make signoff`` was run again in the tree of run 4, after its checkout was fast-forwarded to d34d090, which changes only the chip ECO's buffer choice (``flow/chip/chip.mk``); the locked limits' folder stood beside the clone throughout. Every stage whose inputs' content was unchanged was kept: the lane's build took 1 s, and the chip was redone from its ECO. It ended in 3,647 s with "17 passed, 0 failed".
 
 .. list-table::
    :header-rows: 1

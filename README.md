@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: release 1.1 (clock gating) is signed off at both levels by `make signoff` run 5; release 1.0 stays as it was.** Release 1.1 adds integrated clock gates to both levels and smaller clock buffers against the power goals of the specification (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Run 4 was a fresh clone of 831e6b8, fast-forwarded during its lane build to d476a94 (changes to the chip's stages and recorded figures only): SIGNOFF PASS at the lane, and at the chip a setup miss of -0.535 ns on the test-enable net of the top's clock gates after the ECO (sign-off's slack and record checks and the flat timing report failed on it; everything else passed). Run 5 is `make signoff` again in run 4's tree after a fast-forward to d34d090, which changes only the chip ECO's buffer choice; every stage whose inputs' content was unchanged was kept, so the lane and the chip up to its routed database are run 4's, and the chip was redone from its ECO: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), with its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing, the stricter antenna check and the latency as the listed misses `antenna_strict` and `latency_fixed` ("17 passed, 0 failed" in 3,647 s). `signoff run --release` on that build gives SIGNOFF PASS at the lane (30 checks, run on the lane of run 4 once `../shared` stood beside the clone) and at the chip (31 checks; mutants 86.7% by the locked bench alone against the bar of 85%). A `make signoff` of d34d090 from a fresh clone in one piece has not been run. The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits, and the run record "make signoff, runs 4 and 5" gives every step.
+**Status: release 1.1 (clock gating) is signed off at both levels by `make signoff` run 5; release 1.0 stays as it was.** Release 1.1 adds integrated clock gates to both levels and smaller clock buffers against the power goals of the specification (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Run 4 was a fresh clone of 831e6b8, fast-forwarded during its lane build to d476a94 (changes to the chip's stages and recorded figures only): SIGNOFF PASS at the lane, and at the chip a setup miss of -0.535 ns on the test-enable net of the top's clock gates after the ECO (sign-off's slack and record checks and the flat timing report failed on it; everything else passed). Run 5 is `make signoff` again in run 4's tree after a fast-forward to d34d090, which changes only the chip ECO's buffer choice; every stage whose inputs' content was unchanged was kept, so the lane and the chip up to its routed database are run 4's, and the chip was redone from its ECO: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), with its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing, the stricter antenna check and the latency as the listed misses `antenna_strict` and `latency_fixed` ("17 passed, 0 failed" in 3,647 s). `signoff run --release` on that build gives SIGNOFF PASS at the lane (30 checks, run on the lane of run 4 once the locked limits' folder stood beside the clone) and at the chip (31 checks; mutants 86.7% by the locked bench alone against the bar of 85%). A `make signoff` of d34d090 from a fresh clone in one piece has not been run. The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits, and the run record "make signoff, runs 4 and 5" gives every step.
 
 Release 1.0 is the build of `make signoff` run 2 (from a fresh clone of 04137f3, fast-forwarded during its first phase to dfbc506): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks) and at both release bars. Commit 0d5893b records that release; the repository holds no tag.
 
