@@ -1,5 +1,5 @@
 make signoff, third run (first of release 1.1)
-=============================================
+==============================================
 
 ``make signoff`` was run once in one command from a fresh clone of feccb8b (the gated RTL of 98b24a5, the flow of cbf704b), with ``build/`` linked to an empty folder under ``/var/cache``. The CI dry run shared the machine for the first 27 minutes of phase 1, so the wall times below are longer than the machine's own. It ended in 8,115 s with "14 passed, 3 failed". It decided three changes to the flow and the recorded figures, which make signoff run 4 then took.
 
