@@ -6,7 +6,7 @@ Each release is the build of one ``make signoff`` from a fresh clone, named by i
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with integrated clock gates in both levels, against the power goals that the specification gained (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Function, ports, outlines, budgets, clocks and scan are those of release 1.0. It is the build of ``make signoff`` run 5 (commit d34d090) in the tree of run 4; the run record "make signoff, runs 4 and 5" gives every step.
+Release 1.1 is release 1.0 with integrated clock gates in both levels, against the power goals that the specification gained (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Function, ports, outlines, budgets, clocks and scan are those of release 1.0. It is the build of ``make signoff`` run 6, one command from a fresh clone of commit 7f5e668 with nothing kept from an earlier tree; the run record "make signoff, run 6" gives every step. Every figure of run 6 equals that of run 5 (commit d34d090, run in the tree of run 4 after a fast-forward; run record "make signoff, runs 4 and 5"); the commits between d34d090 and 7f5e668 change records only.
 
 What changed
 ~~~~~~~~~~~~
@@ -24,7 +24,7 @@ Figures
 
    * - Figure
      - Release 1.0 (run 2)
-     - Release 1.1 (run 5)
+     - Release 1.1 (runs 5 and 6)
    * - Power, bench workload, lane
      - 45.32 mW
      - 28.56 mW
@@ -48,12 +48,12 @@ Figures
      - 65.5 ps and 142.4 ps
    * - Cell area, lane and chip
      - 494,783 um² and 398,266 um²
-     - 492,697 um² and 421,630
+     - 492,697 um² and 421,630 um²
 
 How to rebuild
 ~~~~~~~~~~~~~~
 
-Release 1.1 is rebuilt from commit d34d090 (or any later commit that changes only records) by ``make signoff`` in a clean checkout with ``build/`` empty, then the release bars:
+Release 1.1 is rebuilt from commit 7f5e668 (d34d090 gives the same build) by ``make signoff`` in a clean checkout with ``build/`` empty, then the release bars:
 
 ::
 
@@ -66,25 +66,24 @@ Release 1.0 is rebuilt from commit 0d5893b in the same way (see below). Both nee
 Release bars
 ~~~~~~~~~~~~
 
-``signoff run --release -j 3`` on the build of runs 4 and 5, each level with its own output folder:
+``signoff run --release -j 3`` on the build of run 6, each level with its own output folder, both started when run 6 had ended and run side by side:
 
 ::
 
    SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
 
-The lane's release run read the lane of run 4, which run 5 kept unchanged; the chip's read the chip of run 5 and ran beside that run's phases 3 to 5 (2,773 s to its last check). Setup, hold and power equal those of the sign-off runs (chip setup +0.102 ns, hold +0.044 ns, 138.71 mW). At the release the chip's mutants count by the locked bench alone: 26 of 30 (86.7%), control 18 of 20. The kit's extra DRC rules are left out at a release of over 10,000 cells, as in release 1.0.
+The lane's release run took 1,356 s with the lock compared; the chip's reached its last check (mutants) at 2,834 s. The same commands on the build of runs 4 and 5 had given the same verdicts and figures. Setup, hold and power equal those of the sign-off runs (chip setup +0.102 ns, hold +0.044 ns, 138.71 mW). At the release the chip's mutants count by the locked bench alone: 26 of 30 (86.7%), control 18 of 20. The kit's extra DRC rules are left out at a release of over 10,000 cells, as in release 1.0.
 
 Run times
 ~~~~~~~~~
 
-On this machine (15 cores), with the flow at eight threads: run 4 took 8,235 s (phase 1, the lane to its views, 3,539 s; phase 2, the lane's sign-off beside the chip build, 2,742 s; phase 3, the chip's sign-off beside the stricter antenna check, 1,774 s; phases 4 and 5, 180 s), with a copy of the ECO trial and other runs beside it for part of the time. Run 5, which kept the lane and the chip up to its routed database, took 3,647 s (phase 2, the lane's sign-off beside the chip's ECO and final stages, 1,668 s; phase 3 1,782 s; phases 4 and 5 196 s). ``make test`` (CI) takes about 27 minutes.
+On this machine (15 cores), with the flow at eight threads: run 4 took 8,235 s (phase 1, the lane to its views, 3,539 s; phase 2, the lane's sign-off beside the chip build, 2,742 s; phase 3, the chip's sign-off beside the stricter antenna check, 1,774 s; phases 4 and 5, 180 s), with a copy of the ECO trial and other runs beside it for part of the time. Run 5, which kept the lane and the chip up to its routed database, took 3,647 s (phase 2, the lane's sign-off beside the chip's ECO and final stages, 1,668 s; phase 3 1,782 s; phases 4 and 5 196 s). Run 6, from a fresh clone in one piece, took 8,316 s (phase 1 3,256 s; phase 2 2,774 s; phase 3 2,075 s; phases 4 and 5 211 s), with lane ECO trials on eight threads and stricter antenna checks on four beside it for part of the time. ``make test`` (CI) takes about 27 minutes.
 
 Known limits
 ~~~~~~~~~~~~
 
-- Run 5 is a second ``make signoff`` in the tree of run 4, after a fast-forward that changed only the chip ECO's buffer choice. The stages whose inputs did not change were kept by the build's content hashes; a single ``make signoff`` of d34d090 from a fresh clone has not been run.
-- The stricter antenna deck marks two gates inside each lane's window SRAM at a ratio of 244.3 against the tolerance of 220, on the net from a tie cell to the SRAM pin ``A_BIST_ADDR[5]`` (listed as ``antenna_strict``).
+- The stricter antenna deck marks two gates inside each lane's window SRAM at a ratio of 244.3 against the tolerance of 220, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog (listed as ``antenna_strict``; records up to run 5 named the tied pin ``A_BIST_ADDR[5]`` beside it).
 - The locked chip bench alone catches 86.7% of the gated RTL's mutants, above the bar of 85% and below release 1.0's 90%; the project's extra benches bring it to 90%, but do not count at a release.
 - Three gate enables open more often than their groups change, and the gates' test enable includes the core reset; see the specification's sections "Clock gating" and "RTL freeze, release 1.1".
 - The chip's clock slew is 142.4 ps at its worst sink, inside the 150 ps limit with little room.
@@ -163,7 +162,7 @@ On this machine (15 cores), with the flow at eight threads and nothing else runn
      - hand-off views, their check and its self-test
      - 52
 
-Within phase 2 the lane sign-off took 4,002 s and the chip build 5,067 s; in phase 3 the chip sign-off took 3,857 s and the antenna check 3,264 s. ``make handoff`` alone on a built tree takes about a minute. The release runs took 43 minutes (lane) and 75 minutes (chip) at three cores each, beside phases 2 to 4. ``make test`` (CI) takes about 27 minutes.
+Within phase 2 the lane sign-off took 4,002 s and the chip build 5,067 s; in phase 3 the chip sign-off took 3,857 s and the antenna check 3,264 s. ``make handoff`` alone on a built tree takes about a minute. The release runs took 43 minutes (lane) and 75 minutes (chip) at three cores each, beside phases 2 to 4. Run 6, from a fresh clone in one piece, took 8,316 s (phase 1 3,256 s; phase 2 2,774 s; phase 3 2,075 s; phases 4 and 5 211 s), with lane ECO trials on eight threads and stricter antenna checks on four beside it for part of the time. ``make test`` (CI) takes about 27 minutes.
 
 Known limits
 ~~~~~~~~~~~~

@@ -86,7 +86,7 @@ What it decided
 1. The lane missed shift hold by 1.7 ps at the fast corner, from the port ``cfg_data[4]`` to ``u_regs.cfg_data_q[4]``. The lane's ECO repaired hold with the flow's constraints, which time ``func`` alone with 0.1 ns of minimum input delay, where ``shift`` has none. The lane ECO now has a second round that repairs hold in ``shift`` at the fast corner, as the chip's has. On a copy of this run's lane (the same routed database, eight threads) the round took the worst shift hold by the ECO's extraction from -0.012 to +0.051 ns with 18 cells, and ``signoff run signoff/lane.toml --only slack,clocks,electrical,power,record`` on it passed with setup +0.0649 ns and hold +0.0508 ns.
 2. The chip's electrical check failed on one pin: the root buffer of the gated subtree ``u_evt_merge/g_lane[0].lane_clock`` drove its 16 leaf buffers directly (fanout 16 of 8), where the three other lanes' subtrees had four buffers between. The chip's tree hook now clones any tree buffer that drives more than 8 loads (``flow/common/clock_fanout.tcl``). Tried on this run's placement: one buffer added, no clock output over 8 loads, the balance's spread unchanged.
 3. The recorded figures of ``runs/signoff.csv`` were those of release 1.0. The lane's power row and the chip's rows were renewed from this run's figures.
-4. The stricter antenna deck marked two gates inside the window SRAM ``u_window.u_buf0`` of the lane (lane coordinates 563.12, 81.6 and 83.4 um) at a cumulative ratio of 244.3 (Metal2 73.9, Metal3 169.5, no diode), on the net of the SRAM pin ``A_BIST_ADDR[5]``. The router's own antenna check passes that net, since it counts the driver's diffusion. The lane flow has no repair by the deck's count, so the miss is listed in ``signoff/pending`` as ``antenna_strict``.
+4. The stricter antenna deck marked two gates inside the window SRAM ``u_window.u_buf0`` of the lane (lane coordinates 563.12, 81.6 and 83.4 um) at a cumulative ratio of 244.3 (Metal2 73.9, Metal3 169.5, no diode), on the net of the SRAM pin ``A_BIST_ADDR[5]``. The router's own antenna check passes that net, since it counts the driver's diffusion. The lane flow has no repair by the deck's count, so the miss is listed in ``signoff/pending`` as ``antenna_strict``. (Correction from the run record "make signoff, run 6": traced in the GDS, the two gates sit behind the pin ``A_ADDR[4]`` beside it, whose wire joins its driving buffer only through a Metal4 jog; the pin named here was read from the marker's position.)
 
 The chip ECO's first round
 --------------------------

@@ -303,3 +303,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 492,697 lane, 421,630 chip
      - make_signoff_4.rst
+   * - make signoff 6
+     - lane and chip
+     - 7f5e668
+     - one command from a fresh clone, nothing kept: SIGNOFF PASS lane (30 checks) and chip (31 checks), 17 of 17 steps, every figure equal to run 5's; the stricter antenna miss traced to the pin A_ADDR[4]
+     - +0.064 lane, +0.102 chip
+     - 0
+     - +0.051 lane, +0.044 chip (fast)
+     - 0
+     - 0
+     - 492,697 lane, 421,630 chip
+     - make_signoff_6.rst

@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: release 1.1 (clock gating) is signed off at both levels by `make signoff` run 5; release 1.0 stays as it was.** Release 1.1 adds integrated clock gates to both levels and smaller clock buffers against the power goals of the specification (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Run 4 was a fresh clone of 831e6b8, fast-forwarded during its lane build to d476a94 (changes to the chip's stages and recorded figures only): SIGNOFF PASS at the lane, and at the chip a setup miss of -0.535 ns on the test-enable net of the top's clock gates after the ECO (sign-off's slack and record checks and the flat timing report failed on it; everything else passed). Run 5 is `make signoff` again in run 4's tree after a fast-forward to d34d090, which changes only the chip ECO's buffer choice; every stage whose inputs' content was unchanged was kept, so the lane and the chip up to its routed database are run 4's, and the chip was redone from its ECO: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), with its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing, the stricter antenna check and the latency as the listed misses `antenna_strict` and `latency_fixed` ("17 passed, 0 failed" in 3,647 s). `signoff run --release` on that build gives SIGNOFF PASS at the lane (30 checks, run on the lane of run 4 once the locked limits' folder stood beside the clone) and at the chip (31 checks; mutants 86.7% by the locked bench alone against the bar of 85%). A `make signoff` of d34d090 from a fresh clone in one piece has not been run. The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits, and the run record "make signoff, runs 4 and 5" gives every step.
+**Status: release 1.1 (clock gating) is signed off at both levels by `make signoff` run 6, one command from a fresh clone of 7f5e668; release 1.0 stays as it was.** Release 1.1 adds integrated clock gates to both levels and smaller clock buffers against the power goals of the specification (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Run 6 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), with its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing and the stricter antenna check and the latency as the listed misses `antenna_strict` and `latency_fixed` ("17 passed, 0 failed" in 8,316 s). Every figure of run 6 equals that of run 5, which had given the same verdicts on d34d090 in the tree of run 4 (a fresh clone of 831e6b8 whose chip missed setup by -0.535 ns after its ECO), keeping the stages whose inputs had not changed; the commits between d34d090 and 7f5e668 change records only. `signoff run --release` on the build of run 6, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,356 s, the lock compared) and at the chip (31 checks; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits, and the run records "make signoff, runs 4 and 5" and "make signoff, run 6" give every step.
 
 Release 1.0 is the build of `make signoff` run 2 (from a fresh clone of 04137f3, fast-forwarded during its first phase to dfbc506): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks) and at both release bars. Commit 0d5893b records that release; the repository holds no tag.
 
@@ -16,44 +16,43 @@ Release 1.0's freeze was declared at commit 29bbe99 on the RTL of 9a43b61. The o
 
 ## Targets and results
 
-Release 1.1 figures come from `make signoff` run 5 (d34d090) unless the row says otherwise; its lane is that of run 4, built from 831e6b8.
+Release 1.1 figures come from `make signoff` run 6 (a fresh clone of 7f5e668) unless the row says otherwise; each equals that of run 5 (d34d090).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Setup and hold, lane (extracted, 5% OCV, all corners, both modes) | 0 violations | setup +0.065 ns (func, slow), hold +0.051 ns (func and shift, fast), no electrical violation | make signoff run 5 (d34d090); release 1.0: +0.058 and +0.011 ns |
-| Setup and hold, chip | 0 violations | setup +0.102 ns (func, slow), recovery +1.951 ns, hold +0.044 ns (fast), no electrical violation | make signoff run 5 (d34d090); release 1.0: +0.156 and +0.054 ns |
-| Flat timing across the hierarchy | 0 violations | func setup +0.081 ns and hold +0.137 ns (slow), +1.960 ns and +0.044 ns (fast); shift hold +0.137 ns (slow) and +0.044 ns (fast); readout at the FPGA pins +8.418 ns setup, +2.742 ns hold | flat reports of make signoff run 5 (d34d090) |
-| Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | lane: 15 bench items, mutants 27 of 30 (90.0% by the locked bench alone) and 20 of 20, lines 99.3% and branches 94.5%; chip: 18 bench items, mutants 27 of 30 (86.7% by the locked bench alone, 90% in release 1.0) and 18 of 20, lines 98.8% and branches 93.6%; gate-level runs pass on both levels | make signoff run 4 (lane) and run 5 (chip) |
-| Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 553 worst case (fitter, s = 1) | make signoff run 5 (525); lane sign-off 6 of release 1.0 (553; the fitter's RTL is gated but its schedule is unchanged) |
-| Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency step of make signoff run 5; open, see below |
+| Setup and hold, lane (extracted, 5% OCV, all corners, both modes) | 0 violations | setup +0.065 ns (func, slow), hold +0.051 ns (func and shift, fast), no electrical violation | make signoff run 6 (7f5e668); release 1.0: +0.058 and +0.011 ns |
+| Setup and hold, chip | 0 violations | setup +0.102 ns (func, slow), recovery +1.951 ns, hold +0.044 ns (fast), no electrical violation | make signoff run 6 (7f5e668); release 1.0: +0.156 and +0.054 ns |
+| Flat timing across the hierarchy | 0 violations | func setup +0.081 ns and hold +0.137 ns (slow), +1.960 ns and +0.044 ns (fast); shift hold +0.137 ns (slow) and +0.044 ns (fast); readout at the FPGA pins +8.418 ns setup, +2.742 ns hold | flat reports of make signoff run 6 (7f5e668) |
+| Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | lane: 15 bench items, mutants 27 of 30 (90.0% by the locked bench alone) and 20 of 20, lines 99.3% and branches 94.5%; chip: 18 bench items, mutants 27 of 30 (86.7% by the locked bench alone, 90% in release 1.0) and 18 of 20, lines 98.8% and branches 93.6%; gate-level runs pass on both levels | make signoff run 6 (7f5e668) |
+| Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 553 worst case (fitter, s = 1) | make signoff run 6 (525); lane sign-off 6 of release 1.0 (553; the fitter's RTL is gated but its schedule is unchanged) |
+| Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency step of make signoff run 6; open, see below |
 | Same-cycle release | all four lanes, frame offsets up to four lane cycles | holds in all 50 setups, offsets 0 to 4 lane cycles | latency record (26a2001), chip bench `deskew` |
 | Starting utilization | 52% | lane 51.9% at the floorplan, top column 51.1% | RTL freeze of release 1.0, specification |
 | Channels between partitions | 40 um or less | 30 um | chip floorplan |
-| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.03% (0.36 mV); chip 0.69% (8.29 mV) | make signoff run 5 (d34d090) |
-| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.599 ns and 4.690 ns (slow), 0.256 ns and 2.039 ns (fast), top and lanes together | flat reports of make signoff run 5; release 1.0: 0.611 ns and 4.523 ns |
-| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns from the pad in all placements | skew 0.019 ns, insertion 2.901 to 3.747 ns (slow) in all four placements | flat reports of make signoff run 5 |
-| DRC | no marker | lane 0 (862 rules); chip 0 with the kit's main and extra rules (863) and density (1,221 bond-pad markers inside the kit's pad cells are not counted by the sign-off) | make signoff run 5 (d34d090) |
-| LVS | clean | lane 11 of 11 items; chip 26 of 26 items | make signoff run 5 (d34d090) |
-| Clock slew | 150 ps | lane 65.5 ps, chip 142.4 ps | make signoff run 5 (d34d090); release 1.0: 68.9 and 73.1 ps |
+| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.03% (0.36 mV); chip 0.69% (8.29 mV) | make signoff run 6 (7f5e668) |
+| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.599 ns and 4.690 ns (slow), 0.256 ns and 2.039 ns (fast), top and lanes together | flat reports of make signoff run 6; release 1.0: 0.611 ns and 4.523 ns |
+| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns from the pad in all placements | skew 0.019 ns, insertion 2.901 to 3.747 ns (slow) in all four placements | flat reports of make signoff run 6 |
+| DRC | no marker | lane 0 (862 rules); chip 0 with the kit's main and extra rules (863) and density (1,221 bond-pad markers inside the kit's pad cells are not counted by the sign-off) | make signoff run 6 (7f5e668) |
+| LVS | clean | lane 11 of 11 items; chip 26 of 26 items | make signoff run 6 (7f5e668) |
+| Clock slew | 150 ps | lane 65.5 ps, chip 142.4 ps | make signoff run 6 (7f5e668); release 1.0: 68.9 and 73.1 ps |
 | Power, bench workload, release 1.0 | no goal in release 1.0 | lane 45.32 mW, chip 227.19 mW with the four lanes (typical corner, no glitch power) | make signoff run 2 (dfbc506) |
-| Power, bench workload, release 1.1 | lane at most 35.0 mW, chip at most 175.0 mW | lane 28.56 mW (clock network 8.17, flops 13.03, SRAMs 5.97, other 1.39); chip 138.71 mW with the four lanes (the top 24.45 mW: clock network 10.78, flops 7.31, pads 6.06, other logic 0.31) | make signoff run 5 (d34d090) |
+| Power, bench workload, release 1.1 | lane at most 35.0 mW, chip at most 175.0 mW | lane 28.56 mW (clock network 8.17, flops 13.03, SRAMs 5.97, other 1.39); chip 138.71 mW with the four lanes (the top 24.45 mW: clock network 10.78, flops 7.31, pads 6.06, other logic 0.31) | make signoff run 6 (7f5e668) |
 | Power, quiet workload, release 1.0 | for the record | lane 41.50 mW, chip 211.16 mW with the four lanes at their quiet power | `scripts/power/quiet_power.sh` on a rebuild of 0d5893b |
-| Power, quiet workload, release 1.1 | for the record | lane 24.16 mW, chip 119.61 mW with the four lanes at their quiet power | `scripts/power/quiet_power.sh` on the build of make signoff run 5 (d34d090) |
-| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.508 ns and 0.109 ns (slow), 0.211 ns and 0.045 ns (fast) | flat reports of make signoff run 5 |
-| Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,370 flops), with every one of the 16,658 flops on exactly one chain; the lane's own chain flushes | make signoff run 5 (d34d090) |
-| Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | make signoff run 5 (d34d090) |
-| Antennas (stricter deck) | no gate above the deck's tolerance | missed and listed (`antenna_strict`): in each lane copy two gates inside the window SRAM `u_window.u_buf0`, on the net of its pin `A_BIST_ADDR[5]` from a tie cell, at a ratio of 244.3 against 220; three gates between 200 and 220 stand within the tolerance | make signoff runs 3 to 5 |
+| Power, quiet workload, release 1.1 | for the record | lane 24.16 mW, chip 119.61 mW with the four lanes at their quiet power | `scripts/power/quiet_power.sh` on the build of make signoff run 6 (7f5e668) |
+| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.508 ns and 0.109 ns (slow), 0.211 ns and 0.045 ns (fast) | flat reports of make signoff run 6 |
+| Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,370 flops), with every one of the 16,658 flops on exactly one chain; the lane's own chain flushes | make signoff run 6 (7f5e668) |
+| Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | make signoff run 6 (7f5e668) |
+| Antennas (stricter deck) | no gate above the deck's tolerance | missed and listed (`antenna_strict`): in each lane copy the two gates behind the pin `A_ADDR[4]` of the window SRAM `u_window.u_buf0`, at a ratio of 244.3 against 220 (170 um of Metal3 from the pin, the driving buffer joined only through a Metal4 jog; earlier records named the tied pin `A_BIST_ADDR[5]` beside it); three gates between 200 and 220 in the top stand within the tolerance | make signoff runs 3 to 6 |
 | Setup before the chip's ECO | close to the target | -0.267 ns on the routed chip (ECO's extraction), +0.113 ns after its two func rounds | make signoff runs 4 and 5 |
 | Lane size | planned 16,000 cells | 27,652 logic cells at `N_MAC` = 4 (32,894 placed); the plan was corrected | make signoff run 4 (831e6b8) |
-| Top size | planned 11,000 cells | 17,651 cells in the top after synthesis; 23,610 placed | make signoff run 5 (d34d090) |
+| Top size | planned 11,000 cells | 17,651 cells in the top after synthesis; 23,610 placed | make signoff run 6 (7f5e668) |
 
 ## What is closed and what is open
 
 Closed in release 1.1: the lock of the specification's limits copied in, the power breakdown and load duty of release 1.0 and the estimate table, the review of the gating plan (CG1 to CG5 in the design review), the gated RTL and its freeze, the gate table, the gates-open comparison and the directed tests, the flow for the gates (placement at their flops' centroid, a buffered subtree under each gate, a balance script for gated and ungated sinks, the gate check at every saved database, smaller clock buffers, the tree's fanout split), the lane ECO's shift hold round, the chip ECO's buffer choice (the cause of its first-round loss), the quiet-workload figures before and after, and the power goals at both levels. Release 1.0's items stay closed as its page lists them.
 
 Open:
-- `make signoff` run 5 ran in the tree of run 4 after a fast-forward, keeping every stage whose inputs did not change; a single `make signoff` of d34d090 from a fresh clone has not been run.
-- The stricter antenna deck marks two gates inside each lane's window SRAM at 244.3 (listed in `signoff/pending` as `antenna_strict`). The net joins the SRAM pin `A_BIST_ADDR[5]` to its tie cell about 18 um away; the router counts the tie's diffusion and passes it. A diode at that pin, or the tie at the pin, is the fix; the lane flow has neither yet.
+- The stricter antenna deck marks two gates inside each lane's window SRAM at 244.3 (listed in `signoff/pending` as `antenna_strict`). Traced in the lane's GDS, they sit behind the pin `A_ADDR[4]`, whose wire runs 170 um on Metal3 from the pin and reaches its driving buffer only through a Metal4 jog, so the deck counts no diode at Metal2 and Metal3; the router counts the buffer's diffusion and passes it. Records up to run 5 named the tied pin `A_BIST_ADDR[5]` beside it, read from the marker's position, and a diode at each tied SRAM input did not change the figure. Commit f4db304 adds a lane ECO round with a diode in line with each SRAM input that logic drives over a wire reaching Metal4 or above; on a copy of run 6's routed lane the stricter deck then marked nothing, and its `make signoff` (run 7) is recorded in the run record "make signoff, run 7" once it ends.
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge, 74.5 to 81.2 ns). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`), and the latency record gives the table over frame offsets.
 - The locked chip bench alone catches 26 of the gated RTL's 30 mutants (86.7%), above the specification's 85% and below release 1.0's 90%; with the project's extra benches 27 of 30. Survivors and the reasoning for each are in the bench and mutants record (reasoning, not a proof); control mutant 97 survives because each gated register keeps its release 1.0 load condition beside the gate's identical enable.
 - Three gate enables open more often than their groups' values change (the lane's peak trackers, `ro_format`'s record body, `cmd_decode`'s packet and T0 candidate); each is the outer load condition of release 1.0's RTL (specification, "RTL freeze, release 1.1").
