@@ -3,7 +3,7 @@
 #   ECO_INPUT   routed database (the route stage's copy)
 #   ECO_SDC     constraints of the routed database
 #   ECO_OUTPUT  database to write
-#   ECO_STEPS   any of: macro_diodes lockup drivers design setup hold
+#   ECO_STEPS   any of: macro_diodes lockup drivers wires design setup hold
 #   ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CAP_MARGIN, ECO_SLEW_MARGIN (ns and percent)
 # The routed database is extracted with the kit's extraction rules and the tech LEF's cut resistances, the
 # same source of parasitics that sign-off reads, and repaired on those parasitics: slew and capacitance,
@@ -239,6 +239,46 @@ if { "drivers" in $steps } {
     incr count [eco_buffer_loads $driver eco_drive_$count]
   }
   puts "ECO drivers buffered for slew or load: $count"
+}
+
+# LONG WIRES ON SETUP PATHS
+# repair_timing cannot rebuffer a routed net in a round ("RSZ-0075 makeBufferedNet failed", since the round has no
+# estimated parasitics), so on a long extracted wire it only sizes the driver up. On the chip of make signoff run 7
+# the second func round left -0.132 ns on u_hist2/last_data[2]: its path crosses three small gates that each drive a
+# long wire (nor4_2 into 0.147 pF at a 1.95 ns slew, o21ai_1 into 0.143 pF at 1.37 ns, nor2_2 into the SRAM's
+# wdata[2] and the flop, 0.109 pF at 0.91 ns), 3.8 ns of the path's delay, inside the slew limit, so the drivers
+# step above leaves them. Each output on a path within the setup margin whose slew exceeds ECO_WIRE_SLEW (ns) at
+# the slow corner gets a buf_8 beside it, which then drives the wire, as in the drivers step.
+if { "wires" in $steps } {
+  set limit [eco_env ECO_WIRE_SLEW 0.5]
+  set drivers [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max [eco_env ECO_SETUP_MARGIN 0.05] -sort_by_slack]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if { [get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $limit } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || $iterm eq "" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [string match u_pad_* [$inst getName]] || [$inst isDoNotTouch] \
+        || [$net getSigType] eq "CLOCK" || [string match scan_* [$net getName]] \
+        || [regexp {^sg13g2_buf_(8|16)$} [[$inst getMaster] getName]] } {
+        continue
+      }
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+  set count 0
+  dict for {name driver} $drivers {
+    puts "ECO long wire on a setup path: $name, slew [format %.3f [get_property $driver slew_max]] ns"
+    incr count [eco_buffer_loads $driver eco_wire_$count]
+  }
+  puts "ECO drivers of long wires on setup paths buffered: $count (of [llength $ends] endpoints within the margin)"
 }
 
 # REPAIR
