@@ -78,12 +78,12 @@ The lane's release run took 1,356 s with the lock compared; the chip's reached i
 Run times
 ~~~~~~~~~
 
-On this machine (15 cores), with the flow at eight threads: run 4 took 8,235 s (phase 1, the lane to its views, 3,539 s; phase 2, the lane's sign-off beside the chip build, 2,742 s; phase 3, the chip's sign-off beside the stricter antenna check, 1,774 s; phases 4 and 5, 180 s), with a copy of the ECO trial and other runs beside it for part of the time. Run 5, which kept the lane and the chip up to its routed database, took 3,647 s (phase 2, the lane's sign-off beside the chip's ECO and final stages, 1,668 s; phase 3 1,782 s; phases 4 and 5 196 s). Run 6, from a fresh clone in one piece, took 8,316 s (phase 1 3,256 s; phase 2 2,774 s; phase 3 2,075 s; phases 4 and 5 211 s), with lane ECO trials on eight threads and stricter antenna checks on four beside it for part of the time. ``make test`` (CI) takes about 27 minutes.
+On this machine (15 cores), with the flow at eight threads: run 4 took 8,235 s (phase 1, the lane to its views, 3,539 s; phase 2, the lane's sign-off beside the chip build, 2,742 s; phase 3, the chip's sign-off beside the stricter antenna check, 1,774 s; phases 4 and 5, 180 s), with a copy of the ECO trial and other runs beside it for part of the time. Run 5, which kept the lane and the chip up to its routed database, took 3,647 s (phase 2, the lane's sign-off beside the chip's ECO and final stages, 1,668 s; phase 3 1,782 s; phases 4 and 5 196 s). Run 6, from a fresh clone in one piece, took 8,316 s (phase 1 3,256 s; phase 2 2,774 s; phase 3 2,075 s; phases 4 and 5 211 s), with lane ECO trials on eight threads and stricter antenna checks on four beside it for part of the time. ``make test`` (CI) takes about 27 minutes (45 minutes in the CI dry run on c2e94f9, on the machine that ran run 7, which took phase 1 in 7,543 s and phase 2 in 5,624 s).
 
 Known limits
 ~~~~~~~~~~~~
 
-- The stricter antenna deck marks two gates inside each lane's window SRAM at a ratio of 244.3 against the tolerance of 220, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog (listed as ``antenna_strict``; records up to run 5 named the tied pin ``A_BIST_ADDR[5]`` beside it).
+- The stricter antenna deck marks two gates inside each lane's window SRAM at a ratio of 244.3 against the tolerance of 220, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog (listed as ``antenna_strict``; records up to run 5 named the tied pin ``A_BIST_ADDR[5]`` beside it). A lane ECO round of diodes at the SRAM inputs cleared it in ``make signoff`` runs 7 and 7b, but the chips of those runs missed setup after their ECO (-0.132 and -0.067 ns), so the flow stays that of this release; see the run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)".
 - The locked chip bench alone catches 86.7% of the gated RTL's mutants, above the bar of 85% and below release 1.0's 90%; the project's extra benches bring it to 90%, but do not count at a release.
 - Three gate enables open more often than their groups change, and the gates' test enable includes the core reset; see the specification's sections "Clock gating" and "RTL freeze, release 1.1".
 - The chip's clock slew is 142.4 ps at its worst sink, inside the 150 ps limit with little room.
@@ -162,7 +162,7 @@ On this machine (15 cores), with the flow at eight threads and nothing else runn
      - hand-off views, their check and its self-test
      - 52
 
-Within phase 2 the lane sign-off took 4,002 s and the chip build 5,067 s; in phase 3 the chip sign-off took 3,857 s and the antenna check 3,264 s. ``make handoff`` alone on a built tree takes about a minute. The release runs took 43 minutes (lane) and 75 minutes (chip) at three cores each, beside phases 2 to 4. Run 6, from a fresh clone in one piece, took 8,316 s (phase 1 3,256 s; phase 2 2,774 s; phase 3 2,075 s; phases 4 and 5 211 s), with lane ECO trials on eight threads and stricter antenna checks on four beside it for part of the time. ``make test`` (CI) takes about 27 minutes.
+Within phase 2 the lane sign-off took 4,002 s and the chip build 5,067 s; in phase 3 the chip sign-off took 3,857 s and the antenna check 3,264 s. ``make handoff`` alone on a built tree takes about a minute. The release runs took 43 minutes (lane) and 75 minutes (chip) at three cores each, beside phases 2 to 4. Run 6, from a fresh clone in one piece, took 8,316 s (phase 1 3,256 s; phase 2 2,774 s; phase 3 2,075 s; phases 4 and 5 211 s), with lane ECO trials on eight threads and stricter antenna checks on four beside it for part of the time. ``make test`` (CI) takes about 27 minutes (45 minutes in the CI dry run on c2e94f9, on the machine that ran run 7, which took phase 1 in 7,543 s and phase 2 in 5,624 s).
 
 Known limits
 ~~~~~~~~~~~~

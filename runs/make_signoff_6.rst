@@ -55,4 +55,4 @@ The stricter antenna miss, read again
 
 The two gates that the stricter deck marks at lane coordinates (563.12, 81.6 to 83.7 um) were traced in the GDS of run 4's lane, whose routed database run 6 repeats byte for byte, with KLayout's netlist extraction (poly to Metal5, each layer joined to the next by its via): they belong to the pin ``A_ADDR[4]`` of ``u_window.u_buf0.u_macro``, whose internal Metal2 runs down from the pin at x = 564.48 um, and not to ``A_BIST_ADDR[5]`` (x = 563.04 um) as the run records of runs 3 to 5 read it from the marker's position. The traced net holds 14.99 um2 of Metal2, 36.41 um2 of Metal3 and 1.15 um2 of Metal4, and matches the routed net ``net5640`` of the database: 12.8 um of Metal2 from the pin, 170 um of Metal3 along y = 135.24 um, a Metal4 jog of 5.5 um at x = 734.4 um and Metal3 again to its driving buffer ``place5641`` (``sg13g2_buf_4``). At the Metal2 and Metal3 steps the gates' part of the net does not yet reach the buffer, so the deck counts no diode there; the kit's deck and the router's check count the buffer's diffusion at every layer. A diode at each tied SRAM input, the first repair tried, left the figure at 244.3, since the marked net has no tie.
 
-A lane ECO round that puts an ``sg13g2_antennanp`` in line with each SRAM input pin driven by logic over a wire reaching Metal4 or above (57 pins), followed by func rounds that may insert no buffer weaker than ``buf_4`` and no delay cell and a func hold round of its own, was tried on a copy of this lane's routed database; its results and the run that decides it are in the run record of make signoff run 7.
+A lane ECO round that puts an ``sg13g2_antennanp`` in line with each SRAM input pin driven by logic over a wire reaching Metal4 or above (57 pins), followed by func rounds that may insert no buffer weaker than ``buf_4`` and no delay cell and a func hold round of its own, was tried on a copy of this lane's routed database; its results, and the runs that tried it, are in the run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)".

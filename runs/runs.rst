@@ -314,3 +314,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 492,697 lane, 421,630 chip
      - make_signoff_6.rst
+   * - make signoff 7
+     - lane and chip
+     - 5a6097f
+     - one command from a fresh clone with the lane ECO's diode round (f4db304), ended at the start of phase 3: SIGNOFF PASS lane (30 checks) and its release bar; stricter antenna 0 gates above 220 on the chip's GDS; the chip's ECO left -0.132 ns (long wires on a u_hist2 path)
+     - +0.065 lane; -0.132 chip (ECO's extraction)
+     - n/a
+     - +0.053 lane, +0.051 chip (shift, ECO's extraction)
+     - 0
+     - 0
+     - 493,107 lane
+     - make_signoff_7.rst
+   * - make signoff 7b
+     - chip
+     - c2e94f9
+     - run 7's tree with the chip ECO's wires step in the second round (+0.129 ns by the ECO's extraction), final stage and phases 3 to 5: SIGNOFF FAIL chip (slack, record), setup -0.067 ns on scan_in[4] behind the shift round's delay cells; flow returned to that of release 1.1
+     - -0.067 chip
+     - -0.067
+     - +0.050 chip (fast)
+     - 0
+     - 0
+     - 422,218 chip
+     - make_signoff_7.rst

@@ -159,11 +159,7 @@ $(CHIP_BUILD)/routed.odb: $(CHIP_BUILD)/route.hash
 # first round sizes its new nets without wires: on the chip of e31550a it ended at -0.033 ns once rerouted
 # and extracted, where its own estimate had been +0.002 ns. Slew and load misses on the extracted wires get a
 # buffer at their driver in each round (drivers), and the lockup latch into clk_ro, which stands beside its
-# launching flop, a buffer at its output (lockup). The second round also puts a buffer beside each small gate on a
-# path within the setup margin whose extracted wire gives it more than 0.5 ns of slew (wires): on the chip of make
-# signoff run 7 the first round left three such wires on one path into u_hist2 (1.0 to 2.1 ns of slew each) and the
-# second round, which can only size gates on routed nets, ended at -0.132 ns; with the wires step the same round
-# on the same database ended at +0.129 ns by the ECO's extraction.
+# launching flop, a buffer at its output (lockup).
 CHIP_ECO = $(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_ROOT)/flow/common/eco.tcl
 # A round's repair sizes the buffers it inserts on no wire at all, since their nets are routed only at the round's
 # end ("EST-0027 no estimated parasitics"). In make signoff runs 3 and 4 the first round put sg13g2_buf_1 and buf_2
@@ -178,7 +174,7 @@ $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.hash
 	  ECO_STEPS="lockup drivers design setup" ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 $(CHIP_ECO) CORNERS=slow \
 	  'DONT_USE_CELLS=$(CHIP_ECO_DONT_USE)' RUN_LOG_NAME_STEM=5_4_eco_func
 	ECO_INPUT=$(CHIP_BUILD)/eco_func.odb ECO_SDC=$(CHIP_RESULTS)/5_route.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_func_2.odb \
-	  ECO_STEPS="drivers wires design setup" ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 $(CHIP_ECO) CORNERS=slow \
+	  ECO_STEPS="drivers design setup" ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 $(CHIP_ECO) CORNERS=slow \
 	  'DONT_USE_CELLS=$(CHIP_ECO_DONT_USE)' RUN_LOG_NAME_STEM=5_5_eco_func_2
 	ECO_INPUT=$(CHIP_BUILD)/eco_func_2.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$@.new \
 	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_6_eco_shift

@@ -3,7 +3,7 @@
 #   ECO_INPUT   routed database (the route stage's copy)
 #   ECO_SDC     constraints of the routed database
 #   ECO_OUTPUT  database to write
-#   ECO_STEPS   any of: macro_diodes lockup drivers wires design setup hold
+#   ECO_STEPS   any of: lockup drivers design setup hold
 #   ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CAP_MARGIN, ECO_SLEW_MARGIN (ns and percent)
 # The routed database is extracted with the kit's extraction rules and the tech LEF's cut resistances, the
 # same source of parasitics that sign-off reads, and repaired on those parasitics: slew and capacitance,
@@ -109,70 +109,6 @@ if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
 }
 global_route -start_incremental
 
-# DIODES AT MACRO INPUTS
-# An SRAM's input gates are small (0.20 um2 behind an address pin) and its own Metal2 from the pin to them already
-# gives ratios up to 70 by its LEF (62 behind A_ADDR[4]), so a lane wire that reaches its driver only through a
-# higher metal leaves them without a diode at the lower layers. The stricter antenna deck of the sign-off command's
-# closing guide (ihp-sg13g2 section) counts a diode only at the layers where the gate's net reaches it: on the lane
-# of make signoff run 4 the two gates behind A_ADDR[4] of u_window.u_buf0.u_macro, whose wire runs 170 um on Metal3
-# from the pin and joins its driving buffer through a Metal4 jog, read a cumulative ratio of 244.3 (Metal2 73.9,
-# Metal3 169.5) against the guide's tolerance of 220. The router's own check passes it, since it counts the driver's
-# diffusion at every layer. Each macro input that logic drives over a wire that reaches Metal4 or above (57 pins on
-# run 4's lane) therefore gets an sg13g2_antennanp in line with its pin, at the nearest free site outside the halo,
-# so that the router joins it to the pin's own stub; a wire on Metal3 and below reaches its driver by Metal3 at the
-# latest, where the deck counts the driver. Inputs held by a tie cell are left alone: on run 4's lane every tie
-# stood within 49 um of its pin, which adds a ratio of at most 49 even on a single layer, and that deck marked none
-# of them. The nets with a new diode lose their wires and are routed again below. A diode in line with every input
-# driven by logic (140 on run 4's lane) also cleared the deck, but the router then moved the wires of neighbouring
-# pins more: the net of one SRAM output grew from 56 to 349 um and broke its load limit.
-proc eco_wire_above { net level } {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return 0
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  # Operation 12 ends the wire; 0 starts a path, 4 and 5 are points and 6 to 8 vias and rectangles, each on a layer.
-  while { [set op [$decoder next]] != 12 } {
-    if { $op in {0 4 5 6 7 8} && [[$decoder getLayer] getRoutingLevel] > $level } {
-      return 1
-    }
-  }
-  return 0
-}
-if { "macro_diodes" in $steps } {
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set half [expr { [$diode getWidth] / 2 }]
-  set count 0
-  foreach macro [$block getInsts] {
-    if { [[$macro getMaster] getType] ne "BLOCK" } {
-      continue
-    }
-    foreach iterm [$macro getITerms] {
-      set net [$iterm getNet]
-      if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-        continue
-      }
-      set tied 0
-      foreach other [$net getITerms] {
-        if { [$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]] } {
-          set tied 1
-        }
-      }
-      if { $tied || ![eco_wire_above $net 3] } {
-        continue
-      }
-      set box [$iterm getBBox]
-      set inst [odb::dbInst_create $block $diode macro_diode_$count]
-      [$inst findITerm A] connect $net
-      $inst setLocation [expr { ([$box xMin] + [$box xMax]) / 2 - $half }] [$box yMin]
-      $inst setPlacementStatus PLACED
-      incr count
-    }
-  }
-  puts "ECO diodes at macro inputs driven by logic: $count"
-}
-
 # LOCKUP LATCH OUTPUTS
 # A lockup latch stands beside the flop that launches into it, so its Q can run across the die to the first flop
 # of the next clock root (0.26 pF and 1.5 ns on the chip's hop into clk_ro). A buffer beside the latch drives
@@ -239,46 +175,6 @@ if { "drivers" in $steps } {
     incr count [eco_buffer_loads $driver eco_drive_$count]
   }
   puts "ECO drivers buffered for slew or load: $count"
-}
-
-# LONG WIRES ON SETUP PATHS
-# repair_timing cannot rebuffer a routed net in a round ("RSZ-0075 makeBufferedNet failed", since the round has no
-# estimated parasitics), so on a long extracted wire it only sizes the driver up. On the chip of make signoff run 7
-# the second func round left -0.132 ns on u_hist2/last_data[2]: its path crosses three small gates that each drive a
-# long wire (nor4_2 into 0.147 pF at a 1.95 ns slew, o21ai_1 into 0.143 pF at 1.37 ns, nor2_2 into the SRAM's
-# wdata[2] and the flop, 0.109 pF at 0.91 ns), 3.8 ns of the path's delay, inside the slew limit, so the drivers
-# step above leaves them. Each output on a path within the setup margin whose slew exceeds ECO_WIRE_SLEW (ns) at
-# the slow corner gets a buf_8 beside it, which then drives the wire, as in the drivers step.
-if { "wires" in $steps } {
-  set limit [eco_env ECO_WIRE_SLEW 0.5]
-  set drivers [dict create]
-  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max [eco_env ECO_SETUP_MARGIN 0.05] -sort_by_slack]
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      if { [get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $limit } {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if { $iterm eq "NULL" || $iterm eq "" } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [string match u_pad_* [$inst getName]] || [$inst isDoNotTouch] \
-        || [$net getSigType] eq "CLOCK" || [string match scan_* [$net getName]] \
-        || [regexp {^sg13g2_buf_(8|16)$} [[$inst getMaster] getName]] } {
-        continue
-      }
-      dict set drivers [get_full_name $pin] $pin
-    }
-  }
-  set count 0
-  dict for {name driver} $drivers {
-    puts "ECO long wire on a setup path: $name, slew [format %.3f [get_property $driver slew_max]] ns"
-    incr count [eco_buffer_loads $driver eco_wire_$count]
-  }
-  puts "ECO drivers of long wires on setup paths buffered: $count (of [llength $ends] endpoints within the margin)"
 }
 
 # REPAIR

@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
 
-**Status: release 1.1 (clock gating) is signed off at both levels by `make signoff` run 6, one command from a fresh clone of 7f5e668; release 1.0 stays as it was.** Release 1.1 adds integrated clock gates to both levels and smaller clock buffers against the power goals of the specification (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Run 6 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), with its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing and the stricter antenna check and the latency as the listed misses `antenna_strict` and `latency_fixed` ("17 passed, 0 failed" in 8,316 s). Every figure of run 6 equals that of run 5, which had given the same verdicts on d34d090 in the tree of run 4 (a fresh clone of 831e6b8 whose chip missed setup by -0.535 ns after its ECO), keeping the stages whose inputs had not changed; the commits between d34d090 and 7f5e668 change records only. `signoff run --release` on the build of run 6, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,356 s, the lock compared) and at the chip (31 checks; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits, and the run records "make signoff, runs 4 and 5" and "make signoff, run 6" give every step.
+**Status: release 1.1 (clock gating) is signed off at both levels by `make signoff` run 6, one command from a fresh clone of 7f5e668; release 1.0 stays as it was.** Release 1.1 adds integrated clock gates to both levels and smaller clock buffers against the power goals of the specification (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Run 6 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), with its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing and the stricter antenna check and the latency as the listed misses `antenna_strict` and `latency_fixed` ("17 passed, 0 failed" in 8,316 s). Every figure of run 6 equals that of run 5, which had given the same verdicts on d34d090 in the tree of run 4 (a fresh clone of 831e6b8 whose chip missed setup by -0.535 ns after its ECO), keeping the stages whose inputs had not changed; the commits between d34d090 and 7f5e668 change records only. `signoff run --release` on the build of run 6, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,356 s, the lock compared) and at the chip (31 checks; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits, and the run records "make signoff, runs 4 and 5" and "make signoff, run 6" give every step. After the release, `make signoff` run 7 (a fresh clone of 5a6097f, with a lane ECO round of diodes at the SRAM inputs, f4db304) cleared the stricter antenna miss (0 gates above 220 on the chip's GDS) and passed the lane's sign-off and release bar, but its chip missed setup after the ECO (-0.132 ns); run 7b, in a copy of its tree with a chip ECO step for that path (c2e94f9), missed setup by -0.067 ns on a path that the ECO's shift round lengthens. The flow was therefore returned to that of release 1.1, and the run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)" gives both runs.
 
 Release 1.0 is the build of `make signoff` run 2 (from a fresh clone of 04137f3, fast-forwarded during its first phase to dfbc506): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks) and at both release bars. Commit 0d5893b records that release; the repository holds no tag.
 
@@ -42,7 +42,7 @@ Release 1.1 figures come from `make signoff` run 6 (a fresh clone of 7f5e668) un
 | Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.508 ns and 0.109 ns (slow), 0.211 ns and 0.045 ns (fast) | flat reports of make signoff run 6 |
 | Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,370 flops), with every one of the 16,658 flops on exactly one chain; the lane's own chain flushes | make signoff run 6 (7f5e668) |
 | Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | make signoff run 6 (7f5e668) |
-| Antennas (stricter deck) | no gate above the deck's tolerance | missed and listed (`antenna_strict`): in each lane copy the two gates behind the pin `A_ADDR[4]` of the window SRAM `u_window.u_buf0`, at a ratio of 244.3 against 220 (170 um of Metal3 from the pin, the driving buffer joined only through a Metal4 jog; earlier records named the tied pin `A_BIST_ADDR[5]` beside it); three gates between 200 and 220 in the top stand within the tolerance | make signoff runs 3 to 6 |
+| Antennas (stricter deck) | no gate above the deck's tolerance | missed and listed (`antenna_strict`): in each lane copy the two gates behind the pin `A_ADDR[4]` of the window SRAM `u_window.u_buf0`, at a ratio of 244.3 against 220 (170 um of Metal3 from the pin, the driving buffer joined only through a Metal4 jog; earlier records named the tied pin `A_BIST_ADDR[5]` beside it); three gates between 200 and 220 in the top stand within the tolerance; a lane ECO diode round cleared it in make signoff runs 7 and 7b (0 gates above 220, two at 200.2), but their chips missed setup, so the flow stays without it | make signoff runs 3 to 6; runs 7 and 7b (5a6097f, c2e94f9) |
 | Setup before the chip's ECO | close to the target | -0.267 ns on the routed chip (ECO's extraction), +0.113 ns after its two func rounds | make signoff runs 4 and 5 |
 | Lane size | planned 16,000 cells | 27,652 logic cells at `N_MAC` = 4 (32,894 placed); the plan was corrected | make signoff run 4 (831e6b8) |
 | Top size | planned 11,000 cells | 17,651 cells in the top after synthesis; 23,610 placed | make signoff run 6 (7f5e668) |
@@ -52,7 +52,7 @@ Release 1.1 figures come from `make signoff` run 6 (a fresh clone of 7f5e668) un
 Closed in release 1.1: the lock of the specification's limits copied in, the power breakdown and load duty of release 1.0 and the estimate table, the review of the gating plan (CG1 to CG5 in the design review), the gated RTL and its freeze, the gate table, the gates-open comparison and the directed tests, the flow for the gates (placement at their flops' centroid, a buffered subtree under each gate, a balance script for gated and ungated sinks, the gate check at every saved database, smaller clock buffers, the tree's fanout split), the lane ECO's shift hold round, the chip ECO's buffer choice (the cause of its first-round loss), the quiet-workload figures before and after, and the power goals at both levels. Release 1.0's items stay closed as its page lists them.
 
 Open:
-- The stricter antenna deck marks two gates inside each lane's window SRAM at 244.3 (listed in `signoff/pending` as `antenna_strict`). Traced in the lane's GDS, they sit behind the pin `A_ADDR[4]`, whose wire runs 170 um on Metal3 from the pin and reaches its driving buffer only through a Metal4 jog, so the deck counts no diode at Metal2 and Metal3; the router counts the buffer's diffusion and passes it. Records up to run 5 named the tied pin `A_BIST_ADDR[5]` beside it, read from the marker's position, and a diode at each tied SRAM input did not change the figure. Commit f4db304 adds a lane ECO round with a diode in line with each SRAM input that logic drives over a wire reaching Metal4 or above; on a copy of run 6's routed lane the stricter deck then marked nothing, and its `make signoff` (run 7) is recorded in the run record "make signoff, run 7" once it ends.
+- The stricter antenna deck marks two gates inside each lane's window SRAM at 244.3 (listed in `signoff/pending` as `antenna_strict`). Traced in the lane's GDS, they sit behind the pin `A_ADDR[4]`, whose wire runs 170 um on Metal3 from the pin and reaches its driving buffer only through a Metal4 jog, so the deck counts no diode at Metal2 and Metal3; the router counts the buffer's diffusion and passes it. A lane ECO round with a diode in line with each SRAM input that logic drives over a wire reaching Metal4 or above (f4db304) cleared it: in `make signoff` run 7 the deck marked no gate above 220 on the chip's GDS and the lane passed sign-off and its release bar. The chip built on that lane missed setup after its ECO (-0.132 ns on a histogram forwarding path whose small gates drive long routed wires); a chip ECO step that buffers such wires (c2e94f9) took that path to +0.129 ns by the ECO's extraction, but in run 7b the chip's sign-off missed by -0.067 ns on `scan_in[4]` to a histogram flop's scan input, where the ECO's shift round had put a chain of delay cells whose last one drives 0.245 pF, and its record check found 100 excepted endpoints against 96. The flow files are those of release 1.1 again; the two repairs wait in the history for a chip that passes with them (run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)").
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge, 74.5 to 81.2 ns). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`), and the latency record gives the table over frame offsets.
 - The locked chip bench alone catches 26 of the gated RTL's 30 mutants (86.7%), above the specification's 85% and below release 1.0's 90%; with the project's extra benches 27 of 30. Survivors and the reasoning for each are in the bench and mutants record (reasoning, not a proof); control mutant 97 survives because each gated register keeps its release 1.0 load condition beside the gate's identical enable.
 - Three gate enables open more often than their groups' values change (the lane's peak trackers, `ro_format`'s record body, `cmd_decode`'s packet and T0 candidate); each is the outer load condition of release 1.0's RTL (specification, "RTL freeze, release 1.1").
