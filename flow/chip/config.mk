@@ -63,7 +63,11 @@ export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The tree stage adds about 16% to the top column's cell area (clock buffers, fanout and wire buffers, shift
+# hold cells). At 0.60 the column's middle reached 75 to 84% in 20 by 200 um windows after the tree while its
+# ends stayed empty, and the detailed router detoured nets there by 500 um. 0.46 keeps the densest windows near
+# 65% after the tree.
+export PLACE_DENSITY = 0.46
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl

@@ -187,3 +187,9 @@ foreach {x0 y0 x1 y1 along} [list \
   incr count [llength $spans]
 }
 utl::info CHIP 16 "Routing blockages outside the pads, clear of $count bond pads."
+
+# REPAIR MARGINS
+# The repair after global routing takes the tree stage's margins (cts.tcl). Without them a nor4_2 kept 0.147 pF
+# of detoured wire at a 1.95 ns slew, inside the library's 2.5 ns, for 1.6 ns of one path's delay.
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN) 20

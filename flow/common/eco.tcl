@@ -3,7 +3,7 @@
 #   ECO_INPUT   routed database (the route stage's copy)
 #   ECO_SDC     constraints of the routed database
 #   ECO_OUTPUT  database to write
-#   ECO_STEPS   any of: lockup drivers design setup hold
+#   ECO_STEPS   any of: macro_diodes lockup drivers design setup hold
 #   ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CAP_MARGIN, ECO_SLEW_MARGIN (ns and percent)
 # The routed database is extracted with the kit's extraction rules and the tech LEF's cut resistances, the
 # same source of parasitics that sign-off reads, and repaired on those parasitics: slew and capacitance,
@@ -108,6 +108,70 @@ if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 global_route -start_incremental
+
+# DIODES AT MACRO INPUTS
+# An SRAM's input gates are small (0.20 um2 behind an address pin) and its own Metal2 from the pin to them already
+# gives ratios up to 70 by its LEF (62 behind A_ADDR[4]), so a lane wire that reaches its driver only through a
+# higher metal leaves them without a diode at the lower layers. The stricter antenna deck of the sign-off command's
+# closing guide (ihp-sg13g2 section) counts a diode only at the layers where the gate's net reaches it: on the lane
+# of make signoff run 4 the two gates behind A_ADDR[4] of u_window.u_buf0.u_macro, whose wire runs 170 um on Metal3
+# from the pin and joins its driving buffer through a Metal4 jog, read a cumulative ratio of 244.3 (Metal2 73.9,
+# Metal3 169.5) against the guide's tolerance of 220. The router's own check passes it, since it counts the driver's
+# diffusion at every layer. Each macro input that logic drives over a wire that reaches Metal4 or above (57 pins on
+# run 4's lane) therefore gets an sg13g2_antennanp in line with its pin, at the nearest free site outside the halo,
+# so that the router joins it to the pin's own stub; a wire on Metal3 and below reaches its driver by Metal3 at the
+# latest, where the deck counts the driver. Inputs held by a tie cell are left alone: on run 4's lane every tie
+# stood within 49 um of its pin, which adds a ratio of at most 49 even on a single layer, and that deck marked none
+# of them. The nets with a new diode lose their wires and are routed again below. A diode in line with every input
+# driven by logic (140 on run 4's lane) also cleared the deck, but the router then moved the wires of neighbouring
+# pins more: the net of one SRAM output grew from 56 to 349 um and broke its load limit.
+proc eco_wire_above { net level } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  # Operation 12 ends the wire; 0 starts a path, 4 and 5 are points and 6 to 8 vias and rectangles, each on a layer.
+  while { [set op [$decoder next]] != 12 } {
+    if { $op in {0 4 5 6 7 8} && [[$decoder getLayer] getRoutingLevel] > $level } {
+      return 1
+    }
+  }
+  return 0
+}
+if { "macro_diodes" in $steps } {
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set half [expr { [$diode getWidth] / 2 }]
+  set count 0
+  foreach macro [$block getInsts] {
+    if { [[$macro getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set tied 0
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]] } {
+          set tied 1
+        }
+      }
+      if { $tied || ![eco_wire_above $net 3] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set inst [odb::dbInst_create $block $diode macro_diode_$count]
+      [$inst findITerm A] connect $net
+      $inst setLocation [expr { ([$box xMin] + [$box xMax]) / 2 - $half }] [$box yMin]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "ECO diodes at macro inputs driven by logic: $count"
+}
 
 # LOCKUP LATCH OUTPUTS
 # A lockup latch stands beside the flop that launches into it, so its Q can run across the die to the first flop

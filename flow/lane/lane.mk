@@ -26,7 +26,8 @@ LANE_CTS_INPUTS := $(LANE_BUILD)/placed.odb constraints/lane_func.sdc flow/lane/
 LANE_GRT_INPUTS := $(LANE_BUILD)/cts.odb flow/lane/antenna_diodes.tcl flow/common/fastroute.tcl flow/common/check_gates.tcl \
   $(LANE_LAYOUT_HOOKS)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/grt.odb $(LANE_LAYOUT_HOOKS)
-LANE_ECO_INPUTS := $(LANE_BUILD)/routed.odb constraints/lane_shift.sdc flow/common/eco.tcl flow/common/fastroute.tcl $(LANE_LAYOUT_HOOKS)
+LANE_ECO_INPUTS := $(LANE_BUILD)/routed.odb constraints/lane_shift.sdc flow/common/eco.tcl flow/common/fastroute.tcl flow/lane/lane.mk \
+  $(LANE_LAYOUT_HOOKS)
 LANE_FINAL_INPUTS := $(LANE_BUILD)/eco.odb scripts/lane_clock_report.tcl flow/common/clock_gates.tcl $(LANE_GATE_SCRIPTS) \
   $(LANE_LAYOUT_HOOKS)
 LANE_VIEWS := $(LANE_BUILD)/views
@@ -165,14 +166,32 @@ lane-route: $(LANE_STAMPS)/route.done
 # input delay; shift has none, so a second round repairs hold in shift at the fast corner. Without it the lane of
 # make signoff run 3 missed shift hold by 1.7 ps at the fast corner, from cfg_data[4] to its input register,
 # which the func round saw with 0.1 ns more margin.
+# A round ahead of those puts a diode in line with each SRAM input pin that logic drives over a wire reaching
+# Metal4 or above (macro_diodes in flow/common/eco.tcl), since the stricter antenna deck counted no diode behind one
+# such pin in make signoff run 4. It is a round of its own so that the repair rounds see the rerouted wires. The
+# func round then buffers any driver whose extracted wire breaks a slew or load limit (drivers), since its
+# repair_design sees no extracted wire, and like the chip's func rounds it may insert no buffer weaker than buf_4
+# and no delay cell: the diodes count as loads, and on a copy of run 4's lane repair_design split the 10-load net
+# of the window SRAMs' A_DIN[0] with a buf_1 sized on no wire, and with buf_1 and buf_2 barred with a
+# dlygate4sd3_1, either of which then drove its routed wire at 0.8 ns against the SRAMs' 0.60 ns limit. Hold in
+# func therefore has a round of its own, where delay cells may serve. DONT_USE_CELLS goes on the command line,
+# since the platform's config overwrites it, so it repeats the platform's list. The chip's rounds leave its
+# histogram SRAMs' inputs as they are, since that deck marked none of them in runs 3 and 4.
+LANE_ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*
 $(LANE_STAMPS)/eco.hash: $(LANE_STAMPS)/route.done FORCE
 	$(call lane_hash,$(LANE_ECO_INPUTS))
 
 $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.hash
-	ECO_INPUT=$(LANE_BUILD)/routed.odb ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_OUTPUT=$(LANE_BUILD)/eco_func.odb \
-	  ECO_STEPS="design setup hold" ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05 \
-	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	ECO_INPUT=$(LANE_BUILD)/eco_func.odb ECO_SDC=$(abspath constraints/lane_shift.sdc) ECO_OUTPUT=$(LANE_BUILD)/eco.odb.new \
+	ECO_INPUT=$(LANE_BUILD)/routed.odb ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_OUTPUT=$(LANE_BUILD)/eco_diodes.odb \
+	  ECO_STEPS="macro_diodes" $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_diodes
+	ECO_INPUT=$(LANE_BUILD)/eco_diodes.odb ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_OUTPUT=$(LANE_BUILD)/eco_func.odb \
+	  ECO_STEPS="drivers design setup" ECO_SETUP_MARGIN=0.05 \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) 'DONT_USE_CELLS=$(LANE_ECO_DONT_USE)' \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	ECO_INPUT=$(LANE_BUILD)/eco_func.odb ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_OUTPUT=$(LANE_BUILD)/eco_hold.odb \
+	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold
+	ECO_INPUT=$(LANE_BUILD)/eco_hold.odb ECO_SDC=$(abspath constraints/lane_shift.sdc) ECO_OUTPUT=$(LANE_BUILD)/eco.odb.new \
 	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_shift
 	mv -f $(LANE_BUILD)/eco.odb.new $(LANE_BUILD)/eco.odb
