@@ -29,6 +29,16 @@ estimate_parasitics -placement
 # With those margins at global routing a repeater found no legal site.
 repair_design -slew_margin 50 -cap_margin 20
 
+# TREE SLEW
+# Sign-off reads clock slew at the typical corner on routed wire. On the tree of make signoff run 7 it read at
+# most 0.869 times this stage's slow estimate, and its worst pin read 125.7 ps here and 109.2 ps at sign-off,
+# 19 ps above this stage's typical estimate. A target of 140 ps here keeps sign-off near 122 ps, under the
+# limit of 150 ps by more than that gap.
+set slew_left [raise_clock_drivers 0.140]
+if { $slew_left ne {} } {
+  utl::warn CHIP 22 "[llength $slew_left] clock pins stay above 0.140 ns, first [lrange $slew_left 0 4]"
+}
+
 # LANE INSERTION
 # The lane's own clk_core insertion stands in its slow view as the late
 # clock tree path from the port.

@@ -82,3 +82,51 @@ proc split_clock_fanout { max_loads } {
   }
   return $added
 }
+
+# CLOCK BUFFER SLEW
+# The tree builder takes no slew limit, so a buffer of the tree can drive scattered sinks over a long wire. On the
+# chip of make signoff run 7 clkbuf_5_27_0_clk_core_tap_reg1, a buf_8 of the H-tree, drove four flops 632 um apart
+# over 769 um of routed wire, 109.2 ps at sign-off's typical corner and 125.7 ps by the tree stage's own slow
+# estimate; release 1.1's 142.4 ps was at the same pin.
+#
+# raise_clock_drivers swaps each clkbuf_* buffer whose register or gate clock pins read a slew above target for a
+# buf_16 on the same site, and returns the names of the pins that stay above it after the parasitics are
+# estimated again.
+proc clock_pins_over { target } {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet [$inst getName]/X]]
+    if { $net eq "" } {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if { [get_property $pin lib_pin_name] eq "CLK" && [get_property $pin slew_max] > $target } {
+        dict lappend over [$inst getName] [get_full_name $pin]
+      }
+    }
+  }
+  return $over
+}
+
+proc raise_clock_drivers { target } {
+  set block [ord::get_db_block]
+  set strongest [[ord::get_db] findMaster sg13g2_buf_16]
+  set swapped 0
+  dict for {name pins} [clock_pins_over $target] {
+    set inst [$block findInst $name]
+    if { [$inst getMaster] ne $strongest } {
+      $inst swapMaster $strongest
+      incr swapped
+    }
+  }
+  estimate_parasitics -placement
+  utl::info CHIP 21 "clock buffers raised to buf_16 for a clock slew of [format %.3f $target] ns: $swapped"
+  set left {}
+  dict for {name pins} [clock_pins_over $target] {
+    lappend left {*}$pins
+  }
+  return $left
+}
