@@ -23,13 +23,13 @@ CHIP_PLACE_INPUTS := $(CHIP_BUILD)/floorplan.odb $(CHIP_SDC) $(CHIP_FLOW)/config
   $(addprefix $(CHIP_FLOW)/,fences.tcl scan_stitch.tcl place.tcl check_place.tcl) $(CHIP_ROOT)/flow/common/scan.tcl
 CHIP_CTS_INPUTS := $(CHIP_BUILD)/place.odb $(CHIP_SDC) $(CHIP_GATE_SCRIPTS) $(CHIP_ROOT)/flow/common/clock_fanout.tcl \
   $(addprefix $(CHIP_FLOW)/,layout.mk layer_rc.tcl clock_trunk.tcl cts.tcl shift_hold.tcl clock_report.tcl report_timing.tcl) \
-  $(addprefix $(CHIP_ROOT)/flow/common/,balance_gates.tcl clock_gates.tcl)
+  $(addprefix $(CHIP_ROOT)/flow/common/,balance_gates.tcl clock_gates.tcl hold_sinks.tcl)
 CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/layer_rc.tcl $(CHIP_FLOW)/global_route.tcl $(CHIP_GATE_SCRIPTS) \
   $(CHIP_FLOW)/antenna_repair.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk
 CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/chip.mk \
-  $(addprefix $(CHIP_ROOT)/flow/common/,eco.tcl fastroute.tcl)
+  $(addprefix $(CHIP_ROOT)/flow/common/,eco.tcl hold_sinks.tcl fastroute.tcl)
 CHIP_FINAL_INPUTS := $(CHIP_BUILD)/eco.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py $(CHIP_GATE_SCRIPTS) \
   $(CHIP_FLOW)/clock_report.tcl $(CHIP_FLOW)/report_timing.tcl $(CHIP_ROOT)/build/lane/final.gds \
   $(CHIP_ROOT)/flow/common/clock_gates.tcl
@@ -167,6 +167,10 @@ CHIP_ECO = $(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_ROOT)/flow/common/eco.tcl
 # the gates' SCE pins missed setup by 0.062 ns after the round in run 3 and by 0.687 ns in run 4, where the second
 # round left -0.539 ns. The func rounds therefore may use no buffer weaker than buf_4. DONT_USE_CELLS goes on the
 # command line, since the platform's config overwrites it, so it repeats the platform's list and the chip's pads.
+# The shift round times hold in shift alone and cannot see the ports' func maximum delay, which delay cells left
+# at their drivers broke by 0.067 ns on scan_in[4] in make signoff run 7b. Its cells therefore stand at their
+# sinks, as the tree stage's shift repair's do. A func round follows that may only size, swap pins and buffer
+# (no delay cell, and no buffer removed), and a last shift round restores any hold that it took away.
 CHIP_ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*
 
 $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.hash
@@ -176,8 +180,13 @@ $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.hash
 	ECO_INPUT=$(CHIP_BUILD)/eco_func.odb ECO_SDC=$(CHIP_RESULTS)/5_route.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_func_2.odb \
 	  ECO_STEPS="drivers design setup" ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 $(CHIP_ECO) CORNERS=slow \
 	  'DONT_USE_CELLS=$(CHIP_ECO_DONT_USE)' RUN_LOG_NAME_STEM=5_5_eco_func_2
-	ECO_INPUT=$(CHIP_BUILD)/eco_func_2.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$@.new \
-	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_6_eco_shift
+	ECO_INPUT=$(CHIP_BUILD)/eco_func_2.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_shift.odb \
+	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 ECO_HOLD_AT_SINK=1 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_6_eco_shift
+	ECO_INPUT=$(CHIP_BUILD)/eco_shift.odb ECO_SDC=$(CHIP_RESULTS)/5_route.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_func_3.odb \
+	  ECO_STEPS="drivers setup" ECO_SETUP_MARGIN=0.05 ECO_CAP_MARGIN=20 ECO_SETUP_SEQUENCE=sizeup,swap,buffer \
+	  $(CHIP_ECO) CORNERS=slow 'DONT_USE_CELLS=$(CHIP_ECO_DONT_USE)' RUN_LOG_NAME_STEM=5_7_eco_func_3
+	ECO_INPUT=$(CHIP_BUILD)/eco_func_3.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$@.new \
+	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 ECO_HOLD_AT_SINK=1 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_8_eco_shift_2
 	mv -f $@.new $@
 
 # FINAL DATABASE AND GDS

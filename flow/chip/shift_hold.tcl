@@ -31,7 +31,24 @@ if {$unclocked ne {}} {
   utl::error CHIP 16 "[llength $unclocked] register clock pins take no clock in shift, first [lrange $unclocked 0 4]"
 }
 
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin 0.05
+
+# In make signoff runs 7 and 7b one of these cells (hold4039), left near the chain 4 input pad, drove 0.22 to
+# 0.25 pF of routed wire to a histogram flop at up to 1.27 ns of slew, and in run 7b the port's func maximum delay
+# failed by 0.067 ns.
+source [file dirname [info script]]/../common/hold_sinks.tcl
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lappend new_cells $inst
+  }
+}
+move_to_sinks $new_cells
 detailed_placement
 check_placement
 report_worst_slack -min -digits 3

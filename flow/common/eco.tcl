@@ -5,6 +5,8 @@
 #   ECO_OUTPUT  database to write
 #   ECO_STEPS   any of: macro_diodes lockup drivers design setup hold
 #   ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CAP_MARGIN, ECO_SLEW_MARGIN (ns and percent)
+#   ECO_SETUP_SEQUENCE  repair_timing's moves for setup, when not all of them
+#   ECO_HOLD_AT_SINK    1 to move the hold repair's cells to their loads
 # The routed database is extracted with the kit's extraction rules and the tech LEF's cut resistances, the
 # same source of parasitics that sign-off reads, and repaired on those parasitics: slew and capacitance,
 # then setup, then hold. Cells that were there before are locked while the new and resized cells are
@@ -71,6 +73,7 @@ proc eco_env { name default } {
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/hold_sinks.tcl
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -96,9 +99,17 @@ eco_read_spef $spef.before.spef
 eco_report before
 
 # STATE BEFORE THE REPAIR
+proc eco_pin_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr { $net eq "NULL" ? "" : [$net getId] }]
+  }
+  return $nets
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [eco_pin_nets $inst]]
 }
 
 remove_fillers
@@ -269,10 +280,28 @@ if { "design" in $steps } {
   }
 }
 if { "setup" in $steps } {
-  repair_timing -setup -verbose -setup_margin [eco_env ECO_SETUP_MARGIN 0.05] -repair_tns 100
+  set setup_args [list -setup_margin [eco_env ECO_SETUP_MARGIN 0.05] -repair_tns 100]
+  if { [eco_env ECO_SETUP_SEQUENCE ""] ne "" } {
+    lappend setup_args -sequence $::env(ECO_SETUP_SEQUENCE)
+  }
+  repair_timing -setup -verbose {*}$setup_args
 }
 if { "hold" in $steps } {
   repair_timing -hold -verbose -hold_margin [eco_env ECO_HOLD_MARGIN 0.05] -setup_margin 0.0
+}
+
+# HOLD CELLS AT THEIR SINKS
+# A shift round sees no func constraint. In make signoff run 7b the chain 4 input reached a histogram flop's SCD
+# through three delay cells of this round and two of the tree stage's shift repair, the last of which drove
+# 0.245 pF at a 1.27 ns slew, and the port's func maximum delay failed by 0.067 ns.
+if { "hold" in $steps && [eco_env ECO_HOLD_AT_SINK 0] } {
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] } {
+      lappend new_cells $inst
+    }
+  }
+  move_to_sinks $new_cells
 }
 
 # LEGALIZATION OF THE NEW AND RESIZED CELLS
@@ -298,6 +327,25 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
+
+# A pin swap changes a cell's nets but not its master or place, so its nets would keep wires that end on the other
+# pin. In make signoff run 7 the chip's swapped cells all shared their nets with resized cells, which had them
+# rerouted, but a round on a copy of run 7's chip after the shift round swapped pins on 3 cells and changed no other
+# cell. Swapped cells count as changed.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict exists $changed $name] } {
+    continue
+  }
+  set old_nets [lindex [dict get $before $name] 2]
+  set new_nets [eco_pin_nets $inst]
+  if { $old_nets ne $new_nets && [lsort $old_nets] eq [lsort $new_nets] } {
+    dict set changed $name 1
+    incr swapped
+  }
+}
+puts "ECO cells with swapped pins: $swapped"
 puts "ECO changed or moved cells: [dict size $changed]"
 
 # WIRES OF THE TOUCHED NETS

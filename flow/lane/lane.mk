@@ -26,7 +26,8 @@ LANE_CTS_INPUTS := $(LANE_BUILD)/placed.odb constraints/lane_func.sdc flow/lane/
 LANE_GRT_INPUTS := $(LANE_BUILD)/cts.odb flow/lane/antenna_diodes.tcl flow/common/fastroute.tcl flow/common/check_gates.tcl \
   $(LANE_LAYOUT_HOOKS)
 LANE_ROUTE_INPUTS := $(LANE_BUILD)/grt.odb $(LANE_LAYOUT_HOOKS)
-LANE_ECO_INPUTS := $(LANE_BUILD)/routed.odb constraints/lane_shift.sdc flow/common/eco.tcl flow/common/fastroute.tcl flow/lane/lane.mk \
+LANE_ECO_INPUTS := $(LANE_BUILD)/routed.odb constraints/lane_shift.sdc flow/common/eco.tcl flow/common/hold_sinks.tcl \
+  flow/common/fastroute.tcl flow/lane/lane.mk \
   $(LANE_LAYOUT_HOOKS)
 LANE_FINAL_INPUTS := $(LANE_BUILD)/eco.odb scripts/lane_clock_report.tcl flow/common/clock_gates.tcl $(LANE_GATE_SCRIPTS) \
   $(LANE_LAYOUT_HOOKS)
