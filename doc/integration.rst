@@ -66,6 +66,11 @@ Release 1.1 adds clock gates inside both levels (see the specification, "Clock g
 - Every timing arc in the lane's views comes from the routed lane with the gates in. The views were not compared arc by arc with release 1.0's.
 - The lane's views are again written one corner a session (``flow/lane/views.tcl``), as the sign-off command's closing guide asks, since with several corners loaded the fast view would take the slow corner's clock-to-output.
 
+Changes for release 1.2
+-----------------------
+
+Release 1.2 is not yet signed off. Its flow changes the lane's views in one way: the lane's ECO puts an ``sg13g2_antennanp`` in line with each input pin of the lane's SRAMs that logic drives over a wire reaching Metal4 or above (57 pins on the lane of make signoff run 7), so that the stricter antenna deck counts a diode at the lower layers behind those pins. Ports, pin order, outline, budgets and exceptions are those of release 1.1. In run 7 the lane's boundary timing stayed within a few picoseconds of run 6's (setup +0.0649 against +0.065 ns, hold +0.0526 against +0.051 ns inside the lane), but the views were not compared arc by arc. The chip's own flow changes (placement density, repair margins at global routing, the tree's slew target and the shift repairs) change no view that integration uses.
+
 Lane ports
 ----------
 
@@ -231,7 +236,7 @@ Open items
 ----------
 
 - The views of release 1.1 are those of ``make signoff`` run 6, one command from a fresh clone of 7f5e668, whose figures equal those of run 5 (d34d090, in the tree of run 4): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), every own check passing or listed. Its record is "make signoff, run 6". Release 1.0's views were those of run 2 (dfbc506).
-- The stricter antenna deck marks two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog, against the tolerance of 220 that the sign-off command's closing guide gives it (listed as ``antenna_strict``); three gates between 200 and 220 stand within it. A chip that reroutes the top should run ``make antenna-strict`` again. A lane ECO round of diodes at the SRAM inputs clears the two gates (``make signoff`` runs 7 and 7b), but is not in the flow of this release, since the chips built on that lane missed setup.
+- The stricter antenna deck marks two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog, against the tolerance of 220 that the sign-off command's closing guide gives it (listed as ``antenna_strict``); three gates between 200 and 220 stand within it. A chip that reroutes the top should run ``make antenna-strict`` again. A lane ECO round of diodes at the SRAM inputs clears the two gates (``make signoff`` runs 7 and 7b). It is in the flow again for release 1.2 (see above), whose chip has not yet been signed off with it.
 - The frame-to-window latency from the pins takes 11 or 12 core edges with the lane clock's phase (listed as ``latency_fixed``); it is fixed at 9 edges from the first synchronizer edge.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 

@@ -84,7 +84,7 @@ Results of run 7b (phase 3 took 3,649 s, the chip's sign-off being the longer st
    * - ``handoff`` (phase 5)
      - PASS (75 s)
 
-The u_hist2 path that run 7 missed now passes. Sign-off's one setup miss is a different path: ``scan_in[4]`` to ``u_hist0/s2_rdata[27]``'s scan input ``SCD`` in ``func`` at the slow corner, -0.0669 ns against the ports' 7.143 ns maximum delay, 1 of 7,276 endpoints. The path runs through five ``sg13g2_dlygate4sd3_1`` that the chip ECO's shift round put in for shift hold at the fast corner, and the last of them (``hold4039``) drives 0.245 pF of routed wire to the SRAM bank at a 1.27 ns slew, 1.69 ns of delay. Run 7's chip has the same chain (``hold4039`` into 0.220 pF, 1.59 ns, by the nominal extraction of the shift round), so this miss does not come from the wires step: the shift round, timed in ``shift`` alone, cannot see the ports' ``func`` maximum delay, and its delay cells are placed on no wire. The record check also failed: the chip's excepted endpoints are 100 against the 96 of the record file, beyond its 2% tolerance; which endpoints were added was not traced.
+The u_hist2 path that run 7 missed now passes. Sign-off's one setup miss is a different path: ``scan_in[4]`` to ``u_hist0/s2_rdata[27]``'s scan input ``SCD`` in ``func`` at the slow corner, -0.0669 ns against the ports' 7.143 ns maximum delay, 1 of 7,276 endpoints. The path runs through five ``sg13g2_dlygate4sd3_1`` put in for shift hold at the fast corner, two (``hold4038``, ``hold4039``) by the tree stage's shift repair and three by the ECO's shift round, and the tree stage's ``hold4039`` drives 0.245 pF of routed wire to the SRAM bank at a 1.27 ns slew, 1.69 ns of delay. Run 7's chip has the same chain (``hold4039`` into 0.220 pF, 1.59 ns, by the nominal extraction of the shift round), so this miss does not come from the wires step: both shift repairs, timed in ``shift`` alone, cannot see the ports' ``func`` maximum delay, and they leave their delay cells at the driver. The record check also failed: the chip's excepted endpoints are 100 against the 96 of the record file, beyond its 2% tolerance (traced below).
 
 Other chip figures of run 7b's sign-off: power 138.79 mW with the four lanes (138.71 in run 6), hold +0.0503 ns, cell area 422,218 um², 23,645 placed cells, clock slew 109.2 ps, IR drop 0.69%, mutants 27 of 30 (90.0%) and control 18 of 20 (90.0%), lines 98.8% and branches 93.6%, DRC 0, LVS 26 of 26.
 
@@ -96,3 +96,29 @@ What stays open
 - The stricter antenna miss of release 1.1 (listed as ``antenna_strict``): the lane diode round clears it (runs 7 and 7b, 0 gates above 220 on the chip's GDS), but is not in the flow until a chip built on that lane passes sign-off.
 - The chip's setup margin after its ECO depends on the lane's views through the whole chip build: a change inside the lane that left its ports' timing nearly as it was moved the chip's routed slack from -0.267 to -0.416 ns, and the shift round's delay cells can land on long wires that ``func`` then sees.
 - A ``make signoff`` from a fresh clone of a flow with the repair, with ``signoff run --release`` on its build at both levels.
+
+Read after the runs
+-------------------
+
+Record check. Run 7b's sign-off counts excepted endpoints per constraint in its timing audit (the ``covers`` rows of ``timing/func/slow_1p08V_125C/audit.tsv`` and of the shift one), and the rows sum to its 100:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception (constraint file, line)
+     - Endpoints, run 7b
+   * - multicycle to ``ro_d``, ``ro_valid``, setup and hold (func 72, 73)
+     - 17 and 17
+   * - ``rst_n`` maximum delay and hold cut (func 83, 84)
+     - 13 and 13
+   * - ``scan_in`` maximum delay and hold cut (func 89, 90)
+     - 17 and 17
+   * - setup cut to ``scan_out`` (func 98)
+     - 5
+   * - setup cut to ``ro_clk`` (shift 38)
+     - 1
+
+The endpoints from ``scan_in[4]`` are the flop's ``SCD``, the bond pad's pin and three router diodes, ``ANTENNA_49``, ``ANTENNA_110`` and ``ANTENNA_111``. By the SPEF connectivity, the last two appear only after the ECO's shift round, on the nets that its delay cells split (``scan_in_int[4]`` and ``net2873``), and each counts under both ``scan_in`` exceptions: four endpoints, the difference from the record. Run 6's own list is not on this machine, so the comparison with it is partial. The lines 72, 73 and 98 and shift 38 end only at ports and cannot move, but the ``rst_n`` and ``scan_in`` counts include the input pins of antenna diodes and bond pads, which change with routing and ECO rounds while the constraints stay as they are (the synthesized netlist gives 61). The record's figure is therefore renewed from the passing run of the next release, with this reason.
+
+Lane mutant 27. The lane RTL did not change from run 6 to run 7 (no commit on ``rtl/`` between 7f5e668 and 5a6097f). In run 7's sign-off mutant 27 (``u_fitter.dt_pair_m2_q`` never reset) is a survivor: its set-aside analysis (ABC's ``pdr`` under a 13 s CPU limit) stopped without a verdict after 7.90 s, and its equivalence proof (ABC's ``dprove`` under a 20 s CPU limit) left an empty log, and the report gives no reason. In the release-bar run of the same build the same ``pdr`` command proved the property in 10.66 s, so the mutant was set aside by the command's rule and redrawn. The two ``pdr`` traces differ from their first frame, and the command deletes its inputs, so why they differ was not found. Runs 5 and 6 recorded it as proved equivalent. On the same input the command therefore decided differently between runs; the sign-off bar (85%) passed with it as a survivor, so no row is listed for it.
+

@@ -328,7 +328,7 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
    * - make signoff 7b
      - chip
      - c2e94f9
-     - run 7's tree with the chip ECO's wires step in the second round (+0.129 ns by the ECO's extraction), final stage and phases 3 to 5: SIGNOFF FAIL chip (slack, record), setup -0.067 ns on scan_in[4] behind the shift round's delay cells; flow returned to that of release 1.1
+     - run 7's tree with the chip ECO's wires step in the second round (+0.129 ns by the ECO's extraction), final stage and phases 3 to 5: SIGNOFF FAIL chip (slack, record), setup -0.067 ns on scan_in[4] behind the shift repairs' delay cells; flow returned to that of release 1.1
      - -0.067 chip
      - -0.067
      - +0.050 chip (fast)
@@ -336,3 +336,47 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 422,218 chip
      - make_signoff_7.rst
+   * - chip trial A
+     - chip
+     - 9706f1a, ECO of d5aa3f3
+     - run 7's lane views; placement density 0.46 and repair margins at global routing; routed, five ECO rounds, final stage, chip sign-off (see the record)
+     - +0.145 routed before the ECO; +0.239 final (flow's report)
+     - 0
+     - +0.050 (shift, fast, ECO's extraction)
+     - 0
+     - 0
+     - see the record
+     - chip_before_eco.rst
+   * - chip trial B
+     - chip
+     - d5aa3f3
+     - release 1.1's lane views, chip flow of d5aa3f3 from synthesis, four threads, through the ECO
+     - -0.276 routed before the ECO
+     - -0.355
+     - +0.140 (func)
+     - 0
+     - 0
+     - not read
+     - chip_before_eco.rst
+   * - chip trial C
+     - chip
+     - d5aa3f3
+     - run 7's lane views, from trial A's placement; routed, ECO, final stage, chip sign-off and the stricter antenna check (see the record)
+     - +0.078 routed before the ECO; +0.178 after its func rounds (ECO's extraction)
+     - 0
+     - +0.041 (shift, fast, ECO's extraction)
+     - 0
+     - 0
+     - see the record
+     - chip_before_eco.rst
+   * - chip trials D and E
+     - chip
+     - ca1e90c (D), d5aa3f3 (E)
+     - D: the tree stage with its slew target on trial A's placement, a database identical to trial C's; E: the ECO's rounds after the shift round on a copy of run 7's chip
+     - E: -0.053 after its func round (ECO's extraction)
+     - n/a
+     - E: +0.051 (shift, fast)
+     - n/a
+     - n/a
+     - n/a
+     - chip_before_eco.rst
