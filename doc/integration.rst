@@ -236,7 +236,7 @@ Open items
 ----------
 
 - The views of release 1.1 are those of ``make signoff`` run 6, one command from a fresh clone of 7f5e668, whose figures equal those of run 5 (d34d090, in the tree of run 4): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), every own check passing or listed. Its record is "make signoff, run 6". Release 1.0's views were those of run 2 (dfbc506).
-- The stricter antenna deck marks two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog, against the tolerance of 220 that the sign-off command's closing guide gives it (listed as ``antenna_strict``); three gates between 200 and 220 stand within it. A chip that reroutes the top should run ``make antenna-strict`` again. A lane ECO round of diodes at the SRAM inputs clears the two gates (``make signoff`` runs 7 and 7b). It is in the flow again for release 1.2 (see above), whose chip has not yet been signed off with it.
+- The stricter antenna deck marks two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog, against the tolerance of 220 that the sign-off command's closing guide gives it (listed as ``antenna_strict``); three gates between 200 and 220 stand within it. A chip that reroutes the top should run ``make antenna-strict`` again. A lane ECO round of diodes at the SRAM inputs clears the two gates (``make signoff`` runs 7 and 7b). It is in the flow again for release 1.2 (see above), and on the GDS of a trial chip of that flow (trial C) the deck marked no gate, so the row has left the pending file; the release's chip has not yet been signed off with it.
 - The frame-to-window latency from the pins takes 11 or 12 core edges with the lane clock's phase (listed as ``latency_fixed``); it is fixed at 9 edges from the first synchronizer edge.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 

@@ -197,9 +197,54 @@ Two weaknesses show here. The routed chip has nets whose fanout exceeds Liberty'
 
 Trial A's final stage (fill, GDS, seal ring, the flow's reports on the final extraction): func setup +0.239 ns and hold +0.152 ns at the slow corner, setup +1.778 ns and hold +0.047 ns at the fast corner, by the flow's own timing report.
 
+Sign-off of trials A and C
+--------------------------
+
+Both chips went through ``signoff run signoff/chip.toml`` (trial A at six jobs, trial C at eight), with run 7's lane sign-off beside them for the levels check, and the stricter antenna check ran on trial C's GDS (``scripts/antenna_strict.sh``, four threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial A
+     - Trial C
+   * - Verdict
+     - SIGNOFF FAIL chip: 30 passed, failed: record
+     - SIGNOFF FAIL chip: 30 passed, failed: record
+   * - Record items outside the file's figures
+     - wire length 2.113 mm (1.921), excepted endpoints 98 (96)
+     - wire length 2.105 mm (1.921), excepted endpoints 98 (96), setup slack 0.178 ns (0.035)
+   * - Setup, func, slow (ns)
+     - +0.039
+     - +0.178
+   * - Hold, func and shift, fast (ns)
+     - +0.050
+     - +0.041
+   * - Power, bench workload (mW)
+     - 138.16
+     - 138.17
+   * - Clock slew, typical (ps)
+     - 128.0 (``u_hist1/older_data[1]``)
+     - 139.3 (``u_evt_merge/hist_inc[1]``)
+   * - Placed cells, cell area
+     - 23,988, 425,678 um²
+     - 23,855, 424,512 um²
+   * - DRC, LVS, mutants
+     - 0, 26 of 26, 90.0%
+     - 0, 26 of 26, 90.0%
+   * - Stricter antenna deck on the chip's GDS
+     - not run
+     - PASS, 0 markers, no gate above 220
+
+Every timing, electrical, physical and function check passed on both chips. The record check compares the main figures with ``runs/signoff.csv`` in both directions, and three of them moved with the new placement: 10% more routed wire, two more router diodes on the ``scan_in`` nets (the figure counts their inputs, see the record of runs 7 and 7b), and in trial C more setup slack than the file's 0.035 ns. Trial A's sign-off setup slack (+0.039 ns) is far below the ECO's own extraction of the same database (+0.100 ns) and the flow's final report (+0.239 ns), and trial C's (+0.178 ns) equals its ECO figure, so the ECO's extraction is not a safe stand-in for sign-off on every build.
+
+The chip's rows of ``runs/signoff.csv`` were renewed from trial C's build (``signoff run signoff/chip.toml --record --only exceptions,slack,routing``): excepted endpoints 98, hold slack 0.0406 ns, setup slack 0.178 ns and wire length 2.105 mm, since the placement change moved them. Trial A's build would fail the renewed setup figure (its +0.039 ns lies 0.139 ns from it, at the edge of the 0.143 ns tolerance), so the next full run may need the figures renewed again.
+
 Clock slew
 ----------
 
 Release 1.1's chip read 142.4 ps of clock slew at ``u_ro_format/u_dump/bin_select[0]``, 5% under the limit of 150 ps. Run 7b read 109.2 ps at the same pin, and its tree is run 7's, since the ECO does not touch the tree. Sign-off reads clock slew at the typical corner (``typ_1p20V_25C``) on its own extraction. On run 7's final database the pin hangs straight off ``clkbuf_5_27_0_clk_core_tap_reg1``, a ``buf_8`` of the H-tree with no gate above it, which drives four ungated flops (``bin_select[0]``, ``u_dsk_control/lane_rel[1]``, ``u_hist1/last_data[2]`` and ``u_hist1/older_data[1]``) and one dummy load, 632 um apart in half-perimeter, over 769 um of routed wire (0.133 pF of its 0.148 pF). The tree builder takes no slew limit (neither constraint file sets one, ``clock_tree_synthesis`` has no such option here, and ``repair_design`` leaves clock nets alone), so nothing stopped it. Run 6's database is not on this machine, so that its 142.4 ps came from the same buffer rests on its being the same pin.
 
-The tree stage's own placement estimate gave the pin 90.3 ps at the typical corner and 125.7 ps at the slow one. Over all 3,371 clock pins sign-off's typical figure was at most 0.869 times the tree stage's slow estimate, on this net, and the pin's gap from the stage's typical estimate was 19 ps (the routed wire 22% longer than the estimate). Since ca1e90c the tree stage raises each ``clkbuf_*`` buffer whose register or gate clock pins read more than 140 ps at its slow estimate to ``buf_16`` (``raise_clock_drivers`` in ``flow/common/clock_fanout.tcl``), which by that ratio keeps sign-off near 122 ps, 28 ps under the limit. On run 7's tree a target of 120 ps raised this one buffer and the pin's estimate fell to 83 ps; with sign-off's own extraction on a copy of the final database with the buffer swapped and the wires as routed, the pin read 79.3 ps. At 140 ps the step changes nothing on run 7's tree, nor on the tree of trial C, whose clock pins under ``clkbuf_*`` buffers all read under 100 ps at the slow estimate (``bin_select[0]`` 38.7 ps): the tree stage run again with the step gave a database identical, byte for byte, to trial C's (trial D). The tree builder made all 717 leaf buffers ``buf_16``, where its log and ``clock_trunk.tcl`` say ``buf_4``; why was not traced, and it bears on clock power, not on slew.
+The tree stage's own placement estimate gave the pin 90.3 ps at the typical corner and 125.7 ps at the slow one. Over all 3,371 clock pins sign-off's typical figure was at most 0.869 times the tree stage's slow estimate, on this net, and the pin's gap from the stage's typical estimate was 19 ps (the routed wire 22% longer than the estimate). Since ca1e90c the tree stage raises each ``clkbuf_*`` buffer whose register or gate clock pins read more than 140 ps at its slow estimate to ``buf_16`` (``raise_clock_drivers`` in ``flow/common/clock_fanout.tcl``), which by that ratio would keep sign-off near 122 ps, 28 ps under the limit. On run 7's tree a target of 120 ps raised this one buffer and the pin's estimate fell to 83 ps; with sign-off's own extraction on a copy of the final database with the buffer swapped and the wires as routed, the pin read 79.3 ps. At 140 ps the step changes nothing on run 7's tree, nor on the tree of trial C, whose clock pins under ``clkbuf_*`` buffers all read under 100 ps at the slow estimate (``bin_select[0]`` 38.7 ps): the tree stage run again with the step gave a database identical, byte for byte, to trial C's (trial D). The target does not hold on the new placement. Trial A's chip read 128.0 ps at sign-off (``u_hist1/older_data[1]``, with ``u_hist1/last_data[2]`` at 127.8 ps and ``u_evt_merge/hist_inc[1]`` at 126.7 ps), under one leaf, ``clkbuf_5_27__f_clk_core_tap_reg1``, already a ``buf_16``, whose five loads its tree stage read at 74 to 80 ps at the slow estimate: 1.7 times, not 0.869. Its sinks are spread as in run 7 (the same flops of ``u_hist1`` and the dump), so the cause is the leaf's span and its routed wire, which a stronger buffer cannot shorten. A target on the leaf nets' span (cloning a leaf buffer whose loads lie too far apart, as ``split_clock_fanout`` does for fanout) is the next change, and it is not made or tried yet. Trial C read 139.3 ps under the same leaf (``u_evt_merge/hist_inc[1]``), 11 ps under the limit. The chip's clock slew therefore stays open.
+
+The tree builder made all 717 leaf buffers ``buf_16``, where its log and ``clock_trunk.tcl`` say ``buf_4``; why was not traced, and it bears on clock power, not on slew.

@@ -340,12 +340,12 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - chip
      - 9706f1a, ECO of d5aa3f3
      - run 7's lane views; placement density 0.46 and repair margins at global routing; routed, five ECO rounds, final stage, chip sign-off (see the record)
-     - +0.145 routed before the ECO; +0.239 final (flow's report)
+     - +0.145 routed before the ECO; +0.039 at sign-off (SIGNOFF FAIL chip on the record check alone)
      - 0
-     - +0.050 (shift, fast, ECO's extraction)
+     - +0.050 (fast, sign-off)
      - 0
      - 0
-     - see the record
+     - 425,678 chip
      - chip_before_eco.rst
    * - chip trial B
      - chip
@@ -362,12 +362,12 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - chip
      - d5aa3f3
      - run 7's lane views, from trial A's placement; routed, ECO, final stage, chip sign-off and the stricter antenna check (see the record)
-     - +0.078 routed before the ECO; +0.178 after its func rounds (ECO's extraction)
+     - +0.078 routed before the ECO; +0.178 at sign-off (SIGNOFF FAIL chip on the record check alone; stricter antenna PASS)
      - 0
-     - +0.041 (shift, fast, ECO's extraction)
+     - +0.041 (fast, sign-off)
      - 0
      - 0
-     - see the record
+     - 424,512 chip
      - chip_before_eco.rst
    * - chip trials D and E
      - chip

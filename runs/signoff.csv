@@ -3,17 +3,17 @@ chip,bench_fit_cycles,524
 chip,cell_area_um2,421090
 chip,core_area_um2,6.39883e+06
 chip,die_area_um2,1.095e+07
-chip,excepted_endpoints,96
+chip,excepted_endpoints,98
 chip,exceptions,14
-chip,hold_slack_ns,0.051493
+chip,hold_slack_ns,0.040638
 chip,max_delays_ns,7.14286
 chip,multicycles,6
 chip,period_ns,7.14286
 chip,power_mw,138.72
-chip,setup_slack_ns,0.034929
+chip,setup_slack_ns,0.17804
 chip,synth_cells,17651
 chip,timed_endpoints,17858
-chip,wire_length_um,1.921e+06
+chip,wire_length_um,2.10495e+06
 lane,bench_fit_cycles,525
 lane,cell_area_um2,494783
 lane,core_area_um2,1.13364e+06
