@@ -69,7 +69,7 @@ Release 1.1 adds clock gates inside both levels (see the specification, "Clock g
 Changes for release 1.2
 -----------------------
 
-Release 1.2 is not yet signed off. Its flow changes the lane's views in one way: the lane's ECO puts an ``sg13g2_antennanp`` in line with each input pin of the lane's SRAMs that logic drives over a wire reaching Metal4 or above (57 pins on the lane of make signoff run 7), so that the stricter antenna deck counts a diode at the lower layers behind those pins. Ports, pin order, outline, budgets and exceptions are those of release 1.1. In run 7 the lane's boundary timing stayed within a few picoseconds of run 6's (setup +0.0649 against +0.065 ns, hold +0.0526 against +0.051 ns inside the lane), but the views were not compared arc by arc. The chip's own flow changes (placement density, repair margins at global routing, the tree's slew target and the shift repairs) change no view that integration uses.
+Release 1.2 is signed off by ``make signoff`` run 8 (a fresh clone of f5e2eac; run record "make signoff, run 8 (release 1.2)"). Its flow changes the lane's views in one way: the lane's ECO puts an ``sg13g2_antennanp`` in line with each input pin of the lane's SRAMs that logic drives over a wire reaching Metal4 or above (57 pins), so that the stricter antenna deck counts a diode at the lower layers behind those pins. The diodes sit inside the lane, so the LEF's pins, their ``ANTENNAGATEAREA`` (58 of 58 input pins) and the outline are unchanged in kind. Ports, pin order, outline, budgets and exceptions are those of release 1.1. The lane's boundary timing in its sign-off stayed within a few picoseconds of release 1.1's (setup +0.0649 against +0.065 ns and hold +0.0526 against +0.051 ns inside the lane; at the chip, flat timing reads the lane boundaries at +2.017 ns setup and +0.290 ns hold, slow), but the Liberty views of the two releases were not compared arc by arc. The chip's own flow changes (placement density, repair margins at global routing, the tree's slew target and the shift repairs) change no view that integration uses.
 
 Lane ports
 ----------
@@ -235,8 +235,8 @@ What integration must keep
 Open items
 ----------
 
-- The views of release 1.1 are those of ``make signoff`` run 6, one command from a fresh clone of 7f5e668, whose figures equal those of run 5 (d34d090, in the tree of run 4): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), every own check passing or listed. Its record is "make signoff, run 6". Release 1.0's views were those of run 2 (dfbc506).
-- The stricter antenna deck marks two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog, against the tolerance of 220 that the sign-off command's closing guide gives it (listed as ``antenna_strict``); three gates between 200 and 220 stand within it. A chip that reroutes the top should run ``make antenna-strict`` again. A lane ECO round of diodes at the SRAM inputs clears the two gates (``make signoff`` runs 7 and 7b). It is in the flow again for release 1.2 (see above), and on the GDS of a trial chip of that flow (trial C) the deck marked no gate, so the row has left the pending file; the release's chip has not yet been signed off with it.
+- The views of release 1.2 are those of ``make signoff`` run 8, one command from a fresh clone of f5e2eac: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), every own check passing, with ``latency_fixed`` the only listed miss. Release 1.1's views were those of run 6 (7f5e668), release 1.0's those of run 2 (dfbc506).
+- The stricter antenna deck marks no gate on the chip's sealed and filled GDS of release 1.2 (0 markers). In release 1.1 it marked two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, against the tolerance of 220 that the sign-off command's closing guide gives it; the lane ECO's diodes at the SRAM inputs cleared them. The sign-off command's own antenna check does not see this class of gate behind a hardened block's pins, so a chip that reroutes the top should run ``make antenna-strict`` again.
 - The frame-to-window latency from the pins takes 11 or 12 core edges with the lane clock's phase (listed as ``latency_fixed``); it is fixed at 9 edges from the first synchronizer edge.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 

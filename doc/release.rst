@@ -1,7 +1,109 @@
 Releases
 ========
 
-Each release is the build of one ``make signoff`` from a fresh clone, named by its commit; the repository holds no tag. The README's targets table gives the figures of the latest release beside those of release 1.0.
+Each release is the build of one ``make signoff`` from a fresh clone, named by its commit; the repository holds no tag. The README's targets table gives the figures of the latest release beside those of the earlier ones where they changed.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the stricter antenna repair in the flow and a chip that meets setup before its ECO. The RTL, the locked benches, the ports, outlines, budgets, clocks, scan and the specification's limits are those of release 1.1. It is the build of ``make signoff`` run 8, one command from a fresh clone of commit f5e2eac with nothing kept from an earlier tree; the run record "make signoff, run 8 (release 1.2)" gives every step, and the run record "Chip timing before the ECO, the shift repairs and the clock slew (trials A to E)" gives the trials that found the causes and chose the flow.
+
+What changed
+~~~~~~~~~~~~
+
+- Lane ECO: a round of diodes puts an ``sg13g2_antennanp`` in line with each input pin of the lane's SRAMs that logic drives over a wire reaching Metal4 or above (57 pins), so that the stricter antenna deck counts a diode at the lower layers behind them (d5aa3f3, the round of f4db304). The integration notes, "Changes for release 1.2", say what this changes in the lane's views.
+- Chip placement and global routing: the top is placed at a density of 0.46 (0.60 before), since after the tree stage the middle of the top column reached 75 to 84% and the router detoured 73 nets by 32 mm there; the repair after global routing works with a slew margin of 50% and a capacitance margin of 20% (9706f1a).
+- Chip tree stage: a slew target raises each ``clkbuf_*`` buffer whose clock pins read over 140 ps at the slow estimate to ``buf_16`` (ca1e90c); it raised none in run 8. The tree stage's shift hold repair puts its delay cells at the middle of their loads (d5aa3f3).
+- Chip ECO: five rounds (func, func_2, shift with its hold cells moved to their sinks, func_3 that may only size, swap pins and buffer, shift_2); a cell whose pins a round swapped has its nets rerouted (d5aa3f3).
+- CI: ``.ci/run`` installs Debian's ``iverilog`` when no Icarus is on PATH and checks that it runs (998e26c).
+- Records: the chip's figures in ``runs/signoff.csv`` were renewed from trial C's build (f5e2eac), since the placement change moved the routed wire, the setup slack and the excepted endpoints; run 8 repeats them.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 6)
+     - Release 1.2 (run 8)
+   * - Power, bench workload, lane
+     - 28.56 mW
+     - 28.57 mW
+   * - Power, bench workload, chip with four lanes
+     - 138.71 mW
+     - 138.17 mW
+   * - Power, quiet workload, lane and chip
+     - 24.16 mW and 119.61 mW
+     - 24.16 mW and 119.06 mW
+   * - Setup and hold, lane
+     - +0.065 ns and +0.051 ns
+     - +0.065 ns and +0.053 ns
+   * - Setup and hold, chip
+     - +0.102 ns and +0.044 ns
+     - +0.178 ns and +0.041 ns
+   * - Routed chip before its ECO, setup (ECO's extraction)
+     - -0.267 ns
+     - +0.078 ns
+   * - Stricter antenna deck, chip GDS
+     - 2 gates in each lane copy at 244.3 (listed miss)
+     - 0 markers
+   * - ``clk_core`` skew and insertion, slow corner (flat)
+     - 0.599 ns and 4.690 ns
+     - 0.557 ns and 4.736 ns
+   * - Clock slew, lane and chip
+     - 65.5 ps and 142.4 ps
+     - 65.6 ps and 139.3 ps
+   * - Cell area, lane and chip
+     - 492,697 um² and 421,630 um²
+     - 493,107 um² and 424,512 um²
+   * - Routed wire, chip
+     - 1.921 m (the record file's figure, which run 6 met within 2%)
+     - 2.105 m
+   * - Mutants, lane and chip (locked bench alone)
+     - 90.0% and 86.7%
+     - 90.0% and 86.7%
+
+How to rebuild
+~~~~~~~~~~~~~~
+
+Release 1.2 is rebuilt from commit f5e2eac by ``make signoff`` in a clean checkout with ``build/`` empty, then the release bars:
+
+::
+
+   make signoff
+   signoff run signoff/lane.toml --release -j 3 --out build/signoff_release/lane
+   signoff run signoff/chip.toml --release -j 3 --out build/signoff_release/chip
+
+Releases 1.1 (commit 7f5e668) and 1.0 (commit 0d5893b) are rebuilt in the same way (see below). A rebuild of an earlier release beside the locked limits of a later one fails only where those limits changed (release 1.0's ``lock`` check, since the power goals came with release 1.1). All need the tools that the README lists and the IHP SG13G2 kit in ``$PDK_ROOT``.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release -j 3`` on the build of run 8, each level with its own output folder, the lane's beside phase 2 and the chip's beside phases 3 to 5:
+
+::
+
+   SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's release run took 1,757 s with the lock compared, the chip's 3,888 s. Their figures equal those of run 8's sign-off runs (chip setup +0.178 ns, hold +0.041 ns, 138.17 mW). At the release the mutants count by the locked benches alone: lane 27 of 30 (90.0%), control 19 of 20; chip 26 of 30 (86.7%), control 18 of 20. The kit's extra DRC rules are left out at a release of over 10,000 cells, as in the earlier releases.
+
+Run times
+~~~~~~~~~
+
+On this machine (15 cores), with the flow at eight threads, run 8 took 12,124 s (3 h 22 min): phase 1, the lane to its views, 4,590 s; phase 2, the lane's sign-off (2,427 s) beside the chip build (4,382 s) and the lane's scan flush, 4,382 s; phase 3, the chip's sign-off (2,893 s) beside the stricter antenna check (2,697 s at four threads), 2,893 s; phase 4, the five scan flushes, latency bench, four-state check and flat reports, 232 s; phase 5, hand-off, 27 s. A CI dry run ran beside phase 1 and the lane's release bar beside phase 2, the chip's beside phases 3 to 5. ``make test`` (CI) took 33 minutes in the CI dry run on f5e2eac, at six sign-off jobs beside phase 1.
+
+Known limits
+~~~~~~~~~~~~
+
+- The chip's clock slew is 139.3 ps at its worst sink (``u_evt_merge/hist_inc[1]``), 11 ps inside the 150 ps limit. The tree stage's slew target does not bound it: the leaf above that sink is already a ``buf_16``, and its five loads span 552 um of the top column; a limit on a leaf net's span is not made.
+- The routed chip's setup before its ECO moved by 0.2 to 0.4 ns between builds of the same flow in the trials; run 8 met it with +0.078 ns, and a change in the lane's views can move it again.
+- The record file's excepted endpoints count router diodes and bond pad pins on the ``rst_n`` and ``scan_in`` nets, which move with routing and ECO rounds.
+- The frame-to-window latency from the pins takes two values across lane phases (listed as ``latency_fixed``), as in release 1.0 and 1.1 (see below).
+- The locked chip bench alone catches 86.7% of the gated RTL's mutants, above the bar of 85% and below release 1.0's 90%.
+- Power is an estimate: the bench workload's activity without cell delays (no glitch power), at the typical corner; the chip's figure takes each lane's power from the lane's own sign-off run.
+- Release 1.1's limits on the gate enables and the gates' test enable, and release 1.0's on the output pads' board load, fill density on the lane and the kit's extra DRC rules at a release hold as listed below. No silicon exists; every figure is from the tools on this machine.
 
 Release 1.1
 -----------
@@ -83,7 +185,7 @@ On this machine (15 cores), with the flow at eight threads: run 4 took 8,235 s (
 Known limits
 ~~~~~~~~~~~~
 
-- The stricter antenna deck marks two gates inside each lane's window SRAM at a ratio of 244.3 against the tolerance of 220, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog (listed as ``antenna_strict``; records up to run 5 named the tied pin ``A_BIST_ADDR[5]`` beside it). A lane ECO round of diodes at the SRAM inputs cleared it in ``make signoff`` runs 7 and 7b, but the chips of those runs missed setup after their ECO (-0.132 and -0.067 ns), so the flow stays that of this release; see the run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)".
+- The stricter antenna deck marks two gates inside each lane's window SRAM at a ratio of 244.3 against the tolerance of 220, behind the SRAM pin ``A_ADDR[4]``, whose wire reaches its driving buffer only through a Metal4 jog (listed as ``antenna_strict``; records up to run 5 named the tied pin ``A_BIST_ADDR[5]`` beside it). A lane ECO round of diodes at the SRAM inputs cleared it in ``make signoff`` runs 7 and 7b, but the chips of those runs missed setup after their ECO (-0.132 and -0.067 ns), so release 1.1's flow kept its miss (run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)"); release 1.2 closes it.
 - The locked chip bench alone catches 86.7% of the gated RTL's mutants, above the bar of 85% and below release 1.0's 90%; the project's extra benches bring it to 90%, but do not count at a release.
 - Three gate enables open more often than their groups change, and the gates' test enable includes the core reset; see the specification's sections "Clock gating" and "RTL freeze, release 1.1".
 - The chip's clock slew is 142.4 ps at its worst sink, inside the 150 ps limit with little room.

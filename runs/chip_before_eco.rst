@@ -212,8 +212,8 @@ Both chips went through ``signoff run signoff/chip.toml`` (trial A at six jobs, 
      - SIGNOFF FAIL chip: 30 passed, failed: record
      - SIGNOFF FAIL chip: 30 passed, failed: record
    * - Record items outside the file's figures
-     - wire length 2.113 mm (1.921), excepted endpoints 98 (96)
-     - wire length 2.105 mm (1.921), excepted endpoints 98 (96), setup slack 0.178 ns (0.035)
+     - wire length 2.113 m (1.921 m), excepted endpoints 98 (96)
+     - wire length 2.105 m (1.921 m), excepted endpoints 98 (96), setup slack 0.178 ns (0.035)
    * - Setup, func, slow (ns)
      - +0.039
      - +0.178
@@ -238,7 +238,7 @@ Both chips went through ``signoff run signoff/chip.toml`` (trial A at six jobs, 
 
 Every timing, electrical, physical and function check passed on both chips. The record check compares the main figures with ``runs/signoff.csv`` in both directions, and three of them moved with the new placement: 10% more routed wire, two more router diodes on the ``scan_in`` nets (the figure counts their inputs, see the record of runs 7 and 7b), and in trial C more setup slack than the file's 0.035 ns. Trial A's sign-off setup slack (+0.039 ns) is far below the ECO's own extraction of the same database (+0.100 ns) and the flow's final report (+0.239 ns), and trial C's (+0.178 ns) equals its ECO figure, so the ECO's extraction is not a safe stand-in for sign-off on every build.
 
-The chip's rows of ``runs/signoff.csv`` were renewed from trial C's build (``signoff run signoff/chip.toml --record --only exceptions,slack,routing``): excepted endpoints 98, hold slack 0.0406 ns, setup slack 0.178 ns and wire length 2.105 mm, since the placement change moved them. Trial A's build would fail the renewed setup figure (its +0.039 ns lies 0.139 ns from it, at the edge of the 0.143 ns tolerance), so the next full run may need the figures renewed again.
+The chip's rows of ``runs/signoff.csv`` were renewed from trial C's build (``signoff run signoff/chip.toml --record --only exceptions,slack,routing``): excepted endpoints 98, hold slack 0.0406 ns, setup slack 0.178 ns and wire length 2.105 m, since the placement change moved them. Trial A's build would fail the renewed setup figure (its +0.039 ns lies 0.139 ns from it, at the edge of the 0.143 ns tolerance), so the next full run may need the figures renewed again.
 
 Clock slew
 ----------

@@ -380,3 +380,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - chip_before_eco.rst
+   * - make signoff 8
+     - lane and chip
+     - f5e2eac
+     - one command from a fresh clone, nothing kept (release 1.2): SIGNOFF PASS lane (30 checks) and chip (31 checks), 17 of 17 steps with latency_fixed the only listed miss, the stricter antenna deck 0 markers; routed chip +0.078 before its ECO; both release bars pass
+     - +0.065 lane, +0.178 chip
+     - 0
+     - +0.053 lane, +0.041 chip (fast)
+     - 0
+     - 0
+     - 493,107 lane, 424,512 chip
+     - make_signoff_8.rst

@@ -2,11 +2,11 @@
 
 Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight detectors in IHP SG13G2 at a 140 MHz core clock. Four double-data-rate ADC lanes enter on the west edge. Each lane is a hardened partition (`dpp_lane`, placed four times) that captures and aligns its ADC, removes the baseline, catches pulses into windows in a pair of SRAMs and fits each window with a template and its derivative, refitting it as two pulses when the residual is high. The top (`dpp_chip`) decodes in-band commands, releases samples to all four lanes in the same cycle, merges the fitted events, stamps their time of flight against the beam-pulse marker, fills a 1,024-bin histogram in four two-port SRAMs and sends events, histogram dumps and status to the readout FPGA on the east edge.
 
-![Routed chip: pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed.png)
+![Routed chip of release 1.2 (make signoff run 8): pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed_run8.png)
 
-**Status: release 1.1 (clock gating) is signed off at both levels by `make signoff` run 6, one command from a fresh clone of 7f5e668; release 1.0 stays as it was.** Release 1.1 adds integrated clock gates to both levels and smaller clock buffers against the power goals of the specification (at most 35.0 mW per lane and 175.0 mW for the chip on the bench workload). Run 6 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), with its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing and the stricter antenna check and the latency as the listed misses `antenna_strict` and `latency_fixed` (the first since removed with the repair) ("17 passed, 0 failed" in 8,316 s). Every figure of run 6 equals that of run 5, which had given the same verdicts on d34d090 in the tree of run 4 (a fresh clone of 831e6b8 whose chip missed setup by -0.535 ns after its ECO), keeping the stages whose inputs had not changed; the commits between d34d090 and 7f5e668 change records only. `signoff run --release` on the build of run 6, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,356 s, the lock compared) and at the chip (31 checks; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits, and the run records "make signoff, runs 4 and 5" and "make signoff, run 6" give every step. After the release, `make signoff` run 7 (a fresh clone of 5a6097f, with a lane ECO round of diodes at the SRAM inputs, f4db304) cleared the stricter antenna miss (0 gates above 220 on the chip's GDS) and passed the lane's sign-off and release bar, but its chip missed setup after the ECO (-0.132 ns); run 7b, in a copy of its tree with a chip ECO step for that path (c2e94f9), missed setup by -0.067 ns on a path that the ECO's shift round lengthens. The flow was therefore returned to that of release 1.1, and the run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)" gives both runs.
+**Status: release 1.2 (the stricter antenna repair, with a chip that meets setup before its ECO) is signed off at both levels by `make signoff` run 8, one command from a fresh clone of f5e2eac; releases 1.1 and 1.0 stay as they were.** Run 8 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), the stricter antenna check passing (0 markers on the chip's GDS), its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing, and the latency as the only listed miss, `latency_fixed` ("17 passed, 0 failed" in 12,124 s). The power goals hold: 28.57 mW per lane (at most 35.0) and 138.17 mW for the chip (at most 175.0) on the bench workload. The routed chip met setup before its ECO (+0.078 ns by the ECO's extraction, against -0.267 ns in release 1.1), and the chip signs off at +0.178 ns of setup and +0.041 ns of hold. `signoff run --release` on run 8's build, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,757 s, the lock compared) and at the chip (31 checks, 3,888 s; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). Release 1.2 keeps release 1.1's RTL, benches, ports and limits. Its flow puts the lane ECO's diode round at the SRAM inputs back (d5aa3f3), places the chip's top at a density of 0.46 with slew and capacitance margins on the repair after global routing (9706f1a), moves the shift hold repairs' delay cells to their sinks and follows the chip ECO's shift round with a func round that may only size, swap pins and buffer (d5aa3f3), and gives the chip's tree stage a slew target (ca1e90c). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits; the run records "make signoff, run 8 (release 1.2)" and "Chip timing before the ECO, the shift repairs and the clock slew (trials A to E)" give the run and the trials behind the flow.
 
-Release 1.2 is in progress and not signed off. Its flow (ca1e90c and later) puts the lane's diode round back, places the chip at a density of 0.46 with margins on the repair after global routing, moves the shift hold repairs' delay cells to their sinks with a func round after the ECO's shift round, and gives the chip's tree a slew target. In trials on copies of run 7's databases (run record "Chip timing before the ECO, the shift repairs and the clock slew (trials A to E)") the routed chip met setup before its ECO on run 7's lane (+0.145 and +0.078 ns, against -0.416 ns in run 7) and left two short paths to it on release 1.1's lane (-0.276 ns), and the chips of trials A and C passed every check of the chip's sign-off except the record of their main figures (routed wire, excepted endpoints, and in C setup slack above the recorded one), with 138.2 mW on the bench workload; the stricter antenna deck marked no gate on trial C's GDS. No `make signoff` has run on this flow yet, so release 1.1 stays the signed-off release.
+Release 1.1 (clock gating) is the build of `make signoff` run 6, one command from a fresh clone of 7f5e668: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks) and at both release bars, with the stricter antenna check (`antenna_strict`) and the latency (`latency_fixed`) as listed misses; every figure of run 6 equals that of run 5 (d34d090). Runs 7 and 7b, the first attempts at the antenna repair (5a6097f, c2e94f9), cleared the antenna miss but their chips missed setup after the ECO (-0.132 and -0.067 ns), and the flow went back to release 1.1's until the trials had found the cause (run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)").
 
 Release 1.0 is the build of `make signoff` run 2 (from a fresh clone of 04137f3, fast-forwarded during its first phase to dfbc506): SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks) and at both release bars. Commit 0d5893b records that release; the repository holds no tag.
 
@@ -18,54 +18,57 @@ Release 1.0's freeze was declared at commit 29bbe99 on the RTL of 9a43b61. The o
 
 ## Targets and results
 
-Release 1.1 figures come from `make signoff` run 6 (a fresh clone of 7f5e668) unless the row says otherwise; each equals that of run 5 (d34d090).
+Release 1.2 figures come from `make signoff` run 8 (a fresh clone of f5e2eac) unless the row says otherwise; release 1.1's (run 6, 7f5e668) stand beside those that changed.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Setup and hold, lane (extracted, 5% OCV, all corners, both modes) | 0 violations | setup +0.065 ns (func, slow), hold +0.051 ns (func and shift, fast), no electrical violation | make signoff run 6 (7f5e668); release 1.0: +0.058 and +0.011 ns |
-| Setup and hold, chip | 0 violations | setup +0.102 ns (func, slow), recovery +1.951 ns, hold +0.044 ns (fast), no electrical violation | make signoff run 6 (7f5e668); release 1.0: +0.156 and +0.054 ns |
-| Flat timing across the hierarchy | 0 violations | func setup +0.081 ns and hold +0.137 ns (slow), +1.960 ns and +0.044 ns (fast); shift hold +0.137 ns (slow) and +0.044 ns (fast); readout at the FPGA pins +8.418 ns setup, +2.742 ns hold | flat reports of make signoff run 6 (7f5e668) |
-| Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | lane: 15 bench items, mutants 27 of 30 (90.0% by the locked bench alone) and 20 of 20, lines 99.3% and branches 94.5%; chip: 18 bench items, mutants 27 of 30 (86.7% by the locked bench alone, 90% in release 1.0) and 18 of 20, lines 98.8% and branches 93.6%; gate-level runs pass on both levels | make signoff run 6 (7f5e668) |
-| Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 553 worst case (fitter, s = 1) | make signoff run 6 (525); lane sign-off 6 of release 1.0 (553; the fitter's RTL is gated but its schedule is unchanged) |
-| Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency step of make signoff run 6; open, see below |
+| Setup and hold, lane (extracted, 5% OCV, all corners, both modes) | 0 violations | setup +0.065 ns (func, slow), hold +0.053 ns (shift, fast), no electrical violation | make signoff run 8 (f5e2eac); release 1.1: +0.065 and +0.051 ns; release 1.0: +0.058 and +0.011 ns |
+| Setup and hold, chip | 0 violations | setup +0.178 ns (func, slow), recovery +0.695 ns, hold +0.041 ns (fast), no electrical violation | make signoff run 8 (f5e2eac); release 1.1: +0.102 ns, recovery +1.951 ns, +0.044 ns; release 1.0: +0.156 and +0.054 ns |
+| Flat timing across the hierarchy | 0 violations | func setup +0.081 ns and hold +0.126 ns (slow), +1.870 ns and +0.041 ns (fast); shift hold +0.126 ns (slow) and +0.041 ns (fast); lane boundaries +2.017 ns setup and +0.290 ns hold (slow); readout at the FPGA pins +8.359 ns setup, +2.580 ns hold | flat reports of make signoff run 8 (f5e2eac); release 1.1: hold +0.137 and +0.044 ns, readout +8.418 and +2.742 ns |
+| Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | lane: 15 bench items, mutants 27 of 30 (90.0% by the locked bench alone) and 20 of 20, lines 99.3% and branches 94.5%; chip: 18 bench items, mutants 27 of 30 (86.7% by the locked bench alone, 90% in release 1.0) and 18 of 20, lines 98.8% and branches 93.6%; gate-level runs pass on both levels | make signoff run 8 (f5e2eac), as in release 1.1 |
+| Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 553 worst case (fitter, s = 1) | make signoff run 8 (525); lane sign-off 6 of release 1.0 (553; the fitter's RTL is gated but its schedule is unchanged) |
+| Frame-to-window latency | at most 14 core cycles, fixed across lane phases | 11 or 12 core edges from the pin edge, depending on phase; fixed at 9 from the first synchronizer edge | latency step of make signoff run 8; open, see below |
 | Same-cycle release | all four lanes, frame offsets up to four lane cycles | holds in all 50 setups, offsets 0 to 4 lane cycles | latency record (26a2001), chip bench `deskew` |
 | Starting utilization | 52% | lane 51.9% at the floorplan, top column 51.1% | RTL freeze of release 1.0, specification |
 | Channels between partitions | 40 um or less | 30 um | chip floorplan |
-| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.03% (0.36 mV); chip 0.69% (8.29 mV) | make signoff run 6 (7f5e668) |
-| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.599 ns and 4.690 ns (slow), 0.256 ns and 2.039 ns (fast), top and lanes together | flat reports of make signoff run 6; release 1.0: 0.611 ns and 4.523 ns |
-| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns from the pad in all placements | skew 0.019 ns, insertion 2.901 to 3.747 ns (slow) in all four placements | flat reports of make signoff run 6 |
-| DRC | no marker | lane 0 (862 rules); chip 0 with the kit's main and extra rules (863) and density (1,221 bond-pad markers inside the kit's pad cells are not counted by the sign-off) | make signoff run 6 (7f5e668) |
-| LVS | clean | lane 11 of 11 items; chip 26 of 26 items | make signoff run 6 (7f5e668) |
-| Clock slew | 150 ps | lane 65.5 ps, chip 142.4 ps; release 1.2's tree stage raises any clock buffer whose clock pins read over 140 ps at its slow estimate, which did not bound the trial chips: 128.0 ps (A) and 139.3 ps (C) under a buf_16 leaf whose scattered sinks the tree stage read at 74 to 80 ps | make signoff run 6 (7f5e668); release 1.0: 68.9 and 73.1 ps; ca1e90c; trial A's sign-off |
+| Static IR drop | 3% per rail (1.5% lane, 1.5% chip) | lane 0.03% (0.36 mV); chip 0.69% (8.24 mV) | make signoff run 8 (f5e2eac); release 1.1: 8.29 mV |
+| Core clock skew and insertion | 0.7 ns, at most 6.0 ns | 0.557 ns and 4.736 ns (slow), 0.217 ns and 2.044 ns (fast), top and lanes together | flat reports of make signoff run 8; release 1.1: 0.599 ns and 4.690 ns; release 1.0: 0.611 ns and 4.523 ns |
+| Lane clock skew and insertion | 0.5 ns, 2.5 to 4.0 ns from the pad in all placements | skew 0.019 ns, insertion 2.901 to 3.745 ns (slow) in all four placements | flat reports of make signoff run 8; release 1.1: 2.901 to 3.747 ns |
+| DRC | no marker | lane 0 (862 rules); chip 0 with the kit's main and extra rules (863) and density (1,221 bond-pad markers inside the kit's pad cells are not counted by the sign-off) | make signoff run 8 (f5e2eac) |
+| LVS | clean | lane 11 of 11 items; chip 26 of 26 items | make signoff run 8 (f5e2eac) |
+| Clock slew | 150 ps | lane 65.6 ps, chip 139.3 ps at `u_evt_merge/hist_inc[1]`, under a `buf_16` leaf whose five loads span 552 um; the tree stage's slew target (raise any clock buffer whose pins read over 140 ps at its slow estimate, ca1e90c) raised no buffer, so it does not bound this figure | make signoff run 8 (f5e2eac); release 1.1: 65.5 and 142.4 ps; release 1.0: 68.9 and 73.1 ps |
 | Power, bench workload, release 1.0 | no goal in release 1.0 | lane 45.32 mW, chip 227.19 mW with the four lanes (typical corner, no glitch power) | make signoff run 2 (dfbc506) |
 | Power, bench workload, release 1.1 | lane at most 35.0 mW, chip at most 175.0 mW | lane 28.56 mW (clock network 8.17, flops 13.03, SRAMs 5.97, other 1.39); chip 138.71 mW with the four lanes (the top 24.45 mW: clock network 10.78, flops 7.31, pads 6.06, other logic 0.31) | make signoff run 6 (7f5e668) |
+| Power, bench workload, release 1.2 | lane at most 35.0 mW, chip at most 175.0 mW | lane 28.57 mW (clock network 8.17, flops 13.03, SRAMs 5.97, other 1.39); chip 138.17 mW with the four lanes (the top 23.87 mW: clock network 10.13, flops 7.31, pads 6.12, other logic 0.32) | make signoff run 8 (f5e2eac) |
 | Power, quiet workload, release 1.0 | for the record | lane 41.50 mW, chip 211.16 mW with the four lanes at their quiet power | `scripts/power/quiet_power.sh` on a rebuild of 0d5893b |
 | Power, quiet workload, release 1.1 | for the record | lane 24.16 mW, chip 119.61 mW with the four lanes at their quiet power | `scripts/power/quiet_power.sh` on the build of make signoff run 6 (7f5e668) |
-| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.508 ns and 0.109 ns (slow), 0.211 ns and 0.045 ns (fast) | flat reports of make signoff run 6 |
-| Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,370 flops), with every one of the 16,658 flops on exactly one chain; the lane's own chain flushes | make signoff run 6 (7f5e668) |
-| Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | make signoff run 6 (7f5e668) |
-| Antennas (stricter deck) | no gate above the deck's tolerance | release 1.1: missed and listed (`antenna_strict`): in each lane copy the two gates behind the pin `A_ADDR[4]` of the window SRAM `u_window.u_buf0`, at a ratio of 244.3 against 220 (170 um of Metal3 from the pin, the driving buffer joined only through a Metal4 jog; earlier records named the tied pin `A_BIST_ADDR[5]` beside it); three gates between 200 and 220 in the top stand within the tolerance; a lane ECO diode round cleared it in make signoff runs 7 and 7b (0 gates above 220, two at 200.2), but their chips missed setup; the round is in the flow again for release 1.2 (d5aa3f3), trial C's GDS of that flow has no marker and the row has left `signoff/pending` | make signoff runs 3 to 6; runs 7 and 7b (5a6097f, c2e94f9) |
-| Setup before the chip's ECO | close to the target | -0.267 ns on the routed chip (ECO's extraction), +0.113 ns after its two func rounds; release 1.2's flow in trials: +0.145 ns (A) and +0.078 ns (C) on run 7's lane, -0.276 ns on two endpoints on release 1.1's lane (B) | make signoff runs 4 and 5; trials A to C (9706f1a, d5aa3f3), not a make signoff |
-| Lane size | planned 16,000 cells | 27,652 logic cells at `N_MAC` = 4 (32,894 placed); the plan was corrected | make signoff run 4 (831e6b8) |
-| Top size | planned 11,000 cells | 17,651 cells in the top after synthesis; 23,610 placed | make signoff run 6 (7f5e668) |
+| Power, quiet workload, release 1.2 | for the record | lane 24.16 mW, chip 119.06 mW with the four lanes at their quiet power | `scripts/power/quiet_power.sh` on the build of make signoff run 8 (f5e2eac) |
+| Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.508 ns and 0.109 ns (slow), 0.211 ns and 0.045 ns (fast) | flat reports of make signoff run 8, as in release 1.1 |
+| Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,370 flops), with every one of the 16,658 flops on exactly one chain; the lane's own chain flushes | make signoff run 8 (f5e2eac) |
+| Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | make signoff run 8 (f5e2eac) |
+| Antennas (stricter deck) | no gate above the deck's tolerance | release 1.2: 0 markers on the chip's sealed and filled GDS, with the lane ECO's 57 diodes in line with the SRAM inputs; release 1.1 missed it (listed as `antenna_strict`): in each lane copy the two gates behind the pin `A_ADDR[4]` of the window SRAM `u_window.u_buf0` at a ratio of 244.3 against 220 (the driving buffer joined only through a Metal4 jog), and three gates between 200 and 220 in the top stood within the tolerance | make signoff run 8 (f5e2eac); release 1.1: make signoff runs 3 to 6 |
+| Setup before the chip's ECO | close to the target | +0.078 ns on the routed chip (ECO's extraction; hold +0.114 ns), +0.178 ns after its first func round (six cells); the repair after global routing took the chip from -1.645 ns on 177 endpoints to +0.118 ns | make signoff run 8 (f5e2eac), as in trial C; release 1.1: -0.267 ns routed, +0.113 ns after two func rounds (runs 4 and 5) |
+| Lane size | planned 16,000 cells | 27,652 logic cells at `N_MAC` = 4 (32,955 placed with the 57 diodes; 32,894 in release 1.1); the plan was corrected | make signoff run 8 (f5e2eac); make signoff run 4 (831e6b8) |
+| Top size | planned 11,000 cells | 17,651 cells in the top after synthesis; 23,855 placed | make signoff run 8 (f5e2eac); release 1.1: 23,610 placed |
 
 ## What is closed and what is open
+
+Closed in release 1.2: the stricter antenna check (the lane ECO's diodes at the SRAM inputs; 0 markers on the chip's GDS in run 8), the chip's setup before its ECO (cause: the top column packed to 84% after the tree stage, with detoured wires that the repair after global routing did not see; fixed by placement density and repair margins), shift hold cells at their sinks with a func round after the shift round, pin-swapped cells rerouted by the ECO, the trace of run 7b's four added excepted endpoints (router diodes on the `scan_in` nets), the cause of the chip's clock slew in release 1.1, `.ci/run` installing Icarus when it is missing, and the record of lane mutant 27's differing verdicts.
 
 Closed in release 1.1: the lock of the specification's limits copied in, the power breakdown and load duty of release 1.0 and the estimate table, the review of the gating plan (CG1 to CG5 in the design review), the gated RTL and its freeze, the gate table, the gates-open comparison and the directed tests, the flow for the gates (placement at their flops' centroid, a buffered subtree under each gate, a balance script for gated and ungated sinks, the gate check at every saved database, smaller clock buffers, the tree's fanout split), the lane ECO's shift hold round, the chip ECO's buffer choice (the cause of its first-round loss), the quiet-workload figures before and after, and the power goals at both levels. Release 1.0's items stay closed as its page lists them.
 
 Open:
-- Release 1.2 (the stricter antenna repair with a chip that meets setup before its ECO) waits for one `make signoff` from a fresh clone of the current flow, with `signoff run --release` at both levels on its build. The record file's chip figures were renewed from trial C (`signoff run --record --only exceptions,slack,routing` on its build): the chip of the new placement has 10% more routed wire (2.105 against 1.921 mm), its setup slack moved (+0.178 against +0.035 ns) and its excepted endpoints count router diodes on the `rst_n` and `scan_in` nets (98, against 96 in run 6 and 100 in run 7b), which move between builds; the sign-offs of trials A and C failed only on those figures. A build whose figures differ again (trial A read +0.039 ns of setup) would fail that check once more.
-- The stricter antenna deck marks two gates inside each lane's window SRAM at 244.3 in release 1.1 (the build of run 6), behind the pin `A_ADDR[4]`, whose wire reaches its driving buffer only through a Metal4 jog. The lane ECO's diode round clears it (make signoff runs 7 and 7b, and trial C's GDS of the current flow: no marker), so the row `antenna_strict` has left `signoff/pending`, and the check must pass in the next `make signoff`.
-- The routed chip's setup before its ECO still moves by 0.2 to 0.4 ns between builds of one flow (trials A to C), and the ECO's `repair_design` splits nets whose fanout only router diodes push over 8 with buffers at the driver on no wire (in trial A one such buffer cost 0.29 ns, won back by the ECO's third func round).
-- A shift round whose cells stand at their sinks gives less hold delay than its repair estimated (trial A's first shift round ended 0.042 ns short, the second closed it; trial C ended at +0.041 ns against the round's 0.05 ns margin).
+- The excepted endpoints in the record file count router diodes and bond pad pins on the `rst_n` and `scan_in` nets, which move with routing and ECO rounds (98 in run 8, 100 in run 7b), so a build whose routing changes may fail the record check until its figures are renewed.
+- The routed chip's setup before its ECO moved by 0.2 to 0.4 ns between builds of one flow in the trials (A to C); run 8 repeated trial C (+0.078 ns), but a change in the lane's views can move it again. The ECO's `repair_design` splits nets whose fanout only router diodes push over 8 with buffers at the driver on no wire (in trial A one such buffer cost 0.29 ns, won back by the ECO's third func round; in run 8 the round changed nothing).
+- A shift round whose cells stand at their sinks gives less hold delay than its repair estimated (trial A's first shift round ended 0.042 ns short and the second closed it; in run 8 the first round ended at +0.041 ns against its 0.05 ns margin).
 - The frame-to-window latency takes two values across lane phases (11 or 12 core edges from the pin edge, 74.5 to 81.2 ns). A count of core edges after an asynchronous pin edge always varies by one with phase, so the reading "one count for every phase" cannot be met by a synchronizer. It is listed in `signoff/pending` (`latency_fixed`), and the latency record gives the table over frame offsets.
-- The locked chip bench alone catches 26 of the gated RTL's 30 mutants (86.7%), above the specification's 85% and below release 1.0's 90%; with the project's extra benches 27 of 30. Survivors and the reasoning for each are in the bench and mutants record (reasoning, not a proof); control mutant 97 survives because each gated register keeps its release 1.0 load condition beside the gate's identical enable.
+- The locked chip bench alone catches 26 of the gated RTL's 30 mutants (86.7% at the release bars of runs 6 and 8), above the specification's 85% and below release 1.0's 90%; with the project's extra benches 27 of 30. Survivors and the reasoning for each are in the bench and mutants record (reasoning, not a proof); control mutant 97 survives because each gated register keeps its release 1.0 load condition beside the gate's identical enable.
 - Three gate enables open more often than their groups' values change (the lane's peak trackers, `ro_format`'s record body, `cmd_decode`'s packet and T0 candidate); each is the outer load condition of release 1.0's RTL (specification, "RTL freeze, release 1.1").
 - The gates' test enable is `scan_en` or the core reset, not `scan_en` alone as the plan had it, since a two-state simulator clears a gated register only at a clock edge (specification, "Clock gating"). Groups over 64 flops sit under one gate (up to 129), and groups whose load condition is deep logic stay ungated.
 - In `hist_bank` the stage address and dump fields are gated on an increment or dump in their stage, as the plan gives them, where release 1.0 loaded them every cycle; they differ from release 1.0 only in cycles whose valid bit is low.
 - A command packet under way when the readout reset ends is counted as dropped, where the specification says it is ignored (as in release 1.0; found by the directed tests).
-- Release 1.1's chip clock slew is 142.4 ps at its worst sink (`u_ro_format/u_dump/bin_select[0]`), inside the 150 ps limit with little room; the tree stage's slew target of release 1.2 does not bound it: trials A and C read 128.0 and 139.3 ps under a `buf_16` leaf whose sinks lie 400 um and more apart, so a limit on the leaf nets' span is still to be made.
-- Lane mutant 27 was proved equivalent by sign-off in runs 5 and 6 and survived in run 7 on the same RTL, where its analyses reached no verdict within their CPU limits; the release bar of the same build set it aside (run record of runs 7 and 7b). The command decided differently on the same input; the bar passed either way.
+- The chip's clock slew is 139.3 ps at its worst sink in release 1.2 (`u_evt_merge/hist_inc[1]`; 142.4 ps at `u_ro_format/u_dump/bin_select[0]` in release 1.1), 11 ps inside the 150 ps limit. The tree stage's slew target raised no buffer in run 8: the leaf that sets the figure is already a `buf_16`, and its five loads span 552 um of the column's height (`hist_inc[1]` stands 321 um above it, three `u_hist1` flops 170 to 230 um below), so a limit on a leaf net's span (cloning such a leaf) is still to be made, and a routine rebuild is not yet held under the limit by a margin.
+- Lane mutant 27 was proved equivalent by sign-off in runs 5, 6 and 8 and survived in run 7 on the same RTL, where its analyses reached no verdict within their CPU limits (run record of runs 7 and 7b). The command decided differently on the same input; the bar passed either way.
 - The sign-off command does not check fill density on the lane, and at a release of over 10,000 cells it leaves out the kit's extra DRC rules; the sign-off runs of `make signoff` run them on both levels.
 
 ## Running it
