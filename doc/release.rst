@@ -97,7 +97,7 @@ On this machine (15 cores), with the flow at eight threads, run 8 took 12,124 s 
 Known limits
 ~~~~~~~~~~~~
 
-- The chip's clock slew is 139.3 ps at its worst sink (``u_evt_merge/hist_inc[1]``), 11 ps inside the 150 ps limit. The tree stage's slew target does not bound it: the leaf above that sink is already a ``buf_16``, and its five loads span 552 um of the top column; a limit on a leaf net's span is not made.
+- The chip's clock slew is 139.3 ps at its worst sink (``u_evt_merge/hist_inc[1]``), 11 ps inside the 150 ps limit. The tree stage's slew target does not bound it: the leaf above that sink is already a ``buf_16``, and its five loads span 552 um of the top column. A step that clones such leaves was tried after the release on a copy of run 8's chip (118.0 ps, trial F in the run record) and is not in the release's flow.
 - The routed chip's setup before its ECO moved by 0.2 to 0.4 ns between builds of the same flow in the trials; run 8 met it with +0.078 ns, and a change in the lane's views can move it again.
 - The record file's excepted endpoints count router diodes and bond pad pins on the ``rst_n`` and ``scan_in`` nets, which move with routing and ECO rounds.
 - The frame-to-window latency from the pins takes two values across lane phases (listed as ``latency_fixed``), as in release 1.0 and 1.1 (see below).

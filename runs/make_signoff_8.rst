@@ -130,10 +130,38 @@ Both ran on run 8's build, each with its own output folder and three jobs: the l
 
 The lane's took 1,757 s with the lock compared: mutants 27 of 30 (90.0%; survivors 3, 4 and 16; mutants 0 and 27 proved equivalent), control 19 of 20 (survivor 94, which only the project's directed ``queue_full`` run catches, and that does not count at a release). The chip's took 3,888 s: mutants 26 of 30 (86.7% by the locked bench alone; survivors 11, 12, 23 and 31), control 18 of 20 (97 and 98), the same survivors as at the release of run 6's build. Setup, hold, power, wire and the other recorded figures equal those of the sign-off runs, and the record check passed at both levels. At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules (591 rules with density on the chip, against 863 in run 8's sign-off, which found no marker either).
 
+After the run: trial F (clock leaves split by span)
+---------------------------------------------------
+
+To test the change that the clock slew asks for, a copy of run 8's tree took one more ECO round on its ``build/chip/eco.odb`` with a new step, ``clock_span`` in ``flow/common/eco.tcl`` (committed after the release and used by no stage of the flow): ``ECO_STEPS=clock_span ECO_CLOCK_SPAN=300`` at the slow corner, four threads, from a make target of the copy only. Of the 1,049 ``clkbuf_*`` nets with two loads or more, two span more than 300 um (x plus y): ``clkbuf_5_27__f_clk_core_tap_reg1`` (584.5 um) and ``clkbuf_5_31__f_clk_core_tap_reg1`` (349.6 um); the next is 287.8 um. Each got a ``buf_16`` clone on its input net, which took the one load beyond the widest gap (``u_evt_merge/hist_inc[1]`` and one other) and stands at it; 4 cells changed and 6 nets were routed again. By the round's extraction, setup went from +0.1781 to +0.1416 ns and hold (func, slow) stayed +0.1258 ns.
+
+The round's database, put in the copy's place of ``build/chip/final.odb``, went through ``signoff run signoff/chip.toml --only clocks,slack,electrical -j 4`` (3 of 3 passed; the other checks, DRC, LVS and antennas among them, were not run on it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's extraction)
+     - Run 8
+     - Trial F
+   * - Clock slew, worst pin (typical)
+     - 139.3 ps, ``u_evt_merge/hist_inc[1]``
+     - 118.0 ps, ``u_clk_rst/u_rst_ro/meta``
+   * - ``u_evt_merge/hist_inc[1]``, three ``u_hist1`` flops on the same leaf
+     - 139.3 ps; 128.4 to 130.7 ps
+     - 19.9 ps; 31.0 to 31.3 ps
+   * - Setup, func, slow
+     - +0.178 ns (``u_evt_merge/s1_data[3]``)
+     - +0.142 ns (``u_evt_merge/s1_data[62]``)
+   * - Hold, fast
+     - +0.0406 ns
+     - +0.0400 ns
+
+The split takes the two far leaves out of the worst list. The new worst pin is on ``clk_ro``, the readout clock: one ``buf_8`` (the clock buffer wrapper ``u_clk_rst/u_ro_buf``) drives the ``ro_clk`` pad, five ``u_cmd_rx`` flops beside it and the two flops of the readout reset synchronizer ``u_rst_ro`` 480 um away, with no tree of its own (122.6 ps in run 8, 118.0 ps in trial F); the step does not touch it, since it is not a tree buffer. The step is not in the flow: it would enter at the chip ECO after a full ``make signoff``, with the record's setup figure moving by 0.036 ns (inside the record's 2% of the period).
+
 What stays open
 ---------------
 
-- The chip's clock slew, 139.3 ps at ``u_evt_merge/hist_inc[1]``, as in trial C: 11 ps under the limit. The tree stage's slew target (ca1e90c) raised no buffer in this run, and the leaf that sets the figure, ``clkbuf_5_27__f_clk_core_tap_reg1``, is already a ``buf_16`` whose five loads span 552 um of the top column's height (``u_evt_merge/hist_inc[1]`` at 321 um above it, three ``u_hist1`` flops 170 to 230 um below, by the final database's placement); a limit on the span of a leaf net's loads is not made.
+- The chip's clock slew, 139.3 ps at ``u_evt_merge/hist_inc[1]``, as in trial C: 11 ps under the limit. The tree stage's slew target (ca1e90c) raised no buffer in this run, and the leaf that sets the figure, ``clkbuf_5_27__f_clk_core_tap_reg1``, is already a ``buf_16`` whose five loads span 552 um of the top column's height (``u_evt_merge/hist_inc[1]`` at 321 um above it, three ``u_hist1`` flops 170 to 230 um below, by the final database's placement); a limit on the span of a leaf net's loads was tried after the run (trial F above, 118.0 ps) and is not in the flow; the readout clock ``clk_ro`` (122.6 ps) has no such limit either.
 - The routed chip's setup before the ECO moved by 0.2 to 0.4 ns between builds of one flow in the trials; this run repeated trial C (+0.078 ns), and a change in the lane's views can move it again.
 - The record's excepted endpoints count router diodes and bond pad pins on the ``rst_n`` and ``scan_in`` nets, which move with routing and ECO rounds (98 here, 100 in run 7b).
 - ``latency_fixed``, the only listed miss.

@@ -391,3 +391,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 493,107 lane, 424,512 chip
      - make_signoff_8.rst
+   * - trial F
+     - chip
+     - f5e2eac with the clock_span ECO step (committed after it)
+     - copy of run 8's chip: one ECO round that clones the two clkbuf_* leaves whose loads span over 300 um; sign-off clocks, slack and electrical only: clock slew 139.3 to 118.0 ps
+     - +0.142
+     - 0
+     - +0.040 (fast)
+     - n/a
+     - not run
+     - n/a
+     - make_signoff_8.rst

@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip of release 1.2 (make signoff run 8): pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed_run8.png)
 
-**Status: release 1.2 (the stricter antenna repair, with a chip that meets setup before its ECO) is signed off at both levels by `make signoff` run 8, one command from a fresh clone of f5e2eac; releases 1.1 and 1.0 stay as they were.** Run 8 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), the stricter antenna check passing (0 markers on the chip's GDS), its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing, and the latency as the only listed miss, `latency_fixed` ("17 passed, 0 failed" in 12,124 s). The power goals hold: 28.57 mW per lane (at most 35.0) and 138.17 mW for the chip (at most 175.0) on the bench workload. The routed chip met setup before its ECO (+0.078 ns by the ECO's extraction, against -0.267 ns in release 1.1), and the chip signs off at +0.178 ns of setup and +0.041 ns of hold. `signoff run --release` on run 8's build, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,757 s, the lock compared) and at the chip (31 checks, 3,888 s; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). Release 1.2 keeps release 1.1's RTL, benches, ports and limits. Its flow puts the lane ECO's diode round at the SRAM inputs back (d5aa3f3), places the chip's top at a density of 0.46 with slew and capacitance margins on the repair after global routing (9706f1a), moves the shift hold repairs' delay cells to their sinks and follows the chip ECO's shift round with a func round that may only size, swap pins and buffer (d5aa3f3), and gives the chip's tree stage a slew target (ca1e90c). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits; the run records "make signoff, run 8 (release 1.2)" and "Chip timing before the ECO, the shift repairs and the clock slew (trials A to E)" give the run and the trials behind the flow.
+**Status: release 1.2 (the stricter antenna repair, with a chip that meets setup before its ECO) is signed off at both levels by `make signoff` run 8, one command from a fresh clone of f5e2eac; releases 1.1 and 1.0 stay as they were.** Run 8 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), the stricter antenna check passing (0 markers on the chip's GDS), its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing, and the latency as the only listed miss, `latency_fixed` ("17 passed, 0 failed" in 12,124 s). The power goals hold: 28.57 mW per lane (at most 35.0) and 138.17 mW for the chip (at most 175.0) on the bench workload. The routed chip met setup before its ECO (+0.078 ns by the ECO's extraction, against -0.267 ns in release 1.1), and the chip signs off at +0.178 ns of setup and +0.041 ns of hold. `signoff run --release` on run 8's build, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,757 s, the lock compared) and at the chip (31 checks, 3,888 s; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). Release 1.2 keeps release 1.1's RTL, benches, ports and limits. Its flow puts the lane ECO's diode round at the SRAM inputs back (d5aa3f3), places the chip's top at a density of 0.46 with slew and capacitance margins on the repair after global routing (9706f1a), moves the shift hold repairs' delay cells to their sinks and follows the chip ECO's shift round with a func round that may only size, swap pins and buffer (d5aa3f3), and gives the chip's tree stage a slew target (ca1e90c). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits; the run records "make signoff, run 8 (release 1.2)" and "Chip timing before the ECO, the shift repairs and the clock slew (trials A to E)" give the run and the trials behind the flow. The commits after f5e2eac change records and add an ECO step (`clock_span`) that no stage calls; since `flow/common/eco.tcl` is an input of both ECO stages, a `make signoff` of a later commit rebuilds from the lane's ECO on, which has not been run.
 
 Release 1.1 (clock gating) is the build of `make signoff` run 6, one command from a fresh clone of 7f5e668: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks) and at both release bars, with the stricter antenna check (`antenna_strict`) and the latency (`latency_fixed`) as listed misses; every figure of run 6 equals that of run 5 (d34d090). Runs 7 and 7b, the first attempts at the antenna repair (5a6097f, c2e94f9), cleared the antenna miss but their chips missed setup after the ECO (-0.132 and -0.067 ns), and the flow went back to release 1.1's until the trials had found the cause (run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)").
 
@@ -67,7 +67,7 @@ Open:
 - The gates' test enable is `scan_en` or the core reset, not `scan_en` alone as the plan had it, since a two-state simulator clears a gated register only at a clock edge (specification, "Clock gating"). Groups over 64 flops sit under one gate (up to 129), and groups whose load condition is deep logic stay ungated.
 - In `hist_bank` the stage address and dump fields are gated on an increment or dump in their stage, as the plan gives them, where release 1.0 loaded them every cycle; they differ from release 1.0 only in cycles whose valid bit is low.
 - A command packet under way when the readout reset ends is counted as dropped, where the specification says it is ignored (as in release 1.0; found by the directed tests).
-- The chip's clock slew is 139.3 ps at its worst sink in release 1.2 (`u_evt_merge/hist_inc[1]`; 142.4 ps at `u_ro_format/u_dump/bin_select[0]` in release 1.1), 11 ps inside the 150 ps limit. The tree stage's slew target raised no buffer in run 8: the leaf that sets the figure is already a `buf_16`, and its five loads span 552 um of the column's height (`hist_inc[1]` stands 321 um above it, three `u_hist1` flops 170 to 230 um below), so a limit on a leaf net's span (cloning such a leaf) is still to be made, and a routine rebuild is not yet held under the limit by a margin.
+- The chip's clock slew is 139.3 ps at its worst sink in release 1.2 (`u_evt_merge/hist_inc[1]`; 142.4 ps at `u_ro_format/u_dump/bin_select[0]` in release 1.1), 11 ps inside the 150 ps limit. The tree stage's slew target raised no buffer in run 8: the leaf that sets the figure is already a `buf_16`, and its five loads span 552 um of the column's height (`hist_inc[1]` stands 321 um above it, three `u_hist1` flops 170 to 230 um below), so a routine rebuild is not yet held under the limit by a margin. After the release a step that clones such a leaf (`clock_span` in `flow/common/eco.tcl`, used by no stage yet) took a copy of run 8's chip to 118.0 ps with setup +0.142 ns and hold +0.040 ns (trial F, sign-off's clocks, slack and electrical checks only, in the run record "make signoff, run 8 (release 1.2)"); the worst pin is then on the readout clock `clk_ro`, which one `buf_8` drives to the `ro_clk` pad and flops 480 um apart, and the step is not in the flow until a `make signoff` has run it.
 - Lane mutant 27 was proved equivalent by sign-off in runs 5, 6 and 8 and survived in run 7 on the same RTL, where its analyses reached no verdict within their CPU limits (run record of runs 7 and 7b). The command decided differently on the same input; the bar passed either way.
 - The sign-off command does not check fill density on the lane, and at a release of over 10,000 cells it leaves out the kit's extra DRC rules; the sign-off runs of `make signoff` run them on both levels.
 
