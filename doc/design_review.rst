@@ -141,3 +141,8 @@ The release 1.1 plan for clock gates was reviewed against the requirements and t
      - Medium
      - Registers whose worst setup path had less than 0.2 ns of slack in release 1.0 stay ungated (the accumulators, multiply-accumulate registers and Jacobi estimates at the lane). Every gated top group had at least 0.45 ns in release 1.0.
      - routed slow-corner timing in ``func`` at both levels in make signoff run 5 (lane setup +0.065 ns; chip +0.102 ns and +0.044 ns; flat setup +0.081 ns, hold +0.044 ns), with the worst gated and ungated paths and the gating checks in the run record "make signoff, runs 4 and 5". Run 4 missed setup by 0.535 ns at the gates' test-enable pins after the chip ECO's first round had put weak buffers on that net, which the ECO's buffer choice now prevents
+   * - E1 Packet cut by the readout reset
+     - ``rst_n`` is released while the host sends a packet, so that the readout domain leaves reset inside it. In release 1.2 the readout reset holds ``pin_stb`` at 0, so the decoder's drain state, which the core reset sets, ends on the first nibble that the core side passes, before the readout domain wakes. The rest of the packet is then framed as a new one: it is dropped and counted, or executed where it reads as a well-formed packet (a status request or a T0 in the ``chip_reset_cut`` cases).
+     - Medium
+     - ECO 1 (release 1.3): ``pin_stb`` is cleared to 1 by the core reset and samples ``cmd_stb`` from the second ``clk_ro`` edge on, through the new flop ``ro_started``. A packet with ``cmd_stb`` high at that edge, the last inside the readout reset, is ignored and not counted, and one that starts at the first accepted edge is taken. Section "ECO 1, release 1.3" of the specification.
+     - directed test ``chip_reset_cut``, an extra bench of the ``chip_eco1`` sign-off configuration, seen to fail on release 1.2's RTL in every one of its eight cases (``make eco1-test`` runs it on both RTLs); directed test ``chip_reset`` and the locked chip bench on the patched RTL

@@ -287,7 +287,7 @@ Resets
      - the lane sends no ``dsk_stb`` and reports ``dsk_ready`` 0
      - the lane gives one ``dsk_err`` pulse when the hold ends, the top answers with a resync of all four lanes, and the lane finds the frame again
    * - Readout-clock domain (``rst_n``, released by ``u_rst_ro`` two ``clk_ro`` edges after ``clk_ro`` starts)
-     - the ``cmd_rx`` pin registers
+     - the ``cmd_rx`` pin registers (from release 1.3 ``pin_d`` alone, see "ECO 1, release 1.3")
      - ``cmd_d`` and ``cmd_stb`` are ignored
      - a packet already under way is ignored until ``cmd_stb`` has been low for one period, and is not counted
 
@@ -697,3 +697,51 @@ The freeze above was opened once, for the power goals that the specification gai
 Three groups have a gate enable that opens more often than their value changes: the lane's peak trackers (the enable is a window start or a window member, duty 0.333 on the bench workload, while a new peak changes them in about 1.2% of cycles, both read from release 1.0's bench simulation), the record body of ``ro_format`` (``ro_enable``, duty 0.25, against about 0.027 for a body load) and the packet and T0-candidate fields of ``cmd_decode`` (a nibble, duty 0.25, against 0.004 to 0.05). Each enable is the outer load condition of the release 1.0 RTL. The exact conditions would put a 13-bit compare, or the packet's position compare, into the enable, deeper than the two levels of logic that the plan allows ahead of a gate, and they were not adopted. The saving left in these groups was not estimated.
 
 From here on an RTL change needs a reason from a report, a review or a failing test, and goes in with the run that shows it.
+
+ECO 1, release 1.3
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 does not meet the readout-domain row of the reset table. The core reset puts ``cmd_decode`` in its drain state, which ends on the first nibble with ``cmd_stb`` low. While ``u_rst_ro`` holds the pin registers, ``cmd_rx`` passes such a nibble every fourth core cycle, since ``pin_stb`` is cleared to 0, so the drain ends before the readout domain wakes. A packet under way at that moment is then framed from the first nibble that the domain accepts. The decoder drops it and counts it, or executes it where its tail reads as a well-formed packet. The directed test ``chip_reset_cut`` shows both on release 1.2's RTL (run record "ECO 1 on release 1.2's chip").
+
+A packet is under way when ``cmd_stb`` is high at the second ``clk_ro`` edge after ``clk_ro`` starts, the last edge inside the readout reset. A packet whose first nibble comes at the third edge, the first that the readout domain accepts, is taken, as the reset table asks of every port and as the directed test ``chip_reset`` checks. The chip must therefore see ``cmd_stb`` at the second edge, which the pin registers cannot do while they are in reset.
+
+The change is in ``cmd_rx`` alone. ``pin_stb`` leaves the readout reset. The core reset clears it to 1, and it takes ``cmd_stb || !ro_started``, where ``ro_started`` is a new flop on ``clk_ro`` that the core reset clears and the first ``clk_ro`` edge sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_ro`` edge after the core reset
+     - ``ro_started``
+     - ``pin_stb``
+     - ``pin_d``
+     - The decoder, which left its reset in the drain state
+   * - before the first
+     - 0
+     - 1
+     - 0 (readout reset)
+     - stays in drain
+   * - 1
+     - 1
+     - 1
+     - 0 (readout reset)
+     - stays in drain
+   * - 2 (``u_rst_ro`` releases)
+     - 1
+     - ``cmd_stb``
+     - 0 (readout reset)
+     - leaves the drain if ``cmd_stb`` is low
+   * - 3 and later
+     - 1
+     - ``cmd_stb``
+     - ``cmd_d``
+     - frames packets as before
+
+Hazards and how they are met:
+
+- The core reset reaches two flops on ``clk_ro``. ``rst_core_n`` is released two core periods before the first ``clk_ro`` edge, and its recovery and removal at those flops are timed as paths between the two synchronous clocks, like the hand-over from ``pin_stb`` to ``nibble_stb``. No timing exception is added.
+- The nibble of the second edge is never framed. The decoder only leaves the drain on it, so ``pin_d``, still in reset there, is not read.
+- ``cmd_stb`` reaches ``pin_stb`` through one new gate. The database's hold delay cells on that input stay in front of it, since the ECO connects the gate behind them.
+- ``ro_started`` is a scan flop on the top's chain (chain 4), beside the other ``cmd_rx`` flops on ``clk_ro``. ``scan_mode`` holds the core reset inactive in test, as before.
+- The hand-over from ``pin_stb`` to ``nibble_stb`` loses the two hold delay cells of the old logic. Hold on that path is timed in ``func`` at the fast corner by the ECO's hold round and by sign-off.
+
+The ECO changes the registers ``pin_stb``, whose flop kind changes from a cleared to a set register, ``ro_started``, which is new, and ``nibble_stb``, which reads ``pin_stb`` through new logic, since synthesis keeps ``pin_stb`` inverted in a cleared flop. The patched netlist gives them four gates (``sg13g2_nor2b_1``, ``sg13g2_tiehi``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``) and the scan flop, and frees the two gates of ``nibble_stb``'s old input and the two hold delay cells in it. The ECO's goals follow from this patch: at most 5 cells added and 4 removed, no start cell moved, and the nets whose pins the patch changes rerouted. The timing rounds after the patch may add repair cells; in the trial on release 1.2's chip they added none.

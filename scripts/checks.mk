@@ -28,9 +28,10 @@ ANTENNA_DIR := build/checks/antenna_strict
 .PHONY: antenna-strict antenna-strict-selftest
 
 antenna-strict: chip-final
-	ANTENNA_TIMEOUT=$(ANTENNA_TIMEOUT) bash scripts/own_check.sh antenna_strict \
+	ANTENNA_TIMEOUT=$(ANTENNA_TIMEOUT) ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/own_check.sh antenna_strict \
 	  bash scripts/antenna_strict.sh build/chip/final.gds dpp_chip $(ANTENNA_DIR)
 ANTENNA_TIMEOUT ?= 7200
+ANTENNA_THREADS ?= 4
 
 # The check must fail on a gate joined to a large plate without a diode, and pass on the same gate with a small pad.
 antenna-strict-selftest:

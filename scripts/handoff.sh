@@ -7,22 +7,28 @@ LOG=$OUT/log
 CORNERS="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 PYTHON_EXE=${PYTHON_EXE:-/opt/eda/bin/python}
 
+# The chip's views come from the chip build and its sign-off, or from a functional ECO's.
+export HANDOFF_BUILD_lane=build/lane HANDOFF_SIGNOFF_lane=build/signoff/lane
+export HANDOFF_BUILD_chip=${HANDOFF_CHIP_BUILD:-build/chip} HANDOFF_SIGNOFF_chip=${HANDOFF_CHIP_SIGNOFF:-build/signoff/chip}
+build_of() { local name=HANDOFF_BUILD_$1; echo ${!name}; }
+signoff_of() { local name=HANDOFF_SIGNOFF_$1; echo ${!name}; }
+
 # VIEWS
 # level kind corner mode source target
 VIEWS=()
 for level in lane chip; do
   top=dpp_$level
-  VIEWS+=("$level gds - - build/$level/final.gds $top.gds")
+  VIEWS+=("$level gds - - $(build_of $level)/final.gds $top.gds")
   if [ $level = lane ]; then
     VIEWS+=("lane lef - - build/lane/views/dpp_lane.lef dpp_lane.lef")
     for corner in $CORNERS; do
       VIEWS+=("lane lib $corner - build/lane/views/dpp_lane_${corner%%_*}.lib dpp_lane_${corner%%_*}.lib")
     done
   fi
-  VIEWS+=("$level netlist - - build/signoff/$level/layout/final.v $top.v")
-  VIEWS+=("$level netlist_pg - - build/signoff/$level/layout/final.pg.v $top.pg.v")
+  VIEWS+=("$level netlist - - $(signoff_of $level)/layout/final.v $top.v")
+  VIEWS+=("$level netlist_pg - - $(signoff_of $level)/layout/final.pg.v $top.pg.v")
   for corner in $CORNERS; do
-    VIEWS+=("$level spef $corner - build/signoff/$level/parasitics/$corner.spef ${top}_$corner.spef")
+    VIEWS+=("$level spef $corner - $(signoff_of $level)/parasitics/$corner.spef ${top}_$corner.spef")
   done
   for mode in func shift; do
     VIEWS+=("$level sdc - $mode constraints/${level}_$mode.sdc ${top}_$mode.sdc")
@@ -36,7 +42,7 @@ for view in "${VIEWS[@]}"; do
   [ -s "$source" ] || { echo "HANDOFF FAIL: $source ($level $kind) is missing or empty"; missing=1; }
 done
 for level in lane chip; do
-  for file in build/$level/final.odb build/signoff/$level/report.json; do
+  for file in $(build_of $level)/final.odb $(signoff_of $level)/report.json; do
     [ -s $file ] || { echo "HANDOFF FAIL: $file is missing or empty"; missing=1; }
   done
 done
@@ -58,7 +64,7 @@ done
 # The chip's steps run beside the lane's, one thread each.
 pin_order() {
   local level=$1 target=$2
-  HANDOFF_LEVEL=$level HANDOFF_DB=build/$level/final.odb HANDOFF_PINS=$OUT/$level/$target \
+  HANDOFF_LEVEL=$level HANDOFF_DB=$(build_of $level)/final.odb HANDOFF_PINS=$OUT/$level/$target \
     HANDOFF_MACROS=$LOG/${level}_macros.txt \
     openroad -exit -no_init -threads 1 scripts/handoff_pins.tcl > $LOG/${level}_pins.log 2>&1 || true
   grep -q '^HANDOFF DONE' $LOG/${level}_pins.log || { tail -3 $LOG/${level}_pins.log; echo "HANDOFF FAIL: no pin order for $level"; return 1; }
@@ -128,16 +134,18 @@ from check_handoff import MANIFEST_HEADER, antenna_summary, lef_pins, sha256
 
 out, commit = sys.argv[1:3]
 views = [line.split() for line in sys.argv[3:]]
+build = {level: os.environ[f'HANDOFF_BUILD_{level}'] for level in ('lane', 'chip')}
+signoff = {level: os.environ[f'HANDOFF_SIGNOFF_{level}'] for level in ('lane', 'chip')}
 for level in ('lane', 'chip'):
-    views.append([level, 'pins', '-', '-', f'build/{level}/final.odb',
+    views.append([level, 'pins', '-', '-', f'{build[level]}/final.odb',
                   'dpp_lane_pins.csv' if level == 'lane' else 'dpp_chip_pads.csv'])
 
-reports = {level: json.load(open(f'build/signoff/{level}/report.json')) for level in ('lane', 'chip')}
+reports = {level: json.load(open(f'{signoff[level]}/report.json')) for level in ('lane', 'chip')}
 for level, report in reports.items():
     if report['verdict'] != 'PASS':
         print(f'HANDOFF NOTE: {level} sign-off gives {report["verdict"]}, not PASS')
 for level in ('lane', 'chip'):
-    database = f'build/{level}/final.odb'
+    database = f'{build[level]}/final.odb'
     if reports[level]['inputs'].get(database) != sha256(database):
         sys.exit(f'HANDOFF FAIL: {database} is not the database that {level} sign-off judged')
 
@@ -151,8 +159,8 @@ def origin(level, kind, source, digest):
             sys.exit(f'HANDOFF FAIL: {source} differs from the file that {name} sign-off read')
     if judged:
         return 'input of ' + ' and '.join(f'{name} sign-off ({reports[name]["verdict"]})' for name in judged) + ', same sha256'
-    if source.startswith(f'build/signoff/{level}/'):
-        return f'written by {level} sign-off ({reports[level]["verdict"]}) from build/{level}/final.odb'
+    if source.startswith(f'{signoff[level]}/'):
+        return f'written by {level} sign-off ({reports[level]["verdict"]}) from {build[level]}/final.odb'
     sys.exit(f'HANDOFF FAIL: no sign-off run knows {source}')
 
 

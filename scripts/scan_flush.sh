@@ -12,7 +12,7 @@ SCAN_MODE=${SCAN_MODE:-scan_mode}
 CLOCK=${CLOCK:-clk_core}
 RESET=${RESET:-rst_n}
 
-OUT=build/checks/scan_${TOP}_$(basename ${DESIGN%.*})_$(tr -c 'A-Za-z0-9_\n' '_' <<< "$SCAN_OUT")
+OUT=${CHECK_DIR:-build/checks}/scan_${TOP}_$(basename ${DESIGN%.*})_$(tr -c 'A-Za-z0-9_\n' '_' <<< "$SCAN_OUT")
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 CELL_LIB=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 IO_LIB=$KIT/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib

@@ -10,7 +10,7 @@ case $LEVEL in
   *) echo "XCHECK FAIL: unknown level $LEVEL"; exit 1 ;;
 esac
 
-OUT=build/checks/xcheck_$LEVEL
+OUT=${CHECK_DIR:-build/checks}/xcheck_$LEVEL
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM=$KIT/sg13g2_sram/verilog
 CELLS=$KIT/sg13g2_stdcell/verilog

@@ -17,6 +17,8 @@ styles = {
     "lane": (3, 0x2e6b3a, 0x7fd48c),
     "sram": (4, 0x8a5a14, 0xf0b050),
     "cell": (5, 0xc03030, 0xc03030),
+    "added": (6, 0xffe000, 0xffe000),
+    "removed": (7, 0x000000, 0x00e0ff),
 }
 layers = {kind: layout.layer(number, 0) for kind, (number, _, _) in styles.items()}
 with open(boxes) as handle:
@@ -39,10 +41,13 @@ for kind, (number, fill, frame) in styles.items():
     node.source = f"{number}/0@1"
     node.fill_color = fill
     node.frame_color = frame
-    node.dither_pattern = 0
-    node.width = 0 if kind == "cell" else 1
+    node.dither_pattern = 1 if kind == "removed" else 0
+    node.width = 0 if kind == "cell" else 2 if kind in ("added", "removed") else 1
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
+# PICTURE_WINDOW (x0 y0 x1 y1 in um) draws that part of the die alone
+if os.environ.get("PICTURE_WINDOW"):
+    view.zoom_box(db.DBox(*(float(value) for value in os.environ["PICTURE_WINDOW"].split())))
 view.save_image(picture, 480, 820)
 print(f"{picture}: {os.path.getsize(picture)} bytes")

@@ -27,4 +27,21 @@ foreach inst [$block getInsts] {
   }
   puts $out [box_line $kind [$inst getBBox] $dbu]
 }
+
+# ECO CELLS
+# Cells that an ECO added or removed, from its list of lines "added|removed NAME MASTER X Y", as squares of
+# 30 um, so that one cell shows at the scale of the die.
+if {[info exists ::env(CHIP_MARKS)]} {
+  set marks [open $::env(CHIP_MARKS)]
+  foreach line [split [read $marks] "\n"] {
+    if {[llength $line] != 5} {
+      continue
+    }
+    lassign $line kind name master x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    puts $out [format "%s %.2f %.2f %.2f %.2f" $kind [expr {$x - 15}] [expr {$y - 15}] [expr {$x + 15}] [expr {$y + 15}]]
+  }
+  close $marks
+}
 close $out

@@ -3,11 +3,10 @@
 #   ECO_INPUT   routed database (the route stage's copy)
 #   ECO_SDC     constraints of the routed database
 #   ECO_OUTPUT  database to write
-#   ECO_STEPS   any of: macro_diodes lockup drivers design setup hold clock_span
+#   ECO_STEPS   any of: macro_diodes lockup drivers design setup hold
 #   ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CAP_MARGIN, ECO_SLEW_MARGIN (ns and percent)
 #   ECO_SETUP_SEQUENCE  repair_timing's moves for setup, when not all of them
 #   ECO_HOLD_AT_SINK    1 to move the hold repair's cells to their loads
-#   ECO_CLOCK_SPAN      um of load span above which clock_span splits a clock leaf (default 300)
 # The routed database is extracted with the kit's extraction rules and the tech LEF's cut resistances, the
 # same source of parasitics that sign-off reads, and repaired on those parasitics: slew and capacitance,
 # then setup, then hold. Cells that were there before are locked while the new and resized cells are
@@ -305,76 +304,6 @@ if { "hold" in $steps && [eco_env ECO_HOLD_AT_SINK 0] } {
   move_to_sinks $new_cells
 }
 
-# CLOCK LEAVES BY SPAN
-# Not a step of the flow of release 1.2; tried on a copy of make signoff run 8's chip (trial F in the run record
-# "make signoff, run 8 (release 1.2)"). The chip's worst clock slew, 139.3 ps of 150 at u_evt_merge/hist_inc[1] in run 8,
-# sits under a buf_16 leaf (clkbuf_5_27__f_clk_core_tap_reg1) whose five loads span 584.5 um (x plus y), so a stronger
-# buffer cannot help, and the tree stage's placement estimate read such pins far lower (74 to 80 ps in trial A). Each clkbuf_* whose loads span more
-# than ECO_CLOCK_SPAN um gets a buf_16 clone on the same input net; the loads beyond the widest gap along the longer
-# axis, on the side farther from the driver, move to the clone, which stands at their centroid. The driver counts as
-# changed, so its old leaf net is routed again with the clone's nets.
-set ::span_drivers {}
-if { "clock_span" in $steps } {
-  set limit [expr { [eco_env ECO_CLOCK_SPAN 300] * 1000 }]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
-  set count 0
-  foreach inst [$block getInsts] {
-    if { ![string match clkbuf_* [$inst getName]] } { continue }
-    set out [$inst findITerm X]
-    set net [$out getNet]
-    if { $net eq "NULL" } { continue }
-    set sinks {}
-    foreach it [$net getITerms] {
-      if { [$it getIoType] ne "INPUT" } { continue }
-      set box [[$it getInst] getBBox]
-      lappend sinks [list $it [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-    }
-    if { [llength $sinks] < 2 } { continue }
-    set xs [lmap s $sinks { lindex $s 1 }]
-    set ys [lmap s $sinks { lindex $s 2 }]
-    set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-    set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    if { $dx + $dy <= $limit } { continue }
-    set axis [expr { $dy >= $dx ? 2 : 1 }]
-    set sorted [lsort -integer -index $axis $sinks]
-    set best 0
-    set cut 1
-    for { set k 1 } { $k < [llength $sorted] } { incr k } {
-      set gap [expr { [lindex $sorted $k $axis] - [lindex $sorted [expr { $k - 1 }] $axis] }]
-      if { $gap > $best } { set best $gap; set cut $k }
-    }
-    set low [lrange $sorted 0 [expr { $cut - 1 }]]
-    set high [lrange $sorted $cut end]
-    set box [$inst getBBox]
-    set own [expr { $axis == 2 ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2 }]
-    # the group farther from the driver gets the clone
-    set lowmid [expr { ([lindex $low 0 $axis] + [lindex $low end $axis]) / 2 }]
-    set highmid [expr { ([lindex $high 0 $axis] + [lindex $high end $axis]) / 2 }]
-    set far [expr { abs($highmid - $own) >= abs($lowmid - $own) ? $high : $low }]
-    set cx 0
-    set cy 0
-    foreach s $far { incr cx [lindex $s 1]; incr cy [lindex $s 2] }
-    set cx [expr { $cx / [llength $far] }]
-    set cy [expr { $cy / [llength $far] }]
-    set clone [odb::dbInst_create $block $master clkspan_$count]
-    set newnet [odb::dbNet_create $block clkspan_net_$count]
-    $newnet setSigType CLOCK
-    [$clone findITerm A] connect [[$inst findITerm A] getNet]
-    [$clone findITerm X] connect $newnet
-    foreach s $far {
-      set it [lindex $s 0]
-      $it disconnect
-      $it connect $newnet
-    }
-    $clone setLocation $cx $cy
-    $clone setPlacementStatus PLACED
-    lappend ::span_drivers [$inst getName]
-    puts "ECO clock span: [$inst getName] [format %.1f [expr { ($dx + $dy) / 1000.0 }]] um, [llength $far] of [llength $sinks] loads to clkspan_$count at ([expr { $cx / 1000.0 }], [expr { $cy / 1000.0 }])"
-    incr count
-  }
-  puts "ECO clock leaves split by span: $count"
-}
-
 # LEGALIZATION OF THE NEW AND RESIZED CELLS
 set changed [dict create]
 foreach inst [$block getInsts] {
@@ -417,9 +346,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO cells with swapped pins: $swapped"
-foreach name $::span_drivers {
-  dict set changed $name 1
-}
 puts "ECO changed or moved cells: [dict size $changed]"
 
 # WIRES OF THE TOUCHED NETS
