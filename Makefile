@@ -102,7 +102,7 @@ signoff:
 	  -- \
 	  "scan_chip=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[4]' 'scan_out[4]' $(SCAN_LANE_MODEL)" \
 	  $(foreach chain,0 1 2 3,"scan_chip_lane$(chain)=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' $(SCAN_LANE_MODEL)") \
-	  "scan_eco1=$(MAKE) --no-print-directory eco1-scan-flush" \
+	  $(foreach chain,0 1 2 3 4,"scan_eco1_$(chain)=CHECK_DIR=$(ECO1_CHECKS) bash scripts/scan_flush.sh build/eco1/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' $(SCAN_LANE_MODEL)") \
 	  "latency=$(MAKE) --no-print-directory latency" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "xcheck_eco1=$(MAKE) --no-print-directory eco1-xcheck" \

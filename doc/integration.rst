@@ -71,6 +71,16 @@ Changes for release 1.2
 
 Release 1.2 is signed off by ``make signoff`` run 8 (a fresh clone of f5e2eac; run record "make signoff, run 8 (release 1.2)"). Its flow changes the lane's views in one way: the lane's ECO puts an ``sg13g2_antennanp`` in line with each input pin of the lane's SRAMs that logic drives over a wire reaching Metal4 or above (57 pins), so that the stricter antenna deck counts a diode at the lower layers behind those pins. The diodes sit inside the lane, so the LEF's pins, their ``ANTENNAGATEAREA`` (58 of 58 input pins) and the outline are unchanged in kind. Ports, pin order, outline, budgets and exceptions are those of release 1.1. The lane's boundary timing in its sign-off stayed within a few picoseconds of release 1.1's (setup +0.0649 against +0.065 ns and hold +0.0526 against +0.051 ns inside the lane; at the chip, flat timing reads the lane boundaries at +2.017 ns setup and +0.290 ns hold, slow), but the Liberty views of the two releases were not compared arc by arc. The chip's own flow changes (placement density, repair margins at global routing, the tree's slew target and the shift repairs) change no view that integration uses.
 
+Changes for release 1.3
+-----------------------
+
+Release 1.3 is release 1.2's chip with one functional ECO (specification, "ECO 1, release 1.3"): a command packet that is under way when the readout domain leaves reset is ignored and not counted, where release 1.2 counted it as a dropped packet or, where its tail read as a well-formed packet, executed that tail. Integration sees nothing else at the ports. The dropped-packet count after a reset starts at 0 whatever the host sent during it, and a packet whose first nibble comes at the first ``ro_clk`` edge that the readout domain accepts is still taken.
+
+- The lane and its views are those of release 1.2. The lane is not touched by the ECO.
+- The chip's GDS, netlists and SPEF change: five cells are added beside ``u_cmd_rx`` (the flop ``u_cmd_rx/ro_started`` on ``clk_ro`` and four gates), four are freed, and one ``buf_8`` (``eco1_clock_0``) now drives the two flops of ``u_rst_ro`` from ``clk_ro``. Every other cell keeps its place, and ports, pad order, outline, SDC and budgets are those of release 1.2.
+- Chain 4 holds 3,371 flops, one more than in release 1.2, with a shift length of 3,371 cycles.
+- ``make handoff`` gathers the ECO'd chip (``build/eco1``, signed off by ``signoff/chip_eco1.toml``). ``make handoff HANDOFF_CHIP_BUILD=build/chip HANDOFF_CHIP_SIGNOFF=build/signoff/chip`` gathers release 1.2's.
+
 Lane ports
 ----------
 
@@ -228,7 +238,7 @@ What integration must keep
 - The release reaches all four lanes from one register through one more register beside each lane. A change of the top must keep that depth equal for every lane, or the same-cycle release is lost.
 - ``u_clk_rst/u_ro_buf/u_buf`` (a buf_8) and ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the ``clk_ro`` generated clock. Neither may be removed or resized.
 - ``scan_mode_buf`` (a buf_16 below the ``scan_mode`` pad) drives the whole ``scan_mode`` net. Case analysis holds that net in both modes, so timing repair never sees its load: a change that adds loads to it must size its driver by hand.
-- The tester holds ``rst_n`` released while it shifts, as the ``shift`` mode assumes. Chains 0 to 3 hold 3,322 flops each with a shift length of 3,321 cycles, and chain 4 holds 3,370 flops with a shift length of 3,370 cycles (3,362 in release 1.0).
+- The tester holds ``rst_n`` released while it shifts, as the ``shift`` mode assumes. Chains 0 to 3 hold 3,322 flops each with a shift length of 3,321 cycles, and chain 4 holds 3,371 flops with a shift length of 3,371 cycles (3,370 in releases 1.1 and 1.2, 3,362 in release 1.0).
 - The static IR drop budget of 3% per rail is shared, 1.5% inside the lane from its supply pins and 1.5% across the chip from the supply pads to every cell and lane pin. Sign-off feeds the lane's grid over its TopMetal1 supply pins and the chip's over the pins on its supply pads, so a chip that feeds the lanes differently must keep its own share.
 - The board load on every output pad is taken as 10 pF. This lies above the output pads' Liberty capacitance limit (0.66 pF for the 4 mA pad, 2.1 pF for the 16 mA pad at the slow corner) but inside their delay tables, and the readout timing was closed with it.
 

@@ -742,6 +742,17 @@ Hazards and how they are met:
 - The nibble of the second edge is never framed. The decoder only leaves the drain on it, so ``pin_d``, still in reset there, is not read.
 - ``cmd_stb`` reaches ``pin_stb`` through one new gate. The database's hold delay cells on that input stay in front of it, since the ECO connects the gate behind them.
 - ``ro_started`` is a scan flop on the top's chain (chain 4), beside the other ``cmd_rx`` flops on ``clk_ro``. ``scan_mode`` holds the core reset inactive in test, as before.
+- ``ro_started`` is a ninth load on ``clk_ro``, which has no tree: one ``buf_8`` (``u_clk_rst/u_ro_buf``) drives the ``ro_clk`` pad, the ``cmd_rx`` flops beside it and the two flops of ``u_rst_ro`` 660 um away. With it the buffer broke the kit's fanout limit of 8 at sign-off, so the ECO moves the two far flops to a new ``buf_8`` at their centroid. Their ``clk_ro`` arrives one buffer later, which only delays the release of ``rst_ro_n``, a path of one ``clk_ro`` period to the ``pin_d`` flops.
+- The new reset loads take the nearest net of the core reset's buffer tree that is below the fanout limit.
 - The hand-over from ``pin_stb`` to ``nibble_stb`` loses the two hold delay cells of the old logic. Hold on that path is timed in ``func`` at the fast corner by the ECO's hold round and by sign-off.
 
-The ECO changes the registers ``pin_stb``, whose flop kind changes from a cleared to a set register, ``ro_started``, which is new, and ``nibble_stb``, which reads ``pin_stb`` through new logic, since synthesis keeps ``pin_stb`` inverted in a cleared flop. The patched netlist gives them four gates (``sg13g2_nor2b_1``, ``sg13g2_tiehi``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``) and the scan flop, and frees the two gates of ``nibble_stb``'s old input and the two hold delay cells in it. The ECO's goals follow from this patch: at most 5 cells added and 4 removed, no start cell moved, and the nets whose pins the patch changes rerouted. The timing rounds after the patch may add repair cells; in the trial on release 1.2's chip they added none.
+The ECO changes the registers ``pin_stb``, whose flop kind changes from a cleared to a set register, ``ro_started``, which is new, and ``nibble_stb``, which reads ``pin_stb`` through new logic, since synthesis keeps ``pin_stb`` inverted in a cleared flop. The patched netlist gives them four gates (``sg13g2_nor2b_1``, ``sg13g2_tiehi``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``) and the scan flop, the ``clk_ro`` split adds one clock buffer, and the patch frees the two gates of ``nibble_stb``'s old input and the two hold delay cells in it. The flop of ``pin_stb`` is renamed after its new kind, which the frozen check reads as one cell removed and one added.
+
+The ECO's goals follow from this patch, before any timing round:
+
+- cells added at most 7: four gates, the scan flop, the clock buffer and the renamed flop;
+- cells removed at most 5: the four freed cells and the renamed flop;
+- cells moved 0, since every start cell is locked while the new cells are legalized;
+- nets rerouted at most 76: the patch changes the pins of 19 nets, and the detailed router also reroutes neighbours of a rerouted net, at most three for each (the first trial, before the clock split, changed 17 nets and rerouted 57).
+
+The timing rounds after the patch may add repair cells beyond these bounds. In the trials on release 1.2's chip they added none.

@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set prefix $::env(ECO_PREFIX)
+set max_fanout 8
 set work [file rootname $::env(ECO_OUTPUT)]
 
 # REGISTERS AND NETS OF THE DATABASE
@@ -82,14 +83,33 @@ proc eco_root { net } {
   return $net
 }
 
+proc eco_loads { net } {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# A net that already has the kit's fanout limit of loads takes no more.
 proc eco_nearest_tap { net location } {
   set best $net
   set best_distance inf
   set queue [list $net]
   while { $queue ne {} } {
     set queue [lassign $queue candidate]
+    set full [expr { [eco_loads $candidate] >= $::max_fanout }]
     foreach iterm [$candidate getITerms] {
       if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { $full } {
+        set inst [$iterm getInst]
+        if { [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] } {
+          lappend queue [[$inst findITerm X] getNet]
+        }
         continue
       }
       set inst [$iterm getInst]
@@ -229,6 +249,70 @@ foreach entry $eco_registers {
     $inst rename $name
   }
 }
+
+# CLOCK NETS OVER THE FANOUT LIMIT
+# A new flop joins the clock net of its neighbours. Where that net is not a tree (clk_ro, which one buf_8 drives to
+# the ro_clk pad, the cmd_rx flops and the readout reset synchronizer 480 um away), the new load can take its driver
+# over the kit's fanout limit of 8. The flops beyond the widest gap in their distance from the driver then move to a
+# buffer of the driver's kind at their centroid. Pads stay on the driver.
+set clock_nets [dict create]
+foreach inst [dict values $new_insts] {
+  set clock [$inst findITerm CLK]
+  if { $clock ne "NULL" && [$clock getNet] ne "NULL" } {
+    dict set clock_nets [[$clock getNet] getName] [$clock getNet]
+  }
+}
+set split 0
+dict for {name net} $clock_nets {
+  if { [eco_loads $net] <= $max_fanout } {
+    continue
+  }
+  set driver [eco_driver $net]
+  lassign [eco_center [$driver getInst]] x0 y0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![[$inst getMaster] isPad] } {
+      lassign [eco_center $inst] x y
+      lappend sinks [list [expr { abs($x - $x0) + abs($y - $y0) }] $iterm $x $y]
+    }
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set widest 0
+  set cut 0
+  for {set index 1} {$index < [llength $sinks]} {incr index} {
+    set gap [expr { [lindex $sinks $index 0] - [lindex $sinks [expr { $index - 1 }] 0] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set far [lrange $sinks $cut end]
+  set label ${prefix}clock_$split
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $label]
+  set branch [odb::dbNet_create $block ${label}_X]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink distance iterm x y
+    $iterm disconnect
+    $iterm connect $branch
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    puts "ECO clock sink [[$iterm getInst] getName] moved to $label ([format %.0f [expr { $distance / 1000.0 }]] um from the driver)"
+  }
+  set half_width [expr { [[$buffer getMaster] getWidth] / 2 }]
+  $buffer setLocation [expr { round($sum_x / [llength $far]) - $half_width }] [expr { round($sum_y / [llength $far]) }]
+  $buffer setPlacementStatus PLACED
+  dict set new_insts $label $buffer
+  dict set touched $name 1
+  dict set touched ${label}_X 1
+  incr split
+}
+puts "ECO clock nets split: $split"
 
 # DEAD GATES
 # Gates of the old cones whose outputs now drive nothing go, and so do the gates behind them that drove only those.

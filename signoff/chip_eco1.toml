@@ -99,16 +99,17 @@ plusargs = ["+test=reset", "+test=second_pass", "+test=reset_cut"]
 [frozen]
 start = "build/chip/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_19790_", "_19791_", "hold4025", "hold4026", "u_cmd_rx.pin_stb*", "u_cmd_rx.ro_started*"]
-reason = "release 1.2's signed-off chip as make rebuilds it. The patch removes the gates of u_cmd_rx.nibble_stb's old input (_19790_, _19791_) and the hold delay cells in it (hold4025, hold4026), renames the flop of u_cmd_rx.pin_stb after its new kind (a set register, kept inverted in the same cleared flop), which the check reads as one flop removed from the clk_ro tree and one added, and adds the flop u_cmd_rx.ro_started on clk_ro"
+except = ["_19790_", "_19791_", "hold4025", "hold4026", "u_cmd_rx.pin_stb*", "u_cmd_rx.ro_started*", "eco1_clock_0",
+  "u_clk_rst.u_rst_ro.held*", "u_clk_rst.u_rst_ro.meta*"]
+reason = "release 1.2's signed-off chip as make rebuilds it. The patch removes the gates of u_cmd_rx.nibble_stb's old input (_19790_, _19791_) and the hold delay cells in it (hold4025, hold4026), renames the flop of u_cmd_rx.pin_stb after its new kind (a set register, kept inverted in the same cleared flop), which the check reads as one flop removed from the clk_ro tree and one added, and adds the flop u_cmd_rx.ro_started on clk_ro. With that flop the single buf_8 of clk_ro broke the fanout limit of 8, so the two flops of the readout reset synchronizer u_rst_ro, 660 um from it, move to a new buf_8, eco1_clock_0, at their centroid"
 
 # ECO SIZE
-# From the patch (specification, "ECO 1, release 1.3"): five new cells and the renamed flop, four freed cells and the
-# renamed flop, no start cell moved, and at most four rerouted nets for each of the 17 nets whose pins the patch
-# changes, since the detailed router also reroutes neighbours of a rerouted net.
+# From the patch (specification, "ECO 1, release 1.3"): five new cells, the clock buffer and the renamed flop; four
+# freed cells and the renamed flop; no start cell moved; at most four rerouted nets for each of the 19 nets whose pins
+# the patch changes, since the detailed router also reroutes neighbours of a rerouted net.
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 7
 
 [[goal]]
 figure = "cells_removed"
@@ -120,4 +121,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 68
+max = 76
