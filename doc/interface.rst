@@ -191,7 +191,7 @@ A packet is a sequence of nibbles on ``cmd_d``, one per ``ro_clk`` period, with 
      - 0
      - none
 
-A packet is dropped and counted as a dropped packet when its type is unknown, its length does not match the type, its check nibble is wrong, ``cmd_stb`` falls before the check nibble, or ``cmd_stb`` stays high after the check nibble. In the last case the nibbles that follow are ignored until ``cmd_stb`` falls. The decoder is ready for a new packet in the first ``ro_clk`` period after ``cmd_stb`` has been low for one period. After a reset it ignores a packet already under way, without counting it, until ``cmd_stb`` has been low for one period.
+A packet is dropped and counted as a dropped packet when its type is unknown, its length does not match the type, its check nibble is wrong, ``cmd_stb`` falls before the check nibble, or ``cmd_stb`` stays high after the check nibble. In the last case the nibbles that follow are ignored until ``cmd_stb`` falls. The decoder is ready for a new packet in the first ``ro_clk`` period after ``cmd_stb`` has been low for one period. After a reset it ignores a packet already under way, without counting it, until ``cmd_stb`` has been low for one period. A packet is under way when ``cmd_stb`` is high at the second ``ro_clk`` edge after ``ro_clk`` starts, the last edge inside the readout reset, and a packet whose first nibble comes at the third edge is taken. Release 1.3 meets this rule; releases 1.0 to 1.2 frame the rest of such a packet as a new one, which is then dropped and counted or, where it is well formed, executed.
 
 A packet takes effect in the core domain within 8 core cycles after its check nibble is captured. A status request makes each lane and the top send one status record, in the order lane 0, 1, 2, 3, then top, interleaved with other records. A histogram dump reads and clears all 1,024 bins and sends them as 64 chunks in order.
 

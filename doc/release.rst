@@ -3,6 +3,79 @@ Releases
 
 Each release is the build of one ``make signoff`` from a fresh clone, named by its commit; the repository holds no tag. The README's targets table gives the figures of the latest release beside those of the earlier ones where they changed.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's chip with functional ECO 1: a command packet that is under way when the readout domain leaves reset is ignored and not counted (specification, "ECO 1, release 1.3"; design review E1). The lane, the locked benches, the ports, pad order, outline, budgets, constraints and limits are those of release 1.2. It is not signed off yet: the ``make signoff`` that rebuilds release 1.2 from its own scripts, applies the ECO and signs off ``lane``, ``chip`` and ``chip_eco1`` (run 9, a fresh clone of 4338b6d) had not finished when this page was written. The figures below come from the trials on a copy of release 1.2's chip (run record "ECO 1 on release 1.2's chip (trials 1 and 2)").
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, as the patch ``eco/eco1.patch`` that make applies to a copy in ``build/eco1/src``: in ``cmd_rx``, ``pin_stb`` is cleared to 1 by the core reset and samples ``cmd_stb`` from the second ``clk_ro`` edge on, through the new flop ``ro_started``. ``rtl/`` itself stays release 1.2's.
+- Test, in the same patch: the directed test ``chip_reset_cut`` (eight packets cut by the reset), an extra bench of ``signoff/chip_eco1.toml``. It fails on release 1.2's RTL and passes on the patched RTL (``make eco1-test``).
+- Layout, by ``eco/patch.tcl`` on release 1.2's final database: the input cones of ``pin_stb``, ``ro_started`` and ``nibble_stb`` copied from the patched RTL's netlist (four gates and a scan flop), the two ``u_rst_ro`` flops moved from the single ``clk_ro`` buffer to a new ``buf_8`` to keep that buffer within the fanout limit, four freed cells removed, no start cell moved, 19 nets rerouted by the patch and 52 in all by sign-off's count. The chip ECO's timing rounds follow and changed nothing in the trials, then the chip's final stage.
+- Flow: ``flow/common/eco.tcl`` is back at f5e2eac's content, so that make rebuilds release 1.2's database with the scripts that signed it off; the ``clock_span`` step of the run record "make signoff, run 8 (release 1.2)" is gone with it.
+- Sign-off: ``signoff/chip_eco1.toml`` includes the chip's locked limits unchanged, takes its design from the patched copy, holds ports, pins, pin order, outline, placement and clock tree to release 1.2's database with each exception named and its reason, and bounds the ECO's size. ``make handoff`` gathers the ECO'd chip.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 8)
+     - ECO 1, trial 2
+   * - Sign-off of the chip
+     - SIGNOFF PASS ``chip``, 31 checks
+     - SIGNOFF PASS ``chip_eco1``, 31 checks
+   * - ECO size (sign-off's frozen check)
+     - n/a
+     - 7 cells added, 5 removed (the renamed flop counts in both), 0 moved, 52 nets rerouted
+   * - Setup and hold, chip
+     - +0.178 ns and +0.041 ns
+     - +0.178 ns and +0.041 ns
+   * - Power, bench workload, chip with four lanes
+     - 138.17 mW
+     - 138.17 mW
+   * - Clock slew, chip
+     - 139.3 ps
+     - 127.4 ps at the same pin, ``u_evt_merge/hist_inc[1]``, whose leaf net the ECO's router rerouted (0.205 to 0.189 pF by sign-off's typical extraction)
+   * - Cell area, chip
+     - 424,512 um²
+     - 424,582 um²
+   * - Stricter antenna deck, chip GDS
+     - 0 markers
+     - 0 gates above 220
+   * - Scan, chain 4
+     - 3,370 flops
+     - 3,371 flops; all five chains flush, 16,659 flops each on one chain
+   * - Mutants, chip (locked bench alone)
+     - 86.7%
+     - 86.7% (sign-off's mutants check)
+
+How to rebuild
+~~~~~~~~~~~~~~
+
+Release 1.3 is rebuilt from a clean checkout of its commit by ``make signoff`` with ``build/`` empty, which builds release 1.2 on the way, then the release bars of all three configurations:
+
+::
+
+   make signoff
+   signoff run signoff/lane.toml --release -j 3 --out build/signoff_release/lane
+   signoff run signoff/chip.toml --release -j 3 --out build/signoff_release/chip
+   signoff run signoff/chip_eco1.toml --release -j 3 --out build/signoff_release/chip_eco1
+
+``make eco1-final`` builds the ECO'd chip alone; its stages (synthesis of the patched RTL, patch, timing rounds, final) took 14 min 15 s in trial 2 on a release 1.2 build.
+
+Known limits
+~~~~~~~~~~~~
+
+- Not signed off until run 9, or a later ``make signoff``, passes; until then the signed-off chip is release 1.2's.
+- ``eco/cone_patch.py`` finds the registers to re-cone by their flop kind and by new registers. A change of logic between registers that keep their kind would need ``--register``; sign-off's equivalence check on the patched database is what shows that no register was missed.
+- The ECO keeps release 1.2's clock tree, so the clock slew margin of release 1.2 stays open apart from the readout clock's split.
+- Release 1.2's other limits hold.
+
 Release 1.2
 -----------
 

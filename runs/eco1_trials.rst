@@ -71,3 +71,64 @@ Trial 2
    ECO nets to reroute: 19
 
 The rounds again changed nothing (setup +0.1775 ns, fast hold +0.0408 ns in func and shift). The stage took 14 min 15 s from synthesis to the final GDS. Sign-off's frozen check read the split as three clock tree changes, now listed under ``except`` with their reason, and the ECO's figures as ``cells_added=7 cells_removed=5 cells_moved=0 nets_rerouted=52``, inside the goals derived before it (7, 5, 0 and 76). The picture ``runs/eco1_cells.png`` marks the added cells (yellow) and the removed ones (cyan outline).
+
+Sign-off of trial 2 (``signoff run signoff/chip_eco1.toml -j 8 --record``, 1,672 s to its last check, DRC) gave ``SIGNOFF PASS chip_eco1: 31 passed; not applicable: rebuilt, faults, record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.2 (run 8)
+     - Trial 1
+     - Trial 2
+   * - Verdict
+     - PASS ``chip``, 31 checks
+     - FAIL ``chip_eco1``, 30 passed, electrical failed
+     - PASS ``chip_eco1``, 31 checks
+   * - Equivalence with the patched netlist, and with the patched RTL
+     - n/a
+     - pass, pass
+     - pass, pass
+   * - ECO size: cells added, removed, moved; nets rerouted
+     - n/a
+     - 6, 5, 0; 57
+     - 7, 5, 0; 52
+   * - Setup, func, slow
+     - +0.1780 ns
+     - +0.1775 ns
+     - +0.1775 ns
+   * - Hold, fast
+     - +0.0406 ns
+     - +0.0406 ns
+     - +0.0408 ns
+   * - Fanout, worst pin
+     - within 8
+     - ``fanout2613/X`` 9, ``u_clk_rst/u_ro_buf/u_buf/X`` over 8
+     - within 8
+   * - Clock slew, worst pin (typical)
+     - 139.3 ps, ``u_evt_merge/hist_inc[1]``
+     - not read
+     - 127.4 ps, the same pin
+   * - ``clk_ro`` port skew (slow)
+     - 0.006 ns
+     - not read
+     - 0.051 ns (limit 0.857 ns)
+   * - Power, cell area, wire
+     - 138.17 mW, 424,512 um², 2.105 m
+     - 138.17 mW, 424,559 um², 2.105 m
+     - 138.17 mW, 424,582 um², 2.105 m
+   * - Mutants (locked bench alone)
+     - 86.7%
+     - 86.7%
+     - 86.7%
+
+The clock slew at ``u_evt_merge/hist_inc[1]`` fell because the ECO's detailed routing rerouted that leaf's net, ``clknet_5_27__leaf_clk_core_tap_reg1``, among its 52 nets: 0.2046 pF in run 8's typical SPEF, 0.1888 pF in trial 2's. The ``clk_ro`` port skew, among the five ``cmd_rx`` port flops that stay on the original buffer, rose from 0.006 to 0.051 ns against a limit of 0.857 ns; their clock net was rerouted for the new flop's pin and the moved sinks, and the cause of the spread was not traced further.
+
+The project's own checks on trial 2's chip: the stricter antenna deck (``make eco1-antenna-strict``) found 0 gates above 220; ``make eco1-scan-flush`` flushed all five chains (16,659 flops, each on exactly one chain, chain 4 with 3,371); the four-state check on the patched RTL (``make eco1-xcheck``) passed (30,765 core cycles); ``make handoff handoff-selftest`` gathered the lane and the ECO'd chip (22 files) and its self-test failed as it must on a removed pin and a truncated file. runs/signoff.csv first took chip_eco1's figures from trial 1 (the commit of run 9, 4338b6d) and then from trial 2.
+
+What stays open
+---------------
+
+- No ``make signoff`` has yet built release 1.2 from its own scripts and applied the ECO in one run; run 9 (4338b6d) was started for that.
+- The release bar on ``chip_eco1`` (``signoff run --release``) runs on trial 2's build; its verdict is in the README once it has ended.
+- ``cone_patch.py`` re-cones registers by flop kind and new registers only, and equivalence is the check that none was missed.

@@ -402,3 +402,26 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - not run
      - n/a
      - make_signoff_8.rst
+   * - ECO 1 trial 1
+     - chip
+     - b55d00a
+     - copy of run 8's chip with ECO 1 (patch, three timing rounds that changed nothing, final stage): chip_eco1 sign-off 30 passed, electrical failed (two pins over the fanout limit, one of them the single clk_ro buffer); the record's chip_eco1 figures come from this run
+     - +0.177
+     - 0
+     - +0.041 (fast)
+     - n/a
+     - 0
+     - 424,559 chip
+     - eco1_trials.rst
+   * - ECO 1 trial 2
+     - chip
+     - 4338b6d
+     - as trial 1 with the clk_ro split and the reset taps below the fanout limit: SIGNOFF PASS chip_eco1 (31 checks), stricter antenna deck 0 gates, five scan flushes and hand-off pass
+     - +0.177
+     - 0
+     - +0.041 (fast)
+     - n/a
+     - 0
+     - 424,582 chip
+     - eco1_trials.rst
+

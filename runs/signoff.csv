@@ -29,17 +29,17 @@ lane,synth_cells,35229
 lane,timed_endpoints,17028
 lane,wire_length_um,1.37078e+06
 chip_eco1,bench_fit_cycles,524
-chip_eco1,cell_area_um2,424559
+chip_eco1,cell_area_um2,424582
 chip_eco1,core_area_um2,6.39883e+06
 chip_eco1,die_area_um2,1.095e+07
 chip_eco1,excepted_endpoints,98
 chip_eco1,exceptions,14
-chip_eco1,hold_slack_ns,0.040648
+chip_eco1,hold_slack_ns,0.040789
 chip_eco1,max_delays_ns,7.14286
 chip_eco1,multicycles,6
 chip_eco1,period_ns,7.14286
-chip_eco1,power_mw,138.165
-chip_eco1,setup_slack_ns,0.177479
+chip_eco1,power_mw,138.17
+chip_eco1,setup_slack_ns,0.177502
 chip_eco1,synth_cells,17751
 chip_eco1,timed_endpoints,17862
-chip_eco1,wire_length_um,2.10472e+06
+chip_eco1,wire_length_um,2.10479e+06

@@ -4,7 +4,9 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip of release 1.2 (make signoff run 8): pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed_run8.png)
 
-**Status: release 1.2 (the stricter antenna repair, with a chip that meets setup before its ECO) is signed off at both levels by `make signoff` run 8, one command from a fresh clone of f5e2eac; releases 1.1 and 1.0 stay as they were.** Run 8 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), the stricter antenna check passing (0 markers on the chip's GDS), its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing, and the latency as the only listed miss, `latency_fixed` ("17 passed, 0 failed" in 12,124 s). The power goals hold: 28.57 mW per lane (at most 35.0) and 138.17 mW for the chip (at most 175.0) on the bench workload. The routed chip met setup before its ECO (+0.078 ns by the ECO's extraction, against -0.267 ns in release 1.1), and the chip signs off at +0.178 ns of setup and +0.041 ns of hold. `signoff run --release` on run 8's build, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,757 s, the lock compared) and at the chip (31 checks, 3,888 s; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). Release 1.2 keeps release 1.1's RTL, benches, ports and limits. Its flow puts the lane ECO's diode round at the SRAM inputs back (d5aa3f3), places the chip's top at a density of 0.46 with slew and capacitance margins on the repair after global routing (9706f1a), moves the shift hold repairs' delay cells to their sinks and follows the chip ECO's shift round with a func round that may only size, swap pins and buffer (d5aa3f3), and gives the chip's tree stage a slew target (ca1e90c). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits; the run records "make signoff, run 8 (release 1.2)" and "Chip timing before the ECO, the shift repairs and the clock slew (trials A to E)" give the run and the trials behind the flow. The commits after f5e2eac change records and add an ECO step (`clock_span`) that no stage calls; since `flow/common/eco.tcl` is an input of both ECO stages, a `make signoff` of a later commit rebuilds from the lane's ECO on, which has not been run.
+**Status: release 1.3, release 1.2's chip with functional ECO 1 (a command packet cut by the end of the readout reset is ignored and not counted), is not yet signed off: the `make signoff` that rebuilds release 1.2 and applies the ECO (run 9, a fresh clone of 4338b6d) had not finished when this was written. Release 1.2 stays the signed-off release.** The ECO was judged on copies of release 1.2's signed-off chip (run record "ECO 1 on release 1.2's chip (trials 1 and 2)"): the directed test `chip_reset_cut` fails on release 1.2's RTL in all eight of its cases and passes on the patched RTL; the patch adds five cells beside `u_cmd_rx` and one clock buffer, frees four cells and moves none; and sign-off of the ECO'd chip (`signoff/chip_eco1.toml`) in trial 2 gives SIGNOFF PASS (31 checks: frozen, the goals on the ECO's size, equivalence with the patched netlist and RTL, DRC and LVS among them), with setup +0.178 ns, hold +0.041 ns and 138.17 mW as in release 1.2, and the stricter antenna check, the five scan flushes and the hand-off pass on it. The ECO follows the specification's rule for a change after sign-off: `rtl/`, `tb/` and the flow scripts that build release 1.2 are as they were at f5e2eac, the RTL change and the new test are the patch `eco/eco1.patch` that make applies to a copy in `build/eco1/src`, and `eco/` holds the scripts that bring release 1.2's final database to the patched netlist (specification, "ECO 1, release 1.3").
+
+Release 1.2 (the stricter antenna repair, with a chip that meets setup before its ECO) is signed off at both levels by `make signoff` run 8, one command from a fresh clone of f5e2eac. Run 8 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), the stricter antenna check passing (0 markers on the chip's GDS), its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing, and the latency as the only listed miss, `latency_fixed` ("17 passed, 0 failed" in 12,124 s). The power goals hold: 28.57 mW per lane (at most 35.0) and 138.17 mW for the chip (at most 175.0) on the bench workload. The routed chip met setup before its ECO (+0.078 ns by the ECO's extraction, against -0.267 ns in release 1.1), and the chip signs off at +0.178 ns of setup and +0.041 ns of hold. `signoff run --release` on run 8's build, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,757 s, the lock compared) and at the chip (31 checks, 3,888 s; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). Release 1.2 keeps release 1.1's RTL, benches, ports and limits. Its flow puts the lane ECO's diode round at the SRAM inputs back (d5aa3f3), places the chip's top at a density of 0.46 with slew and capacitance margins on the repair after global routing (9706f1a), moves the shift hold repairs' delay cells to their sinks and follows the chip ECO's shift round with a func round that may only size, swap pins and buffer (d5aa3f3), and gives the chip's tree stage a slew target (ca1e90c). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits; the run records "make signoff, run 8 (release 1.2)" and "Chip timing before the ECO, the shift repairs and the clock slew (trials A to E)" give the run and the trials behind the flow.
 
 Release 1.1 (clock gating) is the build of `make signoff` run 6, one command from a fresh clone of 7f5e668: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks) and at both release bars, with the stricter antenna check (`antenna_strict`) and the latency (`latency_fixed`) as listed misses; every figure of run 6 equals that of run 5 (d34d090). Runs 7 and 7b, the first attempts at the antenna repair (5a6097f, c2e94f9), cleared the antenna miss but their chips missed setup after the ECO (-0.132 and -0.067 ns), and the flow went back to release 1.1's until the trials had found the cause (run record "make signoff, run 7 (the antenna repair) and run 7b (the chip's second ECO round)").
 
@@ -50,8 +52,12 @@ Release 1.2 figures come from `make signoff` run 8 (a fresh clone of f5e2eac) un
 | Setup before the chip's ECO | close to the target | +0.078 ns on the routed chip (ECO's extraction; hold +0.114 ns), +0.178 ns after its first func round (six cells); the repair after global routing took the chip from -1.645 ns on 177 endpoints to +0.118 ns | make signoff run 8 (f5e2eac), as in trial C; release 1.1: -0.267 ns routed, +0.113 ns after two func rounds (runs 4 and 5) |
 | Lane size | planned 16,000 cells | 27,652 logic cells at `N_MAC` = 4 (32,955 placed with the 57 diodes; 32,894 in release 1.1); the plan was corrected | make signoff run 8 (f5e2eac); make signoff run 4 (831e6b8) |
 | Top size | planned 11,000 cells | 17,651 cells in the top after synthesis; 23,855 placed | make signoff run 8 (f5e2eac); release 1.1: 23,610 placed |
+| ECO 1 (release 1.3): cut packet after a reset | ignored and not counted (specification, "Resets") | `chip_reset_cut` fails on release 1.2's RTL in all eight cases (1 dropped packet in six, a status request or a T0 executed from the tail in two) and passes on the patched RTL | run record "ECO 1 on release 1.2's chip (trials 1 and 2)" (4338b6d); `make eco1-test` |
+| ECO 1: size and sign-off of the ECO'd chip | goals on the ECO's size (specification, "ECO 1, release 1.3"): at most 7 cells added, 5 removed, 0 moved, 76 nets rerouted | 7 added, 5 removed, 0 moved, 52 nets rerouted; SIGNOFF PASS `chip_eco1` (31 checks), setup +0.178 ns, hold +0.041 ns, 138.17 mW, clock slew 127.4 ps, stricter antenna deck 0 gates | trial 2 on a copy of make signoff run 8's chip (4338b6d); not yet from a `make signoff` |
 
 ## What is closed and what is open
+
+In progress for release 1.3: ECO 1 (the packet cut by the readout reset), with its test, patch, scripts, sign-off configuration and hand-off in the repository and judged on copies of release 1.2's chip; it is closed once a `make signoff` signs off `chip_eco1`.
 
 Closed in release 1.2: the stricter antenna check (the lane ECO's diodes at the SRAM inputs; 0 markers on the chip's GDS in run 8), the chip's setup before its ECO (cause: the top column packed to 84% after the tree stage, with detoured wires that the repair after global routing did not see; fixed by placement density and repair margins), shift hold cells at their sinks with a func round after the shift round, pin-swapped cells rerouted by the ECO, the trace of run 7b's four added excepted endpoints (router diodes on the `scan_in` nets), the cause of the chip's clock slew in release 1.1, `.ci/run` installing Icarus when it is missing, and the record of lane mutant 27's differing verdicts.
 
@@ -66,8 +72,8 @@ Open:
 - Three gate enables open more often than their groups' values change (the lane's peak trackers, `ro_format`'s record body, `cmd_decode`'s packet and T0 candidate); each is the outer load condition of release 1.0's RTL (specification, "RTL freeze, release 1.1").
 - The gates' test enable is `scan_en` or the core reset, not `scan_en` alone as the plan had it, since a two-state simulator clears a gated register only at a clock edge (specification, "Clock gating"). Groups over 64 flops sit under one gate (up to 129), and groups whose load condition is deep logic stay ungated.
 - In `hist_bank` the stage address and dump fields are gated on an increment or dump in their stage, as the plan gives them, where release 1.0 loaded them every cycle; they differ from release 1.0 only in cycles whose valid bit is low.
-- A command packet under way when the readout reset ends is counted as dropped, where the specification says it is ignored (as in release 1.0; found by the directed tests).
-- The chip's clock slew is 139.3 ps at its worst sink in release 1.2 (`u_evt_merge/hist_inc[1]`; 142.4 ps at `u_ro_format/u_dump/bin_select[0]` in release 1.1), 11 ps inside the 150 ps limit. The tree stage's slew target raised no buffer in run 8: the leaf that sets the figure is already a `buf_16`, and its five loads span 552 um of the column's height (`hist_inc[1]` stands 321 um above it, three `u_hist1` flops 170 to 230 um below), so a routine rebuild is not yet held under the limit by a margin. After the release a step that clones such a leaf (`clock_span` in `flow/common/eco.tcl`, used by no stage yet) took a copy of run 8's chip to 118.0 ps with setup +0.142 ns and hold +0.040 ns (trial F, sign-off's clocks, slack and electrical checks only, in the run record "make signoff, run 8 (release 1.2)"); the worst pin is then on the readout clock `clk_ro`, which one `buf_8` drives to the `ro_clk` pad and flops 480 um apart, and the step is not in the flow until a `make signoff` has run it.
+- In releases 1.0 to 1.2 a command packet under way when the readout reset ends is counted as dropped, or executed where its tail reads as a well-formed packet, where the specification says it is ignored. ECO 1 (release 1.3) corrects it; until a `make signoff` has signed off the ECO'd chip, the signed-off chip is release 1.2's.
+- The chip's clock slew is 139.3 ps at its worst sink in release 1.2 (`u_evt_merge/hist_inc[1]`; 142.4 ps at `u_ro_format/u_dump/bin_select[0]` in release 1.1), 11 ps inside the 150 ps limit. The tree stage's slew target raised no buffer in run 8: the leaf that sets the figure is already a `buf_16`, and its five loads span 552 um of the column's height (`hist_inc[1]` stands 321 um above it, three `u_hist1` flops 170 to 230 um below), so a routine rebuild is not yet held under the limit by a margin. A step that clones such a leaf took a copy of run 8's chip to 118.0 ps (trial F in the run record "make signoff, run 8 (release 1.2)"); it is not in the flow, since ECO 1 leaves release 1.2's tree as it is and `flow/common/eco.tcl` is back at f5e2eac's content. ECO 1 splits only the readout clock `clk_ro`, whose single `buf_8` its new flop took over the fanout limit: the two `u_rst_ro` flops, 660 um away, now hang on a `buf_8` of their own.
 - Lane mutant 27 was proved equivalent by sign-off in runs 5, 6 and 8 and survived in run 7 on the same RTL, where its analyses reached no verdict within their CPU limits (run record of runs 7 and 7b). The command decided differently on the same input; the bar passed either way.
 - The sign-off command does not check fill density on the lane, and at a release of over 10,000 cells it leaves out the kit's extra DRC rules; the sign-off runs of `make signoff` run them on both levels.
 
@@ -77,9 +83,9 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's self-test and checks the generated cases, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the latency bench, the four-state check, the gates-open comparison (every locked bench run, the quiet benches and the directed tests on the gated RTL and on a build whose gates pass the clock straight through, compared at every port in every cycle), the lane flow through global placement with its placement check and a scan flush, and early sign-off on the placed lane and the synthesized chip. It ends with one line `N passed, N failed`.
+It runs the model's self-test and checks the generated cases, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the latency bench, the four-state check, the gates-open comparison (every locked bench run, the quiet benches and the directed tests on the gated RTL and on a build whose gates pass the clock straight through, compared at every port in every cycle), ECO 1's function (`make eco1-function`: `signoff run --only lock,design,bench` on `chip_eco1`, with make applying the patch to a copy first) and its test on both RTLs (`make eco1-test`: `chip_reset_cut` must pass on the patched RTL and fail on release 1.2's, and every other directed test pass on both), the lane flow through global placement with its placement check and a scan flush, and early sign-off on the placed lane and the synthesized chip. It ends with one line `N passed, N failed`.
 
-Other targets: `make lane-place`, `make lane-final`, `make lane-views`, `make chip-place`, `make chip-final`, `make xcheck`, `make scan-flush`, `make latency`, `make gray-report`, `make clock-report`, `make flat-timing`, `make antenna-strict` (the stricter antenna deck on the chip GDS) and `make antenna-strict-selftest`, `make directed-tests`, `make gates-open`, `make quiet-power` (the quiet workload on the built databases by the sign-off command's power check), `make power-estimate` and `make gate-table` (the power plan's tables, which need a built release 1.0 beside the checkout), `make lane-picture` and `make chip-gates-picture` (layout pictures with the clock gates and gated flops marked), `scripts/gated_paths.tcl` (worst gated and ungated paths and gating checks of a final database), `make handoff` (gathers both levels' views into `build/handoff/` from a signed-off build, checks them, and `make handoff-selftest` shows the check failing), and `make signoff`, which rebuilds both levels to GDS and signs them off in five phases with steps side by side (lane to views; lane sign-off beside the chip build; chip sign-off beside the stricter antenna check; scan flushes, four-state check, latency bench and flat reports; hand-off), prints each step's wall time and ends in one summary line. The release bars are applied afterwards on the built tree, each level with its own output folder: `signoff run signoff/lane.toml --release --out build/signoff_release/lane`, then the same for `signoff/chip.toml`. The project's own checks keep a measured miss (exit status 2) as a row of `signoff/pending` under a key without a colon.
+Other targets: `make lane-place`, `make lane-final`, `make lane-views`, `make chip-place`, `make chip-final`, `make xcheck`, `make scan-flush`, `make latency`, `make gray-report`, `make clock-report`, `make flat-timing`, `make antenna-strict` (the stricter antenna deck on the chip GDS) and `make antenna-strict-selftest`, `make directed-tests`, `make gates-open`, `make quiet-power` (the quiet workload on the built databases by the sign-off command's power check), `make power-estimate` and `make gate-table` (the power plan's tables, which need a built release 1.0 beside the checkout), `make lane-picture` and `make chip-gates-picture` (layout pictures with the clock gates and gated flops marked), `scripts/gated_paths.tcl` (worst gated and ungated paths and gating checks of a final database), `make handoff` (gathers the views of the lane and of the ECO'd chip into `build/handoff/` from a signed-off build, checks them, and `make handoff-selftest` shows the check failing), `make eco1-final` (release 1.2's chip with ECO 1, in `build/eco1`), `make eco1-picture` (the ECO's cells marked), and `make signoff`, which rebuilds both levels to GDS, applies the ECO and signs off the lane, release 1.2's chip and the ECO'd chip in five phases with steps side by side (lane to views; lane sign-off beside the chip build and the ECO; both chips' sign-off beside the stricter antenna check of each; scan flushes, four-state checks, latency bench and flat reports of both chips; hand-off of the lane and the ECO'd chip), prints each step's wall time and ends in one summary line. The release bars are applied afterwards on the built tree, each level with its own output folder: `signoff run signoff/lane.toml --release --out build/signoff_release/lane`, then the same for `signoff/chip.toml` and `signoff/chip_eco1.toml`. The project's own checks keep a measured miss (exit status 2) as a row of `signoff/pending` under a key without a colon.
 
 ## Tools
 
@@ -95,6 +101,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS configurations and Tcl hooks per level |
-| `signoff/` | sign-off configurations, locked limits, open items |
+| `eco/` | ECO 1: the patch of the RTL and its test (`eco1.patch`), the netlist patch of the routed database (`cone_patch.py`, `patch.tcl`) and its make stages (`eco.mk`) |
+| `signoff/` | sign-off configurations (`lane`, `chip`, and `chip_eco1` for the ECO'd chip), locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
