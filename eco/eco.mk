@@ -43,10 +43,14 @@ $(ECO1_BUILD)/src.done: $(ECO1_BUILD)/source.hash
 eco1-source: $(ECO1_BUILD)/src.done
 
 # THE NEW TEST ON BOTH RTLS
-# reset_cut must pass on the patched RTL and fail on release 1.2's.
+# reset_cut must pass on the patched RTL and fail on release 1.2's. ECO1_FROZEN_RTL=build/eco1/src/rtl shows the
+# check failing when the RTL that should fail does not.
+ECO1_FROZEN_RTL ?= $(CHIP_ROOT)/rtl
+
 eco1-test: $(ECO1_BUILD)/src.done
 	cd $(ECO1_SOURCE) && bash scripts/directed_tests.sh --name eco1 gated
-	cd $(ECO1_SOURCE) && bash scripts/directed_tests.sh --rtl $(CHIP_ROOT)/rtl --name release_1_2 gated \
+	mkdir -p $(ECO1_SOURCE)/build/directed
+	cd $(ECO1_SOURCE) && bash scripts/directed_tests.sh --rtl $(abspath $(ECO1_FROZEN_RTL)) --name release_1_2 gated \
 	  > build/directed/release_1_2.log 2>&1; status=$$?; cat build/directed/release_1_2.log; \
 	  grep -q '^FAIL  chip_reset_cut ' build/directed/release_1_2.log || \
 	    { echo "reset_cut did not fail on release 1.2's RTL (status $$status)"; exit 1; }; \

@@ -27,7 +27,7 @@ The directed test ``chip_reset_cut`` was written from the reset table and the co
      - nibble 8 of a ``STATUS`` write, whose tail is a well-formed T0
      - ``event before the whole T0 has flags 00 and t0_seq 1, so a T0 in the cut packet took effect``
 
-The whole script on release 1.2's RTL gave 16 passed and 1 failed (``chip_reset_cut``, which stops at its first case), and on the patched RTL 17 passed; ``make eco1-test`` runs both and passes only when ``chip_reset_cut`` alone fails on release 1.2's RTL (2 min 17 s). On the patched RTL ``chip_reset``, ``second_pass``, the gates-open build of ``chip_reset_cut`` and the locked chip bench pass (sign-off's bench check of ``chip_eco1``, 18 of 18 items).
+``make eco1-test ECO1_FROZEN_RTL=build/eco1/src/rtl``, which hands the patched RTL to the step that must fail, stops with ``reset_cut did not fail on release 1.2's RTL (status 0)``, so the step's own check fails when its premise does not hold. The whole script on release 1.2's RTL gave 16 passed and 1 failed (``chip_reset_cut``, which stops at its first case), and on the patched RTL 17 passed; ``make eco1-test`` runs both and passes only when ``chip_reset_cut`` alone fails on release 1.2's RTL (2 min 17 s). On the patched RTL ``chip_reset``, ``second_pass``, the gates-open build of ``chip_reset_cut`` and the locked chip bench pass (sign-off's bench check of ``chip_eco1``, 18 of 18 items).
 
 Trial 1
 -------
@@ -124,7 +124,7 @@ Sign-off of trial 2 (``signoff run signoff/chip_eco1.toml -j 8 --record``, 1,672
 
 The clock slew at ``u_evt_merge/hist_inc[1]`` fell because the ECO's detailed routing rerouted that leaf's net, ``clknet_5_27__leaf_clk_core_tap_reg1``, among its 52 nets: 0.2046 pF in run 8's typical SPEF, 0.1888 pF in trial 2's. The ``clk_ro`` port skew, among the five ``cmd_rx`` port flops that stay on the original buffer, rose from 0.006 to 0.051 ns against a limit of 0.857 ns; their clock net was rerouted for the new flop's pin and the moved sinks, and the cause of the spread was not traced further.
 
-The project's own checks on trial 2's chip: the stricter antenna deck (``make eco1-antenna-strict``) found 0 gates above 220; ``make eco1-scan-flush`` flushed all five chains (16,659 flops, each on exactly one chain, chain 4 with 3,371); the four-state check on the patched RTL (``make eco1-xcheck``) passed (30,765 core cycles); ``make handoff handoff-selftest`` gathered the lane and the ECO'd chip (22 files) and its self-test failed as it must on a removed pin and a truncated file. runs/signoff.csv first took chip_eco1's figures from trial 1 (the commit of run 9, 4338b6d) and then from trial 2.
+The project's own checks on trial 2's chip: the stricter antenna deck (``make eco1-antenna-strict``) found 0 gates above 220; ``make eco1-scan-flush`` flushed all five chains (16,659 flops, each on exactly one chain, chain 4 with 3,371); the four-state check on the patched RTL (``make eco1-xcheck``) passed (30,765 core cycles); the flat reports on sign-off's netlist and SPEF of the ECO'd chip (``make gray-report``, ``clock-report`` and ``flat-timing`` with ``REPORT_DIR=build/reports_eco1``) passed, with func setup +0.081 ns and hold +0.126 ns (slow), +1.930 ns and +0.041 ns (fast), ``clk_core`` skew 0.557 ns and insertion 4.736 ns (slow), and the Gray buses at 0.211 ns and 0.045 ns (fast), as in release 1.2 but for the fast func setup (1.870 ns in run 8); ``make handoff handoff-selftest`` gathered the lane and the ECO'd chip (22 files) and its self-test failed as it must on a removed pin and a truncated file. runs/signoff.csv first took chip_eco1's figures from trial 1 (the commit of run 9, 4338b6d) and then from trial 2.
 
 What stays open
 ---------------
