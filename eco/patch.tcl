@@ -409,7 +409,8 @@ global_route -end_incremental
 
 # DETAILED ROUTING AND ANTENNA REPAIR
 # As in the ECO rounds of the flow (flow/common/eco.tcl), the nets that keep their wires drop their non-default
-# rule while the router runs.
+# rule while the router runs. The lines are repeated here rather than shared, since flow/common/eco.tcl stays as it
+# was when it built release 1.2.
 set ruled {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
