@@ -701,7 +701,7 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 ECO 1, release 1.3
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2 does not meet the readout-domain row of the reset table. The core reset puts ``cmd_decode`` in its drain state, which ends on the first nibble with ``cmd_stb`` low. While ``u_rst_ro`` holds the pin registers, ``cmd_rx`` passes such a nibble every fourth core cycle, since ``pin_stb`` is cleared to 0, so the drain ends before the readout domain wakes. A packet under way at that moment is then framed from the first nibble that the domain accepts. The decoder drops it and counts it, or executes it where its tail reads as a well-formed packet. The directed test ``chip_reset_cut`` shows both on release 1.2's RTL (run record "ECO 1 on release 1.2's chip").
+Release 1.2 does not meet the readout-domain row of the reset table. The core reset puts ``cmd_decode`` in its drain state, which ends on the first nibble with ``cmd_stb`` low. While ``u_rst_ro`` holds the pin registers, ``cmd_rx`` passes such a nibble every fourth core cycle, since ``pin_stb`` is cleared to 0, so the drain ends before the readout domain wakes. A packet under way at that moment is then framed from the first nibble that the domain accepts. The decoder drops it and counts it, or executes it where its tail reads as a well-formed packet. The directed test ``chip_reset_cut`` shows both on release 1.2's RTL (run record "ECO 1 on release 1.2's chip (trials 1 and 2)").
 
 A packet is under way when ``cmd_stb`` is high at the second ``clk_ro`` edge after ``clk_ro`` starts, the last edge inside the readout reset. A packet whose first nibble comes at the third edge, the first that the readout domain accepts, is taken, as the reset table asks of every port and as the directed test ``chip_reset`` checks. The chip must therefore see ``cmd_stb`` at the second edge, which the pin registers cannot do while they are in reset.
 
