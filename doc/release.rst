@@ -54,6 +54,11 @@ Figures
      - 86.7%
      - 86.7% (sign-off's mutants check)
 
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/chip_eco1.toml --release -j 3`` on trial 2's build gave SIGNOFF PASS (32 checks; not applicable: rebuilt, faults), the lock compared and the record check passing, mutants 26 of 30 (86.7%) by the locked bench alone and control 18 of 20, the same four survivors as release 1.2's. The release bars of run 9's build have not run.
+
 How to rebuild
 ~~~~~~~~~~~~~~
 

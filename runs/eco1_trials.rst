@@ -126,9 +126,10 @@ The clock slew at ``u_evt_merge/hist_inc[1]`` fell because the ECO's detailed ro
 
 The project's own checks on trial 2's chip: the stricter antenna deck (``make eco1-antenna-strict``) found 0 gates above 220; ``make eco1-scan-flush`` flushed all five chains (16,659 flops, each on exactly one chain, chain 4 with 3,371); the four-state check on the patched RTL (``make eco1-xcheck``) passed (30,765 core cycles); the flat reports on sign-off's netlist and SPEF of the ECO'd chip (``make gray-report``, ``clock-report`` and ``flat-timing`` with ``REPORT_DIR=build/reports_eco1``) passed, with func setup +0.081 ns and hold +0.126 ns (slow), +1.930 ns and +0.041 ns (fast), ``clk_core`` skew 0.557 ns and insertion 4.736 ns (slow), and the Gray buses at 0.211 ns and 0.045 ns (fast), as in release 1.2 but for the fast func setup (1.870 ns in run 8); ``make handoff handoff-selftest`` gathered the lane and the ECO'd chip (22 files) and its self-test failed as it must on a removed pin and a truncated file. runs/signoff.csv first took chip_eco1's figures from trial 1 (the commit of run 9, 4338b6d) and then from trial 2.
 
+The release bar on trial 2's build (``signoff run signoff/chip_eco1.toml --release -j 3 --out build/signoff_release/chip_eco1``, beside the start of run 9, about 2,850 s to its last check) gave ``SIGNOFF PASS chip_eco1: 32 passed; not applicable: rebuilt, faults``, with the lock compared and the record check passing on trial 2's figures. Mutants by the locked bench alone: 26 of 30 (86.7%, bar 85%), control 18 of 20; the survivors are release 1.2's four (``u_hist0.clear_addr[6]`` inverted, ``u_ro_format.last_was_chunk`` stuck at 0, the SRAM wrapper's ``~write`` stuck at 1, ``!refit_next`` stuck at 0; numbered 11, 12, 24 and 31 here, 11, 12, 23 and 31 in run 8's release bar), which the bench and mutants record reasons about.
+
 What stays open
 ---------------
 
 - No ``make signoff`` has yet built release 1.2 from its own scripts and applied the ECO in one run; run 9 (4338b6d) was started for that.
-- The release bar on ``chip_eco1`` (``signoff run --release``) runs on trial 2's build; its verdict is in the README once it has ended.
 - ``cone_patch.py`` re-cones registers by flop kind and new registers only, and equivalence is the check that none was missed.
