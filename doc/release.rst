@@ -6,7 +6,7 @@ Each release is the build of one ``make signoff`` from a fresh clone, named by i
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2's chip with functional ECO 1: a command packet that is under way when the readout domain leaves reset is ignored and not counted (specification, "ECO 1, release 1.3"; design review E1). The lane, the locked benches, the ports, pad order, outline, budgets, constraints and limits are those of release 1.2. It is not signed off yet: the ``make signoff`` that rebuilds release 1.2 from its own scripts, applies the ECO and signs off ``lane``, ``chip`` and ``chip_eco1`` (run 9, a fresh clone of 4338b6d) had not finished when this page was written. The figures below come from the trials on a copy of release 1.2's chip (run record "ECO 1 on release 1.2's chip (trials 1 and 2)").
+Release 1.3 is release 1.2's chip with functional ECO 1: a command packet that is under way when the readout domain leaves reset is ignored and not counted (specification, "ECO 1, release 1.3"; design review E1). The lane, the locked benches, the ports, pad order, outline, budgets, constraints and limits are those of release 1.2. It is not signed off yet: the ``make signoff`` that rebuilds release 1.2 from its own scripts, applies the ECO and signs off ``lane``, ``chip`` and ``chip_eco1`` (run 9, a fresh clone of 4338b6d) was in its third phase when this page was written. Its first two phases passed; they rebuilt release 1.2's chip byte for byte as run 8 built it and the ECO'd chip as trial 2 built it (run record "make signoff, run 9 (release 1.3, first phases)"). The figures below come from the trials on a copy of release 1.2's chip (run record "ECO 1 on release 1.2's chip (trials 1 and 2)").
 
 What changed
 ~~~~~~~~~~~~

@@ -131,5 +131,5 @@ The release bar on trial 2's build (``signoff run signoff/chip_eco1.toml --relea
 What stays open
 ---------------
 
-- No ``make signoff`` has yet built release 1.2 from its own scripts and applied the ECO in one run; run 9 (4338b6d) was started for that.
+- No ``make signoff`` has yet signed off the ECO'd chip; run 9 (4338b6d) was started for that, and its first phases rebuilt both databases as run 8 and trial 2 built them (run record "make signoff, run 9 (release 1.3, first phases)").
 - ``cone_patch.py`` re-cones registers by flop kind and new registers only, and equivalence is the check that none was missed.

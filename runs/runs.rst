@@ -424,4 +424,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 424,582 chip
      - eco1_trials.rst
-
+   * - make signoff 9 (first phases)
+     - lane and chip
+     - 4338b6d
+     - one command from a fresh clone with ECO 1: phases 1 and 2 pass, lane SIGNOFF PASS (30 checks), release 1.2's routed, ECO and final chip databases identical to run 8's, the ECO's identical to trial 2's; phases 3 to 5 and the chip_eco1 release bar had not ended at this record
+     - +0.065 lane
+     - 0
+     - +0.053 lane
+     - 0
+     - not yet read
+     - 493,107 lane
+     - make_signoff_9.rst

@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip of release 1.2 (make signoff run 8): pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed_run8.png)
 
-**Status: release 1.3, release 1.2's chip with functional ECO 1 (a command packet cut by the end of the readout reset is ignored and not counted), is not yet signed off: the `make signoff` that rebuilds release 1.2 and applies the ECO (run 9, a fresh clone of 4338b6d) had not finished when this was written. Release 1.2 stays the signed-off release.** The ECO was judged on copies of release 1.2's signed-off chip (run record "ECO 1 on release 1.2's chip (trials 1 and 2)"): the directed test `chip_reset_cut` fails on release 1.2's RTL in all eight of its cases and passes on the patched RTL; the patch adds five cells beside `u_cmd_rx` and one clock buffer, frees four cells and moves none; and sign-off of the ECO'd chip (`signoff/chip_eco1.toml`) in trial 2 gives SIGNOFF PASS (31 checks: frozen, the goals on the ECO's size, equivalence with the patched netlist and RTL, DRC and LVS among them), with setup +0.178 ns, hold +0.041 ns and 138.17 mW as in release 1.2, and the stricter antenna check, the five scan flushes, the flat reports and the hand-off pass on it; `signoff run --release` on that build gives SIGNOFF PASS (32 checks, mutants 26 of 30 by the locked bench alone, the same survivors as release 1.2's). The ECO follows the specification's rule for a change after sign-off: `rtl/`, `tb/` and the flow scripts that build release 1.2 are as they were at f5e2eac, the RTL change and the new test are the patch `eco/eco1.patch` that make applies to a copy in `build/eco1/src`, and `eco/` holds the scripts that bring release 1.2's final database to the patched netlist (specification, "ECO 1, release 1.3").
+**Status: release 1.3, release 1.2's chip with functional ECO 1 (a command packet cut by the end of the readout reset is ignored and not counted), is not yet signed off: the `make signoff` that rebuilds release 1.2 and applies the ECO (run 9, a fresh clone of 4338b6d) was in its third phase when this was written. Release 1.2 stays the signed-off release.** In run 9 the lane signed off again (SIGNOFF PASS, 30 checks), release 1.2's chip was rebuilt byte for byte as run 8 built it (routed, ECO and final databases), and the ECO's databases equal those of trial 2 (run record "make signoff, run 9 (release 1.3, first phases)"). The ECO was judged on copies of release 1.2's signed-off chip (run record "ECO 1 on release 1.2's chip (trials 1 and 2)"): the directed test `chip_reset_cut` fails on release 1.2's RTL in all eight of its cases and passes on the patched RTL; the patch adds five cells beside `u_cmd_rx` and one clock buffer, frees four cells and moves none; and sign-off of the ECO'd chip (`signoff/chip_eco1.toml`) in trial 2 gives SIGNOFF PASS (31 checks: frozen, the goals on the ECO's size, equivalence with the patched netlist and RTL, DRC and LVS among them), with setup +0.178 ns, hold +0.041 ns and 138.17 mW as in release 1.2, and the stricter antenna check, the five scan flushes, the flat reports and the hand-off pass on it; `signoff run --release` on that build gives SIGNOFF PASS (32 checks, mutants 26 of 30 by the locked bench alone, the same survivors as release 1.2's). The ECO follows the specification's rule for a change after sign-off: `rtl/`, `tb/` and the flow scripts that build release 1.2 are as they were at f5e2eac, the RTL change and the new test are the patch `eco/eco1.patch` that make applies to a copy in `build/eco1/src`, and `eco/` holds the scripts that bring release 1.2's final database to the patched netlist (specification, "ECO 1, release 1.3").
 
 Release 1.2 (the stricter antenna repair, with a chip that meets setup before its ECO) is signed off at both levels by `make signoff` run 8, one command from a fresh clone of f5e2eac. Run 8 ran in one piece, with `build/` linked to an empty folder and nothing kept from an earlier tree: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), the stricter antenna check passing (0 markers on the chip's GDS), its flat timing, clock, Gray bus, scan flush, four-state and hand-off steps passing, and the latency as the only listed miss, `latency_fixed` ("17 passed, 0 failed" in 12,124 s). The power goals hold: 28.57 mW per lane (at most 35.0) and 138.17 mW for the chip (at most 175.0) on the bench workload. The routed chip met setup before its ECO (+0.078 ns by the ECO's extraction, against -0.267 ns in release 1.1), and the chip signs off at +0.178 ns of setup and +0.041 ns of hold. `signoff run --release` on run 8's build, each level with its own output folder, gives SIGNOFF PASS at the lane (30 checks, 1,757 s, the lock compared) and at the chip (31 checks, 3,888 s; mutants 26 of 30, 86.7% by the locked bench alone against the bar of 85%). Release 1.2 keeps release 1.1's RTL, benches, ports and limits. Its flow puts the lane ECO's diode round at the SRAM inputs back (d5aa3f3), places the chip's top at a density of 0.46 with slew and capacitance margins on the repair after global routing (9706f1a), moves the shift hold repairs' delay cells to their sinks and follows the chip ECO's shift round with a func round that may only size, swap pins and buffer (d5aa3f3), and gives the chip's tree stage a slew target (ca1e90c). The documentation's page "Releases" says what each release delivers, how to rebuild it and its known limits; the run records "make signoff, run 8 (release 1.2)" and "Chip timing before the ECO, the shift repairs and the clock slew (trials A to E)" give the run and the trials behind the flow.
 
