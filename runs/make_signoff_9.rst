@@ -43,7 +43,12 @@ The ECO on the rebuilt chip
 
 The ECO's databases of run 9 are identical to those of trial 2 (run record "ECO 1 on release 1.2's chip (trials 1 and 2)"), whose start was run 8's ``final.odb``: ``patch.odb``, ``eco_func.odb``, ``eco_hold.odb``, ``eco.odb`` and ``final.odb``. Trial 2's sign-off (SIGNOFF PASS ``chip_eco1``, 31 checks), its release bar (SIGNOFF PASS, 32 checks) and its own checks therefore judged the same ECO'd database that run 9 signs off. The record file in 4338b6d holds trial 1's ``chip_eco1`` figures; trial 2's differ from them by less than 0.1%.
 
+Phase 3 so far
+--------------
+
+At 06:09, 43 minutes into phase 3, both stricter antenna checks had ended (``antenna_strict: verdict: PASS, 0 gates above 220`` on release 1.2's chip and on the ECO'd chip), release 1.2's chip sign-off had passed 26 checks (lock, design, size, structure, equiv, crossings, placement, antenna, power, grid, parasitics, electrical, slack, corners, bench, constrained, clocks, exceptions, sdc, ir, macros, coverage, routing, lvs, gatesim, rtl) and ``chip_eco1``'s 28 (the same but with frozen and drc also passed), with no check failed. Mutants, DRC of release 1.2's chip, levels, goals and record were still running.
+
 Not yet known
 -------------
 
-Phase 3 (the sign-off of both chips beside the stricter antenna check of each), phases 4 and 5 (the own checks of both chips, hand-off) and the release bar of ``chip_eco1`` on this build (started at 05:30 beside phase 3) had not ended when this record was written. Until they pass, release 1.3 is not signed off.
+The verdicts of both chips' sign-off, phases 4 and 5 (the own checks of both chips, hand-off) and the release bar of ``chip_eco1`` on this build (started at 05:30 beside phase 3) had not ended when this record was written. Until they pass, release 1.3 is not signed off.
