@@ -14,15 +14,29 @@ module cmd_rx (
 
   logic [3:0] pin_d;
   logic       pin_stb;
+  logic       ro_started;            // set by the first clk_ro edge after the core reset
 
   // PIN REGISTERS
   always_ff @(posedge clk_ro or negedge rst_ro_n) begin
     if (!rst_ro_n) begin
-      pin_d   <= 4'd0;
-      pin_stb <= 1'b0;
+      pin_d <= 4'd0;
     end else begin
-      pin_d   <= cmd_d;
-      pin_stb <= cmd_stb;
+      pin_d <= cmd_d;
+    end
+  end
+
+  // STROBE REGISTER
+  // The strobe reads high from the core reset up to the second clk_ro edge, the last one inside the readout
+  // reset, and samples cmd_stb from that edge on. cmd_decode leaves the drain state of its reset only once it
+  // sees the strobe low, so a packet under way when the readout domain leaves reset is ignored, and one whose
+  // first nibble comes at the first edge after it is taken.
+  always_ff @(posedge clk_ro or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ro_started <= 1'b0;
+      pin_stb    <= 1'b1;
+    end else begin
+      ro_started <= 1'b1;
+      pin_stb    <= cmd_stb || !ro_started;
     end
   end
 
