@@ -198,7 +198,7 @@ A packet takes effect in the core domain within 8 core cycles after its check ni
 T0 markers
 ~~~~~~~~~~
 
-A T0 marks the start of a beam pulse. The chip latches the sample index ``T0 = R - floor(10*W/7) - 4``, where R is the release count (see below) in the core cycle in which the check nibble is taken into the core domain. The term ``floor(10*W/7)`` converts the wait from readout periods (28.57 ns) to sample periods (20 ns). The constant 4 makes up for the difference between the T0 packet's path from the pins and a sample's path to its release, so that a pulse that reaches the pins with the beam pulse gets a ToF within one sample of zero. The specification derives it. The T0 before the latest one is kept as the previous T0. Every T0 sets the T0 valid state. A resync clears it, and events that reach the merger after a resync and before the next T0 carry flag 4 and are not histogrammed, because the sample index does not count the samples that were dropped during the resync.
+A T0 marks the start of a beam pulse. The chip latches the sample index ``T0 = R - floor(10*W/7) - 5``, where R is the release count (see below) in the core cycle in which the check nibble is taken into the core domain. The term ``floor(10*W/7)`` converts the wait from readout periods (28.57 ns) to sample periods (20 ns). The constant 5 makes up for the difference between the T0 packet's path from the pins and a sample's path to its release, so that a pulse that reaches the pins with the beam pulse is filed against that T0 with a ToF of 0 to 3 samples, 1 in most cases. The specification derives it. The T0 before the latest one is kept as the previous T0. Every T0 sets the T0 valid state. A resync clears it, and events that reach the merger after a resync and before the next T0 carry flag 4 and are not histogrammed, because the sample index does not count the samples that were dropped during the resync.
 
 Registers
 ---------
@@ -252,7 +252,7 @@ Registers are written by register-write packets and cannot be read back. Their v
      - ``STATUS``
      - none
      - none
-     - a write sends the lane status record (used by the status request)
+     - every write queues one lane status record (used by the status request). Up to 255 wait for room in the event queue, and a write while 255 wait is ignored
 
 .. list-table:: Top registers (target 0xF)
    :header-rows: 1
@@ -409,3 +409,5 @@ Outcomes where requests meet
      - Each is counted as a lost window.
    * - A trigger before ``PRETRIG`` fresh samples are in the active buffer
      - The window is not opened and is counted as lost. The baseline stays frozen for the window's length.
+   * - A level that is still above ``TRIG_THR`` at the last sample of a window
+     - The trigger is held until a sample outside a window is at or below ``TRIG_THR``, and the baseline follows the level meanwhile. After a lost window, the next sample still opens a window if it can.

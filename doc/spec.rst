@@ -34,14 +34,16 @@ Baseline
 - When the baseline is not frozen, ``B = B + floor(((x * 4096) - B) / 2^k)`` with ``k`` the ``bl_shift`` register limited to 2 .. 10.
 - The first sample released after a resync loads ``B = x * 4096`` and gives ``y = 0``.
 
-The baseline is frozen from the trigger sample to the last sample of its window, for opened and for lost windows alike.
+The baseline is frozen from the trigger sample to the last sample of its window, for opened and for lost windows alike, and moves on every other released sample.
 
 Trigger and window
 ~~~~~~~~~~~~~~~~~~
 
-A trigger fires on a sample with ``y > TRIG_THR`` (signed) when ``trig_en`` is 1, the template is valid, and no window (opened or lost) is running. The trigger sample has window position ``P``, the ``PRETRIG`` register taken at that sample. The window then holds the 256 samples from index ``n - P`` to ``n - P + 255``, where ``n`` is the trigger sample's index, and its start index is ``S = n - P``.
+A trigger fires on a sample with ``y > TRIG_THR`` (signed) when ``trig_en`` is 1, the template is valid, no window (opened or lost) is running and the trigger is not held. The trigger sample has window position ``P``, the ``PRETRIG`` register taken at that sample. The window then holds the 256 samples from index ``n - P`` to ``n - P + 255``, where ``n`` is the trigger sample's index, and its start index is ``S = n - P``.
 
 ``lane_window`` owns two 256x16 single-port SRAMs. One of them is the active buffer and takes every released sample as a ring, whether or not a window is open, and counts its fresh samples, those written since it became active. A trigger opens a window only if an active buffer exists and holds at least ``P`` fresh samples. Otherwise the window is lost: the lost-window counter advances and the trigger logic waits for the window's length (``256 - P`` samples from the trigger sample), with the baseline frozen.
+
+A window whose last sample has ``y > TRIG_THR`` holds the trigger until a released sample outside any window has ``y <= TRIG_THR``. The baseline moves on the held samples, so it follows a level that stays raised (time constant ``2^k`` samples) and ``y`` returns to about 0. A pulse that outlasts a window therefore gives one window, and windows cannot follow one another while the baseline is frozen. The one exception is the first sample after a lost window: a trigger on it still fires if its window can open, so that a pulse that was lost for want of a buffer or of fresh samples is caught while it lasts. A resync or a core reset clears the hold.
 
 When the last sample of an open window is written, the buffer is handed to the fitter if the fitter is free, or waits for it. The other buffer becomes active if the fitter has released it, otherwise no buffer is active until the fitter releases one. Window word ``w[i]`` is the 13-bit ``y`` of sample ``S + i``, sign-extended to 16 bits.
 
@@ -88,7 +90,7 @@ The fine time ``f(a, b)`` is 0 with the clamp flag when ``a <= 0``. Otherwise it
 Events
 ~~~~~~
 
-``lane_event`` queues up to four records for the ``evt_`` port. The fitter waits when the queue is full. A ``STATUS`` register write queues one status record, which waits for room in the queue like a pulse.
+``lane_event`` queues up to four records for the ``evt_`` port. The fitter waits when the queue is full. Every ``STATUS`` register write queues one status record, which waits for room in the queue like a pulse. A count of waiting records (8 bits) keeps them, one record leaving in each cycle with room that no fitter result takes. A write while 255 records wait is ignored.
 
 Lane pipeline timing
 --------------------
@@ -124,6 +126,8 @@ Command capture and decode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``cmd_rx`` takes ``cmd_d`` and ``cmd_stb`` into registers beside the east pads on every rising edge of ``clk_ro``. Because ``clk_ro`` is ``clk_core`` divided by four, the nibble is passed to the core domain as a timed synchronous path. A core register takes it one core period after the ``clk_ro`` edge that captured it, and the decoder sees one nibble in that core cycle and none in the other three.
+
+The core reset puts the decoder in its drain state, which ends on the first nibble with ``cmd_stb`` low, so a packet under way when the readout domain leaves reset is not framed. ``u_rst_ro`` holds ``pin_d`` until the second ``clk_ro`` edge after ``clk_ro`` starts, the last edge inside the readout reset, and ``pin_stb`` must still see ``cmd_stb`` on that edge. The core reset therefore sets ``pin_stb`` to 1, and it takes ``cmd_stb || !ro_started``, where the flop ``ro_started`` on ``clk_ro`` is cleared by the core reset and set by the first ``clk_ro`` edge. The decoder stays in drain up to the second edge and leaves it there only if ``cmd_stb`` is low, and the first nibble that it can frame is the one of the third edge. The core reset's recovery and removal at these two flops are timed as paths between the two synchronous clocks.
 
 ``cmd_decode`` frames packets on ``cmd_stb``, checks the type, length and check nibble, and executes a packet once its check nibble has been checked. Register writes and template words go to the lanes on the ``cfg_`` port. A lane takes a template word only while it is idle and counts it as dropped otherwise, so the fitter never reads a template SRAM while it is written.
 
@@ -287,7 +291,7 @@ Resets
      - the lane sends no ``dsk_stb`` and reports ``dsk_ready`` 0
      - the lane gives one ``dsk_err`` pulse when the hold ends, the top answers with a resync of all four lanes, and the lane finds the frame again
    * - Readout-clock domain (``rst_n``, released by ``u_rst_ro`` two ``clk_ro`` edges after ``clk_ro`` starts)
-     - the ``cmd_rx`` pin registers (from release 1.3 ``pin_d`` alone, see "ECO 1, release 1.3")
+     - ``pin_d`` in ``cmd_rx`` (``pin_stb`` and ``ro_started`` follow the core reset, see "Command capture and decode")
      - ``cmd_d`` and ``cmd_stb`` are ignored
      - a packet already under way is ignored until ``cmd_stb`` has been low for one period, and is not counted
 
@@ -477,7 +481,7 @@ The 10 pF board load lies above the output pads' Liberty capacitance limit (2.1 
 T0 offset constant
 ~~~~~~~~~~~~~~~~~~
 
-The interface note latches ``T0 = R - floor(10*W/7) - 4``. We take the beam pulse at a rising edge B of ``ro_clk`` at the pins, and the pulse as the sample completed at the ADC pins at ``t_s``, up to one sample after B.
+The interface note latches ``T0 = R - floor(10*W/7) - C`` with ``C = 5``. We take the beam pulse at a rising edge B of ``ro_clk`` at the pins, and the pulse as the sample completed at the ADC pins at ``t_s``, up to one sample after B.
 
 - The T0 packet has five nibbles, so its check nibble is launched at B + W + 4 and captured by ``clk_ro`` at the edge the pins see as B + W + 5. That edge is ``D_ro`` earlier inside the chip, and the core takes the nibble one core period later. The decoder uses R in the cycle that follows.
 - R moves past the pulse's sample one cycle before the window SRAM takes it, 8 core cycles after its e1, so at ``L_R = (e1 - t_s) + 57.14`` ns after ``t_s``.
@@ -503,7 +507,28 @@ The interface note latches ``T0 = R - floor(10*W/7) - 4``. We take the beam puls
      - 1.86 to 3.89, centre 2.87
      - 2.13 to 4.12, centre 3.12
 
-The centre of Z is 3 samples at both corners, so C = 1 + 3 = 4 centres the ToF of such a pulse on zero. Sampling 40,000 cases per corner at random W, lane phase, delays within the table and pattern position gives a ToF of -1, 0 or +1 sample, 0 in 74% of the cases at the slow corner and 68% at the fast corner. The spread comes from the choice of the sample nearest the beam pulse, the rounding of W and the latency range. The constant depends on the pipeline depths above, so a change to the release path or to the command path must be followed by this calculation.
+The centre of Z is 3 samples at both corners, so ``C = 1 + 3 = 4`` would centre the ToF of such a pulse on zero. Its spread of about one sample either side would then send every case at -1 to the previous T0 (see "Event merge and time of flight"), so we take ``C = 5``, which keeps the ToF of such a pulse at 0 or more. ``model/t0_offset.py`` samples 40,000 cases per corner at random W from 0 to 63, delays within the table, pattern position and pulse time within one sample after B:
+
+.. list-table:: ToF of a pulse with the beam pulse, C = 5
+   :header-rows: 1
+
+   * - Corner
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Slow
+     - 6.4%
+     - 66.5%
+     - 27.1%
+     - 10 cases
+   * - Fast
+     - 17.2%
+     - 70.3%
+     - 12.5%
+     - none
+
+A ToF of 3 needs Z below 2, which only the slow ends of every range together give, with W a multiple of 7. The spread comes from the choice of the sample nearest the beam pulse, the rounding of W and the latency range. The constant depends on the pipeline depths above, so a change to the release path or to the command path must be followed by this calculation.
 
 Gray pointer buses
 ~~~~~~~~~~~~~~~~~~
@@ -698,61 +723,28 @@ Three groups have a gate enable that opens more often than their value changes: 
 
 From here on an RTL change needs a reason from a report, a review or a failing test, and goes in with the run that shows it.
 
-ECO 1, release 1.3
-~~~~~~~~~~~~~~~~~~
+RTL freeze, release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 does not meet the readout-domain row of the reset table. The core reset puts ``cmd_decode`` in its drain state, which ends on the first nibble with ``cmd_stb`` low. While ``u_rst_ro`` holds the pin registers, ``cmd_rx`` passes such a nibble every fourth core cycle, since ``pin_stb`` is cleared to 0, so the drain ends before the readout domain wakes. A packet under way at that moment is then framed from the first nibble that the domain accepts. The decoder drops it and counts it, or executes it where its tail reads as a well-formed packet. The directed test ``chip_reset_cut`` shows both on release 1.2's RTL (run record "ECO 1 on release 1.2's chip (trials 1 and 2)").
-
-A packet is under way when ``cmd_stb`` is high at the second ``clk_ro`` edge after ``clk_ro`` starts, the last edge inside the readout reset. A packet whose first nibble comes at the third edge, the first that the readout domain accepts, is taken, as the reset table asks of every port and as the directed test ``chip_reset`` checks. The chip must therefore see ``cmd_stb`` at the second edge, which the pin registers cannot do while they are in reset.
-
-The change is in ``cmd_rx`` alone. ``pin_stb`` leaves the readout reset. The core reset clears it to 1, and it takes ``cmd_stb || !ro_started``, where ``ro_started`` is a new flop on ``clk_ro`` that the core reset clears and the first ``clk_ro`` edge sets.
+The RTL of release 1.4 is that of the commit that adds this section. It changes four rules, each with a directed test that fails on the RTL of release 1.2:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_ro`` edge after the core reset
-     - ``ro_started``
-     - ``pin_stb``
-     - ``pin_d``
-     - The decoder, which left its reset in the drain state
-   * - before the first
-     - 0
-     - 1
-     - 0 (readout reset)
-     - stays in drain
-   * - 1
-     - 1
-     - 1
-     - 0 (readout reset)
-     - stays in drain
-   * - 2 (``u_rst_ro`` releases)
-     - 1
-     - ``cmd_stb``
-     - 0 (readout reset)
-     - leaves the drain if ``cmd_stb`` is low
-   * - 3 and later
-     - 1
-     - ``cmd_stb``
-     - ``cmd_d``
-     - frames packets as before
+   * - Module
+     - Rule
+     - Section
+   * - ``cmd_rx``
+     - a packet cut by the end of the readout reset is ignored and not counted
+     - "Command capture and decode"
+   * - ``lane_trigger``
+     - a window that ends above threshold holds the trigger, so the baseline follows a lasting level
+     - "Trigger and window"
+   * - ``lane_event``
+     - every ``STATUS`` write gives one status record
+     - "Events"
+   * - ``cmd_decode``
+     - T0 offset constant 5, so a pulse with the beam pulse is never filed against the previous T0
+     - "T0 offset constant"
 
-Hazards and how they are met:
-
-- The core reset reaches two flops on ``clk_ro``. ``rst_core_n`` is released two core periods before the first ``clk_ro`` edge, and its recovery and removal at those flops are timed as paths between the two synchronous clocks, like the hand-over from ``pin_stb`` to ``nibble_stb``. No timing exception is added.
-- The nibble of the second edge is never framed. The decoder only leaves the drain on it, so ``pin_d``, still in reset there, is not read.
-- ``cmd_stb`` reaches ``pin_stb`` through one new gate. The database's hold delay cells on that input stay in front of it, since the ECO connects the gate behind them.
-- ``ro_started`` is a scan flop on the top's chain (chain 4), beside the other ``cmd_rx`` flops on ``clk_ro``. ``scan_mode`` holds the core reset inactive in test, as before.
-- ``ro_started`` is a ninth load on ``clk_ro``, which has no tree: one ``buf_8`` (``u_clk_rst/u_ro_buf``) drives the ``ro_clk`` pad, the ``cmd_rx`` flops beside it and the two flops of ``u_rst_ro`` 660 um away. With it the buffer broke the kit's fanout limit of 8 at sign-off, so the ECO moves the two far flops to a new ``buf_8`` at their centroid. Their ``clk_ro`` arrives one buffer later, which only delays the release of ``rst_ro_n``, a path of one ``clk_ro`` period to the ``pin_d`` flops.
-- The new reset loads take the nearest net of the core reset's buffer tree that is below the fanout limit.
-- The hand-over from ``pin_stb`` to ``nibble_stb`` loses the two hold delay cells of the old logic. Hold on that path is timed in ``func`` at the fast corner by the ECO's hold round and by sign-off.
-
-The ECO changes the registers ``pin_stb``, whose flop kind changes from a cleared to a set register, ``ro_started``, which is new, and ``nibble_stb``, which reads ``pin_stb`` through new logic, since synthesis keeps ``pin_stb`` inverted in a cleared flop. The patched netlist gives them four gates (``sg13g2_nor2b_1``, ``sg13g2_tiehi``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``) and the scan flop, the ``clk_ro`` split adds one clock buffer, and the patch frees the two gates of ``nibble_stb``'s old input and the two hold delay cells in it. The flop of ``pin_stb`` is renamed after its new kind, which the frozen check reads as one cell removed and one added.
-
-The ECO's goals follow from this patch, before any timing round:
-
-- cells added at most 7: four gates, the scan flop, the clock buffer and the renamed flop;
-- cells removed at most 5: the four freed cells and the renamed flop;
-- cells moved 0, since every start cell is locked while the new cells are legalized;
-- nets rerouted at most 76: the patch changes the pins of 19 nets, and the detailed router also reroutes neighbours of a rerouted net, at most three for each (the first trial, before the clock split, changed 17 nets and rerouted 57).
-
-The timing rounds after the patch may add repair cells beyond these bounds. In the trials on release 1.2's chip they added none.
+Two of the changes are in the lane partition, which all four lanes share, so the chip is laid out again from the RTL instead of patched. The patch and scripts of the functional ECO that carried the ``cmd_rx`` change on release 1.2's chip stay in ``eco/`` outside the build, and run at commit 12dfe45.

@@ -275,6 +275,9 @@ def run_lane(samples, regs, template, first_index=0):
     average = 0
     hold_until = -1
     fresh_from = 0
+    held = False
+    after_lost = False
+    last_lost = False
     pending = []
 
     for n, x in enumerate(samples):
@@ -284,18 +287,30 @@ def run_lane(samples, regs, template, first_index=0):
         else:
             y = x - ((average + 2048) >> 12)
         values.append(y)
+        above = y > regs.threshold
 
-        # trigger
-        if regs.trig_en and n > hold_until and y > regs.threshold:
+        # trigger, held after a window that ends above threshold
+        if n > hold_until:
             position = regs.position
-            start = n - position
-            hold_until = start + WINDOW - 1
-            lost = n - fresh_from < position
-            record = Window(first_index + start, position, lost)
-            windows.append(record)
-            if not lost:
-                fresh_from = start + WINDOW
-                pending.append((record, start, regs.threshold, regs.separation_min))
+            can_open = n - fresh_from >= position
+            armed = not held or (after_lost and can_open)
+            if regs.trig_en and above and armed:
+                start = n - position
+                hold_until = start + WINDOW - 1
+                lost = not can_open
+                last_lost = lost
+                record = Window(first_index + start, position, lost)
+                windows.append(record)
+                if not lost:
+                    fresh_from = start + WINDOW
+                    pending.append((record, start, regs.threshold, regs.separation_min))
+            else:
+                after_lost = False
+                if not above:
+                    held = False
+        elif n == hold_until:
+            held = above
+            after_lost = last_lost
 
         # baseline
         if n > 0 and n > hold_until:
@@ -367,7 +382,7 @@ def top_status_words(dropped_packets, deskew_errors, resyncs, range_misses):
 # TOP
 
 def t0_index(release_count, wait):
-    return (release_count - (10 * wait) // 7 - 4) & MASK32
+    return (release_count - (10 * wait) // 7 - 5) & MASK32
 
 
 class Top:

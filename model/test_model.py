@@ -90,7 +90,7 @@ class Records(unittest.TestCase):
         self.assertEqual(top.event(1, record), [0x1601, 40, 0x0001, 0xF407])
         self.assertEqual(top.bins[125], 2)
 
-        top.t0(dpp.t0_index(3018, 10))
+        top.t0(dpp.t0_index(3019, 10))
         self.assertEqual(top.latest, 3000)
         self.assertEqual(top.event(0, record), [0x1202, 40, 0xFFFE, 0x0C07])
         self.assertEqual(top.range_misses, 1)
@@ -147,6 +147,22 @@ class Lane(unittest.TestCase):
         self.assertEqual((window.energy, window.residual), (63259, 258))
         self.assertEqual((window.q1, window.q2, window.m2, window.separation), (2, 18, 1, 16))
         self.assertEqual(window.pulses, [dpp.Pulse(251, 7 * 256, 0)])
+
+    def test_level_step(self):
+        template = [(0, 0)] * 256
+        template[16] = (1, 0)
+        regs = dpp.LaneRegs()
+        regs.write(0x0, 0x41)
+
+        # the step opens one window, which ends above threshold, so the baseline then follows the new level
+        samples = [2048] * 100 + [2298] * 4000
+        windows = dpp.run_lane(samples, regs, template)
+        self.assertEqual([(w.start, w.lost) for w in windows], [(84, False)])
+
+        # a step 5 samples after the resync is lost, and the first sample after that window opens one
+        samples = [2048] * 5 + [2298] * 4000
+        windows = dpp.run_lane(samples, regs, template)
+        self.assertEqual([(w.start, w.lost) for w in windows], [(-11, True), (229, False)])
 
 
 if __name__ == "__main__":

@@ -19,7 +19,7 @@ module lane_event (
   logic [2:0]  count;
   logic [2:0]  count_next;
   logic        ready_q;
-  logic        status_pending;
+  logic [7:0]  status_waiting;     // status records not yet queued
 
   logic        push_result;
   logic        push_status;
@@ -27,9 +27,9 @@ module lane_event (
   logic        send;
 
   // QUEUE
-  // A fitter result has priority, and a pending status record takes the next cycle with room.
+  // A fitter result has priority, and a waiting status record takes the next cycle with room.
   assign push_result = res_valid && res_ready;
-  assign push_status = status_pending && !res_valid && res_ready;
+  assign push_status = (status_waiting != 8'd0) && !res_valid && res_ready;
   assign push        = push_result || push_status;
   assign send        = ready_q && (count != 3'd0);
   assign count_next  = count + {2'd0, push} - {2'd0, send};
@@ -78,13 +78,17 @@ module lane_event (
     assign queue[i] = record;
   end
 
+  // STATUS WAIT COUNT
+  // A request at the count's limit is ignored.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_pending <= 1'b0;
-    end else if (status_request) begin
-      status_pending <= 1'b1;
-    end else if (push_status) begin
-      status_pending <= 1'b0;
+      status_waiting <= 8'd0;
+    end else if (status_request && !push_status) begin
+      if (status_waiting != 8'd255) begin
+        status_waiting <= status_waiting + 8'd1;
+      end
+    end else if (push_status && !status_request) begin
+      status_waiting <= status_waiting - 8'd1;
     end
   end
 

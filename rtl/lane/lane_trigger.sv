@@ -28,12 +28,16 @@ module lane_trigger (
 
   logic       running;                // a window, opened or lost, is in progress
   logic       opened;
+  logic       held;                   // last window ended above threshold
+  logic       after_lost;             // no free sample since a lost window ended
   logic [7:0] position;               // position of the next sample
 
   logic signed [12:0] y_signed;
   logic signed [12:0] thr_signed;
   logic [7:0]         pre;
   logic [7:0]         separation;
+  logic               above;
+  logic               armed;
   logic               fire;
   logic               can_open;
   logic               open;
@@ -47,8 +51,13 @@ module lane_trigger (
   assign pre        = (pretrig > 8'd128) ? 8'd128 : pretrig;
   assign separation = (sep_min == 8'd0) ? 8'd1 : sep_min;
 
-  assign fire         = pop && trig_en && tmpl_valid && !running && (y_signed > thr_signed);
+  assign above        = y_signed > thr_signed;
   assign can_open     = buffer_ready && (fresh_count >= {1'b0, pre});
+
+  // A window that ends above threshold holds the trigger until a free sample falls to it, so the baseline can
+  // follow a lasting level. Only the sample after a lost window may still open one at once.
+  assign armed        = !held || (after_lost && can_open);
+  assign fire         = pop && trig_en && tmpl_valid && !running && above && armed;
   assign open         = fire && can_open;
   assign lost         = fire && !can_open;
   assign freeze       = running || fire;
@@ -77,6 +86,29 @@ module lane_trigger (
         running  <= 1'b1;
         opened   <= can_open;
         position <= pre + 8'd1;
+      end
+    end
+  end
+
+  // TRIGGER HOLD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held       <= 1'b0;
+      after_lost <= 1'b0;
+    end else if (resync) begin
+      held       <= 1'b0;
+      after_lost <= 1'b0;
+    end else if (pop) begin
+      if (running) begin
+        if (last) begin
+          held       <= above;
+          after_lost <= !opened;
+        end
+      end else begin
+        after_lost <= 1'b0;
+        if (!above) begin
+          held <= 1'b0;
+        end
       end
     end
   end

@@ -75,7 +75,7 @@ module cmd_decode (
   logic [11:0] ten_wait;
   logic [11:0] ten_wait_q;
   logic [9:0]  wait_sevenths;
-  logic [9:0]  wait_offset;      // floor(10*W/7) + 4
+  logic [9:0]  wait_offset;      // floor(10*W/7) + 5
   logic [31:0] t0_candidate;
 
   logic [3:0]  target;
@@ -208,7 +208,7 @@ module cmd_decode (
       wait_offset <= 10'd0;
     end else begin
       ten_wait_q  <= ten_wait;
-      wait_offset <= wait_sevenths + 10'd4;
+      wait_offset <= wait_sevenths + 10'd5;
     end
   end
 
