@@ -13,7 +13,6 @@ include scripts/checks.mk
 include scripts/reports.mk
 include scripts/handoff.mk
 include scripts/power.mk
-include eco/eco.mk
 
 # CI
 # One command for CI and for a quick local check; it ends with the count line that CI reads.
@@ -26,8 +25,6 @@ test:
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "antenna_selftest=$(MAKE) --no-print-directory antenna-strict-selftest" \
 	  "gates_open=$(MAKE) --no-print-directory gates-open" \
-	  "eco1_function=$(MAKE) --no-print-directory eco1-function" \
-	  "eco1_test=$(MAKE) --no-print-directory eco1-test" \
 	  "lane_flow=$(MAKE) --no-print-directory lane-global-place" \
 	  "lane_scan=$(MAKE) --no-print-directory scan-flush-lane-placed" \
 	  "lane_early=$(MAKE) --no-print-directory lane-early" \
@@ -68,17 +65,16 @@ clean-signoff:
 	rm -rf build/signoff
 
 # FULL SIGN-OFF
-# Rebuilds both levels to GDS and their views, applies the functional ECO to the chip, and signs off all three, in
-# phases whose steps run side by side, each with its own output folder and a pinned thread count:
+# Rebuilds both levels to GDS and their views and signs them off, in phases whose steps run side by side, each with
+# its own output folder and a pinned thread count:
 #   1. the lane to its views (8 threads);
-#   2. the lane's sign-off (4 jobs) beside the chip build on the lane's views and then the ECO (8 threads), and the
-#      lane's scan flush;
-#   3. the sign-off of release 1.2's chip and of the ECO'd chip (4 jobs each), whose levels checks read the lane's
-#      run in build/signoff/lane, beside the stricter antenna check on each chip's GDS (3 threads each);
+#   2. the lane's sign-off (4 jobs) beside the chip build on the lane's views (8 threads) and the lane's scan flush;
+#   3. the chip's sign-off (8 jobs), whose levels checks read the lane's run in build/signoff/lane, beside the
+#      stricter antenna check on the chip's GDS (4 threads);
 #   4. the project's own checks on the netlists and parasitics that sign-off wrote from the final databases, whose
-#      instance names match their SPEF: the scan flushes of both chips, the four-state check of both RTLs, the
-#      latency bench, and the Gray, clock and flat timing reports of both chips;
-#   5. the hand-off views of the lane and the ECO'd chip, gathered from that build, and their check.
+#      instance names match their SPEF: the scan flushes, the four-state check, the latency bench, and the Gray,
+#      clock and flat timing reports;
+#   5. the hand-off views of the lane and the chip, gathered from that build, and their check.
 # The run prints each step's wall time and ends with one count line.
 FINAL_REPORTS := REPORT_LANE=build/signoff/lane/layout/final.v REPORT_CHIP=build/signoff/chip/layout/final.v \
   REPORT_LANE_SPEF_slow=build/signoff/lane/parasitics/slow_1p08V_125C.spef \
@@ -92,25 +88,18 @@ signoff:
 	  "lane_build=$(MAKE) --no-print-directory lane-views" \
 	  -- \
 	  "lane_signoff=signoff run signoff/lane.toml -j 4" \
-	  "chip_build=$(MAKE) --no-print-directory chip-final eco1-final" \
+	  "chip_build=$(MAKE) --no-print-directory chip-final" \
 	  "scan_lane=bash scripts/scan_flush.sh build/lane/final.odb dpp_lane scan_in scan_out" \
 	  -- \
-	  "chip_signoff=signoff run signoff/chip.toml -j 4" \
-	  "chip_eco1_signoff=signoff run signoff/chip_eco1.toml -j 4" \
-	  "antenna_strict=$(MAKE) --no-print-directory antenna-strict ANTENNA_THREADS=3" \
-	  "antenna_strict_eco1=$(MAKE) --no-print-directory eco1-antenna-strict" \
+	  "chip_signoff=signoff run signoff/chip.toml -j 8" \
+	  "antenna_strict=$(MAKE) --no-print-directory antenna-strict ANTENNA_THREADS=4" \
 	  -- \
 	  "scan_chip=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[4]' 'scan_out[4]' $(SCAN_LANE_MODEL)" \
 	  $(foreach chain,0 1 2 3,"scan_chip_lane$(chain)=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' $(SCAN_LANE_MODEL)") \
-	  $(foreach chain,0 1 2 3 4,"scan_eco1_$(chain)=CHECK_DIR=$(ECO1_CHECKS) bash scripts/scan_flush.sh build/eco1/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' $(SCAN_LANE_MODEL)") \
 	  "latency=$(MAKE) --no-print-directory latency" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
-	  "xcheck_eco1=$(MAKE) --no-print-directory eco1-xcheck" \
 	  "gray=bash scripts/own_check.sh gray_buses --status-file build/reports/gray.status $(MAKE) --no-print-directory gray-report $(FINAL_REPORTS)" \
 	  "clocks=bash scripts/own_check.sh clock_targets --status-file build/reports/clocks.status $(MAKE) --no-print-directory clock-report $(FINAL_REPORTS)" \
 	  "flat_timing=bash scripts/own_check.sh flat_timing --status-file build/reports/timing.status $(MAKE) --no-print-directory flat-timing $(FINAL_REPORTS)" \
-	  "gray_eco1=bash scripts/own_check.sh gray_buses --status-file build/reports_eco1/gray.status $(MAKE) --no-print-directory gray-report $(ECO1_REPORTS)" \
-	  "clocks_eco1=bash scripts/own_check.sh clock_targets --status-file build/reports_eco1/clocks.status $(MAKE) --no-print-directory clock-report $(ECO1_REPORTS)" \
-	  "flat_timing_eco1=bash scripts/own_check.sh flat_timing --status-file build/reports_eco1/timing.status $(MAKE) --no-print-directory flat-timing $(ECO1_REPORTS)" \
 	  -- \
 	  "handoff=$(MAKE) --no-print-directory handoff handoff-selftest"

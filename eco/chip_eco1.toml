@@ -1,6 +1,6 @@
 include = "signoff/chip.limits.toml"
 name = "chip_eco1"
-design = "designs/chip_eco1.json"
+design = "eco/chip_eco1.json"
 patience = 6
 
 [files]

@@ -114,7 +114,7 @@ eco1-final: $(ECO1_BUILD)/final.odb
 
 # FUNCTION OF THE PATCHED RTL
 eco1-function: $(ECO1_BUILD)/src.done
-	signoff run signoff/chip_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/chip_eco1.function
+	signoff run eco/chip_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/chip_eco1.function
 
 # OWN CHECKS ON THE ECO'D CHIP
 # As on release 1.2's chip, with their output in folders of their own.

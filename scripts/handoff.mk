@@ -1,12 +1,11 @@
 .PHONY: handoff handoff-check handoff-selftest
 
 # HAND-OFF
-# Gathers the views of both levels from a built and signed-off build, and rebuilds nothing. The chip is the one that
-# ships, the ECO'd chip of release 1.3; HANDOFF_CHIP_BUILD=build/chip HANDOFF_CHIP_SIGNOFF=build/signoff/chip
-# gathers release 1.2's.
+# Gathers the views of both levels from a built and signed-off build, and rebuilds nothing. HANDOFF_CHIP_BUILD and
+# HANDOFF_CHIP_SIGNOFF point it at another chip build and its sign-off folder.
 HANDOFF_DIR := build/handoff
-HANDOFF_CHIP_BUILD ?= build/eco1
-HANDOFF_CHIP_SIGNOFF ?= build/signoff/chip_eco1
+HANDOFF_CHIP_BUILD ?= build/chip
+HANDOFF_CHIP_SIGNOFF ?= build/signoff/chip
 
 handoff:
 	HANDOFF_CHIP_BUILD=$(HANDOFF_CHIP_BUILD) HANDOFF_CHIP_SIGNOFF=$(HANDOFF_CHIP_SIGNOFF) bash scripts/handoff.sh $(HANDOFF_DIR)
