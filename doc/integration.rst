@@ -112,8 +112,8 @@ All ports except the ADC and scan ports are in the ``clk_core`` domain. Each of 
    * - ``adc_d[5:0]``, ``adc_fr``
      - in
      - west
-     - capture registers on both edges, behind matched delay
-     - straight from the lane's own pads, no logic in the top
+     - capture registers on both edges, straight from the pins
+     - from the lane's own pads; the top's hold repair may buffer them, and flat timing is the check that sees the capture window
    * - ``dsk_stb``, ``dsk_stb_fr``, ``dsk_pop_fr``, ``dsk_err``, ``dsk_ready``
      - out
      - east

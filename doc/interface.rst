@@ -140,7 +140,7 @@ Readout port
 
 All counters are 16 bits and saturate at 65,535. They are cleared by ``rst_n`` only. ``max_fit_cycles`` is the longest fit of any window since reset, in core cycles, from the hand-over of the full buffer to the fitter until the last result of that window is written into the event queue, saturating at 1,023.
 
-Event flags, bit by bit: 0 the pulse is one of a refit pair, 1 the pulse is the second of the pair, 2 the amplitude saturated, 3 the fine time was clamped, 4 no valid T0 (the event is not histogrammed), 5 the event is older than the latest T0 and was filed against the previous one. ``t0_seq`` is the low four bits of the count of T0 packets, for the T0 that the event was filed against.
+Event flags, bit by bit: 0 the pulse is one of a refit pair, 1 the pulse is the second of the pair, 2 the amplitude saturated, 3 the fine time was clamped, 4 no valid T0 (the event is not histogrammed), 5 the event is older than the latest T0 and was filed against the previous one. ``t0_seq`` is the low four bits of the count of T0 packets, for the T0 that the event was filed against. With flag 4 set, flag 5, ``t0_seq`` and ToF are free.
 
 ToF is in units of 1/256 sample (78.125 ps), counted from the T0's sample index, modulo 2^32.
 
@@ -191,14 +191,14 @@ A packet is a sequence of nibbles on ``cmd_d``, one per ``ro_clk`` period, with 
      - 0
      - none
 
-A packet is dropped and counted as a dropped packet when its type is unknown, its length does not match the type, its check nibble is wrong, ``cmd_stb`` falls before the check nibble, or ``cmd_stb`` stays high after the check nibble. In the last case the nibbles that follow are ignored until ``cmd_stb`` falls. The decoder is ready for a new packet in the first ``ro_clk`` period after ``cmd_stb`` has been low for one period. After a reset it ignores a packet already under way, without counting it, until ``cmd_stb`` has been low for one period. A packet is under way when ``cmd_stb`` is high at the second ``ro_clk`` edge after ``ro_clk`` starts, the last edge inside the readout reset, and a packet whose first nibble comes at the third edge is taken. Release 1.3 meets this rule; releases 1.0 to 1.2 frame the rest of such a packet as a new one, which is then dropped and counted or, where it is well formed, executed.
+A packet is dropped and counted as a dropped packet when its type is unknown, its length does not match the type, its check nibble is wrong, ``cmd_stb`` falls before the check nibble, or ``cmd_stb`` stays high after the check nibble. In the last case the nibbles that follow are ignored until ``cmd_stb`` falls. The decoder is ready for a new packet in the first ``ro_clk`` period after ``cmd_stb`` has been low for one period. A dropped packet is counted no later than 8 core cycles after ``cmd_stb`` falls. After a reset it ignores a packet already under way, without counting it, until ``cmd_stb`` has been low for one period. A packet is under way when ``cmd_stb`` is high at the second ``ro_clk`` edge after ``ro_clk`` starts, the last edge inside the readout reset, and a packet whose first nibble comes at the third edge is taken.
 
-A packet takes effect in the core domain within 8 core cycles after its check nibble is captured. A status request makes each lane and the top send one status record, in the order lane 0, 1, 2, 3, then top, interleaved with other records. A histogram dump reads and clears all 1,024 bins and sends them as 64 chunks in order.
+A packet takes effect in the core domain within 8 core cycles after its check nibble is captured. A status request makes each lane and the top send one status record, in the order lane 0, 1, 2, 3, then top, interleaved with other records. A status request that is executed before the previous request's lane 3 status record has started is ignored and not counted, as is a dump request during a dump. The counters in the records are cumulative. A histogram dump reads and clears all 1,024 bins and sends them as 64 chunks in order.
 
 T0 markers
 ~~~~~~~~~~
 
-A T0 marks the start of a beam pulse. The chip latches the sample index ``T0 = R - floor(10*W/7) - 5``, where R is the release count (see below) in the core cycle in which the check nibble is taken into the core domain. The term ``floor(10*W/7)`` converts the wait from readout periods (28.57 ns) to sample periods (20 ns). The constant 5 makes up for the difference between the T0 packet's path from the pins and a sample's path to its release, so that a pulse that reaches the pins with the beam pulse is filed against that T0 with a ToF of 0 to 3 samples, 1 in most cases. The specification derives it. The T0 before the latest one is kept as the previous T0. Every T0 sets the T0 valid state. A resync clears it, and events that reach the merger after a resync and before the next T0 carry flag 4 and are not histogrammed, because the sample index does not count the samples that were dropped during the resync.
+A T0 marks the start of a beam pulse. The chip latches the sample index ``T0 = R - floor(10*W/7) - 5``, where R is the release count (see below) in the core cycle that starts one core period after the ``ro_clk`` edge that captures the check nibble. The term ``floor(10*W/7)`` converts the wait from readout periods (28.57 ns) to sample periods (20 ns). The constant 5 makes up for the difference between the T0 packet's path from the pins and a sample's path to its release, so that a pulse that reaches the pins with the beam pulse is filed against that T0 with a ToF of 0 to 3 samples, 1 in most cases. The specification derives it. The T0 before the latest one is kept as the previous T0. Every T0 sets the T0 valid state. A resync clears it, and events that reach the merger after a resync and before the next T0 carry flag 4 and are not histogrammed, because the sample index does not count the samples that were dropped during the resync.
 
 Registers
 ---------
@@ -247,7 +247,7 @@ Registers are written by register-write packets and cannot be read back. Their v
      - ``DT_SCALE``
      - [15:0]
      - 256
-     - fine-time scale, 256 times the ratio of the template's norm to its derivative term's norm, so that the fine time comes out in 1/256 sample
+     - fine-time scale, unsigned, 256 times the ratio of the template's norm to its derivative term's norm, so that the fine time comes out in 1/256 sample
    * - 0xF
      - ``STATUS``
      - none
@@ -271,7 +271,7 @@ Registers are written by register-write packets and cannot be read back. Their v
      - ``LANE_MASK``
      - [3:0]
      - 0xF
-     - lanes that take part in the release; a masked lane is released with the others but does not hold the release back
+     - lanes that take part in the release; a masked lane is released with the others but does not hold the release back. With every lane masked the releases are free; a ``RESYNC`` after a lane is unmasked restarts them
    * - 0x2
      - ``RESYNC``
      - none
@@ -283,12 +283,14 @@ Registers are written by register-write packets and cannot be read back. Their v
      - 0x3
      - event routing
 
+A write to another target, or to an address without a register, is ignored and not counted.
+
 Template words
 ~~~~~~~~~~~~~~
 
 A template word holds the template ``t`` in bits [31:16] and the derivative term ``d`` in bits [15:0], both signed. Word ``j`` is the template value at window position ``j``, aligned so that a pulse whose first sample above threshold is at position ``PRETRIG`` matches it. ``d`` is the negative time derivative of ``t``, scaled like ``t`` to a sum of squares of ``2^TSHIFT``, so that a pulse that arrives later than the template gives a positive fine time. ``DT_SCALE`` carries the ratio of the two scalings. A template-write packet writes the same word into both template SRAMs of each selected lane.
 
-A template load is the words 0 to 255 written in order. A write of word 0 starts a load and marks the template invalid. The template becomes valid when word 255 is written as the next word of an unbroken sequence. A write whose index is not the next one expected breaks the load, and the template stays invalid until a complete load. While the template is invalid the trigger does not fire.
+A template load is the words 0 to 255 written in order. A write of word 0 starts a load and marks the template invalid. The template becomes valid when word 255 is written as the next word of an unbroken sequence. A write whose index is not the next one expected breaks the load, and the template stays invalid until a complete load. Any other write, also one of a word other than 0 while no load runs, marks the template invalid until a complete load. While the template is invalid the trigger does not fire.
 
 Lane partition ports
 --------------------
@@ -318,7 +320,7 @@ Every output of a lane is driven by a register, and every input is taken into a 
      - one cycle when a released sample carries the frame flag
    * - ``dsk_err``
      - out
-     - one cycle on an elastic-buffer overflow, a deskew-buffer overflow, a release into an empty deskew buffer, or the end of the lane's ADC-domain reset
+     - one cycle on an elastic-buffer overflow, a deskew-buffer overflow, a release into an empty deskew buffer, or the end of a ``CTRL.adc_reset`` hold
    * - ``dsk_ready``
      - out
      - the ADC domain is out of reset and a frame flag was found since the last resync
@@ -357,7 +359,7 @@ Every output of a lane is driven by a register, and every input is taken into a 
      - time, in 1/256 sample, modulo 2^40
      - fitted windows [29:14], ``max_fit_cycles`` [13:4], idle [2], ``dsk_ready`` [1], template valid [0]
 
-``evt_valid`` and ``evt_ready`` form a registered loop. The lane sends at most one record per cycle while its registered copy of ``evt_ready`` is 1. Up to four records can be in flight when the top lowers ``evt_ready``, and the top's skid buffer holds four per lane.
+``evt_valid`` and ``evt_ready`` form a registered loop. ``evt_valid`` is 1 in cycle k only if ``evt_ready`` was 1 in cycle k - 2. The lane sends at most one record per cycle while its registered copy of ``evt_ready`` is 1. Up to four records can be in flight when the top lowers ``evt_ready``, and the top's skid buffer holds four per lane.
 
 Release and resync
 ------------------
@@ -367,9 +369,11 @@ The top keeps one credit count per lane, raised by the lane's ``dsk_stb`` and lo
 A resync is started by the ``RESYNC`` register, by a deskew error of any unmasked lane (``dsk_err``, or ``dsk_pop_fr`` from some unmasked lanes but not all), by the end of an unmasked lane's ADC-domain reset, and by the watchdog when one unmasked lane's credits reach 8 while another's are 0. At a resync:
 
 - The top sends ``dsk_resync`` to every lane, clears all credits and ignores ``dsk_stb`` for 8 cycles.
-- Each lane empties its deskew buffer, aborts a window that is still filling and counts no lost window for it (a full window that waits for the fitter is kept and fitted), drops every sample for 8 cycles, then drops samples until one carries the frame flag. It writes that sample and all after it and raises ``dsk_ready``.
+- Each lane empties its deskew buffer, aborts a window that is still filling and counts no lost window for it (a full window that waits for the fitter is kept and fitted), ends the wait of a lost window, drops every sample for 8 cycles, then drops samples until one carries the frame flag. It writes that sample and all after it and raises ``dsk_ready``.
 - When every unmasked lane has sent a ``dsk_stb_fr``, the top takes the cycle in which the last of them arrived, adds one cycle of margin, and uses the result as the slot origin. Releases then start.
 - A slot on which an unmasked lane has no credit while the others have is counted as a deskew error and starts a resync.
+
+Each resync that the top starts on its own counts one deskew error, and every resync, ``RESYNC`` writes included, counts one resync. The ``dsk_err`` and ``dsk_pop_fr`` of a masked lane are ignored.
 
 The release count R does not advance during a resync.
 
@@ -400,7 +404,9 @@ Outcomes where requests meet
    * - Status request during a dump
      - Status records are sent between dump chunks.
    * - Dump request during a dump
-     - The second request is ignored.
+     - The second request is ignored. A dump lasts until the last word of chunk 63 has been sent.
+   * - Status request while another is answered
+     - Ignored until the previous request's lane 3 status record has started.
    * - Events from several lanes in one cycle
      - Taken in round-robin order from the lane after the last one served. The order of records from different lanes is free.
    * - Event and dump chunk both ready

@@ -21,7 +21,7 @@ The core side reads an entry as soon as the synchronized write pointer shows one
 Deskew
 ~~~~~~
 
-``lane_deskew`` is an 8-entry buffer in the core domain. After ``dsk_resync`` it drops every sample for 8 cycles and then every sample until one carries the frame flag. From that sample on it writes every sample, raises ``dsk_ready`` and sends ``dsk_stb`` (with ``dsk_stb_fr`` for a frame-flagged sample) in the cycle of each write. Each ``dsk_rel`` pops the head. A write into a full buffer and a release into an empty one each give a ``dsk_err`` pulse. A popped sample with the frame flag gives a ``dsk_pop_fr`` pulse.
+``lane_deskew`` is an 8-entry buffer in the core domain. After ``dsk_resync`` it drops every sample for 8 cycles and then every sample until one carries the frame flag. With ``dsk_resync`` 1 at the lane's input in cycle c, the 8 cycles are those in which a sample's ``dsk_stb`` would fall in cycles c + 2 to c + 9. From the frame sample on it writes every sample and sends ``dsk_stb`` (with ``dsk_stb_fr`` for a frame-flagged sample) in the cycle of each write, and ``dsk_ready`` rises with the frame sample's ``dsk_stb``. Each ``dsk_rel`` pops the head. A release into an empty buffer gives a ``dsk_err`` pulse. A sample that finds the buffer full is dropped with a ``dsk_err`` pulse and no ``dsk_stb``. A popped sample with the frame flag gives a ``dsk_pop_fr`` pulse.
 
 Each lane counts releases in a 32-bit counter R, cleared by the core reset. The sample popped by a release has index R, and R then advances.
 
@@ -32,7 +32,7 @@ Baseline
 
 - ``y = x - floor((B + 2048) / 4096)``, a 13-bit signed value.
 - When the baseline is not frozen, ``B = B + floor(((x * 4096) - B) / 2^k)`` with ``k`` the ``bl_shift`` register limited to 2 .. 10.
-- The first sample released after a resync loads ``B = x * 4096`` and gives ``y = 0``.
+- The first sample released after a resync or a core reset loads ``B = x * 4096`` and gives ``y = 0``.
 
 The baseline is frozen from the trigger sample to the last sample of its window, for opened and for lost windows alike, and moves on every other released sample.
 
@@ -41,11 +41,11 @@ Trigger and window
 
 A trigger fires on a sample with ``y > TRIG_THR`` (signed) when ``trig_en`` is 1, the template is valid, no window (opened or lost) is running and the trigger is not held. The trigger sample has window position ``P``, the ``PRETRIG`` register taken at that sample. The window then holds the 256 samples from index ``n - P`` to ``n - P + 255``, where ``n`` is the trigger sample's index, and its start index is ``S = n - P``.
 
-``lane_window`` owns two 256x16 single-port SRAMs. One of them is the active buffer and takes every released sample as a ring, whether or not a window is open, and counts its fresh samples, those written since it became active. A trigger opens a window only if an active buffer exists and holds at least ``P`` fresh samples. Otherwise the window is lost: the lost-window counter advances and the trigger logic waits for the window's length (``256 - P`` samples from the trigger sample), with the baseline frozen.
+``lane_window`` owns two 256x16 single-port SRAMs. One of them is the active buffer and takes every released sample as a ring, whether or not a window is open, and counts its fresh samples, those written since it became active. A resync restarts the count. A trigger opens a window only if an active buffer exists and holds at least ``P`` fresh samples. Otherwise the window is lost: the lost-window counter advances and the trigger logic waits for the window's length (``256 - P`` samples from the trigger sample), with the baseline frozen.
 
 A window whose last sample has ``y > TRIG_THR`` holds the trigger until a released sample outside any window has ``y <= TRIG_THR``. The baseline moves on the held samples, so it follows a level that stays raised (time constant ``2^k`` samples) and ``y`` returns to about 0. A pulse that outlasts a window therefore gives one window, and windows cannot follow one another while the baseline is frozen. The one exception is the first sample after a lost window: a trigger on it still fires if its window can open, so that a pulse that was lost for want of a buffer or of fresh samples is caught while it lasts. A resync or a core reset clears the hold.
 
-When the last sample of an open window is written, the buffer is handed to the fitter if the fitter is free, or waits for it. The other buffer becomes active if the fitter has released it, otherwise no buffer is active until the fitter releases one. Window word ``w[i]`` is the 13-bit ``y`` of sample ``S + i``, sign-extended to 16 bits.
+When the last sample of an open window is written, the buffer is handed to the fitter if the fitter is free, or waits for it. The other buffer becomes active if the fitter has released it, otherwise no buffer is active until the fitter releases one. The fitter releases a buffer once pass 1 has read it. Window word ``w[i]`` is the 13-bit ``y`` of sample ``S + i``, sign-extended to 16 bits.
 
 While it captures a window, ``lane_window`` also computes, with no extra fitter cycles:
 
@@ -90,7 +90,7 @@ The fine time ``f(a, b)`` is 0 with the clamp flag when ``a <= 0``. Otherwise it
 Events
 ~~~~~~
 
-``lane_event`` queues up to four records for the ``evt_`` port. The fitter waits when the queue is full. Every ``STATUS`` register write queues one status record, which waits for room in the queue like a pulse. A count of waiting records (8 bits) keeps them, one record leaving in each cycle with room that no fitter result takes. A write while 255 records wait is ignored.
+``lane_event`` queues up to four records for the ``evt_`` port. The fitter waits when the queue is full. Every ``STATUS`` register write queues one status record, which waits for room in the queue like a pulse. A count of waiting records (8 bits) keeps them, one record leaving in each cycle with room that no fitter result takes. A write while 255 records wait is ignored. A status record holds the counts of the cycle in which it enters the queue.
 
 Lane pipeline timing
 --------------------
@@ -107,7 +107,7 @@ The cycle numbers below are fixed by this specification, and the benches rely on
    * - 1
      - release registered; the head is popped and ``y`` is computed
    * - 2
-     - ``y`` registered; the window SRAM takes it at the clock edge that ends this cycle
+     - ``y`` registered; the window SRAM takes it at the clock edge that ends this cycle; ``dsk_pop_fr`` for a frame-flagged sample
    * - 3
      - if that sample ended a window and the fitter was free, the fitter takes the buffer (hand-over)
    * - F
@@ -173,7 +173,7 @@ Event merge and time of flight
 
 ``evt_merge`` takes records from the four lanes' skid buffers in round-robin order. For a pulse record it forms the distance from the latest T0, ``time - 256 * T0`` in 40 bits. A negative distance means the event is older than the latest T0, and it is then filed against the previous T0 with flag 5. ToF is the distance from the chosen T0, modulo 2^32. If the chosen T0 is not valid the event carries flag 4 and is not histogrammed. The T0 state is sampled once per record, so a T0 that lands while a record is in the merger never splits it.
 
-The histogram bin is ``(ToF >> 8) >> HIST_SHIFT``. A bin of 1,024 or more is counted as a histogram range miss. An event older than both T0 markers gets a negative ToF, which wraps to a large value, so it ends as a range miss too.
+The histogram bin is ``(ToF >> 8) >> HIST_SHIFT``. A bin of 1,024 or more is counted as a histogram range miss. Only events that are histogrammed (``EVT_CTRL[1]`` set and a valid T0) count as range misses. An event older than both T0 markers gets a negative ToF, which wraps to a large value, so it ends as a range miss too.
 
 When the readout cannot take more records the merger lowers ``evt_ready``. The lanes then hold their records, the fitters wait on full queues and new windows are lost and counted in the lanes, so no event is dropped without a count.
 
@@ -400,7 +400,7 @@ Counted from the pin edge, the latency takes two values across lane phases, beca
 ADC capture window
 ~~~~~~~~~~~~~~~~~~
 
-Data and frame are valid from 4.5 ns before to 2.5 ns after each edge at the pins. With x the data path delay minus the clock path delay from the pins to a capture flop, a bit is captured correctly when ``t_hold + 0.05 - 2.5 <= x <= 4.5 - t_setup - 0.6``. The capture paths carry matched delay cells so that x sits near the middle of that range.
+Data and frame are valid from 4.5 ns before to 2.5 ns after each edge at the pins. With x the data path delay minus the clock path delay from the pins to a capture flop, a bit is captured correctly when ``t_hold + 0.05 - 2.5 <= x <= 4.5 - t_setup - 0.6``.
 
 .. list-table:: Capture window (ns)
    :header-rows: 1
@@ -411,9 +411,6 @@ Data and frame are valid from 4.5 ns before to 2.5 ns after each edge at the pin
    * - Allowed x
      - -2.63 to 3.49
      - -2.51 to 3.72
-   * - Nominal x of the matched paths
-     - 0.4
-     - 0.2
    * - Pad rise and fall difference
      - ±0.73
      - ±0.45
@@ -426,15 +423,8 @@ Data and frame are valid from 4.5 ns before to 2.5 ns after each edge at the pin
    * - On-chip variation of 5% on both paths
      - ±0.40
      - ±0.20
-   * - Planned x
-     - -1.2 to 2.0
-     - -0.7 to 1.1
-   * - Setup margin
-     - 1.5
-     - 2.6
-   * - Hold margin
-     - 1.4
-     - 1.8
+
+``lane_capture`` takes the pins straight into the capture flops, and no delay cell is placed on ``adcN_d`` or ``adcN_fr`` by design. The window is met by the lane's hold repair against its own input bounds and by the chip's repair at the tree stage, which can put hold buffers on these inputs in the top (chip sign-off 3 recorded a 1.67 ns buffer on ``adc0_d[4]``). Only flat timing of the chip sees the window whole, and its ADC capture line gives the margins from the pins.
 
 The rising and falling edges of the lane clock pass the input pad with different delays, so the falling-edge insertion is about 0.6 ns longer at the slow corner. Both edges must meet the insertion target.
 
