@@ -1,7 +1,7 @@
-make signoff, run 9 (release 1.3, first phases)
-================================================
+make signoff, run 9 (release 1.3)
+=================================
 
-Run 9 is the first ``make signoff`` with ECO 1 in it: one command from a fresh clone of 4338b6d, with ``build/`` linked to an empty folder under ``/var/cache`` and nothing kept from an earlier tree, started at 03:03:43. It rebuilds the lane and release 1.2's chip from their own scripts, applies the ECO and signs off ``lane``, ``chip`` and ``chip_eco1``. This record was written while its third phase ran; what follows is what had ended by then.
+Run 9 is the first ``make signoff`` with ECO 1 in it: one command from a fresh clone of 4338b6d, with ``build/`` linked to an empty folder under ``/var/cache`` and nothing kept from an earlier tree, started at 03:03:43. It rebuilds the lane and release 1.2's chip from their own scripts, applies the ECO and signs off ``lane``, ``chip`` and ``chip_eco1``. It ended at 06:21:38 with ``28 passed, 0 failed`` in 11,875 s.
 
 Phases 1 and 2
 --------------
@@ -43,12 +43,11 @@ The ECO on the rebuilt chip
 
 The ECO's databases of run 9 are identical to those of trial 2 (run record "ECO 1 on release 1.2's chip (trials 1 and 2)"), whose start was run 8's ``final.odb``: ``patch.odb``, ``eco_func.odb``, ``eco_hold.odb``, ``eco.odb`` and ``final.odb``. Trial 2's sign-off (SIGNOFF PASS ``chip_eco1``, 31 checks), its release bar (SIGNOFF PASS, 32 checks) and its own checks therefore judged the same ECO'd database that run 9 signs off. The record file in 4338b6d holds trial 1's ``chip_eco1`` figures; trial 2's differ from them by less than 0.1%.
 
-Phase 3 so far
---------------
-
-At 06:09, 43 minutes into phase 3, both stricter antenna checks had ended (``antenna_strict: verdict: PASS, 0 gates above 220`` on release 1.2's chip and on the ECO'd chip), release 1.2's chip sign-off had passed 26 checks (lock, design, size, structure, equiv, crossings, placement, antenna, power, grid, parasitics, electrical, slack, corners, bench, constrained, clocks, exceptions, sdc, ir, macros, coverage, routing, lvs, gatesim, rtl) and ``chip_eco1``'s 28 (the same but with frozen and drc also passed), with no check failed. Mutants, DRC of release 1.2's chip, levels, goals and record were still running.
-
-Not yet known
+Phases 3 to 5
 -------------
 
-The verdicts of both chips' sign-off, phases 4 and 5 (the own checks of both chips, hand-off) and the release bar of ``chip_eco1`` on this build (started at 05:30 beside phase 3) had not ended when this record was written. Until they pass, release 1.3 is not signed off.
+Both chips' sign-off gave SIGNOFF PASS: ``chip`` in 3,107 s (31 checks, on release 1.2's database, byte-identical to run 8's) and ``chip_eco1`` in 3,040 s (32 checks, frozen, goals and record among them). The stricter antenna checks passed in 1,750 s and 1,717 s with 0 gates above 220 on both chips. In phase 4 all ten scan flushes (about 140 s each), the latency bench (40 s), both four-state checks and the Gray, clock and flat timing reports of both chips passed, and in phase 5 the hand-off of the lane and the ECO'd chip passed in 24 s.
+
+``signoff run --release`` on ``chip_eco1`` of this build, started beside phase 3, gave SIGNOFF PASS with 32 checks in 2,934 s.
+
+The figures above were read from the run's logs when it ended. The machine that held its build has since been replaced, so no further figure can be read from this run, and the ECO'd chip's own figures are those of trial 2, whose databases it equals.

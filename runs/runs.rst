@@ -424,14 +424,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 424,582 chip
      - eco1_trials.rst
-   * - make signoff 9 (first phases)
+   * - make signoff 9
      - lane and chip
      - 4338b6d
-     - one command from a fresh clone with ECO 1: phases 1 and 2 pass, lane SIGNOFF PASS (30 checks), release 1.2's routed, ECO and final chip databases identical to run 8's, the ECO's identical to trial 2's; phases 3 to 5 and the chip_eco1 release bar had not ended at this record
-     - +0.065 lane
+     - one command from a fresh clone with ECO 1, 28 passed and 0 failed in 11,875 s: SIGNOFF PASS lane (30 checks), chip (31, release 1.2's databases identical to run 8's) and chip_eco1 (32, the ECO's databases identical to trial 2's), stricter antenna deck 0 gates on both chips, own checks and hand-off pass; chip_eco1 release bar SIGNOFF PASS (32 checks)
+     - +0.065 lane, +0.178 chip_eco1 (trial 2)
      - 0
-     - +0.053 lane
+     - +0.053 lane, +0.041 chip_eco1 (trial 2)
      - 0
-     - not yet read
+     - 0
      - 493,107 lane
      - make_signoff_9.rst
