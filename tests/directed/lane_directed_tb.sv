@@ -204,6 +204,9 @@ module lane_directed_tb;
   bit          status_arrived = 0;
   logic [63:0] status_expect [$];              // status records queued by a run, in order
   logic [63:0] status_mask [$];                // the fields of each that the run knows
+  bit          log_records = 0;                // keep every record for the run to judge, from evt_valid alone
+  logic [63:0] record_log [$];
+  longint      record_cycles [$];
 
   function automatic bit window_gives_records(fit_window win);
     return !win.fresh_short && !win.aborted;
@@ -293,7 +296,10 @@ module lane_directed_tb;
         fail("dsk_ready low with the frame found");
 
       // records of cycle c
-      if (evt_valid && evt_ready) begin
+      if (evt_valid && log_records) begin
+        record_log.push_back(evt_data);
+        record_cycles.push_back(c);
+      end else if (evt_valid && evt_ready) begin
         if (evt_data[63:62] == 2'b01 && status_expect.size() > 0) begin
           if ((evt_data & status_mask[0]) !== (status_expect[0] & status_mask[0]))
             fail($sformatf("status record %016h, %016h due in the fields %016h", evt_data, status_expect[0], status_mask[0]));
@@ -470,12 +476,16 @@ module lane_directed_tb;
     wait (test_name.len() > 0);
     #1;
     case (test_name)
-      "baseline_step": run_baseline_step();
-      "core_reset":    run_core_reset();
-      "adc_reset":     run_adc_reset();
-      "queue_full":    run_queue_full();
-      "second_pass":   run_second_pass();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "baseline_step":    run_baseline_step();
+      "core_reset":       run_core_reset();
+      "adc_reset":        run_adc_reset();
+      "queue_full":       run_queue_full();
+      "second_pass":      run_second_pass();
+      "level_step":       run_level_step(250, 0);
+      "level_step_large": run_level_step(1900, 0);
+      "level_step_lost":  run_level_step(250, 1);
+      "status_wait":      run_status_wait();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
   end
 
@@ -819,6 +829,297 @@ module lane_directed_tb;
         fail($sformatf("bench: window n=%0d is not refit", win.trigger_index));
     end
     finish_checks("second passes", 3 * SECOND_PASS_TRIALS);
+    pass();
+  endtask
+
+  // RECORDS FROM THE LOG
+
+  function automatic int pulses_logged(int from);
+    int count;
+    count = 0;
+    for (int k = from; k < record_log.size(); k++)
+      if (record_log[k][63:62] == 2'b00)
+        count++;
+    return count;
+  endfunction
+
+  // STATUS is written and the first status record logged after the write is returned
+  task automatic logged_status(input string where, output logic [63:0] record);
+    int from;
+    int waited;
+    from = record_log.size();
+    cfg_write(9'h00F, 32'd0);
+    waited = 0;
+    forever begin
+      for (int k = from; k < record_log.size(); k++)
+        if (record_log[k][63:62] == 2'b01) begin
+          record = record_log[k];
+          $display("%s: status lost %0d dropped %0d fitted %0d idle %0b ready %0b template %0b", where, record[61:46],
+                   record[45:30], record[29:14], record[2], record[1], record[0]);
+          return;
+        end
+      @(posedge clk_core);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("%s: no status record", where));
+    end
+  endtask
+
+  // pulse record of a window whose fine time is 0, at stream sample n
+  function automatic logic [63:0] whole_sample_record(longint amplitude, longint n);
+    return pulse_record(sat16(amplitude), n - locked_frame, 0, 0, 0);
+  endfunction
+
+  // LASTING LEVEL STEP
+  // The input steps up by step at sample first and stays there. The step opens one window, and the
+  // trigger must then hold off while the baseline follows the new level, so no window, opened or lost,
+  // follows it. With lose_first, the step comes 5 samples after the end of an earlier window, while the
+  // new active buffer holds too few fresh samples, so the step's window is lost. The first sample after
+  // it then opens one window that holds the new level alone. A pulse after the baseline has settled
+  // must be taken with its exact area, which shows that the trigger is armed again and y is back at 0.
+  // The template of ones with TSHIFT 0 makes each amplitude the sum of the window's samples.
+  task automatic run_level_step(input int step, input bit lose_first);
+    localparam int LEVEL = 1000;
+    localparam int HEIGHT = 400;
+    longint      earlier;
+    longint      first;
+    longint      opened;
+    longint      normal;
+    logic [63:0] status;
+    logic [63:0] due [$];
+    logic [63:0] pulses [$];
+    longint      lost_before;
+    longint      lost_after;
+    longint      lost_due;
+    int          extra;
+    int          after_step;
+    string       times;
+    longint      n;
+
+    earlier = 700;
+    first = lose_first ? earlier + 240 + 5 : 700;
+    opened = lose_first ? first + 240 : first;
+    normal = first + 3700;
+    bring_up(int'(normal + 800), LEVEL, 0.44);
+    if (lose_first)
+      box(earlier, HEIGHT);
+    level_from(first, LEVEL + step);
+    box(normal, HEIGHT);
+
+    log_records = 1;
+    load_sum_template();
+    cfg_write(9'h004, 32'd0);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+    if (!locked)
+      fail("no frame found");
+    logged_status("before the step", status);
+    lost_before = status[61:46];
+    if (adc_next > earlier - 100)
+      fail("bench: set-up ran into the first window");
+
+    // records due
+    if (lose_first)
+      due.push_back(whole_sample_record(2 * HEIGHT, earlier));
+    due.push_back(whole_sample_record(longint'(lose_first ? 256 : 240) * step, opened));
+    due.push_back(whole_sample_record(2 * HEIGHT, normal));
+    lost_due = lost_before + (lose_first ? 1 : 0);
+
+    wait_sample(first + 3600);
+    after_step = pulses_logged(0) - (lose_first ? 2 : 1);
+    wait_sample(normal + 500);
+    drain(600);
+    logged_status("after the step", status);
+    lost_after = status[61:46];
+
+    // every pulse record against the list due
+    foreach (record_log[k])
+      if (record_log[k][63:62] == 2'b00)
+        pulses.push_back(record_log[k]);
+    extra = 0;
+    times = "";
+    foreach (pulses[k]) begin
+      n = longint'(pulses[k][39:8]) + locked_frame;
+      if (n > opened && n < normal) begin
+        extra++;
+        if (extra <= 8)
+          times = {times, $sformatf(" %0d", n - first)};
+      end
+    end
+    $display("step of %0d at sample %0d: %0d pulse records (%0d due), %0d from windows between the step's window and the settled pulse, %0d in the %0d samples after the step; lost windows %0d before the step and %0d after it (%0d due)",
+             step, first, pulses.size(), due.size(), extra, after_step, 3600, lost_before, lost_after, lost_due);
+    if (extra > 0)
+      $display("samples from the step to the trigger of those windows:%s", times);
+    if (pulses.size() != due.size() || extra != 0 || lost_after != lost_due)
+      fail($sformatf("step of %0d: %0d pulse records (%0d due), %0d windows between the step's window and the settled pulse, lost windows %0d before and %0d after the step (%0d due)",
+                     step, pulses.size(), due.size(), extra, lost_before, lost_after, lost_due));
+    foreach (due[k])
+      if (pulses[k] !== due[k])
+        fail($sformatf("pulse record %0d is %016h (amplitude %0d, sample %0d), %016h due (amplitude %0d, sample %0d)", k, pulses[k],
+                       signed'(pulses[k][55:40]), longint'(pulses[k][39:8]) + locked_frame, due[k], signed'(due[k][55:40]),
+                       longint'(due[k][39:8]) + locked_frame));
+    pulses_seen = pulses.size();
+    pass();
+  endtask
+
+  // STATUS RECORDS WAITING FOR ROOM
+  // With evt_ready low, STATUS writes about 21 cycles apart queue their records, four in the event queue
+  // and the rest waiting for room. evt_ready rises 200 cycles after the last write, and every record
+  // must then leave in order. In the first two cases trig_en is set with no valid template, so the lane
+  // is not idle and a template word written after each STATUS write is dropped. A record shows the
+  // dropped count at some time between its write and its departure, so the counts must not fall from
+  // one record to the next, and record i must show at least i more drops than before the case. In the
+  // third case the queue is first filled by four pulse records, which must leave ahead of the status
+  // records.
+  int          status_cases_failed = 0;
+  string       status_failures = "";
+  longint      dropped_total = 0;
+
+  task automatic status_burst(input int writes, input bit drop_between);
+    for (int n = 0; n < writes; n++) begin
+      cfg_write(9'h00F, 32'd0);
+      if (drop_between) begin
+        cfg_write({1'b1, 8'(n)}, 32'h0001_0000);
+        dropped_total++;
+        wait_cycles(17);
+      end else
+        wait_cycles(19);
+    end
+  endtask
+
+  task automatic hold_records();
+    @(negedge clk_core);
+    evt_ready = 0;
+    wait_cycles(4);
+  endtask
+
+  task automatic release_records(input int from, input string name);
+    wait_cycles(200);
+    if (record_log.size() != from)
+      fail($sformatf("%s: %0d records left the lane with evt_ready low", name, record_log.size() - from));
+    @(negedge clk_core);
+    evt_ready = 1;
+    wait_cycles(150);
+  endtask
+
+  task automatic note_case(input string name, input bit good, input string figures);
+    $display("%s: %s", name, figures);
+    if (!good) begin
+      status_cases_failed++;
+      status_failures = {status_failures, (status_failures.len() > 0) ? "; " : "", name, ": ", figures};
+    end
+  endtask
+
+  task automatic status_case(input string name, input int writes);
+    int          from;
+    int          records;
+    int          out_of_order;
+    int          wrong_fields;
+    longint      dropped_before;
+    longint      dropped;
+    longint      previous;
+    logic [63:0] mask;
+    logic [63:0] value;
+    string       counts;
+
+    dropped_before = dropped_total;
+    hold_records();
+    from = record_log.size();
+    status_burst(writes, 1);
+    release_records(from, name);
+
+    // lost 0, fitted 0, max_fit_cycles 0, idle 0, dsk_ready 1, template invalid; dropped checked apart
+    mask = {2'b11, 16'hFFFF, 16'h0000, 16'hFFFF, 10'h3FF, 4'hF};
+    value = status_word(0, 0, 0, 0, 0, 1, 0);
+    records = record_log.size() - from;
+    out_of_order = 0;
+    wrong_fields = 0;
+    previous = dropped_before;
+    counts = "";
+    for (int k = from; k < record_log.size(); k++) begin
+      if ((record_log[k] & mask) !== (value & mask)) begin
+        wrong_fields++;
+        continue;
+      end
+      dropped = record_log[k][45:30];
+      counts = {counts, $sformatf(" %0d", dropped - dropped_before)};
+      if (dropped < previous || dropped < dropped_before + (k - from) || dropped > dropped_total)
+        out_of_order++;
+      previous = dropped;
+    end
+    note_case(name, records == writes && out_of_order == 0 && wrong_fields == 0,
+              $sformatf("%0d STATUS writes with evt_ready low gave %0d records (%0d due), %0d not status records as due, %0d out of order, drops shown%s",
+                        writes, records, writes, wrong_fields, out_of_order, counts));
+  endtask
+
+  task automatic pulses_then_status(input string name, input int writes);
+    localparam int SPACING = 300;
+    int          from;
+    int          records;
+    int          pulse_records;
+    int          status_records;
+    int          misplaced;
+    longint      start;
+    logic [63:0] mask;
+    logic [63:0] value;
+    string       order;
+
+    // template of ones, loaded while idle
+    cfg_write(9'h000, ctrl_word(0, 0, 4));
+    load_sum_template();
+    cfg_write(9'h004, 32'd0);
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+
+    hold_records();
+    from = record_log.size();
+    start = adc_next + 100;
+    for (int w = 0; w < 4; w++)
+      box(start + SPACING * w, 300);
+    wait_sample(start + SPACING * 3 + 240 + 300);
+    status_burst(writes, 0);
+    release_records(from, name);
+
+    // lost 0, fitted 4, idle 0, dsk_ready 1, template valid; max_fit_cycles not checked
+    mask = {2'b11, 16'hFFFF, 16'hFFFF, 16'hFFFF, 10'h000, 4'hF};
+    value = status_word(0, int'(dropped_total), 4, 0, 0, 1, 1);
+    records = record_log.size() - from;
+    pulse_records = 0;
+    status_records = 0;
+    misplaced = 0;
+    order = "";
+    for (int k = from; k < record_log.size(); k++) begin
+      if (record_log[k][63:62] == 2'b00) begin
+        order = {order, "P"};
+        pulse_records++;
+        if (k - from >= 4)
+          misplaced++;
+        else
+          take_pulse(record_log[k]);
+      end else begin
+        order = {order, "S"};
+        status_records++;
+        if (k - from < 4 || (record_log[k] & mask) !== (value & mask))
+          misplaced++;
+      end
+    end
+    note_case(name, pulse_records == 4 && status_records == writes && misplaced == 0,
+              $sformatf("four pulse records queued, then %0d STATUS writes: %0d pulse and %0d status records (4 and %0d due), order %s, %0d misplaced or wrong",
+                        writes, pulse_records, status_records, writes, order, misplaced));
+  endtask
+
+  task automatic run_status_wait();
+    bring_up(6000, 800, 0.29);
+    log_records = 1;
+    wait_sample(400);
+    if (!locked)
+      fail("no frame found");
+    cfg_write(9'h000, ctrl_word(1, 0, 4));
+
+    status_case("six writes", 6);
+    status_case("seven writes", 7);
+    pulses_then_status("pulse records first", 3);
+
+    if (status_cases_failed > 0)
+      fail($sformatf("%0d of 3 cases failed: %s", status_cases_failed, status_failures));
     pass();
   endtask
 
