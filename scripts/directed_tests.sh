@@ -176,9 +176,11 @@ fi
 if build chip_directed_tb chip ""; then
   run chip_reset $OUT/obj/chip_directed_tb/sim pass +test=reset +trace=$OUT/chip_reset.trace
   run chip_reset_cut $OUT/obj/chip_directed_tb/sim pass +test=reset_cut +trace=$OUT/chip_reset_cut.trace
+  run chip_t0_beam $OUT/obj/chip_directed_tb/sim pass +test=t0_beam +trace=$OUT/chip_t0_beam.trace
 else
   verdict chip_reset FAIL "build failed: $(grep -m 1 '%Error' $OUT/logs/chip_directed_tb.build.log) ($OUT/logs/chip_directed_tb.build.log)"
   verdict chip_reset_cut FAIL "build failed: $(grep -m 1 '%Error' $OUT/logs/chip_directed_tb.build.log) ($OUT/logs/chip_directed_tb.build.log)"
+  verdict chip_t0_beam FAIL "build failed: $(grep -m 1 '%Error' $OUT/logs/chip_directed_tb.build.log) ($OUT/logs/chip_directed_tb.build.log)"
 fi
 
 # RACE TEST

@@ -237,6 +237,8 @@ module chip_directed_tb;
   int          top_status_count = 0;
   bit          keep_events = 0;                // store event headers instead of checking them against the model
   logic [15:0] event_headers [$];
+  logic [15:0] event_amplitudes [$];           // with event_headers
+  logic [31:0] event_tofs [$];
 
   function automatic int length_of(logic [3:0] kind);
     case (kind)
@@ -307,6 +309,8 @@ module chip_directed_tb;
       4'h1:
         if (keep_events) begin
           event_headers.push_back(words[0]);
+          event_amplitudes.push_back(words[1]);
+          event_tofs.push_back({words[2], words[3]});
           events_seen[words[0][11:10]]++;
         end else
           take_event(words[0][11:10], words[0][9:4], words[0][3:0], words[1], {words[2], words[3]});
@@ -442,6 +446,7 @@ module chip_directed_tb;
       "reset": run_reset();
       "second_pass": run_second_pass();
       "reset_cut": run_reset_cut();
+      "t0_beam": run_t0_beam();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -971,6 +976,248 @@ module chip_directed_tb;
 
     if (cuts_run == 0)
       fail($sformatf("unknown case %s", cut_name));
+    pass();
+  endtask
+
+  // PULSE AT THE BEAM PULSE
+  // The beam pulse is a rising edge B of ro_clk at the pins, which the pins see D_ro after the edge of
+  // this simulation, and the host launches the first nibble of a T0 W periods after B, in some cases
+  // behind a register write. The latest lane completes a one-sample pulse of 1,500 counts at its pins
+  // within 20 ns after B. The lane clock insertion is not in the RTL, so each lane is driven that much
+  // later than its pins. With the template t[16] = 100 the fine time is 0 and the ToF counts whole
+  // samples. Every event must be filed against the latest T0 (flags 4 and 5 clear, its t0_seq) with a
+  // ToF of 0, 1 or 2 samples. Each case first holds the ADC domains in reset, moves every lane to a
+  // new phase and frame lag, lets the resync learn a new slot and sends an earlier T0 at W = 0.
+  // Whether a pulse lands a sample early depends on 10*W mod 7 and on how soon after B it reaches the
+  // core, so the even cases aim the pulse 0.5 to 6.8 ns after B and the odd ones 7.5 to 19.4 ns, and
+  // the waits cover every residue. +seed=N draws other pin delays, phases and lags.
+  localparam int BEAM_CASES = 16;
+  localparam int BEAM_HEIGHT = 1500;
+
+  int unsigned draw_state = 32'h2545_F491;
+
+  function automatic int unsigned draw();
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return draw_state;
+  endfunction
+
+  function automatic real draw_between(real low, real high);
+    return low + (high - low) * real'(draw() % 10001) / 10000.0;
+  endfunction
+
+  // The next rising edge of ro_clk at or after time t, from one edge seen and the period of 4 core periods.
+  real ro_edge_seen = 0.0;
+
+  function automatic real ro_edge_after(real t);
+    real ro_period;
+    real count;
+    ro_period = 4.0 * period;
+    count = $ceil((t - ro_edge_seen) / ro_period - 1.0e-6);
+    return ro_edge_seen + count * ro_period;
+  endfunction
+
+  task automatic wait_ro_edge(input real t);
+    while ($realtime < t - 1.0)
+      @(posedge ro_clk);
+    if ($realtime > t + 1.0)
+      fail($sformatf("bench: ro_clk edge at %0.3f ns missed", t));
+  endtask
+
+  // Every lane keeps sample k on one common base plus its own lag and phase, and only moves later, so
+  // that no driver sees an edge time in the past. Lane edges stay 0.2 ns or more from every core edge,
+  // as in bring_up.
+  task automatic move_lanes(output int lags [4]);
+    real base;
+    real phase [4];
+    real earliest;
+    base = 0.0;
+    for (int j = 0; j < 4; j++) begin
+      lags[j] = int'(draw() % 5);
+      phase[j] = 0.2 + draw_between(0.0, 1.0) * (period / 5.0 - 0.4) + (period / 5.0) * (draw() % 5);
+      earliest = lane_start[j] + lane_period() * (adc_next[j] + 2) - lane_period() * (adc_next[j] + lags[j]) - phase[j];
+      if (earliest > base)
+        base = earliest;
+    end
+    base = $ceil(base / period) * period;
+    for (int j = 0; j < 4; j++)
+      lane_start[j] = base + lane_period() * lags[j] + phase[j];
+  endtask
+
+  // The sample of lane j that is completed at its pins in (B, B + 20 ns], and how long after B
+  function automatic longint pulse_sample(real beam_pins, int j, real insertion);
+    real    first_completed;
+    longint k;
+    first_completed = lane_start[j] + lane_period() / 2.0 - insertion;
+    k = longint'($floor((beam_pins - first_completed) / lane_period())) + 1;
+    if (first_completed + lane_period() * k <= beam_pins)
+      k++;
+    return k;
+  endfunction
+
+  function automatic real pulse_after(real beam_pins, int j, real insertion);
+    return lane_start[j] + lane_period() * pulse_sample(beam_pins, j, insertion) + lane_period() / 2.0 - insertion - beam_pins;
+  endfunction
+
+  task automatic run_t0_beam();
+    logic [31:0] shape [256];
+    int          wait_list [BEAM_CASES] = '{0, 1, 9, 17, 4, 12, 6, 14, 22, 30, 38, 46, 54, 62, 63, 27};
+    int          lags [4];
+    int          t0_count;
+    int          latest;
+    int          wait_periods;
+    bit          behind;
+    bit          slow;
+    real         ro_delay;
+    real         insertion;
+    real         beam;
+    real         beam_pins;
+    real         completed;
+    real         start_edge;
+    real         aim;
+    real         first_edge;
+    real         candidate;
+    real         miss;
+    real         best;
+    longint      pulse;
+    int          headers_before;
+    logic [15:0] header;
+    longint      tof;
+    int          filed_previous;
+    int          no_t0;
+    int          wrong_seq;
+    int          wrong_tof;
+    int          missing;
+    int          tof_counts [4];                 // ToF of 0, 1, 2 and any other
+    string       line;
+    string       how;
+    int          seed;
+
+    if ($value$plusargs("seed=%d", seed))
+      draw_state = seed;
+    bring_up(60000);
+    keep_events = 1;
+    for (int w = 0; w < 256; w++)
+      shape[w] = (w == 16) ? {16'd100, 16'd0} : 32'd0;
+    send_template(4'hF, shape);
+    send_register(4'hE, 4'h0, 32'h41);
+    drain_commands();
+    request_status("after the set-up");
+    for (int j = 0; j < 4; j++)
+      if (lane_status[j][5][0] !== 1'b1)
+        fail($sformatf("lane %0d: no valid template after the load", j));
+
+    t0_count = 0;
+    filed_previous = 0;
+    no_t0 = 0;
+    wrong_seq = 0;
+    wrong_tof = 0;
+    missing = 0;
+    tof_counts = '{0, 0, 0, 0};
+    for (int c = 0; c < BEAM_CASES; c++) begin
+
+      // new lane phases and frame lags, then a resync at the end of the ADC-domain reset
+      send_register(4'hE, 4'h0, 32'h43);
+      drain_commands();
+      repeat (10) @(posedge ro_clk);
+      move_lanes(lags);
+      send_register(4'hE, 4'h0, 32'h41);
+      drain_commands();
+      wait_sample(adc_next[0] + 200);
+
+      // earlier beam pulse
+      @(posedge ro_clk);
+      send_t0(0);
+      t0_count++;
+      drain_commands();
+
+      // corner, wait and the latest lane
+      slow = draw() % 2;
+      ro_delay = slow ? draw_between(4.8, 5.8) : draw_between(1.9, 2.7);
+      insertion = slow ? draw_between(2.5, 4.0) : draw_between(1.1, 2.2);
+      wait_periods = wait_list[c];
+      behind = (c % 3 == 1);
+      latest = 0;
+      for (int j = 1; j < 4; j++)
+        if (lane_start[j] > lane_start[latest])
+          latest = j;
+
+      // B is the ro_clk edge, among seven in a row, that puts the pulse closest to the case's aim
+      @(posedge ro_clk);
+      ro_edge_seen = $realtime;
+      aim = (c % 2 == 0) ? 0.5 + 0.9 * (c / 2) : 7.5 + 1.7 * (c / 2);
+      first_edge = ro_edge_after($realtime + 150.0 * lane_period());
+      beam = first_edge;
+      best = 100.0;
+      for (int k = 0; k < 7; k++) begin
+        candidate = first_edge + 4.0 * period * k;
+        miss = pulse_after(candidate + ro_delay, latest, insertion) - aim;
+        if (miss * miss < best * best) begin
+          beam = candidate;
+          best = miss;
+        end
+      end
+      beam_pins = beam + ro_delay;
+      pulse = pulse_sample(beam_pins, latest, insertion);
+      completed = lane_start[latest] + lane_period() * pulse + lane_period() / 2.0 - insertion;
+      if (completed <= beam_pins || completed > beam_pins + 20.0 || pulse < adc_next[latest] + 20)
+        fail($sformatf("bench: case %0d: no pulse sample in the 20 ns after B", c));
+      stream[latest].sample[pulse] += BEAM_HEIGHT;
+
+      // T0, launched W periods after B, after a register write when behind is set
+      start_edge = beam + 4.0 * period * (wait_periods - (behind ? 14 : 0));
+      if (cmd_queue.size() != 0)
+        fail("bench: command queue busy ahead of the T0");
+      wait_ro_edge(start_edge);
+      if (behind)
+        send_register(4'hF, 4'h0, 32'd0);
+      send_nibbles(t0_packet(wait_periods));
+      t0_count++;
+      drain_commands();
+
+      // the event
+      headers_before = event_headers.size();
+      wait_sample(pulse + 240 + 300);
+      for (int n = 0; n < 400 && event_headers.size() == headers_before; n++)
+        @(posedge ro_clk);
+      if (behind)
+        how = " behind a register write";
+      else
+        how = "";
+      line = $sformatf("case %0d: W %0d%s, %s, D_ro %0.2f ns, insertion %0.2f ns, lags %0d %0d %0d %0d, lane %0d completes its pulse %0.2f ns after B",
+                       c, wait_periods, how, slow ? "slow" : "fast", ro_delay, insertion,
+                       lags[0], lags[1], lags[2], lags[3], latest, completed - beam_pins);
+      if (event_headers.size() != headers_before + 1) begin
+        missing++;
+        $display("%s: %0d events", line, event_headers.size() - headers_before);
+        continue;
+      end
+      header = event_headers[headers_before];
+      tof = longint'(event_tofs[headers_before]);
+      $display("%s: event lane %0d flags %02h t0_seq %0d (%0d due) ToF %0d/256 samples", line, header[11:10], header[9:4], header[3:0],
+               t0_count % 16, tof);
+      if (header[11:10] != 2'(latest) || header[7:4] !== 4'd0 || event_amplitudes[headers_before] !== 16'(rs(BEAM_HEIGHT * 100, 16)))
+        fail($sformatf("case %0d: event header %04h amplitude %0d, lane %0d with flags 0 to 3 clear and amplitude %0d due", c, header,
+                       signed'(event_amplitudes[headers_before]), latest, rs(BEAM_HEIGHT * 100, 16)));
+      if (header[9])
+        filed_previous++;
+      if (header[8])
+        no_t0++;
+      if (header[3:0] != 4'(t0_count))
+        wrong_seq++;
+      if (tof % 256 != 0 || tof / 256 > 2) begin
+        wrong_tof++;
+        tof_counts[3]++;
+      end else
+        tof_counts[tof / 256]++;
+    end
+
+    $display("%0d events from %0d cases: %0d filed against the previous T0, %0d with no valid T0, %0d with the wrong t0_seq, ToF of 0, 1 and 2 samples in %0d, %0d and %0d, other ToF in %0d",
+             BEAM_CASES - missing, BEAM_CASES, filed_previous, no_t0, wrong_seq, tof_counts[0], tof_counts[1], tof_counts[2], tof_counts[3]);
+    if (missing != 0 || filed_previous != 0 || no_t0 != 0 || wrong_seq != 0 || wrong_tof != 0)
+      fail($sformatf("%0d of %0d cases gave no single event, %0d events filed against the previous T0, %0d with no valid T0, %0d with the wrong t0_seq, %0d with a ToF outside 0 to 2 samples",
+                     missing, BEAM_CASES, filed_previous, no_t0, wrong_seq, wrong_tof));
     pass();
   endtask
 
