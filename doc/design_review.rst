@@ -141,8 +141,38 @@ The release 1.1 plan for clock gates was reviewed against the requirements and t
      - Medium
      - Registers whose worst setup path had less than 0.2 ns of slack in release 1.0 stay ungated (the accumulators, multiply-accumulate registers and Jacobi estimates at the lane). Every gated top group had at least 0.45 ns in release 1.0.
      - routed slow-corner timing in ``func`` at both levels in make signoff run 5 (lane setup +0.065 ns; chip +0.102 ns and +0.044 ns; flat setup +0.081 ns, hold +0.044 ns), with the worst gated and ungated paths and the gating checks in the run record "make signoff, runs 4 and 5". Run 4 missed setup by 0.535 ns at the gates' test-enable pins after the chip ECO's first round had put weak buffers on that net, which the ECO's buffer choice now prevents
+
+Faults found after sign-off
+---------------------------
+
+Each fault below was seen at the ports of the lane or the chip on legal input after the layout had been signed off. Every fix went into the RTL with a directed test that fails on the RTL before it, and the chip was laid out again from that RTL for release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
    * - E1 Packet cut by the readout reset
      - ``rst_n`` is released while the host sends a packet, so that the readout domain leaves reset inside it. In release 1.2 the readout reset holds ``pin_stb`` at 0, so the decoder's drain state, which the core reset sets, ends on the first nibble that the core side passes, before the readout domain wakes. The rest of the packet is then framed as a new one: it is dropped and counted, or executed where it reads as a well-formed packet (a status request or a T0 in the ``chip_reset_cut`` cases).
      - Medium
-     - ECO 1 (release 1.3): ``pin_stb`` is cleared to 1 by the core reset and samples ``cmd_stb`` from the second ``clk_ro`` edge on, through the new flop ``ro_started``. A packet with ``cmd_stb`` high at that edge, the last inside the readout reset, is ignored and not counted, and one that starts at the first accepted edge is taken. Section "ECO 1, release 1.3" of the specification.
-     - directed test ``chip_reset_cut``, an extra bench of the ``chip_eco1`` sign-off configuration, seen to fail on release 1.2's RTL in every one of its eight cases (``make eco1-test`` runs it on both RTLs); directed test ``chip_reset`` and the locked chip bench on the patched RTL
+     - ``pin_stb`` is cleared to 1 by the core reset and samples ``cmd_stb`` from the second ``clk_ro`` edge on, through the new flop ``ro_started``. A packet with ``cmd_stb`` high at that edge, the last inside the readout reset, is ignored and not counted, and one that starts at the first accepted edge is taken. Specification, "Command capture and decode".
+     - directed test ``chip_reset_cut``, an extra bench of the chip's sign-off, seen to fail on release 1.2's RTL in every one of its eight cases; directed test ``chip_reset`` and the locked chip bench
+   * - E2 Baseline held by a lasting level
+     - With ``trig_en`` set and the input flat, a step of +250 counts that stays opens a window, and the trigger then fires on the first sample after every window, opened and lost in turn. The baseline is frozen from each trigger to the end of its window, so it never moves, pulse records and lost windows keep coming on a flat input, and ``y`` stays at the step until a resync.
+     - High
+     - A window whose last sample is above ``TRIG_THR`` holds the trigger until a free sample is at or below it, and the baseline moves on the held samples. The first sample after a lost window may still open a window. Specification, "Trigger and window".
+     - directed tests ``lane_level_step``, ``lane_level_step_large`` and ``lane_level_step_lost``, seen to fail on the RTL before the fix; model unit test ``test_level_step``
+   * - E3 T0 filing at the beam pulse
+     - A pulse that reaches the pins with the beam pulse gets a ToF of -1, 0 or +1 sample with the offset constant 4, and every case at -1 is filed against the previous T0 with flag 5 and a ToF of one beam period.
+     - High
+     - The offset constant is 5, so such a pulse gets a ToF of 0 to 3 samples and is filed against its own T0. Specification, "T0 offset constant".
+     - directed test ``chip_t0_beam`` (see its README row), seen to fail on release 1.2's RTL; ``model/t0_offset.py``
+   * - E4 Status writes while a record waits
+     - With ``evt_ready`` low, six ``STATUS`` writes give five status records, since one flag keeps the waiting record and a write while it is set is lost without a count.
+     - Medium
+     - An 8-bit count of waiting status records. Specification, "Events".
+     - directed test ``lane_status_wait``, seen to fail on release 1.2's RTL

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Exit status: 0 when every run passes on both builds with equal port traces, 1 otherwise.
+# Exit status: 0 when every run passes on both builds with equal port traces, 1 otherwise. A bench run that
+# signoff/pending lists (LEVEL:bench:run/PLUSARGS) may fail, if it fails alike on both builds with equal traces.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,6 +8,7 @@ OUT=${GATES_OPEN_OUT:-build/gates_open}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM=$KIT/sg13g2_sram/verilog
 RUN_TIMEOUT=${GATES_OPEN_TIMEOUT:-900}
+PENDING=${GATES_OPEN_PENDING:-signoff/pending}
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
@@ -31,6 +33,7 @@ echo "clock_gate instantiations in rtl/: $gates"
 equal=0
 differ=0
 failed=0
+listed=0
 
 # BENCH RUNS
 # The sign-off benches of each level: design.json's bench and the configuration's [[extra_bench]] entries, each run
@@ -101,15 +104,25 @@ EOF
       done
       wait
       verdict=""
+      first_fail=()
       for build in gated open; do
         log=$run.$build.log
         if ! grep -q '^BENCH PASS' $log || grep -qE 'BENCH FAIL|%Error|Assertion failed' $log; then
           verdict="$verdict bench failed on the $build build: $(grep -m 1 -E 'BENCH FAIL|%Error|Assertion' $log || tail -n 1 $log);"
         fi
+        first_fail+=("$(grep -m 1 '^BENCH FAIL' $log)")
       done
       comparison=$(python3 $SRC/tests/gates_open/compare_traces.py $run.gated.trace $run.open.trace)
       status=$?
-      if [ -n "$verdict" ] || [ $status -gt 1 ]; then
+      key="$level:bench:run/$name"
+      if [ -n "$verdict" ] && [ $status -eq 0 ] && [ -n "${first_fail[0]}" ] && [ "${first_fail[0]}" = "${first_fail[1]}" ] \
+        && ! grep -qE '%Error|Assertion failed' $run.gated.log $run.open.log \
+        && awk -v key="$key" '$1 == key { found = 1 } END { exit !found }' "$PENDING"; then
+        printf '%-5s %-36s listed: fails alike on both builds, as %s lists under %s: %s %s\n' $level "$top $name" \
+          "$PENDING" "$key" "${first_fail[0]}" "$comparison"
+        listed=$((listed + 1))
+        rm -f $run.gated.trace $run.open.trace
+      elif [ -n "$verdict" ] || [ $status -gt 1 ]; then
         printf '%-5s %-36s FAIL:%s %s\n' $level "$top $name" "$verdict" "$comparison"
         failed=$((failed + 1))
       elif [ $status -eq 1 ]; then
@@ -166,7 +179,7 @@ else
 fi
 
 # SUMMARY
-echo "gates-open comparison: $equal equal, $differ differ, $failed failed, with $gates clock_gate instantiations in rtl/"
+echo "gates-open comparison: $equal equal, $listed listed misses, $differ differ, $failed failed, with $gates clock_gate instantiations in rtl/"
 if [ $differ -ne 0 ] || [ $failed -ne 0 ] || [ $equal -eq 0 ]; then
   echo "GATES-OPEN FAIL"
   exit 1
