@@ -93,4 +93,4 @@ plusargs = ["+test=quiet"]
 top = "chip_directed_tb"
 files = ["tests/directed/chip_directed_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=reset", "+test=second_pass", "+test=reset_cut"]
+plusargs = ["+test=reset", "+test=second_pass", "+test=reset_cut", "+test=t0_beam"]
