@@ -6,7 +6,7 @@ Each release is the build of one ``make signoff`` from a fresh clone, named by i
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2's chip with functional ECO 1: a command packet that is under way when the readout domain leaves reset is ignored and not counted (specification, "ECO 1, release 1.3"; design review E1). The lane, the locked benches, the ports, pad order, outline, budgets, constraints and limits are those of release 1.2. It is not signed off yet: the ``make signoff`` that rebuilds release 1.2 from its own scripts, applies the ECO and signs off ``lane``, ``chip`` and ``chip_eco1`` (run 9, a fresh clone of 4338b6d) was in its third phase when this page was written. Its first two phases passed; they rebuilt release 1.2's chip byte for byte as run 8 built it and the ECO'd chip as trial 2 built it (run record "make signoff, run 9 (release 1.3, first phases)"). The figures below come from the trials on a copy of release 1.2's chip (run record "ECO 1 on release 1.2's chip (trials 1 and 2)").
+Release 1.3 is release 1.2's chip with functional ECO 1: a command packet that is under way when the readout domain leaves reset is ignored and not counted (design review E1). The lane, the locked benches, the ports, pad order, outline, budgets, constraints and limits are those of release 1.2. It is signed off by ``make signoff`` run 9, a fresh clone of 4338b6d: SIGNOFF PASS at the lane (30 checks), at release 1.2's chip (31 checks) and at the ECO'd chip ``chip_eco1`` (32 checks), with every own check and the hand-off passing (run record "make signoff, run 9 (release 1.3)"). Run 9 rebuilt release 1.2's chip byte for byte as run 8 built it and the ECO'd chip as trial 2 built it, so the figures below, from trial 2 (run record "ECO 1 on release 1.2's chip (trials 1 and 2)"), are those of the signed-off database. Its patch, scripts and sign-off configuration are in ``eco/`` and run at commit 12dfe45; release 1.4 carries its change in the RTL.
 
 What changed
 ~~~~~~~~~~~~
@@ -57,12 +57,12 @@ Figures
 Release bars
 ~~~~~~~~~~~~
 
-``signoff run signoff/chip_eco1.toml --release -j 3`` on trial 2's build gave SIGNOFF PASS (32 checks; not applicable: rebuilt, faults), the lock compared and the record check passing, mutants 26 of 30 (86.7%) by the locked bench alone and control 18 of 20, the same four survivors as release 1.2's. The release bars of run 9's build have not run.
+``signoff run signoff/chip_eco1.toml --release -j 3`` on trial 2's build gave SIGNOFF PASS (32 checks; not applicable: rebuilt, faults), the lock compared and the record check passing, mutants 26 of 30 (86.7%) by the locked bench alone and control 18 of 20, the same four survivors as release 1.2's. On run 9's build the same command gave SIGNOFF PASS with 32 checks in 2,934 s; the lane's and release 1.2's chip bars were not run again on it.
 
 How to rebuild
 ~~~~~~~~~~~~~~
 
-Release 1.3 is rebuilt from a clean checkout of its commit by ``make signoff`` with ``build/`` empty, which builds release 1.2 on the way, then the release bars of all three configurations:
+Release 1.3 is rebuilt from a clean checkout of commit 12dfe45 by ``make signoff`` with ``build/`` empty, which builds release 1.2 on the way, then the release bars of all three configurations:
 
 ::
 
@@ -76,7 +76,6 @@ Release 1.3 is rebuilt from a clean checkout of its commit by ``make signoff`` w
 Known limits
 ~~~~~~~~~~~~
 
-- Not signed off until run 9, or a later ``make signoff``, passes; until then the signed-off chip is release 1.2's.
 - ``eco/cone_patch.py`` finds the registers to re-cone by their flop kind and by new registers. A change of logic between registers that keep their kind would need ``--register``; sign-off's equivalence check on the patched database is what shows that no register was missed.
 - The ECO keeps release 1.2's clock tree, so the clock slew margin of release 1.2 stays open apart from the readout clock's split.
 - Release 1.2's other limits hold.
