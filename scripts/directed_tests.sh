@@ -164,11 +164,11 @@ else
 fi
 
 if build lane_directed_tb lane ""; then
-  for test in baseline_step core_reset adc_reset level_step level_step_large level_step_lost status_wait; do
+  for test in baseline_step core_reset adc_reset level_step level_step_large level_step_lost status_wait status_meet; do
     run lane_$test $OUT/obj/lane_directed_tb/sim pass +test=$test +trace=$OUT/lane_$test.trace
   done
 else
-  for test in baseline_step core_reset adc_reset level_step level_step_large level_step_lost status_wait; do
+  for test in baseline_step core_reset adc_reset level_step level_step_large level_step_lost status_wait status_meet; do
     verdict lane_$test FAIL "build failed: $(grep -m 1 '%Error' $OUT/logs/lane_directed_tb.build.log) ($OUT/logs/lane_directed_tb.build.log)"
   done
 fi

@@ -94,4 +94,5 @@ top = "lane_directed_tb"
 files = ["tests/directed/lane_directed_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=baseline_step", "+test=core_reset", "+test=adc_reset", "+test=queue_full", "+test=second_pass",
-  "+test=level_step", "+test=level_step_large", "+test=level_step_lost", "+test=status_wait"]
+  "+test=level_step", "+test=level_step_large", "+test=level_step_lost", "+test=status_wait",
+  "+test=status_meet"]

@@ -485,6 +485,7 @@ module lane_directed_tb;
       "level_step_large": run_level_step(1900, 0);
       "level_step_lost":  run_level_step(250, 1);
       "status_wait":      run_status_wait();
+      "status_meet":      run_status_meet();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1121,6 +1122,86 @@ module lane_directed_tb;
     if (status_cases_failed > 0)
       fail($sformatf("%0d of 3 cases failed: %s", status_cases_failed, status_failures));
     pass();
+  endtask
+
+  // STATUS WRITE MEETING A QUEUED RECORD
+  // Seven STATUS writes with evt_ready low leave three records waiting behind a full queue. A further
+  // write then lands at offsets -3 to +6 cycles from the rise of evt_ready, so that at three of them its
+  // status_request meets the push of a waiting record. The wait count must then stay as it is, and
+  // every trial must give exactly one status record per write.
+  localparam int MEET_WRITES = 7;
+  localparam int MEET_FIRST_OFFSET = -3;
+  localparam int MEET_LAST_OFFSET = 6;
+
+  task automatic meet_trial(input int offset, output int records, output int wrong);
+    int          from;
+    int          write_step;
+    int          ready_step;
+    logic [63:0] idle_status;
+
+    hold_records();
+    from = record_log.size();
+    for (int n = 0; n < MEET_WRITES; n++) begin
+      cfg_write(9'h00F, 32'd0);
+      wait_cycles(2);
+    end
+    wait_cycles(20);
+    if (record_log.size() != from)
+      fail($sformatf("offset %0d: %0d records left the lane with evt_ready low", offset, record_log.size() - from));
+
+    // evt_ready and the further write, one negedge per step
+    ready_step = (offset < 0) ? -offset : 0;
+    write_step = ready_step + offset;
+    for (int step = 0; step <= ready_step + MEET_LAST_OFFSET; step++) begin
+      @(negedge clk_core);
+      if (step == ready_step)
+        evt_ready = 1;
+      cfg_valid = (step == write_step);
+      cfg_addr = 9'h00F;
+      cfg_data = 32'd0;
+    end
+    @(negedge clk_core);
+    cfg_valid = 0;
+    drain(40);
+
+    // lane idle with no template, so every record is the same
+    idle_status = status_word(0, 0, 0, 0, 1, 1, 0);
+    records = record_log.size() - from;
+    wrong = 0;
+    for (int k = from; k < record_log.size(); k++)
+      if (record_log[k] !== idle_status)
+        wrong++;
+  endtask
+
+  task automatic run_status_meet();
+    int    records;
+    int    wrong;
+    int    failed;
+    string counts;
+
+    bring_up(3000, 800, 0.52);
+    log_records = 1;
+    wait_sample(400);
+    if (!locked)
+      fail("no frame found");
+
+    failed = 0;
+    counts = "";
+    for (int offset = MEET_FIRST_OFFSET; offset <= MEET_LAST_OFFSET; offset++) begin
+      meet_trial(offset, records, wrong);
+      $display("write at offset %0d: %0d records (%0d due), %0d not the idle status record", offset, records,
+               MEET_WRITES + 1, wrong);
+      counts = {counts, $sformatf(" %0d", records)};
+      if (records != MEET_WRITES + 1 || wrong != 0)
+        failed++;
+    end
+    if (failed > 0)
+      fail($sformatf("%0d of %0d trials gave other than %0d status records or a wrong record, records per trial%s",
+                     failed, MEET_LAST_OFFSET - MEET_FIRST_OFFSET + 1, MEET_WRITES + 1, counts));
+    $display("records per trial at offsets %0d to %0d (%0d due):%s", MEET_FIRST_OFFSET, MEET_LAST_OFFSET,
+             MEET_WRITES + 1, counts);
+    $display("BENCH PASS");
+    $finish;
   endtask
 
 endmodule
