@@ -71,15 +71,17 @@ Changes for release 1.2
 
 Release 1.2 is signed off by ``make signoff`` run 8 (a fresh clone of f5e2eac; run record "make signoff, run 8 (release 1.2)"). Its flow changes the lane's views in one way: the lane's ECO puts an ``sg13g2_antennanp`` in line with each input pin of the lane's SRAMs that logic drives over a wire reaching Metal4 or above (57 pins), so that the stricter antenna deck counts a diode at the lower layers behind those pins. The diodes sit inside the lane, so the LEF's pins, their ``ANTENNAGATEAREA`` (58 of 58 input pins) and the outline are unchanged in kind. Ports, pin order, outline, budgets and exceptions are those of release 1.1. The lane's boundary timing in its sign-off stayed within a few picoseconds of release 1.1's (setup +0.0649 against +0.065 ns and hold +0.0526 against +0.051 ns inside the lane; at the chip, flat timing reads the lane boundaries at +2.017 ns setup and +0.290 ns hold, slow), but the Liberty views of the two releases were not compared arc by arc. The chip's own flow changes (placement density, repair margins at global routing, the tree's slew target and the shift repairs) change no view that integration uses.
 
-Changes for release 1.3
------------------------
+Changes in release 1.4
+----------------------
 
-Release 1.3 is release 1.2's chip with one functional ECO (specification, "ECO 1, release 1.3"): a command packet that is under way when the readout domain leaves reset is ignored and not counted, where release 1.2 counted it as a dropped packet or, where its tail read as a well-formed packet, executed that tail. Integration sees nothing else at the ports. The dropped-packet count after a reset starts at 0 whatever the host sent during it, and a packet whose first nibble comes at the first ``ro_clk`` edge that the readout domain accepts is still taken.
+Release 1.4 is laid out again from its RTL, which changes four rules that integration can see at the ports (specification, "RTL freeze, release 1.4"; design review E1 to E4):
 
-- The lane and its views are those of release 1.2. The lane is not touched by the ECO.
-- The chip's GDS, netlists and SPEF change: five cells are added beside ``u_cmd_rx`` (the flop ``u_cmd_rx/ro_started`` on ``clk_ro`` and four gates), four are freed, and one ``buf_8`` (``eco1_clock_0``) now drives the two flops of ``u_rst_ro`` from ``clk_ro``. Every other cell keeps its place, and ports, pad order, outline, SDC and budgets are those of release 1.2.
-- Chain 4 holds 3,371 flops, one more than in release 1.2, with a shift length of 3,371 cycles.
-- ``make handoff`` gathers the ECO'd chip (``build/eco1``, signed off by ``signoff/chip_eco1.toml``). ``make handoff HANDOFF_CHIP_BUILD=build/chip HANDOFF_CHIP_SIGNOFF=build/signoff/chip`` gathers release 1.2's.
+- A command packet under way when the readout domain leaves reset is ignored and not counted.
+- A lane whose input level stays above ``TRIG_THR`` to the end of a window no longer triggers window after window; its baseline follows the level.
+- Every ``STATUS`` write to a lane gives one status record, also while records wait for room.
+- The T0 offset constant is 5, so a pulse that reaches the pins with the beam pulse has a ToF of 0 to 3 samples and is filed against its own T0. Software that took such pulses at ToF 0 must allow one more sample.
+
+Ports, pin order, outlines, budgets, constraints and exceptions are those of release 1.2. Every view is new, since both levels were placed and routed again, and the lane's Liberty views were not compared arc by arc with release 1.2's.
 
 Lane ports
 ----------
