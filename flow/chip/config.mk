@@ -69,6 +69,10 @@ export SKIP_REPORT_METRICS = 1
 # 65% after the tree.
 export PLACE_DENSITY = 0.46
 export GPL_TIMING_DRIVEN = 0
+# The readout fence's placement oscillated at the default step bound of 1.05 on release 1.4's netlist, global
+# placement reverted to its fifth iteration (overflow 0.213) and the legalizer did not finish in 35 minutes. 1.03
+# diverged as well; 1.02 converged to overflow 0.0998 in 1,091 iterations.
+export MAX_PLACE_STEP_COEF = 1.02
 export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place.tcl
