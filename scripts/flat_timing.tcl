@@ -81,12 +81,36 @@ if { $mode eq "func" } {
   set readout [format ", readout setup %.3f hold %.3f" $readout_setup $readout_hold]
 }
 
+# ADC CAPTURE
+# From each lane's ADC pins to its capture flops, so that the capture window's margins read at the chip's pins
+set capture ""
+if { $mode eq "func" } {
+  puts ""
+  puts [format "%-6s %9s %9s" ADC Setup Hold]
+  set capture_setup 1e9
+  set capture_hold 1e9
+  foreach index {0 1 2 3} {
+    set pins [get_ports "adc${index}_d[*] adc${index}_fr"]
+    if { [llength $pins] != 7 } {
+      fail "[llength $pins] ADC ports of lane $index, not adc${index}_d\[5:0\] and adc${index}_fr"
+    }
+    set setup [worst_path -from $pins max "from the ADC $index pins"]
+    set hold [worst_path -from $pins min "from the ADC $index pins"]
+    set capture_setup [expr { min($capture_setup, $setup) }]
+    set capture_hold [expr { min($capture_hold, $hold) }]
+    puts [format "%-6s %9.3f %9.3f" adc$index $setup $hold]
+  }
+  report_checks -from [get_ports {adc*_d[*] adc*_fr}] -path_delay max -digits 3
+  report_checks -from [get_ports {adc*_d[*] adc*_fr}] -path_delay min -digits 3
+  set capture [format ", ADC capture setup %.3f hold %.3f" $capture_setup $capture_hold]
+}
+
 # SUMMARY
 set verdict [expr { $setup_wns < 0 || $hold_wns < 0 ? "FAIL" : "PASS" }]
 puts ""
-puts [format "FLAT %s %s %s (%s, %s, scan_mode %s scan_en %s): setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f, lane boundaries setup %.3f hold %.3f%s" \
+puts [format "FLAT %s %s %s (%s, %s, scan_mode %s scan_en %s): setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f, lane boundaries setup %.3f hold %.3f%s%s" \
   $mode $corner $verdict $wiring $clocking $scan_mode_value $scan_en_value $setup_wns $setup_tns $hold_wns $hold_tns \
-  $boundary_setup $boundary_hold $readout]
+  $boundary_setup $boundary_hold $capture $readout]
 if { $verdict eq "FAIL" } {
   exit 2
 }
