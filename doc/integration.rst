@@ -240,14 +240,14 @@ What integration must keep
 - The release reaches all four lanes from one register through one more register beside each lane. A change of the top must keep that depth equal for every lane, or the same-cycle release is lost.
 - ``u_clk_rst/u_ro_buf/u_buf`` (a buf_8) and ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the ``clk_ro`` generated clock. Neither may be removed or resized.
 - ``scan_mode_buf`` (a buf_16 below the ``scan_mode`` pad) drives the whole ``scan_mode`` net. Case analysis holds that net in both modes, so timing repair never sees its load: a change that adds loads to it must size its driver by hand.
-- The tester holds ``rst_n`` released while it shifts, as the ``shift`` mode assumes. Chains 0 to 3 hold 3,322 flops each with a shift length of 3,321 cycles, and chain 4 holds 3,371 flops with a shift length of 3,371 cycles (3,370 in releases 1.1 and 1.2, 3,362 in release 1.0).
+- The tester holds ``rst_n`` released while it shifts, as the ``shift`` mode assumes. Chains 0 to 3 hold 3,331 flops each with a shift length of 3,330 cycles (3,322 before release 1.4), and chain 4 holds 3,371 flops with a shift length of 3,371 cycles (3,370 in releases 1.1 and 1.2, 3,362 in release 1.0).
 - The static IR drop budget of 3% per rail is shared, 1.5% inside the lane from its supply pins and 1.5% across the chip from the supply pads to every cell and lane pin. Sign-off feeds the lane's grid over its TopMetal1 supply pins and the chip's over the pins on its supply pads, so a chip that feeds the lanes differently must keep its own share.
 - The board load on every output pad is taken as 10 pF. This lies above the output pads' Liberty capacitance limit (0.66 pF for the 4 mA pad, 2.1 pF for the 16 mA pad at the slow corner) but inside their delay tables, and the readout timing was closed with it.
 
 Open items
 ----------
 
-- The views of release 1.2 are those of ``make signoff`` run 8, one command from a fresh clone of f5e2eac: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), every own check passing, with ``latency_fixed`` the only listed miss. Release 1.1's views were those of run 6 (7f5e668), release 1.0's those of run 2 (dfbc506).
+- The views of release 1.4 are those of ``make signoff`` run 10 (run record "make signoff, run 10 (release 1.4)"): the lane signed off as SIGNOFF OPEN with only the locked run of the changed trigger rule and the checks that need it open, and the chip from ``make signoff-chip`` in the same tree. Release 1.3's views were those of run 9 (4338b6d), release 1.2's of run 8 (f5e2eac), release 1.1's of run 6 (7f5e668) and release 1.0's of run 2 (dfbc506).
 - The stricter antenna deck marks no gate on the chip's sealed and filled GDS of release 1.2 (0 markers). In release 1.1 it marked two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, against the tolerance of 220 that the sign-off command's closing guide gives it; the lane ECO's diodes at the SRAM inputs cleared them. The sign-off command's own antenna check does not see this class of gate behind a hardened block's pins, so a chip that reroutes the top should run ``make antenna-strict`` again.
 - The frame-to-window latency from the pins takes 11 or 12 core edges with the lane clock's phase (listed as ``latency_fixed``); it is fixed at 9 edges from the first synchronizer edge.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.

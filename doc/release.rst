@@ -3,6 +3,34 @@ Releases
 
 Each release is the build of one ``make signoff`` from a fresh clone, named by its commit; the repository holds no tag. The README's targets table gives the figures of the latest release beside those of the earlier ones where they changed.
 
+Release 1.4
+-----------
+
+Release 1.4 is laid out again from its RTL (commit 1f1c5eb with ECO 1's change of c1e3d69), which fixes the four faults of design review E1 to E4: a packet cut by the end of the readout reset is ignored, a window that ends above ``TRIG_THR`` holds the trigger so that the baseline follows a lasting level, every ``STATUS`` write gives one status record, and the T0 offset constant is 5. Ports, pad order, outlines, budgets, constraints and the specification's limits are those of release 1.2. The build is that of ``make signoff`` run 10 (run record "make signoff, run 10 (release 1.4)"). Its lane is signed off as SIGNOFF OPEN (the locked run of the changed trigger rule and the checks that need it listed); the chip's half of the run had not ended when this page was written.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: ``cmd_rx`` (``pin_stb`` set by the core reset, new scan flop ``ro_started``), ``lane_trigger`` (the trigger hold, two flops), ``lane_event`` (an 8-bit count of waiting status records in place of one flag) and ``cmd_decode`` (offset constant 5).
+- Tests: the directed tests ``chip_reset_cut``, ``lane_level_step``, ``lane_level_step_large``, ``lane_level_step_lost``, ``lane_status_wait``, ``lane_status_meet`` and ``chip_t0_beam``, all in the sign-off benches of their level; the model's unit test ``test_level_step``.
+- Locked benches: the lane's ``test=registers`` and the chip's ``test=adc_reset`` fail by the changed rules and are listed in ``signoff/pending``; ``make locked-rules`` and ``make rules-function`` run them and sign-off's coverage and mutants with ``tests/locked_rules/release_1_4.patch``.
+- Flow: the chip's global placement takes a step bound of 1.02 (e7c5e5c), ``make signoff`` no longer applies an ECO, and ``make signoff-chip`` runs the chip's half of it. Flat timing reports the ADC capture margins.
+
+How to rebuild
+~~~~~~~~~~~~~~
+
+From a clean checkout with ``build/`` empty::
+
+   make signoff
+   signoff run signoff/lane.toml --release -j 3 --out build/signoff_release/lane
+   signoff run signoff/chip.toml --release -j 3 --out build/signoff_release/chip
+
+Known limits
+~~~~~~~~~~~~
+
+- Not signed off while the two locked runs of the changed rules are listed; the README's open items give the rest.
+- A negative ``TRIG_THR`` gives one window and then holds the trigger.
+
 Release 1.3
 -----------
 
