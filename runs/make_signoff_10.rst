@@ -56,3 +56,34 @@ Chip build and phases 3 to 5
 ----------------------------
 
 ``make signoff-chip`` (149644d) runs the chip's half of ``make signoff`` with the same steps and thread counts: the chip build, then the chip's sign-off beside the stricter antenna check, the own checks and the hand-off. It started at 20:26:51 in the same tree, whose lane database, views and sign-off are those of phases 1 and 2.
+
+The chip build passed placement in two minutes and its tree, global routing and routing by 21:14. The routed chip missed setup by 0.105 ns before its ECO (release 1.2's met it, +0.078 ns). The ECO's rounds, read from their logs (the ECO's own extraction, func setup at the slow corner, hold at the fast corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - After
+   * - func
+     - setup -0.1053, hold +0.1051
+     - setup +0.0545, hold +0.1066
+   * - func_2
+     - setup +0.0545
+     - setup +0.0408
+   * - shift
+     - shift hold -0.3320
+     - shift hold +0.0353
+   * - func_3
+     - setup +0.0443, hold +0.1546
+     - setup +0.0333, hold +0.1546
+   * - shift_2
+     - shift hold +0.0353
+     - shift hold +0.0505
+
+The second func round lost 0.014 ns of setup, and the shift round's hold cells cost the func paths 0.004 ns that the third func round did not win back; neither was looked into.
+
+What was not run before this record
+-----------------------------------
+
+The chip's final stage (fill and seal of the GDS) was still running at 22:05, so the chip's sign-off, the stricter antenna check, the scan flushes of the chip, the four-state check, the latency bench, the flat, clock and Gray reports and the hand-off of release 1.4 had not started. Release 1.4's chip is therefore neither signed off nor judged by the project's own checks, and its power, IR drop, clock slew and flat timing figures are not known. The ECO figures above are the flow's own estimates and not sign-off's. The release bars were not run at either level.
