@@ -435,3 +435,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 493,107 lane
      - make_signoff_9.rst
+   * - make signoff 10
+     - lane and chip
+     - 8d0d680 (139d217), chip 2e20358
+     - release 1.4 from the RTL: lane SIGNOFF OPEN (26 passed, open only under the rows of the locked run of the changed trigger rule); chip build stopped by a diverged global placement, redone with the step bound 1.02 by make signoff-chip; chip routed at -0.105 ns, +0.033 ns after its ECO by the ECO's extraction; chip sign-off not reached at this record
+     - +0.080 lane, +0.033 chip (ECO estimate)
+     - 0
+     - +0.054 lane, +0.051 chip shift (ECO estimate)
+     - 0
+     - 0 lane
+     - 496,148 lane
+     - make_signoff_10.rst
