@@ -2,9 +2,9 @@
 
 Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight detectors in IHP SG13G2 at a 140 MHz core clock. Four double-data-rate ADC lanes enter on the west edge. Each lane is a hardened partition (`dpp_lane`, placed four times) that captures and aligns its ADC, removes the baseline, catches pulses into windows in a pair of SRAMs and fits each window with a template and its derivative, refitting it as two pulses when the residual is high. The top (`dpp_chip`) decodes in-band commands, releases samples to all four lanes in the same cycle, merges the fitted events, stamps their time of flight against the beam-pulse marker, fills a 1,024-bin histogram in four two-port SRAMs and sends events, histogram dumps and status to the readout FPGA on the east edge.
 
-![Routed chip of release 1.2 (make signoff run 8): pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed_run8.png)
+![Routed chip of release 1.4 (make signoff run 10): pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed_run10.png)
 
-**Status: release 1.4 is laid out from its RTL but not signed off.** Release 1.4 is the RTL of commit 1f1c5eb with ECO 1's change (c1e3d69): a window that ends above `TRIG_THR` holds the trigger so that the baseline follows a lasting level, every `STATUS` write gives one status record, the T0 offset constant is 5 so that a pulse with the beam pulse is filed against its own T0, and a command packet cut by the end of the readout reset is ignored (design review E1 to E4, specification "RTL freeze, release 1.4"). Each fix has a directed test that fails on the RTL before it. `make signoff` run 10 (a fresh clone of 8d0d680; run record "make signoff, run 10 (release 1.4)") built the lane and signed it off as SIGNOFF OPEN: 26 checks pass, and bench, coverage, mutants and gatesim are open only under the rows of `signoff/pending` for the locked run `test=registers`, which expects the old trigger rule. Its chip build stopped in a diverged global placement, and the chip's half of the run (`make signoff-chip` after e7c5e5c) was still running when this was written; its results are not in this document yet.
+**Status: release 1.4 is laid out from its RTL but not signed off.** Release 1.4 is the RTL of commit 1f1c5eb with ECO 1's change (c1e3d69): a window that ends above `TRIG_THR` holds the trigger so that the baseline follows a lasting level, every `STATUS` write gives one status record, the T0 offset constant is 5 so that a pulse with the beam pulse is filed against its own T0, and a command packet cut by the end of the readout reset is ignored (design review E1 to E4, specification "RTL freeze, release 1.4"). Each fix has a directed test that fails on the RTL before it. `make signoff` run 10 (a fresh clone of 8d0d680; run record "make signoff, run 10 (release 1.4)") built the lane and signed it off as SIGNOFF OPEN: 26 checks pass, and bench, coverage, mutants and gatesim are open only under the rows of `signoff/pending` for the locked run `test=registers`, which expects the old trigger rule. Its chip build stopped in a diverged global placement, and the chip's half of the run (`make signoff-chip` after e7c5e5c) built the chip by 22:04 (routed at -0.105 ns of setup, +0.033 ns after its ECO by the ECO's own extraction), and the chip's sign-off and own checks had only started when this was written, so release 1.4's chip has no sign-off figure yet.
 
 Two locked runs fail only because the specification's rules changed, and stay listed in `signoff/pending` until the locked benches are brought into line: the lane's `test=registers` (17 lost windows expected under back-to-back triggers at a negative `TRIG_THR`, 4 under the new hold) and the chip's `test=adc_reset` (a beam check of ToF -1 to +1 sample; it reads 2). `make locked-rules` shows that each fails on the locked bench and passes on a copy with `tests/locked_rules/release_1_4.patch`, and `make rules-function` runs sign-off's bench, coverage and mutants with that copy in place of the locked bench: lane 27 of 30 mutants (90.0%) and 20 of 20 control, lines 99.3% and branches 94.2%; chip 26 of 30 (86.7%, the survivors of release 1.2) and 18 of 20 control, lines 98.9% and branches 93.2%.
 
