@@ -25,7 +25,7 @@ Release 1.4's lane figures come from `make signoff` run 10 (8d0d680 fast-forward
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | Setup and hold, lane (extracted, 5% OCV, all corners, both modes) | 0 violations | setup +0.080 ns (func, slow), hold +0.054 ns (shift, fast), no electrical violation | make signoff run 10; release 1.2: +0.065 and +0.053 ns (run 8) |
-| Setup and hold, chip | 0 violations | setup +0.178 ns (func, slow), recovery +0.695 ns, hold +0.041 ns (fast), no electrical violation | make signoff run 8 (f5e2eac); release 1.1: +0.102 ns, recovery +1.951 ns, +0.044 ns; release 1.0: +0.156 and +0.054 ns |
+| Setup and hold, chip | 0 violations | setup +0.178 ns (func, slow), recovery +0.695 ns, hold +0.041 ns (fast), no electrical violation; release 1.4 (run 10): +0.033 ns setup and +0.051 ns shift hold by the ECO's own extraction, not yet signed off | make signoff run 8 (f5e2eac); release 1.1: +0.102 ns, recovery +1.951 ns, +0.044 ns; release 1.0: +0.156 and +0.054 ns |
 | Flat timing across the hierarchy | 0 violations | func setup +0.081 ns and hold +0.126 ns (slow), +1.870 ns and +0.041 ns (fast); shift hold +0.126 ns (slow) and +0.041 ns (fast); lane boundaries +2.017 ns setup and +0.290 ns hold (slow); readout at the FPGA pins +8.359 ns setup, +2.580 ns hold | flat reports of make signoff run 8 (f5e2eac); release 1.1: hold +0.137 and +0.044 ns, readout +8.418 and +2.742 ns |
 | Benches, mutants, coverage | every run passes; 85% of mutants, 90% of lines and branches | every run passes but the two listed locked runs (`test=registers` of the lane, `test=adc_reset` of the chip), which fail by the changed rules and pass with the bench given them; with that bench (`make rules-function`): lane mutants 27 of 30 (90.0%) and 20 of 20, lines 99.3%, branches 94.2%; chip 26 of 30 (86.7%) and 18 of 20, lines 98.9%, branches 93.2%; with the locked bench, coverage, mutants and the gate-level runs cannot run while a locked run fails, and are listed | `make rules-function` on 139d217 (lane) and c813ad9 (chip); lane sign-off of run 10; release 1.2: lane 27 of 30, chip 26 of 30 by the locked bench alone (run 8) |
 | Fit length, `N_MAC` = 4 | at most 560 cycles | 525 (lane bench workload), 553 worst case (fitter, s = 1) | make signoff run 8 (525); lane sign-off 6 of release 1.0 (553; the fitter's RTL is gated but its schedule is unchanged) |
@@ -47,7 +47,7 @@ Release 1.4's lane figures come from `make signoff` run 10 (8d0d680 fast-forward
 | Power, quiet workload, release 1.1 | for the record | lane 24.16 mW, chip 119.61 mW with the four lanes at their quiet power | `scripts/power/quiet_power.sh` on the build of make signoff run 6 (7f5e668) |
 | Power, quiet workload, release 1.2 | for the record | lane 24.16 mW, chip 119.06 mW with the four lanes at their quiet power | `scripts/power/quiet_power.sh` on the build of make signoff run 8 (f5e2eac) |
 | Gray pointer buses | 5.0 ns to the first stage, 1.0 ns spread | worst of eight in every placement: 0.508 ns and 0.109 ns (slow), 0.211 ns and 0.045 ns (fast) | flat reports of make signoff run 8, as in release 1.1 |
-| Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,370 flops), with every one of the 16,658 flops on exactly one chain; the lane's own chain flushes | make signoff run 8 (f5e2eac) |
+| Scan | five chains, every flop, flushed on the final netlists | all five chip chains flush on the final netlists, chains 0 to 3 through the lane copies (3,322 flops each) and chain 4 through the top (3,370 flops), with every one of the 16,658 flops on exactly one chain; the lane's own chain flushes (3,331 flops in release 1.4, run 10) | make signoff run 8 (f5e2eac) |
 | Four-state check | no control output unknown after reset | lane and chip pass (5,037 and 30,765 core cycles) | make signoff run 8 (f5e2eac) |
 | Antennas (stricter deck) | no gate above the deck's tolerance | release 1.2: 0 markers on the chip's sealed and filled GDS, with the lane ECO's 57 diodes in line with the SRAM inputs; release 1.1 missed it (listed as `antenna_strict`): in each lane copy the two gates behind the pin `A_ADDR[4]` of the window SRAM `u_window.u_buf0` at a ratio of 244.3 against 220 (the driving buffer joined only through a Metal4 jog), and three gates between 200 and 220 in the top stood within the tolerance | make signoff run 8 (f5e2eac); release 1.1: make signoff runs 3 to 6 |
 | Setup before the chip's ECO | close to the target | +0.078 ns on the routed chip (ECO's extraction; hold +0.114 ns), +0.178 ns after its first func round (six cells); the repair after global routing took the chip from -1.645 ns on 177 endpoints to +0.118 ns | make signoff run 8 (f5e2eac), as in trial C; release 1.1: -0.267 ns routed, +0.113 ns after two func rounds (runs 4 and 5) |
