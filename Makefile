@@ -96,6 +96,21 @@ FINAL_REPORTS := REPORT_LANE=build/signoff/lane/layout/final.v REPORT_CHIP=build
   REPORT_CHIP_SPEF_fast=build/signoff/chip/parasitics/fast_1p32V_m40C.spef
 SCAN_LANE_MODEL := build/checks/scan_dpp_lane_final_scan_out/netlist.v
 
+# Phases 3 to 5, shared by the full run and its chip half
+CHIP_SIGNOFF_PHASES = \
+  "chip_signoff=signoff run signoff/chip.toml -j 8" \
+  "antenna_strict=$(MAKE) --no-print-directory antenna-strict ANTENNA_THREADS=4" \
+  -- \
+  "scan_chip=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[4]' 'scan_out[4]' $(SCAN_LANE_MODEL)" \
+  $(foreach chain,0 1 2 3,"scan_chip_lane$(chain)=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' $(SCAN_LANE_MODEL)") \
+  "latency=$(MAKE) --no-print-directory latency" \
+  "xcheck=$(MAKE) --no-print-directory xcheck" \
+  "gray=bash scripts/own_check.sh gray_buses --status-file build/reports/gray.status $(MAKE) --no-print-directory gray-report $(FINAL_REPORTS)" \
+  "clocks=bash scripts/own_check.sh clock_targets --status-file build/reports/clocks.status $(MAKE) --no-print-directory clock-report $(FINAL_REPORTS)" \
+  "flat_timing=bash scripts/own_check.sh flat_timing --status-file build/reports/timing.status $(MAKE) --no-print-directory flat-timing $(FINAL_REPORTS)" \
+  -- \
+  "handoff=$(MAKE) --no-print-directory handoff handoff-selftest"
+
 signoff:
 	LOG_DIR=build/signoff_run bash scripts/run_phases.sh \
 	  "lane_build=$(MAKE) --no-print-directory lane-views" \
@@ -104,33 +119,11 @@ signoff:
 	  "chip_build=$(MAKE) --no-print-directory chip-final" \
 	  "scan_lane=bash scripts/scan_flush.sh build/lane/final.odb dpp_lane scan_in scan_out" \
 	  -- \
-	  "chip_signoff=signoff run signoff/chip.toml -j 8" \
-	  "antenna_strict=$(MAKE) --no-print-directory antenna-strict ANTENNA_THREADS=4" \
-	  -- \
-	  "scan_chip=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[4]' 'scan_out[4]' $(SCAN_LANE_MODEL)" \
-	  $(foreach chain,0 1 2 3,"scan_chip_lane$(chain)=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' $(SCAN_LANE_MODEL)") \
-	  "latency=$(MAKE) --no-print-directory latency" \
-	  "xcheck=$(MAKE) --no-print-directory xcheck" \
-	  "gray=bash scripts/own_check.sh gray_buses --status-file build/reports/gray.status $(MAKE) --no-print-directory gray-report $(FINAL_REPORTS)" \
-	  "clocks=bash scripts/own_check.sh clock_targets --status-file build/reports/clocks.status $(MAKE) --no-print-directory clock-report $(FINAL_REPORTS)" \
-	  "flat_timing=bash scripts/own_check.sh flat_timing --status-file build/reports/timing.status $(MAKE) --no-print-directory flat-timing $(FINAL_REPORTS)" \
-	  -- \
-	  "handoff=$(MAKE) --no-print-directory handoff handoff-selftest"
+	  $(CHIP_SIGNOFF_PHASES)
 
 # The chip's half of the run, on a tree whose lane is built and signed off: the chip build, then phases 3 to 5.
 signoff-chip:
 	LOG_DIR=build/signoff_run_chip bash scripts/run_phases.sh \
 	  "chip_build=$(MAKE) --no-print-directory chip-final" \
 	  -- \
-	  "chip_signoff=signoff run signoff/chip.toml -j 8" \
-	  "antenna_strict=$(MAKE) --no-print-directory antenna-strict ANTENNA_THREADS=4" \
-	  -- \
-	  "scan_chip=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[4]' 'scan_out[4]' $(SCAN_LANE_MODEL)" \
-	  $(foreach chain,0 1 2 3,"scan_chip_lane$(chain)=bash scripts/scan_flush.sh build/chip/final.odb dpp_chip 'scan_in[$(chain)]' 'scan_out[$(chain)]' $(SCAN_LANE_MODEL)") \
-	  "latency=$(MAKE) --no-print-directory latency" \
-	  "xcheck=$(MAKE) --no-print-directory xcheck" \
-	  "gray=bash scripts/own_check.sh gray_buses --status-file build/reports/gray.status $(MAKE) --no-print-directory gray-report $(FINAL_REPORTS)" \
-	  "clocks=bash scripts/own_check.sh clock_targets --status-file build/reports/clocks.status $(MAKE) --no-print-directory clock-report $(FINAL_REPORTS)" \
-	  "flat_timing=bash scripts/own_check.sh flat_timing --status-file build/reports/timing.status $(MAKE) --no-print-directory flat-timing $(FINAL_REPORTS)" \
-	  -- \
-	  "handoff=$(MAKE) --no-print-directory handoff handoff-selftest"
+	  $(CHIP_SIGNOFF_PHASES)
