@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip of release 1.4 (make signoff run 10): pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed_run10.png)
 
-**Status: release 1.4 is laid out from its RTL but not signed off.** Release 1.4 is the RTL of commit 1f1c5eb with ECO 1's change (c1e3d69): a window that ends above `TRIG_THR` holds the trigger so that the baseline follows a lasting level, every `STATUS` write gives one status record, the T0 offset constant is 5 so that a pulse with the beam pulse is filed against its own T0, and a command packet cut by the end of the readout reset is ignored (design review E1 to E4, specification "RTL freeze, release 1.4"). Each fix has a directed test that fails on the RTL before it. `make signoff` run 10 (a fresh clone of 8d0d680; run record "make signoff, run 10 (release 1.4)") built the lane and signed it off as SIGNOFF OPEN: 26 checks pass, and bench, coverage, mutants and gatesim are open only under the rows of `signoff/pending` for the locked run `test=registers`, which expects the old trigger rule. Its chip build stopped in a diverged global placement, and the chip's half of the run (`make signoff-chip` after e7c5e5c) built the chip by 22:04 (routed at -0.105 ns of setup, +0.033 ns after its ECO by the ECO's own extraction), and the chip's sign-off and own checks had only started when this was written, so release 1.4's chip has no sign-off figure yet.
+**Status: release 1.4 is laid out from its RTL but not signed off.** Release 1.4 is the RTL of commit 1f1c5eb with ECO 1's change (c1e3d69): a window that ends above `TRIG_THR` holds the trigger so that the baseline follows a lasting level, every `STATUS` write gives one status record, the T0 offset constant is 5 so that a pulse with the beam pulse is filed against its own T0, and a command packet cut by the end of the readout reset is ignored (design review E1 to E4, specification "RTL freeze, release 1.4"). Each fix has a directed test that fails on the RTL before it. `make signoff` run 10 (a fresh clone of 8d0d680; run record "make signoff, run 10 (release 1.4)") built the lane and signed it off as SIGNOFF OPEN: 26 checks pass, and bench, coverage, mutants and gatesim are open only under the rows of `signoff/pending` for the locked run `test=registers`, which expects the old trigger rule. Its chip build stopped in a diverged global placement, and the chip's half of the run (`make signoff-chip` after e7c5e5c) built the chip by 22:04 (routed at -0.105 ns of setup, +0.033 ns after its ECO by the ECO's own extraction), and the chip's sign-off had not ended when this was written. It had already failed electrical: the single `buf_8` of `clk_ro` drives nine clock pins against the limit of 8, since the new flop `ro_started` is its ninth load and the chip flow lacks the split that release 1.3's ECO made (listed in `signoff/pending`; the next chip build needs that step). Release 1.4's chip has no sign-off figure yet.
 
 Two locked runs fail only because the specification's rules changed, and stay listed in `signoff/pending` until the locked benches are brought into line: the lane's `test=registers` (17 lost windows expected under back-to-back triggers at a negative `TRIG_THR`, 4 under the new hold) and the chip's `test=adc_reset` (a beam check of ToF -1 to +1 sample; it reads 2). `make locked-rules` shows that each fails on the locked bench and passes on a copy with `tests/locked_rules/release_1_4.patch`, and `make rules-function` runs sign-off's bench, coverage and mutants with that copy in place of the locked bench: lane 27 of 30 mutants (90.0%) and 20 of 20 control, lines 99.3% and branches 94.2%; chip 26 of 30 (86.7%, the survivors of release 1.2) and 18 of 20 control, lines 98.9% and branches 93.2%.
 
@@ -66,6 +66,7 @@ Closed in release 1.2: the stricter antenna check (the lane ECO's diodes at the 
 Closed in release 1.1: the lock of the specification's limits copied in, the power breakdown and load duty of release 1.0 and the estimate table, the review of the gating plan (CG1 to CG5 in the design review), the gated RTL and its freeze, the gate table, the gates-open comparison and the directed tests, the flow for the gates (placement at their flops' centroid, a buffered subtree under each gate, a balance script for gated and ungated sinks, the gate check at every saved database, smaller clock buffers, the tree's fanout split), the lane ECO's shift hold round, the chip ECO's buffer choice (the cause of its first-round loss), the quiet-workload figures before and after, and the power goals at both levels. Release 1.0's items stay closed as its page lists them.
 
 Open:
+- The chip flow does not split the readout clock: its single `buf_8` drives nine clock pins in release 1.4, one over the fanout limit, which fails the chip's electrical check (run 10). Release 1.3's ECO moved the two `u_rst_ro` flops onto a buffer of their own; the chip's tree stage needs the same step before the next build.
 - Two locked runs fail because the specification's rules changed in release 1.4 and are listed in `signoff/pending` until the locked benches follow them: the lane's `test=registers` and the chip's `test=adc_reset`. While they fail, sign-off's coverage, mutants and gate-level checks cannot judge the locked benches and are listed too; `make rules-function` gives their figures with the bench brought into line (`tests/locked_rules/release_1_4.patch`), which is the project's own reading and not the sign-off's.
 - Under the trigger hold a negative `TRIG_THR` gives one window and then holds the trigger, where release 1.2 triggered window after window. The specification gives no meaning to a negative threshold beyond the compare, and the locked `test=registers` is the only user of one.
 - `chip_t0_beam` runs on the RTL, without pad, clock-to-output or Gray-bus delays, so a pulse reaches the core up to about 6 ns sooner than in silicon; the ToF range of 0 to 3 samples at the corners comes from the derivation and `model/t0_offset.py`, not from a timed simulation. The limit of 255 waiting status records is not tested.
