@@ -6,7 +6,7 @@ Each release is the build of one ``make signoff`` from a fresh clone, named by i
 Release 1.4
 -----------
 
-Release 1.4 is laid out again from its RTL (commit 1f1c5eb with ECO 1's change of c1e3d69), which fixes the four faults of design review E1 to E4: a packet cut by the end of the readout reset is ignored, a window that ends above ``TRIG_THR`` holds the trigger so that the baseline follows a lasting level, every ``STATUS`` write gives one status record, and the T0 offset constant is 5. Ports, pad order, outlines, budgets, constraints and the specification's limits are those of release 1.2. The build is that of ``make signoff`` run 10 (run record "make signoff, run 10 (release 1.4)"). Its lane is signed off as SIGNOFF OPEN (the locked run of the changed trigger rule and the checks that need it listed); the chip's half of the run had not ended when this page was written.
+Release 1.4 is laid out again from its RTL (commit 1f1c5eb with ECO 1's change of c1e3d69), which fixes the four faults of design review E1 to E4: a packet cut by the end of the readout reset is ignored, a window that ends above ``TRIG_THR`` holds the trigger so that the baseline follows a lasting level, every ``STATUS`` write gives one status record, and the T0 offset constant is 5. Ports, pad order, outlines, budgets, constraints and the specification's limits are those of release 1.2. The build is that of ``make signoff`` run 10 (run record "make signoff, run 10 (release 1.4)"). Its lane is signed off as SIGNOFF OPEN (the locked run of the changed trigger rule and the checks that need it listed); the chip was built by ``make signoff-chip`` in the same tree, and its sign-off, which had failed electrical on the readout clock buffer's fanout, had not ended when this page was written.
 
 What changed
 ~~~~~~~~~~~~
@@ -30,6 +30,7 @@ Known limits
 
 - Not signed off while the two locked runs of the changed rules are listed; the README's open items give the rest.
 - A negative ``TRIG_THR`` gives one window and then holds the trigger.
+- The chip's sign-off of run 10 fails electrical: the single ``buf_8`` of ``clk_ro`` drives nine clock pins (limit 8) with the new flop ``ro_started``, and the chip flow lacks the split that release 1.3's ECO made.
 
 Release 1.3
 -----------
