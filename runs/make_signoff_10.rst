@@ -86,4 +86,4 @@ The second func round lost 0.014 ns of setup, and the shift round's hold cells c
 What was not run before this record
 -----------------------------------
 
-The chip build passed at 22:04:00 after 5,829 s, and the chip's sign-off (8 jobs) and the stricter antenna check (4 threads) started then. By 22:16 the sign-off had passed lock, design, size, structure, equiv, antenna, placement, crossings, grid, parasitics, slack and corners, had bench and coverage open under the pending rows, and had failed electrical: ``u_clk_rst/u_ro_buf/u_buf``, the single ``buf_8`` of ``clk_ro``, drives nine clock pins against the fanout limit of 8 in both modes and at every corner. The ninth is the new flop ``u_cmd_rx/ro_started``. Release 1.3's ECO met this by moving the two ``u_rst_ro`` flops to a buffer of their own (``eco/patch.tcl``), and the chip flow has no such step, so the next chip build needs one. The miss is listed in ``signoff/pending``. The sign-off had not ended when this record was written, and the scan flushes of the chip, the four-state check, the latency bench, the flat, clock and Gray reports and the hand-off of release 1.4 come after them. The layout picture ``runs/chip_routed_run10.png`` is this build's sealed and filled GDS (``scripts/gds_picture.py``, 1,000 x 1,752 pixels). Release 1.4's chip is therefore neither signed off nor judged by the project's own checks, and its power, IR drop, clock slew and flat timing figures are not known. The ECO figures above are the flow's own estimates and not sign-off's. The release bars were not run at either level.
+The chip build passed at 22:04:00 after 5,829 s, and the chip's sign-off (8 jobs) and the stricter antenna check (4 threads) started then. By 22:16 the sign-off had passed lock, design, size, structure, equiv, antenna, placement, crossings, grid, parasitics, slack and corners, had bench and coverage open under the pending rows, and had failed electrical: ``u_clk_rst/u_ro_buf/u_buf``, the single ``buf_8`` of ``clk_ro``, drives nine clock pins against the fanout limit of 8 in both modes and at every corner. The ninth is the new flop ``u_cmd_rx/ro_started``. Release 1.3's ECO met this by moving the two ``u_rst_ro`` flops to a buffer of their own (``eco/patch.tcl``), and the chip flow has no such step, so the next chip build needs one. The miss is listed in ``signoff/pending``. By 22:30 the sign-off had also passed clocks, constrained, sdc, exceptions, power, macros, rtl, ir and routing (21 checks passed, electrical failed, bench, coverage, gatesim and mutants open under the pending rows), with DRC, LVS and the project checks still running; sign-off prints its figures only at the end, so none of the chip's is known. It had not ended when this record was written, and the scan flushes of the chip, the four-state check, the latency bench, the flat, clock and Gray reports and the hand-off of release 1.4 come after them. The layout picture ``runs/chip_routed_run10.png`` is this build's sealed and filled GDS (``scripts/gds_picture.py``, 1,000 x 1,752 pixels). Release 1.4's chip is therefore neither signed off nor judged by the project's own checks, and its power, IR drop, clock slew and flat timing figures are not known. The ECO figures above are the flow's own estimates and not sign-off's. The release bars were not run at either level.
