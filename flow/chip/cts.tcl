@@ -1,13 +1,57 @@
 [sta::sta_to_db_inst [get_cells u_clk_rst/u_ro_clk_mux/u_mux]] setDoNotTouch 1
 
 # CLK_RO DRIVER
-# The clk_ro buffer drives the forwarded clock's pad 390 um away and the seven clk_ro registers. As a buf_4
-# it gave those registers 152.8 ps of clock slew at the typical corner, over the 150 ps limit, so it is
-# swapped for a buf_8 with the same pins and the generated clock on its output stays.
+# The clk_ro buffer drives the forwarded clock's pad 390 um away and the clk_ro registers. As a buf_4 it gave
+# those registers 152.8 ps of clock slew at the typical corner, over the 150 ps limit, so it is swapped for a
+# buf_8 with the same pins and the generated clock on its output stays.
 set ro_buffer [sta::sta_to_db_inst [get_cells u_clk_rst/u_ro_buf/u_buf]]
 $ro_buffer setDoNotTouch 0
 $ro_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
 $ro_buffer setDoNotTouch 1
+
+# CLK_RO FANOUT
+# clk_ro drives the ro_clk pad, the six command pin flops of u_cmd_rx and the two flops of the readout reset
+# synchronizer u_rst_ro: nine loads against Liberty's fanout limit of 8, which binds the clock buffers too. The
+# synchronizer's flops move to a buf_8 of their own on clk_ro, at their centroid, one buffer later than the command
+# pin flops, which keep the generated clock's pin. Detailed placement at the end of this script legalizes it.
+proc split_ro_reset { ro_buffer } {
+  set block [ord::get_db_block]
+  set ro_net [[$ro_buffer findITerm X] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_ro_rst_buf]
+  set branch [odb::dbNet_create $block clk_ro_rst]
+  $branch setSigType CLOCK
+  set sinks {}
+  foreach iterm [$ro_net getITerms] {
+    if { [$iterm isInputSignal] && [string match {u_clk_rst/u_rst_ro/*} [string map {\\ ""} [[$iterm getInst] getName]]] } {
+      lappend sinks $iterm
+    }
+  }
+  if { [llength $sinks] != 2 } {
+    utl::error CHIP 23 "clk_ro: [llength $sinks] readout reset synchronizer flops found, 2 expected"
+  }
+  [$buffer findITerm A] connect $ro_net
+  [$buffer findITerm X] connect $branch
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr { $sum_x / 2 }] [expr { $sum_y / 2 }]
+  $buffer setPlacementStatus PLACED
+  global_connect
+  set loads 0
+  foreach iterm [$ro_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  utl::info CHIP 24 "clk_ro: 2 reset synchronizer flops moved to clk_ro_rst_buf, $loads loads left on clk_ro"
+}
+split_ro_reset $ro_buffer
 
 # TREE BUFFER FANOUT
 # No buffer of the tree may drive more than Liberty's 8 loads (flow/common/clock_fanout.tcl says where it did).
