@@ -28,7 +28,7 @@ CHIP_GRT_INPUTS := $(CHIP_BUILD)/cts.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/lay
   $(CHIP_FLOW)/antenna_repair.tcl \
   $(CHIP_ROOT)/flow/common/fastroute.tcl
 CHIP_ROUTE_INPUTS := $(CHIP_BUILD)/grt.odb $(CHIP_FLOW)/layout.mk
-CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/chip.mk \
+CHIP_ECO_INPUTS := $(CHIP_BUILD)/routed.odb $(CHIP_SDC) $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/chip.mk $(CHIP_FLOW)/eco_hold.tcl \
   $(addprefix $(CHIP_ROOT)/flow/common/,eco.tcl hold_sinks.tcl fastroute.tcl)
 CHIP_FINAL_INPUTS := $(CHIP_BUILD)/eco.odb $(CHIP_FLOW)/layout.mk $(CHIP_FLOW)/fill_gds.py $(CHIP_GATE_SCRIPTS) \
   $(CHIP_FLOW)/clock_report.tcl $(CHIP_FLOW)/report_timing.tcl $(CHIP_ROOT)/build/lane/final.gds \
@@ -161,6 +161,10 @@ $(CHIP_BUILD)/routed.odb: $(CHIP_BUILD)/route.hash
 # buffer at their driver in each round (drivers), and the lockup latch into clk_ro, which stands beside its
 # launching flop, a buffer at its output (lockup).
 CHIP_ECO = $(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_ROOT)/flow/common/eco.tcl
+# The shift rounds put their hold cells in front of the endpoints' pins first (flow/chip/eco_hold.tcl), so that no
+# hold cell lands in a cone that also feeds a func endpoint: in make signoff run 11 the stock repair's cells in one
+# SRAM data input's cone took func setup at a neighbouring flop from +0.072 ns to -0.423 ns.
+CHIP_ECO_HOLD = $(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_FLOW)/eco_hold.tcl
 # A round's repair sizes the buffers it inserts on no wire at all, since their nets are routed only at the round's
 # end ("EST-0027 no estimated parasitics"). In make signoff runs 3 and 4 the first round put sg13g2_buf_1 and buf_2
 # on the test-enable net of the top's clock gates, which once routed carried 0.08 to 0.23 pF, 0.5 to 1.0 ns each:
@@ -181,12 +185,12 @@ $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.hash
 	  ECO_STEPS="drivers design setup" ECO_SETUP_MARGIN=0.1 ECO_CAP_MARGIN=20 $(CHIP_ECO) CORNERS=slow \
 	  'DONT_USE_CELLS=$(CHIP_ECO_DONT_USE)' RUN_LOG_NAME_STEM=5_5_eco_func_2
 	ECO_INPUT=$(CHIP_BUILD)/eco_func_2.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_shift.odb \
-	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 ECO_HOLD_AT_SINK=1 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_6_eco_shift
+	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 ECO_HOLD_AT_SINK=1 $(CHIP_ECO_HOLD) CORNERS=fast RUN_LOG_NAME_STEM=5_6_eco_shift
 	ECO_INPUT=$(CHIP_BUILD)/eco_shift.odb ECO_SDC=$(CHIP_RESULTS)/5_route.sdc ECO_OUTPUT=$(CHIP_BUILD)/eco_func_3.odb \
 	  ECO_STEPS="drivers setup" ECO_SETUP_MARGIN=0.05 ECO_CAP_MARGIN=20 ECO_SETUP_SEQUENCE=sizeup,swap,buffer \
 	  $(CHIP_ECO) CORNERS=slow 'DONT_USE_CELLS=$(CHIP_ECO_DONT_USE)' RUN_LOG_NAME_STEM=5_7_eco_func_3
 	ECO_INPUT=$(CHIP_BUILD)/eco_func_3.odb ECO_SDC=$(CHIP_ROOT)/constraints/chip_shift.sdc ECO_OUTPUT=$@.new \
-	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 ECO_HOLD_AT_SINK=1 $(CHIP_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_8_eco_shift_2
+	  ECO_STEPS="hold" ECO_HOLD_MARGIN=0.05 ECO_HOLD_AT_SINK=1 $(CHIP_ECO_HOLD) CORNERS=fast RUN_LOG_NAME_STEM=5_8_eco_shift_2
 	mv -f $@.new $@
 
 # FINAL DATABASE AND GDS
