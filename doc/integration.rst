@@ -206,7 +206,7 @@ Clocks and constraints
 
 Both modes set ``scan_mode`` and ``scan_en`` by case analysis, 0 in ``func`` and 1 in ``shift``. The ``shift`` mode also holds ``rst_n`` at 1, since the tester keeps reset released while it shifts. The setup uncertainty is 3% of each period, the hold uncertainty 50 ps, and every mode carries 5% on-chip variation on cells and nets. Each exception has its reason written beside it in the constraint file.
 
-The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the generated clock and must not be removed. The chip flow swaps the buffer for a buf_8 once, when the clock tree is built, to keep the clk_ro registers' clock slew under 150 ps, and no repair may resize either cell. The lane clocks meet ``clk_core`` only inside the lanes, so the chip constraints relate no lane clock to any other clock.
+The source buffer ``u_clk_rst/u_ro_buf/u_buf`` and the multiplexer ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the generated clock and must not be removed. The chip flow swaps the buffer for a buf_8 once, when the clock tree is built, to keep the clk_ro registers' clock slew under 150 ps, and from release 1.4 moves the two flops of ``u_clk_rst/u_rst_ro`` to a second buf_8 on ``clk_ro`` (``clk_ro_rst_buf``) in the same step, to keep the buffer within the fanout limit of 8; no repair may resize either cell. The lane clocks meet ``clk_core`` only inside the lanes, so the chip constraints relate no lane clock to any other clock.
 
 Gray pointer buses
 ------------------
@@ -238,7 +238,7 @@ What integration must keep
 --------------------------
 
 - The release reaches all four lanes from one register through one more register beside each lane. A change of the top must keep that depth equal for every lane, or the same-cycle release is lost.
-- ``u_clk_rst/u_ro_buf/u_buf`` (a buf_8) and ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the ``clk_ro`` generated clock. Neither may be removed or resized.
+- ``u_clk_rst/u_ro_buf/u_buf`` (a buf_8) and ``u_clk_rst/u_ro_clk_mux/u_mux`` carry the ``clk_ro`` generated clock. Neither may be removed or resized. From release 1.4 the buffer drives eight loads, the fanout limit: the ``ro_clk`` pad, the six command pin flops of ``u_cmd_rx`` and ``clk_ro_rst_buf``, a second buf_8 that clocks the two flops of the readout reset synchronizer ``u_clk_rst/u_rst_ro``. A change that adds a ``clk_ro`` register must hang it on ``clk_ro_rst_buf`` or split the net again.
 - ``scan_mode_buf`` (a buf_16 below the ``scan_mode`` pad) drives the whole ``scan_mode`` net. Case analysis holds that net in both modes, so timing repair never sees its load: a change that adds loads to it must size its driver by hand.
 - The tester holds ``rst_n`` released while it shifts, as the ``shift`` mode assumes. Chains 0 to 3 hold 3,331 flops each with a shift length of 3,330 cycles (3,322 before release 1.4), and chain 4 holds 3,371 flops with a shift length of 3,371 cycles (3,370 in releases 1.1 and 1.2, 3,362 in release 1.0).
 - The static IR drop budget of 3% per rail is shared, 1.5% inside the lane from its supply pins and 1.5% across the chip from the supply pads to every cell and lane pin. Sign-off feeds the lane's grid over its TopMetal1 supply pins and the chip's over the pins on its supply pads, so a chip that feeds the lanes differently must keep its own share.
@@ -247,8 +247,8 @@ What integration must keep
 Open items
 ----------
 
-- The views of release 1.4 are those of ``make signoff`` run 10 (run record "make signoff, run 10 (release 1.4)"): the lane signed off as SIGNOFF OPEN with only the locked run of the changed trigger rule and the checks that need it open, and the chip from ``make signoff-chip`` in the same tree. Release 1.3's views were those of run 9 (4338b6d), release 1.2's of run 8 (f5e2eac), release 1.1's of run 6 (7f5e668) and release 1.0's of run 2 (dfbc506).
-- The stricter antenna deck marks no gate on the chip's sealed and filled GDS of release 1.2 (0 markers). In release 1.1 it marked two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, against the tolerance of 220 that the sign-off command's closing guide gives it; the lane ECO's diodes at the SRAM inputs cleared them. The sign-off command's own antenna check does not see this class of gate behind a hardened block's pins, so a chip that reroutes the top should run ``make antenna-strict`` again.
+- The views of release 1.4 are the lane's of ``make signoff`` run 10 (signed off as SIGNOFF OPEN with only the locked run of the changed trigger rule and the checks that need it open) and the chip's of ``make signoff-chip`` run 12 (2ee9075) in the same tree, signed off again by sign-off run 13 (running when this was written) (run record "make signoff, runs 11 to 13 (release 1.4)"); run 12's hand-off gathered both. Release 1.3's views were those of run 9 (4338b6d), release 1.2's of run 8 (f5e2eac), release 1.1's of run 6 (7f5e668) and release 1.0's of run 2 (dfbc506).
+- The stricter antenna deck marks no gate above its tolerance on the chip's sealed and filled GDS of release 1.4 (two gates of the top at 213.4, within 220; run 12) and none at all on release 1.2's (0 markers). In release 1.1 it marked two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, against the tolerance of 220 that the sign-off command's closing guide gives it; the lane ECO's diodes at the SRAM inputs cleared them. The sign-off command's own antenna check does not see this class of gate behind a hardened block's pins, so a chip that reroutes the top should run ``make antenna-strict`` again.
 - The frame-to-window latency from the pins takes 11 or 12 core edges with the lane clock's phase (listed as ``latency_fixed``); it is fixed at 9 edges from the first synchronizer edge.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 

@@ -438,7 +438,7 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
    * - make signoff 10
      - lane and chip
      - 8d0d680 (139d217), chip 2e20358
-     - release 1.4 from the RTL: lane SIGNOFF OPEN (26 passed, open only under the rows of the locked run of the changed trigger rule); chip build stopped by a diverged global placement, redone with the step bound 1.02 by make signoff-chip; chip routed at -0.105 ns, +0.033 ns after its ECO by the ECO's extraction; chip sign-off not reached at this record
+     - release 1.4 from the RTL: lane SIGNOFF OPEN (26 passed, open only under the rows of the locked run of the changed trigger rule); chip build stopped by a diverged global placement, redone with the step bound 1.02 by make signoff-chip; chip routed at -0.105 ns, +0.033 ns after its ECO by the ECO's extraction; chip sign-off failed electrical (the clk_ro buffer drove nine loads) and was stopped with DRC and LVS running
      - +0.080 lane, +0.033 chip (ECO estimate)
      - 0
      - +0.054 lane, +0.051 chip shift (ECO estimate)
@@ -446,3 +446,36 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 lane
      - 496,148 lane
      - make_signoff_10.rst
+   * - make signoff 11
+     - lane and chip
+     - a44cd3b
+     - run 10's tree with the clk_ro split in the chip's tree stage: lane stages reused (2 s), lane SIGNOFF OPEN again (26 passed); chip routed at -0.025 ns; the ECO's shift round put hold cells in an SRAM input's cone and func setup fell to -0.423 ns, the next func round stopped on RSZ-0074, chip build failed
+     - -0.423 chip (ECO, before func_3)
+     - -2.5
+     - +0.035 chip shift (ECO)
+     - 0
+     - n/a
+     - n/a
+     - make_signoff_11.rst
+   * - make signoff-chip 12
+     - chip
+     - 2ee9075
+     - chip from its ECO on with the shift rounds' hold cells in front of their endpoints (86 cells), built in 2,168 s; chip sign-off 25 passed, record failed (excepted endpoints 100 against 98), open only under the pending rows and levels; stricter antenna deck 0 gates above 220, scan flushes, four-state, latency, Gray, clock and flat reports and hand-off pass
+     - +0.068
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 427,843
+     - make_signoff_11.rst
+   * - chip sign-off 13
+     - chip
+     - b53fc28
+     - sign-off of run 12's chip with the record file's excepted endpoints renewed: running at this record
+     - +0.068
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 427,843
+     - make_signoff_11.rst
