@@ -6,7 +6,7 @@ Each release up to 1.3 is the build of one ``make signoff`` from a fresh clone, 
 Release 1.4
 -----------
 
-Release 1.4 is laid out again from its RTL (commit 1f1c5eb with ECO 1's change of c1e3d69), which fixes the four faults of design review E1 to E4: a packet cut by the end of the readout reset is ignored, a window that ends above ``TRIG_THR`` holds the trigger so that the baseline follows a lasting level, every ``STATUS`` write gives one status record, and the T0 offset constant is 5. Ports, pad order, outlines, budgets, constraints and the specification's limits are those of release 1.2. The lane is the build of ``make signoff`` run 10 (a fresh clone of 8d0d680 fast-forwarded to 139d217, no build input changed), signed off as SIGNOFF OPEN in runs 10 and 11. The chip is the build of ``make signoff-chip`` run 12 (2ee9075) in run 10's tree, built again from its tree stage on after two flow fixes (a44cd3b, 2ee9075), and signed off again by sign-off run 13 on the same chip once the record file's excepted endpoints were renewed (b53fc28; running when this was written). At both levels the open checks are those of the two locked runs of the changed rules, and at the chip the levels check, which reads the lane's OPEN. Run record "make signoff, runs 11 to 13 (release 1.4)"; run 10's record gives the lane's build.
+Release 1.4 is laid out again from its RTL (commit 1f1c5eb with ECO 1's change of c1e3d69), which fixes the four faults of design review E1 to E4: a packet cut by the end of the readout reset is ignored, a window that ends above ``TRIG_THR`` holds the trigger so that the baseline follows a lasting level, every ``STATUS`` write gives one status record, and the T0 offset constant is 5. Ports, pad order, outlines, budgets, constraints and the specification's limits are those of release 1.2. The lane is the build of ``make signoff`` run 10 (a fresh clone of 8d0d680 fast-forwarded to 139d217, no build input changed), signed off as SIGNOFF OPEN in runs 10 and 11. The chip is the build of ``make signoff-chip`` run 12 (2ee9075) in run 10's tree, built again from its tree stage on after two flow fixes (a44cd3b, 2ee9075), and signed off as SIGNOFF OPEN by sign-off run 13 on the same chip once the record file's excepted endpoints were renewed (b53fc28). At both levels the open checks are those of the two locked runs of the changed rules, and at the chip the levels check, which reads the lane's OPEN. Run record "make signoff, runs 11 to 13 (release 1.4)"; run 10's record gives the lane's build.
 
 What changed
 ~~~~~~~~~~~~

@@ -119,4 +119,16 @@ The Gray buses' worst spread rose from 0.109 ns in release 1.2 to 0.706 ns, with
 Run 13: the chip's sign-off at b53fc28
 --------------------------------------
 
-b53fc28 renews the record file's ``excepted_endpoints`` of the chip at 100, written by ``signoff run signoff/chip.toml --only exceptions --record`` on run 12's chip; no other figure of the file changed. Sign-off then ran once more on the same databases (``signoff run signoff/chip.toml -j 12 --out build/signoff_run13/chip``, from 02:49); it was still running when this record was written.
+b53fc28 renews the record file's ``excepted_endpoints`` of the chip at 100, written by ``signoff run signoff/chip.toml --only exceptions --record`` on run 12's chip; no other figure of the file changed. Sign-off then ran once more on the same databases (``signoff run signoff/chip.toml -j 12 --out build/signoff_run13/chip``, from 02:49) and ended at 03:57:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3584 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail dpp_lane: build/signoff/lane/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN chip (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, rebuilt, faults
+
+Its figures equal run 12's (setup +0.068398 ns, hold +0.050786 ns, 139.89 mW). Bench, coverage, mutants and gatesim are open under the rows of ``signoff/pending`` for the locked run ``test=adc_reset``, which fails only by the changed T0 offset constant, and ``levels`` reads the lane's SIGNOFF OPEN, whose open checks are those of the locked run ``test=registers``. SIGNOFF OPEN at both levels is as far as release 1.4 can go while the locked benches expect the rules before release 1.4. The release bars were not run, since they fail on any open item.

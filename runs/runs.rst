@@ -471,7 +471,7 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
    * - chip sign-off 13
      - chip
      - b53fc28
-     - sign-off of run 12's chip with the record file's excepted endpoints renewed: running at this record
+     - sign-off of run 12's chip with the record file's excepted endpoints renewed: SIGNOFF OPEN chip, 26 passed, open only bench, coverage, mutants and gatesim (locked run test=adc_reset) and levels (the lane's OPEN); record 17 of 17
      - +0.068
      - 0
      - +0.051
