@@ -4,7 +4,7 @@ Buckie-DPP is a four-channel digital pulse processor for neutron time-of-flight 
 
 ![Routed chip of release 1.4 (make signoff-chip run 12): pad ring and seal, the four lanes with their SRAMs on the west, the turned histogram SRAMs along the east edge](runs/chip_routed_run12.png)
 
-**Status: release 1.4 is laid out and signed off as SIGNOFF OPEN at the lane and at the chip, open only under the rows of `signoff/pending` for two locked runs that expect the rules before release 1.4; it has no SIGNOFF PASS.** Release 1.4 is the RTL of commit 1f1c5eb with ECO 1's change (c1e3d69): a window that ends above `TRIG_THR` holds the trigger so that the baseline follows a lasting level, every `STATUS` write gives one status record, the T0 offset constant is 5 so that a pulse with the beam pulse is filed against its own T0, and a command packet cut by the end of the readout reset is ignored (design review E1 to E4, specification "RTL freeze, release 1.4"). Each fix has a directed test that fails on the RTL before it. The lane is the build of `make signoff` run 10 (a fresh clone of 8d0d680, fast-forwarded to 139d217 with no build input changed), signed off as SIGNOFF OPEN with 26 checks passed in runs 10 and 11. The chip is the build of `make signoff-chip` run 12 (2ee9075) in the same tree, which built it again from its tree stage on, since the chip flow now gives the readout reset synchronizer a clock buffer of its own (a44cd3b; run 10's chip failed the fanout limit there) and puts the ECO's shift hold cells in front of their endpoints (2ee9075; run 11's stock hold repair broke func setup). Run 12's chip sign-off passed every check but the record file's excepted endpoints (100 against 98, router diodes on the `rst_n` and `scan_in` nets); with that figure renewed (b53fc28), sign-off run 13 on the same chip gave SIGNOFF OPEN with 26 checks passed and the record 17 of 17. Run 12's stricter antenna check, five scan flushes, four-state check, latency bench, Gray, clock and flat reports and hand-off passed. The release is not one `make signoff` from a fresh clone: the lane's stages were reused from run 10 by their content stamps (run record "make signoff, runs 11 to 13 (release 1.4)").
+**Status: release 1.4 is laid out and signed off as SIGNOFF OPEN at the lane and at the chip, open only under the rows of `signoff/pending` for two locked runs that expect the rules before release 1.4; it has no SIGNOFF PASS.** Release 1.4 is the RTL of commit 1f1c5eb with ECO 1's change (c1e3d69): a window that ends above `TRIG_THR` holds the trigger so that the baseline follows a lasting level, every `STATUS` write gives one status record, the T0 offset constant is 5 so that a pulse with the beam pulse is filed against its own T0, and a command packet cut by the end of the readout reset is ignored (design review E1 to E4, specification "RTL freeze, release 1.4"). Each fix has a directed test that fails on the RTL before it. The lane is the build of `make signoff` run 10 (a fresh clone of 8d0d680, fast-forwarded to 139d217 with no build input changed), signed off as SIGNOFF OPEN with 26 checks passed in runs 10 and 11. The chip is the build of `make signoff-chip` run 12 (2ee9075) in the same tree (its tree stage and routing from run 11, built again from the ECO on), since the chip flow now gives the readout reset synchronizer a clock buffer of its own (a44cd3b; run 10's chip failed the fanout limit there) and puts the ECO's shift hold cells in front of their endpoints (2ee9075; run 11's stock hold repair broke func setup). Run 12's chip sign-off passed every check but the record file's excepted endpoints (100 against 98, router diodes on the `rst_n` and `scan_in` nets); with that figure renewed (b53fc28), sign-off run 13 on the same chip gave SIGNOFF OPEN with 26 checks passed and the record 17 of 17. Run 12's stricter antenna check, five scan flushes, four-state check, latency bench, Gray, clock and flat reports and hand-off passed. The release is not one `make signoff` from a fresh clone: the lane's stages were reused from run 10 by their content stamps (run record "make signoff, runs 11 to 13 (release 1.4)").
 
 Two locked runs fail only because the specification's rules changed, and stay listed in `signoff/pending` until the locked benches are brought into line: the lane's `test=registers` (17 lost windows expected under back-to-back triggers at a negative `TRIG_THR`, 4 under the new hold) and the chip's `test=adc_reset` (a beam check of ToF -1 to +1 sample; it reads 2). `make locked-rules` shows that each fails on the locked bench and passes on a copy with `tests/locked_rules/release_1_4.patch`, and `make rules-function` runs sign-off's bench, coverage and mutants with that copy in place of the locked bench: lane 27 of 30 mutants (90.0%) and 20 of 20 control, lines 99.3% and branches 94.2%; chip 26 of 30 (86.7%, the survivors of release 1.2) and 18 of 20 control, lines 98.9% and branches 93.2%.
 
@@ -20,7 +20,7 @@ Release 1.0's freeze was declared at commit 29bbe99 on the RTL of 9a43b61. The o
 
 ## Targets and results
 
-Release 1.4's lane figures come from `make signoff` run 10 (8d0d680 fast-forwarded to 139d217, no build input changed) and its chip figures from `make signoff-chip` run 12 (2ee9075, the chip built from its tree stage on, in run 10's tree), where the row says so; release 1.2's (run 8, f5e2eac) stand beside them, and rows without a release 1.4 figure are release 1.2's.
+Release 1.4's lane figures come from `make signoff` run 10 (8d0d680 fast-forwarded to 139d217, no build input changed) and its chip figures from `make signoff-chip` run 12 (2ee9075, in run 10's tree, with the tree stage and routing of run 11), where the row says so; release 1.2's (run 8, f5e2eac) stand beside them, and rows without a release 1.4 figure are release 1.2's.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
