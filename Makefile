@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 8
 # The Python that has the klayout module (the machine image sets it; this is its place there).
 export PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: all test model-test cases-check lane-function chip-function locked-rules rules-function lane-early chip-early latency signoff signoff-chip clean-signoff
+.PHONY: all test model-test cases-check lane-function chip-function lane-early chip-early latency signoff signoff-chip clean-signoff
 
 all: lane-place chip-place
 
@@ -25,8 +25,6 @@ test:
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "antenna_selftest=$(MAKE) --no-print-directory antenna-strict-selftest" \
 	  "gates_open=$(MAKE) --no-print-directory gates-open" \
-	  "locked_rules=$(MAKE) --no-print-directory locked-rules" \
-	  "rules_function=$(MAKE) --no-print-directory rules-function" \
 	  "lane_flow=$(MAKE) --no-print-directory lane-global-place" \
 	  "lane_scan=$(MAKE) --no-print-directory scan-flush-lane-placed" \
 	  "lane_early=$(MAKE) --no-print-directory lane-early" \
@@ -47,17 +45,6 @@ lane-function:
 
 chip-function:
 	signoff run signoff/chip.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/chip.function
-
-# LOCKED RUNS UNDER CHANGED RULES
-# Each bench run that signoff/pending lists for a changed rule fails on the locked bench and passes on a copy
-# that holds the rule.
-locked-rules:
-	bash scripts/locked_rules.sh
-
-# Bench, coverage and mutants of both levels with that copy, standing in while a locked run fails by a changed rule.
-rules-function:
-	bash scripts/rules_function.sh lane $(SIGNOFF_JOBS)
-	bash scripts/rules_function.sh chip $(SIGNOFF_JOBS)
 
 # OWN CHECKS
 # A measured miss of an own check (exit 2) passes only while signoff/pending lists its key.

@@ -13,7 +13,7 @@ What changed
 
 - RTL: ``cmd_rx`` (``pin_stb`` set by the core reset, new scan flop ``ro_started``), ``lane_trigger`` (the trigger hold, two flops), ``lane_event`` (an 8-bit count of waiting status records in place of one flag) and ``cmd_decode`` (offset constant 5).
 - Tests: the directed tests ``chip_reset_cut``, ``lane_level_step``, ``lane_level_step_large``, ``lane_level_step_lost``, ``lane_status_wait``, ``lane_status_meet`` and ``chip_t0_beam``, all in the sign-off benches of their level; the model's unit test ``test_level_step``.
-- Locked benches: the lane's ``test=registers`` and the chip's ``test=adc_reset`` fail by the changed rules and are listed in ``signoff/pending``; ``make locked-rules`` and ``make rules-function`` run them and sign-off's coverage and mutants with ``tests/locked_rules/release_1_4.patch``.
+- Locked benches: ``tb/dpp_ref.svh`` holds the trigger hold and ``tb/chip_tb.sv`` takes a beam ToF of 0 to 3 samples, as the locked benches of the specification give them.
 - Flow: the chip's global placement takes a step bound of 1.02 (e7c5e5c); the chip's tree stage gives the two flops of the readout reset synchronizer a ``buf_8`` of its own on ``clk_ro``, which keeps the ``clk_ro`` buffer at eight loads (a44cd3b); the chip ECO's shift rounds put their hold cells in front of their endpoints (``flow/chip/eco_hold.tcl``, 2ee9075); ``make signoff`` no longer applies an ECO, ``make signoff-chip`` runs the chip's half of it, and ``scripts/run_phases.sh`` stops after a failed build step (d039f11; runs 11 and 12 used the version before it). Flat timing reports the ADC capture margins.
 - Figures: lane setup +0.080 ns, hold +0.054 ns, 28.84 mW (run 10); chip setup +0.068 ns, hold +0.051 ns, 139.89 mW with the four lanes, IR drop 8.39 mV, clock slew 82.5 ps, DRC 0, LVS 26 of 26 (run 12); the README's targets table gives the rest.
 

@@ -1030,8 +1030,8 @@ module chip_tb;
         continue;
       at_pins = longint'($floor((beam - lane_start[j]) / lane_cycle()));
       $display("lane %0d: sample %0d at the pins with the beam, T0 %0d", j, at_pins, t0_latest);
-      if (at_pins - t0_latest > 1 || at_pins - t0_latest < -1)
-        fail($sformatf("lane %0d: a pulse with the beam gets ToF %0d samples, more than one from zero", j, at_pins - t0_latest));
+      if (at_pins - t0_latest > 3 || at_pins - t0_latest < 0)
+        fail($sformatf("lane %0d: a pulse with the beam gets ToF %0d samples, outside 0 to 3", j, at_pins - t0_latest));
     end
   endtask
 

@@ -196,6 +196,9 @@ class lane_model;
   longint      baseline = 0;
   bit          first_sample = 1;
   longint      run_end = -1;
+  bit          held = 0;
+  bit          after_lost = 0;
+  bit          last_lost = 0;
   longint      fresh_start = 0;
   int          y_ring [512];
   fit_window   open_window;
@@ -223,6 +226,8 @@ class lane_model;
     baseline = 0;
     first_sample = 1;
     run_end = -1;
+    held = 0;
+    after_lost = 0;
     fresh_start = 0;
     open_window = null;
     windows.delete();
@@ -272,6 +277,8 @@ class lane_model;
       if (!windows[k].complete)
         windows[k].aborted = 1;
     run_end = -1;
+    held = 0;
+    after_lost = 0;
     first_sample = 1;
     fresh_start = next_index;
   endfunction
@@ -287,6 +294,7 @@ class lane_model;
   function void push(longint index, logic [11:0] x);
     int        y;
     bit        frozen;
+    bit        armed;
     fit_window win;
     int        p;
 
@@ -300,8 +308,17 @@ class lane_model;
       frozen = (run_end >= index);
     end
 
-    if (run_end < index && trig_en && template_valid && y > trig_thr) begin
-      p = (pretrig > 128) ? 128 : pretrig;
+    p = (pretrig > 128) ? 128 : pretrig;
+    armed = !held || (after_lost && (index - fresh_start) >= p);
+    if (run_end < index && !(trig_en && template_valid && y > trig_thr && armed)) begin
+      after_lost = 0;
+      if (!(y > trig_thr))
+        held = 0;
+    end else if (run_end == index) begin
+      held = y > trig_thr;
+      after_lost = last_lost;
+    end
+    if (run_end < index && trig_en && template_valid && y > trig_thr && armed) begin
       win = new;
       win.trigger_index = index;
       win.start_index = index - p;
@@ -309,6 +326,7 @@ class lane_model;
       win.sep_min = (sep_min == 0) ? 1 : sep_min;
       win.trig_thr = trig_thr;
       win.fresh_short = (index - fresh_start) < p;
+      last_lost = win.fresh_short;
       win.last_index = index - p + 255;
       win.record_count = 0;
       win.seen_count = 0;
