@@ -247,8 +247,8 @@ What integration must keep
 Open items
 ----------
 
-- The views of release 1.4 are the lane's of ``make signoff`` run 10 (signed off as SIGNOFF OPEN with only the locked run of the changed trigger rule and the checks that need it open) and the chip's of ``make signoff-chip`` run 12 (2ee9075) in the same tree, signed off as SIGNOFF OPEN by sign-off run 13 (run record "make signoff, runs 11 to 13 (release 1.4)"); run 12's hand-off gathered both. Release 1.3's views were those of run 9 (4338b6d), release 1.2's of run 8 (f5e2eac), release 1.1's of run 6 (7f5e668) and release 1.0's of run 2 (dfbc506).
-- The stricter antenna deck marks no gate above its tolerance on the chip's sealed and filled GDS of release 1.4 (two gates of the top at 213.4, within 220; run 12) and none at all on release 1.2's (0 markers). In release 1.1 it marked two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, against the tolerance of 220 that the sign-off command's closing guide gives it; the lane ECO's diodes at the SRAM inputs cleared them. The sign-off command's own antenna check does not see this class of gate behind a hardened block's pins, so a chip that reroutes the top should run ``make antenna-strict`` again.
+- The views of release 1.4 are those of ``make signoff`` run 14 (a fresh clone of 73d1f7e), signed off as SIGNOFF PASS at both levels; its hand-off gathered them (run record "make signoff, run 14 (release 1.4)"). Release 1.3's views were those of run 9 (4338b6d), release 1.2's of run 8 (f5e2eac), release 1.1's of run 6 (7f5e668) and release 1.0's of run 2 (dfbc506).
+- The stricter antenna deck marks no gate above its tolerance on the chip's sealed and filled GDS of release 1.4 (two gates of the top at 213.4, within 220; run 14) and none at all on release 1.2's (0 markers). In release 1.1 it marked two gates inside each lane copy's window SRAM ``u_window.u_buf0`` at a ratio of 244.3, behind the SRAM pin ``A_ADDR[4]``, against the tolerance of 220 that the sign-off command's closing guide gives it; the lane ECO's diodes at the SRAM inputs cleared them. The sign-off command's own antenna check does not see this class of gate behind a hardened block's pins, so a chip that reroutes the top should run ``make antenna-strict`` again.
 - The frame-to-window latency from the pins takes 11 or 12 core edges with the lane clock's phase (listed as ``latency_fixed``); it is fixed at 9 edges from the first synchronizer edge.
 - The pad order above follows the pad script as it stands and was frozen with the RTL and the core width.
 

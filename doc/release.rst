@@ -1,12 +1,12 @@
 Releases
 ========
 
-Each release up to 1.3 is the build of one ``make signoff`` from a fresh clone, named by its commit; release 1.4's build took three runs in one tree (below). The repository holds no tag. The README's targets table gives the figures of the latest release beside those of the earlier ones where they changed.
+Each release is the build of one ``make signoff`` from a fresh clone, named by its commit. The repository holds no tag. The README's targets table gives the figures of the latest release beside those of the earlier ones where they changed.
 
 Release 1.4
 -----------
 
-Release 1.4 is laid out again from its RTL (commit 1f1c5eb with ECO 1's change of c1e3d69), which fixes the four faults of design review E1 to E4: a packet cut by the end of the readout reset is ignored, a window that ends above ``TRIG_THR`` holds the trigger so that the baseline follows a lasting level, every ``STATUS`` write gives one status record, and the T0 offset constant is 5. Ports, pad order, outlines, budgets, constraints and the specification's limits are those of release 1.2. The lane is the build of ``make signoff`` run 10 (a fresh clone of 8d0d680 fast-forwarded to 139d217, no build input changed), signed off as SIGNOFF OPEN in runs 10 and 11. The chip is the build of ``make signoff-chip`` run 12 (2ee9075) in run 10's tree, built again from its tree stage on after two flow fixes (a44cd3b, 2ee9075), and signed off as SIGNOFF OPEN by sign-off run 13 on the same chip once the record file's excepted endpoints were renewed (b53fc28). At both levels the open checks are those of the two locked runs of the changed rules, and at the chip the levels check, which reads the lane's OPEN. Run record "make signoff, runs 11 to 13 (release 1.4)"; run 10's record gives the lane's build.
+Release 1.4 is laid out again from its RTL (commit 1f1c5eb with ECO 1's change of c1e3d69), which fixes the four faults of design review E1 to E4: a packet cut by the end of the readout reset is ignored, a window that ends above ``TRIG_THR`` holds the trigger so that the baseline follows a lasting level, every ``STATUS`` write gives one status record, and the T0 offset constant is 5. Ports, pad order, outlines, budgets, constraints and the specification's limits are those of release 1.2. It is signed off by ``make signoff`` run 14, a fresh clone of 73d1f7e: SIGNOFF PASS at the lane (30 checks) and at the chip (31 checks), with every own check and the hand-off passing, and SIGNOFF PASS at both levels' release bars (run record "make signoff, run 14 (release 1.4)").
 
 What changed
 ~~~~~~~~~~~~
@@ -14,8 +14,8 @@ What changed
 - RTL: ``cmd_rx`` (``pin_stb`` set by the core reset, new scan flop ``ro_started``), ``lane_trigger`` (the trigger hold, two flops), ``lane_event`` (an 8-bit count of waiting status records in place of one flag) and ``cmd_decode`` (offset constant 5).
 - Tests: the directed tests ``chip_reset_cut``, ``lane_level_step``, ``lane_level_step_large``, ``lane_level_step_lost``, ``lane_status_wait``, ``lane_status_meet`` and ``chip_t0_beam``, all in the sign-off benches of their level; the model's unit test ``test_level_step``.
 - Locked benches: ``tb/dpp_ref.svh`` holds the trigger hold and ``tb/chip_tb.sv`` takes a beam ToF of 0 to 3 samples, as the locked benches of the specification give them.
-- Flow: the chip's global placement takes a step bound of 1.02 (e7c5e5c); the chip's tree stage gives the two flops of the readout reset synchronizer a ``buf_8`` of its own on ``clk_ro``, which keeps the ``clk_ro`` buffer at eight loads (a44cd3b); the chip ECO's shift rounds put their hold cells in front of their endpoints (``flow/chip/eco_hold.tcl``, 2ee9075); ``make signoff`` no longer applies an ECO, ``make signoff-chip`` runs the chip's half of it, and ``scripts/run_phases.sh`` stops after a failed build step (d039f11; runs 11 and 12 used the version before it). Flat timing reports the ADC capture margins.
-- Figures: lane setup +0.080 ns, hold +0.054 ns, 28.84 mW (run 10); chip setup +0.068 ns, hold +0.051 ns, 139.89 mW with the four lanes, IR drop 8.39 mV, clock slew 82.5 ps, DRC 0, LVS 26 of 26 (run 12); the README's targets table gives the rest.
+- Flow: the chip's global placement takes a step bound of 1.02 (e7c5e5c); the chip's tree stage gives the two flops of the readout reset synchronizer a ``buf_8`` of its own on ``clk_ro``, which keeps the ``clk_ro`` buffer at eight loads (a44cd3b); the chip ECO's shift rounds put their hold cells in front of their endpoints (``flow/chip/eco_hold.tcl``, 2ee9075); ``make signoff`` applies no ECO, ``make signoff-chip`` runs the chip's half of it, and ``scripts/run_phases.sh`` stops after a failed build step (d039f11). Flat timing reports the ADC capture margins.
+- Figures (run 14): lane setup +0.080 ns, hold +0.054 ns, 28.84 mW; chip setup +0.068 ns, hold +0.051 ns, 139.89 mW with the four lanes, IR drop 8.39 mV, clock slew 82.5 ps, DRC 0, LVS 26 of 26; the README's targets table gives the rest.
 
 How to rebuild
 ~~~~~~~~~~~~~~
@@ -29,10 +29,8 @@ From a clean checkout with ``build/`` empty::
 Known limits
 ~~~~~~~~~~~~
 
-- Not signed off while the two locked runs of the changed rules are listed; the README's open items give the rest.
 - A negative ``TRIG_THR`` gives one window and then holds the trigger.
-- The build is not one ``make signoff`` from a fresh clone: the chip's runs reused run 10's lane stages by their content stamps, and no single run has rebuilt both levels at 2ee9075 or later.
-- The release bars (``--release``) were not run; they cannot pass while the locked runs are listed.
+- The README's open items give the rest.
 
 Release 1.3
 -----------

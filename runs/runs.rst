@@ -479,3 +479,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 427,843
      - make_signoff_11.rst
+   * - make signoff 14
+     - lane and chip
+     - 73d1f7e
+     - release 1.4 in one command from a fresh clone, with the locked benches of the changed rules: 17 passed and 0 failed in 17,820 s; SIGNOFF PASS lane (30 checks) and chip (31), stricter antenna deck 0 gates above 220, scan flushes, four-state, latency (listed miss), Gray, clock and flat reports and hand-off pass; release bars SIGNOFF PASS at both levels; the lane's and chip's final databases byte for byte those of runs 10 and 12
+     - +0.080 lane, +0.068 chip
+     - 0
+     - +0.054 lane, +0.051 chip
+     - 0
+     - 0
+     - 496,148 lane, 427,843 chip
+     - make_signoff_14.rst
