@@ -55,7 +55,7 @@ Release 1.4's figures come from `make signoff` run 14 (a fresh clone of 73d1f7e)
 
 ## What is closed and what is open
 
-Closed in release 1.4: the locked benches with the changed rules (the two locked runs that expected the rules before release 1.4 pass, and their rows of `signoff/pending` are gone), one `make signoff` from a fresh clone that signs off both levels (run 14), the readout clock buffer's fanout (the chip's tree stage gives the readout reset synchronizer a `buf_8` of its own), the shift rounds' hold cells that broke func setup (now in front of their endpoints), the baseline held frozen by a lasting level (E2), T0 filing at the beam pulse (E3), lost status records (E4) and the packet cut by the readout reset (E1, ECO 1's change, now in the RTL), each with its directed test, the specification, interface and reference model stating the new rules (the T0 offset derivation sampled by `model/t0_offset.py`), and the documents' open points on deskew, resync, status records, template invalidation, register writes, T0 latching and the ADC capture window, which now says that no delay cell sits on the capture paths and that flat timing reports the capture margins.
+Closed in release 1.4: the locked benches with the changed rules (the lane's `test=registers` and the chip's `test=adc_reset` pass, and their rows of `signoff/pending` are gone), one `make signoff` from a fresh clone that signs off both levels (run 14), the readout clock buffer's fanout (the chip's tree stage gives the readout reset synchronizer a `buf_8` of its own), the shift rounds' hold cells that broke func setup (now in front of their endpoints), the baseline held frozen by a lasting level (E2), T0 filing at the beam pulse (E3), lost status records (E4) and the packet cut by the readout reset (E1, ECO 1's change, now in the RTL), each with its directed test, the specification, interface and reference model stating the new rules (the T0 offset derivation sampled by `model/t0_offset.py`), and the documents' open points on deskew, resync, status records, template invalidation, register writes, T0 latching and the ADC capture window, which now says that no delay cell sits on the capture paths and that flat timing reports the capture margins.
 
 Closed in release 1.3: ECO 1 (signed off by make signoff run 9).
 
@@ -87,7 +87,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's self-test and checks the generated cases, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the latency bench, the four-state check, the stricter antenna deck's self-test, the gates-open comparison (every locked bench run, the quiet benches and the directed tests on the gated RTL and on a build whose gates pass the clock straight through, compared at every port in every cycle; a listed locked run must fail alike on both builds), the lane flow through global placement with its placement check and a scan flush, and early sign-off on the placed lane and the synthesized chip. It ends with one line `N passed, N failed`.
+It runs the model's self-test and checks the generated cases, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the latency bench, the four-state check, the stricter antenna deck's self-test, the gates-open comparison (every locked bench run, the quiet benches and the directed tests on the gated RTL and on a build whose gates pass the clock straight through, compared at every port in every cycle; a locked run listed in `signoff/pending` would have to fail alike on both builds, and none is listed), the lane flow through global placement with its placement check and a scan flush, and early sign-off on the placed lane and the synthesized chip. It ends with one line `N passed, N failed`.
 
 Other targets: `make lane-place`, `make lane-final`, `make lane-views`, `make chip-place`, `make chip-final`, `make xcheck`, `make scan-flush`, `make latency`, `make gray-report`, `make clock-report`, `make flat-timing` (with the ADC capture margins from the chip's pins), `make antenna-strict` (the stricter antenna deck on the chip GDS) and `make antenna-strict-selftest`, `make directed-tests`, `make gates-open`, `make quiet-power` (the quiet workload on the built databases by the sign-off command's power check), `make power-estimate` and `make gate-table` (the power plan's tables, which need a built release 1.0 beside the checkout), `make lane-picture` and `make chip-gates-picture` (layout pictures with the clock gates and gated flops marked), `scripts/gated_paths.tcl` (worst gated and ungated paths and gating checks of a final database), `make handoff` (gathers the views of the lane and the chip into `build/handoff/` from a signed-off build, checks them, and `make handoff-selftest` shows the check failing), and `make signoff`, which rebuilds both levels to GDS and signs them off in five phases with steps side by side (lane to views; lane sign-off beside the chip build; chip sign-off beside the stricter antenna check; scan flushes, four-state check, latency bench and flat reports; hand-off), prints each step's wall time and ends in one summary line. `make signoff-chip` runs its chip half on a tree whose lane is built and signed off. The release bars are applied afterwards on the built tree, each level with its own output folder: `signoff run signoff/lane.toml --release --out build/signoff_release/lane`, then the same for `signoff/chip.toml`. The project's own checks keep a measured miss (exit status 2) as a row of `signoff/pending` under a key without a colon.
 
